@@ -1,0 +1,526 @@
+.. ============================================================================
+.. specification.rst
+.. Sheepberry-NLEQ block specification
+.. ============================================================================
+
+=================================
+Sheepberry-NLEQ Block Specification
+=================================
+
+1. Design
+=========
+
+Sheepberry-NLEQ (level ``nleq``) is a multi-channel third-order Volterra
+equalizer for 16APSK and 32APSK bursts in a satellite hub receiver. The hub
+demodulator carries two copies of the block, one per carrier group, between
+the burst front end and the demapper. The block is implemented in sky130
+(``sky130_fd_sc_hd``) as one flat hard block with eight SRAM macros, at
+79.5 MHz in the first stepping and 82.5 MHz in the second.
+
+Symbol-spaced bursts arrive on a valid/ready link with 10-bit I and Q, a
+7-bit terminal identifier and start and end tags. Each burst is written into
+a ping-pong burst buffer and is read from it at one symbol every two core
+cycles, while it is still arriving if need be. Every symbol passes a
+regressor, a kernel array of five linear and ``CUBIC_TERMS`` cubic complex
+taps, a slicer and an LMS update that adapts every coefficient on pilots and
+on decisions. Coefficient sets are kept per terminal in SRAM, loaded before a
+burst starts and written back after its last update. Equalized 12-bit I and Q
+leave on a second valid/ready link with the same terminal and tags.
+
+The sizing parameter ``CUBIC_TERMS`` is even, from 4 to 10. Its value in this
+design is given in section 12 with the cell count that chose it.
+
+2. Data Flow and Throughput
+===========================
+
+2.1 Units
+---------
+
+The units are listed below, one module each.
+
+=======================  ===================================================
+Module                   Function
+=======================  ===================================================
+nleq                     Ports, unit wiring, scan ports
+nleq_burst_buffer        Input register, two burst banks, burst headers
+nleq_sequencer           Symbol issue, slot enable, flush slots, pilots
+nleq_regressor           Delay line, cubic terms, regressor history
+nleq_kernel_array        Complex products and adder tree
+nleq_slicer              Slicer table, ring and sector decision, error
+nleq_lms                 Error quantizer, coefficient update, both sets
+nleq_kernel_controller   Set load and write-back, kernel window
+nleq_output              Output FIFO with credit, output register
+nleq_csr                 AXI4-Lite slave, configuration and status
+nleq_sram_512x32         Burst bank wrapper
+nleq_sram_256x32         Kernel bank wrapper
+nleq_clock_gate          Clock gate with test enable
+nleq_reset_sync          Reset synchronizer with test bypass
+=======================  ===================================================
+
+2.2 Symbol slots
+----------------
+
+The adaptation loop advances in symbol slots of two ``clk`` cycles. The
+sequencer asserts the slot enable for both cycles of every slot that it
+issues. A slot carries one symbol in its first cycle, or no symbol (a flush
+slot). The slot enable is the clock-gate enable of every loop register, so
+the whole loop, from the regressor to both coefficient sets, holds when no
+slot is issued. The relation between a symbol and the updates that it sees
+therefore never depends on gaps on either link.
+
+A slot is issued when one of the following holds:
+
+- a symbol can issue: it is stored in a burst bank, its end tag is known
+  (section 3.3), its burst's coefficient set and slicer table are loaded, and
+  the output FIFO has a free entry for it and for every symbol in flight;
+- no symbol can issue, and the loop still holds a symbol of a burst whose
+  last symbol has issued (a flush slot).
+
+The loop is never advanced for a burst whose last symbol has not issued and
+whose next symbol is missing, so a burst that stalls on its input or on
+output credit resumes with the same adaptation history.
+
+2.3 Throughput
+--------------
+
+The block sustains one symbol every two ``clk`` cycles on back-to-back
+bursts of 32 to 512 symbols of different terminals, with the input offered
+at one symbol per cycle and ``out_ready`` high. Over such a workload, the
+figure ``cycles_per_symbol_x100`` = ceil(100 x (last output cycle - first
+output cycle) / (output symbols - 1)) is at most 200.
+
+The next burst's set is loaded while the current burst runs. A burst of
+fewer than 32 symbols may leave gaps at its end. With the following burst
+fully buffered and of another terminal, the first symbol of burst k+1 issues
+at most 2 x L(k) + 40 cycles after the first symbol of burst k, where L(k)
+is the length of burst k. When burst k+1 is of the same terminal as burst k,
+it waits for burst k's write-back and its own load, and the bound is
+2 x L(k) + 60 cycles.
+
+3. Symbol Input and Burst Buffer
+================================
+
+3.1 Input link
+--------------
+
+A symbol is transferred on a rising ``clk`` edge with ``in_valid`` and
+``in_ready`` both high. ``in_i`` and ``in_q`` are two's complement integers
+from -512 to 511. ``in_term`` is read with the start tag ``in_sob``;
+``in_eob`` marks the last symbol. A symbol with both tags is a burst of one.
+Every input port is registered at the block edge. ``in_ready`` comes from a
+register and does not depend combinationally on ``in_valid``.
+
+3.2 Burst banks
+---------------
+
+The two burst banks (512 x 32 each) are used in turn, one burst per bank.
+A burst is written into the free bank at up to one symbol per cycle. Once
+its first symbol is stored the sequencer may start to read it, and while a
+bank is both written and read, its port alternates one read and one write in
+each two-cycle slot, so that the input is accepted at one symbol per two
+cycles. A bank is free again after the last symbol of its burst has been
+read. ``in_ready`` is low when the next symbol has no bank or no write cycle.
+
+The bank word holds ``{10'b0, eob, sob, i[9:0], q[9:0]}``; the burst header
+(terminal, length, closed flag) is kept in registers beside each bank.
+
+3.3 Burst limits
+----------------
+
+The cases below define every burst that the link can present.
+
+=================================  =========================================
+Input                              Behaviour
+=================================  =========================================
+Length 1 (``in_sob`` and ``in_eob``  A burst of one symbol
+on one symbol)
+Length 512 with ``in_eob``         A full bank
+512th symbol without ``in_eob``    The burst is closed at that symbol, which
+                                   leaves with ``out_eob`` set. The error
+                                   counter ``overlength`` counts the burst
+Symbol with no burst open          Accepted and dropped (the 513th symbol of
+(no ``in_sob``)                    a cut burst, or a symbol after an end).
+                                   Counted in ``orphans``
+``in_sob`` inside an open burst    The open burst is closed at its previous
+                                   symbol, which leaves with ``out_eob``
+                                   set, and a new burst starts. Counted in
+                                   ``early_starts``
+Open burst with no end tag         Its last stored symbol is held until its
+                                   end is known (another symbol, the next
+                                   ``in_sob``, or the 512th symbol)
+Both banks full                    ``in_ready`` stays low until a bank is
+                                   free
+=================================  =========================================
+
+A symbol is issued only when its end tag is known, either from its own
+``in_eob``, from a following symbol of the same burst in the bank, or from
+the burst being closed. Outputs therefore carry exact tags in every case
+above.
+
+4. Adaptation Loop
+==================
+
+4.1 Samples and regressor
+-------------------------
+
+Sample x(n) = in_i + j in_q of symbol n of a burst, n = 0 .. L-1. Samples
+before the burst read zero: x(m) = 0 for m < 0. All shifts below are
+arithmetic (floor) unless rounding is stated.
+
+The regressor holds five linear terms and ``CUBIC_TERMS`` cubic terms, each
+a complex value of two 12-bit two's complement parts.
+
+Linear term k (k = 0 .. 4): l_k(n) = 4 x x(n-k), each part 12 bits.
+
+The cubic terms are delays of four base terms that are formed when a sample
+enters. With s(m) = (Re(x(m))^2 + Im(x(m))^2) >> 9 (real, 0 to 1024) and
+q(m) = x(m) x(m), whose parts are each shifted right by 9
+(Re: (xi^2 - xq^2) >> 9, Im: (2 xi xq) >> 9):
+
+=====  =================================  ===============================
+Base   Definition                         Volterra form
+=====  =================================  ===============================
+A(m)   (s(m) x x(m)) >> 9, each part      x(m) x(m) x*(m)
+B(m)   (q(m) x conj(x(m-1))) >> 9         x(m) x(m) x*(m-1)
+C(m)   (s(m-1) x x(m)) >> 9, each part    x(m) x(m-1) x*(m-1)
+D(m)   (s(m) x x(m-1)) >> 9, each part    x(m) x(m-1) x*(m)
+=====  =================================  ===============================
+
+Each intermediate part is computed exactly and shifted once, as written.
+Every base term fits 12 bits (largest magnitude 1536). The cubic terms, in
+order, are taken from the table below; ``CUBIC_TERMS`` = N uses the first N.
+
+=====  ===========  ==================
+Index  Term         (i, j, k) of x(n-i) x(n-j) x*(n-k)
+=====  ===========  ==================
+c0     A(n)         (0, 0, 0)
+c1     A(n-1)       (1, 1, 1)
+c2     B(n)         (0, 0, 1)
+c3     C(n)         (0, 1, 1)
+c4     D(n)         (0, 1, 0)
+c5     A(n-2)       (2, 2, 2)
+c6     B(n-1)       (1, 1, 2)
+c7     C(n-1)       (1, 2, 2)
+c8     A(n-3)       (3, 3, 3)
+c9     D(n-1)       (1, 2, 1)
+=====  ===========  ==================
+
+The regressor vector r(n) has K = 5 + N entries: r_k = l_k for k = 0..4 and
+r_(5+t) = c_t for t = 0..N-1. Base terms of samples before the burst are
+zero.
+
+4.2 Coefficients and kernel output
+----------------------------------
+
+Each terminal has K complex coefficients w_k, each part 16-bit two's
+complement (1.0 = 16384). The products use the 12 most significant bits of
+each part, v_k = w_k >> 4 per part.
+
+    acc(n) = sum over k of v_k x r_k(n)   (complex product, exact, 30 bits)
+
+    y(n) = sat12((acc(n) x 2^g + 2^10) >> 11), each part
+
+where g is the gain (0 to 3) of the terminal's control word and sat12 limits
+to -2048 .. 2047. y is 12-bit two's complement with 1.0 = 1024 and leaves on
+``out_i`` and ``out_q``.
+
+4.3 Slicer
+----------
+
+The slicer decides between rings of points at angles (2p + 1) pi / M,
+p = 0 .. M-1, around the origin.
+
+==========  ======================  =========================
+Modulation  Rings (points, radius)  Radii registers
+==========  ======================  =========================
+16APSK      4 at R1, 12 at R2       RADIUS16 (R1, R2)
+32APSK      4 at R1, 12 at R2,      RADIUS32A (R1, R2),
+            16 at R3                RADIUS32B (R3)
+==========  ======================  =========================
+
+Radii are 12-bit unsigned with 1.0 = 1024. At the set-up of every burst
+(section 5.2) a slicer table is computed for that burst from the radii of
+its modulation, and is kept by burst tag until the burst's last symbol has
+left the slicer. The table holds eight magnitudes t = (R x c) >> 11 and two
+squared thresholds:
+
+======  =========  ========  ========================
+Entry   Radius     c         Angle
+======  =========  ========  ========================
+t0      R1         1448      45 degrees
+t1      R2         1978      15 degrees
+t2      R2         1448      45 degrees
+t3      R2         530       75 degrees
+t4      R3         2009      11.25 degrees
+t5      R3         1703      33.75 degrees
+t6      R3         1138      56.25 degrees
+t7      R3         400       78.75 degrees
+T1SQ    ((R1 + R2) >> 1)^2
+T2SQ    ((R2 + R3) >> 1)^2
+======  =========  ========  ========================
+
+For 16APSK, R3 is not used and the third ring is never chosen.
+
+Decision for y = (yi, yq), with a = |yi| and b = |yq| (0 to 2048) and
+P = yi^2 + yq^2:
+
+- Ring: 1 if P < T1SQ; else 2 if the modulation is 16APSK or P < T2SQ;
+  else 3.
+- First-quadrant point: ring 1: (t0, t0). Ring 2: index
+  j = [2048 b >= 1182 a] + [2048 b >= 3547 a], points (t1, t3), (t2, t2),
+  (t3, t1) for j = 0, 1, 2. Ring 3: j = [2048 b >= 848 a] + [b >= a] +
+  [2048 b >= 4944 a], points (t4, t7), (t5, t6), (t6, t5), (t7, t4).
+- Signs: the decision's I part is negative when yi < 0, and its Q part
+  when yq < 0.
+
+4.4 Pilots
+----------
+
+The first PILOT_LEN symbols of a burst (0 to 64) are pilots. The reference of
+pilot n is the inner-ring point (+-t0, +-t0), with bits 2n and 2n+1 of the
+128-bit pilot pattern (PILOT_PAT0 .. PILOT_PAT3) giving the signs of I and Q
+(1 = negative). A pilot's output is y like any other symbol.
+
+4.5 Error and update
+--------------------
+
+With d the decision or pilot reference:
+
+- e = d - y per part, clamped to -2047 .. 2047.
+- Quantized error per part: 0 if |e| < 16, else sign(e) x 2^p with
+  p = floor(log2 |e|) - 4 (p = 0 .. 6).
+- For each coefficient k, with the symbol's own regressor r_k and
+  the quantized error qe:
+
+      u_k = (qe x conj(r_k)) >> mu   (each part; exact product, 20 bits)
+
+  where mu is MU_LIN of the control word for k < 5 and MU_CUB for k >= 5.
+- w_k = sat16(w_k + u_k) per part, limited to -32768 .. 32767.
+
+A symbol adapts when its burst's mode allows it: ADAPT = 0 adapts on pilots
+and decisions, 1 on pilots only, 2 and 3 never. A symbol that does not adapt
+leaves every coefficient unchanged.
+
+4.6 Adaptation delay
+--------------------
+
+Updates are applied in symbol order. Symbol n of a burst uses the
+coefficients loaded for the burst plus the updates of symbols 0 .. n-4 of
+the same burst (adaptation delay D = 4 symbols). The burst's written-back
+set holds all L updates. This holds for every spacing of symbols on either
+link.
+
+4.7 Pipeline
+------------
+
+The loop stages are listed below. Cycle ci is the i-th enabled cycle after
+the symbol's regressor register is loaded. The update of a symbol is in its
+coefficient register 7 enabled cycles after its regressor, so symbol n+4
+(8 enabled cycles later) is the first to use it. The limit is 8 cycles; one
+is spare.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+c0     Regressor register: linear and cubic terms
+c1     Products of v and r, partial products reduced to carry-save
+c2     Products completed, first adder-tree levels
+c3     Adder tree complete, acc(n), rounding constant folded into the tree
+c4     y gain, round and saturate, y to the output stage; P in carry-save;
+       sector comparisons for every ring
+c5     P resolved and compared with T1SQ and T2SQ; ring and sector chosen
+c6     Decision from the slicer table or the pilot reference; e, clamp,
+       quantize
+c7     Update added into the coefficient register
+=====  =====================================================================
+
+5. Coefficient Sets and Kernel Banks
+====================================
+
+5.1 Kernel bank layout
+----------------------
+
+A terminal t (0 to 127) has 12 words at ``CUBIC_TERMS`` = 6: words 0 to 10
+are coefficients w_0 .. w_10, and word K (11) is its control word. There are
+(N + 6) / 2 kernel banks; bank b holds words 2b and 2b+1 of every terminal at
+addresses 2t and 2t+1. A coefficient word is ``{w.im[15:0], w.re[15:0]}``.
+
+The control word is read at a burst's load and never written back.
+
+======  ========  ===========================================
+Bits    Field     Meaning
+======  ========  ===========================================
+3:0     MU_LIN    Update shift for the linear taps
+7:4     MU_CUB    Update shift for the cubic taps
+9:8     GAIN      Output gain g, in 6 dB steps
+12      MOD       0: 16APSK, 1: 32APSK
+others  -         Stored, not used
+======  ========  ===========================================
+
+5.2 Burst set-up, load and write-back
+-------------------------------------
+
+Two coefficient sets are held, selected by a burst tag that alternates
+between bursts. A burst is set up as soon as its first symbol is stored, a
+set is free, and no held window write targets its terminal. Set-up samples
+the configuration of section 7 (ADAPT, PILOT_LEN, PILOT_PAT, the radii), loads
+the K coefficients and the control word from the kernel banks (two reads of
+every bank) and computes the slicer table. Configuration written after the
+set-up of a burst applies from a later burst.
+
+Every update is written into the set of its own burst, so the tail of one
+burst and the head of the next share the loop. A set is written back (two
+writes to every bank but the control word) as soon as the last update of its
+burst is in it, whether or not another burst follows, and is then free.
+
+A burst of the same terminal as the burst before it is set up only after
+that burst's write-back, so it starts from the written-back set. While it
+waits, flush slots complete the earlier burst.
+
+5.3 Kernel window
+-----------------
+
+The AXI4-Lite window reads and writes any word of any terminal in the
+kernel banks. The kernel controller has priority on each bank port; a window
+access waits for a free cycle and never shares a cycle with a load or
+write-back. Window accesses follow these rules:
+
+- A window read returns the SRAM word, also for a terminal whose set is held
+  (its updates since the load are not visible until the write-back).
+- A window write to a terminal whose set is held (set up, active, or not yet
+  written back) is held until that write-back is complete, and is then
+  applied. A burst of that terminal is not set up while the write is held, so
+  the next burst of the terminal loads the new word, and no write is lost.
+- A window write to the control word or a coefficient applies the byte
+  strobes ``s_axi_wstrb`` as the SRAM's byte mask.
+- Words 12 to 15 of a terminal's window (K+1 to 15 in general) read zero and
+  ignore writes, with response OKAY.
+
+6. Output Link
+==============
+
+``out_i``, ``out_q``, ``out_term``, ``out_sob``, ``out_eob`` and ``out_valid``
+come from registers. An output transfer takes place on a rising ``clk`` edge
+with ``out_valid`` and ``out_ready`` high; the data holds while ``out_ready``
+is low. Symbols leave in input order with the tags of section 3.3. The
+output FIFO has four entries, and the sequencer issues a symbol only when an
+entry is free for it and for every symbol in flight, so the loop never stalls
+inside a slot.
+
+7. Configuration and Status Registers
+=====================================
+
+The AXI4-Lite address space is 14 bits of bytes, with 32-bit words. Register
+fields are listed in the interface document. Configuration registers are
+reset by ``axi_rst_n``; status registers live in the ``clk`` domain and are
+reset by ``rst_n``.
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+Both clocks come from the chip's clock controller, from one source, with
+rising edges aligned at the block's pins.
+
+=========  =================================  ==================  ========
+Clock      Functional                         82.5 MHz revision   Shift
+=========  =================================  ==================  ========
+clk        12.5786 ns (79.5 MHz)              12.1212 ns          40 ns
+axi_clk    25.1572 ns, clk divided by 2       24.2424 ns          40 ns
+=========  =================================  ==================  ========
+
+Crossings between ``clk`` and ``axi_clk`` are synchronous and timed. Every
+signal that crosses is launched from a register and captured in a register
+on the next edge of the receiving clock. A request or acknowledge is a level
+that holds until the other side answers (four-phase), so that no ``clk``
+pulse is missed by ``axi_clk``.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
+domain. Each is active low and passes a synchronizer in its own domain that
+synchronizes both edges: the internal reset asserts on the second rising edge
+of its clock after the pin falls and deasserts on the second rising edge
+after it rises. One cycle before the internal core reset asserts, every SRAM
+is deselected and every request between the clocks is blocked, so that no
+SRAM input changes near a write and no half-cleared request is seen. SRAM
+contents survive both resets.
+
+======================================  ====================================
+Event                                   Effect
+======================================  ====================================
+``rst_n`` low (core reset)              Burst buffer emptied, loop and both
+                                        coefficient sets cleared without
+                                        write-back, output FIFO emptied,
+                                        status counters cleared.
+                                        ``in_ready`` and ``out_valid`` low.
+                                        Symbols in flight are lost
+``axi_rst_n`` low (AXI4-Lite reset)     Configuration registers to reset
+                                        values, AXI4-Lite handshakes idle.
+                                        Bursts already set up are not
+                                        affected. ``s_axi_awready``,
+                                        ``s_axi_wready``, ``s_axi_arready``,
+                                        ``s_axi_bvalid``, ``s_axi_rvalid``
+                                        low
+Window access pending or arriving       Completes with SLVERR and has no
+during the core reset                   effect
+Window access pending when              Applied completely or not at all;
+``axi_rst_n`` asserts                   either outcome is allowed. No
+                                        response is given
+Both resets together                    Both effects above
+======================================  ====================================
+
+The minimum reset length is 8 ``clk`` cycles (4 ``axi_clk`` cycles) for
+either reset, which covers the synchronizer, the SRAM deselect cycle and the
+four-phase handshakes in both directions. The first transfer after a reset
+ends may come in the first cycle in which its port's ready is high.
+
+8.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clock ports carry the 25 MHz scan clock, and both
+reset synchronizers are bypassed (``test_mode`` selects the reset pin).
+``scan_en`` also drives the test enable of every clock gate. Eight scan
+chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
+and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
+
+9. Floorplan
+============
+
+The floorplan, outline and pin order are given in the integration notes,
+with their derivations.
+
+10. Timing Budgets
+==================
+
+The port budgets and uncertainties are the specification's and keep their
+fraction of the period at 82.5 MHz.
+
+==========================  =================================================
+Item                        Budget outside the block
+==========================  =================================================
+in_*                        40% of the clk period, both directions
+out_*                       45% of the clk period, both directions
+s_axi_*                     50% of the axi_clk period, both directions
+Other ports, and shift      50% of their clock's period
+Setup uncertainty           3% of each clock's period
+Hold uncertainty            50 ps
+Corners                     Setup at ss_100C_1v60 with 5% OCV, hold at ss
+                            and ff_n40C_1v95
+==========================  =================================================
+
+11. Verification
+================
+
+The reference model (``model/``) implements sections 3 to 5 at burst level.
+The testbench checks every output and every written-back set against it.
+
+12. Size
+========
+
+See the README and the run records for the cell count at each value of
+``CUBIC_TERMS``.
