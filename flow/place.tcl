@@ -1,0 +1,57 @@
+# ==============================================================================
+# place.tcl
+# Placement stage of nleq
+# ==============================================================================
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set sdc_file  $::env(SDC_FILE)
+set_thread_count $threads
+
+source flow/views.tcl
+read_db $build_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $sram_view_dir/wire_rc.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# Tie cells keep a site free on both sides, since conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# A fanout limit for repair alone, so that scan_en and the resets get buffer trees.
+set_max_fanout $repair_fanout [current_design]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports and outputs
+# ------------------------------------------------------------------------------
+
+set report_name place
+source flow/timing_report.tcl
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,80 @@
+# ==============================================================================
+# scan_swap.tcl
+# Mux-D scan flops in place of plain ones
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Reset synchronizers
+# ------------------------------------------------------------------------------
+
+# Flops whose D pin a net reaches, through buffers.
+proc flops_on {net} {
+    set flops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|clkbuf)_\d+$} $master]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[regexp {__s?e?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+
+# Both stages of each synchronizer stay plain flops and out of the chains.
+set synchronizers {}
+foreach port $reset_ports {
+    foreach first [flops_on [[$block findBTerm $port] getNet]] {
+        lappend synchronizers $first
+        set q [[$first findITerm Q] getNet]
+        if {$q ne "NULL"} { lappend synchronizers {*}[flops_on $q] }
+    }
+}
+if {[llength $synchronizers] != 2 * [llength $reset_ports]} {
+    error "scan_swap: found [llength $synchronizers] synchronizer flops for [llength $reset_ports] resets"
+}
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__)(e?df\w+)$} $master -> prefix base]} continue
+    if {$inst in $synchronizers} {
+        lappend plain [$inst getName]
+        continue
+    }
+    set twin [[ord::get_db] findMaster ${prefix}s$base]
+    if {$twin eq "NULL"} {
+        lappend plain [$inst getName]
+        continue
+    }
+
+    # The twin has two more pins, so the instance is made anew under its own name.
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+
+puts "Scan swap: $swapped flops swapped, [llength $plain] left plain: [lsort $plain]"

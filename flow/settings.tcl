@@ -1,0 +1,109 @@
+# ==============================================================================
+# settings.tcl
+# Layout and synthesis settings of nleq by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and platform
+# ------------------------------------------------------------------------------
+
+set design_top       nleq
+set platform_dir     $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef         $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef         $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set burst_master     sky130_sram_2kbyte_1rw1r_32x512_8
+set kernel_master    sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters     [list $burst_master $kernel_master]
+
+# Run-time views of the SRAMs, written by scripts/sram_views.py into the build folder.
+set sram_view_dir    $::env(BUILD_DIR)/views
+
+set power_net        VDD
+set ground_net       VSS
+set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master       sky130_fd_sc_hd__conb_1
+set threads          8
+
+# Cells that the layout never adds: other supplies and probes.
+set layout_dont_use  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# name               role      rc
+set corners {
+    ss_100C_1v60     slow      max
+    tt_025C_1v80     typical   nom
+    ff_n40C_1v95     fast      min
+}
+set slow_corner      ss_100C_1v60
+set fast_corner      ff_n40C_1v95
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Scan twins are put in after the floorplan, and flops with an enable pin have only
+# the slow sedfxtp twin, so synthesis uses neither.
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*  sky130_fd_sc_hd__probec_p_*  sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdf*       sky130_fd_sc_hd__sedf*       sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlx*       sky130_fd_sc_hd__dlr*        sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__einv*      sky130_fd_sc_hd__ebuf*       sky130_fd_sc_hd__dfbb*
+    sky130_fd_sc_hd__dlygate*   sky130_fd_sc_hd__dlymetal*   sky130_fd_sc_hd__clkdlybuf*
+}
+set tie_low          {sky130_fd_sc_hd__conb_1 LO}
+set tie_high         {sky130_fd_sc_hd__conb_1 HI}
+set synth_effort     medium
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site             unithd
+set target_util      0.45
+set aspect_ratio     2.0
+
+# Core margins are whole met2 and met1 pitches, so the rows stay on the track grids.
+set core_margin_x    10.12
+set core_margin_y    10.88
+set macro_channel    45.0
+set interface_strip  100.0
+set tap_distance     14
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly on sky130.
+set macro_row_pitch  6.9
+set macro_row_offset 0.8
+
+set pin_hor_layer    met3
+set pin_ver_layer    met2
+set pin_pitch_north  20.0
+set pin_pitch_west   10.0
+
+set rail_width       0.48
+set strap_width      1.6
+set strap_pitch      27.2
+set strap_offset     13.6
+
+set min_route_layer  met1
+set max_route_layer  met4
+set min_clock_layer  met3
+
+set reset_ports      {rst_n axi_rst_n}
+set scan_chains      8
+# Chain 7 takes the axi_clk registers, chains 0 to 6 the clk registers.
+set axi_chain        7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.55
+set place_seed       1
+set place_padding    1
+set repair_fanout    16
+set slew_margin      20
+set cap_margin       20

@@ -1,0 +1,313 @@
+# ==============================================================================
+# check_floorplan.tcl
+# Floorplan, pin and scan check of a placed nleq DEF
+# ==============================================================================
+
+proc fail_run {message} {
+    puts "FLOORPLAN CHECK ERROR: $message"
+    exit 1
+}
+
+if {[catch {
+    source flow/settings.tcl
+    source flow/outline.tcl
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters { read_lef $sram_view_dir/$master.lef }
+    read_def [file normalize $::env(DEF_FILE)]
+} message]} {
+    fail_run $message
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set misses 0
+
+proc result {ok name detail} {
+    global misses
+    puts [format "%-4s  %-28s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
+    if {!$ok} { incr misses }
+}
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+set core        [$block getCoreArea]
+set core_x0     [um [$core xMin]]
+set core_y0     [um [$core yMin]]
+set core_x1     [um [$core xMax]]
+set core_y1     [um [$core yMax]]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_area   [expr {$core_width * $core_height}]
+
+set macros      {}
+set macro_area  0.0
+set cell_area   0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set ratio [expr {$core_width / $core_height}]
+result [expr {abs($ratio - $aspect_ratio) < 0.01 * $aspect_ratio}] "outline ratio" \
+    [format "core %.2f x %.2f um, width over height %.3f, target %.1f" $core_width $core_height $ratio $aspect_ratio]
+
+lassign [core_outline $macro_area $target_util $aspect_ratio] plan_width plan_height
+set plan_area [expr {$plan_width * $plan_height}]
+result [expr {abs($core_area - $plan_area) < 0.01 * $plan_area}] "planned utilization" \
+    [format "core %.0f um2 against %.0f um2 from the outline estimate at %.0f%%" $core_area $plan_area [expr {100 * $target_util}]]
+
+set utilization [expr {($macro_area + $cell_area) / $core_area}]
+result [expr {$utilization <= $target_util + 0.02}] "placed utilization" \
+    [format "%.1f%% of the core (cells, taps and macros), target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_util}]]
+
+# ------------------------------------------------------------------------------
+# Macros, channels and keep-outs
+# ------------------------------------------------------------------------------
+
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+
+set burst  [lmap inst $macros { if {[[$inst getMaster] getName] eq $burst_master} { set inst } else continue }]
+set kernel [lmap inst $macros { if {[[$inst getMaster] getName] eq $kernel_master} { set inst } else continue }]
+result [expr {[llength $burst] == 2 && [llength $kernel] == 6}] "macro count" \
+    "[llength $burst] burst banks, [llength $kernel] kernel banks"
+
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    result [expr {$x % $grid == 0 && $y % $grid == 0 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+        "macro fixed on grid" "$name at ([um $x], [um $y]) [$inst getPlacementStatus]"
+}
+
+foreach inst $burst {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set strip [expr {$core_y1 - $y1}]
+    set ok [expr {[$inst getOrient] eq "MX" && $x1 <= ($core_x0 + $core_x1) / 2.0 \
+                  && $strip >= $interface_strip && $strip < $interface_strip + $macro_row_pitch}]
+    result $ok "burst bank north-west" [format "%s %s, %.1f um under the north edge" [$inst getName] [$inst getOrient] $strip]
+}
+foreach inst $kernel {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set south [expr {$y0 - $core_y0}]
+    set east  [expr {$core_x1 - $x1}]
+    set ok [expr {[$inst getOrient] eq "MX" && (($south >= $macro_channel && $south < $macro_channel + $macro_row_pitch) \
+                                                || ($east >= $macro_channel && $east < $macro_channel + 1.0))}]
+    result $ok "kernel bank south or east" \
+        [format "%s %s, %.1f um over the south edge, %.1f um from the east edge" [$inst getName] [$inst getOrient] $south $east]
+}
+
+# Every face carries used pins, so each macro keeps a channel to the core edge and to
+# every other macro, under soft blockages.
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend soft [box_um [$blockage getBBox]] }
+}
+proc covered {rect boxes} {
+    lassign $rect x0 y0 x1 y1
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x0 + 0.001 && $by0 <= $y0 + 0.001 && $bx1 >= $x1 - 0.001 && $by1 >= $y1 - 0.001} { return 1 }
+    }
+    return 0
+}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set c $macro_channel
+    set inside [expr {$x0 - $c >= $core_x0 - 0.001 && $y0 - $c >= $core_y0 - 0.001 \
+                      && $x1 + $c <= $core_x1 + 0.001 && $y1 + $c <= $core_y1 + 0.001}]
+    set clear 1
+    foreach other $macros {
+        if {$other eq $inst} continue
+        lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 + $c - 0.001 && $ox1 > $x0 - $c + 0.001 && $oy0 < $y1 + $c - 0.001 && $oy1 > $y0 - $c + 0.001} {
+            set clear 0
+        }
+    }
+    set bands [list [list $x0 $y1 $x1 [expr {min($y1 + $c, $core_y1)}]] [list $x0 [expr {max($y0 - $c, $core_y0)}] $x1 $y0] \
+                    [list [expr {max($x0 - $c, $core_x0)}] $y0 $x0 $y1] [list $x1 $y0 [expr {min($x1 + $c, $core_x1)}] $y1]]
+    set kept [expr {[llength [lmap band $bands { if {[covered $band $soft]} { set band } else continue }]] == 4}]
+    result [expr {$inside && $clear && $kept}] "macro channels" \
+        "[$inst getName]: inside core $inside, clear of macros $clear, soft blockages $kept"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc pin_place {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return [list [[$box getTechLayer] getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                         [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    return {}
+}
+
+set die [$block getDieArea]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+set sides [dict create north {} west {} south {} east {} none {}]
+set layers_ok 1
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set place [pin_place $bterm]
+    if {![llength $place]} { dict lappend sides none [$bterm getName]; continue }
+    lassign $place layer x y
+    if {$y >= $die_y1 - 1.0} { set side north } elseif {$x <= 1.0} { set side west } \
+        elseif {$y <= 1.0} { set side south } else { set side east }
+    if {($side eq "north" && $layer ne $pin_ver_layer) || ($side eq "west" && $layer ne $pin_hor_layer)} { set layers_ok 0 }
+    dict lappend sides $side [list $x $y [$bterm getName]]
+}
+
+result [expr {![llength [dict get $sides none]]}] "pins placed" "[llength [dict get $sides none]] unplaced"
+result [expr {![llength [dict get $sides south]] && ![llength [dict get $sides east]]}] "no south or east pins" \
+    "[llength [dict get $sides south]] south, [llength [dict get $sides east]] east"
+result $layers_ok "pin layers" "north on $pin_ver_layer, west on $pin_hor_layer"
+
+proc bits {name width} {
+    if {$width == 1} { return [list $name] }
+    set names {}
+    for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} { lappend names "$name\[$bit\]" }
+    return $names
+}
+proc pairs {a b width} {
+    set names {}
+    foreach x [bits $a $width] y [bits $b $width] { lappend names $x $y }
+    return $names
+}
+set expected [concat [pairs in_i in_q 10] [bits in_term 7] in_sob in_eob in_valid in_ready \
+                     [pairs out_i out_q 12] [bits out_term 7] out_sob out_eob out_valid out_ready]
+set found [lmap pin [lsort -real -index 0 [dict get $sides north]] { lindex $pin 2 }]
+set first_wrong [lsearch -exact [lmap a $expected b $found { expr {$a eq $b} }] 0]
+result [expr {$found eq $expected}] "north pin order" \
+    [expr {$found eq $expected ? "[llength $found] pins in order" : "first difference at position $first_wrong: [lindex $found $first_wrong] where [lindex $expected $first_wrong] belongs"}]
+
+set west [lmap pin [dict get $sides west] { lindex $pin 2 }]
+set west_wrong [lmap name $west { if {[regexp {^(s_axi_\w+|clk|axi_clk|rst_n|axi_rst_n|test_mode|scan_en|scan_in|scan_out)(\[\d+\])?$} $name]} continue { set name } }]
+result [expr {![llength $west_wrong]}] "west pins" "[llength $west] pins, misplaced: $west_wrong"
+
+set middle [expr {($core_y0 + $core_y1) / 2.0}]
+set clock_y [lindex [lsearch -inline -index 2 [dict get $sides west] clk] 1]
+result [expr {$clock_y ne "" && abs($clock_y - $middle) < 0.1 * $core_height}] "clock at west middle" \
+    "clk at y $clock_y, middle $middle"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver NULL
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The scan inputs a net reaches through buffers, as instances or the scan_out port.
+proc scan_loads {net} {
+    set loads {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} { lappend loads [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$pin eq "SCD"} {
+                lappend loads $inst
+            }
+        }
+    }
+    return $loads
+}
+
+set scanned {}
+set chains_ok 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [scan_loads [$bterm getNet]]
+    set flops {}
+    set domains {}
+    set end ""
+    while {[llength $loads] == 1 && ![string match "scan_out*" [lindex $loads 0]] && [llength $flops] < 100000} {
+        set inst [lindex $loads 0]
+        lappend flops $inst
+        set domain [clock_port [$inst findITerm CLK]]
+        if {$domain ni $domains} { lappend domains $domain }
+        set loads [scan_loads [[$inst findITerm Q] getNet]]
+    }
+    if {[llength $loads] == 1} { set end [lindex $loads 0] }
+    set last [expr {[llength $flops] ? [[[lindex $flops end] getMaster] getName] : ""}]
+    set ok [expr {$end eq "scan_out\[$chain\]" && [llength $domains] == 1 && [string match "*__s*df*" $last]}]
+    if {$ok} { incr chains_ok }
+    result $ok "scan chain $chain" "[llength $flops] flops, clock $domains, ends at [expr {$end eq {} ? {no single load} : $end}]"
+    lappend scanned {*}$flops
+}
+result [expr {$chains_ok == $scan_chains}] "scan chain count" "$chains_ok of $scan_chains chains complete"
+
+set plain {}
+set scan_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__se?df} $master]} { incr scan_count } elseif {[regexp {__e?df} $master]} { lappend plain [$inst getName] }
+}
+result [expr {$scan_count == [llength $scanned]}] "every scan flop chained" "$scan_count scan flops, [llength $scanned] in chains"
+result [expr {[llength $plain] == 2 * [llength $reset_ports]}] "only synchronizers plain" "[llength $plain] plain flops: $plain"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+result [expr {$min_route_layer eq "met1" && $max_route_layer eq "met4"}] "signal routing layers" \
+    "$min_route_layer to $max_route_layer"
+set top_level [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
+    }
+}
+result [expr {![llength $high]}] "no signal wire above met4" "[llength $high] nets"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$misses} {
+    puts "FLOORPLAN CHECK FAILED: $misses misses"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
+exit 0
