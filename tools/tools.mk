@@ -15,7 +15,7 @@ SYNTH := TMPDIR=/tmp gatesyn tools/synth.tcl
 # ------------------------------------------------------------------------------
 
 # $(PNR) STAGE.tcl, a script of OpenROAD commands run from the project's root
-PNR := laypnr -exit
+PNR := PNR_SETTINGS=tools/pnr_settings.tcl laypnr -exit
 
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
@@ -23,6 +23,9 @@ PNR := laypnr -exit
 
 # $(SIM) -f FILES --top BENCH --seed N
 SIM := poppy sim
+
+# $(GATE_SIM) -f FILES --top BENCH --seed N, a netlist on the kit's functional cell models
+GATE_SIM := poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0
 
 # $(LEC) --config JOB, run in the job's own folder
 LEC := eqcheck
@@ -35,3 +38,18 @@ tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version 2>&1 | head -1; done
 
 .PHONY: tool-versions
+
+# ------------------------------------------------------------------------------
+# Equivalence reference and job
+# ------------------------------------------------------------------------------
+
+# $(call LEC_REFERENCE,TOP,LIBERTY..,REMOVED_PORTS..,OUT_FILE,SOURCES..) writes the
+# RTL as a flat reference, OUT_FILE.boxes beside it and the findings in OUT_FILE.findings
+LEC_REFERENCE = TMPDIR=/tmp gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
+                --findings $(4).findings -o $(4) $(5)
+
+# Template of the job file for scripts/equiv_job.py
+LEC_TEMPLATE := tools/equiv_job.yaml
+
+# $(LEC_JOB) JOB, run in the job's real folder with every input in a folder below it
+LEC_JOB := TMPDIR=/tmp $(LEC) --config
