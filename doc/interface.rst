@@ -88,7 +88,8 @@ s_axi_rresp             out    2      OKAY (0) or SLVERR (2)
 The slave handles one access at a time. Write address and write data may
 arrive in either order or together; the response follows once both have been
 taken. When the slave is idle and a read address and a complete write are
-both offered in one cycle, the write is served first. A new access is taken
+both offered in one cycle, the write is served first. A read offered while
+only the address or only the data of a write has arrived is served first. A new access is taken
 only after the previous response has been accepted.
 
 2. Registers
@@ -113,7 +114,8 @@ Offset   Name         Type  Reset      Fields
 0x0024   RADIUS32A    RW    0          [11:0] R1, [27:16] R2 of 32APSK
 0x0028   RADIUS32B    RW    0          [11:0] R3 of 32APSK
 0x0030   STATUS       RO    0x2        [0] core in reset (1 while rst_n is
-                                       asserted inside the block), [1] idle:
+                                       asserted inside the block, when STATUS
+                                       reads 0x3), [1] idle:
                                        no symbol stored, in the loop or in
                                        the output FIFO, and no set held
 0x0034   BURSTS       RO    0          [15:0] bursts sent (out_eob
@@ -149,8 +151,12 @@ is held                                 updates since the load
 Register write to ADAPT, PILOT_*,       Applies to bursts set up after the
 RADIUS* during traffic                  write; a burst already set up keeps
                                         its copy to its last update
-Window access while the core reset is   SLVERR, no effect on the SRAM
-asserted, or pending when it asserts
+Window access while the core reset is   SLVERR, no effect on the SRAM. A
+asserted, or pending when it asserts    write pending when it asserts ends
+                                        either with OKAY and the write
+                                        applied, or with SLVERR and no
+                                        effect. Unused window words answer
+                                        SLVERR too
 Window write pending when axi_rst_n     Applied completely or not at all
 asserts                                 (free); no response
 Register access while the core reset    Completes normally; STATUS, BURSTS

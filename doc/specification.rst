@@ -78,7 +78,11 @@ A slot is issued when one of the following holds:
 
 The loop is never advanced for a burst whose last symbol has not issued and
 whose next symbol is missing, so a burst that stalls on its input or on
-output credit resumes with the same adaptation history.
+output credit resumes with the same adaptation history. A flush slot is
+issued only when every symbol in the loop belongs to a burst whose last
+symbol has issued. While the loop holds, the symbols already issued stay in
+it (at most two ahead of the output stage), so their outputs leave only when
+the loop moves again.
 
 2.3 Throughput
 --------------
@@ -147,7 +151,11 @@ Symbol with no burst open          Accepted and dropped (the 513th symbol of
                                    ``early_starts``
 Open burst with no end tag         Its last stored symbol is held until its
                                    end is known (another symbol, the next
-                                   ``in_sob``, or the 512th symbol)
+                                   ``in_sob``, or the 512th symbol). The
+                                   symbols issued before it stay in the
+                                   loop, so with L stored symbols,
+                                   max(L - 3, 0) leave until the burst
+                                   continues
 Both banks full                    ``in_ready`` stays low until a bank is
                                    free
 =================================  =========================================
@@ -322,17 +330,24 @@ is spare.
 =====  =====================================================================
 Cycle  Stage
 =====  =====================================================================
-c0     Regressor register: linear and cubic terms
-c1     Products of v and r, partial products reduced to carry-save
-c2     Products completed, first adder-tree levels
-c3     Adder tree complete, acc(n), rounding constant folded into the tree
-c4     y gain, round and saturate, y to the output stage; P in carry-save;
-       sector comparisons for every ring
-c5     P resolved and compared with T1SQ and T2SQ; ring and sector chosen
-c6     Decision from the slicer table or the pilot reference; e, clamp,
-       quantize
-c7     Update added into the coefficient register
+c0     Regressor register: the new sample x(n) and the delay lines of samples
+       and base terms, which shift once per slot
+c1     s(n) and q(n) of the new sample; coefficients copied for the symbol
+       (the last edge before the update of symbol n-3 is written); operands
+       of the first half of the products registered
+c2     First half of the complex products summed into the accumulator with
+       the rounding constant; base terms A(n) to D(n) formed
+c3     Second half of the products added: acc(n) complete
+c4     y gain, round and saturate, y to the output stage; sector comparisons
+       for every ring on y as it is formed
+c5     P and the ring; the error of every candidate decision (and of the
+       pilot reference) clamped and quantized in parallel, one selected
+c6     Updates of the first half of the coefficients formed and held
+c7     Updates of the second half formed; all K written into the set
 =====  =====================================================================
+
+The kernel array holds ceil(K/2) complex multipliers, used for half of the
+terms in each cycle of a slot.
 
 5. Coefficient Sets and Kernel Banks
 ====================================
@@ -457,7 +472,9 @@ Event                                   Effect
                                         write-back, output FIFO emptied,
                                         status counters cleared.
                                         ``in_ready`` and ``out_valid`` low.
-                                        Symbols in flight are lost
+                                        Symbols in flight are lost, and so
+                                        is a symbol transferred on the edge
+                                        at which the reset acts
 ``axi_rst_n`` low (AXI4-Lite reset)     Configuration registers to reset
                                         values, AXI4-Lite handshakes idle.
                                         Bursts already set up are not
