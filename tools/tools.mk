@@ -53,3 +53,9 @@ LEC_TEMPLATE := tools/equiv_job.yaml
 
 # $(LEC_JOB) JOB, run in the job's real folder with every input in a folder below it
 LEC_JOB := TMPDIR=/tmp $(LEC) --config
+
+# Exit status of a run that found a difference, where only 0 passes
+LEC_DIFFERENT := 1
+
+# $(LEC_SUMMARY) RUN_LOG prints the verdict, the differences and what stayed open
+LEC_SUMMARY := sed -n -E '/Verdict|Found difference|suspect|without partner|not decided/ s/^([^ ]+ ){4}//p'
