@@ -1,11 +1,13 @@
 # ==============================================================================
 # flow.mk
-# Synthesis, floorplan and placement stages of nleq
+# Stages of the nleq layout flow, from synthesis to GDS
 # ==============================================================================
 
 FLOW_DIR      ?= $(BUILD)/nleq
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/nleq_func.sdc
+SHIFT_SDC     := constraints/nleq_shift.sdc
+SHIFT_PERIOD  := 40.0000
 FAST_PERIOD   := 12.1212
 
 export BUILD_DIR := $(abspath $(FLOW_DIR))
@@ -19,14 +21,28 @@ PLACED_DB     := $(FLOW_DIR)/3_place.odb
 PLACED_DEF    := $(FLOW_DIR)/3_place.def
 PLACED_IMAGE  := $(FLOW_DIR)/3_place.png
 PLACED_FAST   := $(FLOW_DIR)/reports/place_$(FAST_PERIOD).rpt
+CTS_DB        := $(FLOW_DIR)/4_cts.odb
+CTS_SHIFT     := $(FLOW_DIR)/reports/cts_shift_$(SHIFT_PERIOD).rpt
+ROUTED_DB     := $(FLOW_DIR)/5_route.odb
+ROUTED_SHIFT  := $(FLOW_DIR)/reports/route_shift_$(SHIFT_PERIOD).rpt
+FINAL_DIR     := $(FLOW_DIR)/final
+FINAL_DEF     := $(FINAL_DIR)/nleq.def
+FINAL_GDS     := $(FINAL_DIR)/nleq.gds
+FINAL_IMAGE   := $(FINAL_DIR)/nleq.png
+FINAL_SHIFT   := $(FLOW_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt
+FINAL_FAST    := $(FLOW_DIR)/reports/final_$(FAST_PERIOD).rpt
 
 FLOORPLAN_CHECK := DEF_FILE=$(PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan place cts route final layout check-floorplan check-floorplan-cases FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACED_DB) $(PLACED_IMAGE) $(PLACED_FAST)
+cts:       $(CTS_DB) $(CTS_SHIFT)
+route:     $(ROUTED_DB) $(ROUTED_SHIFT)
+final:     $(FINAL_DEF) $(FINAL_GDS) $(FINAL_IMAGE) $(FINAL_SHIFT) $(FINAL_FAST)
+layout:    place cts route final
 
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
@@ -68,6 +84,7 @@ $(VIEWS): $(STAMPS)/views.hash
 	python3 scripts/sram_views.py --kit $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros --out $(@D) \
 	    sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 	python3 scripts/wire_rc.py --rules $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A --out $@ \
+	    --tech-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	    ss_100C_1v60=max tt_025C_1v80=nom ff_n40C_1v95=min
 
 # ------------------------------------------------------------------------------
@@ -108,3 +125,68 @@ $(PLACED_FAST): $(STAMPS)/place.hash | $(PLACED_DB)
 $(PLACED_IMAGE): $(STAMPS)/place.hash | $(PLACED_DB)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/3_place_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Stages after the tree time the shift mode on their own parasitics.
+SHIFT_TIMING = SDC_FILE=$(SHIFT_SDC) SHIFT_PERIOD=$(SHIFT_PERIOD) PERIOD=$(SHIFT_PERIOD) CLOCK_TREE_BUILT=1 \
+               $(PNR) flow/timing.tcl
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl \
+                    flow/timing.tcl flow/views.tcl flow/settings.tcl $(SHIFT_SDC) tools/pnr_settings.tcl FORCE
+	$(call stamp)
+
+$(CTS_DB): $(STAMPS)/cts.hash | $(PLACED_DB)
+	$(call run_stage,4_cts,$(PNR) flow/cts.tcl)
+
+$(CTS_SHIFT): $(STAMPS)/cts.hash | $(CTS_DB)
+	$(call run_stage,4_cts_shift,STAGE=cts_shift STAGE_DB=4_cts.odb $(SHIFT_TIMING))
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash flow/route.tcl FORCE
+	$(call stamp)
+
+$(ROUTED_DB): $(STAMPS)/route.hash | $(CTS_DB)
+	$(call run_stage,5_route,$(PNR) flow/route.tcl)
+
+$(ROUTED_SHIFT): $(STAMPS)/route.hash | $(ROUTED_DB)
+	$(call run_stage,5_route_shift,STAGE=route_shift STAGE_DB=5_route.odb SPEF_STEM=5_route $(SHIFT_TIMING))
+
+# ------------------------------------------------------------------------------
+# Final outputs
+# ------------------------------------------------------------------------------
+
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PLATFORM     := $(FLOW_HOME)/platforms/sky130hd
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash flow/final.tcl scripts/merge_gds.py scripts/layout_image.tcl FORCE
+	$(call stamp,$(PDK_ROOT))
+
+$(FINAL_DEF): $(STAMPS)/final.hash | $(ROUTED_DB)
+	$(call run_stage,6_final,$(PNR) flow/final.tcl)
+
+$(FINAL_SHIFT): $(STAMPS)/final.hash | $(FINAL_DEF)
+	$(call run_stage,6_final_shift,STAGE=final_shift STAGE_DB=final/nleq.odb SPEF_STEM=5_route $(SHIFT_TIMING))
+
+$(FINAL_FAST): $(STAMPS)/final.hash | $(FINAL_DEF)
+	$(call run_stage,6_final_$(FAST_PERIOD),PERIOD=$(FAST_PERIOD) STAGE=final STAGE_DB=final/nleq.odb \
+	    SPEF_STEM=5_route CLOCK_TREE_BUILT=1 $(PNR) flow/timing.tcl)
+
+# Cells and macros are streamed from the kit, since the platform's copies of some
+# cells break licon.8a.
+$(FINAL_GDS): $(STAMPS)/final.hash | $(FINAL_DEF)
+	$(call run_stage,6_final_gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top nleq --out $@ \
+	    --tech $(PLATFORM)/sky130hd.lyt \
+	    --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	          $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/views/$(master).lef) \
+	    --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	          $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds))
+
+$(FINAL_IMAGE): $(STAMPS)/final.hash | $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
+	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/6_final_image.log 2>&1

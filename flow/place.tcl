@@ -20,7 +20,12 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 
 # Tie cells keep a site free on both sides, since conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The multiply-accumulate logic between the regressor and the kernel banks packs
+# to the density target and overflowed global routing there, so cells swell
+# until routing demand falls to the place_routing share of capacity.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing \
+    -density $place_density -random_seed $place_seed
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -99,6 +99,8 @@ proc output_net {inst} {
     return $net
 }
 
+set scan_out_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+
 dict for {chain flops} $chains {
     set link [port_net "scan_in\[$chain\]"]
     foreach inst $flops {
@@ -117,6 +119,16 @@ dict for {chain flops} $chains {
             odb::dbNet_destroy $old
         }
     }
-    $bterm connect $link
+    # The chain's end reaches scan_out through an AND with scan_en, so that the
+    # port is low in functional mode whatever the last flop holds.
+    set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+    lassign [[lindex $flops end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $link
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out [odb::dbNet_create $block "scan_out_$chain"]
+    [$gate findITerm X] connect $out
+    $bterm connect $out
     puts "Scan chain $chain: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }

@@ -40,6 +40,7 @@ set corners {
     ff_n40C_1v95     fast      min
 }
 set slow_corner      ss_100C_1v60
+set typical_corner   tt_025C_1v80
 set fast_corner      ff_n40C_1v95
 
 # ------------------------------------------------------------------------------
@@ -102,8 +103,57 @@ set axi_chain        7
 # ------------------------------------------------------------------------------
 
 set place_density    0.55
+set place_routing    0.70
 set place_seed       1
 set place_padding    1
 set repair_fanout    16
 set slew_margin      20
 set cap_margin       20
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+# The slew aim is at the slow corner. It keeps clock pins under the
+# specification's 150 ps at the typical corner once routed.
+set clock_max_skew     0.15
+set clock_max_slew     0.18
+set clock_cluster_size 24
+set clock_ndr          half
+
+# Setup margins cover the wires still to come. The hold margin covers the gap
+# between estimated and extracted wires at the fast corner.
+set cts_setup_margin   0.10
+set hold_margin        0.15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set rcx_rules          $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# layer  share of capacity held back from global routing
+set route_adjustments {
+    met1   0.30
+    met2   0.25
+    met3   0.10
+    met4   0.10
+}
+set route_setup_margin 0.05
+
+set diode_master       sky130_fd_sc_hd__diode_2
+set antenna_margin     30
+
+# Gate capacitance in pF, from the gate area in the kit's netlists at 8.4 fF/um2.
+# The target of 1 nF fills about a tenth of the free rows, which leaves room for
+# the buffers of later timing rounds and for diodes.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12   0.0564
+    sky130_fd_sc_hd__decap_8    0.0345
+    sky130_fd_sc_hd__decap_6    0.0235
+}
+set decap_target       1000.0
+
+set fill_masters {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

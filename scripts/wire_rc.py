@@ -37,15 +37,34 @@ def layer_rc(values, metal):
     return resistance, 2.0 * (coupling + fringe)
 
 
+# Cut resistance in ohms of each via layer of a technology LEF.
+def cut_resistances(path):
+    found = {}
+    layer = None
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) == 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+        elif layer and len(words) >= 2 and words[0] == "TYPE" and words[1] != "CUT":
+            layer = None
+        elif layer and len(words) >= 2 and words[0] == "RESISTANCE":
+            found[layer] = float(words[1])
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write set_layer_rc and set_wire_rc lines for each corner.")
     parser.add_argument("--rules", required=True, help="rules path without the .RC.calibre ending")
     parser.add_argument("--out", required=True)
     parser.add_argument("--signal", default="met2 met3")
     parser.add_argument("--clock", default="met3 met4")
+    parser.add_argument("--tech-lef", help="technology LEF whose cut resistances the vias take")
     parser.add_argument("corners", nargs="+", help="CORNER=RC pairs, such as ss_100C_1v60=max")
     args = parser.parse_args()
 
+    vias = cut_resistances(args.tech_lef) if args.tech_lef else {}
     lines = []
     for pair in args.corners:
         corner, rc = pair.split("=")
@@ -57,6 +76,8 @@ def main():
             resistance, capacitance = layer_rc(values, metal)
             lines.append(f"set_layer_rc -corner {corner} -layer {layer:5} "
                          f"-resistance {resistance:.6e} -capacitance {capacitance:.6e}")
+        for via, ohms in vias.items():
+            lines.append(f"set_layer_rc -corner {corner} -via {via:5} -resistance {ohms / 1000.0:.6e}")
         lines.append(f"set_wire_rc -corner {corner} -signal -layers {{{args.signal}}}")
         lines.append(f"set_wire_rc -corner {corner} -clock  -layers {{{args.clock}}}")
         lines.append("")

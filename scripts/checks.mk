@@ -1,0 +1,58 @@
+# ==============================================================================
+# checks.mk
+# Scan shift and reset X checks of nleq
+# ==============================================================================
+
+CHECKS_DIR    := $(BUILD)/checks
+CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS   := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v
+RTL_MODELS    := tb/macros/sky130_fd_sc_hd__sdlclkp_4.v $(SRAM_MODELS)
+GATE_MODELS   := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+
+.PHONY: check-scan check-scan-cases check-reset check-reset-rtl check-reset-gates check-reset-cases
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# By default the netlist is written from the placed database. A netlist that the
+# flow wrote, such as the final one, can be given as SCAN_NETLIST instead.
+SCAN_DB       ?= $(PLACED_DB)
+SCAN_NETLIST  ?= $(CHECKS_DIR)/scan/nleq.v
+SCAN_CHECK     = python3 scripts/scan_shift.py --simulator '$(GATE_SIM)' --cells $(CELL_MODELS) \
+                 --models $(SRAM_MODELS) --bench tests/cases/nleq_scan_shift_tb.sv
+
+$(CHECKS_DIR)/scan/nleq.v: $(SCAN_DB)
+	@mkdir -p $(@D)
+	DB_FILE=$< VERILOG_FILE=$@ $(PNR) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -20 $(@D)/netlist.log; exit 1; }
+
+check-scan: $(SCAN_NETLIST)
+	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan/run
+
+check-scan-cases: $(SCAN_NETLIST)
+	tests/cases/scan_chain_break.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+
+# ------------------------------------------------------------------------------
+# Reset X check
+# ------------------------------------------------------------------------------
+
+# The RTL runs on the behavioral clock gate and SRAM models, the synthesized
+# netlist on the kit's cell models and the same SRAM models.
+RESET_NETLIST ?= $(NETLIST)
+RESET_CHECK    = python3 scripts/reset_xcheck.py --bench tests/cases/nleq_reset_xcheck_tb.sv
+
+check-reset: check-reset-rtl check-reset-gates
+
+check-reset-rtl:
+	$(RESET_CHECK) --simulator '$(SIM)' --label rtl --work $(CHECKS_DIR)/reset/rtl $(RTL_MODELS) $(RTL_FILES)
+
+check-reset-gates: $(RESET_NETLIST)
+	$(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates --work $(CHECKS_DIR)/reset/gates \
+	    $(GATE_MODELS) $(RESET_NETLIST)
+
+check-reset-cases: $(RESET_NETLIST)
+	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/rtl \
+	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RTL_FILES)
+	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/gates \
+	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates -- $(GATE_MODELS) $(RESET_NETLIST)
