@@ -161,8 +161,11 @@ Window write pending when axi_rst_n     Applied completely or not at all
 asserts                                 (free); no response
 Register access while the core reset    Completes normally; STATUS, BURSTS
 is asserted                             and ERRORS read their reset values
-Access in the first cycle after a       Taken normally
-reset ends
+Access in the first cycle after a       Taken normally. The core reset ends
+reset ends                              inside the block on the third clk
+                                        edge after rst_n rises, and a window
+                                        access before then ends with SLVERR
+                                        (STATUS bit 0 is still set)
 Read and write offered together         Write first
 while idle
 Two window writes to one word           Applied in the order of their
