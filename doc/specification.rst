@@ -457,9 +457,10 @@ pulse is missed by ``axi_clk``.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
 domain. Each is active low and passes a synchronizer in its own domain that
-synchronizes both edges: the internal reset asserts on the second rising edge
-of its clock after the pin falls and deasserts on the second rising edge
-after it rises. One cycle before the internal core reset asserts, every SRAM
+synchronizes both edges: the internal reset asserts on the third rising edge
+of its clock after the pin falls and deasserts on the third rising edge
+after it rises. The second flop of the synchronizer gives the early warning
+below. One cycle before the internal core reset asserts, every SRAM
 is deselected and every request between the clocks is blocked, so that no
 SRAM input changes near a write and no half-cleared request is seen. SRAM
 contents survive both resets.

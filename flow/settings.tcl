@@ -27,7 +27,10 @@ set tie_master       sky130_fd_sc_hd__conb_1
 set threads          8
 
 # Cells that the layout never adds: other supplies and probes.
-set layout_dont_use  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks npc.2 against a cell or decap that abuts its right edge, which
+# the sign-off's DRC found twice in the first routed block.
+set layout_dont_use  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+                      sky130_fd_sc_hd__and2_0}
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -55,6 +58,7 @@ set dont_use_cells {
     sky130_fd_sc_hd__dlx*       sky130_fd_sc_hd__dlr*        sky130_fd_sc_hd__dlclkp_*
     sky130_fd_sc_hd__einv*      sky130_fd_sc_hd__ebuf*       sky130_fd_sc_hd__dfbb*
     sky130_fd_sc_hd__dlygate*   sky130_fd_sc_hd__dlymetal*   sky130_fd_sc_hd__clkdlybuf*
+    sky130_fd_sc_hd__and2_0
 }
 set tie_low          {sky130_fd_sc_hd__conb_1 LO}
 set tie_high         {sky130_fd_sc_hd__conb_1 HI}

@@ -13,15 +13,17 @@ module nleq_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic stage3_n;
 
-  // Both edges are synchronized, so the flops carry no reset
+  // Both edges are synchronized, so the flops carry no reset. The early output
+  // is taken after the second flop, because the first one may be metastable.
   always_ff @(posedge clk) begin
     stage1_n <= rst_n;
     stage2_n <= stage1_n;
+    stage3_n <= stage2_n;
   end
 
-  // The early output leads the internal reset by one cycle
-  assign rst_sync_n  = test_mode ? rst_n : stage2_n;
-  assign rst_early_n = test_mode ? rst_n : stage1_n;
+  assign rst_early_n = test_mode ? rst_n : stage2_n;
+  assign rst_sync_n  = test_mode ? rst_n : stage3_n;
 
 endmodule

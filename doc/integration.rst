@@ -1,0 +1,110 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes of the nleq hard block
+.. ============================================================================
+
+==================================
+Sheepberry-NLEQ Integration Notes
+==================================
+
+1. Block
+========
+
+``nleq`` is delivered as one flat hard block in sky130 (``sky130_fd_sc_hd``)
+with eight SRAM macros. The hub demodulator places two copies, one per
+carrier group. Each copy needs its own clocks, resets and AXI4-Lite port.
+Two revisions are delivered: the 79.5 MHz base database and the 82.5 MHz
+database made from it by timing ECO rounds. Both have the same outline, pins
+and power grid.
+
+2. Outline
+==========
+
+The outline is a rectangle of 2:1 width to height at 45% utilization, where
+utilization counts standard cells with taps, and macros, over the core. The
+core is derived from what is placed, as follows.
+
+=================================  ==============  ===========================
+Item                               Value           Source
+=================================  ==============  ===========================
+Burst banks (2 x 683.1 x 416.5)    569,029 um2     SRAM LEF
+Kernel banks (6 x 479.8 x 397.5)   1,144,323 um2   SRAM LEF
+Synthesized cells                  340,000 um2     First synthesis at
+                                                   ``CUBIC_TERMS`` = 6
+Scan flops                         x 1.10          Mux-D twins of every flop
+Clock and repair buffers           x 1.08          Allowance
+Taps                               1.6% of the     Tap pitch of 14 um
+                                   free core
+=================================  ==============  ===========================
+
+The core area A solves (0.984 x macros + cells x 1.10 x 1.08) / (0.45 - 0.016)
+= A, which gives 4.815 mm2, so the core is 3,103.2 x 1,550.4 um and the die,
+with margins of whole track pitches, is 3,123.4 x 1,572.2 um. The settings
+are in ``flow/outline.tcl``.
+
+3. Floorplan
+============
+
+The floorplan follows the data flow from the north-west to the north-east.
+
+- The two burst banks stand at the north-west under the input pins, mirrored
+  so that port 0 faces north into an interface strip of 100 um.
+- The kernel banks stand along the south edge with port 0 facing the core.
+  A row of six needs 3,194 um with 45 um gaps and ends, more than the core's
+  width, so five form the row and the sixth stands at the east edge above it.
+- The kernel array and the LMS unit fill the middle. The slicer and output
+  stage are drawn towards the output pins at the north-east.
+- Every macro face carries used pins (port 0, or the tied inputs of port 1),
+  so each face has a channel of 45 um under a soft placement blockage.
+
+4. Pins
+=======
+
+The channel spine runs along the north edge. Both wide buses sit there with
+I and Q bits interleaved MSB first from the west, on met2 at a 20 um pitch:
+``in_i[9]``, ``in_q[9]``, ... ``in_q[0]``, ``in_term[6:0]``, ``in_sob``,
+``in_eob``, ``in_valid``, ``in_ready``, then at the east end ``out_i[11]``,
+``out_q[11]``, ... ``out_q[0]``, ``out_term[6:0]``, ``out_sob``, ``out_eob``,
+``out_valid``, ``out_ready``. The AXI4-Lite port, the clocks and resets (at
+the middle) and the test ports are on the west edge on met3. South and east
+carry no pins.
+
+5. Clocks and Resets
+====================
+
+``axi_clk`` must be ``clk`` divided by 2 from the same source, with rising
+edges aligned at the block's pins within 100 ps. This tolerance is part of
+the constraints as inter-clock uncertainty. The block has no asynchronous
+clock crossings. Each reset must be held low for at least 8 ``clk`` cycles,
+and may be asserted and released at any time. In scan modes ``test_mode``
+must be 1, so that the resets bypass their synchronizers.
+
+6. Timing Budgets
+=================
+
+The block uses the budgets below at its ports. They are fractions of the
+period, so they scale with the 82.5 MHz revision.
+
+============  ===============================  ========================
+Ports         Outside the block                Clock
+============  ===============================  ========================
+in_*          40% of the period, both ways     clk
+out_*         45% of the period, both ways     clk
+s_axi_*       50% of the period, both ways     axi_clk
+Others        50% of the period                their clock
+============  ===============================  ========================
+
+Every port is registered inside the block. Ports are driven by a
+``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF in the block's
+constraints.
+
+7. Power
+========
+
+The block's grid has met1 rails, met4 vertical straps and met5 horizontal
+straps at a 27.2 um pitch. The met5 straps are the chip's grid layer and
+carry the block's supply pins (``VDD``, ``VSS``). Each SRAM's met4 ring is
+strapped from met5. Signals use met1 to met4 only. Static IR drop is held to
+3% of the supply on each rail inside the block, with 6 mW taken for each
+SRAM, since the SRAM views have no power data. The chip's own drop to the
+block's pins comes on top of that figure.
