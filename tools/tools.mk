@@ -59,3 +59,12 @@ LEC_DIFFERENT := 1
 
 # $(LEC_SUMMARY) RUN_LOG prints the verdict, the differences and what stayed open
 LEC_SUMMARY := sed -n -E '/Verdict|Found difference|suspect|without partner|not decided/ s/^([^ ]+ ){4}//p'
+
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# Hold repair in an ECO round pads only the ends that miss its margin. Without
+# this the router also pads ends that meet it, against crosstalk that no limit
+# asks for, and the round touches a hundred nets more.
+ECO_HOLD_OPTIONS := -hold_missed_only
