@@ -30,16 +30,18 @@ proc flops_on {net} {
     return $flops
 }
 
-# Both stages of each synchronizer stay plain flops and out of the chains.
+# Every stage of each synchronizer stays a plain flop and out of the chains.
+set sync_stages 3
 set synchronizers {}
 foreach port $reset_ports {
-    foreach first [flops_on [[$block findBTerm $port] getNet]] {
-        lappend synchronizers $first
-        set q [[$first findITerm Q] getNet]
-        if {$q ne "NULL"} { lappend synchronizers {*}[flops_on $q] }
+    set stage [flops_on [[$block findBTerm $port] getNet]]
+    for {set depth 0} {$depth < $sync_stages && [llength $stage] == 1} {incr depth} {
+        lappend synchronizers {*}$stage
+        set q [[[lindex $stage 0] findITerm Q] getNet]
+        set stage [expr {$q eq "NULL" ? {} : [flops_on $q]}]
     }
 }
-if {[llength $synchronizers] != 2 * [llength $reset_ports]} {
+if {[llength $synchronizers] != $sync_stages * [llength $reset_ports]} {
     error "scan_swap: found [llength $synchronizers] synchronizer flops for [llength $reset_ports] resets"
 }
 

@@ -22,6 +22,7 @@ TOKEN = re.compile(r"""
 
 BUFFER   = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+AND_GATE = re.compile(r"__and2_\d+$")
 SCAN     = re.compile(r"__se?df\w+_\d+$")
 PLAIN    = re.compile(r"__e?df\w+_\d+$")
 
@@ -251,7 +252,8 @@ class Tracer:
         step = -1 if msb >= lsb else 1
         return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
 
-    # SCD pins and scan_out ports that nets reach through buffers and inverters.
+    # SCD pins and scan_out ports that nets reach through buffers, inverters and
+    # the scan_out gates.
     def sinks(self, starts):
         found = []
         stack = list(starts)
@@ -273,6 +275,14 @@ class Tracer:
                     out = self.netlist.net(instance, "Y")
                     if out is not None:
                         stack.append((out, not invert))
+                elif pin in ("A", "B") and AND_GATE.search(cell):
+                    # The gate that holds scan_out low in functional mode passes the
+                    # chain while scan_en is high.
+                    other = self.netlist.net(instance, "B" if pin == "A" else "A")
+                    source, inverted = self.source(other) if other is not None else (None, True)
+                    out = self.netlist.net(instance, "X")
+                    if source == self.netlist.root("scan_en") and not inverted and out is not None:
+                        stack.append((out, invert))
                 elif pin == "SCD" and SCAN.search(cell):
                     found.append(("flop", instance, invert))
         return found
