@@ -1,0 +1,131 @@
+.. ============================================================================
+.. eco.rst
+.. Timing ECO rounds of the 82.5 MHz revision
+.. ============================================================================
+
+=====================================
+82.5 MHz Revision: Timing ECO Rounds
+=====================================
+
+1. Start
+========
+
+The 82.5 MHz revision is made on the routed 79.5 MHz database by the rounds
+of ``make eco``, each a run of ``eco/round.tcl`` on the round before it. The
+rounds used the base that the flow built with the three-flop reset
+synchronizers (``build/nleq/final/nleq.def`` with a SHA-256 beginning
+``d41c0e63``), copied into ``build/nleq_eco/base/``. Timed by the flow at
+12.1212 ns, that base already met setup by 0.019 ns, so round 1 only widens
+the margin.
+
+The first base, from before the synchronizer change, missed 12.1212 ns by
+0.064 ns (TNS -0.315 ns). All of its failing ends were accumulator bits of
+the kernel array, reached from ``u_kernel_array.bank_coefs`` or
+``u_regressor.product_terms`` through the full-adder tree.
+
+.. code-block:: text
+
+   u_kernel_array.acc_im[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   14.535   14.599   -0.064 (VIOLATED)
+
+2. Method
+=========
+
+A round reads the start database with its extracted parasitics at every
+corner and repairs setup at ss_100C_1v60 by upsizing and swaps of like pins
+alone, with a 0.05 ns margin. Hold is repaired at every corner, but only at
+ends under 0.05 ns. A resized cell must keep its origin, so every cell that
+abuts its right neighbour is held before the repair, and a resize that finds
+no room in place is taken back and the cell held in the next pass. No cell
+of the start therefore moves, and the clock tree is not touched. Wires of the
+changed nets are destroyed, and the router finishes them incrementally.
+Antennas are checked after detailed routing, and fill goes back last.
+
+3. Rounds
+=========
+
+One round was needed. The figures below are the flow's own, from the start's
+parasitics and from the round's own extraction (setup at ss_100C_1v60 and
+hold at every corner, all at 12.1212 ns).
+
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+Round    When    WNS (ns)    TNS (ns)    Hold ss      Hold tt      Hold ff      Changed
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+1        before  +0.019      0           +0.511 ns    +0.219 ns    +0.107 ns    n/a
+1        after   +0.054      0           +0.511 ns    +0.219 ns    +0.107 ns    7
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+
+The seven changed instances are resizes (``_36108_``, ``_39094_``,
+``rebuffer11354``, ``rebuffer43823``, ``remap21668``, ``remap28719``,
+``remap37380``). No instance was added, moved or removed, and the 18 nets on
+the resized cells were routed again with no router marker, antenna violation
+or wiring fault. The shift mode at 40 ns kept 11.64 ns of setup slack.
+
+4. Trials on the First Base
+===========================
+
+The method was found on the first base, and each trial below is given by its
+change count against that base.
+
+========================================================  ============  =========  ============
+Trial                                                     Setup (ns)    Changed    Largest move
+========================================================  ============  =========  ============
+Repair on global-route estimates (-0.259 there)           -0.199 est.   2,416      38.5 um
+Repair on extraction, cells free to move                  -0.141        187        37.8 um
+Far moves taken back, buffering allowed                   -0.020        1,147      16.8 um
+Upsizing and swaps only, hold padded by the router        +0.035        200        9.0 um
+========================================================  ============  =========  ============
+
+Global-route estimates read 0.2 ns worse than extraction, and the repair
+resized 2,263 cells against them, so repair now starts from the extracted
+parasitics. A nand2_8 on the worst path found no room, was legalized 37.8 um
+away, and the path ended 0.141 ns short after routing. Buffering added 206
+buffers and 612 resizes for 9 ps of estimated slack. The last trial closed,
+but 15 of its resized cells had moved by up to 9 um, and the sign-off check
+of a frozen placement refused them. Its 142 hold buffers went to ends that
+already met 0.05 ns, so hold repair now pads only the ends that miss it.
+
+The present round was never run on the first base, which was rebuilt before
+the round was ready. On the present base it was therefore also run at
+shorter periods to see how far it reaches. At 12.0 ns (start -0.099 ns) it
+closed with 40 resizes at +0.017 ns, and at 11.9 ns (start -0.196 ns) it
+stopped at -0.076 ns with 43.
+
+5. Sign-off
+===========
+
+``signoff run signoff/nleq_eco.toml --only
+slack,electrical,clocks,routing,antenna,frozen,equiv`` passed every check it
+ran on round 1. Its slacks at 12.1212 ns are listed below.
+
+==============  ================  ===============
+Corner          Setup func (ns)   Hold func (ns)
+==============  ================  ===============
+ss_100C_1v60    +0.295            +0.478
+tt_025C_1v80    +3.708            +0.192
+ff_n40C_1v95    +4.641            +0.093
+==============  ================  ===============
+
+Sign-off reads setup 0.24 ns better than the flow does at the slow corner,
+and hold 0.014 ns worse at the fast one. Its frozen check counted 7 resized
+cells, none added, moved or removed, and 19 nets routed again. The check
+lines were:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+
+6. Not Checked
+==============
+
+DRC, LVS, power, IR drop, gate-level simulation and the remaining sign-off
+checks were not run on the revision. Equivalence was proved once, on the
+final netlist against the synthesized one, which covers the single round.
+There is no locked limits file for ``nleq_eco``, so the lock check will fail
+until one is locked. The figures of paths through the SRAMs rest on their
+typical-only views and are estimates.

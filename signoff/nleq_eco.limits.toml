@@ -1,0 +1,93 @@
+# ==============================================================================
+# nleq_eco.limits.toml
+# Block limits of the 82.5 MHz revision
+# ==============================================================================
+
+kind = "block"
+kit = "sky130hd"
+cells = 76000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 12.1212
+uncertainty_ns = [0.05, 0.3637]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 24.2424
+uncertainty_ns = [0.05, 0.7273]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_cycles_per_symbol_x100"
+max = 200
