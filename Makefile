@@ -52,7 +52,7 @@ sim:
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 ci-flow: place
 

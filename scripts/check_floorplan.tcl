@@ -239,7 +239,10 @@ proc scan_loads {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|clkbuf)_\d+$} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match "scan_out_gate_*" [$inst getName]] && [regexp {__and2_\d+$} $master]} {
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {$pin eq "SCD"} {
                 lappend loads $inst
@@ -280,7 +283,7 @@ foreach inst [$block getInsts] {
     if {[regexp {__se?df} $master]} { incr scan_count } elseif {[regexp {__e?df} $master]} { lappend plain [$inst getName] }
 }
 result [expr {$scan_count == [llength $scanned]}] "every scan flop chained" "$scan_count scan flops, [llength $scanned] in chains"
-result [expr {[llength $plain] == 2 * [llength $reset_ports]}] "only synchronizers plain" "[llength $plain] plain flops: $plain"
+result [expr {[llength $plain] == 3 * [llength $reset_ports]}] "only synchronizers plain" "[llength $plain] plain flops: $plain"
 
 # ------------------------------------------------------------------------------
 # Routing layers

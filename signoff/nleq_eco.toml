@@ -5,7 +5,7 @@
 
 include = "signoff/nleq_eco.limits.toml"
 name    = "nleq_eco"
-design  = "design.json"
+design  = "designs/nleq_eco.json"
 
 # The ECO keeps the netlist that synthesis gave the base.
 [files]
