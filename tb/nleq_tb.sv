@@ -19,6 +19,7 @@ module nleq_tb;
   logic   axi_clk;
   logic   rst_n;
   logic   axi_rst_n;
+  logic   test_mode;
   longint cycle;
   longint watchdog_cycles;
 
@@ -61,7 +62,7 @@ module nleq_tb;
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
@@ -198,6 +199,7 @@ module nleq_tb;
     out_ready          = 1'b0;
     rst_n              = 1'b0;
     axi_rst_n          = 1'b0;
+    test_mode          = 1'b0;
     scan_in            = '0;
     s_axi_awvalid      = 1'b0;
     s_axi_awaddr       = '0;
@@ -1296,6 +1298,66 @@ module nleq_tb;
     wait_idle();
   endtask
 
+  // Cycles from a reset pin edge to the first sample of that side's ready
+  // at its reset level and back, with nothing offered on either link
+  task automatic reset_edges(bit axi_side, output int fall_cycles, output int rise_cycles);
+    logic ready;
+    wait_idle();
+    if (axi_side) axi_reset();
+    else core_reset();
+    fall_cycles = -1;
+    rise_cycles = -1;
+    for (int i = 0; i < 40; i++) begin
+      ready = axi_side ? s_axi_arready : in_ready;
+      if (fall_cycles < 0 && ready === 1'b0)
+        fall_cycles = int'(cycle - (axi_side ? axi_reset_fall : core_reset_fall));
+      if ((axi_side ? axi_rst_n : rst_n) && ready === 1'b1) begin
+        rise_cycles = int'(cycle - (axi_side ? axi_reset_rise : core_reset_rise));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_resets_done();
+  endtask
+
+  // With test_mode high and scan_en low, each reset reaches its flops
+  // straight from the pin. Readies are low on the first sample after the
+  // fall, and return one synchronizer (three edges of the own clock) sooner.
+  task automatic check_reset_bypass();
+    int core_fall [2];
+    int core_rise [2];
+    int axi_fall [2];
+    int axi_rise [2];
+    bit [31:0] value;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      wait_cycles(4);
+      reset_edges(1'b0, core_fall[mode], core_rise[mode]);
+      reset_edges(1'b1, axi_fall[mode], axi_rise[mode]);
+      if (mode == 1) begin
+        write_word(ADDR_PILOT_LEN, 32'd12);
+        expect_register(ADDR_PILOT_LEN, 32'd12);
+        read_word(window_address(21, 0), value);
+      end
+    end
+    test_mode = 1'b0;
+    wait_cycles(4);
+    $display("reset edges, functional: core %0d/%0d, AXI4-Lite %0d/%0d; bypass: core %0d/%0d, AXI4-Lite %0d/%0d",
+             core_fall[0], core_rise[0], axi_fall[0], axi_rise[0],
+             core_fall[1], core_rise[1], axi_fall[1], axi_rise[1]);
+
+    if (core_fall[1] != 1 || axi_fall[1] != 1)
+      bench_fail($sformatf("test_mode: readies low %0d (in_ready) and %0d (s_axi_arready) cycles after the reset pin falls",
+                           core_fall[1], axi_fall[1]));
+    if (core_rise[0] < 0 || core_rise[1] != core_rise[0] - 3)
+      bench_fail($sformatf("test_mode: in_ready returns %0d cycles after rst_n rises, %0d without",
+                           core_rise[1], core_rise[0]));
+    if (axi_rise[0] < 0 || axi_rise[1] != axi_rise[0] - 6)
+      bench_fail($sformatf("test_mode: s_axi_arready returns %0d cycles after axi_rst_n rises, %0d without",
+                           axi_rise[1], axi_rise[0]));
+  endtask
+
   task automatic test_resets();
     int terminals [$] = '{10, 11, 12, 13, 20, 21};
     int offsets [$]   = '{3, 17, 40, 75, 110, 150};
@@ -1379,6 +1441,9 @@ module nleq_tb;
     configure(0, 8, random_pattern());
     wait_idle();
     check_terminal(10);
+
+    check_reset_bypass();
+    configure(0, 8, random_pattern());
 
     // Both resets in mid-traffic
     burst = queue_burst(12, 120);
