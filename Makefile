@@ -16,7 +16,7 @@ include scripts/checks.mk
 include scripts/equiv.mk
 -include eco/eco.mk
 
-.PHONY: help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-run own-checks
+.PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-run own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -77,3 +77,13 @@ signoff-run: layout
 signoff: layout
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_DIR)/nleq.v
 	signoff run $(CONFIG)
+
+# ------------------------------------------------------------------------------
+# Documentation
+# ------------------------------------------------------------------------------
+
+# The README's picture of the routed block, at 3.5 um a pixel
+doc-image: $(FINAL_DEF)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
+	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1

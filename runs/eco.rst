@@ -12,11 +12,10 @@
 
 The 82.5 MHz revision is made on the routed 79.5 MHz database by the rounds
 of ``make eco``, each a run of ``eco/round.tcl`` on the round before it. The
-rounds used the base that the flow built with the three-flop reset
-synchronizers (``build/nleq/final/nleq.def`` with a SHA-256 beginning
-``d41c0e63``), copied into ``build/nleq_eco/base/``. Timed by the flow at
-12.1212 ns, that base already met setup by 0.019 ns, so round 1 only widens
-the margin.
+rounds below used the base built at commit c453bfc with the three-flop reset
+synchronizers kept out of the scan chains (``build/nleq/final/nleq.def``,
+SHA-256 beginning ``55bfea9d``), copied into ``build/nleq_eco/base/``. Timed
+by the flow at 12.1212 ns, that base missed setup by 0.001 ns.
 
 The first base, from before the synchronizer change, missed 12.1212 ns by
 0.064 ns (TNS -0.315 ns). All of its failing ends were accumulator bits of
@@ -43,22 +42,33 @@ Antennas are checked after detailed routing, and fill goes back last.
 3. Rounds
 =========
 
-One round was needed. The figures below are the flow's own, from the start's
-parasitics and from the round's own extraction (setup at ss_100C_1v60 and
-hold at every corner, all at 12.1212 ns).
+One round was needed. The figures below are the flow's own, from the base's
+extracted parasitics and from the round's own extraction (setup at
+ss_100C_1v60 and hold at every corner, all at 12.1212 ns).
 
 =======  ======  ==========  ==========  ===========  ===========  ===========  =======
 Round    When    WNS (ns)    TNS (ns)    Hold ss      Hold tt      Hold ff      Changed
 =======  ======  ==========  ==========  ===========  ===========  ===========  =======
-1        before  +0.019      0           +0.511 ns    +0.219 ns    +0.107 ns    n/a
-1        after   +0.054      0           +0.511 ns    +0.219 ns    +0.107 ns    7
+1        before  -0.001      -0.001      +0.400 ns    +0.193 ns    +0.099 ns    n/a
+1        after   +0.049      0           +0.400 ns    +0.193 ns    +0.099 ns    8
 =======  ======  ==========  ==========  ===========  ===========  ===========  =======
 
-The seven changed instances are resizes (``_36108_``, ``_39094_``,
-``rebuffer11354``, ``rebuffer43823``, ``remap21668``, ``remap28719``,
-``remap37380``). No instance was added, moved or removed, and the 18 nets on
-the resized cells were routed again with no router marker, antenna violation
-or wiring fault. The shift mode at 40 ns kept 11.64 ns of setup slack.
+The eight changed instances are resizes (``_35351_``, ``_39093_``,
+``_39881_``, ``_46658_``, ``_63374_``, ``rebuffer22672``, ``rebuffer44315``,
+``remap30329``). One further resize found no room in place and was taken
+back. No instance was added, moved or removed, and the 28 touched nets were
+routed again with no router marker, antenna violation or wiring fault. The
+shift mode at 40 ns kept 11.59 ns of setup slack.
+
+.. code-block:: text
+
+   Cells added 0, resized 8, moved 0; wires destroyed on 28 of 28 touched nets
+   Instances changed: 8 in this round, 0 before it, limit 1500
+   round end, extracted   setup    0.049 ns  tns    0.000 ns  hold fast   0.099 ns
+
+An earlier base (commit 33859ba, the synchronizer's third stage still
+scanned) met 12.1212 ns by 0.019 ns before any change, and round 1 resized
+seven cells there for +0.054 ns.
 
 4. Trials on the First Base
 ===========================

@@ -17,4 +17,5 @@ set hidden {Nets/Power Nets/Ground Layers/met5 Layers/via4}
 set options {}
 foreach control $hidden { lappend options -display_option [list $control false] }
 
-save_image -resolution 1.5 {*}$options [file normalize $::env(IMAGE_FILE)]
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 1.5}]
+save_image -resolution $resolution {*}$options [file normalize $::env(IMAGE_FILE)]
