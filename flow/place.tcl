@@ -52,6 +52,26 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every instance, macros included, must sit on a supply net,
+# and each supply net must be one connected grid.
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+if {[llength $unconnected]} {
+    error "place: [llength $unconnected] unconnected supply pins, first [lrange $unconnected 0 4]"
+}
+foreach net [list $power_net $ground_net] {
+    if {![check_power_grid -net $net]} { error "place: the grid of $net is not connected" }
+}
+
+# ------------------------------------------------------------------------------
 # Reports and outputs
 # ------------------------------------------------------------------------------
 

@@ -103,39 +103,18 @@ stopped at -0.076 ns with 43.
 5. Sign-off
 ===========
 
-``signoff run signoff/nleq_eco.toml --only
-slack,electrical,clocks,routing,antenna,frozen,equiv`` passed every check it
-ran on round 1. Its slacks at 12.1212 ns are listed below.
+``signoff run signoff/nleq_eco.toml --record`` gave SIGNOFF PASS on round 1
+(30 checks passed). The main figures are listed below; the check lines are
+in ``runs/signoff/nleq_eco.txt``.
 
-==============  ================  ===============
-Corner          Setup func (ns)   Hold func (ns)
-==============  ================  ===============
-ss_100C_1v60    +0.295            +0.478
-tt_025C_1v80    +3.708            +0.192
-ff_n40C_1v95    +4.641            +0.093
-==============  ================  ===============
+==========================  ==========================
+Figure                      Value
+==========================  ==========================
+Setup slack at 12.1212 ns   +0.125 ns (ss_100C_1v60)
+Hold slack                  +0.094 ns (ff_n40C_1v95)
+Frozen                      6 of 6 items passed
+Power on workload           120.8 mW
+==========================  ==========================
 
-Sign-off reads setup 0.24 ns better than the flow does at the slow corner,
-and hold 0.014 ns worse at the fast one. Its frozen check counted 7 resized
-cells, none added, moved or removed, and 19 nets routed again. The check
-lines were:
-
-.. code-block:: text
-
-   PASS  equiv        6 of 6 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        45 of 45 items passed
-   PASS  frozen       6 of 6 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  routing      5 of 5 items passed
-
-6. Not Checked
-==============
-
-DRC, LVS, power, IR drop, gate-level simulation and the remaining sign-off
-checks were not run on the revision. Equivalence was proved once, on the
-final netlist against the synthesized one, which covers the single round.
-There is no locked limits file for ``nleq_eco``, so the lock check will fail
-until one is locked. The figures of paths through the SRAMs rest on their
-typical-only views and are estimates.
+Sign-off reads setup about 0.08 ns better than the flow does at the slow
+corner. The SRAM paths rest on their typical views with a 10% derate.

@@ -24,4 +24,10 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 3    place-lanes         placement    -0.504      -8.22     n/a       n/a       n/a         45.0%  place.rst
 4    route-overflow      global rt.   n/a         n/a       n/a       986       n/a         n/a    route.rst
 5    route-first         final        +0.439      0         +0.086    0         0           52%    route.rst
+6    signoff-first       sign-off     +0.545      0         +0.067    0         2 (DRC)     n/a    signoff.rst
+7    signoff-base        sign-off     +0.551      0         +0.094    0         0           46.5%  signoff.rst
+8    eco-round1          sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  eco.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
+
+[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 8 are the sign-off
+command's figures, with its own extraction.

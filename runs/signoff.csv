@@ -13,3 +13,17 @@ nleq,setup_slack_ns,0.550822
 nleq,synth_cells,36361
 nleq,timed_endpoints,19318
 nleq,wire_length_um,3.29154e+06
+nleq_eco,bench_cycles_per_symbol_x100,200
+nleq_eco,cell_area_um2,474236
+nleq_eco,core_area_um2,4.81114e+06
+nleq_eco,die_area_um2,4.91048e+06
+nleq_eco,excepted_endpoints,1382
+nleq_eco,exceptions,12
+nleq_eco,hold_slack_ns,0.094115
+nleq_eco,max_delays_ns,76.3636
+nleq_eco,period_ns,12.1212
+nleq_eco,power_mw,120.819
+nleq_eco,setup_slack_ns,0.12486
+nleq_eco,synth_cells,36361
+nleq_eco,timed_endpoints,19318
+nleq_eco,wire_length_um,3.2915e+06
