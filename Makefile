@@ -71,12 +71,18 @@ ci-floorplan: place
 
 own-checks: check-floorplan check-scan check-reset
 
+ECO_CONFIG := signoff/nleq_eco.toml
+
 signoff-run: layout
 	signoff run $(CONFIG)
 
+# Both revisions: the base, then the ECO rounds on it, each with its own checks
 signoff: layout
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_DIR)/nleq.v
+	$(MAKE) eco
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	signoff run $(CONFIG)
+	signoff run $(ECO_CONFIG)
 
 # ------------------------------------------------------------------------------
 # Documentation
@@ -87,3 +93,31 @@ doc-image: $(FINAL_DEF)
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# $(call handoff,OUT,BUILD_DIR,DB,SPEF_STEM,PERIOD): GDS, LEF, Liberty, netlist,
+# SPEF and SDC of one revision
+define handoff
+	@mkdir -p $(1)
+	cp $(2)/$(dir $(3))nleq.gds $(2)/$(dir $(3))nleq.v $(1)/
+	cp $(FUNC_SDC) $(1)/nleq_func.sdc
+	cp $(SHIFT_SDC) $(1)/nleq_shift.sdc
+	echo "PERIOD $(5)" > $(1)/period.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; \
+	  BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_CORNER=$$corner PERIOD=$(5) \
+	    SDC_FILE=$(FUNC_SDC) HANDOFF_DB=$(3) SPEF_STEM=$(4) $(PNR) flow/handoff.tcl > $(1)/$$corner.log 2>&1 \
+	    || { tail -20 $(1)/$$corner.log; exit 1; }; \
+	  rm $(1)/nleq_$${corner}_no_drivers.sdc; \
+	done
+endef
+
+.PHONY: handoff
+handoff: layout eco
+	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final/nleq.odb,5_route,12.5786)
+	$(call handoff,$(BUILD)/handoff/eco,$(BUILD)/nleq_eco,round1/nleq.odb,round1/nleq,12.1212)

@@ -537,8 +537,18 @@ Corners                     Setup at ss_100C_1v60 with 5% OCV, hold at ss
 The reference model (``model/``) implements sections 3 to 5 at burst level.
 The testbench checks every output and every written-back set against it.
 
-12. Size
-========
+12. Size and RTL Freeze
+=======================
 
-See the README and the run records for the cell count at each value of
-``CUBIC_TERMS``.
+``CUBIC_TERMS`` is 6. The whole block synthesized to 31,874 cells at 4,
+36,937 at 6 and 41,275 at 8, so 6 lands nearest the planned 38,000 cells
+(run records, sizing).
+
+The RTL is frozen at commit 33859ba. The outline that 45% utilization gives
+at freeze is a die of 3,123.40 x 1,572.16 um (4,910,484.5 um2) around a core
+of 3,103.16 x 1,550.40 um, as the sign-off's placement check measured it on
+the base layout. Later RTL changes need a reason from a report, a review or
+a failing test.
+
+The block is hardened flat, so there is no timing across a hierarchy to
+check. Its own timing is the whole timing of the block.

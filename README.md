@@ -51,7 +51,8 @@ the RTL and the synthesized netlist, and equivalence of the placed netlist
 with the RTL.
 
 The RTL is frozen at commit 33859ba, with the outline above (die area
-4,910,484.5 um2, measured by the sign-off placement check). The block is
+4,910,484.5 um2, measured by the sign-off placement check of run 7 in
+`runs/runs.rst`). The block is
 flat, so there is no timing across a hierarchy to run.
 
 Open items and known weaknesses:
@@ -101,7 +102,9 @@ Tools are named and their versions given in `tools/README.rst`.
 | `scripts/` | Own checks and helpers (views, pictures, floorplan check) |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
-| `runs/` | Table of runs and run records |
+| `runs/` | Table of runs, run records and sign-off check lines |
+| `eco/` | Timing ECO rounds of the 82.5 MHz revision |
+| `designs/` | Design description of the 82.5 MHz revision |
 | `tests/cases/` | Inputs of the project's own checks |
 
 ## Building and checking
@@ -117,4 +120,6 @@ which is the project's sign-off.
 | `make sim` | Testbench runs on the RTL |
 | `make place` | Synthesis, floorplan and placement |
 | `make layout` | Through routing, GDS and the sign-off DEF |
-| `make signoff` | Full rebuild from a clean checkout and sign-off |
+| `make eco` | Timing ECO rounds of the 82.5 MHz revision on the routed base |
+| `make handoff` | Hand-off views of both revisions in `build/handoff/` (GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make signoff` | Full rebuild from a clean checkout, ECO included, own checks and sign-off of both revisions |
