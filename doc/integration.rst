@@ -108,3 +108,24 @@ strapped from met5. Signals use met1 to met4 only. Static IR drop is held to
 3% of the supply on each rail inside the block, with 6 mW taken for each
 SRAM, since the SRAM views have no power data. The chip's own drop to the
 block's pins comes on top of that figure.
+
+8. Clock Latency and Views
+==========================
+
+The block's clock trees are built inside it. The mean arrival at the
+registers, as the sign-off measured it on the base, is listed below. The
+integrator balances the chip's clock against these figures.
+
+============  ============  ============  ============
+Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+============  ============  ============  ============
+clk           3.16 ns       1.76 ns       1.17 ns
+axi_clk       1.07 ns       0.62 ns       0.42 ns
+============  ============  ============  ============
+
+``make handoff`` writes, for each revision, the GDS, an abstract LEF, a
+Liberty timing model for each corner, the netlist, the SPEF of each corner
+and the constraints. Each Liberty model is written in a session of its own
+corner, from the constraints without their port drivers, so that the top
+adds its own drivers once. The SRAMs are taken at 6 mW each in the power
+and IR figures, since their views carry no power data.
