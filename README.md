@@ -13,11 +13,13 @@ tags at one symbol every two core cycles.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result. Base figures come from `signoff run signoff/nleq.toml --record` on
-the layout built at commit c453bfc, and the 82.5 MHz figures from
+result. Base figures come from `signoff run signoff/nleq.toml --record` at
+commit e9cce10 (the layout is byte-identical to the one first signed off at
+commit c453bfc), and the 82.5 MHz figures from
 `signoff run signoff/nleq_eco.toml --record` on ECO round 1 of that base
 (`make eco`, recorded in `runs/eco.rst`). Both gave SIGNOFF PASS; their
-check lines are in `runs/signoff/`.
+check lines are in `runs/signoff/`. Later commits change documents, the
+hand-off target and `make signoff` only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -71,7 +73,7 @@ Open items and known weaknesses:
 - Utilization is 45.1% after placement and 46.5% in the final layout, because
   the clock tree and repair took more than the 8% allowance of the outline.
 - Hold slack at ff_n40C_1v95 is +0.094 ns, under the 0.15 ns margin that the
-  flow aims for; laypnr's hold repair pads only ends that miss it.
+  flow aims for; the router's hold repair pads only ends that miss it.
 - Six mutants of the sign-off's draw survive. Five change no output in any
   reachable state (always-open capture and table clock gates, slot-phase
   gates whose enable is redundant, a test-mode early reset that no access can
@@ -99,7 +101,7 @@ Tools are named and their versions given in `tools/README.rst`.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Layout stages (floorplan, placement, clock tree, routing, final) |
 | `tools/` | Tool command lines, synthesis script and tool versions |
-| `scripts/` | Own checks and helpers (views, pictures, floorplan check) |
+| `scripts/` | Own checks and utilities (views, pictures, floorplan check) |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
