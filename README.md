@@ -8,7 +8,7 @@ cubic complex taps adapted by a sign-power LMS on pilots and decisions, keeps
 one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
 tags at one symbol every two core cycles.
 
-![Placed layout](doc/images/nleq_layout.png)
+![Routed layout of the base, drawn by `make doc-image`](doc/images/nleq_layout.png)
 
 ## Targets and results
 
@@ -45,7 +45,8 @@ PASS on the 79.5 MHz base (29 checks passed; frozen, rebuilt, levels and
 faults not applicable), and `signoff run signoff/nleq_eco.toml` gave SIGNOFF
 PASS on the 82.5 MHz revision (30 checks passed, frozen among them: 8
 resized instances of the 1,500 allowed, none added or moved, clock tree,
-macros, pins, outline and grid unchanged). The project's own checks pass on the same layout: the floorplan
+macros, pins, outline and grid unchanged).
+The project's own checks pass on the same layout: the floorplan
 check (utilization, outline, channels, pin sides and order, macro
 orientation, eight chains, routing layers), the scan shift simulation
 through all eight chains of the final netlist, the four-state reset check of
