@@ -17,6 +17,9 @@ SYNTH := TMPDIR=/tmp gatesyn tools/synth.tcl
 # $(PNR) STAGE.tcl, a script of OpenROAD commands run from the project's root
 PNR := PNR_SETTINGS=tools/pnr_settings.tcl laypnr -exit
 
+# $(STA) SESSION.tcl, a timing session of OpenSTA commands with no hooks of the flow
+STA := laypnr -exit
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
