@@ -91,3 +91,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_symbol_x100"
 max = 200
+
+# The outline fixed at RTL freeze: a 2:1 rectangle at 45% utilization,
+# die 3,123.40 x 1,572.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4910485

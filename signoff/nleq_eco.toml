@@ -89,3 +89,6 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 [frozen]
 start = "build/nleq_eco/base/nleq.def"
 keep  = ["clock_tree", "placement", "pins", "pin_order", "outline", "logic"]
+# Signals stop at met4, so met5 and its vias carry only the power grid. The rails
+# and straps below are compared by scripts/compare_grid.py.
+layers = ["met5", "via4"]
