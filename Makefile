@@ -99,25 +99,45 @@ doc-image: $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+BASE_PERIOD     := 12.5786
+COMMIT           = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+TREE_STATE       = $(shell test -z "$$(git status --porcelain 2>/dev/null)" && echo clean || echo "with uncommitted changes")
 
-# $(call handoff,OUT,BUILD_DIR,DB,SPEF_STEM,PERIOD): GDS, LEF, Liberty, netlist,
-# SPEF and SDC of one revision
+# $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE): every
+# view of one revision, its stand-alone constraints checked against the flow's timing
 define handoff
+	@rm -rf $(1) $(1)_check
 	@mkdir -p $(1)
-	cp $(2)/$(dir $(3))nleq.gds $(2)/$(dir $(3))nleq.v $(1)/
-	cp $(FUNC_SDC) $(1)/nleq_func.sdc
-	cp $(SHIFT_SDC) $(1)/nleq_shift.sdc
-	echo "PERIOD $(5)" > $(1)/period.txt
+	cp $(2)/$(3)/nleq.def $(2)/$(3)/nleq.odb $(2)/$(3)/nleq.gds $(2)/$(3)/nleq.v $(1)/
+	for mode in func shift; do \
+	  BUILD_DIR=$(abspath $(2)) HANDOFF_DB=$(3)/nleq.odb PERIOD=$(5) SHIFT_PERIOD=$(SHIFT_PERIOD) \
+	    SDC_FILE=constraints/nleq_$$mode.sdc HANDOFF_SDC=$(1)/nleq_$$mode.sdc \
+	    $(PNR) flow/handoff_sdc.tcl > $(1)_$$mode.log 2>&1 || { tail -20 $(1)_$$mode.log; exit 1; }; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; \
-	  BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_CORNER=$$corner PERIOD=$(5) \
-	    SDC_FILE=$(FUNC_SDC) HANDOFF_DB=$(3) SPEF_STEM=$(4) $(PNR) flow/handoff.tcl > $(1)/$$corner.log 2>&1 \
-	    || { tail -20 $(1)/$$corner.log; exit 1; }; \
+	  BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_CORNER=$$corner \
+	    HANDOFF_DB=$(3)/nleq.odb $(PNR) flow/handoff.tcl > $(1)_$$corner.log 2>&1 \
+	    || { tail -20 $(1)_$$corner.log; exit 1; }; \
 	  rm $(1)/nleq_$${corner}_no_drivers.sdc; \
 	done
+	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
+	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
+	{ echo "nleq hand-off views, $(8)"; \
+	  echo "commit $(COMMIT) ($(TREE_STATE))"; \
+	  echo "clk $(5) ns, axi_clk $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') ns, shift $(SHIFT_PERIOD) ns"; \
+	  echo; \
+	  cd $(1) && sha256sum *; } > $(1)_manifest.txt
+	mv $(1)_manifest.txt $(1)/manifest.txt
+	grep -E '^[0-9a-f]{64}  ' $(1)/manifest.txt | (cd $(1) && sha256sum --quiet --check)
+	cat $(1)/manifest.txt
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-cases
 handoff: layout eco
-	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final/nleq.odb,5_route,12.5786)
-	$(call handoff,$(BUILD)/handoff/eco,$(BUILD)/nleq_eco,round1/nleq.odb,round1/nleq,12.1212)
+	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final,5_route,$(BASE_PERIOD),$(FLOW_DIR)/reports/final_$(BASE_PERIOD).rpt,$(FINAL_SHIFT),79.5 MHz base)
+	$(call handoff,$(BUILD)/handoff/eco,$(ECO_DIR),$(ECO_LAST),$(ECO_LAST)/nleq,$(ECO_PERIOD),$(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt,$(ECO_REPORTS)/$(ECO_LAST)_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision from ECO $(ECO_LAST))
+
+# The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
+handoff-cases: handoff
+	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt $(ECO_PERIOD)

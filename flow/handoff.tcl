@@ -7,7 +7,6 @@ source flow/settings.tcl
 set build_dir  $::env(BUILD_DIR)
 set out_dir    $::env(HANDOFF_DIR)
 set corner     $::env(HANDOFF_CORNER)
-set PERIOD     $::env(PERIOD)
 set_thread_count $threads
 file mkdir $out_dir
 
@@ -25,10 +24,9 @@ read_db $build_dir/$::env(HANDOFF_DB)
 # Constraints without drivers
 # ------------------------------------------------------------------------------
 
-# The timing model would count the port drivers into every arc, so the hand-off
-# reads the constraints without their set_driving_cell lines.
-set ::clock_tree_built 1
-set source [open $::env(SDC_FILE)]
+# The timing model would count the port drivers into every arc, so the views are
+# written from the hand-off constraints without their set_driving_cell lines.
+set source [open $out_dir/nleq_func.sdc]
 set lines [split [read $source] "\n"]
 close $source
 set sdc_copy $out_dir/nleq_${corner}_no_drivers.sdc
@@ -38,7 +36,7 @@ foreach line $lines {
 }
 close $copy
 read_sdc $sdc_copy
-read_spef $build_dir/$::env(SPEF_STEM)_$corner.spef
+read_spef $out_dir/nleq_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Views
