@@ -16,7 +16,7 @@ include scripts/checks.mk
 include scripts/equiv.mk
 -include eco/eco.mk
 
-.PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-run own-checks
+.PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -24,6 +24,8 @@ help:
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
 	@echo "make signoff    full rebuild, sign-off and the project's own checks"
+	@echo "make handoff    hand-off views of both revisions"
+	@echo "make release-runs  both sign-off runs at the release bars, after make signoff"
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -73,16 +75,30 @@ own-checks: check-floorplan check-scan check-reset
 
 ECO_CONFIG := signoff/nleq_eco.toml
 
-signoff-run: layout
-	signoff run $(CONFIG)
+SIGNOFF_FLAGS ?=
 
-# Both revisions: the base, then the ECO rounds on it, each with its own checks
+# Both revisions: the base, then the ECO rounds on it, each with its own checks,
+# the hand-off views, and both sign-off runs side by side
 signoff: layout
 	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_DIR)/nleq.v
 	$(MAKE) eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
-	signoff run $(CONFIG)
-	signoff run $(ECO_CONFIG)
+	$(MAKE) eco-grid eco-cases
+	$(MAKE) handoff-cases
+	$(MAKE) signoff-runs
+
+signoff-runs:
+	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
+
+signoff-base:
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+
+signoff-eco:
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+# The release bars, on the build that make signoff left
+release-runs:
+	$(MAKE) signoff-runs SIGNOFF_FLAGS=--release
 
 # ------------------------------------------------------------------------------
 # Documentation

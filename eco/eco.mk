@@ -20,7 +20,7 @@ ECO_LAST       := $(lastword $(ECO_ROUNDS))
 # flow's timing script and views work unchanged there.
 ECO_ENV        := BUILD_DIR=$(abspath $(ECO_DIR))
 
-.PHONY: eco eco-count eco-cases
+.PHONY: eco eco-count eco-grid eco-cases
 
 # Runs a round's step into its log and records the wall time in seconds. A failed
 # step removes its target, which a database written before the failure would
@@ -134,5 +134,13 @@ eco: $(ECO_OUTPUTS) $(ECO_FINAL)
 
 eco-count: $(ECO_REPORTS)/$(ECO_LAST)_changes.rpt
 
+# The grid is frozen through the rounds: rails, straps and vias of the last round
+# against the base.
+eco-grid: $(ECO_FINAL)
+	scripts/compare_grid.py $(ECO_BASE)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def > $(ECO_REPORTS)/grid.rpt \
+	    || { cat $(ECO_REPORTS)/grid.rpt; exit 1; }
+	@cat $(ECO_REPORTS)/grid.rpt
+
 eco-cases: $(ECO_BASE)/$(DESIGN).odb
 	tests/cases/eco_move_limit.sh $(ECO_BASE)/$(DESIGN).def
+	tests/cases/grid_strap_moved.sh $(ECO_BASE)/$(DESIGN).def
