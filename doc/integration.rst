@@ -123,9 +123,39 @@ clk           3.16 ns       1.76 ns       1.17 ns
 axi_clk       1.07 ns       0.62 ns       0.42 ns
 ============  ============  ============  ============
 
-``make handoff`` writes, for each revision, the GDS, an abstract LEF, a
-Liberty timing model for each corner, the netlist, the SPEF of each corner
-and the constraints. Each Liberty model is written in a session of its own
-corner, from the constraints without their port drivers, so that the top
-adds its own drivers once. The SRAMs are taken at 6 mW each in the power
-and IR figures, since their views carry no power data.
+``make handoff`` writes each revision's views into its own folder,
+``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
+the 82.5 MHz revision, which is taken from the last ECO round. The files are
+listed in the table below.
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``nleq.def``               Routed layout, the sign-off's input
+``nleq.odb``               Routed layout database of the layout tool
+``nleq.gds``               GDS with cells and macros merged
+``nleq.lef``               Abstract LEF (pins on met2, met3 and met5)
+``nleq.v``                 Routed netlist
+``nleq_CORNER.spef``       Parasitics of ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``nleq_CORNER.lib``        Timing model of each corner
+``nleq_func.sdc``          Functional constraints of the revision
+``nleq_shift.sdc``         Scan shift constraints
+``manifest.txt``           SHA-256 of every file and the commit they were built from
+=========================  ====================================================
+
+The two SDC files are plain SDC. They are written by ``write_sdc`` from a
+session that reads the project's constraints on the routed database, so
+periods, margins and port budgets are numbers, and each port budget names the
+register clock pin that it is measured against (``-reference_pin``). They
+source no file and read no environment variable. Read alone with the netlist
+and SPEF of their revision, they give 12.5786 and 25.1572 ns (base) or
+12.1212 and 24.2424 ns (82.5 MHz revision) and the flow's worst slack, which
+``make handoff`` checks each time it runs. The committed files in
+``constraints/`` are for the flow only, because they take the period from the
+flow's environment.
+
+Each Liberty model is written in a session of its own corner, from the
+functional constraints without their port drivers, so that the top adds its
+own drivers once. The layout database can be read only by the layout tool
+named in the tool notes, so other tools take the DEF. The SRAMs are taken at
+6 mW each in the power and IR figures, since their views carry no power data.

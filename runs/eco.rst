@@ -105,16 +105,41 @@ stopped at -0.076 ns with 43.
 
 ``signoff run signoff/nleq_eco.toml --record`` gave SIGNOFF PASS on round 1
 (30 checks passed). The main figures are listed below; the check lines are
-in ``runs/signoff/nleq_eco.txt``.
+in ``runs/signoff/nleq_eco.txt``, now those of the release run of the same
+round (``runs/release.rst``).
 
 ==========================  ==========================
 Figure                      Value
 ==========================  ==========================
 Setup slack at 12.1212 ns   +0.125 ns (ss_100C_1v60)
 Hold slack                  +0.094 ns (ff_n40C_1v95)
-Frozen                      6 of 6 items passed
+Frozen                      6 of 6 items passed (8 of 8
+                            with met5 and via4 at release)
 Power on workload           120.8 mW
 ==========================  ==========================
 
 Sign-off reads setup about 0.08 ns better than the flow does at the slow
 corner. The SRAM paths rest on their typical views with a 10% derate.
+
+6. Power Grid
+=============
+
+The ``[frozen]`` table compares met5 and via4, which carry only the grid.
+The rest of the grid is compared by ``make eco-grid``
+(``scripts/compare_grid.py``), which reads the special wiring of both
+supplies in the base and in the last round. Round 1 equals the base shape
+for shape, as the excerpt below shows.
+
+.. code-block:: text
+
+   Net      Layer or via                           Base      ECO
+   VDD      met1                                    883      883
+   VDD      met4                                    271      271
+   VDD      met5                                     57       57
+   VDD      via5_6_1740_1600_1_1_1600_1600          234      234
+   VSS      met1                                    886      886
+   VSS      met4                                    272      272
+   PASS
+
+A base copy with one met4 strap moved 10 um is refused
+(``tests/cases/grid_strap_moved.sh``).

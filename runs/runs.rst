@@ -27,7 +27,12 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 6    signoff-first       sign-off     +0.545      0         +0.067    0         2 (DRC)     n/a    signoff.rst
 7    signoff-base        sign-off     +0.551      0         +0.094    0         0           46.5%  signoff.rst
 8    eco-round1          sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  eco.rst
+9    clean-base          sign-off     +0.551      0         +0.094    0         0           46.5%  release.rst
+10   clean-eco           sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
+11   release-base        sign-off     +0.551      0         +0.094    0         0           46.5%  release.rst
+12   release-eco         sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
-[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 8 are the sign-off
-command's figures, with its own extraction.
+[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 are the sign-off
+command's figures, with its own extraction. Runs 9 to 12 were made at
+commit ddbb239 from a clean checkout, 11 and 12 at the release bars.
