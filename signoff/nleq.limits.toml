@@ -97,3 +97,10 @@ max = 200
 [[goal]]
 figure = "die_area_um2"
 max = 4910485
+
+# Workload power at 79.5 MHz, 118.2 mW at release 1.0. By the SRAM Liberty,
+# the macros' clock pins draw 27.1 mW of that on every edge, whether the port
+# is selected or not.
+[[goal]]
+figure = "power_mw"
+max = 95.0

@@ -97,3 +97,11 @@ max = 200
 [[goal]]
 figure = "die_area_um2"
 max = 4910485
+
+# Workload power of the 82.5 MHz revision. The base goal of 95.0 mW at 79.5 MHz
+# holds the macros' fixed 48 mW (8 x 6 mW) and 47.0 mW of switching power; that
+# part scales with frequency, 47.0 x 82.5 / 79.5 = 48.8 mW, so the goal is
+# 48.0 + 48.8 = 96.8 mW.
+[[goal]]
+figure = "power_mw"
+max = 96.8
