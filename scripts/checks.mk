@@ -56,3 +56,24 @@ check-reset-cases: $(RESET_NETLIST)
 	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RTL_FILES)
 	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/gates \
 	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates -- $(GATE_MODELS) $(RESET_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Power by group and module
+# ------------------------------------------------------------------------------
+
+# $(call power_breakdown,SIGNOFF_NAME) splits a sign-off run's workload power
+define power_breakdown
+	python3 scripts/power_breakdown.py --power $(BUILD)/signoff/$(1)/power/instances.tsv \
+	    --groups $(BUILD)/signoff/$(1)/power/clocks.log --netlist $(BUILD)/signoff/$(1)/layout/final.v \
+	    --macro-mw 6 --total-mw $$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+	    $(BUILD)/signoff/$(1)/report.json) > $(BUILD)/signoff/$(1)_power.txt
+	head -7 $(BUILD)/signoff/$(1)_power.txt
+endef
+
+.PHONY: power-breakdown power-breakdown-cases
+power-breakdown:
+	$(call power_breakdown,nleq)
+	$(call power_breakdown,nleq_eco)
+
+power-breakdown-cases:
+	tests/cases/power_table_row_lost.sh $(BUILD)/signoff/nleq
