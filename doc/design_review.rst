@@ -69,3 +69,51 @@ S5   A held window write loses to the next load  serious   No burst of a termina
 S6   Writing the radii during a burst changes    serious   The slicer table is computed per burst at   resets, modes
      the slicer table under running symbols              set-up and selected by burst tag
 ===  ==========================================  ========  ==========================================  ====================
+
+3. SRAM Clock Gating
+====================
+
+The change that clocks each SRAM port only in the cycles that access it
+(Specification, sections 8.1 and 8.3) was reviewed before the RTL was
+changed, by a reviewer who had no part in it, from the requirements and the
+changed clocking and memory sections. The reviewer built a one-bank model of
+the gated wrapper from the macro and clock gate models and timed it. The
+findings are listed below. P2 was also seen in the first trial layout, whose
+shift-mode clock report refused a macro without a clock at ``clk0``.
+
+===  ==========================================  ========  ==========================================  ====================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  ====================
+P1   ``clk1`` tied low leaves the setup and      minor     ``clk1`` takes port 0's gated clock, so it  Sign-off check
+     hold checks of ``csb1`` and ``addr1``               runs only in accessed cycles                constrained, both
+     without a clock. check_setup reports eight                                                      modes
+     unclocked register pins in both modes
+P2   With the macro gate's enable blocked by     minor     The enable is the select alone. In shift a  Clock report of the
+     ``scan_en``, shift has no clock at                  macro is clocked when its shifted select    shift mode; sign-off
+     ``clk0``. The read capture registers,               register holds 0                            check constrained
+     clocked in shift, then have 32
+     unconstrained D pins a bank
+P3   The plan did not say which database takes   serious   The change is a new RTL freeze with the     Both revisions
+     the change. As an ECO of the 82.5 MHz               outline unchanged. The base is rebuilt and  rebuilt and signed
+     revision it breaks the frozen clock tree            the ECO rounds are made again on it         off (release 1.1)
+     and logic; in the base alone the revision
+     keeps 120.8 mW
+P4   A capture cycle with a scanned-in select    minor     The specification says that scan test can   Documentation only
+     and ``web`` low writes the bank (a single           write any bank and that the kernel banks
+     capture edge stored a word), so scan test           must be loaded again after it
+     does not keep the coefficient sets
+===  ==========================================  ========  ==========================================  ====================
+
+The review found no fault in the gated clock itself: in its model every
+access of a kernel load, a write-back, alternating read and write slots and
+isolated reads gave exactly one gated edge, and every read matched an
+ungated copy. It found no glitch path through the latch, and no fault in
+reset deselect or start-up from unknown values. Its budgets, from a model
+without wires or tree, had margin on the gate enable, the half-cycle read and
+hold at the macro inputs. The layout figures that replace them are in the
+power record.
+
+The review could not check whether the macro tolerates its clock parked low
+while its input register still holds a select from the last access. The
+behavioural model and the Liberty view do not describe it, and the macro's
+own circuit documentation is not at hand. This stays open.

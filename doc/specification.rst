@@ -127,6 +127,8 @@ read. ``in_ready`` is low when the next symbol has no bank or no write cycle.
 
 The bank word holds ``{10'b0, eob, sob, i[9:0], q[9:0]}``; the burst header
 (terminal, length, closed flag) is kept in registers beside each bank.
+A bank's clock runs only in the cycles in which its port reads or writes
+(section 8.1).
 
 3.3 Burst limits
 ----------------
@@ -360,7 +362,9 @@ are coefficients w_0 .. w_10, and word K (11) is its control word. There are
 (N + 6) / 2 kernel banks; bank b holds words 2b and 2b+1 of every terminal at
 addresses 2t and 2t+1. A coefficient word is ``{w.im[15:0], w.re[15:0]}``.
 
-The control word is read at a burst's load and never written back.
+The control word is read at a burst's load and never written back. A
+kernel bank is accessed only at a burst's load and write-back and by window
+accesses, and its clock runs only in those cycles (section 8.1).
 
 ======  ========  ===========================================
 Bits    Field     Meaning
@@ -452,6 +456,34 @@ on the next edge of the receiving clock. A request or acknowledge is a level
 that holds until the other side answers (four-phase), so that no ``clk``
 pulse is missed by ``axi_clk``.
 
+Every SRAM port is clocked only in the cycles that access it. Each bank
+wrapper holds one clock gate (``nleq_clock_gate``, a latch-based integrated
+gate) in front of the macro's ``clk0``. Its enable is the port's select
+(``csb`` low) from the register that drives ``csb``. Its test enable is
+tied low. The latch of the gate
+follows the enable while ``clk`` is low, so the enable must settle before the
+rising edge at the gate, which sits earlier in the clock tree than the
+registers that launch it. In an accessed cycle the macro sees both edges of
+``clk``. It samples select, address, mask and data on the rising edge and
+drives read data after the falling edge. Port 1 of every macro is unused.
+Its ``csb1`` is tied high and its ``clk1`` takes port 0's gated clock, because
+a ``clk1`` tied low would leave the timing checks of ``csb1`` and ``addr1``
+without a clock.
+
+The wrapper captures read data on the rising edge after a read (half-cycle
+read), in a register that loads only in that cycle. That register has a clock
+gate of its own whose enable is the registered read flag, with ``scan_en`` as
+test enable, like every register gate.
+
+=====================  =======================  ==============================
+Clock gate             Enable                   Test enable
+=====================  =======================  ==============================
+Macro port 0           ``~csb``                 Tied low
+Macro port 1           Port 0's gated clock     Port 0's
+Read capture           Read one cycle earlier   ``scan_en``
+Registers elsewhere    Load condition           ``scan_en``
+=====================  =======================  ==============================
+
 8.2 Resets
 ----------
 
@@ -502,9 +534,14 @@ ends may come in the first cycle in which its port's ready is high.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clock ports carry the 25 MHz scan clock, and both
 reset synchronizers are bypassed (``test_mode`` selects the reset pin).
-``scan_en`` also drives the test enable of every clock gate. Eight scan
-chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
+``scan_en`` also drives the test enable of every register clock gate. Eight
+scan chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
 and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
+
+The macros are in no scan chain. In shift and in capture a macro is
+clocked exactly when its select register holds 0, as in function. Shifting
+and capture can therefore write any bank, and the kernel banks must be
+loaded again through the window after a scan test.
 
 9. Floorplan
 ============
