@@ -79,11 +79,11 @@ $(ECO_DIR)/$(1)/$(DESIGN).odb: $(ECO_STAMPS)/$(1).hash | $(call eco_start_db,$(2
 
 $(ECO_DIR)/$(1)/$(DESIGN).def $(ECO_DIR)/$(1)/$(DESIGN).v: $(ECO_DIR)/$(1)/$(DESIGN).odb ;
 
-$(ECO_REPORTS)/$(1)_$(ECO_PERIOD).rpt: $(ECO_STAMPS)/$(1).hash flow/timing.tcl flow/timing_report.tcl | $(ECO_DIR)/$(1)/$(DESIGN).odb
+$(ECO_REPORTS)/$(1)_$(ECO_PERIOD).rpt: $(ECO_STAMPS)/$(1).hash flow/timing.tcl flow/timing_report.tcl flow/sram_report.tcl | $(ECO_DIR)/$(1)/$(DESIGN).odb
 	$$(call eco_stage,$(1)_$(ECO_PERIOD),$(ECO_ENV) SDC_FILE=$(FUNC_SDC) PERIOD=$(ECO_PERIOD) STAGE=$(1) \
 	    STAGE_DB=$(1)/$(DESIGN).odb SPEF_STEM=$(1)/$(DESIGN) CLOCK_TREE_BUILT=1 $(PNR) flow/timing.tcl)
 
-$(ECO_REPORTS)/$(1)_shift_$(SHIFT_PERIOD).rpt: $(ECO_STAMPS)/$(1).hash flow/timing.tcl flow/timing_report.tcl \
+$(ECO_REPORTS)/$(1)_shift_$(SHIFT_PERIOD).rpt: $(ECO_STAMPS)/$(1).hash flow/timing.tcl flow/timing_report.tcl flow/sram_report.tcl \
                                                $(SHIFT_SDC) | $(ECO_DIR)/$(1)/$(DESIGN).odb
 	$$(call eco_stage,$(1)_shift,$(ECO_ENV) SDC_FILE=$(SHIFT_SDC) SHIFT_PERIOD=$(SHIFT_PERIOD) \
 	    PERIOD=$(SHIFT_PERIOD) STAGE=$(1)_shift STAGE_DB=$(1)/$(DESIGN).odb SPEF_STEM=$(1)/$(DESIGN) \

@@ -112,7 +112,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash | $(VIEWS)
 # Placement
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl \
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/sram_report.tcl \
                       flow/timing.tcl flow/views.tcl flow/settings.tcl scripts/layout_image.tcl FORCE
 	$(call stamp,$(FAST_PERIOD))
 
@@ -134,7 +134,7 @@ $(PLACED_IMAGE): $(STAMPS)/place.hash | $(PLACED_DB)
 SHIFT_TIMING = SDC_FILE=$(SHIFT_SDC) SHIFT_PERIOD=$(SHIFT_PERIOD) PERIOD=$(SHIFT_PERIOD) CLOCK_TREE_BUILT=1 \
                $(PNR) flow/timing.tcl
 
-$(STAMPS)/cts.hash: $(STAMPS)/place.hash flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl \
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl flow/sram_report.tcl \
                     flow/timing.tcl flow/views.tcl flow/settings.tcl $(SHIFT_SDC) tools/pnr_settings.tcl FORCE
 	$(call stamp)
 

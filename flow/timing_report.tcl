@@ -31,6 +31,7 @@ report report_checks -path_delay max -scenes $slow_corner -group_path_count 2 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report report_checks -path_delay min -scenes $fast_corner -group_path_count 1 -digits 3
 report report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/sram_report.tcl
 
 # The test inputs are constant under case analysis, which hides their nets from the
 # limit checks, so these run once more with the case taken off.

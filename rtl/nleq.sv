@@ -234,22 +234,24 @@ module nleq #(
   for (genvar b = 0; b < 2; b++) begin : g_burst_bank
     nleq_sram_512x32 u_bank (
 `ifdef USE_POWER_PINS
-      .vccd1 (vccd1),
-      .vssd1 (vssd1),
+      .vccd1   (vccd1),
+      .vssd1   (vssd1),
 `endif
-      .clk   (clk),
-      .csb   (burst_csb[b]),
-      .web   (burst_web[b]),
-      .wmask (4'hF),
-      .addr  (burst_addr[b]),
-      .din   (burst_din),
-      .dout  (burst_dout[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb     (burst_csb[b]),
+      .web     (burst_web[b]),
+      .wmask   (4'hF),
+      .addr    (burst_addr[b]),
+      .din     (burst_din),
+      .dout    (burst_dout[b])
     );
   end
 
   nleq_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_i        (head_i),
     .head_q        (head_q),
@@ -296,6 +298,7 @@ module nleq #(
     .clk             (clk),
     .rst_n           (rst_core_n),
     .rst_early_n     (rst_core_early_n),
+    .scan_en         (scan_en),
     .bank_used       (bank_used),
     .bank_term       (bank_term),
     .burst_done      (burst_done),
@@ -345,16 +348,17 @@ module nleq #(
   for (genvar b = 0; b < BANKS; b++) begin : g_kernel_bank
     nleq_sram_256x32 u_bank (
 `ifdef USE_POWER_PINS
-      .vccd1 (vccd1),
-      .vssd1 (vssd1),
+      .vccd1   (vccd1),
+      .vssd1   (vssd1),
 `endif
-      .clk   (clk),
-      .csb   (kernel_csb[b]),
-      .web   (kernel_web),
-      .wmask (kernel_wmask),
-      .addr  (kernel_addr),
-      .din   (kernel_din[b]),
-      .dout  (kernel_dout[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb     (kernel_csb[b]),
+      .web     (kernel_web),
+      .wmask   (kernel_wmask),
+      .addr    (kernel_addr),
+      .din     (kernel_din[b]),
+      .dout    (kernel_dout[b])
     );
   end
 
@@ -365,6 +369,7 @@ module nleq #(
   nleq_output u_output (
     .clk        (clk),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .tag_push   (tag_push),
     .tag_term   (tag_term),
     .tag_sob    (tag_sob),
@@ -394,6 +399,7 @@ module nleq #(
     .axi_clk       (axi_clk),
     .rst_n         (rst_axi_n),
     .rst_early_n   (rst_axi_early_n),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -9,6 +9,7 @@ module nleq_csr #(
   input  logic         axi_clk,
   input  logic         rst_n,
   input  logic         rst_early_n,
+  input  logic         scan_en,
 
   // AXI4-Lite slave
   input  logic         s_axi_awvalid,
@@ -297,7 +298,16 @@ module nleq_csr #(
   assign register_write    = (state == STATE_IDLE) & start & access_write & ~start_window;
   assign pilot_len_limited = (write_data[6:0] > 7'd64) ? 7'd64 : write_data[6:0];
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  logic config_clk;
+
+  nleq_clock_gate u_gate_config (
+    .clk         (axi_clk),
+    .enable      (register_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt         <= 2'd0;
       pilot_len     <= 7'd0;
@@ -307,7 +317,7 @@ module nleq_csr #(
       radius32_r1   <= 12'd0;
       radius32_r2   <= 12'd0;
       radius32_r3   <= 12'd0;
-    end else if (register_write) begin
+    end else begin
       case (write_address)
         ADDR_CTRL: begin
           if (write_strobe[0])

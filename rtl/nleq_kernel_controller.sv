@@ -10,6 +10,7 @@ module nleq_kernel_controller #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   rst_early_n,
+  input  logic                   scan_en,
 
   // Bursts in the burst banks
   input  logic [1:0]             bank_used,
@@ -318,14 +319,21 @@ module nleq_kernel_controller #(
   assign copy_we  = setup_go;
   assign copy_tag = setup_tag;
 
-  always_ff @(posedge clk) begin
-    if (setup_go) begin
-      copy16_r1 <= radius16_r1;
-      copy16_r2 <= radius16_r2;
-      copy32_r1 <= radius32_r1;
-      copy32_r2 <= radius32_r2;
-      copy32_r3 <= radius32_r3;
-    end
+  logic copy_clk;
+
+  nleq_clock_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (setup_go),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy16_r1 <= radius16_r1;
+    copy16_r2 <= radius16_r2;
+    copy32_r1 <= radius32_r1;
+    copy32_r2 <= radius32_r2;
+    copy32_r3 <= radius32_r3;
   end
 
   // ==========================================================================
@@ -385,7 +393,21 @@ module nleq_kernel_controller #(
     port_web   <= next_web;
     port_wmask <= next_wmask;
     port_addr  <= next_addr;
-    port_din   <= next_din;
+  end
+
+  // Write data is loaded only for a write, since the banks read it in no
+  // other cycle.
+  logic din_clk;
+
+  nleq_clock_gate u_gate_din (
+    .clk         (clk),
+    .enable      (~next_web),
+    .test_enable (scan_en),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    port_din <= next_din;
   end
 
   assign coef_rd_tag = operation_tag;
@@ -431,9 +453,17 @@ module nleq_kernel_controller #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_done)
-      window_rdata <= window_word_data;
+  logic rdata_clk;
+
+  nleq_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (window_done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    window_rdata <= window_word_data;
   end
 
   // ==========================================================================

@@ -6,6 +6,7 @@
 module nleq_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Tags queued at issue
   input  logic        tag_push,
@@ -60,9 +61,19 @@ module nleq_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_push)
-      tag_entry[tag_write] <= {tag_term, tag_sob, tag_eob};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_tag_entry
+    logic entry_clk;
+
+    nleq_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (tag_push & (tag_write == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag_entry[entry] <= {tag_term, tag_sob, tag_eob};
+    end
   end
 
   assign tag_head = tag_entry[tag_read];
@@ -92,9 +103,19 @@ module nleq_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (y_valid)
-      fifo_entry[fifo_write] <= {y_i, y_q, tag_head};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_fifo_entry
+    logic entry_clk;
+
+    nleq_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (y_valid & (fifo_write == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_entry[entry] <= {y_i, y_q, tag_head};
+    end
   end
 
   // ==========================================================================

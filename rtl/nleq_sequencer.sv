@@ -6,6 +6,7 @@
 module nleq_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Read queue head
   input  logic         head_valid,
@@ -65,11 +66,20 @@ module nleq_sequencer (
   logic [1:0][6:0]   pilot_len_copy;
   logic [1:0][127:0] pattern_copy;
 
-  always_ff @(posedge clk) begin
-    if (copy_we) begin
-      adapt_copy[copy_tag]     <= adapt;
-      pilot_len_copy[copy_tag] <= pilot_len;
-      pattern_copy[copy_tag]   <= pilot_pattern;
+  for (genvar tag = 0; tag < 2; tag++) begin : g_copy
+    logic copy_clk;
+
+    nleq_clock_gate u_gate_copy (
+      .clk         (clk),
+      .enable      (copy_we & (copy_tag == tag[0])),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      adapt_copy[tag]     <= adapt;
+      pilot_len_copy[tag] <= pilot_len;
+      pattern_copy[tag]   <= pilot_pattern;
     end
   end
 

@@ -9,6 +9,7 @@ module nleq_sram_512x32 (
   inout  wire         vssd1,
 `endif
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
   input  logic [3:0]  wmask,
@@ -20,20 +21,34 @@ module nleq_sram_512x32 (
   logic [31:0] macro_dout;
   logic [31:0] unused_dout;
   logic        read_pending;
+  logic        macro_clk;
+  logic        capture_clk;
+
+  // Macro clock
+  // Port 0 is clocked only in the cycles that select it. The test enable
+  // stays low because the macro is in no scan chain. Port 1 is unused, and
+  // its clock follows port 0's, since a clock pin tied low would leave the
+  // timing checks of its tied inputs without a clock.
+  nleq_clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (~csb),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
 `ifdef USE_POWER_PINS
     .vccd1  (vccd1),
     .vssd1  (vssd1),
 `endif
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (csb),
     .web0   (web),
     .wmask0 (wmask),
     .addr0  (addr),
     .din0   (din),
     .dout0  (macro_dout),
-    .clk1   (clk),
+    .clk1   (macro_clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout)
@@ -46,9 +61,15 @@ module nleq_sram_512x32 (
     read_pending <= ~csb & web;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending)
-      dout <= macro_dout;
+  nleq_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    dout <= macro_dout;
   end
 
 endmodule
