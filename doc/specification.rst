@@ -581,11 +581,19 @@ The testbench checks every output and every written-back set against it.
 36,937 at 6 and 41,275 at 8, so 6 lands nearest the planned 38,000 cells
 (run records, sizing).
 
-The RTL is frozen at commit 33859ba. The outline that 45% utilization gives
-at freeze is a die of 3,123.40 x 1,572.16 um (4,910,484.5 um2) around a core
-of 3,103.16 x 1,550.40 um, as the sign-off's placement check measured it on
-the base layout. Later RTL changes need a reason from a report, a review or
-a failing test.
+Release 1.0 froze the RTL at commit 33859ba. The outline that 45%
+utilization gave at that freeze is a die of 3,123.40 x 1,572.16 um
+(4,910,484.5 um2) around a core of 3,103.16 x 1,550.40 um, as the sign-off's
+placement check measured it on the base layout. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+The RTL was changed once after that freeze, for release 1.1. The workload
+power of the release 1.0 base was 118.2 mW against a goal of 95.0 mW, and
+its breakdown (run records, power) put 27.2 mW in SRAM clock pins that were
+clocked on every edge and about 4 mW in registers that load a few times a
+burst but were clocked every cycle. Commit e7ac0fd gates these clocks
+(section 8.1) and is the RTL freeze of release 1.1. The outline, pins and
+floorplan are unchanged, and both revisions were built again from it.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
