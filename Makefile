@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/equiv.mk
 -include eco/eco.mk
+include scripts/handoff_top.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -25,6 +26,7 @@ help:
 	@echo "make ci         checks run on every landing"
 	@echo "make signoff    full rebuild, sign-off and the project's own checks"
 	@echo "make handoff    hand-off views of both revisions"
+	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
 	@echo "make release-runs  both sign-off runs at the release bars, after make signoff"
 
 # ------------------------------------------------------------------------------
@@ -84,8 +86,9 @@ signoff: layout
 	$(MAKE) eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
-	$(MAKE) handoff-cases
+	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) signoff-runs
+	$(MAKE) power-breakdown power-breakdown-cases
 
 signoff-runs:
 	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco

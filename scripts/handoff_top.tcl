@@ -1,0 +1,103 @@
+# ==============================================================================
+# handoff_top.tcl
+# Boundary slack of the block or of its timing model
+# ==============================================================================
+
+# The caller sets side (block or model), handoff_dir, corner, cell_lib, sram_libs,
+# work_dir and, for the model, top_verilog, top_name and prefixes.
+
+# ------------------------------------------------------------------------------
+# Comparison constraints
+# ------------------------------------------------------------------------------
+
+# The hand-off constraints are rewritten for one copy of the block. Port delays
+# refer to the clock at its port, because the model has no internal clock pins.
+# The reset budgets (set_max_delay) are dropped, because the model has no way to
+# carry a path exception, so resets are timed as synchronous inputs on both sides.
+# The global derates stay on both sides: the model's setup and hold arcs hold them
+# already and are not derated again, but its clock-to-output arcs hold none. The
+# SRAM derates name cells that the top does not have. Driving cells come from
+# the corner's own library, since each session reads one corner.
+proc comparison_constraints {handoff_sdc prefix side} {
+    set source [open $handoff_sdc]
+    set text [string map {"\\\n" " "} [read $source]]
+    close $source
+
+    set commands {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        set command [lindex [split $line] 0]
+        if {$command in {current_design set_max_delay}} { continue }
+        if {$command eq "set_timing_derate" && $side eq "model" && [string match "*get_lib_cells*" $line]} { continue }
+
+        regsub -all {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line {} line
+        regsub -all {\s+-library\s+\S+} $line {} line
+        regsub -all {get_ports \{([^\}]*)\}} $line "get_ports {${prefix}\\1}" line
+        regsub -all {get_clocks \{([^\}]*)\}} $line "get_clocks {${prefix}\\1}" line
+        regsub -all {\s-name\s+(\S+)} $line " -name ${prefix}\\1" line
+        if {$command eq "set_clock_uncertainty" && ![regexp {from} $line]} {
+            regsub {\s(\S+)$} $line " ${prefix}\\1" line
+        }
+        lappend commands $line
+    }
+    return $commands
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+read_liberty $cell_lib
+set handoff_sdc $handoff_dir/nleq_func.sdc
+set sdc_file $work_dir/${side}_$corner.sdc
+set sdc [open $sdc_file w]
+if {$side eq "block"} {
+    foreach sram $sram_libs { read_liberty $sram }
+    read_verilog $handoff_dir/nleq.v
+    link_design nleq
+    set prefixes [list ""]
+    puts $sdc [join [comparison_constraints $handoff_sdc "" block] "\n"]
+} else {
+    read_liberty $handoff_dir/nleq_$corner.lib
+    read_verilog $top_verilog
+    link_design $top_name
+    foreach prefix $prefixes {
+        puts $sdc [join [comparison_constraints $handoff_sdc $prefix model] "\n"]
+    }
+}
+close $sdc
+read_sdc $sdc_file
+if {$side eq "block"} {
+    read_spef $handoff_dir/nleq_$corner.spef
+}
+
+# ------------------------------------------------------------------------------
+# Slack of every port
+# ------------------------------------------------------------------------------
+
+# One line a port: side, corner, copy, port, direction, setup and hold slack in ns,
+# with "none" where no constrained path passes the port.
+proc slack_text {value} {
+    if {abs($value) > 1e20} { return none }
+    return [format "%.4f" $value]
+}
+
+set clock_ports {clk axi_clk}
+set port_count 0
+foreach prefix $prefixes {
+    set copy [expr {$prefix eq "" ? "block" : [string trimright $prefix _]}]
+    foreach port [lsort [get_ports -quiet ${prefix}*]] {
+        set name [string range [get_name $port] [string length $prefix] end]
+        if {$name in $clock_ports} { continue }
+        set direction [get_property $port direction]
+        puts [format "PORT %-5s %-12s %-5s %-16s %-6s %10s %10s" $side $corner $copy $name \
+            $direction [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
+        incr port_count
+    }
+}
+
+foreach clock [lsort [get_clocks *]] {
+    puts [format "CLOCK %-5s %-12s %-12s %10.4f" $side $corner [get_name $clock] [get_property $clock period]]
+}
+puts "DONE $side $corner $port_count ports"
