@@ -24,6 +24,35 @@ if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+
+# A repeater that placement put alone behind an input stays as that port's
+# buffer, wherever it was placed, which left port nets of up to 440 um. The
+# timing models carry such a net as a lumped pin capacitance, so each of these
+# buffers is moved to its pin and the wire goes behind it.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match $port_buffer_masters [[$inst getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $pin_x) + abs($inst_y - $pin_y) <= $port_buffer_reach * $units} continue
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved_buffers
+}
+puts "Port buffers moved to their pins: $moved_buffers"
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc $sdc_file

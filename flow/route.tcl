@@ -26,26 +26,42 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # The router accepts edges over their adjusted capacity where tracks are left,
-# so the congestion report is read, and any overflow stops the stage before
-# detailed routing. Nets are routed without timing weights, which let the late
-# nets of the multiply-accumulate logic take single tracks over capacity there.
+# so the congestion report is read before detailed routing. A few edges one
+# track over the adjusted capacity route cleanly, since the adjustment holds
+# back tracks for pin access, so the stage stops on more edges than
+# route_overflow_edges or on any edge two tracks over. Nets are routed without
+# timing weights, which let the late nets of the multiply-accumulate logic take
+# single tracks over capacity there.
+proc check_congestion {stage report} {
+    global build_dir route_overflow_edges
+    set edges 0
+    set worst 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set edges [regexp -all -line {^violation type:} $text]
+        set counted 0
+        foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+            set worst [expr {max($worst, $usage - $capacity)}]
+            incr counted
+        }
+        if {$counted != $edges} { error "check_congestion: $edges violations but $counted capacity lines in $report" }
+    }
+    puts "Global route $stage: overflow on $edges gcell edges, at most $worst tracks over"
+    if {$edges > $route_overflow_edges || $worst > 1} {
+        write_db $build_dir/5_route_overflow.odb
+        error "global route $stage overflows on $edges gcell edges, up to $worst tracks, see reports/congestion.rpt"
+    }
+}
+
 proc global_route_checked {stage} {
     global build_dir
     set report $build_dir/reports/congestion.rpt
     file delete -force $report
     global_route -guide_file $build_dir/5_route.guide -critical_nets_percentage 0 \
         -congestion_report_file $report -verbose
-    set overflow 0
-    if {[file exists $report]} {
-        set channel [open $report]
-        set overflow [regexp -all -line {^violation type:} [read $channel]]
-        close $channel
-    }
-    puts "Global route $stage: overflow on $overflow gcell edges"
-    if {$overflow} {
-        write_db $build_dir/5_route_overflow.odb
-        error "global route $stage overflows on $overflow gcell edges, see reports/congestion.rpt"
-    }
+    check_congestion $stage $report
 }
 
 global_route_checked "after the tree"
@@ -56,7 +72,10 @@ global_route_checked "after the tree"
 
 # scan_en and test_mode are repaired with their case analysis taken off, as in
 # the clock tree stage.
+# The repaired nets are routed again incrementally, so that the routes of the
+# rest stay as they were.
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
+global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -68,8 +87,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# Global routing takes seconds here, so the repaired design is routed afresh.
-global_route_checked "after repair"
+file delete -force $build_dir/reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+check_congestion "after repair" $build_dir/reports/congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas

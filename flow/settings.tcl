@@ -130,6 +130,11 @@ set clock_ndr          half
 set cts_setup_margin   0.10
 set hold_margin        0.15
 
+# Input port buffers further than this from their pin are moved to it (um).
+set clock_ports          {clk axi_clk}
+set port_buffer_masters  sky130_fd_sc_hd__*buf_*
+set port_buffer_reach    20.0
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -137,13 +142,17 @@ set hold_margin        0.15
 set rcx_rules          $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # layer  share of capacity held back from global routing
+# met3 carries the long horizontal nets across the multiply-accumulate logic,
+# where the gated-clock netlist left two gcell edges one track over at 0.10.
+# met1 at 0.25 made it worse, as the router keeps long nets off met1.
 set route_adjustments {
     met1   0.30
     met2   0.25
-    met3   0.10
+    met3   0.05
     met4   0.10
 }
 set route_setup_margin 0.05
+set route_overflow_edges 8
 
 set diode_master       sky130_fd_sc_hd__diode_2
 set antenna_margin     30

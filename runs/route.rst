@@ -43,3 +43,43 @@ passed on run 5 (setup +0.729 ns, hold +0.067 ns, clock skew 0.271 ns, clock
 slew 119 ps at tt). Decap and fill cells bring the instance count to about
 428,000, and the GDS to 127 MB. DRC, LVS, power and IR drop were not run on
 run 5.
+
+4. Release 1.1: Congestion After Repair
+=======================================
+
+The gated-clock netlist of release 1.1 routed cleanly after the tree, but the
+global route after timing repair ended with one or two gcell edges one track
+over the adjusted capacity, around (1,870 to 2,050, 760 to 790) um in the
+multiply-accumulate logic. The router stopped after six rounds, and a limit
+of 100 rounds gave the same result. The flow then stopped on any overflow, so
+detailed routing was not started.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   comment: capacity:18 usage:19 congestion:1
+   bbox = (2028.6000, 759.0000) - (2035.5000, 765.9000) on Layer -
+
+Cell utilization in a 230 x 70 um window around the edges was 27%, so the
+demand came from nets that cross the area. The route stage was run again
+from the same clock tree database with the settings below.
+
+=============================================  =================  ===================================
+Change                                         Overflow (edges)   Result
+=============================================  =================  ===================================
+met1 held back 0.25 instead of 0.30            4                  not routed
+met3 held back 0.05 instead of 0.10            0                  0 router markers, setup +0.359 ns
+Same, after the port buffer move (next build)  1                  not routed
+Also met2 held back 0.20 instead of 0.25       1                  not routed
+Placement routability target 0.65 (of 0.70)    1 after the tree   not routed
+Repaired nets routed again incrementally       5, one track each  0 router markers, setup +0.481 ns
+=============================================  =================  ===================================
+
+The hot spot moved with every change, and the edges were never more than one
+track over a capacity that holds back tracks for pin access, where the
+router reported free tracks. From release 1.1 on, met3 is held back by 0.05,
+the nets that repair touches are routed again incrementally, so that the
+clean routes of the rest stay, and the stage stops only on more than eight
+edges over the adjusted capacity or on any edge two tracks over. Detailed
+routing must still end with no router marker, which the stage and the
+sign-off both check.
