@@ -151,6 +151,48 @@ def attribute(instances):
     return modules
 
 
+def hold_crossings(instances, table, second_domain):
+    """Counts hold buffers by the domains of the registers before and after them."""
+    drivers, loads = {}, collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS or MACRO_OUTPUT.match(pin):
+                drivers[net] = name
+            else:
+                loads[net].append(name)
+    sequential = re.compile(r"__(s?dfx|s?dfr|s?dfs|sdf|edf|dl)|sky130_sram_")
+
+    def domain(name):
+        return "axi_clk" if name.split(".")[0] in second_domain else "clk"
+
+    def walk(start, forward):
+        seen, stack, found = {start}, [start], set()
+        while stack and len(seen) < 400:
+            cell, pins = instances[stack.pop()]
+            for pin, net in pins.items():
+                is_output = bool(pin in OUTPUT_PINS or MACRO_OUTPUT.match(pin))
+                if is_output != forward:
+                    continue
+                for other in (loads.get(net, []) if forward else [drivers.get(net)]):
+                    if other is None or other in seen:
+                        continue
+                    seen.add(other)
+                    if sequential.search(instances[other][0]):
+                        found.add(domain(other))
+                    else:
+                        stack.append(other)
+        return "+".join(sorted(found)) or "none"
+
+    count, power = collections.Counter(), collections.Counter()
+    for name in instances:
+        if not name.startswith("hold"):
+            continue
+        key = f"{walk(name, False)} to {walk(name, True)}"
+        count[key] += 1
+        power[key] += table.get(name, ("", 0.0))[1] * 1e3
+    return count, power
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--power", required=True, help="the sign-off's power/instances.tsv")
@@ -158,6 +200,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the netlist that the power run read")
     parser.add_argument("--macro-mw", type=float, required=True, help="fixed power added to each macro")
     parser.add_argument("--total-mw", type=float, required=True, help="the run's power_mw, to check the sum")
+    parser.add_argument("--second-domain", default="u_csr,u_axi_reset",
+                        help="modules whose registers are on axi_clk, for the hold buffer table")
     args = parser.parse_args()
 
     table = read_table(args.power)
@@ -218,6 +262,11 @@ def main():
     print(f"{'Origin by instance name':40s} {'Instances':>9s} {'mW':>8s} {'Share':>6s}")
     for origin, milliwatts in by_origin.most_common():
         print(f"{origin:40s} {count_origin[origin]:9d} {milliwatts:8.2f} {100 * milliwatts / total:5.1f}%")
+    print()
+    count, power = hold_crossings(instances, table, set(args.second_domain.split(",")))
+    print(f"{'Hold buffers, launch to capture domain':40s} {'Instances':>9s} {'uW':>8s}")
+    for key, number in count.most_common():
+        print(f"{key:40s} {number:9d} {power[key] * 1e3:8.2f}")
 
 
 if __name__ == "__main__":
