@@ -78,7 +78,7 @@ set_placement_padding -masters $tie_master -left $place_padding -right $place_pa
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 read_sdc $sdc_file
 
 estimate_parasitics -global_routing
