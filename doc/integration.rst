@@ -74,7 +74,8 @@ carry no pins.
 
 ``axi_clk`` must be ``clk`` divided by 2 from the same source, with rising
 edges aligned at the block's pins within 100 ps. This tolerance is part of
-the constraints as inter-clock uncertainty. The block has no asynchronous
+the constraints as inter-clock uncertainty. What the chip's clock tree must
+do with the block's internal latency is stated in section 8. The block has no asynchronous
 clock crossings. Each reset must be held low for at least 8 ``clk`` cycles,
 and may be asserted and released at any time. In scan modes ``test_mode``
 must be 1, so that the resets bypass their synchronizers.
@@ -112,16 +113,34 @@ block's pins comes on top of that figure.
 8. Clock Latency and Views
 ==========================
 
-The block's clock trees are built inside it. The mean arrival at the
-registers, as the sign-off measured it on the base, is listed below. The
-integrator balances the chip's clock against these figures.
+The block's clock trees are built inside it and are balanced per clock, not
+against each other. The chip must deliver ``clk`` and ``axi_clk`` to the
+block's pins with rising edges aligned within 100 ps (section 5). Every path
+between the two clocks inside the block is timed and repaired on that
+assumption, so the chip must not skew one pin against the other to make up
+for the different internal arrivals.
+
+The port budgets of section 6 count from the mean arrival of each clock at
+the block's registers, given below per corner for release 1.1 (the flow's
+final clock report of the base, which the 82.5 MHz revision keeps). The chip
+balances its own registers on each interface against the arrival of that
+interface's clock: those on ``in_*`` and ``out_*`` against ``clk``, those on
+``s_axi_*`` against ``axi_clk``. The Liberty models carry these latencies in
+their port arcs, so a chip timed with the models needs nothing more. A chip
+timed with the block's netlist and SPEF sees them directly.
 
 ============  ============  ============  ============
 Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============  ============  ============  ============
-clk           3.16 ns       1.76 ns       1.17 ns
-axi_clk       1.07 ns       0.62 ns       0.42 ns
+clk           3.56 ns       1.93 ns       1.28 ns
+axi_clk       1.64 ns       0.90 ns       0.60 ns
 ============  ============  ============  ============
+
+The Liberty models' setup and hold arcs already hold the block's 5% derate,
+but their clock-to-output arcs do not. The chip must apply its own cell
+delay derate (the block uses 5% early and late) to the model instances, as
+it does to its cells. Without it, the outputs read up to 0.30 ns better at
+ss_100C_1v60 than the block's own timing (run records, hand-off).
 
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
@@ -156,6 +175,10 @@ flow's environment.
 
 Each Liberty model is written in a session of its own corner, from the
 functional constraints without their port drivers, so that the top adds its
-own drivers once. The layout database can be read only by the layout tool
+own drivers once. ``make handoff-top`` reads the LEF and the three models of
+each revision into a top with two copies of the block and times every port
+of both copies against the block's own netlist and SPEF, within 10 ps (run
+records, hand-off). The abstract LEF obstructs the whole block on li1 and
+met1 to met5, so the chip routes no signal across it. The layout database can be read only by the layout tool
 named in the tool notes, so other tools take the DEF. The SRAMs are taken at
 6 mW each in the power and IR figures, since their views carry no power data.

@@ -11,20 +11,13 @@
 ========
 
 The 82.5 MHz revision is made on the routed 79.5 MHz database by the rounds
-of ``make eco``, each a run of ``eco/round.tcl`` on the round before it. The
-rounds below used the base built at commit c453bfc with the three-flop reset
-synchronizers kept out of the scan chains (``build/nleq/final/nleq.def``,
-SHA-256 beginning ``55bfea9d``), copied into ``build/nleq_eco/base/``. Timed
-by the flow at 12.1212 ns, that base missed setup by 0.001 ns.
-
-The first base, from before the synchronizer change, missed 12.1212 ns by
-0.064 ns (TNS -0.315 ns). All of its failing ends were accumulator bits of
-the kernel array, reached from ``u_kernel_array.bank_coefs`` or
-``u_regressor.product_terms`` through the full-adder tree.
-
-.. code-block:: text
-
-   u_kernel_array.acc_im[25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   14.535   14.599   -0.064 (VIOLATED)
+of ``make eco``, each a run of ``eco/round.tcl`` on the round before it. For
+release 1.1 the rounds were made again on the base rebuilt from the RTL
+freeze at e7ac0fd (gated SRAM and register clocks, with the routing changes
+of the route record, section 4), copied into ``build/nleq_eco/base/``. Timed
+by the flow at 12.1212 ns, that base already met setup by 0.027 ns, and the
+round added margin up to its 0.05 ns target. Section 3.2 keeps the rounds
+of release 1.0, made on the base of commit c453bfc.
 
 2. Method
 =========
@@ -41,6 +34,40 @@ Antennas are checked after detailed routing, and fill goes back last.
 
 3. Rounds
 =========
+
+3.1 Release 1.1
+---------------
+
+One round was needed on the release 1.1 base. The figures are the flow's
+own, from the base's extracted parasitics and from the round's own
+extraction, all at 12.1212 ns.
+
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+Round    When    WNS (ns)    TNS (ns)    Hold ss      Hold tt      Hold ff      Changed
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+1        before  +0.027      0           +0.446 ns    +0.192 ns    +0.091 ns    n/a
+1        after   +0.046      0           +0.446 ns    +0.192 ns    +0.091 ns    3
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+
+The three changed instances are resizes (``_51881_``, ``rebuffer2357``,
+``remap24650``). No instance was added, moved or removed, and the eight
+touched nets were routed again. The shift mode at 40 ns kept 11.32 ns of
+setup slack.
+
+.. code-block:: text
+
+   start, extracted       setup    0.027 ns  tns     0.000 ns  hold fast   0.091 ns
+   Cells added 0, resized 3, moved 0; wires destroyed on 8 of 8 touched nets
+   Instances changed: 3 in this round, 0 before it, limit 1500
+   round end, extracted   setup    0.046 ns  tns     0.000 ns  hold fast   0.091 ns
+
+Two earlier builds of the same RTL, before the routing changes of the route
+record, section 4, were taken through the same round. The first missed
+12.1212 ns by 0.085 ns (TNS -0.220 ns) and closed with two resizes at
++0.074 ns, the second met it by 0.037 ns and took one resize to +0.050 ns.
+
+3.2 Release 1.0
+---------------
 
 One round was needed. The figures below are the flow's own, from the base's
 extracted parasitics and from the round's own extraction (setup at

@@ -65,10 +65,67 @@ Each folder's ``manifest.txt`` names commit ddbb239 (clean) and lists the
 SHA-256 of its 13 views. The base DEF is the one signed off before
 (SHA-256 beginning ``55bfea9d``).
 
-4. Not Checked
+4. Read-back at a Top
+=====================
+
+``make handoff-top`` (``scripts/handoff_top.sh``) reads each revision's
+views into a small top, ``nleq_pair``, that carries two copies of the block
+side by side, as the hub chip does. The technology and cell LEFs are read
+ahead of ``nleq.lef``. The check fails unless the macro has the block's
+size, every one of the 198 signal port bits of the netlist has a LEF pin on
+a routing layer at the outline, both supplies have pins, the obstructions
+cover met1 to met4, and both copies are placed without overlap and with
+every pin connected.
+
+Each corner's Liberty model is then timed at the top and compared port by
+port with the block's own netlist and SPEF of the same corner. Both sides
+use the hand-off SDC with the same clocks, uncertainties, port delays,
+drivers (the corner's own ``buf_4``), loads and derates. Port delays are
+taken from the clock at its port, because the model has no internal clock
+pin for ``-reference_pin``. The reset budgets are left out on both sides,
+since the model turns the resets into plain setup arcs. The check fails when
+any port of either copy differs by more than 10 ps in setup or hold, when a
+port is timed on one side only, or when a view, corner or report line is
+missing.
+
+On the release 1.0 views the largest difference of one port was 4.5 ps. On
+the first release 1.1 build, four ``s_axi_wdata`` bits differed by up to
+18.7 ps at ss_100C_1v60 and were refused. Their nets ran up to 440 um from
+the pin to a lone buffer that placement had put in front of the port, and
+the model carries such a net as a lumped pin capacitance (66 to 73 fF). The
+clock tree stage now moves each such buffer to its pin (14 of them), and the
+largest difference fell to 5.5 ps. The worst groups of the release 1.1
+views are given below, at ss_100C_1v60 (ns, top minus block).
+
+========  ===============  =====  ========  ========  ==========  =============
+Revision  Group            Check  Block     Top       Difference  Largest port
+========  ===============  =====  ========  ========  ==========  =============
+Base      ``in_*`` in      setup  6.3522    6.3531    +0.0009     0.0011
+Base      ``out_*`` out    setup  -0.0626   -0.0665   -0.0039     0.0055
+Base      ``s_axi_*`` in   setup  10.8501   10.8506   +0.0005     0.0011
+Base      ``s_axi_*`` out  setup  7.9538    7.9514    -0.0024     0.0037
+82.5 MHz  ``out_*`` out    setup  -0.3008   -0.3047   -0.0039     0.0055
+82.5 MHz  ``s_axi_*`` in   hold   -1.0534   -1.0545   -0.0011     0.0013
+========  ===============  =====  ========  ========  ==========  =============
+
+The negative slacks come from taking port delays from the clock at its port.
+The block's budgets count from the mean arrival at its registers (3.56 ns of
+``clk`` at ss_100C_1v60), which the integration notes, section 8, ask the
+chip to balance against. Both copies gave the same slack on every port. A
+LEF without the pin ``in_i[9]`` is refused
+(``tests/cases/handoff_top_pin_missing.sh``).
+
+The read-back also showed what the chip must supply. The model's
+clock-to-output arcs carry no derate while its setup and hold arcs do, so
+the chip must derate the model instances as it derates its cells. The reset
+budgets and the shift mode have no model, and the abstract obstructs met5
+as well as met1 to met4, although only the supply straps lie there.
+
+5. Not Checked
 ==============
 
-The Liberty models and the abstract LEF were not read back into a top-level
-session here, and the hand-off files were read only by the layout tool's
-timing engine. The shift constraints of both revisions are the same file,
-since shift has the same period and reference registers in both.
+No router has connected the top to the block's pins, and the met5 supply
+connection at a top was not drawn. The hand-off SDC and models were read only
+by the layout tool's timing engine. The shift constraints of both revisions
+are the same file, since shift has the same period and reference registers
+in both.

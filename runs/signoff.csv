@@ -1,29 +1,29 @@
 name,figure,value
 nleq,bench_cycles_per_symbol_x100,200
-nleq,cell_area_um2,474211
+nleq,cell_area_um2,457309
 nleq,core_area_um2,4.81114e+06
 nleq,die_area_um2,4.91048e+06
-nleq,excepted_endpoints,1382
+nleq,excepted_endpoints,1006
 nleq,exceptions,12
-nleq,hold_slack_ns,0.09412
+nleq,hold_slack_ns,0.063775
 nleq,max_delays_ns,77.7358
 nleq,period_ns,12.5786
-nleq,power_mw,118.18
-nleq,setup_slack_ns,0.550822
-nleq,synth_cells,36361
-nleq,timed_endpoints,19318
-nleq,wire_length_um,3.29154e+06
+nleq,power_mw,87.4028
+nleq,setup_slack_ns,0.671688
+nleq,synth_cells,36331
+nleq,timed_endpoints,19378
+nleq,wire_length_um,3.17088e+06
 nleq_eco,bench_cycles_per_symbol_x100,200
-nleq_eco,cell_area_um2,474236
+nleq_eco,cell_area_um2,457314
 nleq_eco,core_area_um2,4.81114e+06
 nleq_eco,die_area_um2,4.91048e+06
-nleq_eco,excepted_endpoints,1382
+nleq_eco,excepted_endpoints,1006
 nleq_eco,exceptions,12
-nleq_eco,hold_slack_ns,0.094115
+nleq_eco,hold_slack_ns,0.063791
 nleq_eco,max_delays_ns,76.3636
 nleq_eco,period_ns,12.1212
-nleq_eco,power_mw,120.819
-nleq_eco,setup_slack_ns,0.12486
-nleq_eco,synth_cells,36361
-nleq_eco,timed_endpoints,19318
-nleq_eco,wire_length_um,3.2915e+06
+nleq_eco,power_mw,88.8829
+nleq_eco,setup_slack_ns,0.243451
+nleq_eco,synth_cells,36331
+nleq_eco,timed_endpoints,19378
+nleq_eco,wire_length_um,3.17088e+06
