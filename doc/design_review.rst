@@ -24,50 +24,50 @@ The findings of both passes are listed below.
 No.  Failing case                                Severity  Fix                                         Covered by
 ===  ==========================================  ========  ==========================================  ====================
 R1   Output back-pressure stops issue while      serious   The whole loop, coefficient sets included,  backpressure
-     updates drain, so the next symbol sees              advances only on the slot enable. Symbol
-     more updates than the fixed delay allows            n sees updates up to n-4 (Specification,
-                                                         section 4.6)
+     updates drain, so the next symbol sees                advances only on the slot enable. Symbol
+     more updates than the fixed delay allows              n sees updates up to n-4 (Specification,
+                                                           section 4.6)
 R2   The regressor history stops shifting after  serious   History shifts on the slot enable, and      short
-     a burst's last symbol, so the last updates          flush slots complete every burst. The
-     pair with the wrong regressors                      delay line reads zero before a burst
+     a burst's last symbol, so the last updates            flush slots complete every burst. The
+     pair with the wrong regressors                        delay line reads zero before a burst
 R3   One coefficient set and a reload at every   serious   Two sets, the next loaded during the        workload, short
-     burst turnaround cost about 10 cycles per           current burst, updates written by burst
-     burst; the throughput figure was ill                tag. The figure is defined over the whole
-     defined                                             workload (Specification, section 2.3)
+     burst turnaround cost about 10 cycles per             current burst, updates written by burst
+     burst; the throughput figure was ill                  tag. The figure is defined over the whole
+     defined                                               workload (Specification, section 2.3)
 R4   A window write to a live terminal is        serious   Held until that set's write-back, then      window
-     overwritten by the write-back; after a              applied. The same-terminal bypass was
-     core reset a bypass takes a zero set                dropped: every burst loads from the SRAM
+     overwritten by the write-back; after a                applied. The same-terminal bypass was
+     core reset a bypass takes a zero set                  dropped: every burst loads from the SRAM
 R5   An AXI4-Lite reset in mid-burst changes     serious   Configuration copied per burst at set-up;   resets
-     the radii under a running burst; a core             window access during the core reset ends
-     reset leaves a window write unanswered              with SLVERR; each reset clears its half of
-                                                         each handshake
+     the radii under a running burst; a core               window access during the core reset ends
+     reset leaves a window write unanswered                with SLVERR; each reset clears its half of
+                                                           each handshake
 R6   A rounded y of +2047.5 wraps to -2048 and   serious   y saturates after rounding; the error is    limits
-     the LMS diverges                                    clamped before quantization
+     the LMS diverges                                      clamped before quantization
 R7   The slicer stages exceed the stage budget   serious   Slicer table computed at set-up; two        Placed timing per
-     at 82.5 MHz; splitting them needs 9 cycles          slicer stages; a power-of-two error makes   stage (run records)
-                                                         the update a shift. Loop of 7 cycles
+     at 82.5 MHz; splitting them needs 9 cycles            slicer stages; a power-of-two error makes   stage (run records)
+                                                           the update a shift. Loop of 7 cycles
 R8   The outline left out scan and taps; the     serious   Core derived from the placed area with      Floorplan check,
-     six-bank row had no end clearance                   scan, taps and buffers; the row is used     placed utilization
-                                                         only at 3,194 um or more
+     six-bank row had no end clearance                     scan, taps and buffers; the row is used     placed utilization
+                                                           only at 3,194 um or more
 R9   SRAM control and port 1 pins on faces that  minor     A channel of 45 um or more on every face    Floorplan check,
-     the floorplan did not serve                         with a used pin; ties beside each face      global route
+     the floorplan did not serve                           with a used pin; ties beside each face      global route
 S1   Alternating bursts of 32 and 512 symbols    serious   The sequencer reads a burst while it still  workload
-     idle the loop while the long burst fills            arrives; the bank port alternates one read
-     its bank (2.82 cycles per symbol)                   and one write per slot
+     idle the loop while the long burst fills              arrives; the bank port alternates one read
+     its bank (2.82 cycles per symbol)                     and one write per slot
 S2   An asynchronous reset edge near a clock     serious   Both edges of each reset are synchronized;  resets
-     edge clears request, address and data               SRAMs are deselected and crossings blocked
-     flops at different times, or moves SRAM             one cycle before the core reset asserts
+     edge clears request, address and data                 SRAMs are deselected and crossings blocked
+     flops at different times, or moves SRAM               one cycle before the core reset asserts
      inputs during a write
 S3   Two bursts of one terminal: the second      serious   Flush slots are also issued while the next  short
-     waits for the first's last update, which            burst waits for a set or a write-back
+     waits for the first's last update, which              burst waits for a set or a write-back
      needs the loop to move, so the block hangs
 S4   The last burst before an idle period is     serious   A set is written back as soon as its last   window
-     never written back, so a window write to            update is in, whatever follows
+     never written back, so a window write to              update is in, whatever follows
      its terminal waits for ever
 S5   A held window write loses to the next load  serious   No burst of a terminal is set up while a    window
-     of the same terminal, and is then lost              window write to it is held
+     of the same terminal, and is then lost                window write to it is held
 S6   Writing the radii during a burst changes    serious   The slicer table is computed per burst at   resets, modes
-     the slicer table under running symbols              set-up and selected by burst tag
+     the slicer table under running symbols                set-up and selected by burst tag
 ===  ==========================================  ========  ==========================================  ====================
 
 3. SRAM Clock Gating
@@ -85,22 +85,22 @@ shift-mode clock report refused a macro without a clock at ``clk0``.
 No.  Failing case                                Severity  Fix                                         Covered by
 ===  ==========================================  ========  ==========================================  ====================
 P1   ``clk1`` tied low leaves the setup and      minor     ``clk1`` takes port 0's gated clock, so it  Sign-off check
-     hold checks of ``csb1`` and ``addr1``               runs only in accessed cycles                constrained, both
-     without a clock. check_setup reports eight                                                      modes
+     hold checks of ``csb1`` and ``addr1``                 runs only in accessed cycles                constrained, both
+     without a clock. check_setup reports eight                                                        modes
      unclocked register pins in both modes
 P2   With the macro gate's enable blocked by     minor     The enable is the select alone. In shift a  Clock report of the
-     ``scan_en``, shift has no clock at                  macro is clocked when its shifted select    shift mode; sign-off
-     ``clk0``. The read capture registers,               register holds 0                            check constrained
+     ``scan_en``, shift has no clock at                    macro is clocked when its shifted select    shift mode; sign-off
+     ``clk0``. The read capture registers,                 register holds 0                            check constrained
      clocked in shift, then have 32
      unconstrained D pins a bank
 P3   The plan did not say which database takes   serious   The change is a new RTL freeze with the     Both revisions
-     the change. As an ECO of the 82.5 MHz               outline unchanged. The base is rebuilt and  rebuilt and signed
-     revision it breaks the frozen clock tree            the ECO rounds are made again on it         off (release 1.1)
+     the change. As an ECO of the 82.5 MHz                 outline unchanged. The base is rebuilt and  rebuilt and signed
+     revision it breaks the frozen clock tree              the ECO rounds are made again on it         off (release 1.1)
      and logic; in the base alone the revision
      keeps 120.8 mW
 P4   A capture cycle with a scanned-in select    minor     The specification says that scan test can   Documentation only
-     and ``web`` low writes the bank (a single           write any bank and that the kernel banks
-     capture edge stored a word), so scan test           must be loaded again after it
+     and ``web`` low writes the bank (a single             write any bank and that the kernel banks
+     capture edge stored a word), so scan test             must be loaded again after it
      does not keep the coefficient sets
 ===  ==========================================  ========  ==========================================  ====================
 

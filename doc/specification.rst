@@ -3,9 +3,9 @@
 .. Sheepberry-NLEQ block specification
 .. ============================================================================
 
-=================================
+===================================
 Sheepberry-NLEQ Block Specification
-=================================
+===================================
 
 1. Design
 =========
@@ -138,8 +138,8 @@ The cases below define every burst that the link can present.
 =================================  =========================================
 Input                              Behaviour
 =================================  =========================================
-Length 1 (``in_sob`` and ``in_eob``  A burst of one symbol
-on one symbol)
+Length 1 (``in_sob`` and           A burst of one symbol
+``in_eob`` on one symbol)
 Length 512 with ``in_eob``         A full bank
 512th symbol without ``in_eob``    The burst is closed at that symbol, which
                                    leaves with ``out_eob`` set. The error
@@ -265,13 +265,13 @@ t4      R3         2009      11.25 degrees
 t5      R3         1703      33.75 degrees
 t6      R3         1138      56.25 degrees
 t7      R3         400       78.75 degrees
-T1SQ    ((R1 + R2) >> 1)^2
-T2SQ    ((R2 + R3) >> 1)^2
+T1SQ    \-         \-        ((R1 + R2) >> 1)^2
+T2SQ    \-         \-        ((R2 + R3) >> 1)^2
 ======  =========  ========  ========================
 
 For 16APSK, R3 is not used and the third ring is never chosen.
 
-Decision for y = (yi, yq), with a = |yi| and b = |yq| (0 to 2048) and
+Decision for y = (yi, yq), with a = abs(yi) and b = abs(yq) (0 to 2048) and
 P = yi^2 + yq^2:
 
 - Ring: 1 if P < T1SQ; else 2 if the modulation is 16APSK or P < T2SQ;
@@ -297,8 +297,8 @@ pilot n is the inner-ring point (+-t0, +-t0), with bits 2n and 2n+1 of the
 With d the decision or pilot reference:
 
 - e = d - y per part, clamped to -2047 .. 2047.
-- Quantized error per part: 0 if |e| < 16, else sign(e) x 2^p with
-  p = floor(log2 |e|) - 4 (p = 0 .. 6).
+- Quantized error per part: 0 if abs(e) < 16, else sign(e) x 2^p with
+  p = floor(log2 abs(e)) - 4 (p = 0 .. 6).
 - For each coefficient k, with the symbol's own regressor r_k and
   the quantized error qe:
 

@@ -130,23 +130,24 @@ stopped at -0.076 ns with 43.
 5. Sign-off
 ===========
 
-``signoff run signoff/nleq_eco.toml --record`` gave SIGNOFF PASS on round 1
-(30 checks passed). The main figures are listed below; the check lines are
-in ``runs/signoff/nleq_eco.txt``, now those of the release run of the same
-round (``runs/release.rst``).
+``signoff run signoff/nleq_eco.toml --release`` gave SIGNOFF PASS on round 1
+of the release 1.1 base (run 21). The main figures are listed below beside
+those of release 1.0 (run 12). The check lines are in
+``runs/signoff/nleq_eco.txt``.
 
-==========================  ==========================
-Figure                      Value
-==========================  ==========================
-Setup slack at 12.1212 ns   +0.125 ns (ss_100C_1v60)
-Hold slack                  +0.094 ns (ff_n40C_1v95)
-Frozen                      6 of 6 items passed (8 of 8
-                            with met5 and via4 at release)
-Power on workload           120.8 mW
-==========================  ==========================
+==========================  ==================  ==================
+Figure                      Release 1.0         Release 1.1
+==========================  ==================  ==================
+Setup slack at 12.1212 ns   +0.125 ns           +0.243 ns
+Hold slack (ff_n40C_1v95)   +0.094 ns           +0.064 ns
+Frozen                      8 of 8 items        8 of 8 items
+Instances changed           8 resized           3 resized
+Power on workload           120.8 mW            88.9 mW
+==========================  ==================  ==================
 
-Sign-off reads setup about 0.08 ns better than the flow does at the slow
-corner. The SRAM paths rest on their typical views with a 10% derate.
+Sign-off reads setup about 0.2 ns better than the flow does at the slow
+corner on the release 1.1 layout (0.08 ns on release 1.0). The SRAM paths
+rest on their typical views with a 10% derate.
 
 6. Power Grid
 =============
@@ -155,7 +156,8 @@ The ``[frozen]`` table compares met5 and via4, which carry only the grid.
 The rest of the grid is compared by ``make eco-grid``
 (``scripts/compare_grid.py``), which reads the special wiring of both
 supplies in the base and in the last round. Round 1 equals the base shape
-for shape, as the excerpt below shows.
+for shape, as the excerpt below (release 1.0) shows; release 1.1 gave the
+same result.
 
 .. code-block:: text
 

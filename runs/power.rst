@@ -3,9 +3,9 @@
 .. Workload power by group and module, and its recovery
 .. ============================================================================
 
-==================================
+===================================
 Power Recovery: Breakdown and Fixes
-==================================
+===================================
 
 1. Release 1.0 Breakdown
 ========================
@@ -99,3 +99,155 @@ data and radius copies (284, 0.84 mW), the output FIFO and tag queue (168,
 on paths from ``axi_clk`` registers into ``clk`` registers and draw 0.6 uW
 together, because configuration changes seldom. Section 4 of this record
 takes up the decision on the trees.
+
+3. Fixes
+========
+
+3.1 SRAM clocks
+---------------
+
+Each bank wrapper now gates the macro's ``clk0`` with the project's clock
+gate, enabled by the port's select, and gives the read capture register a
+gate of its own, enabled by the registered read flag (Specification,
+section 8.1). Port 1's ``clk1`` was first tied low. A trial layout of that
+RTL (build ``try1``, power check only) read 85.4 mW, with 1.50 mW of macro
+Liberty power. The plan's review then showed that a tied ``clk1`` leaves the
+checks of ``csb1`` and ``addr1`` without a clock, which the sign-off's
+constrained check refuses (design review, P1), so ``clk1`` takes port 0's
+gated clock. That doubles the macros' remaining Liberty power and puts a
+second sink on the far side of every macro, which section 6 takes up.
+
+3.2 Registers
+-------------
+
+Registers that load a few times a burst got a clock gate each group, with
+``scan_en`` as test enable: the sequencer's pilot configuration copies (one
+gate per tag), the output FIFO and tag queue (one per entry), the kernel
+controller's write data (loaded only for a write), window read data and
+radius copies, and the AXI4-Lite configuration registers. Each group loads
+in under 1% of the workload's cycles. The testbench passes unchanged.
+
+3.3 Timing with the gates
+-------------------------
+
+``flow/sram_report.tcl`` adds the SRAM paths to every stage's timing report.
+The worst values over the eight macros and the 70 clock gates are listed
+below, setup at ss_100C_1v60 and hold at ff_n40C_1v95. Placement times
+ideal clocks; later stages time the built tree, with the macro gates ahead
+of the macros.
+
+============================  =========  =========  =========  ============
+Worst slack (ns)              Placement  Tree       Final      82.5 MHz
+============================  =========  =========  =========  ============
+Half-cycle SRAM read          3.206      4.050      3.755      3.540
+SRAM input setup              6.740      7.582      7.388      6.945
+SRAM input hold               0.241      0.155      0.209      0.209
+Macro clock gate enable       8.176      6.492      6.205      5.762
+Kernel load into the sets     8.731      8.356      7.940      7.496
+Any clock gate enable         4.390      4.171      3.131      2.687
+============================  =========  =========  =========  ============
+
+The base columns are at 12.5786 ns and the last at 12.1212 ns, after ECO
+round 1. The kernel load is timed from the kernel banks' capture registers
+into the 704 registers of both coefficient sets. Every macro clock pin
+arrives within 0.18 ns of its capture registers at ss_100C_1v60 (final
+clock report).
+
+4. Clock Trees of clk and axi_clk
+=================================
+
+The sign-off measured the mean arrival at the registers of release 1.1 at
+3.63 ns for ``clk`` and 1.66 ns for ``axi_clk`` at ss_100C_1v60 (2.01 and
+0.92 ns at tt_025C_1v80, 1.34 and 0.62 ns at ff_n40C_1v95). Release 1.0 had
+3.16 and 1.07 ns at ss_100C_1v60. The power breakdown counts the hold
+buffers by the clock of the registers before and after them, as below.
+
+========================  =========  =========  ==========
+Hold buffers              Release    Count      Power (uW)
+========================  =========  =========  ==========
+``axi_clk`` to ``clk``    1.0        138        0.1
+Both clocks to ``clk``    1.0        125        0.5
+``axi_clk`` to ``clk``    1.1        201        0.2
+Both clocks to ``clk``    1.1        48         0.5
+``clk`` to ``clk``        1.1        712        11.7
+========================  =========  =========  ==========
+
+The 249 buffers on the crossings draw under 1 uW together, because the
+configuration that crosses changes a few times a workload, and they take
+about 2,200 um2 (0.5% of the cell area). Balancing ``axi_clk`` to ``clk``
+would put about 2 ns of delay cells at the root of the ``axi_clk`` tree,
+which switch on every edge of ``axi_clk``, and would add 2 ns to the latency
+that the chip balances its AXI4-Lite master against. The trees are
+therefore not balanced against each other. The integration notes, section
+8, state what the chip must do with the two arrivals.
+
+5. Result
+=========
+
+Both revisions were built again from the RTL freeze at e7ac0fd with the
+layout changes of the route record, section 4, and signed off at the
+release bars (runs 20 and 21 in the table of runs). The breakdown of the 79.5 MHz base against
+release 1.0 is given below by group.
+
+=================================  =========  =========  =========
+Group                              1.0 (mW)   1.1 (mW)   Change
+=================================  =========  =========  =========
+Macros (6 mW each included)        75.18      50.89      -24.29
+Combinational logic                26.45      24.45      -2.00
+Registers                          9.32       5.94       -3.38
+Clock network (tree and gates)     7.24       6.12       -1.12
+Total                              118.18     87.40      -30.78
+=================================  =========  =========  =========
+
+By module, the changes are these:
+
+=================================  =========  =========
+Module                             1.0 (mW)   1.1 (mW)
+=================================  =========  =========
+SRAM macros                        75.18      50.89
+Kernel array                       16.44      15.41
+Clock tree buffers                 7.09       5.89
+LMS update                         6.76       6.21
+Regressor                          4.68       4.62
+Burst buffer                       1.84       1.78
+Kernel controller                  1.75       0.73
+Output stage                       1.19       0.67
+Sequencer                          1.17       0.20
+Kernel bank wrappers               0.72       0.04
+Registers (``u_csr``)              0.67       0.30
+Slicer                             0.32       0.31
+Burst bank wrappers                0.21       0.09
+=================================  =========  =========
+
+The SRAM gating gained 24.3 mW, of which about 1.4 mW goes back to the
+gated ``clk1``. The register gates gained 3.6 mW in the sequencer, kernel
+controller, output stage, AXI4-Lite registers and bank wrappers, registers
+and their enable logic together. The 82.5 MHz revision reads 88.88 mW
+against its goal of 96.8 mW. The kernel array, LMS and regressor moved
+within 1 mW, as the placement of a new netlist moves them.
+
+6. Items Left As They Are
+=========================
+
+**Kernel array and LMS operands.** The operand registers of both
+multiplier arrays load only on the slot enable, and in the workload 9,666 of
+the 9,674 slot cycles carry a valid symbol. No operand toggles without a
+symbol, so there is nothing to isolate.
+
+**Registers clocked each slot.** The regressor's and kernel array's
+registers that load once a slot already have first- and second-cycle gates.
+Those left on the slot clock load in both cycles of the slot.
+
+**Buffers of timing repair.** Of the kernel array's 15.4 mW, about 11 mW is
+in buffers and rebuilt gates that placement added to close the loop's
+one-cycle path through the products and the slicer. They serve the
+function's timing at 82.5 MHz, which the ECO round closed with three
+resizes, so they are kept.
+
+**Clock tree.** The ``clk`` tree has 405 leaf and 309 trunk buffers (2.71 and
+2.90 mW). The trial with ``clk1`` tied low had 155 trunk buffers (1.55 mW)
+and a mean arrival of 3.03 ns at ss_100C_1v60 in the flow, against 3.56 ns
+now. The gated ``clk1`` is the likely cause, since it adds a sink on the far
+side of each macro that the tree builder balances with all the others. This
+was found after the release build, and a fix (a ``clk1`` that the tree
+builder leaves out of balancing) is not part of release 1.1.

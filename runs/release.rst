@@ -1,14 +1,82 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 runs of both revisions
+.. Release runs of both revisions
 .. ============================================================================
 
-==========================
-Runs 9 to 12: Release 1.0
-==========================
+=============
+Release Runs
+=============
 
-1. Runs
-=======
+1. Release 1.1 (Runs 18 to 21)
+==============================
+
+1.1 Runs
+--------
+
+Commit 38c2f51 was cloned into an empty folder with an empty build folder.
+``make signoff`` rebuilt the base from the RTL freeze e7ac0fd, ran the ECO
+round, the project's own checks and their bad-input cases, wrote the
+hand-off views, read them back at a two-copy top, ran both sign-off runs
+side by side (runs 18 and 19) and split their power (32.3 minutes on
+15 cores). ``make release-runs`` then ran ``signoff run signoff/nleq.toml
+--release`` and ``signoff run signoff/nleq_eco.toml --release`` on the same
+build (runs 20 and 21, 25.0 minutes). All four ended in SIGNOFF PASS,
+with ``signoff/pending`` empty. The check lines of runs 20 and 21 are in
+``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared every figure of both revisions with
+``runs/signoff.csv``, which the recording runs of run 17 wrote, and found
+them within their bounds (16 of 16 each). The base's final DEF is
+byte-identical to that of run 17 (SHA-256 beginning ``0693a361``).
+
+1.2 Figures
+-----------
+
+The main figures of the release runs are listed below.
+
+===========================  ===============  =================
+Figure                       Base (run 20)    82.5 MHz (run 21)
+===========================  ===============  =================
+Period (ns)                  12.5786          12.1212
+Setup slack, ss (ns)         +0.672           +0.243
+Hold slack, ff (ns)          +0.064           +0.064
+Clock skew (ns)              0.377            0.377
+Router and DRC markers       0 and 0          0 and 0
+Static IR drop               0.037%           0.038%
+Power on workload (mW)       87.4             88.9
+Utilization                  46.2%            46.2%
+Die area (um2)               4,910,484.5      4,910,484.5
+Cells added, resized, moved  n/a              0, 3, 0
+===========================  ===============  =================
+
+1.3 Own Checks
+--------------
+
+In the same build, ``make signoff`` passed the floorplan check, the scan
+shift simulation of both final netlists, the four-state reset check, the
+equivalence of the placed netlist, the ECO change count, the grid comparison
+of the 82.5 MHz revision with the base, the stand-alone hand-off check of
+both modes of both revisions, the read-back of both revisions' LEF and
+Liberty at a two-copy top (largest port difference 5.5 ps) and the power
+breakdown. Its bad-input cases for the ECO count, the grid comparison, the
+hand-off check, the read-back (a LEF without ``in_i[9]``) and the power
+breakdown (a table without one macro) were refused as expected. The
+cases of the scan, reset, equivalence and floorplan checks were run on the
+same build afterwards (``make check-scan-cases check-reset-cases
+equiv-cases check-floorplan-cases``) and were refused as expected too. CI
+passed on the same commit in a fresh clone with an empty HOME (``ci: 5
+passed, 0 failed``, 4.8 minutes).
+
+2. Release 1.0 (Runs 9 to 12)
+=============================
+
+2.1 Runs
+--------
 
 Commit ddbb239 was cloned into an empty folder with an empty build folder.
 ``make signoff`` rebuilt the base from the RTL, ran the ECO round, the
@@ -32,8 +100,8 @@ Against the runs before this release, the outline goal (die area at most
 4,910,485 um2) is now judged in both revisions, and the 82.5 MHz revision's
 ``[frozen]`` table also compares met5 and via4 (0 changes each).
 
-2. Figures
-==========
+2.2 Figures
+-----------
 
 The main figures of the release runs are listed below.
 
@@ -52,8 +120,8 @@ Die area (um2)               4,910,484.5      4,910,484.5
 Cells added, resized, moved  n/a              0, 8, 0
 ===========================  ===============  ===============
 
-3. Own Checks
-=============
+2.3 Own Checks
+--------------
 
 In the same build, ``make signoff`` passed the floorplan check, the scan
 shift through all eight chains of both final netlists, the four-state reset

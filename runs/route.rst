@@ -83,3 +83,22 @@ clean routes of the rest stay, and the stage stops only on more than eight
 edges over the adjusted capacity or on any edge two tracks over. Detailed
 routing must still end with no router marker, which the stage and the
 sign-off both check.
+
+5. Release 1.1: Slew on the Scan Enable Tree
+============================================
+
+The first sign-off of the release 1.1 build (run 16) failed its electrical
+check in both modes on four to six pins of the scan enable tree, 0.01 to
+0.07 ns over the 0.75 ns slew limit at ss_100C_1v60. The flow's own final
+report showed the same pins.
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 4 pins over; worst u_regressor.ctl_tag[0]$_DFF_P_/SCE 0.8267 ns (at most 0.75)
+
+Repair on global routes had aimed at 80% of the limit, and these nets,
+which cross the die, read up to 37% more slew once extracted. At 70%, the
+route stage found 224 slew violations on global routes, inserted 190
+buffers and resized 108 cells, and the extracted limits were clean with
+setup +0.470 ns at 12.5786 ns. A trial at 60% inserted 923 buffers for the
+same result and was not taken.

@@ -31,8 +31,26 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 10   clean-eco           sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
 11   release-base        sign-off     +0.551      0         +0.094    0         0           46.5%  release.rst
 12   release-eco         sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
+13   power-trial         final        +0.379      0         +0.078    0         0           n/a    power.rst
+14   route-repair        global rt.   n/a         n/a       n/a       2         n/a         n/a    route.rst
+15   readback-refused    final        +0.359      0         +0.092    0         0           n/a    handoff.rst
+16   signoff-gated       sign-off     +0.776      0         +0.067    5         0           n/a    route.rst
+17   signoff-record      sign-off     +0.672      0         +0.064    4         0           n/a    power.rst
+18   clean-base-1.1      sign-off     +0.672      0         +0.064    4         0           46.2%  release.rst
+19   clean-eco-1.1       sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
+20   release-base-1.1    sign-off     +0.672      0         +0.064    4         0           46.2%  release.rst
+21   release-eco-1.1     sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
-[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 are the sign-off
-command's figures, with its own extraction. Runs 9 to 12 were made at
-commit ddbb239 from a clean checkout, 11 and 12 at the release bars.
+[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
+the sign-off command's figures, with its own extraction. Runs 9 to 12 were
+made at commit ddbb239 from a clean checkout, 11 and 12 at the release bars.
+Runs 13 to 21 are of release 1.1 (RTL freeze e7ac0fd). Run 13 is the flow's
+final report of a trial with ``clk1`` tied low, whose sign-off power check
+read 85.4 mW. Runs 14 to 17 were made in the working tree. The overflow
+column of runs 16 to 21 counts edges one track over the adjusted capacity,
+which the route stage accepts up to eight (route record, section 4). Runs 18
+to 21 were made at commit 38c2f51 from a clean checkout, 20 and 21 at the
+release bars. Workload power: 118.2 mW in run 11, 87.6 mW in run 16, 87.4 mW
+in run 17 and 87.4 mW in run 20 (82.5 MHz: 120.8, 89.1, 88.9 and
+88.9 mW).

@@ -3,9 +3,9 @@
 .. First complete sign-off runs of the base
 .. ============================================================================
 
-================================
+==================================
 Runs 6 and 7: Sign-off of the Base
-================================
+==================================
 
 1. Run 6
 ========
