@@ -115,5 +115,57 @@ power record.
 
 The review could not check whether the macro tolerates its clock parked low
 while its input register still holds a select from the last access. The
-behavioural model and the Liberty view do not describe it, and the macro's
-own circuit documentation is not at hand. This stays open.
+behavioural model and the Liberty view do not describe it. The kit's SPICE
+netlist of each macro answers it (section 4): with the select latched, the
+word line of the last row stays on while the clock rests low, and after a
+read the sense amplifiers stay on too. The item is closed by the deselect
+edge of release 1.2.
+
+4. SRAM Deselect Edge
+=====================
+
+The change that gives every SRAM macro a deselect edge after each access and
+in reset (Specification, sections 5.4, 8.1 to 8.3) was reviewed before the
+RTL patch was applied, by a reviewer who had no part in it, from the
+requirements, the changed memory and clocking sections and the plan of the
+functional ECO. The reviewer read the kit's SPICE netlists and simulated one
+burst-bank wrapper with the kit's own macro model and with the testbench's.
+The findings and their fixes are listed below.
+
+===  ==========================================  ========  ==========================================  ====================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  ====================
+R1   The plan put each new register in another   serious   New registers join the ``clk`` chains 0 to  Floorplan check's
+     of the eight chains, so one ``clk`` flop              6 only, each ahead of the nearest flop of   chains, scan shift
+     would land in the ``axi_clk`` chain 7. The            those chains. Lengths are not within one    of all eight chains
+     chains are not within one of each other               (section 8.3 says why)                      on the patched
+     before the change (580, 575, 354)                                                                 netlist
+R2   The plan changed the frozen RTL in place    serious   ``rtl/`` stays at release 1.1. The change   ``make signoff``
+     and rebuilt the base from copies. The                 is ``eco/rtl_1_2.patch``, applied by make   from a clean
+     requirements keep a frozen design's RTL               to a copy that the sign-off of release 1.2  checkout rebuilds
+     as it is, with an ECO's RTL change as a               reads                                       the base DEF
+     patch applied to a copy                                                                           0693a361
+R3   Every read is now followed by a macro edge  moderate  The kit model's 1 ns output hold is taken   Per-stage SRAM
+     on the edge that loads the capture                    as the budget, and each stage's SRAM        report, capture
+     register. By the netlist that edge                    report gives the macro and capture clock    clock skew against
+     disturbs ``dout0``, and the Liberty view              arrivals against it. Not simulated at       the 1 ns hold
+     has no arc for it. In 1.1 this followed               transistor level
+     only back-to-back accesses
+R4   The cost text said burst accesses seldom    minor     Text corrected, energies marked as          Documentation only
+     alternate with idle cycles, yet 831 of 846            estimates from typical-only views
+     runs are followed by one idle cycle. The
+     energies were not marked as estimates
+R5   Section 8.1 left out the deselected edge    minor     Named in sections 5.4, 8.1 and 8.2          Added bench, reset
+     in the first cycle after reset                                                                    rule
+R6   The set path of ``selected`` into the       minor     Written reason in section 8.2: the set      Documentation only
+     clock gate's enable is not timed, since               follows a synchronized reset edge and a
+     no set arc is propagated                              late set drops one of eight reset edges
+===  ==========================================  ========  ==========================================  ====================
+
+The review found the reading of the macro netlist right for both ports and
+both sizes, the early and late core reset outputs safe (``csb`` is held high
+by the reset in the cycle between them), no glitch path through the gate's
+latch, and the cost arithmetic right. It did not time the layout, check the
+removal of the new set pins, or the incremental routing of the changed
+clock leaves. The sign-off runs of release 1.2 cover those.
+

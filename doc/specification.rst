@@ -127,8 +127,8 @@ read. ``in_ready`` is low when the next symbol has no bank or no write cycle.
 
 The bank word holds ``{10'b0, eob, sob, i[9:0], q[9:0]}``; the burst header
 (terminal, length, closed flag) is kept in registers beside each bank.
-A bank's clock runs only in the cycles in which its port reads or writes
-(section 8.1).
+A bank's clock runs only in the cycles in which its port reads or writes,
+and in the cycle after each of them (sections 5.4 and 8.1).
 
 3.3 Burst limits
 ----------------
@@ -364,7 +364,8 @@ addresses 2t and 2t+1. A coefficient word is ``{w.im[15:0], w.re[15:0]}``.
 
 The control word is read at a burst's load and never written back. A
 kernel bank is accessed only at a burst's load and write-back and by window
-accesses, and its clock runs only in those cycles (section 8.1).
+accesses, and its clock runs only in those cycles and in the cycle after each
+of them (sections 5.4 and 8.1).
 
 ======  ========  ===========================================
 Bits    Field     Meaning
@@ -415,6 +416,126 @@ write-back. Window accesses follow these rules:
 - Words 12 to 15 of a terminal's window (K+1 to 15 in general) read zero and
   ignore writes, with response OKAY.
 
+5.4 SRAM macros at rest
+-----------------------
+
+Every bank is one macro of the kit: ``sky130_sram_2kbyte_1rw1r_32x512_8``
+for the burst banks and ``sky130_sram_1kbyte_1rw1r_32x256_8`` for the kernel
+banks. By the kit's SPICE netlist of each, port 0 is controlled by subcircuit
+``control_logic_rw`` and port 1 by ``control_logic_r``, and the two sizes
+have the same control logic. In both, ``ctrl_dffs`` registers the select
+(``csb``, giving ``cs`` and ``cs_bar``) on the rising edge of ``clk_buf``, the
+buffered macro clock, together with ``web`` (port 0), the address
+(``row_addr_dff``, ``col_addr_dff``), mask and data. The rest follows from
+``clk_bar``, the inverted ``clk_buf``:
+
+================  ================================  ==========================
+Net               Function                          Needs
+================  ================================  ==========================
+``gated_clk_bar`` AND of ``clk_bar`` and ``cs``     Clock low, select latched
+``wl_en``         Word line enable, buffered        Clock low, select latched
+                  ``gated_clk_bar``
+``s_en``          Sense amplifier enable            Clock low, select latched,
+                  (``buf_s_en_and``)                read latched (``we_bar``
+                                                    on port 0, ``cs`` on port
+                                                    1), and the delayed
+                                                    replica bitline
+                                                    (``rbl_bl_delay``)
+``w_en``          Write driver enable (port 0)      Clock low, select latched,
+                                                    write latched
+``p_en_bar``      Precharge, active low             Clock high (``clk_buf``),
+                  (``nand_p_en_bar``)               select latched, and
+                                                    ``rbl_bl_delay``
+================  ================================  ==========================
+
+With its clock resting low, a macro therefore does what its last rising edge
+latched:
+
+- Select latched (``cs`` = 1): the word line of the last addressed row stays
+  on. After a read the sense amplifiers stay enabled as well, and after a
+  write the write drivers stay on. Precharge stays off. The Liberty view
+  characterizes none of this beyond one clock cycle, and the behavioural
+  model does not show it. ``dout0`` holds only while the sense amplifiers
+  hold the bitlines' last value.
+- Deselected (``cs`` = 0): every word line, sense amplifier and write driver
+  is off, as between accesses with a free-running clock. ``dout0`` is not
+  driven by any read and may take any value.
+
+This holds for both ports of both sizes. Port 1 is unused and its ``csb1``
+is tied high, so any edge on ``clk1`` latches its deselect. The select
+registers of both ports power up unknown.
+
+Rule. The wrappers keep these two properties on every macro:
+
+1. Reset edge: while the core reset is asserted, each macro's clock pins get
+   a rising edge in every cycle, with ``csb0`` and ``csb1`` high, so that
+   both ports are deselected before the first access after power-up.
+2. No rest with a select: every rising edge that latches a select on port 0
+   is followed, on the next rising edge of ``clk``, by another edge, which
+   latches the select of that cycle. A macro never rests with a select
+   latched, and the last edge of every access run latches the deselect.
+
+The rule holds in function from the first core reset on. In ``shift`` it is
+not kept (section 8.3), and the reset that follows a scan test gives every
+macro its deselect edge again.
+
+Cost. The extra edges were counted on the RTL with the bench's workload run
+(``make macro-edges``, 16,114 cycles, 9 of them in the core reset), against
+the release 1.1 wrapper that clocks a macro only in its selected cycles.
+A second choice was counted too: an edge only in the second idle cycle after
+an access, which lets a macro rest one idle cycle with a select latched and
+leaves accesses in alternate cycles as they are.
+
+=======================  =========  ===========  ================  ===========
+Macro                    Selected   Access runs  Extra edges:      Extra edges:
+                         cycles                  no rest (chosen)  one idle
+=======================  =========  ===========  ================  ===========
+Burst bank 0             5,524      846          846               15
+Burst bank 1             4,142      737          737               18
+Kernel banks 0 to 4      144 each   88 each      88 each           88 each
+Kernel bank 5            120        96           96                88
+=======================  =========  ===========  ================  ===========
+
+The kit's views are typical-only abstracts, so the energies below are
+estimates. Each edge costs 13.808 pJ (512 x 32) or 9.589 pJ (256 x 32) on each
+of the two clock pins, rising and falling alike and whatever the select, so a
+macro cycle costs 55.2 pJ or 38.4 pJ. By the netlist, a deselected edge
+switches no word line, sense amplifier or precharge, so the view overstates
+it. Over the workload's 202.7 us the chosen rule adds 1,583 burst-bank cycles
+and 536 kernel-bank cycles, an estimated 0.53 mW at 79.5 MHz (0.55 mW at
+82.5 MHz). The one-idle-cycle rule would add an estimated 0.11 mW. The reset
+adds 10 cycles on every macro, under 0.02 mW.
+
+Nearly every burst-bank access run is followed by exactly one idle cycle
+(831 of 846 on bank 0, 719 of 737 on bank 1), because the buffer alternates
+reads and writes while a bank is written and read. These gaps are what
+separates the two rules, 0.42 mW or 0.5% of the block's power. The chosen
+rule is kept because it bounds the rest at none, as a free-running clock
+does, and needs one register and one gate in each wrapper, against two
+registers and two gates for the other. The power goals (95.0 mW, and
+96.8 mW at 82.5 MHz) keep a margin of over 7 mW.
+
+The wrapper's register ``selected`` holds whether the macro was selected in
+the cycle before. It is set by the core reset and loads ``~csb`` on every
+edge of ``clk``. The macro's clock gate is enabled by ``~csb | selected``.
+While the core reset is asserted, ``selected`` is 1 and every bank's ``csb``
+is held high (section 8.2), which gives the reset edges. ``selected`` still
+holds the reset's 1 in the first cycle after the core reset deasserts, so
+that cycle ends with one more deselected edge.
+
+Read capture. Every read is now followed by a macro edge on the same
+rising edge of ``clk`` that loads the capture register, as with the
+free-running clock of release 1.0. That edge drops ``s_en`` and reconnects the
+sense amplifiers to bitlines that are not precharged, so ``dout0`` may change
+shortly after it. The Liberty view gives ``dout0`` only an arc from the
+falling edge and no hold after the rising edge. The kit's Verilog model
+keeps ``dout0`` for 1 ns after the rising edge, and that figure is taken as the
+macro's output hold. The capture register must therefore be clocked less
+than 1 ns, less its own hold time, after the macro's ``clk0``. Both gates sit
+on the same ``clk`` leaf in each wrapper, and the clock reports give the
+arrivals (run records, ECO). The output hold was not simulated at transistor
+level.
+
 6. Output Link
 ==============
 
@@ -456,11 +577,14 @@ on the next edge of the receiving clock. A request or acknowledge is a level
 that holds until the other side answers (four-phase), so that no ``clk``
 pulse is missed by ``axi_clk``.
 
-Every SRAM port is clocked only in the cycles that access it. Each bank
-wrapper holds one clock gate (``nleq_clock_gate``, a latch-based integrated
-gate) in front of the macro's ``clk0``. Its enable is the port's select
-(``csb`` low) from the register that drives ``csb``. Its test enable is
-tied low. The latch of the gate
+Every SRAM port is clocked only in the cycles that access it, in the cycle
+after each of them, and in the cycles of the core reset and the first cycle
+after it (section 5.4). Each
+bank wrapper holds one clock gate (``nleq_clock_gate``, a latch-based
+integrated gate) in front of the macro's ``clk0``. Its enable is the port's
+select (``csb`` low) from the register that drives ``csb``, or the wrapper's
+register ``selected``, which holds that select from the cycle before and is
+set by the core reset. Its test enable is tied low. The latch of the gate
 follows the enable while ``clk`` is low, so the enable must settle before the
 rising edge at the gate, which sits earlier in the clock tree than the
 registers that launch it. In an accessed cycle the macro sees both edges of
@@ -478,7 +602,7 @@ test enable, like every register gate.
 =====================  =======================  ==============================
 Clock gate             Enable                   Test enable
 =====================  =======================  ==============================
-Macro port 0           ``~csb``                 Tied low
+Macro port 0           ``~csb | selected``      Tied low
 Macro port 1           Port 0's gated clock     Port 0's
 Read capture           Read one cycle earlier   ``scan_en``
 Registers elsewhere    Load condition           ``scan_en``
@@ -523,6 +647,16 @@ Window access pending when              Applied completely or not at all;
 Both resets together                    Both effects above
 ======================================  ====================================
 
+While the internal core reset is asserted, and in the first cycle after it
+deasserts, every SRAM macro is clocked in every cycle with both selects high,
+which latches the deselect on both ports (section 5.4). The set of
+``selected`` acts through its asynchronous set pin. Its path to the macro clock
+gate's enable is not timed, because the analysis propagates no set arc. The
+core reset asserts on a ``clk`` edge from the synchronizer, and the set reaches
+the gate's enable within a few nanoseconds through the reset tree, well inside
+the period. A late set would only drop the first of at least eight reset
+edges.
+
 The minimum reset length is 8 ``clk`` cycles (4 ``axi_clk`` cycles) for
 either reset, which covers the synchronizer, the SRAM deselect cycle and the
 four-phase handshakes in both directions. The first transfer after a reset
@@ -539,9 +673,24 @@ scan chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
 and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
 
 The macros are in no scan chain. In shift and in capture a macro is
-clocked exactly when its select register holds 0, as in function. Shifting
-and capture can therefore write any bank, and the kernel banks must be
-loaded again through the window after a scan test.
+clocked exactly when its select register holds 0 or its wrapper's
+``selected`` register holds 1, as in function. Both registers are in scan
+chains and shift with them, so the rule of section 5.4 is not kept in
+``shift``: a macro may rest with a select latched after a shift. Shifting and
+capture can write any bank, and the kernel banks must be loaded again
+through the window after a scan test. The core reset that ends a scan test
+gives every macro its deselect edge.
+
+The chains are stitched by place, in bands, with the ``clk`` flops shared
+among chains 0 to 6 and chain 7 holding the ``axi_clk`` flops. Release 1.1
+left them at 580 flops (chains 0 to 5), 575 (chain 6) and 354 (chain 7). The
+functional ECO of release 1.2 puts each wrapper's ``selected`` register
+ahead of a flop of the shortest ``clk`` chain that has a link within 150 um
+of its clock gate, and of the nearest link where no other chain is in reach.
+The kernel banks along the die's lower edge reach only chain 0, which gives
+585, 581, 580, 580, 581, 581 and 575 flops in chains 0 to 6. Every new
+register is scanned, so fault coverage is unchanged. The longest chain sets
+the shift length, 5 cycles a pattern more than before (0.9%).
 
 9. Floorplan
 ============
@@ -594,6 +743,18 @@ clocked on every edge and about 4 mW in registers that load a few times a
 burst but were clocked every cycle. Commit e7ac0fd gates these clocks
 (section 8.1) and is the RTL freeze of release 1.1. The outline, pins and
 floorplan are unchanged, and both revisions were built again from it.
+
+Release 1.2 changes the RTL again, as a functional ECO of the routed
+release 1.1 base. Its reason is section 5.4: with the macro clock gated by the
+select alone, a macro rests after its last access with a word line on, which
+the kit's netlist shows and no view characterizes. The RTL in ``rtl/`` stays
+the frozen RTL of release 1.1, from which the flow rebuilds the routed base.
+The change is ``eco/rtl_1_2.patch`` (the ``selected`` register in both
+wrappers and the core reset brought to them), which make applies to a copy
+that synthesis, the benches and the sign-off of release 1.2 read. It is
+the RTL freeze of release 1.2. The functional ECO adds the new cells to the
+routed base (run records, ECO), and the 82.5 MHz revision is made again from
+it by timing ECO rounds.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
