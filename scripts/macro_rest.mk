@@ -1,0 +1,54 @@
+# ==============================================================================
+# macro_rest.mk
+# SRAM macro rest bench and its cases
+# ==============================================================================
+
+MACRO_REST_DIR   := $(BUILD)/macro_rest
+MACRO_REST_TOP   := nleq_macro_rest_tb
+MACRO_REST_DESIGN := designs/nleq_patch.json
+MACRO_REST_FILES := $(sort $(wildcard tb/macros/*.v)) \
+                    $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+                    tests/bench/nleq_macro_rest_tb.sv
+
+.PHONY: macro-rest macro-rest-cases macro-edges
+
+# ------------------------------------------------------------------------------
+# Bench runs
+# ------------------------------------------------------------------------------
+
+# One run a line, as design.json lists them. A run passes on a last line of
+# BENCH PASS with no failure or error line before it.
+macro-rest: patch-rtl
+	@mkdir -p $(MACRO_REST_DIR)
+	@printf '%s\n' $(MACRO_REST_FILES) > $(MACRO_REST_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(MACRO_REST_DESIGN)"))["bench"]["plusargs"]))' > $(MACRO_REST_DIR)/runs.txt
+	@failed=0; while read -r run; do \
+	  log=$(MACRO_REST_DIR)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
+	  $(SIM) -f $(MACRO_REST_DIR)/files.f --top $(MACRO_REST_TOP) --seed 1 --timescale 1ns/1ps $$run +period_ns=12.5786 > $$log 2>&1; \
+	  if tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log && ! grep -Eiq '^%?(error|fatal)' $$log; \
+	  then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; grep -Ei -m 3 '^%?error' $$log; failed=1; fi; \
+	done < $(MACRO_REST_DIR)/runs.txt; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+macro-rest-cases: patch-rtl
+	SIM="$(SIM)" tests/cases/macro_rest_release11.sh $(MACRO_REST_DIR)/release11
+	SIM="$(SIM)" tests/cases/macro_rest_mutants.sh $(MACRO_REST_DIR)/mutants
+
+# ------------------------------------------------------------------------------
+# Macro edge count
+# ------------------------------------------------------------------------------
+
+# Edges that each rest rule gives every macro on the workload, counted on the
+# frozen RTL of release 1.1, which clocks a macro only in its selected cycles
+macro-edges:
+	@mkdir -p $(MACRO_REST_DIR)
+	@printf '%s\n' $(sort $(wildcard tb/macros/*.v)) \
+	    $$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	    scripts/macro_edges.sv > $(MACRO_REST_DIR)/edges.f
+	$(SIM) -f $(MACRO_REST_DIR)/edges.f --top nleq_tb --top macro_edges --seed 1 --timescale 1ns/1ps \
+	    +test=workload +period_ns=12.5786 > $(MACRO_REST_DIR)/edges.log 2>&1
+	@grep -x 'BENCH PASS' $(MACRO_REST_DIR)/edges.log > /dev/null || { tail -5 $(MACRO_REST_DIR)/edges.log; exit 1; }
+	@grep '^MACRO_EDGES' $(MACRO_REST_DIR)/edges.log

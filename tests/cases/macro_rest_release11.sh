@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# macro_rest_release11.sh
+# Macro rest bench against the release 1.1 wrappers
+# ==============================================================================
+set -euo pipefail
+
+usage="usage: SIM='SIMULATOR ARGS' macro_rest_release11.sh WORK_DIR"
+[ -n "${SIM:-}" ] || { echo "$usage"; exit 1; }
+work=${1:?$usage}
+mkdir -p "$work"
+work=$(realpath "$work")
+cd "$(dirname "$0")/../.."
+read -ra sim <<< "$SIM"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 sources
+# ------------------------------------------------------------------------------
+
+# The frozen RTL of release 1.1, which clocks a macro only in its selected cycles
+python3 > "$work/files.f" <<'PYTHON'
+import json
+import pathlib
+
+design = json.load(open("design.json"))
+names = sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
+names += design["files"] + design["bench"]["files"] + ["tests/bench/nleq_macro_rest_tb.sv"]
+print("\n".join(names))
+PYTHON
+if grep -q "selected" rtl/nleq_sram_256x32.sv rtl/nleq_sram_512x32.sv; then
+    echo "macro_rest_release11: FAIL, rtl/ holds wrappers with the deselect edge, not those of release 1.1"
+    exit 1
+fi
+
+# ------------------------------------------------------------------------------
+# Workload run that must fail on the rule
+# ------------------------------------------------------------------------------
+
+log=$work/workload.log
+"${sim[@]}" -f "$work/files.f" --top nleq_macro_rest_tb --seed 1 --timescale 1ns/1ps \
+    +test=workload +period_ns=12.5786 > "$log" 2>&1 || true
+
+violations=$(grep -Eic '^%?error.*nleq_macro_rest:' "$log" || true)
+if [ "$violations" -eq 0 ]; then
+    tail -5 "$log"
+    if [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
+        echo "macro_rest_release11: FAIL, the bench passed the release 1.1 wrappers"
+    else
+        echo "macro_rest_release11: FAIL, the bench stopped for another reason"
+    fi
+    exit 1
+fi
+grep -Ei '^%?error.*nleq_macro_rest:' "$log" | grep -m 1 'deselect edge' || true
+grep -Ei '^%?error.*nleq_macro_rest:' "$log" | grep -m 2 'rests with' || true
+echo "macro_rest_release11: $violations rule violations, last line '$(tail -1 "$log")'"
+echo "macro_rest_release11: the bench refused the release 1.1 wrappers"
