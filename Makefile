@@ -14,8 +14,10 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/equiv.mk
+-include eco/patch.mk
 -include eco/eco.mk
 include scripts/handoff_top.mk
+include scripts/macro_rest.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -55,7 +57,7 @@ sim:
 
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
-ci-bench:
+ci-bench: patch-rtl
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 ci-flow: place
@@ -82,7 +84,11 @@ SIGNOFF_FLAGS ?=
 # Both revisions: the base, then the ECO rounds on it, each with its own checks,
 # the hand-off views, and both sign-off runs side by side
 signoff: layout
-	$(MAKE) own-checks SCAN_NETLIST=$(FINAL_DIR)/nleq.v
+	$(MAKE) check-floorplan
+	$(MAKE) patch
+	$(MAKE) check-scan SCAN_NETLIST=$(PATCH_FINAL)/nleq.v
+	$(MAKE) check-reset RESET_RTL="$(PATCH_RTL)" RESET_NETLIST=$(PATCH_NETLIST)
+	$(MAKE) macro-rest macro-rest-cases
 	$(MAKE) eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
@@ -108,9 +114,9 @@ release-runs:
 # ------------------------------------------------------------------------------
 
 # The README's picture of the routed block, at 3.5 um a pixel
-doc-image: $(FINAL_DEF)
+doc-image: $(PATCH_DEF)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PATCH_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1
 
 # ------------------------------------------------------------------------------
@@ -153,8 +159,8 @@ define handoff
 endef
 
 .PHONY: handoff handoff-cases
-handoff: layout eco
-	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final,5_route,$(BASE_PERIOD),$(FLOW_DIR)/reports/final_$(BASE_PERIOD).rpt,$(FINAL_SHIFT),79.5 MHz base)
+handoff: layout patch eco
+	$(call handoff,$(BUILD)/handoff/base,$(PATCH_DIR),final,$(DESIGN),$(BASE_PERIOD),$(PATCH_REPORTS)/patch_$(BASE_PERIOD).rpt,$(PATCH_REPORTS)/patch_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base)
 	$(call handoff,$(BUILD)/handoff/eco,$(ECO_DIR),$(ECO_LAST),$(ECO_LAST)/nleq,$(ECO_PERIOD),$(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt,$(ECO_REPORTS)/$(ECO_LAST)_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision from ECO $(ECO_LAST))
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.

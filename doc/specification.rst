@@ -751,10 +751,10 @@ the kit's netlist shows and no view characterizes. The RTL in ``rtl/`` stays
 the frozen RTL of release 1.1, from which the flow rebuilds the routed base.
 The change is ``eco/rtl_1_2.patch`` (the ``selected`` register in both
 wrappers and the core reset brought to them), which make applies to a copy
-that synthesis, the benches and the sign-off of release 1.2 read. It is
-the RTL freeze of release 1.2. The functional ECO adds the new cells to the
-routed base (run records, ECO), and the 82.5 MHz revision is made again from
-it by timing ECO rounds.
+that synthesis, the benches and the sign-off of release 1.2 read. Commit
+93c71fd, which adds it, is the RTL freeze of release 1.2. The functional ECO
+adds the new cells to the routed base (run records, ECO), and the 82.5 MHz
+revision is made again from it by timing ECO rounds.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.

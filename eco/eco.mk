@@ -37,32 +37,27 @@ endef
 # Base copy
 # ------------------------------------------------------------------------------
 
-# The final stage writes its database and netlist beside the DEF, and the routing
-# stage its parasitics beside the database.
-BASE_SPEFS := $(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/5_route_$(corner).spef)
-$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DEF) ;
-$(BASE_SPEFS): $(ROUTED_DB) ;
-
-# The rounds work on a copy, so that a new run of the base flow cannot change a
-# round's start while it runs. A changed base still redoes every round.
-$(ECO_STAMPS)/base.hash: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(BASE_SPEFS) \
-                         $(NETLIST) $(VIEWS) FORCE
+# The rounds start from the patched base of release 1.2, on a copy, so that a
+# new run of the patch cannot change a round's start while it runs. A changed
+# patch still redoes every round.
+$(ECO_STAMPS)/base.hash: $(PATCH_DB) $(PATCH_DIR)/$(DESIGN).def $(PATCH_DIR)/$(DESIGN).v $(PATCH_SPEFS) \
+                         $(PATCH_NETLIST) $(VIEWS) FORCE
 	$(call stamp)
 
 $(ECO_BASE)/$(DESIGN).odb: $(ECO_STAMPS)/base.hash
 	@rm -rf $(ECO_BASE) $(ECO_DIR)/views
 	@mkdir -p $(ECO_BASE)/synth
-	cp $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(BASE_SPEFS) $(ECO_BASE)/
-	cp $(NETLIST) $(ECO_BASE)/synth/
+	cp $(PATCH_DIR)/$(DESIGN).def $(PATCH_DIR)/$(DESIGN).v $(PATCH_SPEFS) $(ECO_BASE)/
+	cp $(PATCH_NETLIST) $(ECO_BASE)/synth/
 	cp -r $(dir $(VIEWS)) $(ECO_DIR)/views
-	cp $(FINAL_DIR)/$(DESIGN).odb $@
+	cp $(PATCH_DB) $@
 
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
 
 eco_start_db   = $(if $(filter base,$(1)),$(ECO_BASE)/$(DESIGN).odb,$(ECO_DIR)/$(1)/$(DESIGN).odb)
-eco_start_spef = $(if $(filter base,$(1)),$(ECO_BASE)/5_route,$(ECO_DIR)/$(1)/$(DESIGN))
+eco_start_spef = $(if $(filter base,$(1)),$(ECO_BASE)/$(DESIGN),$(ECO_DIR)/$(1)/$(DESIGN))
 eco_spent      = $(if $(filter base,$(1)),,$(ECO_REPORTS)/$(1)_changes.rpt)
 
 # $(call eco_round,ROUND,START), START being base or an earlier round

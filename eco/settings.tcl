@@ -34,3 +34,14 @@ set eco_max_move_um   20
 
 # A resized cell must fit where it stands, so that the start's placement holds.
 set eco_resize_reach  0.0
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+
+# The flow's hold aim, on the nets that the patch changes
+set patch_hold_margin 0.15
+
+# A new register joins the shortest clk chain that has a link with both ends
+# within this reach.
+set splice_reach_um   150

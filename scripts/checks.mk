@@ -40,12 +40,13 @@ check-scan-cases: $(SCAN_NETLIST)
 # The RTL runs on the behavioral clock gate and SRAM models, the synthesized
 # netlist on the kit's cell models and the same SRAM models.
 RESET_NETLIST ?= $(NETLIST)
+RESET_RTL     ?= $(RTL_FILES)
 RESET_CHECK    = python3 scripts/reset_xcheck.py --bench tests/cases/nleq_reset_xcheck_tb.sv
 
 check-reset: check-reset-rtl check-reset-gates
 
 check-reset-rtl:
-	$(RESET_CHECK) --simulator '$(SIM)' --label rtl --work $(CHECKS_DIR)/reset/rtl $(RTL_MODELS) $(RTL_FILES)
+	$(RESET_CHECK) --simulator '$(SIM)' --label rtl --work $(CHECKS_DIR)/reset/rtl $(RTL_MODELS) $(RESET_RTL)
 
 check-reset-gates: $(RESET_NETLIST)
 	$(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates --work $(CHECKS_DIR)/reset/gates \
@@ -53,7 +54,7 @@ check-reset-gates: $(RESET_NETLIST)
 
 check-reset-cases: $(RESET_NETLIST)
 	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/rtl \
-	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RTL_FILES)
+	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RESET_RTL)
 	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/gates \
 	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates -- $(GATE_MODELS) $(RESET_NETLIST)
 

@@ -4,12 +4,14 @@
 # ==============================================================================
 
 include = "signoff/nleq.limits.toml"
-design  = "design.json"
+design  = "designs/nleq_patch.json"
 
+# Release 1.2 is the routed release 1.1 base with the functional ECO of
+# eco/patch.tcl, proved against the changed RTL and its netlist.
 [files]
-synth = "build/nleq/synth/nleq.v"
-def   = "build/nleq/final/nleq.def"
-gds   = "build/nleq/final/nleq.gds"
+synth = "build/nleq_patch/synth/nleq.v"
+def   = "build/nleq_patch/final/nleq.def"
+gds   = "build/nleq_patch/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -49,6 +51,18 @@ name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "the SRAM views limit slew on these pins to 0.04 ns, which no cell of the library meets at the slow corner, so they are held to the constraints' 0.75 ns like every other net"
 
 # ------------------------------------------------------------------------------
+# Added bench
+# ------------------------------------------------------------------------------
+
+# The locked bench with monitors at the macro pins and the wrappers' capture
+# registers. It scrambles dout0 after every deselected edge, as the macro's
+# sense amplifiers do.
+[[extra_bench]]
+top      = "nleq_macro_rest_tb"
+files    = ["model/nleq_model_pkg.sv", "tb/nleq_scoreboard_pkg.sv", "tb/nleq_tb.sv", "tests/bench/nleq_macro_rest_tb.sv"]
+plusargs = ["+test=workload", "+test=resets", "+test=window"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -78,3 +92,14 @@ scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchronizer of nleq_reset_sync"
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/nleq/final/nleq.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+except = ["g_burst_bank*.u_bank.selected*", "g_kernel_bank*.u_bank.selected*"]
+reason = "the eight registers that the patch adds are new sinks of the clk tree; no cell of the start moves or goes, and signals stop at met4, so met5 and its vias carry only the grid"
