@@ -89,7 +89,9 @@ signoff: layout
 	$(MAKE) check-scan SCAN_NETLIST=$(PATCH_FINAL)/nleq.v
 	$(MAKE) check-reset RESET_RTL="$(PATCH_RTL)" RESET_NETLIST=$(PATCH_NETLIST)
 	$(MAKE) macro-rest macro-rest-cases
+	$(MAKE) check-capture check-capture-cases
 	$(MAKE) eco
+	$(MAKE) check-capture CAPTURE_DIR=$(ECO_DIR)/$(ECO_LAST) CAPTURE_VIEWS=$(ECO_DIR)/views CAPTURE_LABEL=eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) handoff-cases handoff-top handoff-top-cases

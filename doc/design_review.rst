@@ -145,11 +145,11 @@ R2   The plan changed the frozen RTL in place    serious   ``rtl/`` stays at rel
      requirements keep a frozen design's RTL               to a copy that the sign-off of release 1.2  checkout rebuilds
      as it is, with an ECO's RTL change as a               reads                                       the base DEF
      patch applied to a copy                                                                           0693a361
-R3   Every read is now followed by a macro edge  moderate  The kit model's 1 ns output hold is taken   Per-stage SRAM
-     on the edge that loads the capture                    as the budget, and each stage's SRAM        report, capture
-     register. By the netlist that edge                    report gives the macro and capture clock    clock skew against
-     disturbs ``dout0``, and the Liberty view              arrivals against it. Not simulated at       the 1 ns hold
-     has no arc for it. In 1.1 this followed               transistor level
+R3   Every read is now followed by a macro edge  moderate  The kit model's 1 ns output hold is taken   ``make
+     on the edge that loads the capture                    as the budget. The capture clock's latest   check-capture`` on
+     register. By the netlist that edge                    arrival less the macro clock's earliest,    both revisions, its
+     disturbs ``dout0``, and the Liberty view              plus the register's hold, must stay under   case refuses a
+     has no arc for it. In 1.1 this followed               it. Not simulated at transistor level       macro without hold
      only back-to-back accesses
 R4   The cost text said burst accesses seldom    minor     Text corrected, energies marked as          Documentation only
      alternate with idle cycles, yet 831 of 846            estimates from typical-only views

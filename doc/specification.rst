@@ -531,9 +531,10 @@ shortly after it. The Liberty view gives ``dout0`` only an arc from the
 falling edge and no hold after the rising edge. The kit's Verilog model
 keeps ``dout0`` for 1 ns after the rising edge, and that figure is taken as the
 macro's output hold. The capture register must therefore be clocked less
-than 1 ns, less its own hold time, after the macro's ``clk0``. Both gates sit
-on the same ``clk`` leaf in each wrapper, and the clock reports give the
-arrivals (run records, ECO). The output hold was not simulated at transistor
+than 1 ns, less its own hold time, after the macro's ``clk0``. ``make
+check-capture`` times this at each corner, one corner a session, from the
+latest clock arrival at the wrapper's capture registers and the earliest at
+the macro's ``clk0``. The output hold was not simulated at transistor
 level.
 
 6. Output Link

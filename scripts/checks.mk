@@ -78,3 +78,31 @@ power-breakdown:
 
 power-breakdown-cases:
 	tests/cases/power_table_row_lost.sh $(BUILD)/signoff/nleq
+
+# ------------------------------------------------------------------------------
+# Read capture against the macro's output hold
+# ------------------------------------------------------------------------------
+
+# The kit's macro model holds dout0 for 1 ns after the rising edge, and the
+# capture register loads on the edge that follows a read, as the macro's own
+# clock rises. Each corner is timed in a session of its own.
+CAPTURE_DIR    ?= $(PATCH_DIR)
+CAPTURE_VIEWS  ?= $(CAPTURE_DIR)/views
+CAPTURE_HOLD   := 1.0
+CAPTURE_LABEL  ?= base
+CAPTURE_CHECK   = BUILD_DIR=$(abspath $(CAPTURE_DIR)) VIEW_DIR=$(CAPTURE_VIEWS) DB_FILE=$(CAPTURE_DIR)/$(DESIGN).odb \
+                  SDC_FILE=$(FUNC_SDC)
+
+.PHONY: check-capture check-capture-cases
+check-capture:
+	@mkdir -p $(CHECKS_DIR)/capture/$(CAPTURE_LABEL)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  $(CAPTURE_CHECK) CORNER=$$corner SPEF_FILE=$(CAPTURE_DIR)/$(DESIGN)_$$corner.spef OUTPUT_HOLD_NS=$(CAPTURE_HOLD) \
+	    REPORT_FILE=$(CHECKS_DIR)/capture/$(CAPTURE_LABEL)/$$corner.rpt $(STA) scripts/capture_skew.tcl \
+	    > $(CHECKS_DIR)/capture/$(CAPTURE_LABEL)/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/capture/$(CAPTURE_LABEL)/$$corner.log; exit 1; }; \
+	  tail -1 $(CHECKS_DIR)/capture/$(CAPTURE_LABEL)/$$corner.rpt; \
+	done
+
+check-capture-cases:
+	$(CAPTURE_CHECK) STA="$(STA)" tests/cases/capture_no_output_hold.sh $(CAPTURE_DIR) $(CHECKS_DIR)/capture_cases
