@@ -22,7 +22,7 @@ include scripts/macro_rest.mk
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
-	@echo "make sim        testbench runs on the RTL in the simulator"
+	@echo "make sim        testbench runs on the RTL of release 1.2 in the simulator"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
@@ -40,10 +40,10 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_SRC := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 SIM_MODELS := $(wildcard tb/macros/*.v)
 
-# One run a line, as design.json lists them
-sim:
+# One run a line, as design.json lists them, on the RTL of release 1.2
+sim: patch-rtl
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_SRC) > $(SIM_DIR)/files.f
+	@printf '%s\n' $(SIM_MODELS) $(PATCH_RTL) $(BENCH_SRC) > $(SIM_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	@failed=0; while read -r run; do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \

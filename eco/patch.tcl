@@ -106,7 +106,7 @@ proc driver_of {net} {
 proc buffer_tree {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} break
+        if {$driver eq "NULL" || ![regexp {__(buf|bufbuf|clkbuf)_\d+$} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
     set tree {}
@@ -116,7 +116,7 @@ proc buffer_tree {net} {
         lappend tree $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {__(buf|bufbuf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
                 lappend open [[$inst findITerm X] getNet]
             }
         }
@@ -143,6 +143,30 @@ proc nearest_net {nets x y} {
     return $best
 }
 set loaded_nets {}
+
+# A buffer beside the sink of a net nearest to a point, which drives a new net
+# to that point. The register gets its own wire from the buffer, so the
+# long way from the tree to the macro edge does not load the tree's net.
+proc tap_net {net x y name} {
+    set best NULL
+    set best_distance inf
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set d [distance [$iterm getInst] $x $y]
+        if {$d < $best_distance} {
+            set best [$iterm getInst]
+            set best_distance $d
+        }
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::patch_tap_master] ${name}_buffer]
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $::block $name]
+    [$buffer findITerm X] connect $out
+    return $out
+}
 
 # Keys of numbers, compared in order
 proc compare_keys {a b} {
@@ -269,7 +293,7 @@ foreach entry $entries {
             [$flop findITerm CLK] connect $leaf
 
             set reset [nearest_net [buffer_tree [[[find_inst $peer] findITerm $peer_pin] getNet]] $x $y]
-            [$flop findITerm SET_B] connect $reset
+            [$flop findITerm SET_B] connect [tap_net $reset $x $y patch_reset_[dict size $registers]]
 
             # Spliced into the shortest clk chain that has a link within reach, so
             # that the chains stay even and the flop ahead of the link keeps a
@@ -297,7 +321,8 @@ foreach entry $entries {
             dict incr chain_length [dict get $chain_of $next]
             set link [[$next findITerm SCD] getNet]
             [$flop findITerm SCD] connect $link
-            [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+            set scan_enable [nearest_net [buffer_tree [[$next findITerm SCE] getNet]] $x $y]
+            [$flop findITerm SCE] connect [tap_net $scan_enable $x $y patch_scan_enable_[dict size $registers]]
             set q [odb::dbNet_create $block [db_name [regsub {\$_\w+$} $name {}]]]
             [$flop findITerm Q] connect $q
             [$next findITerm SCD] disconnect
@@ -353,16 +378,26 @@ timing_line "patched, placed"
 # Slew, load and hold are repaired on the changed nets alone: every other net is
 # held, so that no path of the start gets a buffer.
 set changed_pins [net_pins $block]
+
+# Ends of the start that the patch leaves short of their start hold at sign-off
+set padded_nets {}
+foreach pin $patch_hold_pins {
+    lassign [split $pin /] name term
+    lappend padded_nets [[[find_inst $name] findITerm $term] getNet]
+    summary puts "hold padded at $pin"
+}
+set padded_nets [lmap net $padded_nets { $net getName }]
 set held_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {$name in $padded_nets} continue
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $changed_pins $name]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
 }
-repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $patch_slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $eco_max_move_um
 estimate_parasitics -placement
 timing_line "design rules repaired"

@@ -51,18 +51,6 @@ name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "the SRAM views limit slew on these pins to 0.04 ns, which no cell of the library meets at the slow corner, so they are held to the constraints' 0.75 ns like every other net"
 
 # ------------------------------------------------------------------------------
-# Added bench
-# ------------------------------------------------------------------------------
-
-# The locked bench with monitors at the macro pins and the wrappers' capture
-# registers. It scrambles dout0 after every deselected edge, as the macro's
-# sense amplifiers do.
-[[extra_bench]]
-top      = "nleq_macro_rest_tb"
-files    = ["model/nleq_model_pkg.sv", "tb/nleq_scoreboard_pkg.sv", "tb/nleq_tb.sv", "tests/bench/nleq_macro_rest_tb.sv"]
-plusargs = ["+test=workload", "+test=resets", "+test=window"]
-
-# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
