@@ -724,6 +724,18 @@ Corners                     Setup at ss_100C_1v60 with 5% OCV, hold at ss
 The reference model (``model/``) implements sections 3 to 5 at burst level.
 The testbench checks every output and every written-back set against it.
 
+An added bench (``tests/bench/nleq_macro_rest_tb.sv``, ``make macro-rest``)
+runs the testbench's runs with monitors at every macro's pins and at every
+wrapper's read capture. It checks the rule of section 5.4 from the first core
+reset on, outside shift and capture: no clock edge of ``clk`` passes with a
+select latched and no macro edge, and each core reset gives both ports a
+deselected edge. It checks that a wrapper's ``dout`` moves only on the edge
+after a read. After every deselected edge it drives junk on the macro model's
+``dout0``, as the macro's sense amplifiers leave it undriven. The sign-off's
+mutant check builds its benches on a flattened copy of the RTL, in which
+these references do not exist, so the added bench runs in ``make signoff``
+and not in that check.
+
 12. Size and RTL Freeze
 =======================
 

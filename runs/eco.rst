@@ -1,17 +1,19 @@
 .. ============================================================================
 .. eco.rst
-.. Timing ECO rounds of the 82.5 MHz revision
+.. Functional and timing ECOs of nleq
 .. ============================================================================
 
-=====================================
-82.5 MHz Revision: Timing ECO Rounds
-=====================================
+====================================
+Functional and Timing ECOs
+====================================
 
 1. Start
 ========
 
 The 82.5 MHz revision is made on the routed 79.5 MHz database by the rounds
-of ``make eco``, each a run of ``eco/round.tcl`` on the round before it. For
+of ``make eco``, each a run of ``eco/round.tcl`` on the round before it.
+For release 1.2 the 79.5 MHz database is itself the routed release 1.1 base
+with the functional ECO of section 7, and the rounds start from it. For
 release 1.1 the rounds were made again on the base rebuilt from the RTL
 freeze at e7ac0fd (gated SRAM and register clocks, with the routing changes
 of the route record, section 4), copied into ``build/nleq_eco/base/``. Timed
@@ -34,6 +36,32 @@ Antennas are checked after detailed routing, and fill goes back last.
 
 3. Rounds
 =========
+
+3.0 Release 1.2
+---------------
+
+One round was needed on the patched base of release 1.2, with the same
+result as on the release 1.1 base. The figures are the flow's own, at
+12.1212 ns, from the patched base's extracted parasitics and from the round's
+own extraction.
+
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+Round    When    WNS (ns)    TNS (ns)    Hold ss      Hold tt      Hold ff      Changed
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+1        before  +0.026      0           +0.340 ns    +0.141 ns    +0.071 ns    n/a
+1        after   +0.046      0           +0.340 ns    +0.141 ns    +0.071 ns    3
+=======  ======  ==========  ==========  ===========  ===========  ===========  =======
+
+.. code-block:: text
+
+   start, extracted       setup    0.026 ns  tns     0.000 ns  hold fast   0.071 ns
+   Cells added 0, resized 3, moved 0; wires destroyed on 8 of 8 touched nets
+   Instances changed: 3 in this round, 0 before it, limit 1500
+   round end, extracted   setup    0.046 ns  tns     0.000 ns  hold fast   0.071 ns
+
+The flow's hold at ff_n40C_1v95 is that of a scan link of the patch
+(``u_kernel_controller.access_wdata[16]`` from ``scan_in[2]``), which
+functional mode does not time in the sign-off.
 
 3.1 Release 1.1
 ---------------
@@ -172,3 +200,107 @@ same result.
 
 A base copy with one met4 strap moved 10 um is refused
 (``tests/cases/grid_strap_moved.sh``).
+
+7. Functional ECO of Release 1.2
+================================
+
+7.1 Change
+----------
+
+Release 1.2 gives every SRAM macro a deselect edge after each access and in
+reset (Specification, section 5.4). The RTL change is
+``eco/rtl_1_2.patch`` on the frozen release 1.1 RTL. It is made on the routed,
+signed-off release 1.1 base, which ``make layout`` rebuilds from ``rtl/``
+(base DEF SHA-256 0693a361, as at release 1.1), by ``make patch``:
+
+1. The patched RTL is synthesized by the same script. ``eco/patch_list.py``
+   compares that netlist with the base's and writes the change list: in each
+   wrapper the register ``selected`` (``sky130_fd_sc_hd__dfstp_1``, named
+   ``g_kernel_bank[0].u_bank.selected$_DFF_PP1_`` and so on, as synthesis
+   names it) and one ``or2`` in front of the macro clock gate's ``GATE``.
+   Their connections are given by pins of the base: the register's ``D`` and
+   the gate's second input take the net that drives ``GATE`` in release 1.1
+   (``~csb``), and the set pin takes a net of the core reset tree. It refuses
+   any other shape of difference.
+2. ``eco/patch.tcl`` adds the cells to the routed base. Each register is the
+   scan twin (``sdfstp_1``) of the synthesized flop, on the nearest leaf of
+   the ``clk`` tree, and on the reset and scan enable nets with the nearest
+   sink that no other new register uses. It is spliced into the shortest
+   ``clk`` chain with a link within 150 um, else into the nearest link
+   (Specification, section 8.3). Every cell of the base is locked while the
+   new cells are legalized. Slew, load and hold are repaired on the changed
+   nets alone, with every other net held. Only changed nets lose their
+   wires, and global and detailed routing finish them incrementally.
+3. The sign-off's ``[frozen]`` table compares the result with the release
+   1.1 routed DEF, and its ``files.synth`` is the patched netlist, so that
+   equivalence and the RTL comparison prove the patched layout against the
+   patched RTL.
+
+7.2 Cells and nets
+------------------
+
+The patch added 54 cells and changed 91 nets, of which 30 lost their wires
+and were routed again. No cell of the base moved or was removed, and fill
+was taken out and put back around the new cells. The table lists what was
+added.
+
+=====================================  =====  ==========================================
+Cells                                  Count  Purpose
+=====================================  =====  ==========================================
+``sdfstp_1``                           8      Register ``selected`` of each wrapper
+``or2_1``, ``or2_2``                   8      Macro clock gate enable
+``buf_4`` (``patch_reset_N_buffer``,   16     Reset and scan enable of each new
+``patch_scan_enable_N_buffer``)               register, beside the tree's nearest sink
+``buf_1`` to ``buf_12``                15     Slew and load of the changed nets
+``clkbuf_1``, ``dlygate4sd1_1``,       7      Hold of the new scan links and of one
+``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``      end of the base (section 7.3)
+=====================================  =====  ==========================================
+
+The chains went from 580, 580, 580, 580, 580, 580, 575 and 354 flops to
+585, 581, 580, 580, 581, 581, 575 and 354. The kernel banks along the die's
+lower edge have no link of another chain within 150 um. The scan shift
+simulation passes all eight chains of the patched netlist.
+
+.. code-block:: text
+
+   Chains before the patch: 580 580 580 580 580 580 575 354
+   Chains after the patch: 585 581 580 580 581 581 575 354
+   hold padded at u_regressor.sample_line[0][13]$_DFF_P_/D
+   Cells added 54; wires destroyed on 30 of 91 touched nets
+   Route checks: 0 antenna violations, 0 wiring faults, 0 router markers
+
+7.3 Timing
+----------
+
+The flow's figures before and after the patch are listed below, at
+12.5786 ns with extracted parasitics.
+
+========  ==========  ==========  ===========  ===========  ===========
+When      WNS (ns)    TNS (ns)    Hold ss      Hold tt      Hold ff
+========  ==========  ==========  ===========  ===========  ===========
+before    +0.470      0           +0.446 ns    +0.192 ns    +0.091 ns
+after     +0.470      0           +0.390 ns    +0.186 ns    +0.091 ns
+========  ==========  ==========  ===========  ===========  ===========
+
+The flow's hold at ss and tt after the patch is that of new scan links, which
+the sign-off times only in shift mode, where their hold is met. A first build
+of the patch, without the padded end, routed a ``clk`` trunk wire a little
+differently (``clkbuf_3_2_0_clk``, 301.9 to 305.2 fF). The sign-off's worst
+hold at ff_n40C_1v95, on ``u_regressor.sample_line[0][13]``, fell from
++0.0638 ns to +0.0627 ns there, under release 1.1. The flow reads that end
+at +0.107 ns, so its own repair could not see it. Its data net is now
+repaired with the changed nets (``patch_hold_pins`` in ``eco/settings.tcl``).
+The same build missed the slew limit at ss_100C_1v60 on the scan enable net
+that a kernel bank's register joined (0.776 ns against 0.75 ns), and a second
+build, with the net picked by its nearest sink, on another (1.032 ns). The
+kernel banks' clock gates sit at the die's lower edge, about 480 um from any
+sink of the scan enable and reset trees, and the flow's extraction read those
+nets under the limit. Each new register now takes reset and scan enable
+through a ``buf_4`` of its own, placed beside the tree's nearest sink, and the
+changed nets are repaired to half the slew limit.
+
+The sign-off's figures of the base, release 1.1 against release 1.2, are in
+section 7.4. The read capture of every wrapper keeps at least 0.794 ns
+(ss_100C_1v60) of the macro model's 1 ns output hold (``make
+check-capture``).
+
