@@ -304,3 +304,28 @@ section 7.4. The read capture of every wrapper keeps at least 0.794 ns
 (ss_100C_1v60) of the macro model's 1 ns output hold (``make
 check-capture``).
 
+7.4 Sign-off
+------------
+
+The sign-off's setup and hold of the func mode, release 1.1 (run 20)
+against release 1.2 (run 24), were tabulated by ``scripts/slack_table.py``.
+Hold rose at every corner because the padded end was the worst of release 1.1.
+
+=====  ================  ==========  ==========  ==========
+Check  Corner            Before      After       Change
+=====  ================  ==========  ==========  ==========
+setup  ff_n40C_1v95      +4.6968 ns  +4.6970 ns  +0.2 ps
+setup  ss_100C_1v60      +0.6717 ns  +0.6719 ns  +0.2 ps
+setup  tt_025C_1v80      +3.7502 ns  +3.7514 ns  +1.2 ps
+hold   ff_n40C_1v95      +0.0638 ns  +0.0725 ns  +8.7 ps
+hold   ss_100C_1v60      +0.3770 ns  +0.3941 ns  +17.1 ps
+hold   tt_025C_1v80      +0.1374 ns  +0.1464 ns  +9.0 ps
+=====  ================  ==========  ==========  ==========
+
+The frozen check of the base gave 54 cells added, 0 removed, 0 resized,
+0 moved and 107 nets with changed routing (it also counts nets that the router
+moved), with the eight new registers as the only changes of the clock tree.
+Workload power rose from 87.4 to 88.0 mW (macros 50.9 to 51.5 mW), against the
+estimated 0.53 mW of the specification, section 5.4. The sign-off's TNS is
+not reported, and the flow's was 0 before and after.
+

@@ -7,6 +7,25 @@
 Release Runs
 =============
 
+0. Release 1.2 (Runs 24 and 25)
+===============================
+
+Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
+``make signoff`` rebuilt the release 1.1 base from ``rtl/`` (final DEF
+SHA-256 beginning ``0693a361``, as at release 1.1), applied the functional
+ECO (patched DEF beginning ``2f1de500``), made timing round 1 of the
+82.5 MHz revision, ran the project's checks and their cases, wrote and read
+back the hand-off views and ran both sign-off runs (31.2 minutes on 15
+cores). ``make release-runs`` then ran both at the release bars (24.7
+minutes). All four ended in SIGNOFF PASS with ``signoff/pending`` empty, and
+the record check found every figure within its bounds of
+``runs/signoff.csv`` (run 23). The check lines are in ``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 1. Release 1.1 (Runs 18 to 21)
 ==============================
 

@@ -40,6 +40,10 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 19   clean-eco-1.1       sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
 20   release-base-1.1    sign-off     +0.672      0         +0.064    4         0           46.2%  release.rst
 21   release-eco-1.1     sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
+22   patch-first         sign-off     +0.672      0         +0.063    4         0           46.2%  eco.rst
+23   signoff-record-1.2  sign-off     +0.672      0         +0.072    4         0           46.2%  eco.rst
+24   release-base-1.2    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
+25   release-eco-1.2     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
@@ -54,3 +58,13 @@ to 21 were made at commit 38c2f51 from a clean checkout, 20 and 21 at the
 release bars. Workload power: 118.2 mW in run 11, 87.6 mW in run 16, 87.4 mW
 in run 17 and 87.4 mW in run 20 (82.5 MHz: 120.8, 89.1, 88.9 and
 88.9 mW).
+
+Runs 22 to 25 are of release 1.2, the routed release 1.1 base with the
+functional ECO of ``make patch``. Run 22 was made at 03a02c2 from a clean
+checkout and failed electrical (a scan enable net at 0.776 ns), mutants (the
+added bench did not build on the flattened RTL) and record; its hold at ff
+was +0.0627 ns (``runs/eco.rst``, section 7.3). Run 23 recorded the figures
+at a9460c8 in the working tree. Runs 24 and 25 are the release runs at
+3c6eb11 from a clean checkout. Workload power: 88.0 mW in runs 23 and 24
+(82.5 MHz: 89.5 mW).
+

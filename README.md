@@ -17,40 +17,44 @@ tags at one symbol every two core cycles.
 |---|---|---|
 | 1.0 | ddbb239 | 79.5 MHz base and 82.5 MHz revision signed off; workload power 118.2 mW (base) and 120.8 mW (82.5 MHz) |
 | 1.1 | 38c2f51 | Power recovery: SRAM ports and rarely loaded registers clocked only when used (RTL freeze e7ac0fd); both revisions rebuilt on the same outline, pins and floorplan and signed off; 87.4 mW and 88.9 mW |
+| 1.2 | 3c6eb11 | Every SRAM macro rests deselected: a deselect edge after each access and in reset (RTL freeze 93c71fd, `eco/rtl_1_2.patch`), made as a functional ECO on the routed release 1.1 base; 82.5 MHz revision made again from it by one timing round; both signed off; 88.0 mW and 89.5 mW |
 
 Release 1.0 stays buildable: `git checkout ddbb239`, an empty `build`
 folder, then `make signoff` and `make release-runs`, as its README
-describes. Release 1.1 is built the same way from its commit.
+describes. Release 1.1 is built the same way from commit 38c2f51. Its routed
+base is also rebuilt inside every later `make signoff`, since `rtl/` still
+holds its frozen RTL (base DEF SHA-256 beginning 0693a361).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result. Every figure of release 1.1 comes from its release runs at commit
-38c2f51: `signoff run signoff/nleq.toml --release` on the 79.5 MHz base
-and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of that
-base (`make eco`, recorded in `runs/eco.rst`), both on the build that
-`make signoff` made from a clean checkout (runs 20 and 21 in
-`runs/runs.rst`). Both gave SIGNOFF PASS, and their check lines are in
-`runs/signoff/`. Release 1.0 figures are from its own release runs (runs 11
-and 12).
+result. Every figure of release 1.2 comes from its release runs at commit
+3c6eb11: `signoff run signoff/nleq.toml --release` on the patched 79.5 MHz
+base (the routed release 1.1 base with the functional ECO of `make patch`)
+and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of it, both
+on the build that `make signoff` made from a clean checkout (runs 24 and 25
+in `runs/runs.rst`). Both gave SIGNOFF PASS, and their check lines are in
+`runs/signoff/`. Release 1.1 figures are from its own release runs (runs 20
+and 21).
 
-| Target | Specification | Release 1.0 | Release 1.1 | Source |
+| Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.551 ns, hold +0.094 ns | setup +0.672 ns, hold +0.064 ns (ff_n40C_1v95) | sign-off, base |
-| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.125 ns, hold +0.094 ns | setup +0.243 ns, hold +0.064 ns (ff_n40C_1v95) | sign-off, `nleq_eco` |
-| ECO budget | at most 1,500 instances, moves up to 20 um | 8 resized | 3 resized, 0 added, 0 moved | `make eco`, round 1 |
-| Workload power, base | at most 95.0 mW at 79.5 MHz | 118.2 mW | 87.4 mW | sign-off power |
-| Workload power, 82.5 MHz | at most 96.8 mW (derived below) | 120.8 mW | 88.9 mW | sign-off power, `nleq_eco` |
+| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.672 ns, hold +0.064 ns (ff_n40C_1v95) | setup +0.672 ns, hold +0.072 ns (ff_n40C_1v95) | sign-off, base |
+| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.243 ns, hold +0.064 ns | setup +0.259 ns, hold +0.072 ns | sign-off, `nleq_eco` |
+| Functional ECO | on the routed release 1.1 base, no start cell moved or removed | n/a | 54 cells added, 0 removed, 0 moved, 107 nets routed again (sign-off frozen check) | sign-off frozen, base |
+| ECO budget | at most 1,500 instances, moves up to 20 um | 3 resized, 0 added, 0 moved | 3 resized, 0 added, 0 moved | `make eco`, round 1 |
+| Workload power, base | at most 95.0 mW at 79.5 MHz | 87.4 mW | 88.0 mW | sign-off power |
+| Workload power, 82.5 MHz | at most 96.8 mW (derived below) | 88.9 mW | 89.5 mW | sign-off power, `nleq_eco` |
 | Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | testbench workload run |
 | Adaptation loop | at most 8 cycles regressor to coefficient | 7 | 7 | specification, section 4.7 |
-| Size | about 38,000 cells | 36,361 synthesized | 36,331 synthesized (36,123 logic cells) at `CUBIC_TERMS` = 6 | sign-off size |
-| Outline | 2:1 rectangle at 45% utilization, die area at most 4,910,485 um2 | die 3,123.40 x 1,572.16 um | same die and core; 44.9% placed, 46.2% final | floorplan check, sign-off placement |
-| Pins | buses on the north edge in spine order, control on the west | as specified | as specified | floorplan check |
-| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4, met5 grid only | sign-off routing, floorplan check |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.052% | 0.037% at 79.5 MHz, 0.038% at 82.5 MHz, fed over the met5 pins | sign-off ir |
-| Clocks | uncertainty 3% setup, 50 ps hold; clock-pin slew at most 150 ps at tt | skew 0.317 ns, slew 115 ps | skew 0.377 ns, slew 121 ps at tt | sign-off clocks |
+| Size | about 38,000 cells | 36,331 synthesized (36,123 logic) | 36,611 synthesized (36,294 logic) at `CUBIC_TERMS` = 6 | sign-off size |
+| Outline | 2:1 rectangle at 45% utilization, die area at most 4,910,485 um2 | die 3,123.40 x 1,572.16 um, 46.2% final | same die and core, 46.2% final | sign-off placement |
+| Pins | buses on the north edge in spine order, control on the west | as specified | unchanged (frozen check) | floorplan check, sign-off frozen |
+| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4, met5 grid only | sign-off routing |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.037% | 0.039% at 79.5 MHz and 82.5 MHz, fed over the met5 pins | sign-off ir |
+| Clocks | uncertainty 3% setup, 50 ps hold; clock-pin slew at most 150 ps at tt | slew 121 ps at tt | slew 121 ps at tt, port skew 0.166 ns at ss | sign-off clocks |
 | DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS clean, 0 antenna violations, 0 router markers | sign-off decks and routing |
-| Coverage and mutants | 90% lines and branches | 99.3% and 97.7%; mutants 93%, 80% | 99.3% lines, 97.6% branches; mutants 93% and 75% (control) | sign-off coverage and mutants |
+| Coverage and mutants | 90% lines and branches | 99.3% and 97.6%; mutants 93%, 75% | 99.3% and 97.7%; mutants 97% and 75% (control) | sign-off coverage and mutants |
 
 The workload power is that of the testbench's workload run (4,833 symbols
 in 24 bursts) on the routed netlist with extracted parasitics at
@@ -60,91 +64,90 @@ module, before and after, is in `runs/power.rst`: the SRAM clocks gave
 
 ## Status
 
-Both revisions are signed off and released as 1.1. At the release bars,
-`signoff run signoff/nleq.toml --release` gave SIGNOFF PASS on the 79.5 MHz
-base (30 checks passed; frozen, rebuilt, levels and faults not
-applicable), and `signoff run signoff/nleq_eco.toml --release` gave SIGNOFF
-PASS on the 82.5 MHz revision (31 checks passed, frozen among them:
-3 resized instances of the 1,500 allowed, none added or moved, clock tree,
-pins, outline, met5 and via4 unchanged). `signoff/pending` is empty. The
-project's own checks pass on the same build: the floorplan check
-(utilization, outline, channels, pin sides and order, macro orientation,
-eight chains, routing layers), the scan shift simulation through all eight
-chains of both revisions' final netlists, the four-state reset check of the
-RTL and the synthesized netlist, equivalence of the placed netlist with the
-RTL, the ECO change count, the comparison of the 82.5 MHz grid with the
-base, the stand-alone check of both revisions' hand-off constraints, the
-read-back of the hand-off LEF and Liberty at a two-copy top, and the power
-breakdown. Each of these checks is seen to fail on a bad input in
-`tests/cases/`.
+Both revisions are signed off and released as 1.2. At the release bars,
+`signoff run signoff/nleq.toml --release` gave SIGNOFF PASS on the patched
+79.5 MHz base (31 checks passed, frozen among them: the release 1.1 routed
+DEF as start, ports, clock tree but for the eight new sinks, placement, pins,
+pin order, outline, met5 and via4 unchanged), and `signoff run
+signoff/nleq_eco.toml --release` gave SIGNOFF PASS on the 82.5 MHz revision
+(31 checks passed; 3 resized instances of the 1,500 allowed). `signoff/pending`
+is empty. The project's own checks pass on the same build: the floorplan
+check of the placed base, the scan shift simulation through all eight chains
+of both revisions' final netlists, the four-state reset check of the patched
+RTL and its netlist, the added bench of the SRAM rest rule on all ten runs,
+the read capture against the macro's output hold on both revisions, the ECO
+change count, the grid comparison, the hand-off constraints and their
+read-back at a two-copy top, and the power breakdown. Each is seen to fail on
+a bad input in `tests/cases/`.
 
-The RTL was frozen at commit 33859ba for release 1.0, and changed once for
-release 1.1 at commit e7ac0fd, for the reason that the power breakdown
-gives (Specification, section 12). The outline is unchanged (die area
-4,910,484.5 um2, the locked goal of at most 4,910,485 um2). The change was
-reviewed before it was made, and the four findings and their fixes are in
-`doc/design_review.rst`, section 3. The locked testbench and reference
-model pass unchanged on every run. The block is flat, so there is no timing
-across a hierarchy to run.
-
-The 82.5 MHz revision is a late change, so it has its own sign-off
-configuration (`signoff/nleq_eco.toml`) and its own limits file
-(`signoff/nleq_eco.limits.toml`), which is the project's. It holds the same
-limits as the locked file of the base, with the clock periods at 12.1212 ns
-(`clk`) and 24.2424 ns (`axi_clk`), setup uncertainty at 3% of each period
-rounded up to 0.1 ps, and the port budgets as the same percentages of the
-period. Corners, routing layers, IR drop, macro power and the outline goal
-are copied unchanged. Its power goal is derived from the base's: the
-macros' fixed 48 mW stays, and the other 47.0 mW of the 95.0 mW scale with
-frequency, 47.0 x 82.5 / 79.5 = 48.8 mW, so the goal is 96.8 mW. Its
-`[frozen]` table holds the clock tree, placement, pins, pin order, outline
-and logic of the base, and the met5 and via4 layers, which carry only the
-grid. `make eco-grid` compares the rest of the grid with the base.
+The RTL in `rtl/` is the frozen RTL of release 1.1 (commit e7ac0fd), from
+which the flow rebuilds the routed release 1.1 base. Release 1.2 changes it
+by `eco/rtl_1_2.patch`, which make applies to a copy (RTL freeze 93c71fd,
+Specification, section 12). The change was reviewed before it was applied;
+the six findings and their fixes are in `doc/design_review.rst`, section 4.
+The locked testbench and reference model pass unchanged on the patched RTL.
 
 Open items and known weaknesses:
 
-- Port 1 of each SRAM takes port 0's gated clock, because a tied clock pin
-  fails the sign-off's constrained check. The tree builder balances that
-  second pin on the far side of each macro with the registers: the `clk`
-  trunk grew from 155 to 309 buffers against a trial with the pin tied, and
-  the mean `clk` arrival at ss_100C_1v60 rose from 3.03 to 3.56 ns in the
-  flow (`runs/power.rst`, section 6). That is not fixed in this release.
-- Hold slack at ff_n40C_1v95 is +0.064 ns, under the 0.15 ns margin that
-  the flow aims for and below release 1.0's +0.094 ns; the limit is met.
-- The review of the clock gating could not check whether the SRAM macro
-  tolerates its clock parked low while its input register holds a select
-  from the last access. The behavioural model and Liberty view do not
-  describe it.
-- Scan test can write any SRAM bank, so the kernel banks must be loaded
-  again through the window after a scan test.
-- `designs/nleq_eco.json` repeats `design.json` with the 82.5 MHz clock
-  periods, and must be changed with it.
-- Static IR drop is computed with the block fed over all 57 met5 pin shapes
-  of each rail, as the chip's grid feeds it. The chip's own drop to those
-  pins comes on top and is not known here.
-- The SRAMs have typical timing views only, so every path through them is an
-  estimate with a 10% derate. Their power is the 6 mW a macro that the
-  specification gives, added to what their Liberty states.
-- Seven mutants of the sign-off's draw survive, none in the new gating
-  logic. The capture register's read flag stuck at 1 (its gate always open)
-  changes no output, because the gated macro holds its read data between
-  reads; a port-level test cannot see it. The others are those of release
-  1.0 and an unreset phase flag of the burst buffer that a new draw reached.
-- The sign-off's RTL comparison proves all but 619 of 13,789 points; the
-  kernel accumulator bits rest on 20,000 random cycles.
-- The RTL's assertions are disabled by the internal reset, so a
-  random-start RTL simulation fires them before the reset acts. Netlists
-  carry no assertions, and gate-level runs pass from random starts.
-- The reference model was run against the RTL at `CUBIC_TERMS` = 6 only.
+- The sign-off's mutant check builds its benches on a flattened RTL, so the
+  added bench (`tests/bench/nleq_macro_rest_tb.sv`), whose monitors reach
+  the macro pins and the wrappers, runs only in `make signoff`. The capture
+  register's read flag stuck at 1 is caught there and by
+  `tests/cases/macro_rest_mutants.sh`, not in the sign-off's own count.
+- The macro's output hold after the rising edge is taken as 1 ns from the
+  kit's Verilog model; it was not simulated at transistor level. The least
+  margin of the read capture is 0.794 ns at ss_100C_1v60.
+- The scan chains are not within one of each other: 585, 581, 580, 580, 581,
+  581 and 575 flops in the `clk` chains and 354 in the `axi_clk` chain
+  (Specification, section 8.3). Fault coverage is unchanged.
+- In shift and capture the rest rule is not kept; the reset after a scan test
+  gives every macro its deselect edge.
+- One end of the base (`u_regressor.sample_line[0][13]`) was padded by name,
+  because the patch's routing moved a clk trunk wire and the sign-off's hold
+  there fell 1.1 ps, which the flow's own timing does not show
+  (`runs/eco.rst`, section 7.3).
+- The SRAM energy figures behind the rule's cost (+0.53 mW) and every SRAM
+  path rest on typical-only views, so they are estimates.
+- Port 1 of each SRAM takes port 0's gated clock, which doubled the `clk`
+  trunk in release 1.1 (`runs/power.rst`, section 6). Not changed.
+- Static IR drop assumes the block fed over all 57 met5 pin shapes of each
+  rail. The RTL comparison rests on random cycles for 618 points of the kernel
+  accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
 - The locked planned size is 76,000 cells, twice the "about 38,000 cells" of
-  the requirements; the design has 36,331 synthesized cells.
+  the requirements; the design has 36,611 synthesized cells.
 - The hand-off Liberty models carry no derate on their clock-to-output arcs,
   no reset budgets and no shift mode, and the abstract LEF obstructs met5.
-  The integration notes say what the chip must add. No router has connected
-  a top to the block's pins, and the hand-off SDC and models were read only
-  by the layout tool's timing engine.
 
 Tools are named and their versions given in `tools/README.rst`.
+
+## Release 1.2
+
+Release 1.2 is commit 3c6eb11. From a clean checkout of that commit with an
+empty build folder, `make signoff` (31.2 minutes) rebuilt the release 1.1
+base from `rtl/` (base DEF identical to release 1.1's, SHA-256 beginning
+0693a361), applied the functional ECO, made the timing ECO round of the
+82.5 MHz revision on it, ran the project's checks and cases, wrote and read
+back the hand-off views and passed both sign-off runs. `make release-runs`
+(24.7 minutes) then gave SIGNOFF PASS on both at the release bars with
+nothing open (`runs/release.rst`). Later commits change documents and run
+records only.
+
+The functional ECO (`eco/patch.tcl`, `runs/eco.rst`, section 7) added per
+wrapper the register `selected` and an `or2` in front of the macro clock
+gate's enable, plus 16 buffers for the new registers' reset and scan enable,
+15 slew buffers and 7 hold cells on the changed nets: 54 cells, none of the
+base moved or removed. It changed 91 nets, 30 of them lost their wires and
+were routed again incrementally (the sign-off counts 107 nets whose routing
+differs). Sign-off figures before (release 1.1) and after:
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Setup, base, ss_100C_1v60 | +0.6717 ns | +0.6719 ns |
+| Hold, ff_n40C_1v95 | +0.0638 ns | +0.0725 ns |
+| Hold, ss_100C_1v60 / tt_025C_1v80 | +0.377 / +0.137 ns | +0.394 / +0.146 ns |
+| Setup, 82.5 MHz | +0.243 ns | +0.259 ns |
+| Workload power, base / 82.5 MHz | 87.4 / 88.9 mW | 88.0 / 89.5 mW |
+| SRAM macros (incl. 6 mW each) | 50.9 mW | 51.5 mW |
 
 ## Release 1.1
 
@@ -191,9 +194,10 @@ Open or estimated in this release:
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
-| `eco/` | Timing ECO rounds of the 82.5 MHz revision |
-| `designs/` | Design description of the 82.5 MHz revision |
+| `eco/` | RTL patch and functional ECO of release 1.2, timing ECO rounds of the 82.5 MHz revision |
+| `designs/` | Design descriptions of release 1.2 (patched RTL) and of the 82.5 MHz revision |
 | `tests/cases/` | Inputs of the project's own checks |
+| `tests/bench/` | Added bench of the SRAM rest rule |
 
 ## Building and checking
 
@@ -208,6 +212,9 @@ which is the project's sign-off.
 | `make sim` | Testbench runs on the RTL |
 | `make place` | Synthesis, floorplan and placement |
 | `make layout` | Through routing, GDS and the sign-off DEF |
+| `make patch` | Functional ECO of release 1.2 on the routed release 1.1 base |
+| `make macro-rest` | Added bench of the SRAM rest rule on the patched RTL (`macro-rest-cases`, `macro-edges`) |
+| `make check-capture` | Read capture against the macro's output hold at each corner |
 | `make eco` | Timing ECO rounds of the 82.5 MHz revision on the routed base |
 | `make eco-grid` | Power grid of the last ECO round against the base |
 | `make handoff-top` | Hand-off LEF and Liberty of both revisions read back at a top with two copies of the block |
