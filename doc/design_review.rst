@@ -135,29 +135,29 @@ The findings and their fixes are listed below.
 ===  ==========================================  ========  ==========================================  ====================
 No.  Failing case                                Severity  Fix                                         Covered by
 ===  ==========================================  ========  ==========================================  ====================
-R1   The plan put each new register in another   serious   New registers join the ``clk`` chains 0 to  Floorplan check's
+D1   The plan put each new register in another   serious   New registers join the ``clk`` chains 0 to  Floorplan check's
      of the eight chains, so one ``clk`` flop              6 only, each ahead of the nearest flop of   chains, scan shift
      would land in the ``axi_clk`` chain 7. The            those chains. Lengths are not within one    of all eight chains
      chains are not within one of each other               (section 8.3 says why)                      on the patched
      before the change (580, 575, 354)                                                                 netlist
-R2   The plan changed the frozen RTL in place    serious   ``rtl/`` stays at release 1.1. The change   ``make signoff``
+D2   The plan changed the frozen RTL in place    serious   ``rtl/`` stays at release 1.1. The change   ``make signoff``
      and rebuilt the base from copies. The                 is ``eco/rtl_1_2.patch``, applied by make   from a clean
      requirements keep a frozen design's RTL               to a copy that the sign-off of release 1.2  checkout rebuilds
      as it is, with an ECO's RTL change as a               reads                                       the base DEF
      patch applied to a copy                                                                           0693a361
-R3   Every read is now followed by a macro edge  moderate  The kit model's 1 ns output hold is taken   ``make
+D3   Every read is now followed by a macro edge  moderate  The kit model's 1 ns output hold is taken   ``make
      on the edge that loads the capture                    as the budget. The capture clock's latest   check-capture`` on
      register. By the netlist that edge                    arrival less the macro clock's earliest,    both revisions, its
      disturbs ``dout0``, and the Liberty view              plus the register's hold, must stay under   case refuses a
      has no arc for it. In 1.1 this followed               it. Not simulated at transistor level       macro without hold
      only back-to-back accesses
-R4   The cost text said burst accesses seldom    minor     Text corrected, energies marked as          Documentation only
+D4   The cost text said burst accesses seldom    minor     Text corrected, energies marked as          Documentation only
      alternate with idle cycles, yet 831 of 846            estimates from typical-only views
      runs are followed by one idle cycle. The
      energies were not marked as estimates
-R5   Section 8.1 left out the deselected edge    minor     Named in sections 5.4, 8.1 and 8.2          Added bench, reset
+D5   Section 8.1 left out the deselected edge    minor     Named in sections 5.4, 8.1 and 8.2          Added bench, reset
      in the first cycle after reset                                                                    rule
-R6   The set path of ``selected`` into the       minor     Written reason in section 8.2: the set      Documentation only
+D6   The set path of ``selected`` into the       minor     Written reason in section 8.2: the set      Documentation only
      clock gate's enable is not timed, since               follows a synchronized reset edge and a
      no set arc is propagated                              late set drops one of eight reset edges
 ===  ==========================================  ========  ==========================================  ====================
