@@ -133,31 +133,32 @@ TREE_STATE       = $(shell test -z "$$(git status --porcelain 2>/dev/null)" && e
 # $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE): every
 # view of one revision, its stand-alone constraints checked against the flow's timing
 define handoff
-	@rm -rf $(1) $(1)_check
-	@mkdir -p $(1)
+	@rm -rf $(1) $(1)_check $(1)_work
+	@mkdir -p $(1) $(1)_work
 	cp $(2)/$(3)/nleq.def $(2)/$(3)/nleq.odb $(2)/$(3)/nleq.gds $(2)/$(3)/nleq.v $(1)/
 	for mode in func shift; do \
 	  BUILD_DIR=$(abspath $(2)) HANDOFF_DB=$(3)/nleq.odb PERIOD=$(5) SHIFT_PERIOD=$(SHIFT_PERIOD) \
 	    SDC_FILE=constraints/nleq_$$mode.sdc HANDOFF_SDC=$(1)/nleq_$$mode.sdc \
-	    $(PNR) flow/handoff_sdc.tcl > $(1)_$$mode.log 2>&1 || { tail -20 $(1)_$$mode.log; exit 1; }; \
+	    $(PNR) flow/handoff_sdc.tcl > $(1)_work/sdc_$$mode.log 2>&1 || { tail -20 $(1)_work/sdc_$$mode.log; exit 1; }; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; \
-	  BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_CORNER=$$corner \
-	    HANDOFF_DB=$(3)/nleq.odb $(PNR) flow/handoff.tcl > $(1)_$$corner.log 2>&1 \
-	    || { tail -20 $(1)_$$corner.log; exit 1; }; \
-	  rm $(1)/nleq_$${corner}_no_drivers.sdc; \
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; done
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_WORK=$(abspath $(1))_work \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(3)/nleq.odb \
+	      $(PNR) flow/handoff.tcl > $(1)_work/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(1)_work/$${mode}_$$corner.log; exit 1; }; \
+	    python3 scripts/timing_model.py --sdc $(1)_work/nleq_$${mode}_$${corner}_no_drivers.sdc \
+	      --ideal rst_n=$(1)_work/nleq_$${mode}_$${corner}_rst_n.ideal.lib \
+	      --ideal axi_rst_n=$(1)_work/nleq_$${mode}_$${corner}_axi_rst_n.ideal.lib \
+	      $(1)_work/nleq_$${mode}_$$corner.written.lib $(1)/nleq_$${mode}_$$corner.lib; \
+	  done; \
 	done
+	cp $(1)_work/nleq.written.lef $(1)/nleq.lef
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
 	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
-	{ echo "nleq hand-off views, $(8)"; \
-	  echo "commit $(COMMIT) ($(TREE_STATE))"; \
-	  echo "clk $(5) ns, axi_clk $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') ns, shift $(SHIFT_PERIOD) ns"; \
-	  echo; \
-	  cd $(1) && sha256sum *; } > $(1)_manifest.txt
-	mv $(1)_manifest.txt $(1)/manifest.txt
-	grep -E '^[0-9a-f]{64}  ' $(1)/manifest.txt | (cd $(1) && sha256sum --quiet --check)
-	cat $(1)/manifest.txt
+	scripts/handoff_manifest.sh $(1) "$(8)" "$(COMMIT) ($(TREE_STATE))" $(5) \
+	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD)
 endef
 
 .PHONY: handoff handoff-cases

@@ -1,19 +1,18 @@
 # ==============================================================================
 # handoff.tcl
-# Abstract LEF and one corner's timing model
+# Abstract LEF and one mode and corner's timing model
 # ==============================================================================
 
 source flow/settings.tcl
 set build_dir  $::env(BUILD_DIR)
 set out_dir    $::env(HANDOFF_DIR)
+set work_dir   $::env(HANDOFF_WORK)
 set corner     $::env(HANDOFF_CORNER)
+set mode       $::env(HANDOFF_MODE)
 set_thread_count $threads
-file mkdir $out_dir
+file mkdir $work_dir
 
 # One corner a session, so that each view carries its own corner's delays.
-foreach {name role rc} $corners {
-    if {$name eq $corner} { set corner_rc $rc }
-}
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
     read_liberty [glob $sram_view_dir/${master}_TT_*.lib]
@@ -26,10 +25,10 @@ read_db $build_dir/$::env(HANDOFF_DB)
 
 # The timing model would count the port drivers into every arc, so the views are
 # written from the hand-off constraints without their set_driving_cell lines.
-set source [open $out_dir/nleq_func.sdc]
+set source [open $out_dir/nleq_$mode.sdc]
 set lines [split [read $source] "\n"]
 close $source
-set sdc_copy $out_dir/nleq_${corner}_no_drivers.sdc
+set sdc_copy $work_dir/nleq_${mode}_${corner}_no_drivers.sdc
 set copy [open $sdc_copy w]
 foreach line $lines {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $copy $line }
@@ -42,7 +41,29 @@ read_spef $out_dir/nleq_$corner.spef
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name nleq_$corner $out_dir/nleq_$corner.lib
-if {$corner eq $slow_corner} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/nleq.lef
+write_timing_model -library_name nleq_${mode}_$corner $work_dir/nleq_${mode}_$corner.written.lib
+
+# The reset budgets ignore clock latency, so their checks are written again with
+# ideal clocks, one reset port at a time, for scripts/timing_model.py to put into
+# the model. Each ideal clock takes the slew of the register clock pin that ends
+# the port's worst path, since a setup or recovery time follows the clock slew.
+set reset_ports {rst_n axi_rst_n}
+set reset_clocks {}
+foreach port $reset_ports {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack -group_path_count 1000] 0]
+    if {$path eq ""} { error "no path from $port" }
+    set clock_pin [get_property $path endpoint_clock_pin]
+    lappend reset_clocks $port [get_name [get_property $path endpoint_clock]] [get_property $clock_pin slew_max_rise]
+    puts [format "reset %s ends at %s, clock slew %.4f ns" $port [get_full_name [get_property $path endpoint]] \
+        [get_property $clock_pin slew_max_rise]]
+}
+
+unset_propagated_clock [all_clocks]
+foreach {port clock slew} $reset_clocks {
+    set_clock_transition $slew [get_clocks $clock]
+    write_timing_model -library_name nleq_${mode}_$corner $work_dir/nleq_${mode}_${corner}_$port.ideal.lib
+}
+
+if {$mode eq "func" && $corner eq $slow_corner} {
+    write_abstract_lef -bloat_occupied_layers $work_dir/nleq.written.lef
 }

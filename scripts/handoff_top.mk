@@ -18,6 +18,10 @@ handoff-top: handoff
 # Bad input
 # ------------------------------------------------------------------------------
 
-# A LEF with one signal pin removed must be refused.
+# A LEF with one signal pin removed, a model with underated output arcs, a model
+# without reset checks and a missing shift model must each be refused.
 handoff-top-cases: handoff
 	STA="$(STA)" tests/cases/handoff_top_pin_missing.sh $(BUILD)/handoff/base
+	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/eco
+	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/base
+	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/eco

@@ -22,6 +22,7 @@ scripts=$(realpath "$(dirname "$0")")
 tolerance=${HANDOFF_TOP_TOLERANCE:-0.010}
 jobs=${HANDOFF_TOP_JOBS:-4}
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
+modes="func shift"
 prefixes="g0_ g1_"
 top_name=nleq_pair
 
@@ -57,8 +58,8 @@ for handoff_dir in "$@"; do
     mkdir -p "$work"
     rm -f "$work"/*.log
 
-    for view in nleq.lef nleq.v nleq.def nleq_func.sdc \
-                $(for corner in $corners; do echo "nleq_$corner.lib nleq_$corner.spef"; done); do
+    for view in nleq.lef nleq.v nleq.def nleq_func.sdc nleq_shift.sdc \
+                $(for corner in $corners; do echo "nleq_$corner.spef"; for mode in $modes; do echo "nleq_${mode}_$corner.lib"; done; done); do
         [ -s "$handoff_dir/$view" ] || fail "$revision has no $view"
     done
 
@@ -74,11 +75,11 @@ for handoff_dir in "$@"; do
     # Pins of each timing model against the netlist
     awk '{ if ($3 == "-") print $2; else for (bit = $4; bit <= $3; bit++) print $2 "[" bit "]" }' \
         "$work/ports.txt" | sort > "$work/port_bits.txt"
-    for corner in $corners; do
-        sed -n 's/^ *pin("\([^"]*\)").*/\1/p' "$handoff_dir/nleq_$corner.lib" | sort > "$work/model_pins_$corner.txt"
-        if ! diff "$work/port_bits.txt" "$work/model_pins_$corner.txt" > "$work/model_pins_$corner.diff"; then
-            head -5 "$work/model_pins_$corner.diff"
-            fail "the pins of $revision nleq_$corner.lib differ from the netlist ports (< netlist, > model)"
+    for model in $(for corner in $corners; do for mode in $modes; do echo "${mode}_$corner"; done; done); do
+        sed -n 's/^ *pin("\([^"]*\)").*/\1/p' "$handoff_dir/nleq_$model.lib" | sort > "$work/model_pins_$model.txt"
+        if ! diff "$work/port_bits.txt" "$work/model_pins_$model.txt" > "$work/model_pins_$model.diff"; then
+            head -5 "$work/model_pins_$model.diff"
+            fail "the pins of $revision nleq_$model.lib differ from the netlist ports (< netlist, > model)"
         fi
     done
 
@@ -104,10 +105,12 @@ TCL
         fail "$revision LEF read-back, see $work/layout.log"
     fi
 
+    for mode in $modes; do
     for corner in $corners; do
         for side in block model; do
-            cat > "$work/${side}_$corner.tcl" <<TCL
+            cat > "$work/${side}_${mode}_$corner.tcl" <<TCL
 set side        $side
+set mode        $mode
 set handoff_dir $handoff_dir
 set corner      $corner
 set cell_lib    $cells/sky130_fd_sc_hd__$corner.lib
@@ -118,8 +121,9 @@ set top_name    $top_name
 set prefixes    {$prefixes}
 source $scripts/handoff_top.tcl
 TCL
-            sessions+=("$work/${side}_$corner")
+            sessions+=("$work/${side}_${mode}_$corner")
         done
+    done
     done
 done
 
@@ -155,15 +159,17 @@ results=$out_dir/results.txt
 failed=0
 for revision in "${revisions[@]}"; do
     work=$out_dir/$revision
+    for mode in $modes; do
     for corner in $corners; do
         status=0
-        cat "$work/block_$corner.log" "$work/model_$corner.log" \
-        | awk -v revision="$revision" -v corner="$corner" -v tolerance="$tolerance" -v copies="$prefixes" '
+        cat "$work/block_${mode}_$corner.log" "$work/model_${mode}_$corner.log" \
+        | awk -v revision="$revision" -v mode="$mode" -v corner="$corner" -v tolerance="$tolerance" -v copies="$prefixes" '
             function group(name, direction,    prefix) {
                 if (name ~ /^in_/) prefix = "in_*"
                 else if (name ~ /^out_/) prefix = "out_*"
                 else if (name ~ /^s_axi_/) prefix = "s_axi_*"
-                else prefix = "other"
+                else if (name ~ /rst_n$/) prefix = "resets"
+                else prefix = "test"
                 return prefix (direction == "input" ? "(in)" : "(out)")
             }
             function numeric(value) { return value ~ /^-?[0-9]+\.[0-9]+$/ }
@@ -221,17 +227,18 @@ for revision in "${revisions[@]}"; do
                         if (unmatched > 0 || largest > tolerance + 1e-9) { status = "FAIL"; verdict = 1 }
                         if (block_worst == "" && top_worst == "" && unmatched == 0) status = "untimed"
                         worst_difference = (block_worst != "" && top_worst != "") ? sprintf("%+8.4f", top_worst - block_worst) : "       -"
-                        printf "%-5s %-12s %-11s %4d %-5s %9s %9s %s %8.4f %4d %s\n", revision, corner, g, n, check,
+                        printf "%-5s %-5s %-12s %-11s %4d %-5s %9s %9s %s %8.4f %4d %s\n", revision, mode, corner, g, n, check,
                             block_worst == "" ? "-" : sprintf("%.4f", block_worst),
                             top_worst == "" ? "-" : sprintf("%.4f", top_worst),
                             worst_difference, largest, unmatched, status
                     }
                 }
                 exit verdict
-            }' > "$work/compare_$corner.txt" || status=$?
-        [ "$status" -le 1 ] || fail "$revision $corner could not be compared"
+            }' > "$work/compare_${mode}_$corner.txt" || status=$?
+        [ "$status" -le 1 ] || fail "$revision $mode $corner could not be compared"
         [ "$status" -eq 0 ] || failed=1
-        sort -k3,3 -k5,5r "$work/compare_$corner.txt" >> "$results.body"
+        sort -k4,4 -k6,6r "$work/compare_${mode}_$corner.txt" >> "$results.body"
+    done
     done
 done
 
@@ -245,17 +252,23 @@ done
     echo "block and top hold the worst slack of the group, diff is top minus block, port_max the"
     echo "largest difference of a single port, lost counts ports timed on one side only"
     echo
-    printf "%-5s %-12s %-11s %4s %-5s %9s %9s %8s %8s %4s %s\n" \
-        rev corner group ports check block top diff port_max lost verdict
+    printf "%-5s %-5s %-12s %-11s %4s %-5s %9s %9s %8s %8s %4s %s\n" \
+        rev mode corner group ports check block top diff port_max lost verdict
     cat "$results.body"
     echo
     for revision in "${revisions[@]}"; do
+        awk -v revision="$revision" '$1 == revision && $10 + 0 > largest { largest = $10 + 0; where = $2 " " $3 " " $4 " " $6 }
+            END { printf "%s  INFO  largest difference of one port %.4f ns (%s)\n", revision, largest, where }' "$results.body"
+    done
+    for revision in "${revisions[@]}"; do
         grep -E '^(PASS|INFO)' "$out_dir/$revision/layout.log" | sed "s/^/$revision  /"
+        for mode in $modes; do
         for corner in $corners; do
-            awk -v revision="$revision" -v corner="$corner" '
+            awk -v revision="$revision" -v model="$mode $corner" '
                 /timing_type : minimum_period/ { found = 1 }
-                found && /values/ { gsub(/[^0-9.]/, ""); printf "%s  INFO  model minimum period at %s %s ns\n", revision, corner, $0; exit }
-            ' "${view_dirs[$revision]}/nleq_$corner.lib"
+                found && /values/ { gsub(/[^0-9.]/, ""); printf "%s  INFO  model minimum period at %s %s ns\n", revision, model, $0; exit }
+            ' "${view_dirs[$revision]}/nleq_${mode}_$corner.lib"
+        done
         done
     done
 } > "$results"

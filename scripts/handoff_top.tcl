@@ -3,7 +3,7 @@
 # Boundary slack of the block or of its timing model
 # ==============================================================================
 
-# The caller sets side (block or model), handoff_dir, corner, cell_lib, sram_libs,
+# The caller sets side (block or model), mode, handoff_dir, corner, cell_lib, sram_libs,
 # work_dir and, for the model, top_verilog, top_name and prefixes.
 
 # ------------------------------------------------------------------------------
@@ -12,11 +12,10 @@
 
 # The hand-off constraints are rewritten for one copy of the block. Port delays
 # refer to the clock at its port, because the model has no internal clock pins.
-# The reset budgets (set_max_delay) are dropped, because the model has no way to
-# carry a path exception, so resets are timed as synchronous inputs on both sides.
-# The global derates stay on both sides: the model's setup and hold arcs hold them
-# already and are not derated again, but its clock-to-output arcs hold none. The
-# SRAM derates name cells that the top does not have. Driving cells come from
+# The reset budgets stay on both sides. The block keeps its own derates. The top
+# keeps the global derates for its own cells and nets, and sets the model's cell
+# to 1.0 as the integration notes ask, since the model holds the block's derates.
+# The SRAM derates name cells that the top does not have. Driving cells come from
 # the corner's own library, since each session reads one corner.
 proc comparison_constraints {handoff_sdc prefix side} {
     set source [open $handoff_sdc]
@@ -28,7 +27,7 @@ proc comparison_constraints {handoff_sdc prefix side} {
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} { continue }
         set command [lindex [split $line] 0]
-        if {$command in {current_design set_max_delay}} { continue }
+        if {$command eq "current_design"} { continue }
         if {$command eq "set_timing_derate" && $side eq "model" && [string match "*get_lib_cells*" $line]} { continue }
 
         regsub -all {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line {} line
@@ -41,6 +40,13 @@ proc comparison_constraints {handoff_sdc prefix side} {
         }
         lappend commands $line
     }
+    if {$side eq "model"} {
+        foreach type {-cell_delay -cell_check} {
+            foreach edge {-early -late} {
+                lappend commands "set_timing_derate $type $edge 1.0 \[get_lib_cells {*/nleq}\]"
+            }
+        }
+    }
     return $commands
 }
 
@@ -49,8 +55,8 @@ proc comparison_constraints {handoff_sdc prefix side} {
 # ------------------------------------------------------------------------------
 
 read_liberty $cell_lib
-set handoff_sdc $handoff_dir/nleq_func.sdc
-set sdc_file $work_dir/${side}_$corner.sdc
+set handoff_sdc $handoff_dir/nleq_$mode.sdc
+set sdc_file $work_dir/${side}_${mode}_$corner.sdc
 set sdc [open $sdc_file w]
 if {$side eq "block"} {
     foreach sram $sram_libs { read_liberty $sram }
@@ -59,7 +65,7 @@ if {$side eq "block"} {
     set prefixes [list ""]
     puts $sdc [join [comparison_constraints $handoff_sdc "" block] "\n"]
 } else {
-    read_liberty $handoff_dir/nleq_$corner.lib
+    read_liberty $handoff_dir/nleq_${mode}_$corner.lib
     read_verilog $top_verilog
     link_design $top_name
     foreach prefix $prefixes {
@@ -91,13 +97,13 @@ foreach prefix $prefixes {
         set name [string range [get_name $port] [string length $prefix] end]
         if {$name in $clock_ports} { continue }
         set direction [get_property $port direction]
-        puts [format "PORT %-5s %-12s %-5s %-16s %-6s %10s %10s" $side $corner $copy $name \
+        puts [format "PORT %-5s %-12s %-5s %-16s %-6s %10s %10s" $side $mode/$corner $copy $name \
             $direction [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
         incr port_count
     }
 }
 
 foreach clock [lsort [get_clocks *]] {
-    puts [format "CLOCK %-5s %-12s %-12s %10.4f" $side $corner [get_name $clock] [get_property $clock period]]
+    puts [format "CLOCK %-5s %-12s %-12s %10.4f" $side $mode/$corner [get_name $clock] [get_property $clock period]]
 }
-puts "DONE $side $corner $port_count ports"
+puts "DONE $side $mode $corner $port_count ports"
