@@ -17,6 +17,7 @@ include scripts/equiv.mk
 -include eco/patch.mk
 -include eco/eco.mk
 include scripts/handoff_top.mk
+include scripts/handoff_grid.mk
 include scripts/macro_rest.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
@@ -29,6 +30,7 @@ help:
 	@echo "make signoff    full rebuild, sign-off and the project's own checks"
 	@echo "make handoff    hand-off views of both revisions"
 	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
+	@echo "make handoff-grid the chip's met5 grid drawn over the two-copy top"
 	@echo "make release-runs  both sign-off runs at the release bars, after make signoff"
 
 # ------------------------------------------------------------------------------
@@ -95,6 +97,7 @@ signoff: layout
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
+	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs
 	$(MAKE) power-breakdown power-breakdown-cases
 
@@ -154,7 +157,7 @@ define handoff
 	      $(1)_work/nleq_$${mode}_$$corner.written.lib $(1)/nleq_$${mode}_$$corner.lib; \
 	  done; \
 	done
-	cp $(1)_work/nleq.written.lef $(1)/nleq.lef
+	python3 scripts/abstract_met5.py $(1)_work/nleq.written.lef $(1)/nleq.def $(1)/nleq.lef
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
 	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
 	scripts/handoff_manifest.sh $(1) "$(8)" "$(COMMIT) ($(TREE_STATE))" $(5) \

@@ -103,12 +103,61 @@ constraints.
 ========
 
 The block's grid has met1 rails, met4 vertical straps and met5 horizontal
-straps at a 27.2 um pitch. The met5 straps are the chip's grid layer and
-carry the block's supply pins (``VDD``, ``VSS``). Each SRAM's met4 ring is
-strapped from met5. Signals use met1 to met4 only. Static IR drop is held to
-3% of the supply on each rail inside the block, with 6 mW taken for each
-SRAM, since the SRAM views have no power data. The chip's own drop to the
-block's pins comes on top of that figure.
+straps. The met5 straps are the chip's grid layer and carry the block's
+supply pins (``VDD``, ``VSS``). Each SRAM's met4 ring is strapped from met5.
+Signals use met1 to met4 only. Static IR drop is held to 3% of the supply on
+each rail inside the block, with 6 mW taken for each SRAM, since the SRAM
+views have no power data. The chip's own drop to the block's pins comes on
+top of that figure.
+
+The met5 straps of both revisions are given in the table below. Positions
+are center lines measured from the block's origin, the lower-left corner of
+the outline. The lowest strap is ``VSS``, and the two nets alternate upwards
+at half the pitch. The chip strap widths apply to the chip's own straps
+where they cross the block.
+
+==================================  ============  ============
+Item                                VSS           VDD
+==================================  ============  ============
+Direction                           horizontal    horizontal
+Width (um)                          1.60          1.60
+Pitch (um)                          27.20         27.20
+Lowest center line (um)             24.48         38.08
+Highest center line (um)            1547.68       1561.28
+Straps                              57            57
+Start in x (um)                     10.12         10.12
+End in x (um)                       3113.28       3113.28
+Chip strap width, least (um)        1.60          1.60
+Chip strap width, most (um)         12.00         12.00
+==================================  ============  ============
+
+Nothing else of the block lies on met5. The via4 landings of the grid lie
+inside the straps, the SRAMs have no met5 shapes, and no signal is routed on
+met5. The abstract LEF therefore carries the straps as pins and has no met5
+obstruction, while met1 to met4 stay obstructed over the whole block.
+
+The chip continues its met5 grid across the block on the block's straps.
+Over the block the chip's grid has the block's pitch, and each chip strap
+is centered on a block strap of its own net, so the two are joined by
+overlap and need no via. A chip strap must be at least as wide as the pin
+it lands on. It may be widened up to half the pitch less the met5 spacing
+of 1.6 um, which keeps 1.6 um to the chip's neighbouring strap of the other
+net. The chip's straps may run across the full width of the outline, since
+the block has no met5 outside its straps.
+
+This fixes where the block can be placed. With the chip's ``VSS`` straps
+centered at Y0 + n x pitch, the block's y origin must equal Y0 less the
+lowest ``VSS`` center line, plus any whole number of pitches. The block may
+be placed in R0, MX, MY or R180. The ``VSS`` straps are symmetric about the
+middle of the outline and every ``VDD`` strap lies half a pitch from them,
+so a mirror about the x axis keeps both nets on the same center lines of
+the chip. A rotation by 90 degrees would turn the straps vertical and is
+not allowed. ``make handoff-grid`` draws the chip's straps from this table
+across the two-copy top of section 8, with Y0 at the lowest ``VSS`` center
+line above the top's origin, so that the copies at y = 54.40 um stand two
+pitches up. It checks that every met5 pin of both copies is covered by a
+strap of its own net and that no strap comes within the met5 spacing of the
+other net or of a met5 obstruction.
 
 8. Clock Latency and Views
 ==========================

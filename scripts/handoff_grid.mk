@@ -1,0 +1,24 @@
+# ==============================================================================
+# handoff_grid.mk
+# Chip met5 grid checked over the two-copy top
+# ==============================================================================
+
+HANDOFF_GRID_DIR := $(BUILD)/handoff_grid
+
+.PHONY: handoff-grid handoff-grid-cases
+
+# ------------------------------------------------------------------------------
+# Grid of the integration notes on both revisions
+# ------------------------------------------------------------------------------
+
+# The straps are drawn over the two-copy tops that handoff-top writes.
+handoff-grid: handoff-top
+	STA="$(STA)" scripts/handoff_grid.sh $(HANDOFF_GRID_DIR) $(HANDOFF_TOP_DIR) $(BUILD)/handoff/base $(BUILD)/handoff/eco
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+
+# A grid shifted by half a pitch must be refused on both revisions.
+handoff-grid-cases: handoff-top
+	STA="$(STA)" tests/cases/handoff_grid_shifted.sh $(HANDOFF_TOP_DIR) $(BUILD)/handoff/base $(BUILD)/handoff/eco
