@@ -96,6 +96,7 @@ signoff: layout
 	$(MAKE) check-capture CAPTURE_DIR=$(ECO_DIR)/$(ECO_LAST) CAPTURE_VIEWS=$(ECO_DIR)/views CAPTURE_LABEL=eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
+	$(MAKE) check-layout-identity check-layout-identity-cases
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs

@@ -106,3 +106,18 @@ check-capture:
 
 check-capture-cases:
 	$(CAPTURE_CHECK) STA="$(STA)" tests/cases/capture_no_output_hold.sh $(CAPTURE_DIR) $(CHECKS_DIR)/capture_cases
+
+# ------------------------------------------------------------------------------
+# Routed layouts of release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.3 changes only the hand-off views, so both routed DEFs must stay
+# those of release 1.2.
+LAYOUT_SHA256  := runs/layout_release_1_2.sha256
+
+.PHONY: check-layout-identity check-layout-identity-cases
+check-layout-identity:
+	scripts/layout_identity.sh $(LAYOUT_SHA256) $(BUILD)
+
+check-layout-identity-cases:
+	tests/cases/layout_identity_changed.sh $(LAYOUT_SHA256) $(BUILD)
