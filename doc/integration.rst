@@ -99,6 +99,28 @@ Every port is registered inside the block. Ports are driven by a
 ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF in the block's
 constraints.
 
+Both resets are asynchronous at the pins. Each has an input budget of half a
+period of its clock and a bound of one period (40 ns in shift) from the pin
+to the registers it reaches, set by ``set_max_delay -ignore_clock_latency``,
+so the block's clock latency does not count against it. Their hold paths
+are set false in both modes, so the block checks neither hold nor removal
+on a reset. The checks made in each mode are listed below.
+
+==============  =====  ================================================  ===========
+Port            Mode   Check inside the block                            Bound
+==============  =====  ================================================  ===========
+``rst_n``       func   Setup at the first stage of its synchronizer      one ``clk`` period
+``axi_rst_n``   func   Setup at the first stage of its synchronizer      one ``axi_clk`` period
+``rst_n``       shift  Recovery at the ``clk`` registers, through the    40 ns
+                       test bypass
+``axi_rst_n``   shift  Recovery at the ``axi_clk`` registers and setup   40 ns
+                       where the reset enters their logic
+==============  =====  ================================================  ===========
+
+In shift the resets reach the registers without their synchronizers, so
+they must stay deasserted while the clocks run, because removal is not
+checked.
+
 7. Power
 ========
 
@@ -185,31 +207,28 @@ clk           3.56 ns       1.93 ns       1.28 ns
 axi_clk       1.64 ns       0.90 ns       0.60 ns
 ============  ============  ============  ============
 
-The Liberty models' setup and hold arcs already hold the block's 5% derate,
-but their clock-to-output arcs do not. The chip must apply its own cell
-delay derate (the block uses 5% early and late) to the model instances, as
-it does to its cells. Without it, the outputs read up to 0.30 ns better at
-ss_100C_1v60 than the block's own timing (run records, hand-off).
-
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
 the 82.5 MHz revision, which is taken from the last ECO round. The files are
-listed in the table below.
+listed in the table below. Each folder's ``manifest.txt`` lists them by view,
+mode and corner with their SHA-256 sums and the commit they were built from.
 
-=========================  ====================================================
-File                       Content
-=========================  ====================================================
-``nleq.def``               Routed layout, the sign-off's input
-``nleq.odb``               Routed layout database of the layout tool
-``nleq.gds``               GDS with cells and macros merged
-``nleq.lef``               Abstract LEF (pins on met2, met3 and met5)
-``nleq.v``                 Routed netlist
-``nleq_CORNER.spef``       Parasitics of ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-``nleq_CORNER.lib``        Timing model of each corner
-``nleq_func.sdc``          Functional constraints of the revision
-``nleq_shift.sdc``         Scan shift constraints
-``manifest.txt``           SHA-256 of every file and the commit they were built from
-=========================  ====================================================
+=============================  ================================================
+File                           Content
+=============================  ================================================
+``nleq.def``                   Routed layout, the sign-off's input
+``nleq.odb``                   Routed layout database of the layout tool
+``nleq.gds``                   GDS with cells and macros merged
+``nleq.lef``                   Abstract LEF (pins on met2, met3 and met5)
+``nleq.v``                     Routed netlist
+``nleq_CORNER.spef``           Parasitics of ss_100C_1v60, tt_025C_1v80 and
+                               ff_n40C_1v95
+``nleq_func_CORNER.lib``       Timing model of functional mode at each corner
+``nleq_shift_CORNER.lib``      Timing model of scan shift at each corner
+``nleq_func.sdc``              Functional constraints of the revision
+``nleq_shift.sdc``             Scan shift constraints
+``manifest.txt``               Views by mode and corner, SHA-256 and commit
+=============================  ================================================
 
 The two SDC files are plain SDC. They are written by ``write_sdc`` from a
 session that reads the project's constraints on the routed database, so
@@ -222,12 +241,57 @@ and SPEF of their revision, they give 12.5786 and 25.1572 ns (base) or
 ``constraints/`` are for the flow only, because they take the period from the
 flow's environment.
 
-Each Liberty model is written in a session of its own corner, from the
-functional constraints without their port drivers, so that the top adds its
-own drivers once. ``make handoff-top`` reads the LEF and the three models of
-each revision into a top with two copies of the block and times every port
-of both copies against the block's own netlist and SPEF, within 10 ps (run
-records, hand-off). The abstract LEF obstructs the whole block on li1 and
-met1 to met5, so the chip routes no signal across it. The layout database can be read only by the layout tool
-named in the tool notes, so other tools take the DEF. The SRAMs are taken at
-6 mW each in the power and IR figures, since their views carry no power data.
+Each timing model is written in a session of its own mode and corner, from
+that mode's hand-off constraints without their port drivers, so that the
+chip adds its own drivers once. The two libraries of a corner both name the
+cell ``nleq``, and the chip reads the one of the mode it times. Every arc
+holds the block's 5% early and late derate. The setup, hold, pulse width and
+period checks are written with it. The clock-to-output and clock tree arcs
+are written underated, so ``scripts/timing_model.py`` scales them by 0.95
+for the early arc and 1.05 for the late arc of each pair. The chip therefore
+applies no derate to the ``nleq`` instances. Where its own derate is global,
+it sets the model cell back to 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */nleq]
+   set_timing_derate -cell_delay -late  1.0 [get_lib_cells */nleq]
+   set_timing_derate -cell_check -early 1.0 [get_lib_cells */nleq]
+   set_timing_derate -cell_check -late  1.0 [get_lib_cells */nleq]
+
+The reset checks of section 6 are written with ideal clocks, so they hold no
+clock latency of the block. Each ideal clock takes the slew of the register
+clock pin that ends the reset's worst path, because setup and recovery times
+follow the clock slew. The chip bounds each reset with the same
+``set_max_delay -ignore_clock_latency`` as the hand-off SDC does.
+
+The shift models are written from the shift constraints, with both clocks at
+40 ns and ``scan_en`` and ``test_mode`` held at 1. They hold the arcs of
+``scan_in`` and ``scan_out``, the resets through the test bypass, and every
+functional port at shift timing.
+
+``make handoff-top`` reads the LEF and the six models of each revision into
+a top with two copies of the block. It applies each mode's hand-off
+constraints to each copy with the derates above, the reset budgets included,
+and times every port of both copies against the block's own netlist and SPEF
+in both modes at every corner. Every port must agree within 10 ps. In
+release 1.3 the largest difference was 7.7 ps, on ``scan_out[5]`` in shift
+at ss_100C_1v60, where the model was the more pessimistic (run records,
+hand-off, section 6).
+
+The views leave the following to the chip:
+
+- ``scan_en`` and ``test_mode`` have no arcs, since each mode holds them
+  constant. The chip must change them with the clocks stopped, or time them
+  against the block's netlist.
+- Hold and removal of the resets are not modeled, since neither mode
+  checks them (section 6).
+- Paths through the SRAMs rest on their typical views with a 10% derate at
+  every corner.
+- The models carry no power or noise data. The SRAMs are taken at 6 mW each
+  in the power and IR figures, since their views carry no power data.
+
+The abstract LEF obstructs the whole block on li1 and met1 to met4 and
+leaves met5 to the chip's grid (section 7), so the chip routes no signal
+through the block below met5. The layout database can be read only by the
+layout tool named in the tool notes, so other tools take the DEF.
