@@ -7,7 +7,31 @@
 Release Runs
 =============
 
-0. Release 1.2 (Runs 24 and 25)
+1. Release 1.3 (Runs 26 and 27)
+===============================
+
+Commit 6f2a4ab was cloned into an empty folder with an empty build
+folder. ``make signoff`` rebuilt the release 1.1 base from ``rtl/``, the
+functional ECO of release 1.2 and timing round 1 of the 82.5 MHz revision.
+Both routed DEFs equal release 1.2's (``make check-layout-identity``:
+``2f1de500`` for the base, ``03fd2e18`` for the 82.5 MHz revision). It then
+ran the project's checks and their cases, wrote the hand-off views of both
+modes, read them back at the two-copy top, drew the chip's met5 grid over
+it and ran both sign-off runs (36.6 minutes on 15 cores).
+``make release-runs`` then ran both at the release bars (27.8
+minutes). All four ended in SIGNOFF PASS with ``signoff/pending`` empty, and
+the record check found every figure within its bounds of
+``runs/signoff.csv``. The check lines are in ``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-off figures equal those of release 1.2, since the layouts are the
+same. Only the GDS files differ, in the write times of their headers.
+
+2. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -26,7 +50,7 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-1. Release 1.1 (Runs 18 to 21)
+3. Release 1.1 (Runs 18 to 21)
 ==============================
 
 1.1 Runs
@@ -91,7 +115,7 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-2. Release 1.0 (Runs 9 to 12)
+4. Release 1.0 (Runs 9 to 12)
 =============================
 
 2.1 Runs

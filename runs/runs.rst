@@ -44,6 +44,8 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 23   signoff-record-1.2  sign-off     +0.672      0         +0.072    4         0           46.2%  eco.rst
 24   release-base-1.2    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
 25   release-eco-1.2     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
+26   release-base-1.3    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
+27   release-eco-1.3     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
@@ -67,4 +69,9 @@ was +0.0627 ns (``runs/eco.rst``, section 7.3). Run 23 recorded the figures
 at a9460c8 in the working tree. Runs 24 and 25 are the release runs at
 3c6eb11 from a clean checkout. Workload power: 88.0 mW in runs 23 and 24
 (82.5 MHz: 89.5 mW).
+
+Runs 26 and 27 are the release runs of release 1.3 at 6f2a4ab from a clean
+checkout, on routed DEFs identical to those of runs 24 and 25. Every figure
+of their reports equals that of runs 24 and 25 (workload power 88.0 and
+89.5 mW).
 

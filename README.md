@@ -18,12 +18,17 @@ tags at one symbol every two core cycles.
 | 1.0 | ddbb239 | 79.5 MHz base and 82.5 MHz revision signed off; workload power 118.2 mW (base) and 120.8 mW (82.5 MHz) |
 | 1.1 | 38c2f51 | Power recovery: SRAM ports and rarely loaded registers clocked only when used (RTL freeze e7ac0fd); both revisions rebuilt on the same outline, pins and floorplan and signed off; 87.4 mW and 88.9 mW |
 | 1.2 | 3c6eb11 | Every SRAM macro rests deselected: a deselect edge after each access and in reset (RTL freeze 93c71fd, `eco/rtl_1_2.patch`), made as a functional ECO on the routed release 1.1 base; 82.5 MHz revision made again from it by one timing round; both signed off; 88.0 mW and 89.5 mW |
+| 1.3 | 6f2a4ab | Hand-off views completed: timing models of func and shift at every corner with the block's derates on every arc and the reset checks, read back at a two-copy top within 7.7 ps on every port; abstract LEF with met5 left to the chip's grid, whose straps are given and checked over two copies; layouts identical to release 1.2's |
 
 Release 1.0 stays buildable: `git checkout ddbb239`, an empty `build`
 folder, then `make signoff` and `make release-runs`, as its README
-describes. Release 1.1 is built the same way from commit 38c2f51. Its routed
-base is also rebuilt inside every later `make signoff`, since `rtl/` still
-holds its frozen RTL (base DEF SHA-256 beginning 0693a361).
+describes. Releases 1.1 and 1.2 are built the same way from commits 38c2f51
+and 3c6eb11. The routed release 1.1 base is also rebuilt inside every later
+`make signoff`, since `rtl/` still holds its frozen RTL (base DEF SHA-256
+beginning 0693a361), and so are both routed revisions of release 1.2, which
+release 1.3 keeps: `make check-layout-identity` compares their DEFs with
+the SHA-256 in `runs/layout_release_1_2.sha256` (2f1de500 for the base,
+03fd2e18 for the 82.5 MHz revision).
 
 ## Targets and results
 
@@ -33,9 +38,11 @@ result. Every figure of release 1.2 comes from its release runs at commit
 base (the routed release 1.1 base with the functional ECO of `make patch`)
 and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of it, both
 on the build that `make signoff` made from a clean checkout (runs 24 and 25
-in `runs/runs.rst`). Both gave SIGNOFF PASS, and their check lines are in
-`runs/signoff/`. Release 1.1 figures are from its own release runs (runs 20
-and 21).
+in `runs/runs.rst`). Release 1.3 changes only the hand-off views. Its
+release runs at commit 6f2a4ab (runs 26 and 27), on layouts
+byte-identical to release 1.2's, gave SIGNOFF PASS with the same figures,
+and their check lines are in `runs/signoff/`. Release 1.1 figures are from
+its own release runs (runs 20 and 21).
 
 | Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -64,7 +71,8 @@ module, before and after, is in `runs/power.rst`: the SRAM clocks gave
 
 ## Status
 
-Both revisions are signed off and released as 1.2. At the release bars,
+Both revisions are signed off and released as 1.3, on the layouts of
+release 1.2. At the release bars,
 `signoff run signoff/nleq.toml --release` gave SIGNOFF PASS on the patched
 79.5 MHz base (31 checks passed, frozen among them: the release 1.1 routed
 DEF as start, ports, clock tree but for the eight new sinks, placement, pins,
@@ -76,9 +84,10 @@ check of the placed base, the scan shift simulation through all eight chains
 of both revisions' final netlists, the four-state reset check of the patched
 RTL and its netlist, the added bench of the SRAM rest rule on all ten runs,
 the read capture against the macro's output hold on both revisions, the ECO
-change count, the grid comparison, the hand-off constraints and their
-read-back at a two-copy top, and the power breakdown. Each is seen to fail on
-a bad input in `tests/cases/`.
+change count, the grid comparison, the identity of both routed DEFs with
+release 1.2's, the hand-off constraints, the read-back of both modes' models
+at a two-copy top, the chip's met5 grid over the two copies, and the power
+breakdown. Each is seen to fail on a bad input in `tests/cases/`.
 
 The RTL in `rtl/` is the frozen RTL of release 1.1 (commit e7ac0fd), from
 which the flow rebuilds the routed release 1.1 base. Release 1.2 changes it
@@ -115,10 +124,36 @@ Open items and known weaknesses:
   accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
 - The locked planned size is 76,000 cells, twice the "about 38,000 cells" of
   the requirements; the design has 36,611 synthesized cells.
-- The hand-off Liberty models carry no derate on their clock-to-output arcs,
-  no reset budgets and no shift mode, and the abstract LEF obstructs met5.
+- The hand-off models leave `scan_en` and `test_mode` untimed, since each
+  mode holds them constant, and no mode checks hold or removal on the
+  resets. The shift models' reset checks are exact for the worst register
+  of each reset only (integration notes, section 8).
+- The chip's met5 straps were drawn and checked as shapes over two copies;
+  no top was routed or run through DRC.
 
 Tools are named and their versions given in `tools/README.rst`.
+
+## Release 1.3
+
+Release 1.3 is commit 6f2a4ab. It changes the hand-off views only, and
+both routed DEFs are byte-identical to release 1.2's. From a clean checkout
+of that commit with an empty build folder, `make signoff` (36.6
+minutes) rebuilt both revisions, checked their DEFs against release 1.2's,
+wrote the views, read them back and passed both sign-off runs. `make
+release-runs` (27.8 minutes) then gave SIGNOFF PASS on both at the
+release bars with nothing open (`runs/release.rst`). Later commits change
+documents and run records only.
+
+What the views gained (`runs/handoff.rst`, section 5; integration notes,
+sections 6 to 8):
+
+| View | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Timing models | func only, one per corner; clock-to-output arcs underated, so the chip had to derate the model | func and shift at each corner; every arc holds the block's 5% early and late derate, and the chip applies none to the model |
+| Reset ports | checks held the block's clock latency; budgets left out of the read-back | checks without clock latency, matching the hand-off SDC's `set_max_delay -ignore_clock_latency`; budgets in the read-back |
+| Read-back at two copies | func, every port within 5.5 ps with the chip derating the model | func and shift, every port of both copies within 7.7 ps (`scan_out[5]`, shift, ss_100C_1v60) with no derate on the model |
+| Abstract LEF | met5 obstructed over the whole block | met5 straps as pins and no met5 obstruction; the chip's straps (1.6 to 12 um on the block's 27.2 um pitch) cover all 228 pins of two copies |
+| Manifest | SHA-256 of the files | every view by mode and corner, SHA-256 and commit |
 
 ## Release 1.2
 
@@ -217,8 +252,10 @@ which is the project's sign-off.
 | `make check-capture` | Read capture against the macro's output hold at each corner |
 | `make eco` | Timing ECO rounds of the 82.5 MHz revision on the routed base |
 | `make eco-grid` | Power grid of the last ECO round against the base |
-| `make handoff-top` | Hand-off LEF and Liberty of both revisions read back at a top with two copies of the block |
+| `make handoff-top` | Hand-off LEF and both modes' Liberty of both revisions read back at a top with two copies of the block |
+| `make handoff-grid` | The chip's met5 straps of the integration notes drawn over the two copies and checked against their pins |
+| `make check-layout-identity` | Both routed DEFs against release 1.2's SHA-256 |
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
-| `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist, stand-alone SDC of both modes, manifest) |
+| `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
 | `make signoff` | Full rebuild from a clean checkout, ECO included, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
 | `make release-runs` | Both sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
