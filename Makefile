@@ -14,7 +14,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/equiv.mk
--include eco/patch.mk
 -include eco/eco.mk
 include scripts/handoff_top.mk
 include scripts/handoff_grid.mk
@@ -23,7 +22,7 @@ include scripts/macro_rest.mk
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
-	@echo "make sim        testbench runs on the RTL of release 1.2 in the simulator"
+	@echo "make sim        testbench runs on the RTL in the simulator"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
@@ -42,10 +41,10 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_SRC := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 SIM_MODELS := $(wildcard tb/macros/*.v)
 
-# One run a line, as design.json lists them, on the RTL of release 1.2
-sim: patch-rtl
+# One run a line, as design.json lists them
+sim:
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(PATCH_RTL) $(BENCH_SRC) > $(SIM_DIR)/files.f
+	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(BENCH_SRC) > $(SIM_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	@failed=0; while read -r run; do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
@@ -59,7 +58,7 @@ sim: patch-rtl
 
 ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
-ci-bench: patch-rtl
+ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 ci-flow: place
@@ -87,16 +86,15 @@ SIGNOFF_FLAGS ?=
 # the hand-off views, and both sign-off runs side by side
 signoff: layout
 	$(MAKE) check-floorplan
-	$(MAKE) patch
-	$(MAKE) check-scan SCAN_NETLIST=$(PATCH_FINAL)/nleq.v
-	$(MAKE) check-reset RESET_RTL="$(PATCH_RTL)" RESET_NETLIST=$(PATCH_NETLIST)
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/nleq.v
+	$(MAKE) check-reset
 	$(MAKE) macro-rest macro-rest-cases
 	$(MAKE) check-capture check-capture-cases
 	$(MAKE) eco
-	$(MAKE) check-capture CAPTURE_DIR=$(ECO_DIR)/$(ECO_LAST) CAPTURE_VIEWS=$(ECO_DIR)/views CAPTURE_LABEL=eco
+	$(MAKE) check-capture CAPTURE_BUILD=$(ECO_DIR) CAPTURE_DB=$(ECO_DIR)/$(ECO_LAST)/nleq.odb \
+	    CAPTURE_SPEF=$(ECO_DIR)/$(ECO_LAST)/nleq CAPTURE_LABEL=eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
-	$(MAKE) check-layout-identity check-layout-identity-cases
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs
@@ -120,9 +118,9 @@ release-runs:
 # ------------------------------------------------------------------------------
 
 # The README's picture of the routed block, at 3.5 um a pixel
-doc-image: $(PATCH_DEF)
+doc-image: $(FINAL_DEF)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PATCH_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1
 
 # ------------------------------------------------------------------------------
@@ -166,8 +164,8 @@ define handoff
 endef
 
 .PHONY: handoff handoff-cases
-handoff: layout patch eco
-	$(call handoff,$(BUILD)/handoff/base,$(PATCH_DIR),final,$(DESIGN),$(BASE_PERIOD),$(PATCH_REPORTS)/patch_$(BASE_PERIOD).rpt,$(PATCH_REPORTS)/patch_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base)
+handoff: layout eco
+	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final,5_route,$(BASE_PERIOD),$(FLOW_DIR)/reports/final_$(BASE_PERIOD).rpt,$(FINAL_SHIFT),79.5 MHz base)
 	$(call handoff,$(BUILD)/handoff/eco,$(ECO_DIR),$(ECO_LAST),$(ECO_LAST)/nleq,$(ECO_PERIOD),$(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt,$(ECO_REPORTS)/$(ECO_LAST)_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision from ECO $(ECO_LAST))
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.

@@ -1,20 +1,20 @@
 {
   "top": "nleq",
   "files": [
-    "build/nleq_patch/rtl/nleq_clock_gate.sv",
-    "build/nleq_patch/rtl/nleq_reset_sync.sv",
-    "build/nleq_patch/rtl/nleq_sram_512x32.sv",
-    "build/nleq_patch/rtl/nleq_sram_256x32.sv",
-    "build/nleq_patch/rtl/nleq_burst_buffer.sv",
-    "build/nleq_patch/rtl/nleq_sequencer.sv",
-    "build/nleq_patch/rtl/nleq_regressor.sv",
-    "build/nleq_patch/rtl/nleq_kernel_array.sv",
-    "build/nleq_patch/rtl/nleq_slicer.sv",
-    "build/nleq_patch/rtl/nleq_lms.sv",
-    "build/nleq_patch/rtl/nleq_kernel_controller.sv",
-    "build/nleq_patch/rtl/nleq_output.sv",
-    "build/nleq_patch/rtl/nleq_csr.sv",
-    "build/nleq_patch/rtl/nleq.sv"
+    "rtl/nleq_clock_gate.sv",
+    "rtl/nleq_reset_sync.sv",
+    "rtl/nleq_sram_512x32.sv",
+    "rtl/nleq_sram_256x32.sv",
+    "rtl/nleq_burst_buffer.sv",
+    "rtl/nleq_sequencer.sv",
+    "rtl/nleq_regressor.sv",
+    "rtl/nleq_kernel_array.sv",
+    "rtl/nleq_slicer.sv",
+    "rtl/nleq_lms.sv",
+    "rtl/nleq_kernel_controller.sv",
+    "rtl/nleq_output.sv",
+    "rtl/nleq_csr.sv",
+    "rtl/nleq.sv"
   ],
   "inc": [],
   "clocks": [

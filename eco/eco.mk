@@ -37,20 +37,26 @@ endef
 # Base copy
 # ------------------------------------------------------------------------------
 
-# The rounds start from the patched base of release 1.2, on a copy, so that a
-# new run of the patch cannot change a round's start while it runs. A changed
-# patch still redoes every round.
-$(ECO_STAMPS)/base.hash: $(PATCH_DB) $(PATCH_DIR)/$(DESIGN).def $(PATCH_DIR)/$(DESIGN).v $(PATCH_SPEFS) \
-                         $(PATCH_NETLIST) $(VIEWS) FORCE
+# The rounds start from the routed base, on a copy, so that a new run of the
+# base cannot change a round's start while it runs. A changed base still redoes
+# every round. The final stage writes its database and netlist beside the DEF,
+# and the routing stage its parasitics beside the database.
+BASE_SPEFS := $(foreach corner,$(ECO_CORNERS),$(FLOW_DIR)/5_route_$(corner).spef)
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DEF) ;
+$(BASE_SPEFS): $(ROUTED_DB) ;
+
+$(ECO_STAMPS)/base.hash: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(BASE_SPEFS) \
+                         $(NETLIST) $(VIEWS) FORCE
 	$(call stamp)
 
 $(ECO_BASE)/$(DESIGN).odb: $(ECO_STAMPS)/base.hash
 	@rm -rf $(ECO_BASE) $(ECO_DIR)/views
 	@mkdir -p $(ECO_BASE)/synth
-	cp $(PATCH_DIR)/$(DESIGN).def $(PATCH_DIR)/$(DESIGN).v $(PATCH_SPEFS) $(ECO_BASE)/
-	cp $(PATCH_NETLIST) $(ECO_BASE)/synth/
+	cp $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(ECO_BASE)/
+	for corner in $(ECO_CORNERS); do cp $(FLOW_DIR)/5_route_$$corner.spef $(ECO_BASE)/$(DESIGN)_$$corner.spef; done
+	cp $(NETLIST) $(ECO_BASE)/synth/
 	cp -r $(dir $(VIEWS)) $(ECO_DIR)/views
-	cp $(PATCH_DB) $@
+	cp $(FINAL_DIR)/$(DESIGN).odb $@
 
 # ------------------------------------------------------------------------------
 # Rounds

@@ -238,6 +238,7 @@ module nleq #(
       .vssd1   (vssd1),
 `endif
       .clk     (clk),
+      .rst_n   (rst_core_n),
       .scan_en (scan_en),
       .csb     (burst_csb[b]),
       .web     (burst_web[b]),
@@ -352,6 +353,7 @@ module nleq #(
       .vssd1   (vssd1),
 `endif
       .clk     (clk),
+      .rst_n   (rst_core_n),
       .scan_en (scan_en),
       .csb     (kernel_csb[b]),
       .web     (kernel_web),

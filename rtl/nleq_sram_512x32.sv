@@ -9,6 +9,7 @@ module nleq_sram_512x32 (
   inout  wire         vssd1,
 `endif
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
@@ -21,17 +22,28 @@ module nleq_sram_512x32 (
   logic [31:0] macro_dout;
   logic [31:0] unused_dout;
   logic        read_pending;
+  logic        selected;
   logic        macro_clk;
   logic        capture_clk;
 
   // Macro clock
-  // Port 0 is clocked only in the cycles that select it. The test enable
-  // stays low because the macro is in no scan chain. Port 1 is unused, and
-  // its clock follows port 0's, since a clock pin tied low would leave the
-  // timing checks of its tied inputs without a clock.
+  // Port 0 is clocked in the cycles that select it and in the cycle after,
+  // whose edge latches the deselect, so that no word line stays on while the
+  // clock rests low. The core reset sets the select flag, which clocks the
+  // macro in every reset cycle with both selects high. The test enable stays
+  // low because the macro is in no scan chain. Port 1 is unused, and its
+  // clock follows port 0's, since a clock pin tied low would leave the timing
+  // checks of its tied inputs without a clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      selected <= 1'b1;
+    else
+      selected <= ~csb;
+  end
+
   nleq_clock_gate u_gate_macro (
     .clk         (clk),
-    .enable      (~csb),
+    .enable      (~csb | selected),
     .test_enable (1'b0),
     .gated_clk   (macro_clk)
   );

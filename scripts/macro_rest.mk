@@ -5,7 +5,7 @@
 
 MACRO_REST_DIR   := $(BUILD)/macro_rest
 MACRO_REST_TOP   := nleq_macro_rest_tb
-MACRO_REST_DESIGN := designs/nleq_patch.json
+MACRO_REST_DESIGN := design.json
 MACRO_REST_FILES := $(sort $(wildcard tb/macros/*.v)) \
                     $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
                     tests/bench/nleq_macro_rest_tb.sv
@@ -18,7 +18,7 @@ MACRO_REST_FILES := $(sort $(wildcard tb/macros/*.v)) \
 
 # One run a line, as design.json lists them. A run passes on a last line of
 # BENCH PASS with no failure or error line before it.
-macro-rest: patch-rtl
+macro-rest:
 	@mkdir -p $(MACRO_REST_DIR)
 	@printf '%s\n' $(MACRO_REST_FILES) > $(MACRO_REST_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("$(MACRO_REST_DESIGN)"))["bench"]["plusargs"]))' > $(MACRO_REST_DIR)/runs.txt
@@ -33,7 +33,7 @@ macro-rest: patch-rtl
 # Cases
 # ------------------------------------------------------------------------------
 
-macro-rest-cases: patch-rtl
+macro-rest-cases:
 	SIM="$(SIM)" tests/cases/macro_rest_release11.sh $(MACRO_REST_DIR)/release11
 	SIM="$(SIM)" tests/cases/macro_rest_mutants.sh $(MACRO_REST_DIR)/mutants
 

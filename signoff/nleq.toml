@@ -4,14 +4,12 @@
 # ==============================================================================
 
 include = "signoff/nleq.limits.toml"
-design  = "designs/nleq_patch.json"
+design  = "design.json"
 
-# Release 1.2 is the routed release 1.1 base with the functional ECO of
-# eco/patch.tcl, proved against the changed RTL and its netlist.
 [files]
-synth = "build/nleq_patch/synth/nleq.v"
-def   = "build/nleq_patch/final/nleq.def"
-gds   = "build/nleq_patch/final/nleq.gds"
+synth = "build/nleq/synth/nleq.v"
+def   = "build/nleq/final/nleq.def"
+gds   = "build/nleq/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -82,12 +80,13 @@ modes  = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchronizer of nleq_reset_sync"
 
 # ------------------------------------------------------------------------------
-# Functional ECO
+# Outline and pins
 # ------------------------------------------------------------------------------
 
+# The base is laid out anew on every layer, on the die, rows and pins of the
+# release 1.3 base, so that the chip's integration does not change. The start
+# holds those alone, cut from that base's routed DEF by scripts/cut_start.py.
 [frozen]
-start  = "build/nleq/final/nleq.def"
-keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["met5", "via4"]
-except = ["g_burst_bank*.u_bank.selected*", "g_kernel_bank*.u_bank.selected*"]
-reason = "the eight registers that the patch adds are new sinks of the clk tree; no cell of the start moves or goes, and signals stop at met4, so met5 and its vias carry only the grid"
+start  = "signoff/start/nleq_release_1_3.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a new base layout on the outline and pins of release 1.3; its cells, wires and tree are new, and the start holds none"

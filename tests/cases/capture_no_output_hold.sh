@@ -5,9 +5,9 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: STA='TOOL ARGS' capture_no_output_hold.sh LAYOUT_DIR WORK_DIR"
+usage="usage: STA='TOOL ARGS' capture_no_output_hold.sh SPEF_STEM WORK_DIR"
 [ -n "${STA:-}" ] || { echo "$usage"; exit 1; }
-layout=${1:?$usage}
+spef_stem=${1:?$usage}
 work=${2:?$usage}
 mkdir -p "$work"
 read -ra sta <<< "$STA"
@@ -15,7 +15,7 @@ read -ra sta <<< "$STA"
 # With no hold at dout0, every capture register clocked after its macro is
 # short, and the check must say so.
 corner=ss_100C_1v60
-if CORNER=$corner SPEF_FILE="$layout/nleq_$corner.spef" OUTPUT_HOLD_NS=0.0 REPORT_FILE="$work/$corner.rpt" \
+if CORNER=$corner SPEF_FILE="${spef_stem}_$corner.spef" OUTPUT_HOLD_NS=0.0 REPORT_FILE="$work/$corner.rpt" \
         "${sta[@]}" scripts/capture_skew.tcl > "$work/$corner.log" 2>&1; then
     tail -3 "$work/$corner.rpt"
     echo "capture_no_output_hold: FAIL, the check passed a macro without output hold"

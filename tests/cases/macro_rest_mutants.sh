@@ -12,7 +12,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 cd "$(dirname "$0")/../.."
 read -ra sim <<< "$SIM"
-design=designs/nleq_patch.json
+design=design.json
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 failures=0
 
@@ -20,10 +20,10 @@ failures=0
 # Sources
 # ------------------------------------------------------------------------------
 
-# The RTL of release 1.2 is the patched copy that the design lists.
+# The RTL that the design lists
 wrappers=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "nleq_sram_" in f))' "$design")
 for wrapper in $wrappers; do
-    [ -f "$wrapper" ] || { echo "macro_rest_mutants: FAIL, $wrapper is missing (make patch-rtl)"; exit 1; }
+    [ -f "$wrapper" ] || { echo "macro_rest_mutants: FAIL, $wrapper is missing"; exit 1; }
 done
 
 # mutate NAME SED_EXPRESSION writes both wrappers, changed, to WORK_DIR/NAME

@@ -17,20 +17,30 @@ read -ra sim <<< "$SIM"
 # Release 1.1 sources
 # ------------------------------------------------------------------------------
 
-# The frozen RTL of release 1.1, which clocks a macro only in its selected cycles
-python3 > "$work/files.f" <<'PYTHON'
-import json
-import pathlib
-
-design = json.load(open("design.json"))
-names = sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
-names += design["files"] + design["bench"]["files"] + ["tests/bench/nleq_macro_rest_tb.sv"]
-print("\n".join(names))
-PYTHON
-if grep -q "selected" rtl/nleq_sram_256x32.sv rtl/nleq_sram_512x32.sv; then
-    echo "macro_rest_release11: FAIL, rtl/ holds wrappers with the deselect edge, not those of release 1.1"
+# The RTL of release 1.1, which clocks a macro only in its selected cycles, is
+# made from a copy of rtl/ by taking back tests/cases/release11_wrappers.patch,
+# the change that release 1.2 made to it.
+rm -rf "$work/rtl"
+mkdir -p "$work/rtl"
+cp rtl/*.sv "$work/rtl/"
+patch --quiet --no-backup-if-mismatch --reverse -d "$work" -p1 < tests/cases/release11_wrappers.patch \
+    || { echo "macro_rest_release11: FAIL, the release 1.1 wrappers could not be made from rtl/"; exit 1; }
+if grep -q "selected" "$work"/rtl/nleq_sram_256x32.sv "$work"/rtl/nleq_sram_512x32.sv; then
+    echo "macro_rest_release11: FAIL, the copy still holds wrappers with the deselect edge"
     exit 1
 fi
+python3 - "$work" > "$work/files.f" <<'PYTHON'
+import json
+import pathlib
+import sys
+
+work = pathlib.Path(sys.argv[1])
+design = json.load(open("design.json"))
+names = sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
+names += [str(work / "rtl" / pathlib.Path(name).name) for name in design["files"]]
+names += design["bench"]["files"] + ["tests/bench/nleq_macro_rest_tb.sv"]
+print("\n".join(names))
+PYTHON
 
 # ------------------------------------------------------------------------------
 # Workload run that must fail on the rule
