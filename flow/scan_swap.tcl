@@ -49,13 +49,36 @@ if {[llength $synchronizers] != $sync_stages * [llength $reset_ports]} {
 # Swap
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Scan test registers of the SRAM wrappers
+# ------------------------------------------------------------------------------
+
+# Each SRAM wrapper has a register that holds its macro deselected from the
+# first shift cycle of a scan test until test_mode falls. It must keep its 1
+# through shift and capture, so it stays a plain flop and out of the chains.
+set wrappers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    lappend wrappers [regsub {\.u_macro$} [$inst getName] ""]
+}
+set test_holds {}
+foreach inst [$block getInsts] {
+    if {![regexp {__df\w+$} [[$inst getMaster] getName]]} continue
+    foreach wrapper $wrappers {
+        if {[string match "$wrapper.$scan_test_hold*" [$inst getName]]} { lappend test_holds $inst }
+    }
+}
+if {[llength $test_holds] != [llength $wrappers]} {
+    error "scan_swap: found [llength $test_holds] scan test registers for [llength $wrappers] SRAM wrappers"
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(sky130_fd_sc_hd__)(e?df\w+)$} $master -> prefix base]} continue
-    if {$inst in $synchronizers} {
+    if {$inst in $synchronizers || $inst in $test_holds} {
         lappend plain [$inst getName]
         continue
     }

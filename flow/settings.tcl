@@ -101,6 +101,9 @@ set reset_ports      {rst_n axi_rst_n}
 set scan_chains      8
 # Chain 7 takes the axi_clk registers, chains 0 to 6 the clk registers.
 set axi_chain        7
+# The register of each SRAM wrapper that holds its macro deselected through a
+# scan test stays out of the chains, like the reset synchronizers.
+set scan_test_hold   scan_seen
 
 # ------------------------------------------------------------------------------
 # Placement

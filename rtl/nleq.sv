@@ -239,6 +239,7 @@ module nleq #(
 `endif
       .clk     (clk),
       .rst_n   (rst_core_n),
+      .test_mode (test_mode),
       .scan_en (scan_en),
       .csb     (burst_csb[b]),
       .web     (burst_web[b]),
@@ -354,6 +355,7 @@ module nleq #(
 `endif
       .clk     (clk),
       .rst_n   (rst_core_n),
+      .test_mode (test_mode),
       .scan_en (scan_en),
       .csb     (kernel_csb[b]),
       .web     (kernel_web),

@@ -10,6 +10,7 @@ module nleq_sram_256x32 (
 `endif
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
@@ -21,12 +22,31 @@ module nleq_sram_256x32 (
 
   logic [31:0] macro_dout;
   logic [31:0] unused_dout;
+  logic        scan_seen;
+  logic        macro_csb;
   logic        read_pending;
   logic        selected;
   logic        macro_clk;
   logic        capture_clk;
 
-  // Macro clock
+  // Scan test seen
+  // test_mode alone also bypasses the reset synchronizers with the block
+  // running as in function, and the window then reads and writes the banks.
+  // A scan test is told apart by its first shift cycle: from then until
+  // test_mode falls, this register holds 1. It is in no scan chain, so that
+  // neither shift nor capture can clear it.
+  always_ff @(posedge clk) begin
+    scan_seen <= test_mode & (scan_en | scan_seen);
+  end
+
+  // Select at the macro pin
+  // From the first shift cycle of a scan test until test_mode falls, in
+  // shift and in capture, the macro is held deselected whatever the scan
+  // flops hold, so that a scan test writes no bank and every edge that the
+  // macro gets latches a deselect.
+  assign macro_csb = csb | (test_mode & (scan_en | scan_seen));
+
+  // Port 0 clock
   // Port 0 is clocked in the cycles that select it and in the cycle after,
   // whose edge latches the deselect, so that no word line stays on while the
   // clock rests low. The core reset sets the select flag, which clocks the
@@ -38,12 +58,12 @@ module nleq_sram_256x32 (
     if (!rst_n)
       selected <= 1'b1;
     else
-      selected <= ~csb;
+      selected <= ~macro_csb;
   end
 
   nleq_clock_gate u_gate_macro (
     .clk         (clk),
-    .enable      (~csb | selected),
+    .enable      (~macro_csb | selected),
     .test_enable (1'b0),
     .gated_clk   (macro_clk)
   );
@@ -54,7 +74,7 @@ module nleq_sram_256x32 (
     .vssd1  (vssd1),
 `endif
     .clk0   (macro_clk),
-    .csb0   (csb),
+    .csb0   (macro_csb),
     .web0   (web),
     .wmask0 (wmask),
     .addr0  (addr),
@@ -68,9 +88,10 @@ module nleq_sram_256x32 (
 
   // Read capture
   // The macro drives dout0 after the falling edge, so the word is taken on
-  // the next rising edge and held until the next read.
+  // the next rising edge and held until the next read. No read reaches the
+  // macro while a scan test holds it deselected, and the register then holds.
   always_ff @(posedge clk) begin
-    read_pending <= ~csb & web;
+    read_pending <= ~macro_csb & web;
   end
 
   nleq_clock_gate u_gate_capture (
