@@ -26,7 +26,9 @@ module nleq_sram_512x32 (
   logic        macro_csb;
   logic        read_pending;
   logic        selected;
+  logic        port1_edges;
   logic        macro_clk;
+  logic        port1_clk;
   logic        capture_clk;
 
   // Scan test seen
@@ -51,9 +53,7 @@ module nleq_sram_512x32 (
   // whose edge latches the deselect, so that no word line stays on while the
   // clock rests low. The core reset sets the select flag, which clocks the
   // macro in every reset cycle with both selects high. The test enable stays
-  // low because the macro is in no scan chain. Port 1 is unused, and its
-  // clock follows port 0's, since a clock pin tied low would leave the timing
-  // checks of its tied inputs without a clock.
+  // low because the macro is in no scan chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       selected <= 1'b1;
@@ -68,6 +68,27 @@ module nleq_sram_512x32 (
     .gated_clk   (macro_clk)
   );
 
+  // Port 1 clock
+  // Port 1 is never selected: csb1 is tied high, so its clock is needed only
+  // to latch that deselect once after power-up. It gets an edge in every
+  // cycle of the core reset and in the first cycle after it, and none later.
+  // A clock pin tied low would leave the timing checks of the tied inputs
+  // without a clock, so the pin keeps a gated clock of its own, which the
+  // layout leaves out of the clock tree's balancing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port1_edges <= 1'b1;
+    else
+      port1_edges <= 1'b0;
+  end
+
+  nleq_clock_gate u_gate_port1 (
+    .clk         (clk),
+    .enable      (port1_edges),
+    .test_enable (1'b0),
+    .gated_clk   (port1_clk)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
 `ifdef USE_POWER_PINS
     .vccd1  (vccd1),
@@ -80,7 +101,7 @@ module nleq_sram_512x32 (
     .addr0  (addr),
     .din0   (din),
     .dout0  (macro_dout),
-    .clk1   (macro_clk),
+    .clk1   (port1_clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout)
