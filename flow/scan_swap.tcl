@@ -65,7 +65,8 @@ set test_holds {}
 foreach inst [$block getInsts] {
     if {![regexp {__df\w+$} [[$inst getMaster] getName]]} continue
     foreach wrapper $wrappers {
-        if {[string match "$wrapper.$scan_test_hold*" [$inst getName]]} { lappend test_holds $inst }
+        set prefix "$wrapper.$scan_test_hold"
+        if {[string equal -length [string length $prefix] $prefix [$inst getName]]} { lappend test_holds $inst }
     }
 }
 if {[llength $test_holds] != [llength $wrappers]} {
