@@ -34,31 +34,32 @@ module nleq_sram_512x32 (
   // Scan test seen
   // test_mode alone also bypasses the reset synchronizers with the block
   // running as in function, and the window then reads and writes the banks.
-  // A scan test is told apart by its first shift cycle: from then until
-  // test_mode falls, this register holds 1. It is in no scan chain, so that
-  // neither shift nor capture can clear it.
+  // A scan test is told apart by its shift cycles: from the first one until
+  // test_mode falls or a core reset is clocked, this register holds 1. It is
+  // in no scan chain, so that neither shift nor capture can clear it, and
+  // the core reset that starts a bypass session clears its power-up value.
   always_ff @(posedge clk) begin
-    scan_seen <= test_mode & (scan_en | scan_seen);
+    scan_seen <= test_mode & (scan_en | (scan_seen & rst_n));
   end
 
   // Select at the macro pin
-  // From the first shift cycle of a scan test until test_mode falls, in
-  // shift and in capture, the macro is held deselected whatever the scan
-  // flops hold, so that a scan test writes no bank and every edge that the
-  // macro gets latches a deselect.
-  assign macro_csb = csb | (test_mode & (scan_en | scan_seen));
+  // Every shift cycle, and every capture cycle after one, holds the macro
+  // deselected whatever the scan flops hold, so that a scan test writes no
+  // bank and every edge that the macro gets latches a deselect.
+  assign macro_csb = csb | scan_en | scan_seen;
 
   // Port 0 clock
   // Port 0 is clocked in the cycles that select it and in the cycle after,
   // whose edge latches the deselect, so that no word line stays on while the
   // clock rests low. The core reset sets the select flag, which clocks the
-  // macro in every reset cycle with both selects high. The test enable stays
-  // low because the macro is in no scan chain.
+  // macro in every reset cycle with both selects high. The flag follows the
+  // select before the scan test hold, so that scan capture still reaches it.
+  // The test enable stays low because the macro is in no scan chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       selected <= 1'b1;
     else
-      selected <= ~macro_csb;
+      selected <= ~csb;
   end
 
   nleq_clock_gate u_gate_macro (
@@ -71,7 +72,8 @@ module nleq_sram_512x32 (
   // Port 1 clock
   // Port 1 is never selected: csb1 is tied high, so its clock is needed only
   // to latch that deselect once after power-up. It gets an edge in every
-  // cycle of the core reset and in the first cycle after it, and none later.
+  // cycle of the core reset and in the first cycle after it, and none later
+  // in function. In a scan test the enable register shifts with its chain.
   // A clock pin tied low would leave the timing checks of the tied inputs
   // without a clock, so the pin keeps a gated clock of its own, which the
   // layout leaves out of the clock tree's balancing.
@@ -109,10 +111,9 @@ module nleq_sram_512x32 (
 
   // Read capture
   // The macro drives dout0 after the falling edge, so the word is taken on
-  // the next rising edge and held until the next read. No read reaches the
-  // macro while a scan test holds it deselected, and the register then holds.
+  // the next rising edge and held until the next read.
   always_ff @(posedge clk) begin
-    read_pending <= ~macro_csb & web;
+    read_pending <= ~csb & web;
   end
 
   nleq_clock_gate u_gate_capture (
