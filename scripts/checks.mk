@@ -32,6 +32,7 @@ check-scan: $(SCAN_NETLIST)
 
 check-scan-cases: $(SCAN_NETLIST)
 	tests/cases/scan_chain_break.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+	tests/cases/scan_shift_macro_select.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 
 # ------------------------------------------------------------------------------
 # Reset X check

@@ -3,12 +3,14 @@
 # SRAM macro rest bench and its cases
 # ==============================================================================
 
-MACRO_REST_DIR   := $(BUILD)/macro_rest
-MACRO_REST_TOP   := nleq_macro_rest_tb
+MACRO_REST_DIR    := $(BUILD)/macro_rest
+MACRO_REST_TOP    := nleq_macro_rest_tb
+MACRO_SCAN_TOP    := nleq_macro_scan_tb
+MACRO_SCAN_SEEDS  := 1 2
 MACRO_REST_DESIGN := design.json
-MACRO_REST_FILES := $(sort $(wildcard tb/macros/*.v)) \
-                    $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-                    tests/bench/nleq_macro_rest_tb.sv
+MACRO_REST_FILES  := $(sort $(wildcard tb/macros/*.v)) \
+                     $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+                     tests/bench/nleq_macro_rest_tb.sv
 
 .PHONY: macro-rest macro-rest-cases macro-edges
 
@@ -16,17 +18,22 @@ MACRO_REST_FILES := $(sort $(wildcard tb/macros/*.v)) \
 # Bench runs
 # ------------------------------------------------------------------------------
 
-# One run a line, as design.json lists them. A run passes on a last line of
-# BENCH PASS with no failure or error line before it.
+# One run a line: the bench's runs as design.json lists them, then the scan
+# test runs. A run passes on a last line of BENCH PASS with no failure or
+# error line before it.
 macro-rest:
 	@mkdir -p $(MACRO_REST_DIR)
 	@printf '%s\n' $(MACRO_REST_FILES) > $(MACRO_REST_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("$(MACRO_REST_DESIGN)"))["bench"]["plusargs"]))' > $(MACRO_REST_DIR)/runs.txt
-	@failed=0; while read -r run; do \
-	  log=$(MACRO_REST_DIR)/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
-	  $(SIM) -f $(MACRO_REST_DIR)/files.f --top $(MACRO_REST_TOP) --seed 1 --timescale 1ns/1ps $$run +period_ns=12.5786 > $$log 2>&1; \
+	@{ python3 -c 'import json; print("\n".join(json.load(open("$(MACRO_REST_DESIGN)"))["bench"]["plusargs"]))' \
+	    | sed 's/^/$(MACRO_REST_TOP) /'; \
+	  for seed in $(MACRO_SCAN_SEEDS); do echo "$(MACRO_SCAN_TOP) +seed=$$seed"; done; } > $(MACRO_REST_DIR)/runs.txt
+	@failed=0; while read -r top run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' =' '_-'); \
+	  if [ $$top = $(MACRO_SCAN_TOP) ]; then name=scan_$$name; label="scan $$run"; else label=$$run; fi; \
+	  log=$(MACRO_REST_DIR)/$$name.log; \
+	  $(SIM) -f $(MACRO_REST_DIR)/files.f --top $$top --seed 1 --timescale 1ns/1ps $$run +period_ns=12.5786 > $$log 2>&1; \
 	  if tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log && ! grep -Eiq '^%?(error|fatal)' $$log; \
-	  then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; grep -Ei -m 3 '^%?error' $$log; failed=1; fi; \
+	  then echo "pass  $$label"; else echo "FAIL  $$label ($$log)"; grep -Ei -m 3 '^%?error' $$log; failed=1; fi; \
 	done < $(MACRO_REST_DIR)/runs.txt; exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -35,6 +42,7 @@ macro-rest:
 
 macro-rest-cases:
 	SIM="$(SIM)" tests/cases/macro_rest_release11.sh $(MACRO_REST_DIR)/release11
+	SIM="$(SIM)" tests/cases/macro_rest_release13_shift.sh $(MACRO_REST_DIR)/release13_shift
 	SIM="$(SIM)" tests/cases/macro_rest_mutants.sh $(MACRO_REST_DIR)/mutants
 
 # ------------------------------------------------------------------------------

@@ -25,6 +25,7 @@ INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 AND_GATE = re.compile(r"__and2_\d+$")
 SCAN     = re.compile(r"__se?df\w+_\d+$")
 PLAIN    = re.compile(r"__e?df\w+_\d+$")
+MACRO    = re.compile(r"^sky130_sram_")
 
 
 class NetlistError(Exception):
@@ -240,6 +241,7 @@ class Tracer:
                     self.loads.setdefault(net, []).append((instance, pin))
         self.scan_flops = sorted(name for name, cell in netlist.cells.items() if SCAN.search(cell))
         self.plain_flops = sorted(name for name, cell in netlist.cells.items() if PLAIN.search(cell))
+        self.macros = sorted(name for name, cell in netlist.cells.items() if MACRO.search(cell))
         self.outputs = {}
         for bit in self.bits("scan_out"):
             self.outputs.setdefault(netlist.root(bit), []).append(bit)
@@ -358,7 +360,7 @@ class Tracer:
 # Simulation
 # ------------------------------------------------------------------------------
 
-def simulate(arguments, chains):
+def simulate(arguments, chains, macros):
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     cells = pathlib.Path(arguments.cells)
@@ -370,7 +372,7 @@ def simulate(arguments, chains):
     file_list = work / "files.f"
     file_list.write_text("".join(f"{pathlib.Path(file).resolve()}\n" for file in files))
 
-    plusargs = [f"+chains={len(chains)}"]
+    plusargs = [f"+chains={len(chains)}", f"+macros={len(macros)}"]
     plusargs += [f"+length{index}={len(flops)}" for index, (flops, _) in enumerate(chains)]
     invert = sum(1 << index for index, (_, inverted) in enumerate(chains) if inverted)
     plusargs.append(f"+invert={invert:x}")
@@ -384,7 +386,37 @@ def simulate(arguments, chains):
     text = log.read_text()
     lines = {int(match.group(1)): match.group(0) for match in
              re.finditer(r"^chain (\d+) length \d+ (?:pass|FAIL).*$", text, re.M)}
-    return result.returncode, lines, log
+    prefix = f"{arguments.bench_top}.dut."
+    counts = {}
+    for match in re.finditer(r"^macro (.+?) clk0 edges (\d+) selects (\d+) unknown (\d+) "
+                             r"clk1 edges (\d+) selects (\d+) unknown (\d+)$", text, re.M):
+        name = match.group(1).replace("\\", "").replace(" ", "")
+        name = name.removeprefix(prefix).removesuffix(".u_scan_monitor")
+        counts[name] = [int(value) for value in match.groups()[1:]]
+    return result.returncode, lines, counts, log
+
+
+# Edges and selects of each macro in shift. A select that is low or unknown at
+# an edge of either port fails, and so does a macro without a result.
+def macro_table(macros, counts):
+    failed = False
+    width = max([len(name) for name in macros] + [5])
+    print(f"{'macro':{width}}  {'clk0 edges':>10}  {'selects':>7}  {'unknown':>7}  "
+          f"{'clk1 edges':>10}  {'selects':>7}  {'unknown':>7}")
+    for name in macros:
+        values = counts.get(name)
+        if values is None:
+            print(f"{name:{width}}  no result")
+            failed = True
+            continue
+        print(f"{name:{width}}  {values[0]:10d}  {values[1]:7d}  {values[2]:7d}  "
+              f"{values[3]:10d}  {values[4]:7d}  {values[5]:7d}")
+        if values[1] or values[2] or values[4] or values[5]:
+            failed = True
+    for name in sorted(set(counts) - set(macros)):
+        print(f"{name:{width}}  not a macro of the netlist")
+        failed = True
+    return failed
 
 
 # ------------------------------------------------------------------------------
@@ -419,13 +451,15 @@ def main():
     plain = tracer.plain_flops
     names = f": {' '.join(plain)}" if len(plain) <= 8 else ""
     print(f"scan shift: {len(plain)} flops left out of the chains{names}")
+    if not tracer.macros:
+        problems.append("no SRAM macro in the netlist")
     for problem in problems:
         print(f"scan shift: FAIL, {problem}")
     if problems:
         return 1
 
     try:
-        code, lines, log = simulate(arguments, chains)
+        code, lines, counts, log = simulate(arguments, chains, tracer.macros)
     except (NetlistError, OSError) as error:
         print(f"scan shift: FAIL, {error}")
         return 1
@@ -438,6 +472,9 @@ def main():
             failed = True
         polarity = ", inverting" if inverted else ""
         print(f"chain {index}  length {len(flops):5d}  {result}  ({flops[0]} to {flops[-1]}{polarity})")
+    if macro_table(tracer.macros, counts):
+        failed = True
+        print("scan shift: FAIL, a macro latched a select in shift, or gave no result")
     if code != 0:
         print(f"scan shift: simulator exit code {code}, log in {log}")
     print(f"scan shift: {'FAIL' if failed else 'pass'} in {time.monotonic() - start:.1f} s")

@@ -1,9 +1,21 @@
 // ============================================================================
 // nleq_macro_rest_tb.sv
-// Select rest monitor at the SRAM macro pins
+// Select rest monitors at the SRAM macro pins
 // ============================================================================
 
 `timescale 1ns / 1ps
+
+// ============================================================================
+// Totals of the scan run
+// ============================================================================
+
+package nleq_macro_rest_pkg;
+
+  int monitors   = 0;
+  int violations = 0;
+  bit finished   = 1'b0;
+
+endpackage
 
 // ============================================================================
 // Monitor of one macro
@@ -42,24 +54,42 @@ module nleq_macro_rest_monitor #(
   logic    reset_open;
   logic    reset_deselect0;
   logic    reset_deselect1;
+  logic    port1_armed;
+  logic    port1_due;
+  logic    reset_before;
+  logic    reset_before_last;
+  int      port1_shown;
 
   initial begin
-    clk0_rises      = 0;
-    clk1_rises      = 0;
-    clk0_seen       = 0;
-    clk1_seen       = 0;
-    known0          = 1'b0;
-    known1          = 1'b0;
-    armed           = 1'b0;
-    reported        = 1'b0;
-    reset_open      = 1'b0;
-    reset_deselect0 = 1'b0;
-    reset_deselect1 = 1'b0;
-    junk            = 32'h9e37_79b9 ^ 32'(INDEX);
+    clk0_rises        = 0;
+    clk1_rises        = 0;
+    clk0_seen         = 0;
+    clk1_seen         = 0;
+    known0            = 1'b0;
+    known1            = 1'b0;
+    armed             = 1'b0;
+    reported          = 1'b0;
+    reset_open        = 1'b0;
+    reset_deselect0   = 1'b0;
+    reset_deselect1   = 1'b0;
+    port1_armed       = 1'b0;
+    reset_before      = 1'b0;
+    reset_before_last = 1'b0;
+    port1_shown       = 0;
+    junk              = 32'h9e37_79b9 ^ 32'(INDEX);
   end
 
   function automatic string macro_name();
     return $sformatf("%s[%0d].u_bank.u_macro", BANK, INDEX);
+  endfunction
+
+  // Every port 1 violation fails the run, but only the first few are shown
+  function automatic void port1_violation(string what, string where);
+    nleq_macro_rest_pkg::violations++;
+    port1_shown++;
+    if (port1_shown <= 3)
+      $error("nleq_macro_rest: %s %s at %0.3f ns, cycle %0d%s%s", macro_name(), what, edge_time, cycle,
+             where == "" ? "" : ", ", where);
   endfunction
 
   // Xorshift, so that the bench's own random numbers are left alone
@@ -118,7 +148,10 @@ module nleq_macro_rest_monitor #(
     if (rose0) reported = 1'b0;
 
     if (test_active) begin
-      reset_open = 1'b0;
+      reset_open        = 1'b0;
+      port1_armed       = 1'b0;
+      reset_before      = 1'b0;
+      reset_before_last = 1'b0;
     end else begin
 
       // No rest with a select (rule 2)
@@ -126,6 +159,7 @@ module nleq_macro_rest_monitor #(
           ((known0 && select0 !== 1'b0) || (known1 && select1 !== 1'b0))) begin
         $error("nleq_macro_rest: %s gets no edge at %0.3f ns, cycle %0d, and rests with a select latched (port 0 select %b, port 1 select %b)",
                macro_name(), edge_time, cycle, select0, select1);
+        nleq_macro_rest_pkg::violations++;
         reported = 1'b1;
       end
 
@@ -135,10 +169,12 @@ module nleq_macro_rest_monitor #(
         if (rose1 && known1 && select1 === 1'b0) reset_deselect1 = 1'b1;
       end
       if (reset_open && rst_core_n === 1'b1) begin
-        if (!reset_deselect0 || !reset_deselect1)
+        if (!reset_deselect0 || !reset_deselect1) begin
           $error("nleq_macro_rest: %s got no deselect edge on port%s during the core reset released at %0.3f ns, cycle %0d",
                  macro_name(), !reset_deselect0 && !reset_deselect1 ? "s 0 and 1" : !reset_deselect0 ? " 0" : " 1",
                  edge_time, cycle);
+          nleq_macro_rest_pkg::violations++;
+        end
         reset_open = 1'b0;
       end
       if (!reset_open && rst_core_n === 1'b0) begin
@@ -147,6 +183,177 @@ module nleq_macro_rest_monitor #(
         reset_deselect1 = 1'b0;
         armed           = 1'b1;
       end
+
+      // Port 1 edges
+      // The core reset asserts and deasserts on rising edges of clk, so an
+      // edge of this cycle is due when the reset was seen on either of the
+      // two falling edges before: every reset cycle and the first one after.
+      if (port1_armed) begin
+        port1_due = reset_before || reset_before_last;
+        if (port1_due && !rose1)
+          port1_violation("gets no port 1 edge", "in the core reset or the cycle after it");
+        if (!port1_due && rose1)
+          port1_violation("gets a port 1 edge", "outside the core reset and the cycle after it");
+        if (rose1 && select1 !== 1'b0)
+          port1_violation($sformatf("latches a port 1 select %b", select1), "");
+      end
+      reset_before_last = reset_before;
+      reset_before      = rst_core_n === 1'b0;
+      if (rst_core_n === 1'b0) port1_armed = 1'b1;
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Scan test monitor of one macro
+// ============================================================================
+
+// From the first shift edge of a scan test until test_mode falls, every edge
+// of clk0 must latch a deselect. With test_mode high and no shift since it
+// rose (reset bypass), the pin must take the wrapper's select unchanged.
+module nleq_macro_scan_monitor #(
+  parameter string BANK  = "g_burst_bank",
+  parameter int    INDEX = 0
+) (
+  input  logic   clk,
+  input  logic   test_mode,
+  input  logic   scan_en,
+  input  longint cycle,
+  input  logic   csb,
+  input  logic   clk0,
+  input  logic   csb0,
+  input  logic   clk1,
+  input  logic   csb1
+);
+
+  localparam int SHOWN = 3;
+
+  logic   scan_test;
+  logic   latched0;
+  logic   latched_at_fall;
+  longint deselect_edges;
+  longint selects;
+  longint held_off;
+  longint rests;
+  longint entered;
+  longint port1_edges;
+  longint port1_selects;
+  longint bypass_selects;
+  longint bypass_changes;
+  int     shown;
+
+  initial begin
+    scan_test       = 1'b0;
+    latched0        = 1'bx;
+    latched_at_fall = 1'bx;
+    deselect_edges  = 0;
+    selects         = 0;
+    held_off        = 0;
+    rests           = 0;
+    entered         = 0;
+    port1_edges     = 0;
+    port1_selects   = 0;
+    bypass_selects  = 0;
+    bypass_changes  = 0;
+    shown           = 0;
+    nleq_macro_rest_pkg::monitors++;
+  end
+
+  function automatic string macro_name();
+    return $sformatf("%s[%0d].u_bank.u_macro", BANK, INDEX);
+  endfunction
+
+  function automatic bit rule_applies();
+    return test_mode === 1'b1 && (scan_en === 1'b1 || scan_test);
+  endfunction
+
+  function automatic void violation(string text);
+    nleq_macro_rest_pkg::violations++;
+    if (shown < SHOWN)
+      $error("nleq_macro_rest: %s %s at %0.3f ns, cycle %0d", macro_name(), text, $realtime, cycle);
+    shown++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scan test window
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (test_mode === 1'b1 && scan_en === 1'b1 && !scan_test) begin
+      scan_test = 1'b1;
+      if (latched_at_fall === 1'b0) entered++;
+    end
+  end
+
+  always @(test_mode)
+    if (test_mode !== 1'b1) scan_test = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // Edges
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk0) begin
+    if (rule_applies()) begin
+      if (csb0 === 1'b1) begin
+        deselect_edges++;
+      end else begin
+        selects++;
+        violation($sformatf("latches select csb0 = %b in a scan test", csb0));
+      end
+      if (csb !== 1'b1) held_off++;
+    end else if (test_mode === 1'b1) begin
+      if (csb0 !== csb) begin
+        bypass_changes++;
+        violation($sformatf("takes csb0 = %b for the wrapper's select %b in the reset bypass", csb0, csb));
+      end else if (csb0 === 1'b0) begin
+        bypass_selects++;
+      end
+    end
+    latched0 = csb0;
+  end
+
+  always @(posedge clk1) begin
+    if (rule_applies()) begin
+      port1_edges++;
+      if (csb1 !== 1'b1) begin
+        port1_selects++;
+        violation($sformatf("latches port 1 select csb1 = %b in a scan test", csb1));
+      end
+    end
+  end
+
+  // From the first shift edge on, the last edge of clk0 must have latched a
+  // deselect, also when the macro was selected just before the scan test
+  always @(negedge clk) begin
+    if (scan_test && test_mode === 1'b1 && latched0 !== 1'b1) begin
+      rests++;
+      violation($sformatf("rests with csb0 = %b latched in a scan test", latched0));
+    end
+    latched_at_fall = latched0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Totals of the scan run
+  // --------------------------------------------------------------------------
+
+  initial begin
+    wait (nleq_macro_rest_pkg::finished);
+    $display("nleq_macro_scan: %s: %0d deselect edges, %0d wrapper selects held off, %0d selects, %0d rests with a select, %0d scan tests entered selected; port 1: %0d edges, %0d selects; bypass: %0d selects, %0d changed",
+             macro_name(), deselect_edges, held_off, selects, rests, entered, port1_edges, port1_selects,
+             bypass_selects, bypass_changes);
+    if (deselect_edges == 0) begin
+      nleq_macro_rest_pkg::violations++;
+      $error("nleq_macro_rest: %s got no deselect edge in the scan tests", macro_name());
+    end
+    if (held_off == 0) begin
+      nleq_macro_rest_pkg::violations++;
+      $error("nleq_macro_rest: %s saw no select from its wrapper at a scan test edge, so the run did not reach the rule",
+             macro_name());
+    end
+    if (bypass_selects == 0) begin
+      nleq_macro_rest_pkg::violations++;
+      $error("nleq_macro_rest: %s was never selected in the reset bypass", macro_name());
     end
   end
 
@@ -188,9 +395,11 @@ module nleq_capture_hold_monitor #(
     if (test_active) begin
       armed = 1'b0;
     end else begin
-      if (armed && dout !== held && read_2 !== 1'b1)
+      if (armed && dout !== held && read_2 !== 1'b1) begin
         $error("nleq_macro_rest: %s[%0d].u_bank.dout changed at cycle %0d without a read in the cycle before",
                BANK, INDEX, cycle);
+        nleq_macro_rest_pkg::violations++;
+      end
       if (rst_core_n === 1'b1) armed = 1'b1;
     end
     held = dout;
@@ -199,20 +408,16 @@ module nleq_capture_hold_monitor #(
 endmodule
 
 // ============================================================================
-// Bench
+// Monitors of every wrapper
 // ============================================================================
 
-module nleq_macro_rest_tb;
+// Instantiated beside a bench instance named u_bench that holds the block as
+// dut, which the references below find upwards.
+module nleq_macro_monitors;
 
-  nleq_tb u_bench ();
-
-  // Shift and capture
+  // Shift, capture and reset bypass
   logic test_active;
   assign test_active = u_bench.dut.test_mode !== 1'b0 || u_bench.dut.scan_en !== 1'b0;
-
-  // --------------------------------------------------------------------------
-  // Monitors
-  // --------------------------------------------------------------------------
 
   // After an edge that latched the deselect, the kit's macro switches its sense
   // amplifiers off and dout0 is no longer held. The model holds it, so it is
@@ -246,6 +451,18 @@ module nleq_macro_rest_tb;
       .web         (u_bench.dut.g_burst_bank[b].u_bank.web),
       .dout        (u_bench.dut.g_burst_bank[b].u_bank.dout)
     );
+
+    nleq_macro_scan_monitor #(.BANK("g_burst_bank"), .INDEX(b)) u_scan (
+      .clk       (u_bench.dut.clk),
+      .test_mode (u_bench.dut.test_mode),
+      .scan_en   (u_bench.dut.scan_en),
+      .cycle     (u_bench.cycle),
+      .csb       (u_bench.dut.g_burst_bank[b].u_bank.csb),
+      .clk0      (u_bench.dut.g_burst_bank[b].u_bank.u_macro.clk0),
+      .csb0      (u_bench.dut.g_burst_bank[b].u_bank.u_macro.csb0),
+      .clk1      (u_bench.dut.g_burst_bank[b].u_bank.u_macro.clk1),
+      .csb1      (u_bench.dut.g_burst_bank[b].u_bank.u_macro.csb1)
+    );
   end
 
   for (genvar b = 0; b < 6; b++) begin : g_kernel_monitor
@@ -277,6 +494,493 @@ module nleq_macro_rest_tb;
       .web         (u_bench.dut.g_kernel_bank[b].u_bank.web),
       .dout        (u_bench.dut.g_kernel_bank[b].u_bank.dout)
     );
+
+    nleq_macro_scan_monitor #(.BANK("g_kernel_bank"), .INDEX(b)) u_scan (
+      .clk       (u_bench.dut.clk),
+      .test_mode (u_bench.dut.test_mode),
+      .scan_en   (u_bench.dut.scan_en),
+      .cycle     (u_bench.cycle),
+      .csb       (u_bench.dut.g_kernel_bank[b].u_bank.csb),
+      .clk0      (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.clk0),
+      .csb0      (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.csb0),
+      .clk1      (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.clk1),
+      .csb1      (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.csb1)
+    );
   end
+
+endmodule
+
+// ============================================================================
+// Bench around the testbench's runs
+// ============================================================================
+
+module nleq_macro_rest_tb;
+
+  nleq_tb u_bench ();
+
+  nleq_macro_monitors u_monitors ();
+
+endmodule
+
+// ============================================================================
+// Scan test driver
+// ============================================================================
+
+module nleq_macro_scan_bench;
+
+  import nleq_model_pkg::ADDR_CTRL;
+  import nleq_model_pkg::ADDR_KERNEL;
+
+  localparam int  SCAN_TESTS  = 3;
+  localparam int  PATTERNS    = 4;
+  localparam real SCAN_PERIOD = 40.0;
+
+  // --------------------------------------------------------------------------
+  // Clocks and device
+  // --------------------------------------------------------------------------
+
+  real    period_ns;
+  logic   scan_clocks;
+  logic   clk;
+  logic   axi_clk;
+  longint cycle;
+
+  logic        rst_n;
+  logic        axi_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        in_valid;
+  logic        in_ready;
+  logic [9:0]  in_i;
+  logic [9:0]  in_q;
+  logic [6:0]  in_term;
+  logic        in_sob;
+  logic        in_eob;
+  logic        out_valid;
+  logic        out_ready;
+  logic [11:0] out_i;
+  logic [11:0] out_q;
+  logic [6:0]  out_term;
+  logic        out_sob;
+  logic        out_eob;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [13:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [13:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  nleq dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_i          (in_i),
+    .in_q          (in_q),
+    .in_term       (in_term),
+    .in_sob        (in_sob),
+    .in_eob        (in_eob),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_i         (out_i),
+    .out_q         (out_q),
+    .out_term      (out_term),
+    .out_sob       (out_sob),
+    .out_eob       (out_eob),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // In function axi_clk is clk divided by 2, in a scan test both take the
+  // scan clock. The choice is made once per axi_clk period, with both low.
+  // verilator lint_off ZERODLY
+  initial begin : clock_generator
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.5786;
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    cycle   = 0;
+    forever begin
+      if (scan_clocks === 1'b1) begin
+        #(SCAN_PERIOD / 2.0);
+        clk     = 1'b1;
+        axi_clk = 1'b1;
+        cycle   = cycle + 1;
+        #(SCAN_PERIOD / 2.0);
+        clk     = 1'b0;
+        axi_clk = 1'b0;
+      end else begin
+        #(period_ns / 2.0);
+        clk     = 1'b1;
+        axi_clk = 1'b1;
+        cycle   = cycle + 1;
+        #(period_ns / 2.0);
+        clk     = 1'b0;
+        #(period_ns / 2.0);
+        clk     = 1'b1;
+        axi_clk = 1'b0;
+        cycle   = cycle + 1;
+        #(period_ns / 2.0);
+        clk     = 1'b0;
+      end
+    end
+  end
+  // verilator lint_on ZERODLY
+
+  // --------------------------------------------------------------------------
+  // Scan chains
+  // --------------------------------------------------------------------------
+
+  // The RTL holds no scan chains. After every shift edge the registers that
+  // the chains pass through in the layout, and that decide the macro pins,
+  // take random values here: both banks' select registers and each wrapper's
+  // selected and read_pending. scan_seen is in no chain and is left alone.
+  // A register is forced and released at once, so it keeps the value until
+  // its next load.
+  logic shift_edge;
+
+  initial shift_edge = 1'b0;
+
+  always @(posedge clk) shift_edge = scan_en === 1'b1 && test_mode === 1'b1;
+
+  always @(negedge clk) begin
+    logic [1:0] burst_select;
+    logic [5:0] kernel_select;
+    if (shift_edge) begin
+      burst_select  = 2'($urandom);
+      kernel_select = 6'($urandom);
+      force dut.u_burst_buffer.port_csb = burst_select;
+      release dut.u_burst_buffer.port_csb;
+      force dut.u_kernel_controller.port_csb = kernel_select;
+      release dut.u_kernel_controller.port_csb;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_burst_chain
+    always @(negedge clk) begin
+      logic [1:0] value;
+      if (shift_edge) begin
+        value = 2'($urandom);
+        force dut.g_burst_bank[b].u_bank.selected = value[0];
+        release dut.g_burst_bank[b].u_bank.selected;
+        force dut.g_burst_bank[b].u_bank.read_pending = value[1];
+        release dut.g_burst_bank[b].u_bank.read_pending;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_kernel_chain
+    always @(negedge clk) begin
+      logic [1:0] value;
+      if (shift_edge) begin
+        value = 2'($urandom);
+        force dut.g_kernel_bank[b].u_bank.selected = value[0];
+        release dut.g_kernel_bank[b].u_bank.selected;
+        force dut.g_kernel_bank[b].u_bank.read_pending = value[1];
+        release dut.g_kernel_bank[b].u_bank.read_pending;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  task automatic quiet_ports();
+    in_valid      = 1'b0;
+    in_i          = '0;
+    in_q          = '0;
+    in_term       = '0;
+    in_sob        = 1'b0;
+    in_eob        = 1'b0;
+    out_ready     = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1'b1;
+    scan_in       = '0;
+  endtask
+
+  task automatic random_ports();
+    {in_valid, in_sob, in_eob, out_ready} = 4'($urandom);
+    {in_i, in_q, in_term}                 = 27'($urandom);
+    {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = 5'($urandom);
+    s_axi_awaddr = 14'($urandom);
+    s_axi_araddr = 14'($urandom);
+    s_axi_wdata  = $urandom;
+    s_axi_wstrb  = 4'($urandom);
+    scan_in      = 8'($urandom);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Functional traffic
+  // --------------------------------------------------------------------------
+
+  // Each wait ends after a bounded number of cycles, so that a reset in the
+  // middle of a transfer cannot stop the run.
+  task automatic send_burst(int terminal, int length);
+    int waited;
+    for (int index = 0; index < length; index++) begin
+      while ($urandom_range(99) < 15) @(negedge clk);
+      in_valid = 1'b1;
+      in_i     = 10'($urandom);
+      in_q     = 10'($urandom);
+      in_term  = 7'(terminal);
+      in_sob   = index == 0;
+      in_eob   = index == length - 1;
+      waited   = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (in_ready !== 1'b1 && waited < 600);
+      @(negedge clk);
+      in_valid = 1'b0;
+    end
+  endtask
+
+  task automatic axi_write(logic [13:0] address, logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hF;
+    s_axi_bready  = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    for (int waited = 0; waited < 200 && !(address_done && data_done); waited++) begin
+      @(posedge axi_clk);
+      if (s_axi_awready === 1'b1) address_done = 1'b1;
+      if (s_axi_wready === 1'b1) data_done = 1'b1;
+      @(negedge clk);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid  = !data_done;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid === 1'b1) break;
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic axi_read(logic [13:0] address);
+    s_axi_araddr  = address;
+    s_axi_rready  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(posedge axi_clk);
+      if (s_axi_arready === 1'b1) break;
+    end
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    for (int waited = 0; waited < 200; waited++) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid === 1'b1) break;
+    end
+    @(negedge clk);
+  endtask
+
+  function automatic logic [13:0] window_address(int terminal, int word);
+    return ADDR_KERNEL + 14'(64 * terminal + 4 * word);
+  endfunction
+
+  // Bursts of eight terminals on the input link, window writes and reads of
+  // the same terminals, and a random out_ready. The threads belong to the
+  // caller, which ends them with stop_traffic.
+  task automatic start_traffic();
+    fork
+      forever send_burst($urandom_range(7), 12 + $urandom_range(60));
+      forever begin
+        wait_cycles($urandom_range(40));
+        if ($urandom_range(1))
+          axi_write(window_address($urandom_range(7), $urandom_range(11)), $urandom);
+        else
+          axi_read(window_address($urandom_range(7), $urandom_range(11)));
+      end
+      forever begin
+        @(negedge clk);
+        out_ready = $urandom_range(99) < 90;
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    disable fork;
+  endtask
+
+  task automatic run_traffic(int count);
+    start_traffic();
+    wait_cycles(count);
+    stop_traffic();
+    quiet_ports();
+  endtask
+
+  // Both resets through the synchronizers, as in function
+  task automatic functional_reset();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(12);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(8);
+    axi_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan test
+  // --------------------------------------------------------------------------
+
+  // test_mode rises lead cycles before the first shift, in mid-traffic. Shift
+  // phases alternate with one to three capture cycles, and the capture of the
+  // third pattern pulses the core reset through the bypass. The test ends with
+  // both resets asserted ahead of the fall of test_mode.
+  task automatic scan_test(int lead);
+    start_traffic();
+    wait_cycles(200 + $urandom_range(400));
+    test_mode = 1'b1;
+    wait_cycles(lead);
+    stop_traffic();
+
+    scan_en     = 1'b1;
+    scan_clocks = 1'b1;
+    for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
+      repeat (40 + $urandom_range(120)) begin
+        random_ports();
+        @(negedge clk);
+      end
+      if (pattern == PATTERNS) break;
+      scan_en = 1'b0;
+      if (pattern == 2) rst_n = 1'b0;
+      repeat (1 + $urandom_range(2)) begin
+        random_ports();
+        @(negedge clk);
+      end
+      rst_n   = 1'b1;
+      scan_en = 1'b1;
+    end
+
+    scan_en   = 1'b0;
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    quiet_ports();
+    wait_cycles(4);
+    test_mode   = 1'b0;
+    scan_clocks = 1'b0;
+    wait_cycles(12);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(8);
+    axi_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  // test_mode high with scan_en low, and a core reset through the bypass in
+  // mid-traffic: the macros must be accessed as in function
+  task automatic reset_bypass();
+    test_mode = 1'b1;
+    start_traffic();
+    wait_cycles(500);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait_cycles(1500);
+    stop_traffic();
+    quiet_ports();
+    wait_cycles(20);
+    test_mode = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  int seed;
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    scan_clocks = 1'b0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    rst_n       = 1'b0;
+    axi_rst_n   = 1'b0;
+    quiet_ports();
+    wait_cycles(1);
+    functional_reset();
+    run_traffic(800);
+
+    for (int test = 0; test < SCAN_TESTS; test++)
+      scan_test(test == 0 ? 0 : 2 * test - 1);
+    run_traffic(300);
+    reset_bypass();
+    run_traffic(300);
+
+    nleq_macro_rest_pkg::finished = 1'b1;
+    #1;
+    $display("nleq_macro_scan: %0d cycles, %0d scan tests, %0d macro monitors, %0d violations",
+             cycle, SCAN_TESTS, nleq_macro_rest_pkg::monitors, nleq_macro_rest_pkg::violations);
+    if (nleq_macro_rest_pkg::monitors != 8)
+      $display("BENCH FAIL: %0d macro monitors, expected 8", nleq_macro_rest_pkg::monitors);
+    else if (nleq_macro_rest_pkg::violations != 0)
+      $display("BENCH FAIL: %0d rule violations", nleq_macro_rest_pkg::violations);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
+
+// ============================================================================
+// Bench of the scan test
+// ============================================================================
+
+module nleq_macro_scan_tb;
+
+  nleq_macro_scan_bench u_bench ();
+
+  nleq_macro_monitors u_monitors ();
 
 endmodule

@@ -14,6 +14,7 @@ cd "$(dirname "$0")/../.."
 read -ra sim <<< "$SIM"
 design=design.json
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+scan_runs=("+seed=1" "+seed=2")
 failures=0
 
 # ------------------------------------------------------------------------------
@@ -54,17 +55,25 @@ for name in design["files"]:
     copy = swap / pathlib.Path(name).name
     names.append(str(copy) if copy.exists() else name)
 names += design["bench"]["files"]
-if sys.argv[2] == "nleq_macro_rest_tb":
+if sys.argv[2] != "nleq_tb":
     names.append("tests/bench/nleq_macro_rest_tb.sv")
 print("\n".join(names))
 PYTHON
 }
 
 mkdir -p "$work/rtl"
-mutate deselect_dropped 's/\.enable      (~csb | selected)/.enable      (~csb)/'
-mutate read_stuck "s/read_pending <= ~csb & web;/read_pending <= 1'b1;/"
-for name in rtl deselect_dropped read_stuck; do
+mutate deselect_dropped 's/\.enable      (~macro_csb | selected)/.enable      (~macro_csb)/'
+mutate read_stuck "s/read_pending <= ~csb \& web;/read_pending <= 1'b1;/"
+mutate scan_seen_dropped "s/scan_seen <= test_mode \& (scan_en | (scan_seen \& rst_n));/scan_seen <= 1'b0;/"
+mutate scan_en_alone 's/assign macro_csb = csb | scan_en | scan_seen;/assign macro_csb = csb | scan_en;/'
+mutate test_mode_alone 's/assign macro_csb = csb | scan_en | scan_seen;/assign macro_csb = csb | test_mode;/'
+mutate port1_free "s/port1_edges <= 1'b0;/port1_edges <= 1'b1;/"
+mutate port1_no_reset "s/port1_edges <= 1'b1;/port1_edges <= 1'b0;/"
+for name in rtl deselect_dropped read_stuck port1_free port1_no_reset; do
     file_list "$name" nleq_macro_rest_tb
+done
+for name in rtl scan_seen_dropped scan_en_alone test_mode_alone; do
+    file_list "$name" nleq_macro_scan_tb
 done
 file_list read_stuck nleq_tb
 
@@ -98,17 +107,47 @@ for plusargs in "${runs[@]}"; do
     printf 'rtl               %-28s %s\n' "$plusargs" "$verdict"
     [ "$verdict" = pass ] || failures=$((failures + 1))
 done
+for plusargs in "${scan_runs[@]}"; do
+    verdict=$(run rtl nleq_macro_scan_tb "$plusargs")
+    printf 'rtl               %-28s %s\n' "scan $plusargs" "$verdict"
+    [ "$verdict" = pass ] || failures=$((failures + 1))
+done
+
+# expect_rule NAME TOP PLUSARGS WHAT PATTERN.. needs the bench to refuse the
+# mutant on the rule, and shows the first message of each pattern
+expect_rule() {
+    local name=$1 top=$2 plusargs=$3 what=$4 verdict pattern
+    shift 4
+    verdict=$(run "$name" "$top" "$plusargs")
+    printf '%-17s %-28s %s\n' "$name" "$plusargs" "$verdict"
+    if [ "$verdict" = rule ]; then
+        for pattern in "$@"; do
+            grep -Eih '^%?error.*nleq_macro_rest:' "$work/$name"/*.log | grep -m 1 "$pattern" || true
+        done
+    else
+        echo "macro_rest_mutants: FAIL, the bench did not refuse $what"
+        failures=$((failures + 1))
+    fi
+}
 
 # Deselect edge dropped
-verdict=$(run deselect_dropped nleq_macro_rest_tb +test=workload)
-printf 'deselect_dropped  %-28s %s\n' +test=workload "$verdict"
-if [ "$verdict" = rule ]; then
-    grep -Eih '^%?error.*nleq_macro_rest:' "$work"/deselect_dropped/*.log | grep -m 1 'deselect edge' || true
-    grep -Eih '^%?error.*nleq_macro_rest:' "$work"/deselect_dropped/*.log | grep -m 1 'rests with' || true
-else
-    echo "macro_rest_mutants: FAIL, the bench did not refuse the wrappers without the deselect edge"
-    failures=$((failures + 1))
-fi
+expect_rule deselect_dropped nleq_macro_rest_tb +test=workload "the wrappers without the deselect edge" \
+    'deselect edge' 'rests with'
+
+# Scan test not remembered in capture, held in shift cycles alone, and held
+# by test_mode alone, which also blocks the macros in the reset bypass
+expect_rule scan_seen_dropped nleq_macro_scan_tb +seed=1 "the wrappers that forget the scan test" \
+    'select csb0 = 0 in a scan test'
+expect_rule scan_en_alone nleq_macro_scan_tb +seed=1 "the wrappers held in shift cycles alone" \
+    'select csb0 = 0 in a scan test'
+expect_rule test_mode_alone nleq_macro_scan_tb +seed=1 "the wrappers held deselected by test_mode alone" \
+    'never selected in the reset bypass'
+
+# Port 1 clocked after the reset, and not clocked in it
+expect_rule port1_free nleq_macro_rest_tb +test=workload "port 1 clocked in every cycle" \
+    'gets a port 1 edge'
+expect_rule port1_no_reset nleq_macro_rest_tb +test=workload "port 1 without its reset edges" \
+    'gets no port 1 edge' 'deselect edge on port 1'
 
 # Read flag stuck at 1, on the added bench and on the locked bench alone. The
 # capture register then loads after every macro edge, and only the scrambled

@@ -19,7 +19,7 @@ read -ra sim <<< "$SIM"
 
 # The RTL of release 1.1, which clocks a macro only in its selected cycles, is
 # made from a copy of rtl/ by taking back tests/cases/release11_wrappers.patch,
-# the change that release 1.2 made to it.
+# the changes made to it since.
 rm -rf "$work/rtl"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"

@@ -5,6 +5,78 @@
 
 `timescale 1ns / 1ps
 
+// ============================================================================
+// Macro selects in shift
+// ============================================================================
+
+// Bound to every SRAM macro of the netlist. While the chains shift, each edge
+// of clk0 and clk1 must latch a deselect. An unknown select counts apart.
+module nleq_scan_macro_monitor (
+  input clk0,
+  input csb0,
+  input clk1,
+  input csb1
+);
+
+  int edges0;
+  int selects0;
+  int unknown0;
+  int edges1;
+  int selects1;
+  int unknown1;
+
+  initial begin
+    edges0   = 0;
+    selects0 = 0;
+    unknown0 = 0;
+    edges1   = 0;
+    selects1 = 0;
+    unknown1 = 0;
+    nleq_scan_shift_tb.macros_bound++;
+  end
+
+  always @(posedge clk0) begin
+    if (nleq_scan_shift_tb.shifting) begin
+      edges0++;
+      if (csb0 === 1'b0) selects0++;
+      else if (csb0 !== 1'b1) unknown0++;
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (nleq_scan_shift_tb.shifting) begin
+      edges1++;
+      if (csb1 === 1'b0) selects1++;
+      else if (csb1 !== 1'b1) unknown1++;
+    end
+  end
+
+  always @(nleq_scan_shift_tb.report_macros) begin
+    $display("macro %m clk0 edges %0d selects %0d unknown %0d clk1 edges %0d selects %0d unknown %0d",
+             edges0, selects0, unknown0, edges1, selects1, unknown1);
+    nleq_scan_shift_tb.macro_selects += selects0 + unknown0 + selects1 + unknown1;
+  end
+
+endmodule
+
+bind sky130_sram_2kbyte_1rw1r_32x512_8 nleq_scan_macro_monitor u_scan_monitor (
+  .clk0 (clk0),
+  .csb0 (csb0),
+  .clk1 (clk1),
+  .csb1 (csb1)
+);
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 nleq_scan_macro_monitor u_scan_monitor (
+  .clk0 (clk0),
+  .csb0 (csb0),
+  .clk1 (clk1),
+  .csb1 (csb1)
+);
+
+// ============================================================================
+// Bench
+// ============================================================================
+
 module nleq_scan_shift_tb;
 
   localparam int CHAINS  = 8;
@@ -18,10 +90,17 @@ module nleq_scan_shift_tb;
   int                length [CHAINS];
   int                longest;
   logic [CHAINS-1:0] invert;
+  int                macros;
+  int                macros_bound = 0;
+  int                macro_selects;
+  logic              shifting;
+  event              report_macros;
 
   initial begin
     if (!$value$plusargs("chains=%d", traced) || traced != CHAINS)
       $fatal(1, "scan shift: the bench drives %0d chains, the netlist trace found %0d", CHAINS, traced);
+    if (!$value$plusargs("macros=%d", macros))
+      $fatal(1, "scan shift: no +macros given");
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]))
@@ -117,13 +196,16 @@ module nleq_scan_shift_tb;
   endtask
 
   initial begin
-    scan_clock = 1'b0;
-    scan_in    = '0;
+    scan_clock    = 1'b0;
+    scan_in       = '0;
+    shifting      = 1'b0;
+    macro_selects = 0;
     for (int chain = 0; chain < CHAINS; chain++)
       misses[chain] = 0;
 
     // Lengths are read at time 0, ahead of the first edge
     #1;
+    shifting = 1'b1;
 
     for (int count = 1; count <= longest + PATTERN; count++) begin
       for (int chain = 0; chain < CHAINS; chain++)
@@ -144,9 +226,20 @@ module nleq_scan_shift_tb;
       end
     end
 
+    shifting = 1'b0;
+
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
+
+    -> report_macros;
+    #1;
+    if (macros_bound != macros)
+      $error("scan shift: %0d macro monitors bound, the netlist holds %0d macros", macros_bound, macros);
+    else if (macro_selects != 0)
+      $error("scan shift: %0d macro edges in shift latched a select that was low or unknown", macro_selects);
+    else
+      $display("scan shift: no select latched by %0d macros", macros);
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
