@@ -29,12 +29,14 @@ proc mean {values} {
     expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
 }
 
-# Register clock pins of a clock by instance name, without SRAMs and clock gates.
+# Register clock pins of a clock by instance name, without SRAMs, clock gates
+# and the SRAM port 1 enable registers, which are clocked off the balanced tree.
 proc clock_sinks {clock} {
     set sinks [dict create]
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
         set master [get_property [$pin instance] ref_name]
         if {$master in $::sram_masters || [string match *dlclkp* $master]} continue
+        if {[regexp {\.u_bank\.port1_edges} [get_full_name [$pin instance]]]} continue
         dict set sinks [get_full_name [$pin instance]] $pin
     }
     return $sinks

@@ -62,12 +62,112 @@ detailed_placement
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The SRAM clock pins are sinks of the register tree, so they are balanced with
-# the registers that capture their read data. axi_clk is generated on its own
-# port and gets a tree of its own.
+# The SRAM port 0 clock pins are sinks of the register tree, so they are
+# balanced with the registers that capture their read data. axi_clk is
+# generated on its own port and gets a tree of its own.
+#
+# Port 1 of each macro is never selected, and its gate and enable register,
+# placed beside the clk1 pin, open only in the core reset. As sinks of the
+# tree they stood on the far side of the macros and made the whole tree
+# later, so their clock pins and clk1 are taken off their nets while the tree
+# is built.
+set port1_groups {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $sram_masters} continue
+    set wrapper [regsub {\.u_macro$} [$macro getName] ""]
+    set gate [$block findInst $wrapper.u_gate_port1.u_cell]
+    if {$gate eq "NULL"} { error "cts: no port 1 clock gate in $wrapper" }
+    # The register may reach the gate through repair buffers.
+    set register NULL
+    set net [[$gate findITerm GATE] getNet]
+    for {set depth 0} {$depth < 8 && $register eq "NULL"} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm A] getNet]
+            } else {
+                set register $driver
+            }
+        }
+    }
+    set prefix $wrapper.port1_edges
+    if {$register eq "NULL" || ![string equal -length [string length $prefix] $prefix [$register getName]]} {
+        error "cts: no port 1 enable register drives the gate of $wrapper"
+    }
+    set clk1 [$macro findITerm clk1]
+    set loads [list [$gate findITerm CLK] [$register findITerm CLK]]
+    lappend port1_groups $wrapper $clk1 [$clk1 getNet] $loads
+    $clk1 disconnect
+    foreach load $loads { $load disconnect }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr
+    -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr -buf_list $clock_buffers
+
+# Each port 1 group is fed from the nearest net of the clk tree that clocks
+# registers or clock gates without a gate before them, through a buffer beside
+# that net's driver and one more every port1_reach um on the way, and clk1
+# goes back on its gate.
+set leaf_drivers {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver NULL
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {__(clkbuf|buf|bufinv|clkinv|inv)_\d+$} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        } elseif {[regexp {__(s?df\w+|s?dlclkp)_\d+$} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set clocks_registers 1
+        }
+    }
+    if {$clocks_registers && $driver ne "NULL"} { lappend leaf_drivers $driver }
+}
+if {![llength $leaf_drivers]} { error "cts: no net of the clk tree clocks registers or gates" }
+
+set units [$block getDbUnitsPerMicron]
+set reach [expr {$port1_reach * $units}]
+set port1_buffers 0
+foreach {wrapper clk1 net loads} $port1_groups {
+    $clk1 connect $net
+    lassign [[[lindex $loads 0] getInst] getLocation] gate_x gate_y
+    set nearest ""
+    set distance 0
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $span < $distance} { set nearest $driver; set distance $span }
+    }
+    set leaf_net ""
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_net [$iterm getNet] }
+    }
+    foreach load $loads { $load connect $leaf_net }
+
+    lassign [$nearest getLocation] x y
+    set pins [lmap load $loads { get_full_name [get_pins -of_objects [get_cells [[$load getInst] getName]] \
+        -filter "lib_pin_name==[[$load getMTerm] getName]"] }]
+    set step 0
+    while {1} {
+        set name [regsub -all {[^A-Za-z0-9]+} $wrapper _]_port1_clk_$step
+        insert_buffer -buffer_cell $port1_buffer -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name $name -net_name $name
+        incr port1_buffers
+        incr step
+        set left [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$left <= $reach} break
+        set x [expr {$x + round(($gate_x - $x) * double($reach) / $left)}]
+        set y [expr {$y + round(($gate_y - $y) * double($reach) / $left)}]
+    }
+}
+puts "SRAM port 1 gates fed from the clk tree through $port1_buffers buffers, clk1 put back: [expr {[llength $port1_groups] / 4}]"
 
 # Port budgets count from the mean clock arrival once the tree stands.
 set ::clock_tree_built 1

@@ -63,15 +63,19 @@ set band [expr {round(20 * 2.72 * $dbu)}]
 set clk_order [snake [dict get $scan_flops clk] $band]
 set axi_order [snake [dict get $scan_flops axi_clk] $band]
 
+# The clk chains differ by one flop at most: the first ones take the remainder.
 set chains [dict create]
 set clk_chains [expr {$scan_chains - 1}]
-set size [expr {int(ceil([llength $clk_order] / double($clk_chains)))}]
-for {set chain 0; set index 0} {$chain < $scan_chains} {incr chain} {
+set size [expr {[llength $clk_order] / $clk_chains}]
+set longer [expr {[llength $clk_order] % $clk_chains}]
+for {set chain 0; set clk_index 0; set index 0} {$chain < $scan_chains} {incr chain} {
     if {$chain == $axi_chain} {
         dict set chains $chain $axi_order
     } else {
-        dict set chains $chain [lrange $clk_order $index [expr {$index + $size - 1}]]
-        incr index $size
+        set length [expr {$size + ($clk_index < $longer)}]
+        dict set chains $chain [lrange $clk_order $index [expr {$index + $length - 1}]]
+        incr index $length
+        incr clk_index
     }
 }
 

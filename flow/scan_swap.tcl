@@ -50,12 +50,14 @@ if {[llength $synchronizers] != $sync_stages * [llength $reset_ports]} {
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
-# Scan test registers of the SRAM wrappers
+# Scan test and port 1 registers of the SRAM wrappers
 # ------------------------------------------------------------------------------
 
-# Each SRAM wrapper has a register that holds its macro deselected from the
-# first shift cycle of a scan test until test_mode falls. It must keep its 1
-# through shift and capture, so it stays a plain flop and out of the chains.
+# Each SRAM wrapper has a register that holds its macro deselected through a
+# scan test, which must keep its 1 through shift and capture, and a register
+# that enables port 1's clock in the core reset, which the layout clocks from
+# the far side of the macro, off the balanced tree. Both stay plain flops and
+# out of the chains.
 set wrappers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
@@ -65,12 +67,14 @@ set test_holds {}
 foreach inst [$block getInsts] {
     if {![regexp {__df\w+$} [[$inst getMaster] getName]]} continue
     foreach wrapper $wrappers {
-        set prefix "$wrapper.$scan_test_hold"
-        if {[string equal -length [string length $prefix] $prefix [$inst getName]]} { lappend test_holds $inst }
+        foreach register $wrapper_plain_registers {
+            set prefix "$wrapper.$register"
+            if {[string equal -length [string length $prefix] $prefix [$inst getName]]} { lappend test_holds $inst }
+        }
     }
 }
-if {[llength $test_holds] != [llength $wrappers]} {
-    error "scan_swap: found [llength $test_holds] scan test registers for [llength $wrappers] SRAM wrappers"
+if {[llength $test_holds] != [llength $wrappers] * [llength $wrapper_plain_registers]} {
+    error "scan_swap: found [llength $test_holds] of the registers $wrapper_plain_registers in [llength $wrappers] SRAM wrappers"
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -101,9 +101,9 @@ set reset_ports      {rst_n axi_rst_n}
 set scan_chains      8
 # Chain 7 takes the axi_clk registers, chains 0 to 6 the clk registers.
 set axi_chain        7
-# The register of each SRAM wrapper that holds its macro deselected through a
-# scan test stays out of the chains, like the reset synchronizers.
-set scan_test_hold   scan_seen
+# Registers of each SRAM wrapper that stay out of the chains, like the reset
+# synchronizers: the scan test hold, and port 1's clock enable.
+set wrapper_plain_registers {scan_seen port1_edges}
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -127,6 +127,17 @@ set clock_max_skew     0.15
 set clock_max_slew     0.18
 set clock_cluster_size 24
 set clock_ndr          half
+# Clock cells alone build the tree: the generic buffers and buffer-inverters
+# that the tree builder also picks gave trunk levels of 0.5 ns each at the
+# slow corner, and 0.7 ns more latency on the same placement.
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_1
+                        sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+                        sky130_fd_sc_hd__clkinv_16}
+# SRAM port 1 gates hang on the tree through their own buffers, one every
+# port1_reach um, so that their clock pins keep the tree's slew.
+set port1_buffer       sky130_fd_sc_hd__clkbuf_8
+set port1_reach        300
 
 # Setup margins cover the wires still to come. The hold margin covers the gap
 # between estimated and extracted wires at the fast corner.

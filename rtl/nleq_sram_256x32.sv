@@ -72,8 +72,8 @@ module nleq_sram_256x32 (
   // Port 1 clock
   // Port 1 is never selected: csb1 is tied high, so its clock is needed only
   // to latch that deselect once after power-up. It gets an edge in every
-  // cycle of the core reset and in the first cycle after it, and none later
-  // in function. In a scan test the enable register shifts with its chain.
+  // cycle of the core reset and in the first cycle after it, and none later.
+  // The enable register is in no scan chain.
   // A clock pin tied low would leave the timing checks of the tied inputs
   // without a clock, so the pin keeps a gated clock of its own, which the
   // layout leaves out of the clock tree's balancing.
