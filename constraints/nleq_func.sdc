@@ -17,6 +17,12 @@ create_clock -name clk -period $PERIOD [get_ports clk]
 # axi_clk is clk divided by 2 in the chip's clock controller, rising edges aligned at the pins.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 
+# Each SRAM's clk1 is clk through the port 1 clock gate of its wrapper, and
+# needs no clock of its own. The layout leaves these pins out of the tree's
+# balancing, so they arrive later than the registers, but they stay clocked
+# and timed: the macro's pulse width checks on clk1 and its checks of the tied
+# csb1 and addr1 pins, and the gate's enable check, are all in this mode.
+
 # Setup uncertainty is 3% of the period, rounded up to 0.1 ps so that it never falls below.
 set clk_setup_margin   [expr {ceil(0.03 * $PERIOD * 1e4) / 1e4}]
 set axi_setup_margin   [expr {ceil(0.03 * $AXI_PERIOD * 1e4) / 1e4}]

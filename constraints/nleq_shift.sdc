@@ -17,6 +17,9 @@ set AXI_PERIOD $SHIFT_PERIOD
 create_clock -name clk     -period $PERIOD     [get_ports clk]
 create_clock -name axi_clk -period $AXI_PERIOD [get_ports axi_clk]
 
+# Each SRAM's clk1 is clk through its wrapper's port 1 clock gate, left out of
+# the tree's balancing but timed as in the functional mode.
+
 # Setup uncertainty is 3% of the period, rounded up to 0.1 ps so that it never falls below.
 set clk_setup_margin   [expr {ceil(0.03 * $PERIOD * 1e4) / 1e4}]
 set axi_setup_margin   [expr {ceil(0.03 * $AXI_PERIOD * 1e4) / 1e4}]
