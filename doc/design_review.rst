@@ -121,6 +121,10 @@ word line of the last row stays on while the clock rests low, and after a
 read the sense amplifiers stay on too. The item is closed by the deselect
 edge of release 1.2.
 
+Release 2.0 replaces the fixes of P1 and P4: ``clk1`` has a clock gate of
+its own, and a scan test writes no bank (section 5, Specification,
+section 8.3).
+
 4. SRAM Deselect Edge
 =====================
 
@@ -169,3 +173,69 @@ latch, and the cost arithmetic right. It did not time the layout, check the
 removal of the new set pins, or the incremental routing of the changed
 clock leaves. The sign-off runs of release 1.2 cover those.
 
+
+5. Wrappers of Release 2.0
+==========================
+
+The RTL changes of release 2.0 (Specification, section 12) were read before
+the layout by a reviewer who had no part in them, hunting faults in reset,
+scan and mode changes. The reviewer read the wrappers, their wiring and the
+scan swap, ran the testbench and the reset X check on copies, simulated the
+routed netlist through scan tests entered and left in every order, timed the
+new paths at placement, and tried the planned handling of ``clk1`` in a
+trial layout. The findings and their fixes are listed below.
+
+===  ==========================================  ========  ==========================================  ====================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  ====================
+W1   The scan swap matched the wrappers'         serious   The prefix is compared as a string, and     The floorplan stage
+     registers by a glob, which read the bank              the swap stops unless it finds each kept    stops on a wrong
+     index as a character class. The                       register in every wrapper (42432ef)         count
+     floorplan stage of a clean checkout
+     stopped
+W2   With ``test_mode`` high from power-up and   moderate  A clocked core reset clears ``scan_seen``   Reviewer's bypass
+     ``scan_en`` low, ``scan_seen`` kept its               (c1dec1c)                                   run: 80 of 80
+     power-up value. At 1 it blocked every                                                             selects reach the
+     select of the bypass (0 of 80 reached the                                                         pins
+     pins)
+W3   The hold depended on the order of           moderate  ``csb0`` is held by ``scan_en`` itself,     Scan run of the
+     ``scan_en`` and ``test_mode``: raised 30              and by ``scan_seen`` in capture (c1dec1c)   added bench, which
+     cycles early, ``scan_en`` let 184 writes                                                          enters 0, 1 and 3
+     through, and ``test_mode`` dropped while                                                          cycles apart; its
+     shifting let 76 through                                                                           mutants
+                                                                                                       ``scan_en_alone``
+                                                                                                       and
+                                                                                                       ``test_mode_alone``
+W4   Banks are written after ``test_mode``       moderate  The exit order is given in section 8.3      Documentation only
+     falls unless the core reset is already                and the integration notes
+     asserted (14 writes in 3 cycles)
+W5   ``selected`` and ``read_pending`` took the  moderate  Both load from the select before the hold   Netlist traced, no
+     held select, so they were constant in                 (c1dec1c)                                   ATPG run
+     capture and the select logic was
+     untestable by scan
+W6   The planned ``clk1`` handling left the      moderate  The gate and its enable register are        Sign-off
+     port 1 gate where placement put it, 456 to            placed beside ``clk1`` and fed from the     electrical and
+     1,775 um from the pin, with slews of 0.57             tree through buffers every 300 um           clocks on the new
+     to 1.77 ns                                            (ecbae31)                                   base
+W7   ``port1_edges`` was in a scan chain, so     minor     The register is kept out of the chains,     Netlist scan shift
+     ``clk1`` toggled in a scan test, against              which its late clock asks for anyway        simulation counts
+     the stated intent                                     (ecbae31)                                   ``clk1`` edges
+W8   No check covered the hold: the benches      minor     The added bench's scan run, and the         ``make
+     never raised ``scan_en`` and the netlist              netlist scan shift simulation counting      macro-rest``,
+     checks hold ``test_mode`` and ``scan_en``             selects at every macro edge (ab08d22).      ``make check-scan``
+     low                                                   No reset X run with ``test_mode`` high
+                                                           was added
+W9   The set paths of ``selected`` and           minor     Written reason in section 8.2. With the     Documentation only
+     ``port1_edges`` into the gate enables are             arcs switched on the reviewer measured
+     untimed                                               5.49 ns of slack at ss_100C_1v60
+                                                           (placement estimate)
+W10  Sections 5.4, 8.1 and 8.3, rows P1 and P4   minor     Documents updated with the fixes, and a     Documentation only
+     and the integration notes described the               note under section 3
+     old wiring and coverage
+===  ==========================================  ========  ==========================================  ====================
+
+The reviewer ran no ATPG, so W5 rests on a trace of the netlist, and timed
+the new paths at placement with ideal clocks only. The plain rule first
+written, ``csb0`` high whenever ``test_mode`` is high, failed the
+testbench's reset run, which reads the window in the reset bypass, and was
+dropped before the review.

@@ -429,24 +429,24 @@ buffered macro clock, together with ``web`` (port 0), the address
 (``row_addr_dff``, ``col_addr_dff``), mask and data. The rest follows from
 ``clk_bar``, the inverted ``clk_buf``:
 
-================  ================================  ==========================
-Net               Function                          Needs
-================  ================================  ==========================
-``gated_clk_bar`` AND of ``clk_bar`` and ``cs``     Clock low, select latched
-``wl_en``         Word line enable, buffered        Clock low, select latched
-                  ``gated_clk_bar``
-``s_en``          Sense amplifier enable            Clock low, select latched,
-                  (``buf_s_en_and``)                read latched (``we_bar``
-                                                    on port 0, ``cs`` on port
-                                                    1), and the delayed
-                                                    replica bitline
-                                                    (``rbl_bl_delay``)
-``w_en``          Write driver enable (port 0)      Clock low, select latched,
-                                                    write latched
-``p_en_bar``      Precharge, active low             Clock high (``clk_buf``),
-                  (``nand_p_en_bar``)               select latched, and
-                                                    ``rbl_bl_delay``
-================  ================================  ==========================
+==================  ================================  ==========================
+Net                 Function                          Needs
+==================  ================================  ==========================
+``gated_clk_bar``   AND of ``clk_bar`` and ``cs``     Clock low, select latched
+``wl_en``           Word line enable, buffered        Clock low, select latched
+                    ``gated_clk_bar``
+``s_en``            Sense amplifier enable            Clock low, select latched,
+                    (``buf_s_en_and``)                read latched (``we_bar``
+                                                      on port 0, ``cs`` on port
+                                                      1), and the delayed
+                                                      replica bitline
+                                                      (``rbl_bl_delay``)
+``w_en``            Write driver enable (port 0)      Clock low, select latched,
+                                                      write latched
+``p_en_bar``        Precharge, active low             Clock high (``clk_buf``),
+                    (``nand_p_en_bar``)               select latched, and
+                                                      ``rbl_bl_delay``
+==================  ================================  ==========================
 
 With its clock resting low, a macro therefore does what its last rising edge
 latched:
@@ -463,7 +463,10 @@ latched:
 
 This holds for both ports of both sizes. Port 1 is unused and its ``csb1``
 is tied high, so any edge on ``clk1`` latches its deselect. The select
-registers of both ports power up unknown.
+registers of both ports power up unknown. Once an edge has latched it, port
+1 stays deselected whatever ``clk1`` does later, because none of its other
+inputs acts without a latched select. ``clk1`` therefore needs edges only
+in the core reset, and none in function.
 
 Rule. The wrappers keep these two properties on every macro:
 
@@ -475,9 +478,9 @@ Rule. The wrappers keep these two properties on every macro:
    latches the select of that cycle. A macro never rests with a select
    latched, and the last edge of every access run latches the deselect.
 
-The rule holds in function from the first core reset on. In ``shift`` it is
-not kept (section 8.3), and the reset that follows a scan test gives every
-macro its deselect edge again.
+The rule holds in function from the first core reset on. In a scan test
+every macro is held deselected at its pins (section 8.3), so every edge that
+it gets latches the deselect and the rule holds there too.
 
 Cost. The extra edges were counted on the RTL with the bench's workload run
 (``make macro-edges``, 16,114 cycles, 9 of them in the core reset), against
@@ -517,7 +520,11 @@ registers and two gates for the other. The power goals (95.0 mW, and
 
 The wrapper's register ``selected`` holds whether the macro was selected in
 the cycle before. It is set by the core reset and loads ``~csb`` on every
-edge of ``clk``. The macro's clock gate is enabled by ``~csb | selected``.
+edge of ``clk``. The macro's clock gate is enabled by ``~csb0 | selected``,
+where ``csb0`` is the select at the macro pin, ``csb`` with the scan test
+hold of section 8.3. Port 1 has a clock gate of its own, enabled by the
+register ``port1_edges``, which the core reset sets and the first edge
+after it clears.
 While the core reset is asserted, ``selected`` is 1 and every bank's ``csb``
 is held high (section 8.2), which gives the reset edges. ``selected`` still
 holds the reset's 1 in the first cycle after the core reset deasserts, so
@@ -578,22 +585,27 @@ on the next edge of the receiving clock. A request or acknowledge is a level
 that holds until the other side answers (four-phase), so that no ``clk``
 pulse is missed by ``axi_clk``.
 
-Every SRAM port is clocked only in the cycles that access it, in the cycle
+SRAM port 0 is clocked only in the cycles that access it, in the cycle
 after each of them, and in the cycles of the core reset and the first cycle
-after it (section 5.4). Each
-bank wrapper holds one clock gate (``nleq_clock_gate``, a latch-based
-integrated gate) in front of the macro's ``clk0``. Its enable is the port's
-select (``csb`` low) from the register that drives ``csb``, or the wrapper's
-register ``selected``, which holds that select from the cycle before and is
-set by the core reset. Its test enable is tied low. The latch of the gate
+after it. Port 1 is clocked only in the core reset and the first cycle after
+it (section 5.4). Each bank wrapper holds one clock gate
+(``nleq_clock_gate``, a latch-based integrated gate) in front of the macro's
+``clk0``. Its enable is the select at the macro pin (``csb0`` low), or the
+wrapper's register ``selected``, which holds the select from the cycle
+before and is set by the core reset. Its test enable is tied low. The latch of the gate
 follows the enable while ``clk`` is low, so the enable must settle before the
 rising edge at the gate, which sits earlier in the clock tree than the
 registers that launch it. In an accessed cycle the macro sees both edges of
 ``clk``. It samples select, address, mask and data on the rising edge and
 drives read data after the falling edge. Port 1 of every macro is unused.
-Its ``csb1`` is tied high and its ``clk1`` takes port 0's gated clock, because
-a ``clk1`` tied low would leave the timing checks of ``csb1`` and ``addr1``
-without a clock.
+Its ``csb1`` is tied high, and its ``clk1`` comes from a second clock gate
+enabled by the wrapper's register ``port1_edges``, because a ``clk1`` tied
+low would leave the timing checks of ``csb1`` and ``addr1`` without a clock.
+The layout places that gate and register beside the ``clk1`` pin and feeds
+them from the ``clk`` tree through buffers of their own, out of the tree's
+balancing, so ``clk1`` may arrive up to about 0.8 ns away from ``clk0`` at
+ss_100C_1v60 (the final stage's clock report gives each pin). Nothing is timed from ``clk1`` but the macro's own checks and
+the pulse width, which the constraints keep.
 
 The wrapper captures read data on the rising edge after a read (half-cycle
 read), in a register that loads only in that cycle. That register has a clock
@@ -603,8 +615,8 @@ test enable, like every register gate.
 =====================  =======================  ==============================
 Clock gate             Enable                   Test enable
 =====================  =======================  ==============================
-Macro port 0           ``~csb | selected``      Tied low
-Macro port 1           Port 0's gated clock     Port 0's
+Macro port 0           ``~csb0 | selected``     Tied low
+Macro port 1           ``port1_edges``          Tied low
 Read capture           Read one cycle earlier   ``scan_en``
 Registers elsewhere    Load condition           ``scan_en``
 =====================  =======================  ==============================
@@ -651,8 +663,9 @@ Both resets together                    Both effects above
 While the internal core reset is asserted, and in the first cycle after it
 deasserts, every SRAM macro is clocked in every cycle with both selects high,
 which latches the deselect on both ports (section 5.4). The set of
-``selected`` acts through its asynchronous set pin. Its path to the macro clock
-gate's enable is not timed, because the analysis propagates no set arc. The
+``selected`` and ``port1_edges`` acts through their asynchronous set pins.
+Their paths to the clock gates' enables are not timed, because the analysis
+propagates no set arc. The
 core reset asserts on a ``clk`` edge from the synchronizer, and the set reaches
 the gate's enable within a few nanoseconds through the reset tree, well inside
 the period. A late set would only drop the first of at least eight reset
@@ -673,25 +686,44 @@ reset synchronizers are bypassed (``test_mode`` selects the reset pin).
 scan chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
 and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
 
-The macros are in no scan chain. In shift and in capture a macro is
-clocked exactly when its select register holds 0 or its wrapper's
-``selected`` register holds 1, as in function. Both registers are in scan
-chains and shift with them, so the rule of section 5.4 is not kept in
-``shift``: a macro may rest with a select latched after a shift. Shifting and
-capture can write any bank, and the kernel banks must be loaded again
-through the window after a scan test. The core reset that ends a scan test
-gives every macro its deselect edge.
+The macros are in no scan chain. A scan test writes no bank: every wrapper
+holds ``csb0`` high at its macro in every cycle with ``scan_en`` high, and in
+every later cycle until ``test_mode`` falls or a core reset is clocked. The
+wrapper's register ``scan_seen``, set by ``scan_en`` while ``test_mode`` is
+high, carries the hold through capture. It is in no scan chain. The hold
+covers the table below. ``test_mode`` high with ``scan_en`` low and no shift
+since the last core reset is the reset bypass, in which the block runs as in
+function and the window reads and writes the banks.
+
+=========================================  ==================================
+Cycle                                      Macro selects
+=========================================  ==================================
+Function (``test_mode`` low)               As the logic asks
+Reset bypass (``test_mode`` high, no       As the logic asks
+shift since the core reset)
+Shift (``scan_en`` high)                   Held deselected
+Capture after a shift                      Held deselected
+Capture after a core reset pulse, before   As the logic asks, from the
+the next shift                             registers' reset values
+=========================================  ==================================
+
+The macros still get clock edges in a scan test, whenever the port 0 gate's
+enable opens, and each of them latches the deselect, so no macro rests with
+a select latched. ``selected`` and ``read_pending`` load from the wrapper's
+select before the hold, so scan capture still reaches the select logic, but
+no read or write of a macro is tested by scan. The capture registers load
+the macro's last output. ``port1_edges`` is a plain flop as well, cleared
+after the reset, so ``clk1`` gets no edge in a scan test. A scan test must
+be left in this order: ``scan_en`` low, both resets asserted for at least
+three clock edges, ``test_mode`` low, then the resets released. The kernel
+banks keep their contents through a scan test.
 
 The chains are stitched by place, in bands, with the ``clk`` flops shared
-among chains 0 to 6 and chain 7 holding the ``axi_clk`` flops. Release 1.1
-left them at 580 flops (chains 0 to 5), 575 (chain 6) and 354 (chain 7). The
-functional ECO of release 1.2 puts each wrapper's ``selected`` register
-ahead of a flop of the shortest ``clk`` chain that has a link within 150 um
-of its clock gate, and of the nearest link where no other chain is in reach.
-The kernel banks along the die's lower edge reach only chain 0, which gives
-585, 581, 580, 580, 581, 581 and 575 flops in chains 0 to 6. Every new
-register is scanned, so fault coverage is unchanged. The longest chain sets
-the shift length, 5 cycles a pattern more than before (0.9%).
+among chains 0 to 6 and chain 7 holding the ``axi_clk`` flops. The ``clk``
+chains differ by one flop at most: 582 flops in chains 0 to 3 and 581 in
+chains 4 to 6, and 354 in chain 7. The reset synchronizer stages and each
+wrapper's ``scan_seen`` and ``port1_edges`` (22 flops) are not scanned, and
+no spare flop is in a chain.
 
 9. Floorplan
 ============
@@ -727,9 +759,13 @@ The testbench checks every output and every written-back set against it.
 An added bench (``tests/bench/nleq_macro_rest_tb.sv``, ``make macro-rest``)
 runs the testbench's runs with monitors at every macro's pins and at every
 wrapper's read capture. It checks the rule of section 5.4 from the first core
-reset on, outside shift and capture: no clock edge of ``clk`` passes with a
-select latched and no macro edge, and each core reset gives both ports a
-deselected edge. It checks that a wrapper's ``dout`` moves only on the edge
+reset on: no clock edge of ``clk`` passes with a select latched and no macro
+edge, each core reset gives both ports a deselected edge, and ``clk1`` gets
+no edge outside the core reset and the cycle after it. A second top,
+``nleq_macro_scan_tb``, runs scan tests at the RTL, with the select
+registers set at random after every shift edge as a chain would leave them,
+and checks the hold of section 8.3 at every macro edge and the reset bypass
+around it. It checks that a wrapper's ``dout`` moves only on the edge
 after a read. After every deselected edge it drives junk on the macro model's
 ``dout0``, as the macro's sense amplifiers leave it undriven. The sign-off's
 mutant check builds its benches on a flattened copy of the RTL, in which
@@ -757,17 +793,39 @@ burst but were clocked every cycle. Commit e7ac0fd gates these clocks
 (section 8.1) and is the RTL freeze of release 1.1. The outline, pins and
 floorplan are unchanged, and both revisions were built again from it.
 
-Release 1.2 changes the RTL again, as a functional ECO of the routed
+Release 1.2 changed the RTL again, as a functional ECO of the routed
 release 1.1 base. Its reason is section 5.4: with the macro clock gated by the
 select alone, a macro rests after its last access with a word line on, which
-the kit's netlist shows and no view characterizes. The RTL in ``rtl/`` stays
-the frozen RTL of release 1.1, from which the flow rebuilds the routed base.
-The change is ``eco/rtl_1_2.patch`` (the ``selected`` register in both
-wrappers and the core reset brought to them), which make applies to a copy
-that synthesis, the benches and the sign-off of release 1.2 read. Commit
-93c71fd, which adds it, is the RTL freeze of release 1.2. The functional ECO
-adds the new cells to the routed base (run records, ECO), and the 82.5 MHz
-revision is made again from it by timing ECO rounds.
+the kit's netlist shows and no view characterizes. The change (the
+``selected`` register in both wrappers and the core reset brought to them)
+was a patch that make applied to a copy of the release 1.1 RTL, and commit
+93c71fd, which added it, was the RTL freeze of release 1.2.
+
+Release 2.0 lays the block out anew on every layer, on the outline, pins,
+macro places and met5 straps of release 1.3, and ``rtl/`` holds the RTL of
+record with no patch step. Commit 86546d1 folds the release 1.2 patch into
+``rtl/``: its files equal the patched copy that release 1.3 built. Three
+changes follow, each with its reason.
+
+==========  ==================================================================
+Commit      Change and reason
+==========  ==================================================================
+a903e1b     Port 1 of every macro gets a clock gate of its own, with edges only
+            in the core reset. Port 1 took port 0's gated clock, which the tree
+            builder balanced as a sink on the far side of each macro, and the
+            ``clk`` tree had 309 trunk buffers against 155 in a trial with
+            ``clk1`` tied low (run records, power, section 6).
+cf02260     The macros are held deselected through a scan test. Scan shift
+            and capture wrote the banks and could leave a macro resting with a
+            select latched (section 8.3).
+c1dec1c     Findings of the review of the two changes (design review,
+            section 5): the hold keyed on ``scan_en`` and cleared by a clocked
+            core reset, and ``selected`` and ``read_pending`` loaded from the
+            select before the hold.
+==========  ==================================================================
+
+Commit c1dec1c is the RTL freeze of release 2.0. Later commits change only
+comments in the wrappers.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
