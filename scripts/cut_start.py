@@ -3,11 +3,12 @@
 # cut_start.py
 # Die, rows and pins of a routed DEF, as the start of a frozen check
 # ==============================================================================
-"""Writes a DEF that holds only the die, the rows, the tracks and the pins of
-a routed DEF, with each pin's net and no cell. The sign-off's frozen check
-compares pins, pin order and outline (die and core) of a new layout with it.
+"""Writes a DEF that holds only the die, the rows, the tracks, the pins and the
+macros of a routed DEF, with each pin's net and no other cell. The sign-off's
+frozen check compares pins, pin order, outline (die and core) and the macros'
+places of a new layout with it.
 
-    cut_start.py ROUTED.def START.def --source TEXT
+    cut_start.py ROUTED.def START.def --source TEXT --macros MASTER..
 """
 
 import argparse
@@ -28,6 +29,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("start")
     parser.add_argument("--source", required=True, help="what the routed DEF is, for the header")
+    parser.add_argument("--macros", nargs="+", required=True, help="masters of the macros to keep")
     args = parser.parse_args()
 
     data = open(args.routed, "rb").read()
@@ -36,9 +38,14 @@ def main():
 
     header = []
     pins = []
+    macros = []
     section = None
     for line in lines:
         word = line.split(" ", 1)[0]
+        if section == "COMPONENTS" and len(line.split()) > 2 and line.split()[2] in args.macros:
+            if not line.rstrip().endswith(";") or "FIXED" not in line:
+                fail(f"macro line not on one line or not fixed: {line[:60]}")
+            macros.append(line)
         if section is None and word in ("COMPONENTS", "VIAS", "NONDEFAULTRULES", "BLOCKAGES", "SPECIALNETS", "NETS"):
             section = word
         elif section is None and word == "PINS":
@@ -67,6 +74,8 @@ def main():
         fail("no ROW")
     if not pins or not pins[-1].startswith("END PINS"):
         fail("no complete PINS section")
+    if not macros:
+        fail("no macro of " + " ".join(args.macros))
 
     signal_nets = {}
     special_nets = {}
@@ -83,10 +92,14 @@ def main():
         fail(f"PINS says {count} pins, {found} read")
 
     with open(args.start, "w") as out:
-        out.write(f"# Start of the frozen check: die, rows, tracks and pins of {args.source}\n")
-        out.write(f"# (DEF SHA-256 {digest}), cut by scripts/cut_start.py; no cell, wire or grid.\n")
+        out.write(f"# Start of the frozen check: die, rows, tracks, pins and macros of {args.source}\n")
+        out.write(f"# (DEF SHA-256 {digest}), cut by scripts/cut_start.py; no other cell, wire or grid.\n")
         for line in header:
             out.write(line + "\n")
+        out.write(f"COMPONENTS {len(macros)} ;\n")
+        for line in macros:
+            out.write(line + "\n")
+        out.write("END COMPONENTS\n")
         for line in pins:
             out.write(line + "\n")
         out.write(f"SPECIALNETS {len(special_nets)} ;\n")
@@ -98,7 +111,7 @@ def main():
         for net in sorted(signal_nets):
             out.write(f"    - {net} " + " ".join(f"( PIN {pin} )" for pin in signal_nets[net]) + " ;\n")
         out.write("END NETS\nEND DESIGN\n")
-    print(f"cut_start: {count} pins, {rows} rows, from {args.routed} ({digest[:16]})")
+    print(f"cut_start: {count} pins, {rows} rows, {len(macros)} macros, from {args.routed} ({digest[:16]})")
 
 
 if __name__ == "__main__":

@@ -83,10 +83,11 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 # Outline and pins
 # ------------------------------------------------------------------------------
 
-# The base is laid out anew on every layer, on the die, rows and pins of the
-# release 1.3 base, so that the chip's integration does not change. The start
-# holds those alone, cut from that base's routed DEF by scripts/cut_start.py.
+# The base is laid out anew on every layer, on the die, rows, pins and macro
+# places of the release 1.3 base, so that the chip's integration does not
+# change. The start holds those alone, cut from that base's routed DEF by
+# scripts/cut_start.py; placement then compares only its eight macros.
 [frozen]
 start  = "signoff/start/nleq_release_1_3.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "a new base layout on the outline and pins of release 1.3; its cells, wires and tree are new, and the start holds none"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "a new base layout on the outline, pins and macro places of release 1.3; its cells, wires and tree are new, and the start holds none of them"
