@@ -18,6 +18,7 @@ include scripts/equiv.mk
 include scripts/handoff_top.mk
 include scripts/handoff_grid.mk
 include scripts/macro_rest.mk
+include scripts/spares.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -86,6 +87,7 @@ SIGNOFF_FLAGS ?=
 # the hand-off views, and both sign-off runs side by side
 signoff: layout
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares check-spares-cases
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/nleq.v
 	$(MAKE) check-reset
 	$(MAKE) macro-rest macro-rest-cases
@@ -157,6 +159,7 @@ define handoff
 	  done; \
 	done
 	python3 scripts/abstract_met5.py $(1)_work/nleq.written.lef $(1)/nleq.def $(1)/nleq.lef
+	$(SPARE_LIST) --out $(1)/nleq_spares.txt $(1)/nleq.def
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
 	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
 	scripts/handoff_manifest.sh $(1) "$(8)" "$(COMMIT) ($(TREE_STATE))" $(5) \

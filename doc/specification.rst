@@ -720,8 +720,8 @@ banks keep their contents through a scan test.
 
 The chains are stitched by place, in bands, with the ``clk`` flops shared
 among chains 0 to 6 and chain 7 holding the ``axi_clk`` flops. The ``clk``
-chains differ by one flop at most: 582 flops in chains 0 to 3 and 581 in
-chains 4 to 6, and 354 in chain 7. The reset synchronizer stages and each
+chains differ by one flop at most: 581 flops in chains 0 to 2 and 580 in
+chains 3 to 6, and 354 in chain 7. The reset synchronizer stages and each
 wrapper's ``scan_seen`` and ``port1_edges`` (22 flops) are not scanned, and
 no spare flop is in a chain.
 

@@ -118,6 +118,29 @@ set slew_margin      20
 set cap_margin       20
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Group centres lie on a triangular lattice, so that every point of the rows is
+# within spare_pitch / sqrt(3) (179 um) of one. The rest of the 200 um reach is
+# left for the sampling grid and for the group's own extent.
+set spare_prefix     spare
+set spare_pitch      310.0
+set spare_sample     10.0
+
+# kind     master                       count
+set spare_mix {
+    dfrtp  sky130_fd_sc_hd__dfrtp_1     2
+    mux2   sky130_fd_sc_hd__mux2_1      1
+    nand2  sky130_fd_sc_hd__nand2_1     1
+    nor2   sky130_fd_sc_hd__nor2_1      1
+    and2   sky130_fd_sc_hd__and2_1      1
+    or2    sky130_fd_sc_hd__or2_1       1
+    inv    sky130_fd_sc_hd__inv_1       1
+    buf    sky130_fd_sc_hd__buf_1       1
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree and timing repair
 # ------------------------------------------------------------------------------
 

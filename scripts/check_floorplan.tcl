@@ -254,6 +254,7 @@ proc scan_loads {net} {
 
 set scanned {}
 set chains_ok 0
+set clk_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set loads [scan_loads [$bterm getNet]]
@@ -273,17 +274,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$ok} { incr chains_ok }
     result $ok "scan chain $chain" "[llength $flops] flops, clock $domains, ends at [expr {$end eq {} ? {no single load} : $end}]"
     lappend scanned {*}$flops
+    if {$domains eq "clk"} { lappend clk_lengths [llength $flops] }
 }
 result [expr {$chains_ok == $scan_chains}] "scan chain count" "$chains_ok of $scan_chains chains complete"
+set clk_lengths [lsort -integer $clk_lengths]
+result [expr {[llength $clk_lengths] == $scan_chains - 1 && [lindex $clk_lengths end] - [lindex $clk_lengths 0] <= 1}] \
+    "clk chains within one flop" "[llength $clk_lengths] clk chains of [lindex $clk_lengths 0] to [lindex $clk_lengths end] flops"
 
-set plain {}
+# Plain flops: the reset synchronizers, two registers of each SRAM wrapper and
+# the spare flops, each counted by its own rule.
+set synchronizer_count 0
+set wrapper_count 0
+set spare_count 0
+set other_plain {}
 set scan_count 0
+set macro_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {__se?df} $master]} { incr scan_count } elseif {[regexp {__e?df} $master]} { lappend plain [$inst getName] }
+    set name [$inst getName]
+    if {$master in $sram_masters} { incr macro_count }
+    if {[regexp {__se?df} $master]} { incr scan_count; continue }
+    if {![regexp {__e?df} $master]} continue
+    if {[string match "${spare_prefix}_*" $name]} {
+        incr spare_count
+    } elseif {[lsearch -exact $wrapper_plain_registers [lindex [split [regsub {\$.*} $name ""] .] end]] >= 0
+              && [string match "*.u_bank.*" $name]} {
+        incr wrapper_count
+    } elseif {[regexp {^u_(core|axi)_reset\.stage[123]_n} $name]} {
+        incr synchronizer_count
+    } else {
+        lappend other_plain $name
+    }
 }
 result [expr {$scan_count == [llength $scanned]}] "every scan flop chained" "$scan_count scan flops, [llength $scanned] in chains"
-result [expr {[llength $plain] == 3 * [llength $reset_ports]}] "only synchronizers plain" "[llength $plain] plain flops: $plain"
+result [expr {$synchronizer_count == 3 * [llength $reset_ports] && $wrapper_count == [llength $wrapper_plain_registers] * $macro_count
+              && ![llength $other_plain]}] "plain flops by rule" \
+    "$synchronizer_count synchronizer stages, $wrapper_count SRAM wrapper registers, $spare_count spare flops, others: [expr {[llength $other_plain] ? $other_plain : {none}}]"
 
 # ------------------------------------------------------------------------------
 # Routing layers

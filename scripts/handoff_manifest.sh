@@ -22,6 +22,7 @@ views() {
     echo "gds            - - nleq.gds"
     echo "abstract_lef   - - nleq.lef"
     echo "netlist        - - nleq.v"
+    echo "spare_list     - - nleq_spares.txt"
     for mode in $modes; do
         echo "constraints    $mode - nleq_$mode.sdc"
     done
