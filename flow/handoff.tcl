@@ -47,11 +47,16 @@ write_timing_model -library_name nleq_${mode}_$corner $work_dir/nleq_${mode}_$co
 # ideal clocks, one reset port at a time, for scripts/timing_model.py to put into
 # the model. Each ideal clock takes the slew of the register clock pin that ends
 # the port's worst path, since a setup or recovery time follows the clock slew.
+# Paths that end inside the SRAM wrappers' scan test logic, at a gate that the
+# mode's case analysis holds, reach no register and are passed over.
 set reset_ports {rst_n axi_rst_n}
 set reset_clocks {}
 foreach port $reset_ports {
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack -group_path_count 1000] 0]
-    if {$path eq ""} { error "no path from $port" }
+    set path ""
+    foreach candidate [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack -group_path_count 1000] {
+        if {[get_property $candidate endpoint_clock_pin] ne ""} { set path $candidate; break }
+    }
+    if {$path eq ""} { error "no path from $port to a register" }
     set clock_pin [get_property $path endpoint_clock_pin]
     lappend reset_clocks $port [get_name [get_property $path endpoint_clock]] [get_property $clock_pin slew_max_rise]
     puts [format "reset %s ends at %s, clock slew %.4f ns" $port [get_full_name [get_property $path endpoint]] \

@@ -89,6 +89,17 @@ proc slack_text {value} {
     return [format "%.4f" $value]
 }
 
+# In the block's netlist the reset pins also reach the SRAM wrappers' scan test
+# logic, where each mode's case analysis ends the path at a gate before any
+# register. Such a path checks nothing and the models leave it out, so a reset
+# port's slack is that of its worst path to a register.
+proc reset_slack {port min_max} {
+    foreach path [find_timing_paths -from $port -path_delay $min_max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_property $path endpoint_clock_pin] ne ""} { return [get_property $path slack] }
+    }
+    return 1e30
+}
+
 set clock_ports {clk axi_clk}
 set port_count 0
 foreach prefix $prefixes {
@@ -97,8 +108,15 @@ foreach prefix $prefixes {
         set name [string range [get_name $port] [string length $prefix] end]
         if {$name in $clock_ports} { continue }
         set direction [get_property $port direction]
+        if {[string match *rst_n $name]} {
+            set setup [reset_slack $port max]
+            set hold [reset_slack $port min]
+        } else {
+            set setup [get_property $port slack_max]
+            set hold [get_property $port slack_min]
+        }
         puts [format "PORT %-5s %-12s %-5s %-16s %-6s %10s %10s" $side $mode/$corner $copy $name \
-            $direction [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
+            $direction [slack_text $setup] [slack_text $hold]]
         incr port_count
     }
 }
