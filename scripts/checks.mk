@@ -108,3 +108,14 @@ check-capture:
 
 check-capture-cases:
 	$(CAPTURE_CHECK) STA="$(STA)" tests/cases/capture_no_output_hold.sh $(CAPTURE_SPEF) $(CHECKS_DIR)/capture_cases
+
+# ------------------------------------------------------------------------------
+# Clock tree buffers
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-tree-count
+clock-tree-count: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	DB_FILE=$(FINAL_DIR)/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt $(PNR) scripts/clock_tree_count.tcl \
+	    > $(CHECKS_DIR)/clock_tree_count.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_tree_count.log; exit 1; }
+	@cat $(CHECKS_DIR)/clock_tree_count.rpt
