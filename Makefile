@@ -101,6 +101,7 @@ signoff: layout
 	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs
 	$(MAKE) power-breakdown power-breakdown-cases
+	$(MAKE) clock-tree-count
 
 signoff-runs:
 	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco

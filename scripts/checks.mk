@@ -116,6 +116,9 @@ check-capture-cases:
 .PHONY: clock-tree-count
 clock-tree-count: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	DB_FILE=$(FINAL_DIR)/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt $(PNR) scripts/clock_tree_count.tcl \
+	DB_FILE=$(FINAL_DIR)/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt LIST_FILE=$(CHECKS_DIR)/clock_tree_buffers.txt \
+	    $(PNR) scripts/clock_tree_count.tcl \
 	    > $(CHECKS_DIR)/clock_tree_count.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_tree_count.log; exit 1; }
 	@cat $(CHECKS_DIR)/clock_tree_count.rpt
+	@if [ -f $(BUILD)/signoff/nleq/power/instances.tsv ]; then \
+	  python3 scripts/clock_tree_power.py $(CHECKS_DIR)/clock_tree_buffers.txt $(BUILD)/signoff/nleq/power/instances.tsv; fi

@@ -18,6 +18,7 @@ proc is_gate {master} {
 }
 
 set out [open $report_file w]
+set list [expr {[info exists ::env(LIST_FILE)] ? [open $::env(LIST_FILE) w] : ""}]
 puts $out [format "%-8s %6s %6s %6s %6s" clock trunk leaf gates sinks]
 foreach port {clk axi_clk} {
     set nets [list [[$block findBTerm $port] getNet]]
@@ -44,6 +45,7 @@ foreach port {clk axi_clk} {
                     if {![is_tree_cell [[[$load getInst] getMaster] getName]]} { set drives_sink 1 }
                 }
                 if {$drives_sink} { incr leaf } else { incr trunk }
+                if {$list ne ""} { puts $list "[$inst getName] $port [expr {$drives_sink ? {leaf} : {trunk}}]" }
                 lappend nets $next
             } elseif {[is_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 incr gates
@@ -57,3 +59,4 @@ foreach port {clk axi_clk} {
     puts $out [format "%-8s %6d %6d %6d %6d" $port $trunk $leaf $gates $sinks]
 }
 close $out
+if {$list ne ""} { close $list }
