@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/equiv.mk
 -include eco/eco.mk
+include eco/spare_trial.mk
 include scripts/handoff_top.mk
 include scripts/handoff_grid.mk
 include scripts/macro_rest.mk
@@ -97,6 +98,7 @@ signoff: layout
 	    CAPTURE_SPEF=$(ECO_DIR)/$(ECO_LAST)/nleq CAPTURE_LABEL=eco
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
+	$(MAKE) spare-trial-frozen
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs
