@@ -603,8 +603,8 @@ enabled by the wrapper's register ``port1_edges``, because a ``clk1`` tied
 low would leave the timing checks of ``csb1`` and ``addr1`` without a clock.
 The layout places that gate and register beside the ``clk1`` pin and feeds
 them from the ``clk`` tree through buffers of their own, out of the tree's
-balancing, so ``clk1`` may arrive up to about 0.8 ns away from ``clk0`` at
-ss_100C_1v60 (the final stage's clock report gives each pin). Nothing is timed from ``clk1`` but the macro's own checks and
+balancing, so ``clk1`` arrives from 0.3 ns before to 1.4 ns after ``clk0``
+at ss_100C_1v60 (the final stage's clock report gives each pin). Nothing is timed from ``clk1`` but the macro's own checks and
 the pulse width, which the constraints keep.
 
 The wrapper captures read data on the rising edge after a read (half-cycle
