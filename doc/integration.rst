@@ -17,6 +17,15 @@ Two revisions are delivered: the 79.5 MHz base database and the 82.5 MHz
 database made from it by timing ECO rounds. Both have the same outline, pins
 and power grid.
 
+Release 2.0 is a new layout of both revisions on every layer, on the
+outline, pins, macro places and met5 straps of release 1.3, so a chip built
+around release 1.3 takes it without a change of floorplan, pin access or
+grid. The sign-off's frozen check holds the base to release 1.3's die, pins,
+pin order and macro places, and ``make handoff-grid`` holds its straps to
+the table of section 7. For the chip, release 2.0 changes the clock arrivals
+of section 8, the timing models and parasitics, and adds the spare cells of
+section 9.
+
 2. Outline
 ==========
 
@@ -78,7 +87,12 @@ the constraints as inter-clock uncertainty. What the chip's clock tree must
 do with the block's internal latency is stated in section 8. The block has no asynchronous
 clock crossings. Each reset must be held low for at least 8 ``clk`` cycles,
 and may be asserted and released at any time. In scan modes ``test_mode``
-must be 1, so that the resets bypass their synchronizers.
+must be 1, so that the resets bypass their synchronizers. The block holds
+every SRAM deselected from the first shift cycle until ``test_mode`` falls,
+so a scan test writes no bank. A scan test must end in this order:
+``scan_en`` low, both resets asserted for at least three clock edges,
+``test_mode`` low, then the resets released. Otherwise the banks can be
+written in the cycles after ``test_mode`` falls.
 
 6. Timing Budgets
 =================
@@ -192,20 +206,23 @@ assumption, so the chip must not skew one pin against the other to make up
 for the different internal arrivals.
 
 The port budgets of section 6 count from the mean arrival of each clock at
-the block's registers, given below per corner for release 1.1 (the flow's
-final clock report of the base, which the 82.5 MHz revision keeps). The chip
+the block's registers, given below per corner for release 2.0 beside
+release 1.3 (the flow's final clock report of the base, which the 82.5 MHz
+revision keeps). The chip
 balances its own registers on each interface against the arrival of that
 interface's clock: those on ``in_*`` and ``out_*`` against ``clk``, those on
 ``s_axi_*`` against ``axi_clk``. The Liberty models carry these latencies in
 their port arcs, so a chip timed with the models needs nothing more. A chip
 timed with the block's netlist and SPEF sees them directly.
 
-============  ============  ============  ============
-Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-============  ============  ============  ============
-clk           3.56 ns       1.93 ns       1.28 ns
-axi_clk       1.64 ns       0.90 ns       0.60 ns
-============  ============  ============  ============
+==================  ============  ============  ============
+Clock               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==================  ============  ============  ============
+clk, release 2.0    3.16 ns       1.73 ns       1.15 ns
+clk, release 1.3    3.55 ns       1.93 ns       1.28 ns
+axi_clk, 2.0        1.81 ns       1.00 ns       0.67 ns
+axi_clk, 1.3        1.64 ns       0.90 ns       0.60 ns
+==================  ============  ============  ============
 
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
@@ -227,6 +244,8 @@ File                           Content
 ``nleq_shift_CORNER.lib``      Timing model of scan shift at each corner
 ``nleq_func.sdc``              Functional constraints of the revision
 ``nleq_shift.sdc``             Scan shift constraints
+``nleq_spares.txt``            Spare cells: name, cell, place, orientation
+                               and group (section 9)
 ``manifest.txt``               Views by mode and corner, SHA-256 and commit
 =============================  ================================================
 
@@ -295,3 +314,40 @@ The abstract LEF obstructs the whole block on li1 and met1 to met4 and
 leaves met5 to the chip's grid (section 7), so the chip routes no signal
 through the block below met5. The layout database can be read only by the
 layout tool named in the tool notes, so other tools take the DEF.
+
+9. Spare Cells
+==============
+
+The base carries 74 spare groups for metal-only changes, placed after global
+placement on a triangular lattice of 310 um pitch, so that every logic cell
+lies within 200 um of a group (178.2 um at most). Each group holds the cells
+below and one ``conb_1`` tie. Spare inputs are tied (``RESET_B`` high, every
+other input low), outputs are open, and no spare is in a clock tree or scan
+chain. Both revisions carry the same spares, and ``nleq_spares.txt`` of each
+hand-off folder lists them.
+
+================================  =====  ==================================
+Cell                              Count  Use
+================================  =====  ==================================
+``sky130_fd_sc_hd__dfrtp_1``      2      Register with reset
+``sky130_fd_sc_hd__mux2_1``       1      2:1 multiplexer
+``sky130_fd_sc_hd__nand2_1``      1      2-input gates, both polarities
+``sky130_fd_sc_hd__and2_1``       1
+``sky130_fd_sc_hd__nor2_1``       1
+``sky130_fd_sc_hd__or2_1``        1
+``sky130_fd_sc_hd__inv_1``        1      Inverter
+``sky130_fd_sc_hd__buf_1``        1      Buffer
+================================  =====  ==================================
+
+A metal-only change takes the spares of the group nearest to the logic it
+changes. Each spare input is moved off its tie net onto the new net, the
+changed nets lose their wires and are routed again on met1 to met4, and no
+cell, fill or tap moves, so the base layers and the met5 grid stay as they
+are. A spare flop is clocked by connecting its ``CLK`` to a leaf net of the
+``clk`` tree near it, and its ``RESET_B`` to the reset net of the registers
+it joins. The sign-off's frozen check with ``base_layers`` kept proves such
+a change. ``make spare-trial`` makes one on a copy of the base (run
+records, ECO, section 8): it passed that check, but the two 240 um wires
+of a spare at the full reach missed setup, so a change at that distance
+needs a stronger driver or a second spare on the way.
+
