@@ -127,6 +127,8 @@ doc-image: $(FINAL_DEF)
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
 	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1
+	python3 scripts/image_marks.py --def $(FINAL_DEF) --png doc/images/nleq_layout.png --resolution 3.5 \
+	    --spare-prefix $(SPARE_PREFIX)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
