@@ -244,17 +244,17 @@ and were routed again. No cell of the base moved or was removed, and fill
 was taken out and put back around the new cells. The table lists what was
 added.
 
-=====================================  =====  ==========================================
-Cells                                  Count  Purpose
-=====================================  =====  ==========================================
-``sdfstp_1``                           8      Register ``selected`` of each wrapper
-``or2_1``, ``or2_2``                   8      Macro clock gate enable
-``buf_4`` (``patch_reset_N_buffer``,   16     Reset and scan enable of each new
-``patch_scan_enable_N_buffer``)               register, beside the tree's nearest sink
-``buf_1`` to ``buf_12``                15     Slew and load of the changed nets
-``clkbuf_1``, ``dlygate4sd1_1``,       7      Hold of the new scan links and of one
-``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``      end of the base (section 7.3)
-=====================================  =====  ==========================================
+==========================================  =====  ==========================================
+Cells                                       Count  Purpose
+==========================================  =====  ==========================================
+``sdfstp_1``                                8      Register ``selected`` of each wrapper
+``or2_1``, ``or2_2``                        8      Macro clock gate enable
+``buf_4`` (``patch_reset_N_buffer``,        16     Reset and scan enable of each new
+``patch_scan_enable_N_buffer``)                    register, beside the tree's nearest sink
+``buf_1`` to ``buf_12``                     15     Slew and load of the changed nets
+``clkbuf_1``, ``dlygate4sd1_1``,            7      Hold of the new scan links and of one
+``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``           end of the base (section 7.3)
+==========================================  =====  ==========================================
 
 The chains went from 580, 580, 580, 580, 580, 580, 575 and 354 flops to
 585, 581, 580, 580, 581, 581, 575 and 354. The kernel banks along the die's
@@ -329,3 +329,88 @@ Workload power rose from 87.4 to 88.0 mW (macros 50.9 to 51.5 mW), against the
 estimated 0.53 mW of the specification, section 5.4. The sign-off's TNS is
 not reported, and the flow's was 0 before and after.
 
+
+8. Metal-only Trial with a Spare
+================================
+
+8.1 Change
+----------
+
+The trial shows that a spare group can serve the logic cell farthest from
+it by a change of metal alone. It is made on a copy of the routed base by
+``make spare-trial`` (``eco/spare_trial.tcl``), writes into
+``build/spare_trial/`` and is not released.
+
+The script finds the logic cell farthest from its nearest group by the rule
+of ``scripts/check_spares.tcl``. That cell is ``remap53774``
+(``sky130_fd_sc_hd__inv_2``) at (1795.2, 771.1), 178.2 um from the centre
+of group ``g16``. The group's spare ``spare_g16_buf_0`` (``buf_1``) is put in
+front of the cell's input ``A``. The spare's input leaves the tie net
+``spare_g16_low`` for ``net39621``, which ``remap53773`` drives, and the new
+net ``spare_g16_buf_0_out`` takes the spare's output to ``remap53774/A``.
+The function is unchanged. The wires of the two changed nets are destroyed,
+and the router finishes the three nets incrementally. Fill and taps stay
+where they are, and no diode is added.
+
+.. code-block:: text
+
+   Farthest logic cell remap53774 (sky130_fd_sc_hd__inv_2) at (1795.2, 771.1), 178.2 um from group g16
+   Spare spare_g16_buf_0 goes in front of remap53774/A on net net39621
+   Nets changed: net39621, spare_g16_low, spare_g16_buf_0_out; wires destroyed on 2
+   Cells changed 0 of 428034, fill and taps included
+   Nets routed again 12
+   Route checks: 0 router markers, 0 antenna violations
+
+8.2 Results
+-----------
+
+The router cleared its last markers in its fourth iteration, and the
+target took 17 s, GDS included. Besides the three changed nets, it moved the wires of nine
+neighbours, one of them the ``clk`` leaf net ``clknet_leaf_8__00530_``. The
+power grid of the trial is identical to the base's (``scripts/compare_grid.py``).
+
+The sign-off's frozen check compares the trial with the base's routed DEF
+(``signoff/nleq_spare_trial.toml``, keep ``base_layers``, ``pins``,
+``pin_order`` and ``outline``). Its figures are listed below, with those of
+a copy of the trial in which the unused spare ``spare_g16_inv_0`` was
+moved by one site (0.46 um).
+
+==================  ========  ================
+Figure              Trial     One spare moved
+==================  ========  ================
+cells_added         0         0
+cells_removed       0         0
+cells_resized       0         0
+cells_moved         0         1
+nets_rerouted       12        12
+Verdict             PASS      FAIL
+==================  ========  ================
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 120 s
+   FAIL  frozen       3 of 4 items passed, 111 s
+           fail base_layers: 2 changes: spare_g16_inv_0 (sky130_fd_sc_hd__inv_1 gone from 1643.58 682.72 MX), spare_g16_inv_0 (sky130_fd_sc_hd__inv_1 new at 1644.04 682.72 MX)
+
+The sign-off's equivalence and structure checks also pass on the trial.
+
+8.3 Timing and limits
+---------------------
+
+The spare lies 178 um from the cell, so both nets of the splice are long
+(244 um and 236 um of wire). The flow's own timing at ss_100C_1v60 put the
+worst setup slack through ``remap53774/A`` at +0.654 ns before the change
+and -1.221 ns after it. The sign-off's slack and electrical checks on the
+trial fail, as the lines below show, with 35 of 9,267 endpoints missing
+setup and the spare's output slew over the 0.75 ns limit. A real change
+this far from a group would need a stronger driver or a second spare on the
+way. The trial proves that the spares can be reached in metal but does not
+meet timing, so it is not released.
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.8329 ns (at least 0), u_regressor.product_terms[75]$_DFF_P_/Q to u_kernel_array.acc_im[23]$_DFF_P_/D; 35 of 9267 endpoints miss, by 16.85 ns in all
+   fail slew/func/ss_100C_1v60: 4 pins over; worst remap53774/A 0.9432 ns (at most 0.75), spare_g16_buf_0/X 0.9428 ns (at most 0.75)
+
+The moved-spare copy was checked once and is not kept as a case. The
+sign-off's DRC, LVS, antenna and remaining checks were not run on the trial.

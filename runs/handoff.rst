@@ -252,3 +252,30 @@ checks of the shift models are exact only for the worst register of each
 reset. For the others the ideal clock carries that register's slew, and the
 read-back shows only the worst. ``scan_en`` and ``test_mode`` are untimed in
 both modes, as are the resets' hold and removal.
+
+8. Release 2.0
+==============
+
+The views of release 2.0 are written from the new base and its ECO round by
+the same scripts. Two changes were needed, both from the new wrappers. In
+the new netlist the reset pins also reach each SRAM wrapper's scan test
+logic, since synthesis folded the synchronizer's bypass into it, and each
+mode's case analysis ends those paths at a gate before any register. The
+model writer's reset step stopped on the first such path (``STA-2204``, no
+clock pin at its end), and the read-back took one as a reset port's worst
+path on the block side, 0.438 ns under the model at ss_100C_1v60. Both now
+take the worst path to a register (``flow/handoff.tcl``,
+``scripts/handoff_top.tcl``).
+
+.. code-block:: text
+
+   base  func  ss_100C_1v60 resets(in)     2 setup    4.7557    5.1939  +0.4382   0.4382    0 FAIL
+   base  func  ss_100C_1v60 resets(in)     2 setup    5.1943    5.1939  -0.0004   0.0005    0 ok
+
+After the change every port group of both revisions, modes and corners
+agrees within 7.7 ps, the largest on ``out_*`` setup in func at
+ss_100C_1v60, and the resets within 0.7 ps. The chip's met5 grid of the
+integration notes, section 7, covers all 228 met5 pin shapes of both copies
+of both revisions at strap widths of 1.60 and 12.00 um. The manifest lists
+the spare list ``nleq_spares.txt``. The cases of release 1.3 refuse their
+bad inputs as before.

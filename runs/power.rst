@@ -251,3 +251,69 @@ now. The gated ``clk1`` is the likely cause, since it adds a sink on the far
 side of each macro that the tree builder balances with all the others. This
 was found after the release build, and a fix (a ``clk1`` that the tree
 builder leaves out of balancing) is not part of release 1.1.
+
+7. Release 2.0: SRAM Port 1 off the Balanced Tree
+=================================================
+
+Release 2.0 gives port 1 of every macro a clock gate of its own, which opens
+only in the core reset, places it with its enable register beside the
+``clk1`` pin, and keeps both out of the tree's balancing: they are fed from
+the nearest ungated net of the ``clk`` tree through clock buffers of their
+own once the tree is built (Specification, section 8.1). The tree is built
+from clock cells alone. The record of the tree's trials is
+``runs/clock_tree.rst``. The figures below are of the routed bases: release
+1.3 from its release runs (run 26), release 2.0 from the ``make signoff``
+run at the code of 57617a7 in the working tree, whose figures the release
+runs repeat (section 8 of ``runs/release.rst``). Buffers are counted by
+``make clock-tree-count``: a leaf drives a clock pin of a register, gate or
+macro, a trunk buffer drives tree cells only. Their power is the sign-off's
+workload power of those instances.
+
+=====================================  =============  =============
+Figure                                 Release 1.3    Release 2.0
+=====================================  =============  =============
+``clk`` trunk buffers                  297 (2.90 mW)  141 (1.85 mW)
+``clk`` leaf buffers                   403 (2.73 mW)  313 (3.19 mW)
+``axi_clk`` trunk and leaf buffers     17 and 22      11 and 24
+Clock tree buffers, power breakdown    739, 5.92 mW   489, 5.31 mW
+SRAM macros (6 mW each included)       51.45 mW       49.78 mW
+Clock network (tree and gates)         6.14 mW        5.56 mW
+Workload power, 79.5 MHz               88.02 mW       86.66 mW
+Workload power, 82.5 MHz               89.52 mW       88.11 mW
+=====================================  =============  =============
+
+The 25 feed buffers of the port 1 gates are counted with the ``clk`` tree.
+The macros gave 1.7 mW back, since ``clk1`` no longer switches after the
+reset. The flow's final clock report gives the mean arrivals at the
+registers below, midway between early and late, by corner.
+
+===================  ============  ============  ============
+Clock and release    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===================  ============  ============  ============
+``clk``, 1.3         3.554 ns      1.929 ns      1.280 ns
+``clk``, 2.0         3.164 ns      1.726 ns      1.152 ns
+``axi_clk``, 1.3     1.642 ns      0.898 ns      0.599 ns
+``axi_clk``, 2.0     1.810 ns      0.996 ns      0.667 ns
+===================  ============  ============  ============
+
+The targets were a trunk of at most 180 buffers, a mean ``clk`` arrival of
+at most 3.15 ns at ss_100C_1v60, and at most 87.0 mW at 79.5 MHz and under
+89.5 mW at 82.5 MHz. All are met but the arrival, which misses by 14 ps in
+the flow's report after three trials (``runs/clock_tree.rst``).
+
+The hold buffers on the crossings, counted again as in section 4, are listed
+below. The ``axi_clk`` tree now arrives 1.35 ns before the ``clk`` tree at
+ss_100C_1v60, against 1.91 ns before, and the crossings took 36 buffers
+more, 3.1 uW together.
+
+========================  =========  =========  ==========
+Hold buffers              Release    Count      Power (uW)
+========================  =========  =========  ==========
+``axi_clk`` to ``clk``    1.3        201        0.15
+Both clocks to ``clk``    1.3        48         0.46
+``clk`` to ``clk``        1.3        719        12.19
+``axi_clk`` to ``clk``    2.0        222        0.12
+Both clocks to ``clk``    2.0        55         2.79
+To both clocks            2.0        8          0.14
+``clk`` to ``clk``        2.0        357        6.85
+========================  =========  =========  ==========

@@ -7,7 +7,57 @@
 Release Runs
 =============
 
-1. Release 1.3 (Runs 26 and 27)
+1. Release 2.0 (Runs 33 and 34)
+===============================
+
+Commit 57617a7 was cloned into an empty folder with an empty build folder.
+``make signoff`` built the base from ``rtl/`` and timing round 1 of the
+82.5 MHz revision on it, ran the project's checks and their cases, the
+metal-only spare trial and its frozen check, wrote the hand-off views of
+both modes, read them back at the two-copy top, drew the chip's met5 grid
+over it and ran both sign-off runs (39.8 minutes on 15 cores). ``make
+release-runs`` then ran both at the release bars (24.9 minutes).
+All four ended in SIGNOFF PASS with ``signoff/pending`` empty, and the
+record check found every figure within its bounds of ``runs/signoff.csv``.
+The check lines are in ``runs/signoff/``. Both routed DEFs are
+byte-identical to those of the working-tree run that recorded the figures
+(SHA-256 beginning ``fb0aa5cb`` for the base, ``7689c370`` for the 82.5 MHz
+revision). CI (``.ci/run`` from a fresh clone, empty build and home
+folders) passed in 5.1 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures are given below, with release 1.3's beside them.
+
+===========================  ===============  ===============  ===============  ===============
+Figure                       1.3 base         2.0 base         1.3 82.5 MHz     2.0 82.5 MHz
+===========================  ===============  ===============  ===============  ===============
+Setup slack, ss (ns)         +0.672           +0.738           +0.259           +0.319
+Hold slack, ff (ns)          +0.072           +0.062           +0.072           +0.062
+Workload power (mW)          88.0             86.7             89.5             88.1
+Static IR drop               0.039%           0.034%           0.039%           0.035%
+Synthesized cells            36,611           36,104           36,611           36,104
+Cell area (um2)              n/a              472,823          n/a              472,827
+Cells changed by the ECO     n/a              n/a              3 resized        2 resized
+===========================  ===============  ===============  ===============  ===============
+
+Own checks on the same build: floorplan check passed (``clk`` chains of 581
+and 580 flops, 22 plain flops and 148 spare flops by rule), spare check
+passed (74 groups, worst reach 178.2 um) and its case refused the layout
+without group g31, the scan shift simulation passed all eight chains of
+both revisions with no macro selected during load and unload, the reset X
+check passed on the RTL and the netlist, the rest bench passed its twelve
+runs and refused the release 1.1 and 1.3 wrappers and six mutants, the read
+capture met the macro's output hold at every corner on both revisions, ECO
+round 1 changed 2 instances with no move, the grid comparison passed, the
+spare trial passed the sign-off's frozen check (0 cells added, removed,
+resized or moved, 12 nets routed again), the hand-off read-back agreed
+within 7.7 ps, and the chip's met5 grid covered 228 of 228 pins.
+
+2. Release 1.3 (Runs 26 and 27)
 ===============================
 
 Commit 6f2a4ab was cloned into an empty folder with an empty build
@@ -31,7 +81,7 @@ the record check found every figure within its bounds of
 The sign-off figures equal those of release 1.2, since the layouts are the
 same. Only the GDS files differ, in the write times of their headers.
 
-2. Release 1.2 (Runs 24 and 25)
+3. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -50,7 +100,7 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-3. Release 1.1 (Runs 18 to 21)
+4. Release 1.1 (Runs 18 to 21)
 ==============================
 
 1.1 Runs
@@ -115,7 +165,7 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-4. Release 1.0 (Runs 9 to 12)
+5. Release 1.0 (Runs 9 to 12)
 =============================
 
 2.1 Runs

@@ -46,6 +46,13 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 25   release-eco-1.2     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
 26   release-base-1.3    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
 27   release-eco-1.3     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
+28   ctree-port1-sinks   final        +0.404      0         +0.056    0         0           n/a    clock_tree.rst
+29   ctree-clock-cells   final        +0.479      0         +0.080    0         0           n/a    clock_tree.rst
+30   signoff-try-2.0     sign-off     +0.679      0         +0.076    0         0           n/a    clock_tree.rst
+31   signoff-record-2.0  sign-off     +0.738      0         +0.062    0         0           45.1%  power.rst
+32   spare-trial         sign-off     -0.833      -16.85    n/a       0         0           45.1%  eco.rst
+33   release-base-2.0    sign-off     +0.738      0         +0.062    0         0           45.1%  release.rst
+34   release-eco-2.0     sign-off     +0.319 [1]  0         +0.062    0         0           45.1%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
@@ -74,4 +81,17 @@ Runs 26 and 27 are the release runs of release 1.3 at 6f2a4ab from a clean
 checkout, on routed DEFs identical to those of runs 24 and 25. Every figure
 of their reports equals that of runs 24 and 25 (workload power 88.0 and
 89.5 mW).
+
+Runs 28 to 34 are of release 2.0, a new base on every layer. Runs 28 and
+29 are trials 1 and 5 of the ``clk`` tree, the flow's final reports
+(``runs/clock_tree.rst``). Run 30 was the first full sign-off of a trial
+base in the working tree: all but two checks passed, the frozen check
+refused a start without cells and the record check found the new figures
+off release 1.3's (86.06 against 88.02 mW). Run 31 recorded the figures of
+the base with the spare groups at the code of 57617a7 in the working tree,
+and its 82.5 MHz revision read +0.319 ns. Run 32 is the metal-only spare
+trial, whose frozen check passed and whose slack and electrical checks
+failed, as listed in its record. Runs 33 and 34 are the release runs at
+57617a7 from a clean checkout, with figures equal to run 31's. Workload
+power: 86.7 mW in runs 31 and 33 (82.5 MHz: 88.1 mW).
 

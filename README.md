@@ -8,7 +8,7 @@ cubic complex taps adapted by a sign-power LMS on pilots and decisions, keeps
 one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
 tags at one symbol every two core cycles.
 
-![Routed layout of the base, drawn by `make doc-image`](doc/images/nleq_layout.png)
+![Routed layout of the release 2.0 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_layout.png)
 
 
 ## Releases
@@ -16,204 +16,141 @@ tags at one symbol every two core cycles.
 | Release | Commit | Content |
 |---|---|---|
 | 1.0 | ddbb239 | 79.5 MHz base and 82.5 MHz revision signed off; workload power 118.2 mW (base) and 120.8 mW (82.5 MHz) |
-| 1.1 | 38c2f51 | Power recovery: SRAM ports and rarely loaded registers clocked only when used (RTL freeze e7ac0fd); both revisions rebuilt on the same outline, pins and floorplan and signed off; 87.4 mW and 88.9 mW |
-| 1.2 | 3c6eb11 | Every SRAM macro rests deselected: a deselect edge after each access and in reset (RTL freeze 93c71fd, `eco/rtl_1_2.patch`), made as a functional ECO on the routed release 1.1 base; 82.5 MHz revision made again from it by one timing round; both signed off; 88.0 mW and 89.5 mW |
-| 1.3 | 6f2a4ab | Hand-off views completed: timing models of func and shift at every corner with the block's derates on every arc and the reset checks, read back at a two-copy top within 7.7 ps on every port; abstract LEF with met5 left to the chip's grid, whose straps are given and checked over two copies; layouts identical to release 1.2's |
+| 1.1 | 38c2f51 | Power recovery: SRAM ports and rarely loaded registers clocked only when used (RTL freeze e7ac0fd); 87.4 mW and 88.9 mW |
+| 1.2 | 3c6eb11 | Every SRAM macro rests deselected (RTL freeze 93c71fd), made as a functional ECO on the routed release 1.1 base; 88.0 mW and 89.5 mW |
+| 1.3 | 6f2a4ab | Hand-off views completed (models of func and shift at every corner, abstract LEF with met5 open to the chip's grid); layouts of release 1.2 |
+| 2.0 | 57617a7 | New base layout on every layer, on release 1.3's outline, pins, macro places and met5 straps: RTL of record in `rtl/` (freeze c1dec1c), SRAM port 1 on its own gate outside the tree's balancing, macros held deselected through scan test, 74 spare groups; 82.5 MHz revision made again by one ECO round; 86.7 mW and 88.1 mW |
 
-Release 1.0 stays buildable: `git checkout ddbb239`, an empty `build`
-folder, then `make signoff` and `make release-runs`, as its README
-describes. Releases 1.1 and 1.2 are built the same way from commits 38c2f51
-and 3c6eb11. The routed release 1.1 base is also rebuilt inside every later
-`make signoff`, since `rtl/` still holds its frozen RTL (base DEF SHA-256
-beginning 0693a361), and so are both routed revisions of release 1.2, which
-release 1.3 keeps: `make check-layout-identity` compares their DEFs with
-the SHA-256 in `runs/layout_release_1_2.sha256` (2f1de500 for the base,
-03fd2e18 for the 82.5 MHz revision).
+Each release is built from its own commit: `git checkout COMMIT`, an empty
+`build` folder, then `make signoff` and `make release-runs`, as that
+commit's README describes. Release 1.3's routed DEFs are those of release
+1.2 (base SHA-256 beginning 2f1de500), which its `make signoff` rebuilds
+from the release 1.1 RTL and the patch of release 1.2. From release 2.0 on,
+`make signoff` builds only the new base and its revision.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured
-result. Every figure of release 1.2 comes from its release runs at commit
-3c6eb11: `signoff run signoff/nleq.toml --release` on the patched 79.5 MHz
-base (the routed release 1.1 base with the functional ECO of `make patch`)
-and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of it, both
-on the build that `make signoff` made from a clean checkout (runs 24 and 25
-in `runs/runs.rst`). Release 1.3 changes only the hand-off views. Its
-release runs at commit 6f2a4ab (runs 26 and 27), on layouts
-byte-identical to release 1.2's, gave SIGNOFF PASS with the same figures,
-and their check lines are in `runs/signoff/`. Release 1.1 figures are from
-its own release runs (runs 20 and 21).
+Release 2.0 figures come from its release runs at commit 57617a7 from a
+clean checkout with an empty build folder (runs 33 and 34 in
+`runs/runs.rst`): `signoff run signoff/nleq.toml --release` on the 79.5 MHz
+base and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of
+it, on the build that `make signoff` made. Release 1.3 figures are those of
+its release runs (runs 26 and 27). Clock tree figures are the flow's final
+report of the base and `make clock-tree-count`.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Source |
+| Target | Specification | Release 1.3 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.672 ns, hold +0.064 ns (ff_n40C_1v95) | setup +0.672 ns, hold +0.072 ns (ff_n40C_1v95) | sign-off, base |
-| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.243 ns, hold +0.064 ns | setup +0.259 ns, hold +0.072 ns | sign-off, `nleq_eco` |
-| Functional ECO | on the routed release 1.1 base, no start cell moved or removed | n/a | 54 cells added, 0 removed, 0 moved, 107 nets routed again (sign-off frozen check) | sign-off frozen, base |
-| ECO budget | at most 1,500 instances, moves up to 20 um | 3 resized, 0 added, 0 moved | 3 resized, 0 added, 0 moved | `make eco`, round 1 |
-| Workload power, base | at most 95.0 mW at 79.5 MHz | 87.4 mW | 88.0 mW | sign-off power |
-| Workload power, 82.5 MHz | at most 96.8 mW (derived below) | 88.9 mW | 89.5 mW | sign-off power, `nleq_eco` |
+| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.672 ns, hold +0.072 ns (ff_n40C_1v95) | setup +0.738 ns, hold +0.062 ns (ff_n40C_1v95) | sign-off, base |
+| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.259 ns | setup +0.319 ns | sign-off, `nleq_eco` |
+| ECO budget | at most 1,500 instances, moves up to 20 um | 3 resized | 2 resized, 0 added, 0 moved | `make eco`, round 1 |
+| Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 88.0 mW | 86.7 mW | sign-off power |
+| Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 89.5 mW | 88.1 mW | sign-off power, `nleq_eco` |
+| `clk` trunk buffers | at most 180 | 297 (2.90 mW) | 141 (1.85 mW) | `make clock-tree-count` |
+| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.554 ns | 3.164 ns, missed by 14 ps | flow's final clock report |
+| Scan chains | `clk` chains within one flop, spare flops in none | 585 to 575 | 581 to 580 (354 on `axi_clk`) | floorplan check |
+| Macros in scan test | no select while a scan test runs | selected in shift and capture | none in the bench's scan runs, none in the netlist's load and unload | `make macro-rest`, `make check-scan` |
+| Spare cells | 1 to 2% of logic cells, every cell within 200 um | none | 666 cells in 74 groups, 1.20% of 55,330 layout cells (1.8% of 36,104 synthesized), worst 178.2 um | `make check-spares` |
 | Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | testbench workload run |
-| Adaptation loop | at most 8 cycles regressor to coefficient | 7 | 7 | specification, section 4.7 |
-| Size | about 38,000 cells | 36,331 synthesized (36,123 logic) | 36,611 synthesized (36,294 logic) at `CUBIC_TERMS` = 6 | sign-off size |
-| Outline | 2:1 rectangle at 45% utilization, die area at most 4,910,485 um2 | die 3,123.40 x 1,572.16 um, 46.2% final | same die and core, 46.2% final | sign-off placement |
-| Pins | buses on the north edge in spine order, control on the west | as specified | unchanged (frozen check) | floorplan check, sign-off frozen |
-| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4, met5 grid only | sign-off routing |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.037% | 0.039% at 79.5 MHz and 82.5 MHz, fed over the met5 pins | sign-off ir |
-| Clocks | uncertainty 3% setup, 50 ps hold; clock-pin slew at most 150 ps at tt | slew 121 ps at tt | slew 121 ps at tt, port skew 0.166 ns at ss | sign-off clocks |
-| DRC, LVS, antennas | clean | clean | 0 DRC markers, LVS clean, 0 antenna violations, 0 router markers | sign-off decks and routing |
-| Coverage and mutants | 90% lines and branches | 99.3% and 97.6%; mutants 93%, 75% | 99.3% and 97.7%; mutants 97% and 75% (control) | sign-off coverage and mutants |
+| Size | about 38,000 cells | 36,611 synthesized | 36,104 synthesized | sign-off size |
+| Outline and pins | release 1.3's die, rows, pins and pin order; 2:1 at 45% | die 3,123.40 x 1,572.16 um | unchanged (sign-off frozen check against release 1.3's start) | sign-off frozen, floorplan check |
+| Macro places and met5 grid | release 1.3's | as placed | unchanged (frozen check; chip grid covers all 228 pins of two copies) | sign-off frozen, `make handoff-grid` |
+| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
+| Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60) | `make handoff-top` |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.039% | 0.034% base, 0.035% at 82.5 MHz | sign-off ir |
+| DRC, LVS, antennas | clean | clean | clean | sign-off decks and routing |
 
 The workload power is that of the testbench's workload run (4,833 symbols
 in 24 bursts) on the routed netlist with extracted parasitics at
-tt_025C_1v80, with 6 mW added for each SRAM. Its breakdown by group and
-module, before and after, is in `runs/power.rst`: the SRAM clocks gave
-24.3 mW back, the register gates 3.6 mW.
+tt_025C_1v80, with 6 mW added for each SRAM. Its breakdown and the clock
+tree figures at every corner are in `runs/power.rst`, section 7.
 
 ## Status
 
-Both revisions are signed off and released as 1.3, on the layouts of
-release 1.2. At the release bars,
-`signoff run signoff/nleq.toml --release` gave SIGNOFF PASS on the patched
-79.5 MHz base (31 checks passed, frozen among them: the release 1.1 routed
-DEF as start, ports, clock tree but for the eight new sinks, placement, pins,
-pin order, outline, met5 and via4 unchanged), and `signoff run
-signoff/nleq_eco.toml --release` gave SIGNOFF PASS on the 82.5 MHz revision
-(31 checks passed; 3 resized instances of the 1,500 allowed). `signoff/pending`
-is empty. The project's own checks pass on the same build: the floorplan
-check of the placed base, the scan shift simulation through all eight chains
-of both revisions' final netlists, the four-state reset check of the patched
-RTL and its netlist, the added bench of the SRAM rest rule on all ten runs,
-the read capture against the macro's output hold on both revisions, the ECO
-change count, the grid comparison, the identity of both routed DEFs with
-release 1.2's, the hand-off constraints, the read-back of both modes' models
-at a two-copy top, the chip's met5 grid over the two copies, and the power
-breakdown. Each is seen to fail on a bad input in `tests/cases/`.
+Release 2.0 is signed off on both revisions. At the release bars, `signoff
+run signoff/nleq.toml --release` gave SIGNOFF PASS on the 79.5 MHz base and
+`signoff run signoff/nleq_eco.toml --release` on its 82.5 MHz revision, with
+nothing in `signoff/pending`. The base's frozen check holds it to the die,
+rows, pins, pin order and macro places of release 1.3; the revision's holds
+it to the base (placement, tree, logic, pins and outline). The project's own
+checks pass on the same build: the floorplan check (chains within one, plain
+flops by rule), the spare check, the scan shift simulation through all eight
+chains of both revisions with no macro selected, the four-state reset check,
+the rest bench in function, scan test and reset bypass, the read capture
+against the macro's output hold, the ECO change count and grid comparison,
+the hand-off constraints, the models read back at a two-copy top, the chip's
+met5 grid over two copies, the metal-only spare trial's frozen check, and
+the power breakdown. Each is seen to fail on a bad input in `tests/cases/`
+or, for the floorplan check's new items and the tree count, in the run
+records.
 
-The RTL in `rtl/` is the frozen RTL of release 1.1 (commit e7ac0fd), from
-which the flow rebuilds the routed release 1.1 base. Release 1.2 changes it
-by `eco/rtl_1_2.patch`, which make applies to a copy (RTL freeze 93c71fd,
-Specification, section 12). The change was reviewed before it was applied;
-the six findings and their fixes are in `doc/design_review.rst`, section 4.
-The locked testbench and reference model pass unchanged on the patched RTL.
+The RTL of record is `rtl/`, with no patch step. Commit 86546d1 folded the
+release 1.2 patch into it, shown by an empty difference against the
+patched copy that release 1.3 built; c1dec1c is the RTL freeze of release
+2.0 (Specification, section 12). The wrappers were reviewed before the
+layout; the ten findings and their fixes are in `doc/design_review.rst`,
+section 5.
 
 Open items and known weaknesses:
 
+- The mean `clk` arrival misses its 3.15 ns target by 14 ps (3.164 ns at
+  ss_100C_1v60) after three trials of the tree (`runs/clock_tree.rst`). It
+  is set by the depth of the gated branches behind the big register gates
+  and the 3.9 mm from the clock pin to the far corner.
+- The scan test hold is cleared by a clocked core reset, so capture cycles
+  after a reset pulse and before the next shift are not held; a scan test
+  must end in the order that the integration notes give, or banks can be
+  written after `test_mode` falls. No reset X run with `test_mode` high was
+  added (design review, W2 and W8), and no ATPG was run, so the scan
+  coverage of the select logic rests on a trace of the netlist.
+- The metal-only spare trial passed the frozen check but missed setup
+  (-0.833 ns) over its two 240 um wires at the spares' full reach; it shows
+  reach and routing, not a closed change, and is not released.
 - The sign-off's mutant check builds its benches on a flattened RTL, so the
-  added bench (`tests/bench/nleq_macro_rest_tb.sv`), whose monitors reach
-  the macro pins and the wrappers, runs only in `make signoff`. The capture
-  register's read flag stuck at 1 is caught there and by
-  `tests/cases/macro_rest_mutants.sh`, not in the sign-off's own count.
+  added bench runs only in `make signoff`. Mutants that survive the locked
+  testbench alone (such as `port1_edges` stuck at 0 or 1) are refused by the
+  added bench in `tests/cases/macro_rest_mutants.sh`; one listed survivor,
+  `scan_seen & rst_n` inverted, was not given a mutant case.
 - The macro's output hold after the rising edge is taken as 1 ns from the
-  kit's Verilog model; it was not simulated at transistor level. The least
-  margin of the read capture is 0.794 ns at ss_100C_1v60.
-- The scan chains are not within one of each other: 585, 581, 580, 580, 581,
-  581 and 575 flops in the `clk` chains and 354 in the `axi_clk` chain
-  (Specification, section 8.3). Fault coverage is unchanged.
-- In shift and capture the rest rule is not kept; the reset after a scan test
-  gives every macro its deselect edge.
-- One end of the base (`u_regressor.sample_line[0][13]`) was padded by name,
-  because the patch's routing moved a clk trunk wire and the sign-off's hold
-  there fell 1.1 ps, which the flow's own timing does not show
-  (`runs/eco.rst`, section 7.3).
-- The SRAM energy figures behind the rule's cost (+0.53 mW) and every SRAM
-  path rest on typical-only views, so they are estimates.
-- Port 1 of each SRAM takes port 0's gated clock, which doubled the `clk`
-  trunk in release 1.1 (`runs/power.rst`, section 6). Not changed.
+  kit's Verilog model. SRAM paths and energies rest on typical-only views,
+  so they are estimates.
+- The hand-off models leave `scan_en` and `test_mode` untimed, no mode checks
+  hold or removal on the resets, and the shift models' reset checks are
+  exact for the worst register of each reset only. The chip's met5 straps
+  were checked as shapes over two copies; no top was routed or run through
+  DRC.
 - Static IR drop assumes the block fed over all 57 met5 pin shapes of each
-  rail. The RTL comparison rests on random cycles for 618 points of the kernel
-  accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
+  rail. The RTL comparison rests on random cycles for 619 points of the
+  kernel accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
 - The locked planned size is 76,000 cells, twice the "about 38,000 cells" of
-  the requirements; the design has 36,611 synthesized cells.
-- The hand-off models leave `scan_en` and `test_mode` untimed, since each
-  mode holds them constant, and no mode checks hold or removal on the
-  resets. The shift models' reset checks are exact for the worst register
-  of each reset only (integration notes, section 8).
-- The chip's met5 straps were drawn and checked as shapes over two copies;
-  no top was routed or run through DRC.
+  the requirements; the design has 36,104 synthesized cells.
 
 Tools are named and their versions given in `tools/README.rst`.
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 is commit 6f2a4ab. It changes the hand-off views only, and
-both routed DEFs are byte-identical to release 1.2's. From a clean checkout
-of that commit with an empty build folder, `make signoff` (36.6
-minutes) rebuilt both revisions, checked their DEFs against release 1.2's,
-wrote the views, read them back and passed both sign-off runs. `make
-release-runs` (27.8 minutes) then gave SIGNOFF PASS on both at the
-release bars with nothing open (`runs/release.rst`). Later commits change
-documents and run records only.
+Release 2.0 is commit 57617a7. From a clean checkout of that commit with an
+empty build folder, `make signoff` built the base and its revision, ran
+every own check and case, wrote the hand-off views and read them back, and
+passed both sign-off runs (39.8 minutes); `make release-runs` (24.9
+minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release bars (`runs/release.rst`, section 1). Both routed DEFs
+were byte-identical to those of the working-tree run that recorded the
+figures. CI (`.ci/run` from a fresh clone with empty build and home folders)
+passed in 5.1 minutes. Later commits change documents and run records, and
+mark the spare groups and port 1 clock cells on the layout picture
+(`scripts/image_marks.py`, run by `make doc-image`); no flow input changed.
 
-What the views gained (`runs/handoff.rst`, section 5; integration notes,
-sections 6 to 8):
+What changed against release 1.3:
 
-| View | Release 1.2 | Release 1.3 |
+| Item | Release 1.3 | Release 2.0 |
 |---|---|---|
-| Timing models | func only, one per corner; clock-to-output arcs underated, so the chip had to derate the model | func and shift at each corner; every arc holds the block's 5% early and late derate, and the chip applies none to the model |
-| Reset ports | checks held the block's clock latency; budgets left out of the read-back | checks without clock latency, matching the hand-off SDC's `set_max_delay -ignore_clock_latency`; budgets in the read-back |
-| Read-back at two copies | func, every port within 5.5 ps with the chip derating the model | func and shift, every port of both copies within 7.7 ps (`scan_out[5]`, shift, ss_100C_1v60) with no derate on the model |
-| Abstract LEF | met5 obstructed over the whole block | met5 straps as pins and no met5 obstruction; the chip's straps (1.6 to 12 um on the block's 27.2 um pitch) cover all 228 pins of two copies |
-| Manifest | SHA-256 of the files | every view by mode and corner, SHA-256 and commit |
-
-## Release 1.2
-
-Release 1.2 is commit 3c6eb11. From a clean checkout of that commit with an
-empty build folder, `make signoff` (31.2 minutes) rebuilt the release 1.1
-base from `rtl/` (base DEF identical to release 1.1's, SHA-256 beginning
-0693a361), applied the functional ECO, made the timing ECO round of the
-82.5 MHz revision on it, ran the project's checks and cases, wrote and read
-back the hand-off views and passed both sign-off runs. `make release-runs`
-(24.7 minutes) then gave SIGNOFF PASS on both at the release bars with
-nothing open (`runs/release.rst`). Later commits change documents and run
-records only.
-
-The functional ECO (`eco/patch.tcl`, `runs/eco.rst`, section 7) added per
-wrapper the register `selected` and an `or2` in front of the macro clock
-gate's enable, plus 16 buffers for the new registers' reset and scan enable,
-15 slew buffers and 7 hold cells on the changed nets: 54 cells, none of the
-base moved or removed. It changed 91 nets, 30 of them lost their wires and
-were routed again incrementally (the sign-off counts 107 nets whose routing
-differs). Sign-off figures before (release 1.1) and after:
-
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Setup, base, ss_100C_1v60 | +0.6717 ns | +0.6719 ns |
-| Hold, ff_n40C_1v95 | +0.0638 ns | +0.0725 ns |
-| Hold, ss_100C_1v60 / tt_025C_1v80 | +0.377 / +0.137 ns | +0.394 / +0.146 ns |
-| Setup, 82.5 MHz | +0.243 ns | +0.259 ns |
-| Workload power, base / 82.5 MHz | 87.4 / 88.9 mW | 88.0 / 89.5 mW |
-| SRAM macros (incl. 6 mW each) | 50.9 mW | 51.5 mW |
-
-## Release 1.1
-
-Release 1.1 is commit 38c2f51. From a clean checkout of that commit with
-an empty build folder, `make signoff` rebuilt both revisions from the RTL
-and passed the project's own checks and both sign-off runs. `make
-release-runs` then ran both sign-off runs at the release bars on that build,
-and both ended in SIGNOFF PASS with nothing open (`runs/release.rst`). Later
-commits change documents and run records only.
-
-Signed off are the 79.5 MHz base and the 82.5 MHz revision made from it by
-one ECO round, each with function, equivalence, crossings, timing in both
-modes at every corner, electrical limits, placement, routing, antennas,
-power grid, IR drop, power, DRC and LVS as the sign-off judges them.
-
-`make handoff` writes the views of the base to `build/handoff/base/` and
-those of the 82.5 MHz revision, taken from the last ECO round, to
-`build/handoff/eco/`, each with a manifest of SHA-256 sums and the commit.
-`make handoff-top` reads both revisions' LEF and Liberty back at a top with
-two copies of the block and matches every port's slack to the block's own
-timing within 10 ps (largest difference 5.5 ps, `runs/handoff.rst`).
-`doc/integration.rst` says how to use the views, and what the chip's clock
-tree must do with the block's two clock arrivals (section 8).
-
-Open or estimated in this release:
-
-- Every path through an SRAM is an estimate, since the SRAMs have typical
-  timing views only (10% derate at every corner), and so is their power.
-- The IR drop assumes that the chip feeds all met5 pin shapes of each rail.
-- The clock tree cost of the gated `clk1` and the hold margin at
-  ff_n40C_1v95, as listed under Status.
+| RTL of record | `rtl/` of release 1.1 and `eco/rtl_1_2.patch` applied to a copy | `rtl/`, folded and changed (freeze c1dec1c) |
+| SRAM port 1 clock | port 0's gated clock, balanced as a far-side sink | own gate opened only in the core reset, beside `clk1`, fed off the balanced tree |
+| Macros in scan test | any bank written in shift and capture | held deselected from the first shift cycle until `test_mode` falls |
+| Clock tree | builder's own cells, 297 trunk buffers | clock cells, 141 trunk buffers, mean arrival 0.39 ns earlier |
+| Spare cells | none | 74 groups, listed in the hand-off (`nleq_spares.txt`) |
+| Scan chains | 585 to 575 | 581 to 580 |
+| Padding by name | one base end | none |
+| For the chip | | outline, pins, macro places and grid unchanged; new clock arrivals, models and spare list (integration notes, sections 1, 8 and 9) |
 
 ## Layout of the repository
 
@@ -229,10 +166,10 @@ Open or estimated in this release:
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
-| `eco/` | RTL patch and functional ECO of release 1.2, timing ECO rounds of the 82.5 MHz revision |
-| `designs/` | Design descriptions of release 1.2 (patched RTL) and of the 82.5 MHz revision |
+| `eco/` | Timing ECO rounds of the 82.5 MHz revision, metal-only spare trial |
+| `designs/` | Design description of the 82.5 MHz revision |
 | `tests/cases/` | Inputs of the project's own checks |
-| `tests/bench/` | Added bench of the SRAM rest rule |
+| `tests/bench/` | Added bench of the SRAM rest rule and scan test hold |
 
 ## Building and checking
 
@@ -247,14 +184,15 @@ which is the project's sign-off.
 | `make sim` | Testbench runs on the RTL |
 | `make place` | Synthesis, floorplan and placement |
 | `make layout` | Through routing, GDS and the sign-off DEF |
-| `make patch` | Functional ECO of release 1.2 on the routed release 1.1 base |
-| `make macro-rest` | Added bench of the SRAM rest rule on the patched RTL (`macro-rest-cases`, `macro-edges`) |
+| `make macro-rest` | Added bench of the SRAM rest rule and scan test hold (`macro-rest-cases`, `macro-edges`) |
 | `make check-capture` | Read capture against the macro's output hold at each corner |
 | `make eco` | Timing ECO rounds of the 82.5 MHz revision on the routed base |
 | `make eco-grid` | Power grid of the last ECO round against the base |
 | `make handoff-top` | Hand-off LEF and both modes' Liberty of both revisions read back at a top with two copies of the block |
 | `make handoff-grid` | The chip's met5 straps of the integration notes drawn over the two copies and checked against their pins |
-| `make check-layout-identity` | Both routed DEFs against release 1.2's SHA-256 |
+| `make check-spares` | Spare groups of the routed base: reach, ties, open outputs, no clock or chain |
+| `make spare-trial-frozen` | Metal-only trial with a spare on a copy of the base, and the sign-off's frozen check of it (not released) |
+| `make clock-tree-count` | Trunk and leaf buffers of each tree and their workload power |
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
 | `make signoff` | Full rebuild from a clean checkout, ECO included, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
