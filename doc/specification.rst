@@ -688,21 +688,28 @@ and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
 
 The macros are in no scan chain. A scan test writes no bank: every wrapper
 holds ``csb0`` high at its macro in every cycle with ``scan_en`` high, and in
-every later cycle until ``test_mode`` falls or a core reset is clocked. The
-wrapper's register ``scan_seen``, set by ``scan_en`` while ``test_mode`` is
-high, carries the hold through capture. It is in no scan chain. The hold
-covers the table below. ``test_mode`` high with ``scan_en`` low and no shift
-since the last core reset is the reset bypass, in which the block runs as in
-function and the window reads and writes the banks.
+every later cycle until a core reset is clocked, that is, until a rising
+edge of ``clk`` finds the wrapper's core reset asserted. The wrapper's
+register ``scan_seen``, set by ``scan_en`` and cleared only by a clocked
+core reset, carries the hold through capture and through the exit from the
+test, whatever the order in which ``scan_en`` falls, ``test_mode`` falls and
+the resets assert. It is in no scan chain. ``test_mode`` high with
+``scan_en`` low and no shift since the last clocked core reset is the reset
+bypass, in which the block runs as in function and the window reads and
+writes the banks. The selects at the macro pins follow the table below.
 
 =========================================  ==================================
 Cycle                                      Macro selects
 =========================================  ==================================
-Function (``test_mode`` low)               As the logic asks
+Function, no shift since the last          As the logic asks
+clocked core reset
 Reset bypass (``test_mode`` high, no       As the logic asks
-shift since the core reset)
+shift since the last clocked core reset)
 Shift (``scan_en`` high)                   Held deselected
 Capture after a shift                      Held deselected
+Any cycle after a shift, ``test_mode``     Held deselected
+high or low, until a core reset is
+clocked
 Capture after a core reset pulse, before   As the logic asks, from the
 the next shift                             registers' reset values
 =========================================  ==================================
@@ -713,10 +720,21 @@ a select latched. ``selected`` and ``read_pending`` load from the wrapper's
 select before the hold, so scan capture still reaches the select logic, but
 no read or write of a macro is tested by scan. The capture registers load
 the macro's last output. ``port1_edges`` is a plain flop as well, cleared
-after the reset, so ``clk1`` gets no edge in a scan test. A scan test must
-be left in this order: ``scan_en`` low, both resets asserted for at least
-three clock edges, ``test_mode`` low, then the resets released. The kernel
-banks keep their contents through a scan test.
+after the reset, so ``clk1`` gets no edge in a scan test. A scan test may be
+left in any order of its steps. Function must then start with a core reset
+held for the minimum length of section 8.2 while ``clk`` runs, as after
+power-up: that reset clears ``scan_seen`` and the registers that scan left
+in any state. Until it is clocked, the banks stay deselected and the window
+cannot reach them. The kernel banks keep their contents through a scan
+test.
+
+A core reset pulse in a capture cycle is a clocked core reset too. It clears
+``scan_seen``, so the capture cycles after it, until the next shift cycle,
+select the banks as the logic asks from the registers' reset values (last
+row of the table). Holding them as well would need a clear that a reset
+pulse cannot give, and ``scan_seen`` powers up in any state: a 1 kept past
+the first core reset would block every select of the reset bypass (design
+review, section 5, finding W2).
 
 The chains are stitched by place, in bands, with the ``clk`` flops shared
 among chains 0 to 6 and chain 7 holding the ``axi_clk`` flops. The ``clk``

@@ -88,14 +88,36 @@ $(VIEWS): $(STAMPS)/views.hash
 	    ss_100C_1v60=max tt_025C_1v80=nom ff_n40C_1v95=min
 
 # ------------------------------------------------------------------------------
+# Base RTL
+# ------------------------------------------------------------------------------
+
+# The base is release 2.0's layout, so it is built from release 2.0's RTL: a copy
+# of rtl/ with the change of release 2.1 taken back. The change itself reaches the
+# layout only through the metal-only ECO.
+BASE_RTL_PATCH := eco/rtl_2_0.patch
+BASE_RTL_DIR   := $(FLOW_DIR)/rtl_2_0
+BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+
+$(STAMPS)/base_rtl.hash: $(RTL_FILES) $(BASE_RTL_PATCH) FORCE
+	$(call stamp,$(RTL_FILES))
+
+$(BASE_RTL_FILES) &: $(STAMPS)/base_rtl.hash
+	@rm -rf $(BASE_RTL_DIR)
+	@mkdir -p $(BASE_RTL_DIR)
+	cp --parents $(RTL_FILES) $(BASE_RTL_DIR)/
+	patch -p1 -s -d $(BASE_RTL_DIR) < $(BASE_RTL_PATCH)
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(STAMPS)/views.hash FORCE
+# The stamp hashes the sources' contents, not their folder, so a base RTL equal to
+# the last one redoes nothing.
+$(STAMPS)/synth.hash: $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(STAMPS)/views.hash FORCE
 	$(call stamp,$(RTL_FILES))
 
 $(NETLIST): $(STAMPS)/synth.hash | $(VIEWS)
-	$(call run_stage,1_synth,$(SYNTH) flow/settings.tcl $(FUNC_SDC) $(@D) $(RTL_FILES))
+	$(call run_stage,1_synth,$(SYNTH) flow/settings.tcl $(FUNC_SDC) $(@D) $(BASE_RTL_FILES))
 
 # ------------------------------------------------------------------------------
 # Floorplan

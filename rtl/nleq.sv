@@ -239,7 +239,6 @@ module nleq #(
 `endif
       .clk     (clk),
       .rst_n   (rst_core_n),
-      .test_mode (test_mode),
       .scan_en (scan_en),
       .csb     (burst_csb[b]),
       .web     (burst_web[b]),
@@ -355,7 +354,6 @@ module nleq #(
 `endif
       .clk     (clk),
       .rst_n   (rst_core_n),
-      .test_mode (test_mode),
       .scan_en (scan_en),
       .csb     (kernel_csb[b]),
       .web     (kernel_web),

@@ -10,7 +10,6 @@ module nleq_sram_512x32 (
 `endif
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        csb,
   input  logic        web,
@@ -35,11 +34,12 @@ module nleq_sram_512x32 (
   // test_mode alone also bypasses the reset synchronizers with the block
   // running as in function, and the window then reads and writes the banks.
   // A scan test is told apart by its shift cycles: from the first one until
-  // test_mode falls or a core reset is clocked, this register holds 1. It is
-  // in no scan chain, so that neither shift nor capture can clear it, and
-  // the core reset that starts a bypass session clears its power-up value.
+  // a core reset is clocked, this register holds 1, whatever the order in
+  // which scan_en, test_mode and the resets leave the test. It is in no scan
+  // chain, so that neither shift nor capture can clear it, and the core reset
+  // that starts a bypass session or function clears its power-up value.
   always_ff @(posedge clk) begin
-    scan_seen <= test_mode & (scan_en | (scan_seen & rst_n));
+    scan_seen <= scan_en | (scan_seen & rst_n);
   end
 
   // Select at the macro pin

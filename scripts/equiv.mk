@@ -15,6 +15,9 @@ EQUIV_NETLIST  ?= $(EQUIV_DIR)/$(DESIGN)_placed.v
 EQUIV_STAGES   ?= $(dir $(NETLIST))stages
 EQUIV_BUDGET   ?= 1800
 
+# The flow's netlists come from the base RTL, which is release 2.0's.
+EQUIV_RTL      ?= $(BASE_RTL_FILES)
+
 .PHONY: equiv equiv-cases
 
 # ------------------------------------------------------------------------------
@@ -50,13 +53,13 @@ $(FINAL_DIR)/$(DESIGN).v: $(FINAL_DEF) ;
 
 # The checker refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real folder of EQUIV_WORK and reads everything from in/ below it.
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_RTL)
 	@test -d $(EQUIV_STAGES) || { echo "equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	@rm -rf $(EQUIV_WORK)
 	@mkdir -p $(EQUIV_WORK)/in
 
 	@echo "equiv: reference from the RTL"
-	@$(call LEC_REFERENCE,$(DESIGN),$(EQUIV_LIBERTY),$(EQUIV_REMOVED),$(EQUIV_WORK)/in/$(DESIGN)_ref.v,$(RTL_FILES)) \
+	@$(call LEC_REFERENCE,$(DESIGN),$(EQUIV_LIBERTY),$(EQUIV_REMOVED),$(EQUIV_WORK)/in/$(DESIGN)_ref.v,$(EQUIV_RTL)) \
 	    > $(EQUIV_WORK)/reference.log 2>&1 || { tail -20 $(EQUIV_WORK)/reference.log; exit 1; }
 
 	@echo "equiv: netlist copy of $(EQUIV_NETLIST)"
