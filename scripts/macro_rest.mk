@@ -3,7 +3,7 @@
 # SRAM macro rest bench and its cases
 # ==============================================================================
 
-MACRO_REST_DIR    := $(BUILD)/macro_rest
+MACRO_REST_DIR    ?= $(BUILD)/macro_rest
 MACRO_REST_TOP    := nleq_macro_rest_tb
 MACRO_SCAN_TOP    := nleq_macro_scan_tb
 MACRO_SCAN_SEEDS  := 1 2
@@ -43,7 +43,8 @@ macro-rest:
 macro-rest-cases:
 	SIM="$(SIM)" tests/cases/macro_rest_release11.sh $(MACRO_REST_DIR)/release11
 	SIM="$(SIM)" tests/cases/macro_rest_release13_shift.sh $(MACRO_REST_DIR)/release13_shift
-	SIM="$(SIM)" tests/cases/macro_rest_mutants.sh $(MACRO_REST_DIR)/mutants
+	SIM="$(SIM)" MACRO_SCAN_SEEDS="$(MACRO_SCAN_SEEDS)" tests/cases/macro_rest_release20_exit.sh $(MACRO_REST_DIR)/release20_exit
+	SIM="$(SIM)" MACRO_SCAN_SEEDS="$(MACRO_SCAN_SEEDS)" tests/cases/macro_rest_mutants.sh $(MACRO_REST_DIR)/mutants
 
 # ------------------------------------------------------------------------------
 # Macro edge count

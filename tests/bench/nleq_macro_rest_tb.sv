@@ -15,6 +15,9 @@ package nleq_macro_rest_pkg;
   int violations = 0;
   bit finished   = 1'b0;
 
+  // Selects that reached each macro's pins in function, burst banks first
+  int pin_selects [8];
+
 endpackage
 
 // ============================================================================
@@ -209,14 +212,18 @@ endmodule
 // Scan test monitor of one macro
 // ============================================================================
 
-// From the first shift edge of a scan test until test_mode falls, every edge
-// of clk0 must latch a deselect. With test_mode high and no shift since it
-// rose (reset bypass), the pin must take the wrapper's select unchanged.
+// From the first shift edge of a scan test until the wrapper's core reset is
+// clocked, every edge of clk0 must latch a deselect, in whichever order
+// scan_en, test_mode and the resets leave the test. Outside this hold and
+// with scan_en low, the pin must take the wrapper's select unchanged, in the
+// reset bypass and in function alike.
 module nleq_macro_scan_monitor #(
   parameter string BANK  = "g_burst_bank",
-  parameter int    INDEX = 0
+  parameter int    INDEX = 0,
+  parameter int    SLOT  = 0
 ) (
   input  logic   clk,
+  input  logic   rst_n,
   input  logic   test_mode,
   input  logic   scan_en,
   input  longint cycle,
@@ -229,7 +236,8 @@ module nleq_macro_scan_monitor #(
 
   localparam int SHOWN = 3;
 
-  logic   scan_test;
+  logic   hold;
+  logic   armed;
   logic   latched0;
   logic   latched_at_fall;
   longint deselect_edges;
@@ -241,22 +249,27 @@ module nleq_macro_scan_monitor #(
   longint port1_selects;
   longint bypass_selects;
   longint bypass_changes;
+  longint function_selects;
+  longint function_changes;
   int     shown;
 
   initial begin
-    scan_test       = 1'b0;
-    latched0        = 1'bx;
-    latched_at_fall = 1'bx;
-    deselect_edges  = 0;
-    selects         = 0;
-    held_off        = 0;
-    rests           = 0;
-    entered         = 0;
-    port1_edges     = 0;
-    port1_selects   = 0;
-    bypass_selects  = 0;
-    bypass_changes  = 0;
-    shown           = 0;
+    hold             = 1'b0;
+    armed            = 1'b0;
+    latched0         = 1'bx;
+    latched_at_fall  = 1'bx;
+    deselect_edges   = 0;
+    selects          = 0;
+    held_off         = 0;
+    rests            = 0;
+    entered          = 0;
+    port1_edges      = 0;
+    port1_selects    = 0;
+    bypass_selects   = 0;
+    bypass_changes   = 0;
+    function_selects = 0;
+    function_changes = 0;
+    shown            = 0;
     nleq_macro_rest_pkg::monitors++;
   end
 
@@ -264,8 +277,12 @@ module nleq_macro_scan_monitor #(
     return $sformatf("%s[%0d].u_bank.u_macro", BANK, INDEX);
   endfunction
 
-  function automatic bit rule_applies();
-    return test_mode === 1'b1 && (scan_en === 1'b1 || scan_test);
+  function automatic bit shift_cycle();
+    return test_mode === 1'b1 && scan_en === 1'b1;
+  endfunction
+
+  function automatic bit held();
+    return hold === 1'b1 || shift_cycle();
   endfunction
 
   function automatic void violation(string text);
@@ -276,25 +293,28 @@ module nleq_macro_scan_monitor #(
   endfunction
 
   // --------------------------------------------------------------------------
-  // Scan test window
+  // Scan test hold
   // --------------------------------------------------------------------------
 
+  // Both registers load with nonblocking assignments, so that an edge of clk0
+  // on this edge of clk still sees the hold from before it. The hold thus
+  // takes in the first shift edge and the edge that clocks the core reset.
   always @(posedge clk) begin
-    if (test_mode === 1'b1 && scan_en === 1'b1 && !scan_test) begin
-      scan_test = 1'b1;
-      if (latched_at_fall === 1'b0) entered++;
+    if (shift_cycle()) begin
+      if (hold !== 1'b1 && latched_at_fall === 1'b0) entered++;
+      hold <= 1'b1;
+    end else if (rst_n === 1'b0) begin
+      hold <= 1'b0;
     end
+    if (rst_n === 1'b0) armed <= 1'b1;
   end
-
-  always @(test_mode)
-    if (test_mode !== 1'b1) scan_test = 1'b0;
 
   // --------------------------------------------------------------------------
   // Edges
   // --------------------------------------------------------------------------
 
   always @(posedge clk0) begin
-    if (rule_applies()) begin
+    if (held()) begin
       if (csb0 === 1'b1) begin
         deselect_edges++;
       end else begin
@@ -302,19 +322,27 @@ module nleq_macro_scan_monitor #(
         violation($sformatf("latches select csb0 = %b in a scan test", csb0));
       end
       if (csb !== 1'b1) held_off++;
-    end else if (test_mode === 1'b1) begin
+    end else if (armed === 1'b1 && scan_en === 1'b0 && test_mode === 1'b1) begin
       if (csb0 !== csb) begin
         bypass_changes++;
         violation($sformatf("takes csb0 = %b for the wrapper's select %b in the reset bypass", csb0, csb));
       end else if (csb0 === 1'b0) begin
         bypass_selects++;
       end
+    end else if (armed === 1'b1 && scan_en === 1'b0) begin
+      if (csb0 !== csb) begin
+        function_changes++;
+        violation($sformatf("takes csb0 = %b for the wrapper's select %b in function", csb0, csb));
+      end else if (csb0 === 1'b0) begin
+        function_selects++;
+        nleq_macro_rest_pkg::pin_selects[SLOT]++;
+      end
     end
     latched0 = csb0;
   end
 
   always @(posedge clk1) begin
-    if (rule_applies()) begin
+    if (held()) begin
       port1_edges++;
       if (csb1 !== 1'b1) begin
         port1_selects++;
@@ -326,7 +354,7 @@ module nleq_macro_scan_monitor #(
   // From the first shift edge on, the last edge of clk0 must have latched a
   // deselect, also when the macro was selected just before the scan test
   always @(negedge clk) begin
-    if (scan_test && test_mode === 1'b1 && latched0 !== 1'b1) begin
+    if (hold === 1'b1 && latched0 !== 1'b1) begin
       rests++;
       violation($sformatf("rests with csb0 = %b latched in a scan test", latched0));
     end
@@ -339,9 +367,9 @@ module nleq_macro_scan_monitor #(
 
   initial begin
     wait (nleq_macro_rest_pkg::finished);
-    $display("nleq_macro_scan: %s: %0d deselect edges, %0d wrapper selects held off, %0d selects, %0d rests with a select, %0d scan tests entered selected; port 1: %0d edges, %0d selects; bypass: %0d selects, %0d changed",
+    $display("nleq_macro_scan: %s: %0d deselect edges, %0d wrapper selects held off, %0d selects, %0d rests with a select, %0d scan tests entered selected; port 1: %0d edges, %0d selects; bypass: %0d selects, %0d changed; function: %0d selects, %0d changed",
              macro_name(), deselect_edges, held_off, selects, rests, entered, port1_edges, port1_selects,
-             bypass_selects, bypass_changes);
+             bypass_selects, bypass_changes, function_selects, function_changes);
     if (deselect_edges == 0) begin
       nleq_macro_rest_pkg::violations++;
       $error("nleq_macro_rest: %s got no deselect edge in the scan tests", macro_name());
@@ -354,6 +382,10 @@ module nleq_macro_scan_monitor #(
     if (bypass_selects == 0) begin
       nleq_macro_rest_pkg::violations++;
       $error("nleq_macro_rest: %s was never selected in the reset bypass", macro_name());
+    end
+    if (function_selects == 0) begin
+      nleq_macro_rest_pkg::violations++;
+      $error("nleq_macro_rest: %s was never selected in function", macro_name());
     end
   end
 
@@ -452,8 +484,9 @@ module nleq_macro_monitors;
       .dout        (u_bench.dut.g_burst_bank[b].u_bank.dout)
     );
 
-    nleq_macro_scan_monitor #(.BANK("g_burst_bank"), .INDEX(b)) u_scan (
+    nleq_macro_scan_monitor #(.BANK("g_burst_bank"), .INDEX(b), .SLOT(b)) u_scan (
       .clk       (u_bench.dut.clk),
+      .rst_n     (u_bench.dut.rst_core_n),
       .test_mode (u_bench.dut.test_mode),
       .scan_en   (u_bench.dut.scan_en),
       .cycle     (u_bench.cycle),
@@ -495,8 +528,9 @@ module nleq_macro_monitors;
       .dout        (u_bench.dut.g_kernel_bank[b].u_bank.dout)
     );
 
-    nleq_macro_scan_monitor #(.BANK("g_kernel_bank"), .INDEX(b)) u_scan (
+    nleq_macro_scan_monitor #(.BANK("g_kernel_bank"), .INDEX(b), .SLOT(2 + b)) u_scan (
       .clk       (u_bench.dut.clk),
+      .rst_n     (u_bench.dut.rst_core_n),
       .test_mode (u_bench.dut.test_mode),
       .scan_en   (u_bench.dut.scan_en),
       .cycle     (u_bench.cycle),
@@ -531,9 +565,11 @@ module nleq_macro_scan_bench;
   import nleq_model_pkg::ADDR_CTRL;
   import nleq_model_pkg::ADDR_KERNEL;
 
-  localparam int  SCAN_TESTS  = 3;
-  localparam int  PATTERNS    = 4;
-  localparam real SCAN_PERIOD = 40.0;
+  localparam int  SCAN_TESTS    = 3;
+  localparam int  EXIT_ORDERS   = 6;
+  localparam int  PATTERNS      = 4;
+  localparam int  RESUME_CYCLES = 600;
+  localparam real SCAN_PERIOD   = 40.0;
 
   // --------------------------------------------------------------------------
   // Clocks and device
@@ -669,12 +705,13 @@ module nleq_macro_scan_bench;
   // take random values here: both banks' select registers and each wrapper's
   // selected and read_pending. scan_seen is in no chain and is left alone.
   // A register is forced and released at once, so it keeps the value until
-  // its next load.
+  // its next load. The scan muxes follow scan_en alone, so the chains also
+  // shift after test_mode has fallen ahead of scan_en.
   logic shift_edge;
 
   initial shift_edge = 1'b0;
 
-  always @(posedge clk) shift_edge = scan_en === 1'b1 && test_mode === 1'b1;
+  always @(posedge clk) shift_edge = scan_en === 1'b1;
 
   always @(negedge clk) begin
     logic [1:0] burst_select;
@@ -861,33 +898,40 @@ module nleq_macro_scan_bench;
   endtask
 
   // Both resets through the synchronizers, as in function
-  task automatic functional_reset();
-    rst_n     = 1'b0;
-    axi_rst_n = 1'b0;
-    wait_cycles(12);
+  task automatic release_resets();
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
     wait_cycles(8);
     axi_write(ADDR_CTRL, 32'd1);
   endtask
 
+  task automatic functional_reset();
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(12);
+    release_resets();
+  endtask
+
   // --------------------------------------------------------------------------
   // Scan test
   // --------------------------------------------------------------------------
 
-  // test_mode rises lead cycles before the first shift, in mid-traffic. Shift
-  // phases alternate with one to three capture cycles, and the capture of the
-  // third pattern pulses the core reset through the bypass. The test ends with
-  // both resets asserted ahead of the fall of test_mode.
-  task automatic scan_test(int lead);
+  // test_mode rises lead cycles before the first shift, in mid-traffic
+  task automatic enter_scan_test(int lead);
     start_traffic();
     wait_cycles(200 + $urandom_range(400));
     test_mode = 1'b1;
     wait_cycles(lead);
     stop_traffic();
-
     scan_en     = 1'b1;
     scan_clocks = 1'b1;
+  endtask
+
+  // Shift phases alternate with one to three capture cycles, and the last
+  // shift phase is left to the caller's exit. The capture of reset_pattern
+  // pulses the core reset through the bypass, over the whole capture or in
+  // its first cycle alone, with one to three capture cycles after the pulse.
+  task automatic shift_patterns(int reset_pattern, bit pulse_alone);
     for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
       repeat (40 + $urandom_range(120)) begin
         random_ports();
@@ -895,7 +939,12 @@ module nleq_macro_scan_bench;
       end
       if (pattern == PATTERNS) break;
       scan_en = 1'b0;
-      if (pattern == 2) rst_n = 1'b0;
+      if (pattern == reset_pattern) rst_n = 1'b0;
+      if (pattern == reset_pattern && pulse_alone) begin
+        random_ports();
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
       repeat (1 + $urandom_range(2)) begin
         random_ports();
         @(negedge clk);
@@ -903,7 +952,13 @@ module nleq_macro_scan_bench;
       rst_n   = 1'b1;
       scan_en = 1'b1;
     end
+  endtask
 
+  // The capture of the third pattern pulses the core reset. The test ends
+  // with both resets asserted ahead of the fall of test_mode.
+  task automatic scan_test(int lead);
+    enter_scan_test(lead);
+    shift_patterns(2, 1'b0);
     scan_en   = 1'b0;
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
@@ -912,10 +967,164 @@ module nleq_macro_scan_bench;
     test_mode   = 1'b0;
     scan_clocks = 1'b0;
     wait_cycles(12);
-    rst_n     = 1'b1;
-    axi_rst_n = 1'b1;
-    wait_cycles(8);
-    axi_write(ADDR_CTRL, 32'd1);
+    release_resets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Exit orders
+  // --------------------------------------------------------------------------
+
+  localparam int STEP_SCAN_EN   = 0;
+  localparam int STEP_TEST_MODE = 1;
+  localparam int STEP_RESETS    = 2;
+
+  int exit_violations [EXIT_ORDERS][2];
+  bit exit_exercised  [EXIT_ORDERS][2];
+  int stalls;
+
+  function automatic int exit_step(int order, int position);
+    int steps [EXIT_ORDERS][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    return steps[order][position];
+  endfunction
+
+  function automatic string step_name(int step);
+    case (step)
+      STEP_SCAN_EN:   return "scan_en low";
+      STEP_TEST_MODE: return "test_mode low";
+      default:        return "resets asserted";
+    endcase
+  endfunction
+
+  function automatic string exit_name(int order, bit reset_pulse);
+    return $sformatf("%s, %s, %s, %s capture reset", step_name(exit_step(order, 0)),
+                     step_name(exit_step(order, 1)), step_name(exit_step(order, 2)),
+                     reset_pulse ? "with" : "without");
+  endfunction
+
+  function automatic string macro_name(int slot);
+    return slot < 2 ? $sformatf("g_burst_bank[%0d].u_bank.u_macro", slot)
+                    : $sformatf("g_kernel_bank[%0d].u_bank.u_macro", slot - 2);
+  endfunction
+
+  // Steps as the edges of clk see them: the first edge after the last shift
+  // at which each step has been taken, the first edge after it that clocks
+  // the core reset outside shift, and the capture resets that a shift edge
+  // follows
+  bit      leaving;
+  realtime step_time [3];
+  realtime core_reset_time;
+  int      capture_resets;
+  bit      capture_reset_open;
+  longint  symbols_out;
+
+  initial begin
+    leaving            = 1'b0;
+    capture_resets     = 0;
+    capture_reset_open = 1'b0;
+    symbols_out        = 0;
+    stalls             = 0;
+  end
+
+  always @(posedge clk) begin
+    if (out_valid === 1'b1 && out_ready === 1'b1) symbols_out++;
+    if (test_mode === 1'b1 && scan_en === 1'b1) begin
+      if (capture_reset_open) capture_resets++;
+      capture_reset_open = 1'b0;
+    end else if (test_mode === 1'b1 && rst_n === 1'b0 && !leaving) begin
+      capture_reset_open = 1'b1;
+    end
+    if (leaving) begin
+      if (scan_en === 1'b0 && step_time[STEP_SCAN_EN] < 0.0) step_time[STEP_SCAN_EN] = $realtime;
+      if (test_mode === 1'b0 && step_time[STEP_TEST_MODE] < 0.0) step_time[STEP_TEST_MODE] = $realtime;
+      if (rst_n === 1'b0 && axi_rst_n === 1'b0 && step_time[STEP_RESETS] < 0.0) step_time[STEP_RESETS] = $realtime;
+      if (dut.rst_core_n === 1'b0 && !(test_mode === 1'b1 && scan_en === 1'b1) && core_reset_time < 0.0)
+        core_reset_time = $realtime;
+    end
+  end
+
+  // Random ports while test_mode or scan_en is high, traffic in function, and
+  // quiet ports while function waits in the core reset
+  task automatic exit_gap(int count);
+    if (test_mode === 1'b1 || scan_en === 1'b1) begin
+      repeat (count) begin
+        random_ports();
+        @(negedge clk);
+      end
+    end else begin
+      quiet_ports();
+      if (rst_n === 1'b1) run_traffic(count);
+      else wait_cycles(count);
+    end
+  endtask
+
+  // Every macro must take selects at its pins again, and symbols must leave
+  // the block
+  task automatic resume_function(string name);
+    int     selects_before [8];
+    longint symbols_before;
+    selects_before = nleq_macro_rest_pkg::pin_selects;
+    symbols_before = symbols_out;
+    run_traffic(RESUME_CYCLES);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (nleq_macro_rest_pkg::pin_selects[slot] == selects_before[slot]) begin
+        nleq_macro_rest_pkg::violations++;
+        $error("nleq_macro_rest: %s got no select at its pins in %0d cycles of function after exit %s",
+               macro_name(slot), RESUME_CYCLES, name);
+      end
+    end
+    if (symbols_out == symbols_before) begin
+      stalls++;
+      $error("nleq_macro_scan: no symbol left the block in %0d cycles of function after exit %s",
+             RESUME_CYCLES, name);
+    end
+  endtask
+
+  // The test is left in the given order of its three steps, three to twelve
+  // cycles apart, and the resets are released 12 to 19 cycles after the
+  // last step. With reset_pulse, one capture cycle inside the test pulses
+  // the core reset.
+  task automatic exit_test(int order, bit reset_pulse);
+    int violations_before;
+    bit ordered;
+    violations_before  = nleq_macro_rest_pkg::violations;
+    capture_resets     = 0;
+    capture_reset_open = 1'b0;
+    enter_scan_test($urandom_range(3));
+    shift_patterns(reset_pulse ? $urandom_range(PATTERNS - 1) : -1, 1'b1);
+
+    step_time       = '{default: -1.0};
+    core_reset_time = -1.0;
+    leaving         = 1'b1;
+    for (int position = 0; position < 3; position++) begin
+      if (position > 0) exit_gap(3 + $urandom_range(9));
+      case (exit_step(order, position))
+        STEP_SCAN_EN: begin
+          scan_en = 1'b0;
+        end
+        STEP_TEST_MODE: begin
+          test_mode   = 1'b0;
+          scan_clocks = 1'b0;
+        end
+        default: begin
+          rst_n     = 1'b0;
+          axi_rst_n = 1'b0;
+        end
+      endcase
+    end
+    exit_gap(12 + $urandom_range(7));
+    leaving = 1'b0;
+    quiet_ports();
+    release_resets();
+    resume_function(exit_name(order, reset_pulse));
+
+    // The exit counts only if the edges saw its steps in order and a core
+    // reset clocked after them, and a capture reset exactly when one was asked
+    ordered = step_time[exit_step(order, 0)] >= 0.0 &&
+              step_time[exit_step(order, 0)] < step_time[exit_step(order, 1)] &&
+              step_time[exit_step(order, 1)] < step_time[exit_step(order, 2)] &&
+              core_reset_time >= 0.0;
+    exit_exercised[order][reset_pulse]  = ordered && (reset_pulse ? capture_resets > 0 : capture_resets == 0);
+    exit_violations[order][reset_pulse] = nleq_macro_rest_pkg::violations - violations_before;
   endtask
 
   // test_mode high with scan_en low, and a core reset through the bypass in
@@ -939,6 +1148,8 @@ module nleq_macro_scan_bench;
   // --------------------------------------------------------------------------
 
   int seed;
+  int exits [2 * EXIT_ORDERS];
+  int missing;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -954,18 +1165,45 @@ module nleq_macro_scan_bench;
 
     for (int test = 0; test < SCAN_TESTS; test++)
       scan_test(test == 0 ? 0 : 2 * test - 1);
+
+    // Every exit order with and without a capture reset, shuffled
+    for (int index = 0; index < 2 * EXIT_ORDERS; index++) exits[index] = index;
+    for (int index = 2 * EXIT_ORDERS - 1; index > 0; index--) begin
+      int other;
+      int value;
+      other        = $urandom_range(index);
+      value        = exits[index];
+      exits[index] = exits[other];
+      exits[other] = value;
+    end
+    foreach (exits[index]) exit_test(exits[index] / 2, 1'(exits[index] % 2));
+
     run_traffic(300);
     reset_bypass();
     run_traffic(300);
 
     nleq_macro_rest_pkg::finished = 1'b1;
     #1;
-    $display("nleq_macro_scan: %0d cycles, %0d scan tests, %0d macro monitors, %0d violations",
-             cycle, SCAN_TESTS, nleq_macro_rest_pkg::monitors, nleq_macro_rest_pkg::violations);
+    missing = 0;
+    for (int order = 0; order < EXIT_ORDERS; order++) begin
+      for (int reset_pulse = 0; reset_pulse < 2; reset_pulse++) begin
+        $display("nleq_macro_scan: exit %s: %s, %0d violations", exit_name(order, 1'(reset_pulse)),
+                 exit_exercised[order][reset_pulse] ? "exercised" : "NOT exercised",
+                 exit_violations[order][reset_pulse]);
+        if (!exit_exercised[order][reset_pulse]) missing++;
+      end
+    end
+    $display("nleq_macro_scan: %0d cycles, %0d scan tests, %0d exits exercised, %0d macro monitors, %0d violations",
+             cycle, SCAN_TESTS + 2 * EXIT_ORDERS, 2 * EXIT_ORDERS - missing, nleq_macro_rest_pkg::monitors,
+             nleq_macro_rest_pkg::violations);
     if (nleq_macro_rest_pkg::monitors != 8)
       $display("BENCH FAIL: %0d macro monitors, expected 8", nleq_macro_rest_pkg::monitors);
     else if (nleq_macro_rest_pkg::violations != 0)
       $display("BENCH FAIL: %0d rule violations", nleq_macro_rest_pkg::violations);
+    else if (missing != 0)
+      $display("BENCH FAIL: %0d of %0d exits not exercised", missing, 2 * EXIT_ORDERS);
+    else if (stalls != 0)
+      $display("BENCH FAIL: no symbol left the block after %0d exits", stalls);
     else
       $display("BENCH PASS");
     $finish;

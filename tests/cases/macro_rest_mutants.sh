@@ -5,7 +5,7 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: SIM='SIMULATOR ARGS' macro_rest_mutants.sh WORK_DIR"
+usage="usage: SIM='SIMULATOR ARGS' [MACRO_SCAN_SEEDS='1 2'] macro_rest_mutants.sh WORK_DIR"
 [ -n "${SIM:-}" ] || { echo "$usage"; exit 1; }
 work=${1:?$usage}
 mkdir -p "$work"
@@ -14,7 +14,8 @@ cd "$(dirname "$0")/../.."
 read -ra sim <<< "$SIM"
 design=design.json
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-scan_runs=("+seed=1" "+seed=2")
+read -ra seeds <<< "${MACRO_SCAN_SEEDS:-1 2}"
+scan_runs=("${seeds[@]/#/+seed=}")
 failures=0
 
 # ------------------------------------------------------------------------------
@@ -38,6 +39,27 @@ mutate() {
             exit 1
         fi
     done
+}
+
+# with_test_mode NAME gives the wrappers of WORK_DIR/NAME their test_mode
+# input again, and writes the top beside them with test_mode wired to every
+# bank, unless the RTL's wrappers still have the input
+top_file=$(python3 -c 'import json, pathlib, sys; d = json.load(open(sys.argv[1])); print(next(f for f in d["files"] if pathlib.Path(f).stem == d["top"]))' "$design")
+with_test_mode() {
+    local name=$1 wrapper copy
+    grep -q '^  input  logic        test_mode,$' $wrappers && return 0
+    for wrapper in $wrappers; do
+        copy=$work/$name/$(basename "$wrapper")
+        sed -i 's/^  input  logic        scan_en,$/  input  logic        test_mode,\n&/' "$copy"
+        grep -q '^  input  logic        test_mode,$' "$copy" \
+            || { echo "macro_rest_mutants: FAIL, no test_mode input could be added to $copy"; exit 1; }
+    done
+    copy=$work/$name/$(basename "$top_file")
+    sed 's/^      \.scan_en (scan_en),$/      .test_mode (test_mode),\n&/' "$top_file" > "$copy"
+    if [ "$(grep -c '^      \.test_mode (test_mode),$' "$copy")" -ne 2 ]; then
+        echo "macro_rest_mutants: FAIL, test_mode could not be wired to both bank arrays in $copy"
+        exit 1
+    fi
 }
 
 # file_list NAME TOP writes WORK_DIR/NAME_TOP.f, with the files of WORK_DIR/NAME
@@ -64,15 +86,23 @@ PYTHON
 mkdir -p "$work/rtl"
 mutate deselect_dropped 's/\.enable      (~macro_csb | selected)/.enable      (~macro_csb)/'
 mutate read_stuck "s/read_pending <= ~csb \& web;/read_pending <= 1'b1;/"
-mutate scan_seen_dropped "s/scan_seen <= test_mode \& (scan_en | (scan_seen \& rst_n));/scan_seen <= 1'b0;/"
+mutate scan_seen_dropped "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= 1'b0;/"
 mutate scan_en_alone 's/assign macro_csb = csb | scan_en | scan_seen;/assign macro_csb = csb | scan_en;/'
 mutate test_mode_alone 's/assign macro_csb = csb | scan_en | scan_seen;/assign macro_csb = csb | test_mode;/'
+with_test_mode test_mode_alone
+mutate reset_inverted "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= scan_en | (scan_seen \& ~rst_n);/"
+mutate never_cleared "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= scan_en | scan_seen;/"
+mutate never_set "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= scan_seen \& rst_n;/"
+mutate test_mode_clear "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= test_mode \& (scan_en | (scan_seen \& rst_n));/"
+with_test_mode test_mode_clear
+mutate reset_alone "s/scan_seen <= scan_en | (scan_seen \& rst_n);/scan_seen <= scan_en | rst_n;/"
 mutate port1_free "s/port1_edges <= 1'b0;/port1_edges <= 1'b1;/"
 mutate port1_no_reset "s/port1_edges <= 1'b1;/port1_edges <= 1'b0;/"
 for name in rtl deselect_dropped read_stuck port1_free port1_no_reset; do
     file_list "$name" nleq_macro_rest_tb
 done
-for name in rtl scan_seen_dropped scan_en_alone test_mode_alone; do
+scan_mutants="scan_seen_dropped scan_en_alone test_mode_alone reset_inverted never_cleared never_set test_mode_clear reset_alone"
+for name in rtl $scan_mutants; do
     file_list "$name" nleq_macro_scan_tb
 done
 file_list read_stuck nleq_tb
@@ -81,11 +111,29 @@ file_list read_stuck nleq_tb
 # Runs
 # ------------------------------------------------------------------------------
 
+# log_file NAME TOP PLUSARGS names the log of a run
+log_file() {
+    echo "$work/$1/$2.$(echo "$3" | tr -d '+' | tr ' =' '_-').log"
+}
+
+# violations NAME TOP PLUSARGS prints the run's count of rule violations, from
+# the scan bench's totals or else from its messages
+violations() {
+    local log total
+    log=$(log_file "$@")
+    total=$(sed -n 's/^nleq_macro_scan: .* macro monitors, \([0-9]*\) violations$/\1/p' "$log")
+    if [ -n "$total" ]; then
+        echo "$total rule violations"
+    else
+        echo "$(grep -Eic '^%?error.*nleq_macro_rest:' "$log" || true) rule messages"
+    fi
+}
+
 # run NAME TOP PLUSARGS prints pass, rule, fail (the bench's own checks) or
 # broken (no verdict, such as a build error), and keeps the log
 run() {
     local name=$1 top=$2 plusargs=$3 log
-    log=$work/$name/$top.$(echo "$plusargs" | tr -d '+' | tr ' =' '_-').log
+    log=$(log_file "$name" "$top" "$plusargs")
     read -ra arguments <<< "$plusargs"
     "${sim[@]}" -f "$work/${name}_$top.f" --top "$top" --seed 1 --timescale 1ns/1ps \
         "${arguments[@]}" +period_ns=12.5786 > "$log" 2>&1 || true
@@ -119,10 +167,10 @@ expect_rule() {
     local name=$1 top=$2 plusargs=$3 what=$4 verdict pattern
     shift 4
     verdict=$(run "$name" "$top" "$plusargs")
-    printf '%-17s %-28s %s\n' "$name" "$plusargs" "$verdict"
+    printf '%-17s %-28s %s, %s\n' "$name" "$plusargs" "$verdict" "$(violations "$name" "$top" "$plusargs")"
     if [ "$verdict" = rule ]; then
         for pattern in "$@"; do
-            grep -Eih '^%?error.*nleq_macro_rest:' "$work/$name"/*.log | grep -m 1 "$pattern" || true
+            grep -Eih '^%?error.*nleq_macro_rest:' "$(log_file "$name" "$top" "$plusargs")" | grep -m 1 "$pattern" || true
         done
     else
         echo "macro_rest_mutants: FAIL, the bench did not refuse $what"
@@ -136,12 +184,31 @@ expect_rule deselect_dropped nleq_macro_rest_tb +test=workload "the wrappers wit
 
 # Scan test not remembered in capture, held in shift cycles alone, and held
 # by test_mode alone, which also blocks the macros in the reset bypass
-expect_rule scan_seen_dropped nleq_macro_scan_tb +seed=1 "the wrappers that forget the scan test" \
-    'select csb0 = 0 in a scan test'
-expect_rule scan_en_alone nleq_macro_scan_tb +seed=1 "the wrappers held in shift cycles alone" \
-    'select csb0 = 0 in a scan test'
-expect_rule test_mode_alone nleq_macro_scan_tb +seed=1 "the wrappers held deselected by test_mode alone" \
-    'never selected in the reset bypass'
+for plusargs in "${scan_runs[@]}"; do
+    expect_rule scan_seen_dropped nleq_macro_scan_tb "$plusargs" "the wrappers that forget the scan test" \
+        'select csb0 = 0 in a scan test'
+    expect_rule scan_en_alone nleq_macro_scan_tb "$plusargs" "the wrappers held in shift cycles alone" \
+        'select csb0 = 0 in a scan test'
+    expect_rule test_mode_alone nleq_macro_scan_tb "$plusargs" "the wrappers held deselected by test_mode alone" \
+        'never selected in the reset bypass'
+done
+
+# Clear of scan_seen: taken while the core reset is released, never taken,
+# never set, taken when test_mode falls as in release 2.0, and taken on the
+# released reset whatever the register holds
+for plusargs in "${scan_runs[@]}"; do
+    expect_rule reset_inverted nleq_macro_scan_tb "$plusargs" "the hold cleared while the core reset is released" \
+        'select csb0 = 0 in a scan test'
+    expect_rule never_cleared nleq_macro_scan_tb "$plusargs" "the hold that no core reset clears" \
+        'in function' 'no select at its pins'
+    expect_rule never_set nleq_macro_scan_tb "$plusargs" "the hold without scan_en in its set" \
+        'select csb0 = 0 in a scan test'
+    expect_rule test_mode_clear nleq_macro_scan_tb "$plusargs" "the hold cleared when test_mode falls" \
+        'select csb0 = 0 in a scan test'
+    grep '^nleq_macro_scan: exit .*, [1-9][0-9]* violations$' "$(log_file test_mode_clear nleq_macro_scan_tb "$plusargs")" || true
+    expect_rule reset_alone nleq_macro_scan_tb "$plusargs" "the hold set by the released reset alone" \
+        'in function' 'no select at its pins'
+done
 
 # Port 1 clocked after the reset, and not clocked in it
 expect_rule port1_free nleq_macro_rest_tb +test=workload "port 1 clocked in every cycle" \

@@ -18,11 +18,14 @@ read -ra sim <<< "$SIM"
 # ------------------------------------------------------------------------------
 
 # The RTL of release 1.1, which clocks a macro only in its selected cycles, is
-# made from a copy of rtl/ by taking back tests/cases/release11_wrappers.patch,
-# the changes made to it since.
+# made from a copy of rtl/ in two steps: eco/rtl_2_0.patch gives the RTL of
+# release 2.0, and taking back tests/cases/release11_wrappers.patch the changes
+# made up to that release.
 rm -rf "$work/rtl"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"
+patch --quiet --no-backup-if-mismatch -d "$work" -p1 < eco/rtl_2_0.patch \
+    || { echo "macro_rest_release11: FAIL, the release 2.0 RTL could not be made from rtl/"; exit 1; }
 patch --quiet --no-backup-if-mismatch --reverse -d "$work" -p1 < tests/cases/release11_wrappers.patch \
     || { echo "macro_rest_release11: FAIL, the release 1.1 wrappers could not be made from rtl/"; exit 1; }
 if grep -q "selected" "$work"/rtl/nleq_sram_256x32.sv "$work"/rtl/nleq_sram_512x32.sv; then

@@ -19,10 +19,13 @@ read -ra sim <<< "$SIM"
 
 # The RTL of release 1.3, whose wrappers pass the select registers straight to
 # csb0 in a scan test and clock port 1 with port 0, is made from a copy of
-# rtl/ by taking back tests/cases/release13_wrappers.patch.
+# rtl/ in two steps: eco/rtl_2_0.patch gives the RTL of release 2.0, and taking
+# back tests/cases/release13_wrappers.patch the changes made up to it.
 rm -rf "$work/rtl"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"
+patch --quiet --no-backup-if-mismatch -d "$work" -p1 < eco/rtl_2_0.patch \
+    || { echo "macro_rest_release13_shift: FAIL, the release 2.0 RTL could not be made from rtl/"; exit 1; }
 patch --quiet --no-backup-if-mismatch --reverse -d "$work" -p1 < tests/cases/release13_wrappers.patch \
     || { echo "macro_rest_release13_shift: FAIL, the release 1.3 wrappers could not be made from rtl/"; exit 1; }
 if grep -Eq "scan_seen|port1_edges" "$work"/rtl/nleq_sram_256x32.sv "$work"/rtl/nleq_sram_512x32.sv; then
