@@ -86,19 +86,25 @@ SIGNOFF_FLAGS ?=
 
 # Both revisions: the base, then the ECO rounds on it, each with its own checks,
 # the hand-off views, and both sign-off runs side by side
+# Both revisions of release 2.0, rebuilt and shown equal to the released ones,
+# then the metal-only change of release 2.1 on each, its own checks, the
+# hand-off views, and both sign-off runs side by side
 signoff: layout
 	$(MAKE) check-floorplan
-	$(MAKE) check-spares check-spares-cases
-	$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/nleq.v
-	$(MAKE) check-reset
 	$(MAKE) macro-rest macro-rest-cases
-	$(MAKE) check-capture check-capture-cases
 	$(MAKE) eco
-	$(MAKE) check-capture CAPTURE_BUILD=$(ECO_DIR) CAPTURE_DB=$(ECO_DIR)/$(ECO_LAST)/nleq.odb \
-	    CAPTURE_SPEF=$(ECO_DIR)/$(ECO_LAST)/nleq CAPTURE_LABEL=eco
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/nleq_eco/final/nleq.v
 	$(MAKE) eco-grid eco-cases
-	$(MAKE) spare-trial-frozen
+	$(MAKE) check-layout-identity check-layout-identity-cases
+	$(MAKE) scan-hold scan-hold-grid
+	$(MAKE) mask-changes mask-changes-cases
+	$(MAKE) check-spares check-spares-cases
+	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
+	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/eco/final/nleq.v
+	$(MAKE) check-scan-cases SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
+	$(MAKE) check-reset check-reset-cases
+	$(MAKE) check-capture check-capture-cases
+	$(MAKE) check-capture CAPTURE_BUILD=$(HOLD_DIR)/eco CAPTURE_DB=$(HOLD_DIR)/eco/final/nleq.odb \
+	    CAPTURE_SPEF=$(HOLD_DIR)/eco/final/nleq CAPTURE_LABEL=eco
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 	$(MAKE) signoff-runs
@@ -172,10 +178,17 @@ define handoff
 endef
 
 .PHONY: handoff handoff-cases
-handoff: layout eco
-	$(call handoff,$(BUILD)/handoff/base,$(FLOW_DIR),final,5_route,$(BASE_PERIOD),$(FLOW_DIR)/reports/final_$(BASE_PERIOD).rpt,$(FINAL_SHIFT),79.5 MHz base)
-	$(call handoff,$(BUILD)/handoff/eco,$(ECO_DIR),$(ECO_LAST),$(ECO_LAST)/nleq,$(ECO_PERIOD),$(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt,$(ECO_REPORTS)/$(ECO_LAST)_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision from ECO $(ECO_LAST))
+handoff: scan-hold
+	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/final_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/final_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 2.1)
+	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 2.1)
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff
-	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(ECO_REPORTS)/$(ECO_LAST)_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# Read after the periods above, which the change's rules are made with
+include eco/scan_hold.mk

@@ -6,10 +6,12 @@
 include = "signoff/nleq.limits.toml"
 design  = "design.json"
 
+# The layout is release 2.0's base with the metal-only change of release 2.1,
+# and the netlist that it is proved against is the synthesis of rtl/.
 [files]
-synth = "build/nleq/synth/nleq.v"
-def   = "build/nleq/final/nleq.def"
-gds   = "build/nleq/final/nleq.gds"
+synth = "build/nleq21/synth/nleq.v"
+def   = "build/nleq21/base/final/nleq.def"
+gds   = "build/nleq21/base/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -83,11 +85,14 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 # Outline and pins
 # ------------------------------------------------------------------------------
 
-# The base is laid out anew on every layer, on the die, rows, pins and macro
-# places of the release 1.3 base, so that the chip's integration does not
-# change. The start holds those alone, cut from that base's routed DEF by
-# scripts/cut_start.py; placement then compares only its eight macros.
+# Release 2.1 changes only wires and vias of release 2.0's base: spare cells and
+# the cells of the replaced logic are connected anew where they stand, and every
+# cell, fill and taps included, keeps its master and place. The start is the
+# routed DEF of release 2.0, rebuilt by the flow and checked byte for byte
+# against the released one before the change.
 [frozen]
-start  = "signoff/start/nleq_release_1_3.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "a new base layout on the outline, pins and macro places of release 1.3; its cells, wires and tree are new, and the start holds none of them"
+start  = "build/nleq/final/nleq.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+# Signals stop at met4, so met5 and its vias carry only the power grid.
+layers = ["met5", "via4"]
+reason = "a metal-only change of the release 2.0 base, made with its spare cells"

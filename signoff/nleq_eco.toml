@@ -7,11 +7,12 @@ include = "signoff/nleq_eco.limits.toml"
 name    = "nleq_eco"
 design  = "designs/nleq_eco.json"
 
-# The ECO keeps the netlist that synthesis gave the base.
+# The layout is release 2.0's 82.5 MHz revision with the metal-only change of
+# release 2.1, and the netlist that it is proved against is the synthesis of rtl/.
 [files]
-synth = "build/nleq_eco/base/synth/nleq.v"
-def   = "build/nleq_eco/final/nleq.def"
-gds   = "build/nleq_eco/final/nleq.gds"
+synth = "build/nleq21/synth/nleq.v"
+def   = "build/nleq21/eco/final/nleq.def"
+gds   = "build/nleq21/eco/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -86,9 +87,11 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 # Frozen design
 # ------------------------------------------------------------------------------
 
+# The same change as the base's, on the revision's routed DEF of release 2.0,
+# rebuilt by the flow and checked byte for byte against the released one.
 [frozen]
-start = "build/nleq_eco/base/nleq.def"
-keep  = ["clock_tree", "placement", "pins", "pin_order", "outline", "logic"]
-# Signals stop at met4, so met5 and its vias carry only the power grid. The rails
-# and straps below are compared by scripts/compare_grid.py.
+start  = "build/nleq_eco/final/nleq.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+# Signals stop at met4, so met5 and its vias carry only the power grid.
 layers = ["met5", "via4"]
+reason = "a metal-only change of the release 2.0 82.5 MHz revision, made with its spare cells"
