@@ -1,6 +1,6 @@
 # ==============================================================================
 # scan_hold.tcl
-# Metal-only scan test hold change with spare cells
+# Metal-only scan test hold change with spare ties
 # ==============================================================================
 
 source flow/settings.tcl
@@ -114,8 +114,10 @@ summary puts "Start $start_db at $::PERIOD ns"
 # mode and the a21oi. Synthesis may take the reset of the a21oi straight from the
 # rst_n pin there, since the bypass makes the core reset equal to it whenever
 # test_mode is 1. Release 2.1 drops the test mode term, which leaves the inverse
-# of the a21oi: a spare inverter takes the nor2's place, and the a21oi takes the
-# wrapper's own core reset where it had the pin.
+# of the a21oi: the nor2's test mode input is tied low, so that the nor2 itself
+# inverts, and the a21oi takes the wrapper's own core reset where it had the pin.
+# A spare inverter in the nor2's place put 65 to 177 um of wire on each side of
+# a size 1 gate and broke the slew limit in seven of the eight wrappers.
 
 # First driver through buffers and inverters alone, as a port or pin name, and
 # the inversions on the way.
@@ -206,67 +208,41 @@ foreach wrapper $wrappers {
 }
 
 # ------------------------------------------------------------------------------
-# Spare groups
+# Spare ties
 # ------------------------------------------------------------------------------
 
-# A group's centre is the mean of its cells' centres, as in the spare check. A
-# spare is free while its output is on no net.
-set groups [dict create]
+# Every input that the change ties off goes to the low net of the spare group
+# whose tie cell is nearest to it.
+set ties {}
 foreach inst [$block getInsts] {
-    if {[regexp "^${spare_prefix}_(\[^_\]+)_" [$inst getName] -> group]} { dict lappend groups $group $inst }
-}
-set centres [dict create]
-dict for {group cells} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $cells {
-        lassign [centre $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    if {[regexp "^${spare_prefix}_(\[^_\]+)_tie\$" [$inst getName] -> group]} {
+        lappend ties [list $group {*}[centre $inst]]
     }
-    dict set centres $group [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
 }
+if {![llength $ties]} { error "scan hold: no spare ties in $start_db" }
 
-proc groups_by_distance {x y} {
-    set ranked {}
-    dict for {group point} $::centres {
-        lappend ranked [list $group [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]]
+proc nearest_tie {inst} {
+    lassign [centre $inst] x y
+    set best {}
+    foreach tie $::ties {
+        lassign $tie group tie_x tie_y
+        set distance [expr {hypot($tie_x - $x, $tie_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 1]} { set best [list $group $distance] }
     }
-    lsort -real -index 1 $ranked
+    return $best
 }
 
-set taken {}
-proc free_spare {group kind} {
-    set inst [$::block findInst ${::spare_prefix}_${group}_${kind}_0]
-    if {$inst eq "NULL" || [[output_pin $inst] getNet] ne "NULL" || $inst in $::taken} { return "" }
-    return $inst
+proc low_net {group} {
+    set net [$::block findNet ${::spare_prefix}_${group}_low]
+    if {$net eq "NULL"} { error "scan hold: group $group has no low tie net" }
+    return $net
 }
 
-# Each wrapper takes the spare of its kind from the group nearest the middle of
-# the a21oi and the register, or from the next group where that one is spent.
-summary puts [format "%-22s %-8s %8s  %-26s %s" wrapper group "um" spare note]
+summary puts [format "%-24s %-10s %-8s %10s" wrapper nor2 group "tie um"]
 foreach wrapper $wrappers {
-    lassign [centre [dict get $wrapper a21oi]] ax ay
-    lassign [centre [dict get $wrapper flop]] fx fy
-    set ranked [groups_by_distance [expr {($ax + $fx) / 2.0}] [expr {($ay + $fy) / 2.0}]]
-    set rank 0
-    foreach entry $ranked {
-        lassign $entry group distance
-        set spare [free_spare $group $scan_hold_spare_kind]
-        if {$spare ne ""} break
-        incr rank
-    }
-    if {$spare eq ""} { error "scan hold: no free $scan_hold_spare_kind left" }
-    set nearest [lindex $ranked 0 0]
-    set note [expr {$rank == 0 ? "nearest group" : "group $nearest nearest, its $scan_hold_spare_kind spent; next with one"}]
-    summary puts [format "%-22s %-8s %8.1f  %-26s %s" [dict get $wrapper name] $group $distance [$spare getName] $note]
-    dict set wrapper spare $spare
-    dict set wrapper tie_group $nearest
-    dict set wrapper low_net [$block findNet ${spare_prefix}_${nearest}_low]
-    lappend chosen $wrapper
-    lappend taken $spare
+    lassign [nearest_tie [dict get $wrapper nor]] group distance
+    summary puts [format "%-24s %-10s %-8s %10.1f" [dict get $wrapper name] [[dict get $wrapper nor] getName] $group $distance]
 }
-set wrappers $chosen
 
 # ------------------------------------------------------------------------------
 # Timing before the change
@@ -287,7 +263,7 @@ set cells_before [cell_snapshot $block]
 set wires_before [wire_snapshot $block]
 global_route -start_incremental
 
-# Spares, ties and their nets are dont_touch, which blocks any change of their
+# Spare ties and their nets are dont_touch, which blocks any change of their
 # connections, so the mark is lifted for the change and put back after it.
 set held {}
 proc release {object} {
@@ -314,7 +290,16 @@ proc move_pin {iterm net} {
 # Buffers and inverters that fed only a moved pin are tied off in turn, and
 # their output nets removed.
 set tied {}
-proc tie_off_orphans {net low_net group} {
+proc tie_off {iterm} {
+    set cell [$iterm getInst]
+    lassign [nearest_tie $cell] group distance
+    set low_net [low_net $group]
+    release $low_net
+    move_pin $iterm $low_net
+    lappend ::tied [list [pin_name $iterm] [[$cell getMaster] getName] $group [format %.1f $distance]]
+}
+
+proc tie_off_orphans {net} {
     while {![llength [net_loads $net]] && [llength [$net getBTerms]] == 0} {
         set driver [net_driver $net]
         if {$driver eq ""} break
@@ -330,33 +315,16 @@ proc tie_off_orphans {net low_net group} {
         dict unset ::touched [$net getName]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         odb::dbNet_destroy $net
-        move_pin $input $low_net
-        lappend ::tied [list [$cell getName] [[$cell getMaster] getName] $group]
+        tie_off $input
         set net $next
     }
 }
 
 foreach wrapper $wrappers {
-    set spare    [dict get $wrapper spare]
-    set nor      [dict get $wrapper nor]
-    set group    [dict get $wrapper tie_group]
-    set low_net  [dict get $wrapper low_net]
-    set data_net [dict get $wrapper data_net]
-    set hold_net [dict get $wrapper hold_net]
     set mode_net [dict get $wrapper mode_net]
-    foreach object [list $spare $nor [dict get $wrapper a21oi] $low_net $data_net $hold_net $mode_net] { release $object }
-
-    set spare_input  [lindex [input_pins $spare] 0]
-    set spare_output [output_pin $spare]
-    release [$spare_input getNet]
-
-    move_pin [output_pin $nor] NULL
-    move_pin $spare_input $hold_net
-    $spare_output connect $data_net
-    move_pin [dict get $wrapper hold_pin] $low_net
-    move_pin [dict get $wrapper mode_pin] $low_net
-    lappend tied [list [$nor getName] [[$nor getMaster] getName] $group]
-    tie_off_orphans $mode_net $low_net $group
+    foreach object [list [dict get $wrapper nor] [dict get $wrapper a21oi] $mode_net] { release $object }
+    tie_off [dict get $wrapper mode_pin]
+    tie_off_orphans $mode_net
 
     if {[dict get $wrapper reset_move]} {
         set reset_net [dict get $wrapper reset_net]
@@ -364,7 +332,7 @@ foreach wrapper $wrappers {
         release $reset_net
         release $core_reset
         move_pin [dict get $wrapper reset_pin] $core_reset
-        tie_off_orphans $reset_net $low_net $group
+        tie_off_orphans $reset_net
     }
 }
 foreach object $held {
@@ -378,9 +346,9 @@ foreach wrapper $wrappers {
             [[dict get $wrapper core_reset] getName]]
     }
 }
-summary puts "Cells tied off, left without a load:"
+summary puts "Inputs tied low, with the group of the tie and its distance:"
 foreach entry $tied {
-    summary puts [format "  %-48s %-28s tied to group %s" {*}$entry]
+    summary puts [format "  %-28s %-28s %-6s %7s um" {*}$entry]
 }
 
 set destroyed 0
@@ -462,16 +430,15 @@ foreach {corner role rc} $corners {
 
 # The change's own paths end at the scan_seen registers: setup at the slow
 # corner and hold at the fast one, before and after the change.
-summary puts [format "%-22s %-26s %9s %9s %9s %9s" wrapper spare "setup was" "setup" "hold was" "hold"]
+summary puts [format "%-24s %9s %9s %9s %9s" wrapper "setup was" "setup" "hold was" "hold"]
 foreach wrapper $wrappers {
     set name [dict get $wrapper name]
-    set spare [dict get $wrapper spare]
+    set data_pin [pin_name [[dict get $wrapper flop] findITerm D]]
     lassign [dict get $before $name] setup_before hold_before
-    lassign [pin_slacks [pin_name [[dict get $wrapper flop] findITerm D]]] setup_after hold_after
-    summary puts [format "%-22s %-26s %9s %9s %9s %9s" $name [$spare getName] \
-        $setup_before $setup_after $hold_before $hold_after]
-    report_checks -through [get_pins [$spare getName]/Y] -path_delay max -scenes $slow_corner >> $paths_file
-    report_checks -through [get_pins [$spare getName]/Y] -path_delay min -scenes $fast_corner >> $paths_file
+    lassign [pin_slacks $data_pin] setup_after hold_after
+    summary puts [format "%-24s %9s %9s %9s %9s" $name $setup_before $setup_after $hold_before $hold_after]
+    report_checks -to [get_pins $data_pin] -path_delay max -scenes $slow_corner >> $paths_file
+    report_checks -to [get_pins $data_pin] -path_delay min -scenes $fast_corner >> $paths_file
 }
 summary puts [format "After the change: worst setup %.3f ns at %s, worst hold %.3f ns at %s" \
     [worst_slack -max -scene $slow_corner] $slow_corner [worst_slack -min -scene $fast_corner] $fast_corner]

@@ -34,10 +34,3 @@ set eco_max_move_um   20
 
 # A resized cell must fit where it stands, so that the start's placement holds.
 set eco_resize_reach  0.0
-
-# ------------------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------------------
-
-# Each wrapper's scan_seen register takes one spare of this kind.
-set scan_hold_spare_kind inv
