@@ -24,11 +24,12 @@ STA := laypnr -exit
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
 
-# $(SIM) -f FILES --top BENCH --seed N
-SIM := poppy sim
+# $(SIM) -f FILES --top BENCH --seed N. The simulator takes a thread a core
+# unless told, so runs side by side are pinned to four each.
+SIM := poppy sim --threads 4 --build-threads 4
 
 # $(GATE_SIM) -f FILES --top BENCH --seed N, a netlist on the kit's functional cell models
-GATE_SIM := poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0
+GATE_SIM := poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0
 
 # $(LEC) --config JOB, run in the job's own folder
 LEC := eqcheck
