@@ -10,6 +10,9 @@ DESIGN  := nleq
 BUILD   := build
 CONFIG  := signoff/nleq.toml
 
+# Release 2.1: both release 2.0 layouts with the metal-only change
+HOLD_DIR := $(BUILD)/nleq21
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -102,6 +105,7 @@ signoff: layout
 	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/eco/final/nleq.v
 	$(MAKE) check-scan-cases SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
 	$(MAKE) check-reset check-reset-cases
+	$(MAKE) check-reset-gates RESET_NETLIST=$(HOLD_DIR)/eco/final/nleq.v RESET_LABEL=eco
 	$(MAKE) check-capture check-capture-cases
 	$(MAKE) check-capture CAPTURE_BUILD=$(HOLD_DIR)/eco CAPTURE_DB=$(HOLD_DIR)/eco/final/nleq.odb \
 	    CAPTURE_SPEF=$(HOLD_DIR)/eco/final/nleq CAPTURE_LABEL=eco

@@ -3,7 +3,7 @@
 # Metal-only scan test hold change of both release 2.0 databases
 # ==============================================================================
 
-HOLD_DIR       := $(BUILD)/nleq21
+HOLD_DIR       ?= $(BUILD)/nleq21
 HOLD_STAMPS    := $(HOLD_DIR)/stamps
 HOLD_NETLIST   := $(HOLD_DIR)/synth/nleq.v
 HOLD_REVISIONS := base eco

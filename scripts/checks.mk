@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Scan shift and reset X checks of nleq
+# Scan shift, scan exit and reset X checks of nleq
 # ==============================================================================
 
 CHECKS_DIR    := $(BUILD)/checks
@@ -9,16 +9,21 @@ SRAM_MODELS   := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_
 RTL_MODELS    := tb/macros/sky130_fd_sc_hd__sdlclkp_4.v $(SRAM_MODELS)
 GATE_MODELS   := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
 
-.PHONY: check-scan check-scan-cases check-reset check-reset-rtl check-reset-gates check-reset-cases
+.PHONY: check-scan check-scan-cases check-scan-exit-cases check-reset check-reset-rtl check-reset-gates \
+        check-reset-cases
 
 # ------------------------------------------------------------------------------
-# Scan shift
+# Scan shift and exit
 # ------------------------------------------------------------------------------
 
 # By default the netlist is written from the placed database. A netlist that the
-# flow wrote, such as the final one, can be given as SCAN_NETLIST instead.
-SCAN_DB       ?= $(PLACED_DB)
-SCAN_NETLIST  ?= $(CHECKS_DIR)/scan/nleq.v
+# flow wrote, such as the final one, can be given as SCAN_NETLIST instead. The
+# same run leaves the scan test in every order of scan_en, test_mode and the
+# resets. SCAN_RELEASE20 is a netlist of release 2.0, whose wrappers clear
+# scan_seen when test_mode falls, for the exit case.
+SCAN_DB        ?= $(PLACED_DB)
+SCAN_NETLIST   ?= $(CHECKS_DIR)/scan/nleq.v
+SCAN_RELEASE20 ?= $(FINAL_DIR)/nleq.v
 SCAN_CHECK     = python3 scripts/scan_shift.py --simulator '$(GATE_SIM)' --cells $(CELL_MODELS) \
                  --models $(SRAM_MODELS) --bench tests/cases/nleq_scan_shift_tb.sv
 
@@ -30,17 +35,22 @@ $(CHECKS_DIR)/scan/nleq.v: $(SCAN_DB)
 check-scan: $(SCAN_NETLIST)
 	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan/run
 
-check-scan-cases: $(SCAN_NETLIST)
+check-scan-cases: check-scan-exit-cases $(SCAN_NETLIST)
 	tests/cases/scan_chain_break.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 	tests/cases/scan_shift_macro_select.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+
+check-scan-exit-cases: $(SCAN_RELEASE20)
+	tests/cases/scan_exit_release20.sh $(SCAN_RELEASE20) $(CHECKS_DIR)/scan_exit_cases $(SCAN_CHECK)
 
 # ------------------------------------------------------------------------------
 # Reset X check
 # ------------------------------------------------------------------------------
 
-# The RTL runs on the behavioral clock gate and SRAM models, the synthesized
-# netlist on the kit's cell models and the same SRAM models.
-RESET_NETLIST ?= $(NETLIST)
+# The RTL runs on the behavioral clock gate and SRAM models, the routed
+# netlist on the kit's cell models and the same SRAM models. Each is run from
+# power-up once with test_mode low and once with it high.
+RESET_NETLIST ?= $(HOLD_DIR)/base/final/nleq.v
+RESET_LABEL   ?= gates
 RESET_RTL     ?= $(RTL_FILES)
 RESET_CHECK    = python3 scripts/reset_xcheck.py --bench tests/cases/nleq_reset_xcheck_tb.sv
 
@@ -50,14 +60,18 @@ check-reset-rtl:
 	$(RESET_CHECK) --simulator '$(SIM)' --label rtl --work $(CHECKS_DIR)/reset/rtl $(RTL_MODELS) $(RESET_RTL)
 
 check-reset-gates: $(RESET_NETLIST)
-	$(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates --work $(CHECKS_DIR)/reset/gates \
+	$(RESET_CHECK) --simulator '$(GATE_SIM)' --label $(RESET_LABEL) --work $(CHECKS_DIR)/reset/$(RESET_LABEL) \
 	    $(GATE_MODELS) $(RESET_NETLIST)
 
 check-reset-cases: $(RESET_NETLIST)
 	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/rtl \
 	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RESET_RTL)
-	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/gates \
-	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label gates -- $(GATE_MODELS) $(RESET_NETLIST)
+	tests/cases/reset_missing.sh $(CHECKS_DIR)/reset_cases/$(RESET_LABEL) \
+	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label $(RESET_LABEL) -- $(GATE_MODELS) $(RESET_NETLIST)
+	tests/cases/reset_test_mode_scan_seen.sh $(CHECKS_DIR)/reset_test_mode_cases/rtl \
+	    $(RESET_CHECK) --simulator '$(SIM)' --label rtl -- $(RTL_MODELS) $(RESET_RTL)
+	tests/cases/reset_test_mode_scan_seen.sh $(CHECKS_DIR)/reset_test_mode_cases/$(RESET_LABEL) \
+	    $(RESET_CHECK) --simulator '$(GATE_SIM)' --label $(RESET_LABEL) -- $(GATE_MODELS) $(RESET_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Power by group and module

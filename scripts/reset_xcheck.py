@@ -12,15 +12,115 @@ import subprocess
 import sys
 import time
 
+BANKS = [f"g_burst_bank[{index}]" for index in range(2)] + [f"g_kernel_bank[{index}]" for index in range(6)]
+WRAPPER = re.compile(r"^\s*module\s+nleq_sram_\d+x32\b", re.M)
+FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__\w*df\w*)\s+\\((g_\w+_bank\[\d+\])\.u_bank\.scan_seen\S*)\s*\(", re.M)
+
+
+class ProbeError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# scan_seen probes
+# ------------------------------------------------------------------------------
+
+# The RTL holds each wrapper's register by name. A netlist holds a flop per
+# wrapper whose instance name starts with the register's, and its Q pin is
+# taken, so that a renamed output net does not matter.
+def probe_paths(files, bench_top):
+    texts = [pathlib.Path(file).read_text(errors="replace") for file in files]
+    if any(WRAPPER.search(text) for text in texts):
+        return {bank: f"{bench_top}.dut.{bank}.u_bank.scan_seen" for bank in BANKS}
+    flops = {}
+    for text in texts:
+        for match in FLOP.finditer(text):
+            flops.setdefault(match.group(3), []).append(match.group(2))
+    paths = {}
+    for bank in BANKS:
+        found = flops.get(bank, [])
+        if len(found) != 1:
+            raise ProbeError(f"{len(found)} scan_seen flops found for {bank}")
+        paths[bank] = f"{bench_top}.dut.\\{found[0]} .Q"
+    extra = sorted(set(flops) - set(BANKS))
+    if extra:
+        raise ProbeError(f"scan_seen flop in an unknown wrapper {extra[0]}")
+    return paths
+
+
+def write_probes(paths, output):
+    lines = ["module nleq_reset_probes;", "",
+             f"  wire   [{len(BANKS) - 1}:0] scan_seen;",
+             f"  string       names [{len(BANKS)}] = '{{" + ", ".join(f'"{bank}"' for bank in BANKS) + "};", ""]
+    lines += [f"  assign scan_seen[{index}] = {paths[bank]};" for index, bank in enumerate(BANKS)]
+    lines += ["", "endmodule", ""]
+    output.write_text("\n".join(lines))
+
+
+# ------------------------------------------------------------------------------
+# One run
+# ------------------------------------------------------------------------------
+
+def run(arguments, files, test_mode, work):
+    label = f"{arguments.label}, test_mode {test_mode}"
+    work.mkdir(parents=True, exist_ok=True)
+    probes = work / "probes.sv"
+    try:
+        write_probes(probe_paths(arguments.files, arguments.bench_top), probes)
+    except (ProbeError, OSError) as error:
+        print(f"reset xcheck ({label}): FAIL, {error}")
+        return False
+    file_list = work / "files.f"
+    file_list.write_text("".join(f"{pathlib.Path(file).resolve()}\n" for file in [*files, probes]))
+    command = shlex.split(arguments.simulator) + ["-f", str(file_list), "--top", arguments.bench_top,
+                                                  "--seed", str(arguments.seed), f"+test_mode={test_mode}"]
+    log = work / "sim.log"
+    with open(log, "w") as output:
+        output.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        output.flush()
+        try:
+            code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                  timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            print(f"reset xcheck ({label}): FAIL, simulation stopped after {arguments.timeout} s, log in {log}")
+            return False
+        except OSError as error:
+            print(f"reset xcheck ({label}): FAIL, {error}")
+            return False
+
+    # Results
+    text = log.read_text()
+    prefix = f"{arguments.bench_top}.dut."
+    for line in re.findall(r"^(?:reset xcheck:.*|(?:\w+|scan_seen \S+|csb0 .+?|window) +(?:pass|FAIL)\b.*)$",
+                           text, re.M):
+        macro = re.match(r"csb0 (.+?)  ((?:pass|FAIL).*)$", line)
+        if macro:
+            name = macro.group(1).replace("\\", "").replace(" ", "")
+            name = name.removeprefix(prefix).removesuffix(".u_reset_monitor")
+            line = f"csb0 {name}  {macro.group(2)}"
+        print(f"  {line}")
+    passed = code == 0 and re.search(r"^reset xcheck: pass", text, re.M) is not None
+    if code != 0:
+        print(f"reset xcheck ({label}): simulator exit code {code}, log in {log}")
+    print(f"reset xcheck ({label}): {'pass' if passed else 'FAIL'}")
+    return passed
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Look for X on the control outputs after each reset.")
+    parser = argparse.ArgumentParser(description="Look for X on control outputs and macro selects after reset.")
     parser.add_argument("--simulator", required=True, help="command line: SIM -f FILES --top BENCH --seed N")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--bench-top", default="nleq_reset_xcheck_tb")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for each simulation")
     parser.add_argument("--work", required=True)
     parser.add_argument("--label", default="rtl")
+    parser.add_argument("--test-modes", nargs="+", type=int, choices=(0, 1), default=[0, 1],
+                        help="one run from power-up for each value of test_mode")
     parser.add_argument("files", nargs="+", help="design sources and models")
     arguments = parser.parse_args()
 
@@ -32,30 +132,9 @@ def main():
         return 1
 
     work = pathlib.Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-    file_list = work / "files.f"
-    file_list.write_text("".join(f"{pathlib.Path(file).resolve()}\n" for file in files))
-    command = shlex.split(arguments.simulator) + ["-f", str(file_list), "--top", arguments.bench_top,
-                                                  "--seed", str(arguments.seed)]
-    log = work / "sim.log"
-    with open(log, "w") as output:
-        output.write(" ".join(shlex.quote(word) for word in command) + "\n")
-        output.flush()
-        try:
-            code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
-        except OSError as error:
-            print(f"reset xcheck ({arguments.label}): FAIL, {error}")
-            return 1
-
-    # Results
-    text = log.read_text()
-    for line in re.findall(r"^(?:reset xcheck:.*|\w+ +(?:pass|FAIL).*)$", text, re.M):
-        print(f"  {line}")
-    passed = code == 0 and re.search(r"^reset xcheck: pass", text, re.M) is not None
-    if code != 0:
-        print(f"reset xcheck ({arguments.label}): simulator exit code {code}, log in {log}")
-    result = "pass" if passed else "FAIL"
-    print(f"reset xcheck ({arguments.label}): {result} in {time.monotonic() - start:.1f} s")
+    passed = all([run(arguments, files, test_mode, work / f"test_mode_{test_mode}")
+                  for test_mode in arguments.test_modes])
+    print(f"reset xcheck ({arguments.label}): {'pass' if passed else 'FAIL'} in {time.monotonic() - start:.1f} s")
     return 0 if passed else 1
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # scan_shift.py
-# Scan chains traced in a netlist and shifted in simulation
+# Scan chains traced, shifted and left in every order
 # ==============================================================================
 
 import argparse
@@ -26,6 +26,7 @@ AND_GATE = re.compile(r"__and2_\d+$")
 SCAN     = re.compile(r"__se?df\w+_\d+$")
 PLAIN    = re.compile(r"__e?df\w+_\d+$")
 MACRO    = re.compile(r"^sky130_sram_")
+ORDERS   = 6
 
 
 class NetlistError(Exception):
@@ -382,18 +383,32 @@ def simulate(arguments, chains, macros):
     with open(log, "w") as output:
         output.write(" ".join(shlex.quote(word) for word in command) + "\n")
         output.flush()
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            raise NetlistError(f"simulation stopped after {arguments.timeout} s, log in {log}")
     text = log.read_text()
     lines = {int(match.group(1)): match.group(0) for match in
              re.finditer(r"^chain (\d+) length \d+ (?:pass|FAIL).*$", text, re.M)}
-    prefix = f"{arguments.bench_top}.dut."
     counts = {}
     for match in re.finditer(r"^macro (.+?) clk0 edges (\d+) selects (\d+) unknown (\d+) "
                              r"clk1 edges (\d+) selects (\d+) unknown (\d+)$", text, re.M):
-        name = match.group(1).replace("\\", "").replace(" ", "")
-        name = name.removeprefix(prefix).removesuffix(".u_scan_monitor")
-        counts[name] = [int(value) for value in match.groups()[1:]]
-    return result.returncode, lines, counts, log
+        counts[macro_name(match.group(1), arguments.bench_top)] = [int(value) for value in match.groups()[1:]]
+    exits = {}
+    for match in re.finditer(r"^exit order (\d+) macro (.+?) clk0 edges (\d+) scan_en low (\d+) "
+                             r"selects (\d+) unknown (\d+) clk1 edges (\d+) selects (\d+) unknown (\d+)$",
+                             text, re.M):
+        order = exits.setdefault(int(match.group(1)), {})
+        order[macro_name(match.group(2), arguments.bench_top)] = [int(value) for value in match.groups()[2:]]
+    orders = {int(match.group(1)): (match.group(2), int(match.group(3)), int(match.group(4))) for match in
+              re.finditer(r"^exit order (\d+): (.+?), (\d+) of (\d+) exits closed by a core reset$", text, re.M)}
+    windows = re.findall(r"^exit order \d+ gap \d+ \w+ load: .*$", text, re.M)
+    return result.returncode, lines, counts, (exits, orders, windows), log
+
+
+def macro_name(path, bench_top):
+    name = path.replace("\\", "").replace(" ", "")
+    return name.removeprefix(f"{bench_top}.dut.").removesuffix(".u_scan_monitor")
 
 
 # Edges and selects of each macro in shift. A select that is low or unknown at
@@ -419,6 +434,54 @@ def macro_table(macros, counts):
     return failed
 
 
+# Edges and selects of each macro per exit order, from the first shift cycle
+# of a scan test to the edge that clocks the core reset. An order fails on any
+# select or unknown, on a macro without edges, and on an exit whose window no
+# core reset closed.
+def exit_table(macros, exits, orders, windows):
+    failed = False
+    width = max([len(name) for name in macros] + [5])
+    for line in windows:
+        print(line)
+    for order in range(ORDERS):
+        name, closed, total = orders.get(order, ("no result", 0, -1))
+        counts = exits.get(order, {})
+        selects = sum(values[2] + values[3] + values[5] + values[6] for values in counts.values())
+        missing = [macro for macro in macros if macro not in counts]
+        idle = [macro for macro in macros if macro in counts and counts[macro][0] == 0]
+        extra = sorted(set(counts) - set(macros))
+        if total < 0:
+            verdict = "FAIL, no result"
+        elif closed != total:
+            verdict = f"FAIL, {closed} of {total} exits closed by a core reset"
+        elif missing or extra:
+            verdict = f"FAIL, {len(missing)} macros without a result, {len(extra)} unknown macros"
+        elif selects:
+            verdict = f"FAIL, {selects} selects or unknowns"
+        elif idle:
+            verdict = f"FAIL, {len(idle)} macros without an edge"
+        else:
+            verdict = "pass"
+        print(f"exit order {order}  {name}  {verdict}")
+        print(f"  {'macro':{width}}  {'clk0 edges':>10}  {'scan_en low':>11}  {'selects':>7}  {'unknown':>7}  "
+              f"{'clk1 edges':>10}  {'selects':>7}  {'unknown':>7}")
+        for macro in macros:
+            values = counts.get(macro)
+            if values is None:
+                print(f"  {macro:{width}}  no result")
+                continue
+            print(f"  {macro:{width}}  {values[0]:10d}  {values[1]:11d}  {values[2]:7d}  {values[3]:7d}  "
+                  f"{values[4]:10d}  {values[5]:7d}  {values[6]:7d}")
+        for macro in extra:
+            print(f"  {macro:{width}}  not a macro of the netlist")
+        failed |= verdict != "pass"
+    for order in sorted(set(orders) | set(exits)):
+        if not 0 <= order < ORDERS:
+            print(f"exit order {order}  not an order of the check")
+            failed = True
+    return failed
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -434,6 +497,7 @@ def main():
     parser.add_argument("--bench-top", default="nleq_scan_shift_tb")
     parser.add_argument("--top", default="nleq")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for the simulation")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -459,7 +523,7 @@ def main():
         return 1
 
     try:
-        code, lines, counts, log = simulate(arguments, chains, tracer.macros)
+        code, lines, counts, exits, log = simulate(arguments, chains, tracer.macros)
     except (NetlistError, OSError) as error:
         print(f"scan shift: FAIL, {error}")
         return 1
@@ -475,6 +539,9 @@ def main():
     if macro_table(tracer.macros, counts):
         failed = True
         print("scan shift: FAIL, a macro latched a select in shift, or gave no result")
+    if exit_table(tracer.macros, *exits):
+        failed = True
+        print("scan exit: FAIL, a macro latched a select before the core reset, or an exit order was not run")
     if code != 0:
         print(f"scan shift: simulator exit code {code}, log in {log}")
     print(f"scan shift: {'FAIL' if failed else 'pass'} in {time.monotonic() - start:.1f} s")

@@ -41,9 +41,12 @@ PYTHON
 # Check that must fail
 # ------------------------------------------------------------------------------
 
+# The check must count selects or unknowns at that macro's clk0 edges. On a
+# routed netlist the chains load from X, so the raw select is mostly unknown.
+
 log=$work/raw_select.log
 pattern="^${macro//[/\\[}"
-pattern="${pattern//]/\\]} +[0-9]+ +[1-9]"
+pattern="${pattern//]/\\]} +[0-9]+ +([1-9][0-9]* +[0-9]+|[0-9]+ +[1-9])"
 if "$@" --netlist "$work/raw_select.v" --work "$work/raw_select" > "$log" 2>&1; then
     echo "scan_shift_macro_select: FAIL, the check passed raw_select.v"
     exit 1
