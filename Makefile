@@ -132,13 +132,14 @@ release-runs:
 # Documentation
 # ------------------------------------------------------------------------------
 
-# The README's picture of the routed block, at 3.5 um a pixel
-doc-image: $(FINAL_DEF)
+# The README's picture of the routed base of release 2.1, at 3.5 um a pixel,
+# with the nets that the metal-only change touched
+doc-image: scan-hold
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/images/nleq_layout.png IMAGE_RESOLUTION=3.5 \
-	    openroad -exit -no_splash scripts/layout_image.tcl > $(FLOW_DIR)/logs/doc_image.log 2>&1
-	python3 scripts/image_marks.py --def $(FINAL_DEF) --png doc/images/nleq_layout.png --resolution 3.5 \
-	    --spare-prefix $(SPARE_PREFIX)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOLD_DIR)/base/final/$(DESIGN).def IMAGE_FILE=doc/images/nleq_layout.png \
+	    IMAGE_RESOLUTION=3.5 openroad -exit -no_splash scripts/layout_image.tcl > $(HOLD_DIR)/base/logs/doc_image.log 2>&1
+	python3 scripts/image_marks.py --def $(HOLD_DIR)/base/final/$(DESIGN).def --png doc/images/nleq_layout.png \
+	    --resolution 3.5 --spare-prefix $(SPARE_PREFIX) --nets $(HOLD_DIR)/base/final/nets_changed.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -10,11 +10,12 @@ proc fail_run {message} {
 
 if {[catch {
     source flow/settings.tcl
-    foreach variable {SPARE_PREFIX SPARE_REACH SPARE_SHARE} {
+    foreach variable {SPARE_PREFIX SPARE_REACH SPARE_SHARE SPARE_REPORT} {
         if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "$variable is not set" }
     }
     set prefix $::env(SPARE_PREFIX)
     set reach  $::env(SPARE_REACH)
+    set report_file [file normalize $::env(SPARE_REPORT)]
     lassign $::env(SPARE_SHARE) share_low share_high
     if {![string is double -strict $reach] || ![string is double -strict $share_low] \
             || ![string is double -strict $share_high]} {
@@ -68,12 +69,20 @@ set groups [dict create]
 set logic {}
 set spares {}
 set ties {}
+set spare_group [dict create]
+set spare_kind [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[regexp "^${prefix}_(\[^_\]+)_(.+)\$" [$inst getName] -> group kind]} {
         dict lappend groups $group $inst
-        if {$master_name eq $tie_master} { lappend ties $inst } else { lappend spares $inst }
+        dict set spare_group [$inst getName] $group
+        if {$master_name eq $tie_master} {
+            lappend ties $inst
+        } else {
+            lappend spares $inst
+            dict set spare_kind [$inst getName] [regsub {_\d+$} $kind {}]
+        }
         continue
     }
     if {[$master isBlock] || $master_name in $physical || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
@@ -124,31 +133,202 @@ result [expr {$share >= $share_low && $share <= $share_high}] "share of logic ce
 
 # Distance from each logic cell's centre to the centre of the nearest group, the
 # mean of its cells' centres.
-set worst 0.0
-set worst_cell ""
-set worst_group ""
-set beyond 0
-foreach inst $logic {
-    lassign [centre $inst] x y
-    set nearest Inf
-    set nearest_group ""
-    dict for {group point} $centres {
-        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set nearest_group $group
+set logic_points [lmap inst $logic { concat [list $inst] [centre $inst] }]
+
+proc farthest {centres} {
+    set worst 0.0
+    set worst_cell ""
+    set worst_group ""
+    set beyond 0
+    foreach point $::logic_points {
+        lassign $point inst x y
+        set nearest Inf
+        set nearest_group ""
+        dict for {group centre} $centres {
+            set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        if {$nearest > $::reach} { incr beyond }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell $inst
+            set worst_group $nearest_group
         }
     }
-    if {$nearest > $reach} { incr beyond }
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_cell $inst
-        set worst_group $nearest_group
-    }
+    list $worst $worst_cell $worst_group $beyond
 }
+
+lassign [farthest $centres] worst worst_cell worst_group beyond
 lassign [centre $worst_cell] worst_x worst_y
 result [expr {$beyond == 0}] "reach" [format "%d of %d logic cells over %.0f um from a group, worst %.1f um: %s at (%.1f, %.1f), group %s" \
     $beyond [llength $logic] $reach $worst [$worst_cell getName] $worst_x $worst_y $worst_group]
+
+# ------------------------------------------------------------------------------
+# Use of the spares
+# ------------------------------------------------------------------------------
+
+proc loaded {net} {
+    expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])}
+}
+
+set tie_nets [dict create]
+foreach inst $ties {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict lappend tie_nets [dict get $spare_group [$inst getName]] [[$iterm getNet] getName]
+        }
+    }
+}
+
+# A spare is used once an input leaves its group's tie nets or its output drives
+# a pin or port. The value is the net it drives.
+set used [dict create]
+foreach inst $spares {
+    set group [dict get $spare_group [$inst getName]]
+    set own [expr {[dict exists $tie_nets $group] ? [dict get $tie_nets $group] : {}}]
+    set moved 0
+    set drives ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net ne "NULL" && [$net getName] ni $own} { set moved 1 }
+        } elseif {[$iterm isOutputSignal] && [loaded $net]} {
+            set drives [$net getName]
+        }
+    }
+    if {$moved || $drives ne ""} { dict set used [$inst getName] $drives }
+}
+
+# Kinds in the order of the flow's mix, then any other found.
+set kind_order [lmap {kind master count} $spare_mix { set kind }]
+foreach kind [lsort -unique [dict values $spare_kind]] {
+    if {$kind ni $kind_order} { lappend kind_order $kind }
+}
+set left [dict create]
+set kind_cells [dict create]
+set kind_used [dict create]
+set group_used [dict create]
+foreach inst $spares {
+    set name [$inst getName]
+    set group [dict get $spare_group $name]
+    set kind [dict get $spare_kind $name]
+    dict incr kind_cells $kind
+    if {[dict exists $used $name]} {
+        dict incr kind_used $kind
+        set drives [dict get $used $name]
+        set label [string range $name [string length "${prefix}_${group}_"] end]
+        dict lappend group_used $group [expr {$drives eq "" ? "$label drives nothing" : "$label drives $drives"}]
+    } else {
+        dict set left $group $kind [expr {[dict exists $left $group $kind] ? [dict get $left $group $kind] + 1 : 1}]
+    }
+}
+
+# Reach of each kind over the groups that still hold a free one. Kinds left in
+# the same groups share one pass over the logic cells.
+set kind_reach [dict create]
+set passes [dict create]
+foreach kind $kind_order {
+    set holders [lsort [lmap group [dict keys $groups] {
+        if {[dict exists $left $group $kind]} { set group } else continue
+    }]]
+    if {![llength $holders]} {
+        dict set kind_reach $kind {}
+        continue
+    }
+    if {![dict exists $passes $holders]} {
+        if {[llength $holders] == [dict size $groups]} {
+            dict set passes $holders [list $worst $worst_cell $worst_group $beyond]
+        } else {
+            dict set passes $holders [farthest [dict filter $centres script {group point} { expr {$group in $holders} }]]
+        }
+    }
+    dict set kind_reach $kind [concat [llength $holders] [dict get $passes $holders]]
+}
+
+# ------------------------------------------------------------------------------
+# Report of used and free spares
+# ------------------------------------------------------------------------------
+
+set lines {}
+lappend lines "Spare use of $layout: [dict size $used] of [llength $spares] spare cells used, [dict size $groups] groups" ""
+lappend lines [format "%-6s %9s %9s  %-48s %s" Group "x um" "y um" Left Used]
+foreach group [lsort [dict keys $groups]] {
+    lassign [dict get $centres $group] x y
+    set free {}
+    foreach kind $kind_order {
+        if {![dict exists $left $group $kind]} continue
+        set count [dict get $left $group $kind]
+        lappend free [expr {$count > 1 ? "$kind $count" : $kind}]
+    }
+    set free [expr {[llength $free] ? [join $free {, }] : "none"}]
+    set taken [expr {[dict exists $group_used $group] ? [join [dict get $group_used $group] {, }] : "none"}]
+    lappend lines [format "%-6s %9.1f %9.1f  %-48s %s" $group $x $y $free $taken]
+}
+lappend lines "" [format "%-6s %6s %5s %5s %7s %9s  %s" Kind Cells Used Left Groups "Reach um" "Farthest logic cell"]
+set short {}
+foreach kind $kind_order {
+    set cells [expr {[dict exists $kind_cells $kind] ? [dict get $kind_cells $kind] : 0}]
+    set taken [expr {[dict exists $kind_used $kind] ? [dict get $kind_used $kind] : 0}]
+    if {[llength [dict get $kind_reach $kind]]} {
+        lassign [dict get $kind_reach $kind] holders far far_cell far_group far_beyond
+        lappend lines [format "%-6s %6d %5d %5d %7d %9.1f  %s, group %s" $kind $cells $taken [expr {$cells - $taken}] \
+            $holders $far [$far_cell getName] $far_group]
+        if {$far_beyond} { lappend short "$kind ($far_beyond cells)" }
+    } else {
+        lappend lines [format "%-6s %6d %5d %5d %7d %9s  %s" $kind $cells $taken 0 0 none -]
+        lappend short "$kind (no free cell)"
+    }
+}
+lappend lines "" "Reach of a kind is the largest distance from a logic cell to the nearest group with a free cell of that kind."
+if {[llength $short]} {
+    lappend lines "Kinds with logic cells over $reach um from a free cell: [join $short {, }]"
+}
+
+# Inputs of other cells that a change tied off to a group's tie nets
+set tied_off [dict create]
+foreach inst $ties {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || [lsearch -exact $spares [$load getInst]] >= 0} continue
+            dict lappend tied_off [dict get $spare_group [$inst getName]] \
+                "[[$load getInst] getName]/[[$load getMTerm] getName] on [$net getName]"
+        }
+    }
+}
+lappend lines "" "Inputs of other cells tied off to spare ties: [llength [concat {*}[dict values $tied_off]]]"
+foreach group [lsort -dictionary [dict keys $tied_off]] {
+    foreach entry [dict get $tied_off $group] {
+        lappend lines [format "  %-6s %s" $group $entry]
+    }
+}
+
+if {[catch {
+    file mkdir [file dirname $report_file]
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+} message]} {
+    fail_run "report not written: $message"
+}
+
+# The checks below take the used cells from the report as written.
+set named [dict create]
+set channel [open $report_file]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+) } $line -> group] || ![dict exists $groups $group]} continue
+    foreach {-> label} [regexp -all -inline {(\S+) drives } $line] {
+        dict set named ${prefix}_${group}_$label 1
+    }
+}
+close $channel
+if {[lsort [dict keys $named]] ne [lsort [dict keys $used]]} {
+    fail_run "[dict size $named] used cells read back from $report_file, [dict size $used] found"
+}
 
 # ------------------------------------------------------------------------------
 # Ties and open outputs
@@ -158,11 +338,12 @@ proc drivers {net} {
     lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }
 }
 
-# Active-low inputs (names ending in _B) sit on the tie's HI side, the others on LO.
+# Active-low inputs (names ending in _B) sit on the tie's HI side, the others on
+# LO. Cells named used in the report are left to the wiring check below.
 set untied {}
 set open_fails {}
 foreach inst $spares {
-    set group [lindex [regexp -inline "^${prefix}_(\[^_\]+)_" [$inst getName]] 1]
+    if {[dict exists $named [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -183,20 +364,23 @@ foreach inst $spares {
         }
     }
 }
+# A tie may also hold inputs that a change tied off, but never another driver.
 set foreign {}
 foreach inst $ties {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} continue
         foreach load [$net getITerms] {
-            if {$load eq $iterm} continue
-            if {[lsearch -exact $spares [$load getInst]] < 0} { lappend foreign "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+            if {$load eq $iterm || ![$load isOutputSignal]} continue
+            lappend foreign "[[$load getInst] getName]/[[$load getMTerm] getName]"
         }
+        if {[llength [$net getBTerms]]} { lappend foreign "port on [$net getName]" }
     }
 }
-result [expr {![llength $untied]}] "inputs tied" [listed $untied "spare inputs off their tie"]
-result [expr {![llength $foreign]}] "ties feed only spares" [listed $foreign "other pins on spare ties"]
-result [expr {![llength $open_fails]}] "outputs open" [listed $open_fails "spare outputs loaded"]
+set free [expr {[llength $spares] - [dict size $named]}]
+result [expr {![llength $untied]}] "inputs tied" [listed $untied "inputs of the $free free spares off their tie"]
+result [expr {![llength $foreign]}] "ties drive alone" [listed $foreign "other drivers on spare ties"]
+result [expr {![llength $open_fails]}] "outputs open" [listed $open_fails "outputs of the $free free spares loaded"]
 
 # ------------------------------------------------------------------------------
 # Clock nets
@@ -272,15 +456,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr chained $flops
 }
 
+# A used flop is clocked from a clock net, and a used cell can read a chain
+# flop's output, which the chain walk counts as a chain net.
 set clocked {}
 set scanned {}
 foreach inst $spares {
+    set taken [dict exists $named [$inst getName]]
     if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm SCE] ne "NULL"} { lappend scanned [$inst getName] }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        if {[dict exists $clock_nets [$net getName]]} { lappend clocked "[$inst getName]/[[$iterm getMTerm] getName]" }
-        if {[dict exists $chain_nets [$net getName]]} { lappend scanned [$inst getName] }
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $clock_nets [$net getName]] && !($taken && $pin eq "CLK")} { lappend clocked "[$inst getName]/$pin" }
+        if {[dict exists $chain_nets [$net getName]] && !$taken} { lappend scanned [$inst getName] }
     }
 }
 set flops [llength [lmap inst $spares { if {[$inst findITerm CLK] ne "NULL"} { set inst } else continue }]]
@@ -288,6 +476,58 @@ result [expr {![llength $clocked]}] "off the clock nets" \
     [listed $clocked "pins of the $flops spare flops on the [dict size $clock_nets] clock nets"]
 result [expr {![llength $scanned]}] "out of the scan chains" \
     [listed [lsort -unique $scanned] "spares on the $scan_chains chains of $chained flops"]
+
+# ------------------------------------------------------------------------------
+# Wiring of the used spares
+# ------------------------------------------------------------------------------
+
+proc source_count {net} {
+    expr {[llength [drivers $net]] + [llength [lmap bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set bterm } else continue
+    }]]}
+}
+
+# A used cell drives a load from an input moved off the ties, every input is on
+# a net with one driver, and a flop is clocked.
+set faults {}
+foreach name [lsort [dict keys $named]] {
+    set inst [$block findInst $name]
+    set group [dict get $spare_group $name]
+    set own [expr {[dict exists $tie_nets $group] ? [dict get $tie_nets $group] : {}}]
+    set problems {}
+    set moved 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend problems "$pin open"
+                continue
+            }
+            if {[$net getName] in $own} {
+                if {$pin eq "CLK"} { lappend problems "CLK tied" }
+                continue
+            }
+            set moved 1
+            if {[source_count $net] != 1} { lappend problems "$pin on [source_count $net] drivers" }
+            if {$pin eq "CLK" && ![dict exists $clock_nets [$net getName]]} { lappend problems "CLK off the clock nets" }
+        } elseif {[$iterm isOutputSignal]} {
+            if {![loaded $net]} {
+                lappend problems "$pin drives nothing"
+            } elseif {[source_count $net] != 1} {
+                lappend problems "$pin on [source_count $net] drivers"
+            }
+        }
+    }
+    if {!$moved} { lappend problems "every input on the ties" }
+    if {[llength $problems]} { lappend faults "$name ([join $problems {, }])" }
+}
+result [expr {![llength $faults]}] "used spares wired" \
+    "[dict size $named] used, [llength $faults] wrong[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]"
+
+puts ""
+foreach line $lines { puts $line }
+puts ""
 
 # ------------------------------------------------------------------------------
 # Verdict

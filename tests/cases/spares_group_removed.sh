@@ -77,7 +77,8 @@ print(f"removed.def: group {removed} taken out ({len(names)} cells, {len(net_ent
       f"{alone[removed]} logic cells had no other group within {reach + 10:.0f} um")
 PYTHON
 
-if DEF_FILE="$work/removed.def" openroad -exit -no_splash scripts/check_spares.tcl > "$work/check.log" 2>&1; then
+if DEF_FILE="$work/removed.def" SPARE_REPORT="$work/removed_spares.rpt" \
+        openroad -exit -no_splash scripts/check_spares.tcl > "$work/check.log" 2>&1; then
     echo "spares_group_removed: FAIL, the check passed a layout with a group removed"
     exit 1
 fi
