@@ -23,6 +23,7 @@ include scripts/handoff_top.mk
 include scripts/handoff_grid.mk
 include scripts/macro_rest.mk
 include scripts/spares.mk
+include scripts/mask_changes.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -99,7 +100,8 @@ signoff: layout
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) check-layout-identity check-layout-identity-cases
 	$(MAKE) scan-hold scan-hold-grid
-	$(MAKE) mask-changes mask-changes-cases
+	$(MAKE) scan-hold-masks
+	$(MAKE) mask-changes-cases MASK_BEFORE=$(FINAL_GDS)
 	$(MAKE) check-spares check-spares-cases
 	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
 	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/eco/final/nleq.v

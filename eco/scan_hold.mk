@@ -113,3 +113,15 @@ scan-hold-grid: $(HOLD_OUTPUTS)
 	    || { cat $(HOLD_DIR)/$$revision/reports/grid.rpt; exit 1; }; \
 	  echo "$$revision: $$(tail -1 $(HOLD_DIR)/$$revision/reports/grid.rpt)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Mask change list
+# ------------------------------------------------------------------------------
+
+# Layers of each revision's GDS that differ from its release 2.0 GDS.
+.PHONY: scan-hold-masks
+scan-hold-masks: $(HOLD_OUTPUTS)
+	$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(FINAL_GDS) MASK_AFTER=$(HOLD_DIR)/base/final/$(DESIGN).gds \
+	    MASK_REPORT=$(HOLD_DIR)/base/reports/mask_changes.txt
+	$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(ECO_DIR)/$(ECO_LAST)/$(DESIGN).gds \
+	    MASK_AFTER=$(HOLD_DIR)/eco/final/$(DESIGN).gds MASK_REPORT=$(HOLD_DIR)/eco/reports/mask_changes.txt
