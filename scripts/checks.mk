@@ -38,6 +38,7 @@ check-scan: $(SCAN_NETLIST)
 check-scan-cases: check-scan-exit-cases $(SCAN_NETLIST)
 	tests/cases/scan_chain_break.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 	tests/cases/scan_shift_macro_select.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+	tests/cases/scan_exit_set_lost.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 
 check-scan-exit-cases: $(SCAN_RELEASE20)
 	tests/cases/scan_exit_release20.sh $(SCAN_RELEASE20) $(CHECKS_DIR)/scan_exit_cases $(SCAN_CHECK)
