@@ -239,3 +239,241 @@ the new paths at placement with ideal clocks only. The plain rule first
 written, ``csb0`` high whenever ``test_mode`` is high, failed the
 testbench's reset run, which reads the window in the reset bypass, and was
 dropped before the review.
+
+6. Release 2.1 Scan Test Hold
+=============================
+
+Release 2.1 clears each wrapper's ``scan_seen`` only by a clocked core
+reset, so that ``test_mode`` falling no longer clears it (Specification,
+section 8.3, commit 393333f). Its reason is W4 above. The change was
+reviewed against the repository at commit 92d225c, which also holds the
+metal-only change of both release 2.0 databases (commits 109a639 and
+cbf132a) and the netlist checks of scan test exits (commit 6e43ce4). Changes
+not committed at that point were not reviewed.
+
+The wrappers, the wiring of ``rst_n``, ``test_mode`` and ``scan_en`` through
+the reset synchronizers in ``nleq.sv``, and the clock gate were read, with the
+specification's sections 5.4, 8.1 to 8.3 and 12, the integration notes and
+sections 4 and 5 above. The next-state logic of ``scan_seen`` was traced in
+the routed netlists of both revisions, as released and as changed. The
+following runs were made, with benches and netlist edits of the review's own
+that are kept with its build outputs and not in the repository:
+
+- The testbench's ten runs with the rest monitors, and the added bench's scan
+  top as of commit c57772c (seeds 1 and 2), on the RTL of both releases. All
+  pass on release 2.1. The scan top refuses release 2.0 with 20 and 18
+  violations.
+- The testbench's ten runs with ``scan_seen`` and the core reset synchronizer
+  starting at 1, and the reset X check, on the RTL of both releases.
+- An RTL bench of 18 exits (six orders, with 6 or 1 cycles between steps or
+  with the clocks stopped for all steps), an exit whose resets are pulsed only
+  while the clocks are stopped, reset pulses of 0 to 3 edges in capture, four
+  entries, one ``scan_en`` edge in function and 15 power-up cases. The select
+  registers take random values after every edge until the core reset acts,
+  and the inputs are random through the test. Release 2.1 gave no select in
+  any exit, release 2.0 gave 116 in 11 of the 18.
+- Gate-level exits in the six orders, 8 scan tests with 6 cycles between
+  steps and 8 with 1, each with two random loads of all chains, capture
+  cycles and random inputs. They ran on the released base netlist, three
+  edits of it and both changed netlists.
+- The netlist scan check as of commit 6e43ce4 on both changed netlists and
+  on two of the edits.
+- ``make equiv`` against ``rtl/`` at 393333f on the released base netlist,
+  the three edits and both changed netlists, and a timing session of the core
+  reset into ``scan_seen`` on the released and changed databases of both
+  revisions.
+
+The findings and their fixes are listed below.
+
+===  ==========================================  ========  ==========================================  ====================
+No.  Failing case                                Severity  Fix                                         Status
+===  ==========================================  ========  ==========================================  ====================
+X1   The test_mode term cannot simply be cut     serious   The change also moves the reset input of    Closed by the
+     from the routed netlists. In both                     these four a21oi gates to the wrapper's     metal-only change.
+     databases synthesis took the clear of                 core reset, as commits 109a639 and cbf132a  The netlist scan
+     ``scan_seen`` from the ``rst_n`` pin in               do. Both changed netlists take the clear    check's case refuses
+     four wrappers (burst banks 0 and 1, kernel            from the core reset in all eight wrappers   the plain tie-off
+     banks 0 and 4), because the bypass makes              (trace), give no select in 96 exits each,
+     the pin equal to the core reset whenever              and are proved equivalent to ``rtl/``
+     that term is 1. With only the test_mode
+     input tied low, these four clear on the
+     raw pin in function, one edge after it
+     falls, and the next edge latches the
+     logic's select. A gate-level run of that
+     edit latched 22 selects in 96 exits, 12 of
+     them writes (10 into kernel banks 0 and
+     4), all in the two orders where
+     ``scan_en`` and ``test_mode`` both fall
+     before the resets assert
+X2   The sign-off's functional checks cannot     minor     Add the edit with the set term lost to the  Closed by the case
+     see the set term. Its equiv and rtl                   netlist scan check's cases, expected to     scan_exit_set_lost
+     checks, like ``make equiv``, hold                     fail all six orders                         (commit 4e82a3e)
+     ``scan_en`` and ``test_mode`` low. An edit
+     that also ties the ``scan_en`` input of
+     the eight gates low was proved equivalent
+     to ``rtl/`` in 39 s, yet lets 605 selects
+     through in capture and 676 in exits over
+     96 scan tests (gate-level run). The
+     released netlist and the pin clear of X1
+     are refused only as failed proofs, with no
+     trace, and the rtl check lets an undecided
+     point rest on random runs that hold
+     ``scan_en`` low as well. The netlist scan
+     check, with capture inside its exit
+     window, is the one check that sees the set
+     term. It refused that edit in all six
+     orders (34 to 334 selects or unknowns),
+     but none of its cases holds it
+X3   Integration notes, section 5 still give     moderate  The hold lasts from the first shift edge    Closed by the
+     release 2.0's hold (until ``test_mode``               until a core reset is clocked, in any exit  integration notes,
+     falls), its exit order and the warning                order. Function after a scan test starts    section 5
+     that banks are written after ``test_mode``            with the reset of at least 8 ``clk``
+     falls. They do not say what the chip must             cycles with ``clk`` running, as after
+     still do                                              power-up. A bypass session after a scan
+                                                           test or after power-up needs ``rst_n`` low
+                                                           across at least one rising edge of
+                                                           ``clk``. ``test_mode`` and ``scan_en``
+                                                           still change with the clocks stopped
+                                                           (section 8)
+X4   A core reset that no clock edge sees        moderate  The rule of X3 in the integration notes.    Closed by the
+     leaves the hold. With ``test_mode`` high              In section 8.3, a reset pulse in capture    integration notes,
+     it clears the other registers at once, so             clears the hold only if a rising edge of    section 5, and the
+     a test program that pulses it with the                ``clk`` finds it asserted                   specification,
+     clocks stopped gets a block that runs but                                                         section 8.3
+     reaches no bank. In RTL runs, 0 of 845
+     selects reached the pins in function after
+     such an exit (845 in release 2.0), and 0
+     of 882 in a bypass session started by such
+     a reset after power-up with ``test_mode``
+     low and ``clk`` running before it (882 in
+     release 2.0, with ``scan_seen`` powering
+     up at 1 or unknown). Window writes are
+     then acknowledged and lost. Section 8.3
+     calls a reset pulse in capture a clocked
+     core reset, which holds only when an edge
+     sees it. In a run, a pulse between two
+     edges left ``scan_seen`` at 1
+X5   Specification, section 12 still names       minor     An entry for release 2.1 with its reason    Closed by the
+     c1dec1c as the RTL freeze and says that               (W4), its freeze commit 393333f, the        specification,
+     later commits change only comments.                   metal-only change and the RTL that each     section 12
+     Release 2.1 changes the RTL and reaches               database matches
+     both layouts through the metal-only
+     change, while the base is built from a
+     copy with the change taken back
+X6   Function is unchanged from the first        note      None. Function already needs a clocked      Closed
+     clocked core reset on. With ``scan_en``               core reset
+     and ``test_mode`` low the next state is
+     ``scan_seen & rst_n``, so a 0 stays 0.
+     Before that reset the power-up value now
+     holds, where release 2.0 cleared it on the
+     first edge. From an all-ones start the
+     testbench's power-up reset clears it on
+     its fourth edge (release 2.0: first) and
+     all ten runs pass, and the reset X check
+     passes. From an unknown start with no
+     reset it stays unknown in simulation, and
+     so does ``csb0`` at every select
+X7   ``scan_en`` high with ``test_mode`` low     note      None. Section 8.3 says that ``scan_en``     Closed
+     now sets the hold, which lasts until the              sets ``scan_seen`` and that every cycle
+     next core reset. After one such edge in               after a shift is held
+     function, 0 of 431 selects reached the
+     pins in an RTL run (431 in release 2.0).
+     ``scan_en`` in function is no mode of the
+     block and scrambles the chains anyway
+X8   In function the core reset now reaches      note      None. No constraint changes                 Closed
+     ``scan_seen``. In release 2.0 the case
+     analysis of ``test_mode`` made that next
+     state constant, and no path was found on
+     either released database. On the changed
+     databases the paths from the
+     synchronizer's last stage to the eight D
+     pins meet setup by 6.814 ns (base, 79.5
+     MHz) and 6.369 ns (82.5 MHz) at
+     ss_100C_1v60, and hold by 0.801 and 0.815
+     ns at ff_n40C_1v95 (timing session with
+     ``test_mode`` left free)
+X9   When ``test_mode`` falls less than three    note      None                                        Closed
+     edges after the resets assert, the bypass
+     reset has already cleared the hold on its
+     first edge while the synchronizer has not
+     filled, so the internal core reset
+     releases for up to two edges from the
+     reset values. The banks then see only what
+     the logic asks from those values (last row
+     of the table in section 8.3). No select
+     was latched in the three RTL exits and the
+     24 gate-level exits of this kind on each
+     changed netlist
+X10  ``rtl/`` holds release 2.1, and the base    minor     Confirm that the requirement allows this    Closed. Release 2.1
+     is built from a copy with the change taken            arrangement, or keep ``rtl/`` at release    puts the change in
+     back by ``eco/rtl_2_0.patch``. D2 records             2.0 with the change as a patch              ``rtl/``, and both
+     the requirement that an ECO's RTL change                                                          starts are checked
+     be a patch applied to a copy of the frozen                                                        byte for byte
+     RTL, which is the reverse arrangement                                                             against release 2.0
+===  ==========================================  ========  ==========================================  ====================
+
+X1 is closed by the metal-only change as committed, which the runs confirm
+on both changed netlists. X2 to X5 and X10 were open when the review ended
+and were closed afterwards by the commits and documents named in the table.
+
+The gate-level exits are summarized below. Each figure counts the selects
+latched at the macro pins between the first shift edge of a scan test and the
+edge that clocks the core reset, over 16 scan tests per order. For the edit
+that loses the set term, the selects in capture are counted first and those
+of the exit second.
+
+==========================  =======  =========  =========  =========  =======  =========
+Exit order                  Release  test_mode  Pin        Set term   Changed  Changed
+                            2.0      tied low   clears     lost too   base     82.5 MHz
+                                                moved
+==========================  =======  =========  =========  =========  =======  =========
+scan_en, resets, test_mode  0        0          0          86 + 162   0        0
+scan_en, test_mode, resets  151      11         0          101 + 309  0        0
+test_mode, scan_en, resets  177      11         0          124 + 177  0        0
+test_mode, resets, scan_en  28       0          0          103 + 28   0        0
+resets, scan_en, test_mode  0        0          0          94 + 0     0        0
+resets, test_mode, scan_en  0        0          0          97 + 0     0        0
+All orders                  356      22         0          605 + 676  0        0
+==========================  =======  =========  =========  =========  =======  =========
+
+The equivalence runs, with ``scan_en`` and ``test_mode`` held low as the
+sign-off holds them, gave the results below.
+
+====================================  ================================================  ======
+Netlist                               Result                                            Time
+====================================  ================================================  ======
+Released base, release 2.0            No proof (exit 2). Eight points differ, with the  556 s
+                                      scan_seen gates among the suspects, and no trace
+                                      was found
+Released base, test_mode input of     No proof (exit 2). Four points differ, with the   645 s
+the eight gates tied low              burst banks' scan_seen gates among the suspects,
+                                      and no trace was found
+The same with the four pin clears     Equivalent                                        31 s
+moved to the core reset
+The same with the scan_en input of    Equivalent                                        39 s
+the eight gates tied low too
+Changed base, 79.5 MHz                Equivalent                                        34 s
+Changed revision, 82.5 MHz            Equivalent                                        33 s
+====================================  ================================================  ======
+
+The review found the following sound. In release 2.1 ``scan_seen`` never
+moves ``csb0`` by itself. It rises only on an edge at which ``scan_en``
+already holds the pin high, and falls only on an edge at which the core reset
+already holds the wrapper's select high (the early reset in function, the
+reset pin in test mode). It can therefore glitch neither ``csb0`` nor the
+port 0 gate's enable. The plain tie-off of X1 breaks this. ``selected``,
+``read_pending``, ``port1_edges`` and the read capture gate are unchanged. In
+a held cycle the logic's selects still open the port 0 gate and give
+deselected edges, and a reset pulse in capture gives ``clk1`` edges, all with
+``csb1`` high, as in release 2.0. Entries from function (``test_mode`` first,
+``scan_en`` first by three cycles, both together) and from a bypass session
+gave no select. Reset pulses of one to three edges in capture cleared the hold
+and the next shift set it again, and no macro rested with a select latched.
+
+No ATPG was run. The gate-level runs use unit delay and the kit's functional
+cell models, and the bench's copy of the core reset synchronizer marks the
+edge that clocks the reset. Exits with the clocks stopped, entries and
+power-up cases were run at the RTL only. The changed layouts were read for the
+``scan_seen`` logic and timed on that path alone. Their sign-off, their
+hand-off views and the spare ties that the change uses were not reviewed, and
+the sign-off's own checks were not run.

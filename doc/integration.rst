@@ -26,6 +26,17 @@ the table of section 7. For the chip, release 2.0 changes the clock arrivals
 of section 8, the timing models and parasitics, and adds the spare cells of
 section 9.
 
+Release 2.1 is a metal-only change of both release 2.0 databases, which
+holds the banks deselected after a scan test in any exit order (section 5).
+Pins, outline, macro places, the met5 grid and every base mask are
+unchanged: the sign-off's frozen check keeps base layers, pins, pin order
+and outline against each release 2.0 DEF, and the XOR of the GDS of each
+revision against release 2.0's differs only on met1 to met4, via to via3,
+and mcon at the pins that were routed again. For the chip, release 2.1
+changes the scan test exit rule of section 5, the parasitics and models of
+the rerouted nets (mean clock arrivals move by 1 ps at most), and the spare list
+of section 9.
+
 2. Outline
 ==========
 
@@ -88,11 +99,18 @@ do with the block's internal latency is stated in section 8. The block has no as
 clock crossings. Each reset must be held low for at least 8 ``clk`` cycles,
 and may be asserted and released at any time. In scan modes ``test_mode``
 must be 1, so that the resets bypass their synchronizers. The block holds
-every SRAM deselected from the first shift cycle until ``test_mode`` falls,
-so a scan test writes no bank. A scan test must end in this order:
-``scan_en`` low, both resets asserted for at least three clock edges,
-``test_mode`` low, then the resets released. Otherwise the banks can be
-written in the cycles after ``test_mode`` falls.
+every SRAM deselected from the first shift cycle until a core reset is
+clocked (``rst_n`` low at a rising edge of ``clk``), so a scan test writes no
+bank, whatever the order in which ``scan_en`` falls, ``test_mode`` falls and
+the resets assert. Function must start with a core reset of at least 8
+``clk`` cycles with ``clk`` running, after a scan test as after power-up.
+Until that reset, the banks stay deselected: window writes to them are lost
+and reads return no valid data. A reset counts only if a rising edge of
+``clk`` finds ``rst_n`` low. A reset pulsed with the clocks stopped clears
+the other registers but leaves the banks held, and so does a reset bypass
+session (``test_mode`` high, ``scan_en`` low) that is not started by ``rst_n``
+low across at least one rising edge of ``clk``. ``test_mode`` and
+``scan_en`` must still change with the clocks stopped (section 8).
 
 6. Timing Budgets
 =================
@@ -244,8 +262,9 @@ File                           Content
 ``nleq_shift_CORNER.lib``      Timing model of scan shift at each corner
 ``nleq_func.sdc``              Functional constraints of the revision
 ``nleq_shift.sdc``             Scan shift constraints
-``nleq_spares.txt``            Spare cells: name, cell, place, orientation
-                               and group (section 9)
+``nleq_spares.txt``            Spare cells: name, cell, place, orientation,
+                               group, used or free, and the net driven
+                               (section 9)
 ``manifest.txt``               Views by mode and corner, SHA-256 and commit
 =============================  ================================================
 
@@ -324,7 +343,14 @@ lies within 200 um of a group (178.2 um at most). Each group holds the cells
 below and one ``conb_1`` tie. Spare inputs are tied (``RESET_B`` high, every
 other input low), outputs are open, and no spare is in a clock tree or scan
 chain. Both revisions carry the same spares, and ``nleq_spares.txt`` of each
-hand-off folder lists them.
+hand-off folder lists them, each marked used or free.
+
+Release 2.1 spends no logic spare. Its change ties 12 inputs low to the tie
+nets of six groups, so those ties are marked used in the list: the test mode
+input of the eight nor2 gates ahead of the wrappers' ``scan_seen``
+registers, and the inputs of four buffers that the change left without a
+load. Every kind below is left in every group, and the reach of the groups
+is unchanged (178.2 um).
 
 ================================  =====  ==================================
 Cell                              Count  Use
@@ -348,6 +374,10 @@ are. A spare flop is clocked by connecting its ``CLK`` to a leaf net of the
 it joins. The sign-off's frozen check with ``base_layers`` kept proves such
 a change. ``make spare-trial`` makes one on a copy of the base (run
 records, ECO, section 8): it passed that check, but the two 240 um wires
-of a spare at the full reach missed setup, so a change at that distance
-needs a stronger driver or a second spare on the way.
+of a spare at the full reach missed setup. Release 2.1 first put a spare
+inverter 65 to 177 um from each wrapper, and seven of the eight broke the
+slew limit (run records, ECO, section 9). A spare's size 1 output and the
+gate that drives it serve about 60 um of wire each way at the slow corner,
+so a change farther from a group needs a stronger driver or a second spare
+on the way.
 

@@ -728,8 +728,12 @@ in any state. Until it is clocked, the banks stay deselected and the window
 cannot reach them. The kernel banks keep their contents through a scan
 test.
 
-A core reset pulse in a capture cycle is a clocked core reset too. It clears
-``scan_seen``, so the capture cycles after it, until the next shift cycle,
+A core reset counts only if a rising edge of ``clk`` finds it asserted. A
+reset asserted and released with the clocks stopped clears every other
+register at once but leaves ``scan_seen`` set, and the banks then stay
+deselected until a core reset is clocked. A core reset pulse in a capture
+cycle that spans a rising edge of ``clk`` clears ``scan_seen``, so the
+capture cycles after it, until the next shift cycle,
 select the banks as the logic asks from the registers' reset values (last
 row of the table). Holding them as well would need a clear that a reset
 pulse cannot give, and ``scan_seen`` powers up in any state: a 1 kept past
@@ -783,12 +787,27 @@ no edge outside the core reset and the cycle after it. A second top,
 ``nleq_macro_scan_tb``, runs scan tests at the RTL, with the select
 registers set at random after every shift edge as a chain would leave them,
 and checks the hold of section 8.3 at every macro edge and the reset bypass
-around it. It checks that a wrapper's ``dout`` moves only on the edge
+around it. It leaves scan test twelve times, in each order of ``scan_en`` falling,
+``test_mode`` falling and the resets asserting, with and without a reset
+pulse in capture, and requires every macro to be selected again after each
+exit. It checks that a wrapper's ``dout`` moves only on the edge
 after a read. After every deselected edge it drives junk on the macro model's
 ``dout0``, as the macro's sense amplifiers leave it undriven. The sign-off's
 mutant check builds its benches on a flattened copy of the RTL, in which
 these references do not exist, so the added bench runs in ``make signoff``
 and not in that check.
+
+The routed netlists are simulated on the kit's cell models. ``make
+check-scan`` loads and unloads all eight chains and then leaves scan test in
+the six orders, from random and from unknown chain contents with gaps of one
+to six cycles, and counts selects and unknowns at every macro edge from the
+first shift cycle until a core reset is clocked. ``make check-reset`` runs
+the RTL and the routed netlist from power-up with every register unknown,
+once with ``test_mode`` low and once high, and requires every ``scan_seen``
+and ``csb0`` to be known after the first clocked core reset and every macro
+to be selected and read back afterwards. The equivalence checks hold
+``scan_en`` and ``test_mode`` low, so only these simulations see the set of
+``scan_seen``.
 
 12. Size and RTL Freeze
 =======================
@@ -842,8 +861,19 @@ c1dec1c     Findings of the review of the two changes (design review,
             select before the hold.
 ==========  ==================================================================
 
-Commit c1dec1c is the RTL freeze of release 2.0. Later commits change only
-comments in the wrappers.
+Commit c1dec1c is the RTL freeze of release 2.0.
+
+Release 2.1 changes the RTL once more, as a metal-only change of both
+routed release 2.0 databases. Its reason is finding W4 of the design review,
+section 5: a scan test left in another order than the one given for release
+2.0 let the banks be written after ``test_mode`` fell. Commit 393333f clears
+``scan_seen`` only by a clocked core reset and removes the wrappers' unused
+``test_mode`` input, and is the RTL freeze of release 2.1 (design review,
+section 6). ``rtl/`` holds the RTL of record. The base layouts are release
+2.0's, built from a copy of ``rtl/`` with the change taken back
+(``eco/rtl_2_0.patch``) and checked byte for byte against the released DEFs
+before the change. Each changed layout is proved equivalent to the synthesis
+of ``rtl/``.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
