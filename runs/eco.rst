@@ -414,3 +414,129 @@ meet timing, so it is not released.
 
 The moved-spare copy was checked once and is not kept as a case. The
 sign-off's DRC, LVS, antenna and remaining checks were not run on the trial.
+
+9. Metal-only Change of Release 2.1
+===================================
+
+9.1 Change
+----------
+
+Release 2.1 clears each wrapper's ``scan_seen`` only by a clocked core reset
+(RTL freeze 393333f). The change is made on both routed release 2.0
+databases by ``make scan-hold`` (``eco/scan_hold.tcl``, eight threads), which
+writes into ``build/nleq21/base`` and ``build/nleq21/eco``. Before it runs,
+``scripts/layout_identity.sh`` finds both starts byte-identical to release
+2.0's routed DEFs (``runs/layout_release_2_0.sha256``).
+
+In release 2.0 each ``scan_seen`` loads ``nor2(~test_mode, a21oi(reset,
+scan_seen, scan_en))``. The script finds that structure in every wrapper
+and stops on any other. Tying the nor2's test mode input low leaves the
+inverse of the a21oi, the function of release 2.1, but in four wrappers
+synthesis had fed the a21oi from the ``rst_n`` pin, which equals the core
+reset only in test mode. Those four inputs move to the wrapper's own core
+reset, the net that sets its select flag. Cells left without a load are
+tied off to the low net of the spare group whose tie is nearest.
+
+.. code-block:: text
+
+   Reset inputs moved to the wrapper's core reset:
+     _65213_/A1                   from net586 to net1637
+     _65218_/A1                   from net586 to net1637
+     _65208_/A1                   from net11646 to net1648
+     _65202_/A1                   from net11646 to net13783
+   Inputs tied low, with the group of the tie and its distance:
+     _65214_/A                    sky130_fd_sc_hd__nor2_1      g21      123.1 um
+     _65219_/A                    sky130_fd_sc_hd__nor2_1      g21      129.1 um
+     _65209_/A                    sky130_fd_sc_hd__nor2_1      g04       81.9 um
+     rebuffer12851/A              sky130_fd_sc_hd__inv_1       g04       80.6 um
+     _65207_/A                    sky130_fd_sc_hd__nor2_1      g04       85.4 um
+     rebuffer12850/A              sky130_fd_sc_hd__inv_1       g04       84.1 um
+     _65205_/A                    sky130_fd_sc_hd__nor2_1      g05       58.1 um
+     _65204_/A                    sky130_fd_sc_hd__nor2_1      g16       64.4 um
+     _65203_/A                    sky130_fd_sc_hd__nor2_1      g04      147.9 um
+     load_slew11646/A             sky130_fd_sc_hd__buf_4       g13       84.4 um
+     _65176_/A                    sky130_fd_sc_hd__nor2_1      g25      120.1 um
+     rebuffer577/A                sky130_fd_sc_hd__inv_12      g04      146.1 um
+   Nets changed 12, wires destroyed on 12
+   Cells changed 0 of 428034, fill and taps included
+   Nets routed again 12
+   Route checks: 0 router markers, 0 antenna violations, 0 wiring faults
+
+The four buffers fed only the moved inputs: ``rebuffer12850``,
+``rebuffer12851`` and ``rebuffer577`` on the ``test_mode`` tree, and
+``load_slew11646`` on the ``rst_n`` pin's. Their output nets (``net12842``,
+``net12843``, ``net577``, ``net11646``) are removed. Both revisions give the
+same lines, since the timing round of release 2.0 resized two cells that the
+change does not touch. Each run takes 15 s.
+
+9.2 First form, refused
+-----------------------
+
+The first form of the change (commit 109a639) put the spare inverter of the
+nearest group, or of the next where two wrappers shared one, in each nor2's
+place, 65 to 177 um from the wrapper. It routed clean and passed the frozen
+and equivalence checks, but the size 1 a21oi then drove the long wire to
+the spare, and the sign-off's electrical check on the 82.5 MHz revision
+refused 14 pins in seven of the eight wrappers:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 14 pins over; worst spare_g22_inv_0/A 1.329 ns (at most 0.75), _65218_/Y 1.329 ns (at most 0.75)
+
+The nor2 that stands beside each register now does the inversion, so no
+signal crosses to a group. Only the constant tie nets do, and a tie has no
+slew.
+
+9.3 Results
+-----------
+
+The figures below come from the working-tree build of commits 38735b4 to
+d8eaf93; the release runs are in ``runs/release.rst``, section 1.
+
+=====================================  =================  =================
+Figure                                 79.5 MHz base      82.5 MHz revision
+=====================================  =================  =================
+Cells added, removed, resized, moved   0, 0, 0, 0         0, 0, 0, 0
+Nets rerouted (sign-off)               16                 16
+Router markers, antenna faults         0, 0               0, 0
+Grid against release 2.0               identical          identical
+Layers that differ (mask change list)  met1 to met4, via  met1 to met4, via
+                                       to via3, mcon      to via3, mcon
+Setup, ss_100C_1v60                    +0.738 ns          +0.319 ns
+Setup before (release 2.0)             +0.738 ns          +0.319 ns
+Hold, ff_n40C_1v95                     +0.060 ns          +0.060 ns
+Hold before (release 2.0)              +0.062 ns          +0.062 ns
+Workload power                         86.66 mW           88.11 mW
+=====================================  =================  =================
+
+The sign-off's 16 rerouted nets are the 12 that the change touched and the 4
+that it removed; the router moved no other wire. Its frozen check kept base
+layers, pins, pin order, outline, met5 and via4 against the release 2.0 DEF
+of each revision, and its equivalence check proved each layout equal to the
+synthesis of ``rtl/``. The worst hold path is release 2.0's
+(``u_output.tag_entry[3]`` to the scan input of ``u_burst_buffer.queue_q[3]``)
+and lost 2 ps. The change touches no net of it, so the loss is taken to come
+from the coupling of wires routed past it, which was not traced.
+
+The change's own paths end at the eight ``scan_seen`` registers. In release
+2.0 the case analysis of ``test_mode`` made their next state constant, so no
+path was timed. The flow's timing after the change gives:
+
+===========================  ===========  ===========  ===========  ===========
+Wrapper                      Setup, base  Setup, 82.5  Hold, base   Hold, 82.5
+===========================  ===========  ===========  ===========  ===========
+``g_burst_bank[0]``          8.766 ns     8.293 ns     0.266 ns     0.266 ns
+``g_burst_bank[1]``          8.782 ns     8.309 ns     0.281 ns     0.281 ns
+``g_kernel_bank[0]``         8.546 ns     8.102 ns     0.254 ns     0.254 ns
+``g_kernel_bank[1]``         8.616 ns     8.172 ns     0.249 ns     0.249 ns
+``g_kernel_bank[2]``         8.148 ns     7.704 ns     0.261 ns     0.261 ns
+``g_kernel_bank[3]``         6.814 ns     6.370 ns     0.314 ns     0.314 ns
+``g_kernel_bank[4]``         8.208 ns     7.765 ns     0.411 ns     0.411 ns
+``g_kernel_bank[5]``         6.847 ns     6.403 ns     0.272 ns     0.272 ns
+===========================  ===========  ===========  ===========  ===========
+
+Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, both in function. The
+mean ``clk`` arrival moved by 1 ps or less at every corner (3.164 to
+3.163 ns at ss_100C_1v60 on the base), from extraction of the rerouted
+wires. No logic spare was used, so every kind is left in every group and
+the reach stays 178.2 um (``make check-spares``).
