@@ -32,6 +32,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
+	@echo "make scan-hold  metal-only change of release 2.1 on both release 2.0 layouts"
 	@echo "make signoff    full rebuild, sign-off and the project's own checks"
 	@echo "make handoff    hand-off views of both revisions"
 	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
@@ -108,7 +109,8 @@ signoff: layout
 	$(MAKE) check-scan-cases SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
 	$(MAKE) check-reset check-reset-cases
 	$(MAKE) check-reset-gates RESET_NETLIST=$(HOLD_DIR)/eco/final/nleq.v RESET_LABEL=eco
-	$(MAKE) check-capture check-capture-cases
+	$(MAKE) check-capture check-capture-cases CAPTURE_BUILD=$(HOLD_DIR)/base CAPTURE_DB=$(HOLD_DIR)/base/final/nleq.odb \
+	    CAPTURE_SPEF=$(HOLD_DIR)/base/final/nleq
 	$(MAKE) check-capture CAPTURE_BUILD=$(HOLD_DIR)/eco CAPTURE_DB=$(HOLD_DIR)/eco/final/nleq.odb \
 	    CAPTURE_SPEF=$(HOLD_DIR)/eco/final/nleq CAPTURE_LABEL=eco
 	$(MAKE) handoff-cases handoff-top handoff-top-cases

@@ -129,9 +129,9 @@ check-capture-cases:
 # ------------------------------------------------------------------------------
 
 .PHONY: clock-tree-count
-clock-tree-count: $(FINAL_DEF)
+clock-tree-count: scan-hold
 	@mkdir -p $(CHECKS_DIR)
-	DB_FILE=$(FINAL_DIR)/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt LIST_FILE=$(CHECKS_DIR)/clock_tree_buffers.txt \
+	DB_FILE=$(HOLD_DIR)/base/final/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt LIST_FILE=$(CHECKS_DIR)/clock_tree_buffers.txt \
 	    $(PNR) scripts/clock_tree_count.tcl \
 	    > $(CHECKS_DIR)/clock_tree_count.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_tree_count.log; exit 1; }
 	@cat $(CHECKS_DIR)/clock_tree_count.rpt
