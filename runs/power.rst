@@ -317,3 +317,25 @@ Both clocks to ``clk``    2.0        55         2.79
 To both clocks            2.0        8          0.14
 ``clk`` to ``clk``        2.0        357        6.85
 ========================  =========  =========  ==========
+
+8. Release 2.1
+==============
+
+The metal-only change of release 2.1 adds no cell and touches 12 nets, none
+of them in a clock tree. Its release runs (37 and 38) read the workload
+power as release 2.0's to the third digit, 86.66 mW at 79.5 MHz and
+88.11 mW at 82.5 MHz, and the static IR drop as 0.034% on both revisions
+(0.034% and 0.035% before). The flow's final clock report moved by 1 ps or
+less, from the extraction of the rerouted wires.
+
+===================  ============  ============  ============
+Clock and release    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===================  ============  ============  ============
+``clk``, 2.0         3.164 ns      1.726 ns      1.152 ns
+``clk``, 2.1         3.163 ns      1.725 ns      1.151 ns
+``axi_clk``, 2.0     1.810 ns      0.996 ns      0.667 ns
+``axi_clk``, 2.1     1.810 ns      0.996 ns      0.667 ns
+===================  ============  ============  ============
+
+``make clock-tree-count`` on the 2.1 base gives the same 141 trunk and 313
+leaf buffers as release 2.0, with 1.86 and 3.19 mW of workload power.

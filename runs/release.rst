@@ -7,7 +7,71 @@
 Release Runs
 =============
 
-1. Release 2.0 (Runs 33 and 34)
+1. Release 2.1 (Runs 37 and 38)
+===============================
+
+Commit b2239f5 was cloned into an empty folder with an empty build folder.
+``make signoff`` built both release 2.0 layouts from ``rtl/`` with the
+change taken back, found both routed DEFs byte-identical to release 2.0's
+(``make check-layout-identity``: ``fb0aa5cb`` for the base, ``7689c370``
+for the 82.5 MHz revision), made the metal-only change on each
+(``make scan-hold``), ran the project's checks and their cases, wrote the
+hand-off views of both modes from the 2.1 databases, read them back at the
+two-copy top, drew the chip's met5 grid over it and ran both sign-off runs
+(50.6 minutes on 15 cores). ``make release-runs`` then ran both at the
+release bars (27.9 minutes). All four ended in SIGNOFF PASS with
+``signoff/pending`` empty, and the record check found every figure within
+its bounds of ``runs/signoff.csv``. The check lines are in
+``runs/signoff/``. Both changed DEFs are byte-identical to those of the
+working-tree run that recorded the figures (SHA-256 beginning ``28eb3fbf``
+for the base, ``2d17dbc7`` for the 82.5 MHz revision).
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures are given below, with release 2.0's beside them.
+
+===========================  ===============  ===============  ===============  ===============
+Figure                       2.0 base         2.1 base         2.0 82.5 MHz     2.1 82.5 MHz
+===========================  ===============  ===============  ===============  ===============
+Setup slack, ss (ns)         +0.738           +0.738           +0.319           +0.319
+Hold slack, ff (ns)          +0.062           +0.060           +0.062           +0.060
+Workload power (mW)          86.7             86.7             88.1             88.1
+Static IR drop               0.034%           0.034%           0.035%           0.034%
+Synthesized cells            36,104           36,093           36,104           36,093
+Cell area (um2)              472,823          472,823          472,827          472,827
+Cells added, removed,        n/a              0, 0, 0, 0       2 resized        0, 0, 0, 0
+resized, moved
+Nets rerouted                n/a              16               n/a              16
+===========================  ===============  ===============  ===============  ===============
+
+The synthesized cells are those of the reference netlist of each release;
+the layouts of release 2.1 keep every cell of release 2.0. Own checks on
+the same build:
+
+- The grid of both layouts equals release 2.0's, and the mask change list
+  of each shows only met1 to met4, via to via3 and 16 mcon contacts
+  changed, with 43 of 51 layers equal. Its case refused a GDS with one
+  logic cell moved by a site.
+- The spare check passed on both layouts (no logic spare used, 12 inputs
+  tied to six groups' ties, reach 178.2 um for every kind).
+- The netlist scan simulation passed load, unload and all six exit orders
+  on both layouts. Its cases refused the release 2.0 netlist (orders with
+  ``test_mode`` falling first: 141, 168 and 11 selects or unknowns), a
+  copy with only the test mode input tied, a broken chain, a raw select and
+  a lost ``scan_seen`` set.
+- The reset X check passed on the RTL and both netlists with ``test_mode``
+  low and high; its cases refused a missing reset and a stuck or holding
+  ``scan_seen``.
+- The rest bench passed its ten runs and both scan seeds with twelve exits
+  each, and refused the release 1.1, 1.3 and 2.0 wrappers and every mutant.
+- The read capture met the macro's output hold at every corner on both
+  layouts, the hand-off read-back agreed within 7.7 ps, and the chip's met5
+  grid covered 228 of 228 pins of two copies.
+
+2. Release 2.0 (Runs 33 and 34)
 ===============================
 
 Commit 57617a7 was cloned into an empty folder with an empty build folder.
@@ -57,7 +121,7 @@ spare trial passed the sign-off's frozen check (0 cells added, removed,
 resized or moved, 12 nets routed again), the hand-off read-back agreed
 within 7.7 ps, and the chip's met5 grid covered 228 of 228 pins.
 
-2. Release 1.3 (Runs 26 and 27)
+3. Release 1.3 (Runs 26 and 27)
 ===============================
 
 Commit 6f2a4ab was cloned into an empty folder with an empty build
@@ -81,7 +145,7 @@ the record check found every figure within its bounds of
 The sign-off figures equal those of release 1.2, since the layouts are the
 same. Only the GDS files differ, in the write times of their headers.
 
-3. Release 1.2 (Runs 24 and 25)
+4. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -100,7 +164,7 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-4. Release 1.1 (Runs 18 to 21)
+5. Release 1.1 (Runs 18 to 21)
 ==============================
 
 1.1 Runs
@@ -165,7 +229,7 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-5. Release 1.0 (Runs 9 to 12)
+6. Release 1.0 (Runs 9 to 12)
 =============================
 
 2.1 Runs

@@ -53,6 +53,10 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 32   spare-trial         sign-off     -0.833      -16.85    n/a       0         0           45.1%  eco.rst
 33   release-base-2.0    sign-off     +0.738      0         +0.062    0         0           45.1%  release.rst
 34   release-eco-2.0     sign-off     +0.319 [1]  0         +0.062    0         0           45.1%  release.rst
+35   signoff-try-2.1     sign-off     +0.738      0         +0.060    0         0           45.1%  eco.rst
+36   signoff-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  eco.rst
+37   release-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+38   release-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
@@ -94,4 +98,17 @@ trial, whose frozen check passed and whose slack and electrical checks
 failed, as listed in its record. Runs 33 and 34 are the release runs at
 57617a7 from a clean checkout, with figures equal to run 31's. Workload
 power: 86.7 mW in runs 31 and 33 (82.5 MHz: 88.1 mW).
+
+Runs 35 to 38 are of release 2.1, the metal-only change of both release
+2.0 layouts. Before them, a full sign-off of the 82.5 MHz revision with the
+change's first form (a spare inverter in each wrapper) failed its
+electrical check on 14 pins over the slew limit and was stopped before its
+decks; it is recorded in ``runs/eco.rst``, section 9.2, and has no row.
+Runs 35 and 36 are the working-tree sign-off of both layouts at the code of
+b2239f5: all checks passed but the record, which found 1,054 excepted
+endpoints against release 2.0's 1,062, since the eight ``scan_seen``
+registers are no longer held constant in function. The figures were then
+recorded. Runs 37 and 38 are the release runs at b2239f5 from a clean
+checkout, with figures equal to runs 35 and 36. The hold figure (+0.0597 ns,
+2 ps below release 2.0's) is on the same path as release 2.0's worst.
 

@@ -8,7 +8,7 @@ cubic complex taps adapted by a sign-power LMS on pilots and decisions, keeps
 one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
 tags at one symbol every two core cycles.
 
-![Routed layout of the release 2.0 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_layout.png)
+![Routed layout of the release 2.1 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots, and the 12 nets of the metal-only change in white](doc/images/nleq_layout.png)
 
 
 ## Releases
@@ -20,43 +20,50 @@ tags at one symbol every two core cycles.
 | 1.2 | 3c6eb11 | Every SRAM macro rests deselected (RTL freeze 93c71fd), made as a functional ECO on the routed release 1.1 base; 88.0 mW and 89.5 mW |
 | 1.3 | 6f2a4ab | Hand-off views completed (models of func and shift at every corner, abstract LEF with met5 open to the chip's grid); layouts of release 1.2 |
 | 2.0 | 57617a7 | New base layout on every layer, on release 1.3's outline, pins, macro places and met5 straps: RTL of record in `rtl/` (freeze c1dec1c), SRAM port 1 on its own gate outside the tree's balancing, macros held deselected through scan test, 74 spare groups; 82.5 MHz revision made again by one ECO round; 86.7 mW and 88.1 mW |
+| 2.1 | b2239f5 | Macros held deselected after a scan test until a core reset is clocked, in any exit order (RTL freeze 393333f), made as a metal-only change of both release 2.0 databases; base masks, pins, outline, macros and grid unchanged; 86.7 mW and 88.1 mW |
 
 Each release is built from its own commit: `git checkout COMMIT`, an empty
 `build` folder, then `make signoff` and `make release-runs`, as that
 commit's README describes. Release 1.3's routed DEFs are those of release
 1.2 (base SHA-256 beginning 2f1de500), which its `make signoff` rebuilds
-from the release 1.1 RTL and the patch of release 1.2. From release 2.0 on,
-`make signoff` builds only the new base and its revision.
+from the release 1.1 RTL and the patch of release 1.2. Release 2.0 is built
+from commit 57617a7 in the same way. Release 2.1's `make signoff` also
+rebuilds both release 2.0 layouts, from a copy of `rtl/` with the change
+taken back (`eco/rtl_2_0.patch`), and checks them byte for byte against
+release 2.0's routed DEFs (SHA-256 beginning fb0aa5cb and 7689c370, listed
+in `runs/layout_release_2_0.sha256`) before it makes the change.
 
 ## Targets and results
 
-Release 2.0 figures come from its release runs at commit 57617a7 from a
-clean checkout with an empty build folder (runs 33 and 34 in
+Release 2.1 figures come from its release runs at commit b2239f5 from a
+clean checkout with an empty build folder (runs 37 and 38 in
 `runs/runs.rst`): `signoff run signoff/nleq.toml --release` on the 79.5 MHz
-base and `signoff run signoff/nleq_eco.toml --release` on ECO round 1 of
-it, on the build that `make signoff` made. Release 1.3 figures are those of
-its release runs (runs 26 and 27). Clock tree figures are the flow's final
+base and `signoff run signoff/nleq_eco.toml --release` on the 82.5 MHz
+revision, each the release 2.0 layout with the metal-only change, on the
+build that `make signoff` made. Release 2.0 figures are those of its
+release runs (runs 33 and 34). Clock tree figures are the flow's final
 report of the base and `make clock-tree-count`.
 
-| Target | Specification | Release 1.3 | Release 2.0 | Source |
+| Target | Specification | Release 2.0 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.672 ns, hold +0.072 ns (ff_n40C_1v95) | setup +0.738 ns, hold +0.062 ns (ff_n40C_1v95) | sign-off, base |
-| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.259 ns | setup +0.319 ns | sign-off, `nleq_eco` |
-| ECO budget | at most 1,500 instances, moves up to 20 um | 3 resized | 2 resized, 0 added, 0 moved | `make eco`, round 1 |
-| Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 88.0 mW | 86.7 mW | sign-off power |
-| Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 89.5 mW | 88.1 mW | sign-off power, `nleq_eco` |
-| `clk` trunk buffers | at most 180 | 297 (2.90 mW) | 141 (1.85 mW) | `make clock-tree-count` |
-| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.554 ns | 3.164 ns, missed by 14 ps | flow's final clock report |
-| Scan chains | `clk` chains within one flop, spare flops in none | 585 to 575 | 581 to 580 (354 on `axi_clk`) | floorplan check |
-| Macros in scan test | no select while a scan test runs | selected in shift and capture | none in the bench's scan runs, none in the netlist's load and unload | `make macro-rest`, `make check-scan` |
-| Spare cells | 1 to 2% of logic cells, every cell within 200 um | none | 666 cells in 74 groups, 1.20% of 55,330 layout cells (1.8% of 36,104 synthesized), worst 178.2 um | `make check-spares` |
+| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.738 ns, hold +0.062 ns (ff_n40C_1v95) | setup +0.738 ns, hold +0.060 ns (ff_n40C_1v95) | sign-off, base |
+| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.319 ns | setup +0.319 ns | sign-off, `nleq_eco` |
+| Scan test hold | no select from the first shift cycle until a core reset is clocked, in every exit order | held until `test_mode` fell; an exit order was required | no select in the bench's 12 exits, in the netlists' 6 orders from random and unknown chains, and none in load and unload | `make macro-rest`, `make check-scan` |
+| Metal-only change | base layers, pins and outline of release 2.0 kept | n/a | 0 cells added, removed, resized or moved; 12 nets changed, 16 rerouted | sign-off frozen, `make scan-hold` |
+| Mask change list | only metal and via layers differ from release 2.0 | n/a | met1 to met4, via to via3, and mcon at the rerouted pins; 43 of 51 layers equal, li1 and every base layer among them | `make scan-hold-masks` |
+| ECO budget | at most 1,500 instances, moves up to 20 um | 2 resized, 0 added, 0 moved | unchanged (release 2.0's round) | `make eco`, round 1 |
+| Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 86.7 mW | 86.7 mW | sign-off power |
+| Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 88.1 mW | 88.1 mW | sign-off power, `nleq_eco` |
+| `clk` trunk buffers | at most 180 | 141 (1.85 mW) | 141 | `make clock-tree-count` |
+| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.164 ns, missed by 14 ps | 3.163 ns, missed by 13 ps | flow's final clock report |
+| Scan chains | `clk` chains within one flop, spare flops in none | 581 to 580 (354 on `axi_clk`) | unchanged | floorplan check |
+| Spare cells | 1 to 2% of logic cells, every cell within 200 um | 666 cells in 74 groups, worst 178.2 um | no logic spare used; 12 inputs tied to six groups' ties; every kind left within 178.2 um | `make check-spares` |
 | Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | testbench workload run |
-| Size | about 38,000 cells | 36,611 synthesized | 36,104 synthesized | sign-off size |
-| Outline and pins | release 1.3's die, rows, pins and pin order; 2:1 at 45% | die 3,123.40 x 1,572.16 um | unchanged (sign-off frozen check against release 1.3's start) | sign-off frozen, floorplan check |
-| Macro places and met5 grid | release 1.3's | as placed | unchanged (frozen check; chip grid covers all 228 pins of two copies) | sign-off frozen, `make handoff-grid` |
+| Size | about 38,000 cells | 36,104 synthesized | 36,093 synthesized (`rtl/`); layouts keep release 2.0's cells | sign-off size |
+| Outline, pins, macro places and met5 grid | release 1.3's | unchanged | unchanged (frozen check against release 2.0; chip grid covers all 228 pins of two copies) | sign-off frozen, `make handoff-grid` |
 | Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
 | Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60) | `make handoff-top` |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.039% | 0.034% base, 0.035% at 82.5 MHz | sign-off ir |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% base, 0.035% at 82.5 MHz | 0.034% base, 0.034% at 82.5 MHz | sign-off ir |
 | DRC, LVS, antennas | clean | clean | clean | sign-off decks and routing |
 
 The workload power is that of the testbench's workload run (4,833 symbols
@@ -66,50 +73,56 @@ tree figures at every corner are in `runs/power.rst`, section 7.
 
 ## Status
 
-Release 2.0 is signed off on both revisions. At the release bars, `signoff
+Release 2.1 is signed off on both revisions. At the release bars, `signoff
 run signoff/nleq.toml --release` gave SIGNOFF PASS on the 79.5 MHz base and
 `signoff run signoff/nleq_eco.toml --release` on its 82.5 MHz revision, with
-nothing in `signoff/pending`. The base's frozen check holds it to the die,
-rows, pins, pin order and macro places of release 1.3; the revision's holds
-it to the base (placement, tree, logic, pins and outline). The project's own
-checks pass on the same build: the floorplan check (chains within one, plain
-flops by rule), the spare check, the scan shift simulation through all eight
-chains of both revisions with no macro selected, the four-state reset check,
-the rest bench in function, scan test and reset bypass, the read capture
-against the macro's output hold, the ECO change count and grid comparison,
-the hand-off constraints, the models read back at a two-copy top, the chip's
-met5 grid over two copies, the metal-only spare trial's frozen check, and
-the power breakdown. Each is seen to fail on a bad input in `tests/cases/`
-or, for the floorplan check's new items and the tree count, in the run
-records.
+nothing in `signoff/pending`. Each layout is release 2.0's with the
+metal-only change, and its frozen check holds base layers, pins, pin order,
+outline, met5 and via4 to that revision's release 2.0 DEF; its equivalence
+check proves it equal to the synthesis of `rtl/`. The project's own checks
+pass on the same build: the byte-for-byte check of both release 2.0
+rebuilds, the floorplan check, the grid and mask change list of each
+revision against release 2.0, the spare check of both layouts, the netlist
+scan simulation of both (load, unload and six exit orders), the four-state
+reset check from power-up with `test_mode` low and high on the RTL and both
+netlists, the rest bench in function, scan test (twelve exits) and reset
+bypass, the read capture against the macro's output hold, the timing ECO's
+change count and grid, the hand-off constraints, the models read back at a
+two-copy top, the chip's met5 grid over two copies, and the power
+breakdown. Each is seen to fail on a bad input in `tests/cases/` or, for
+the floorplan check's items and the tree count, in the run records.
 
-The RTL of record is `rtl/`, with no patch step. Commit 86546d1 folded the
-release 1.2 patch into it, shown by an empty difference against the
-patched copy that release 1.3 built; c1dec1c is the RTL freeze of release
-2.0 (Specification, section 12). The wrappers were reviewed before the
-layout; the ten findings and their fixes are in `doc/design_review.rst`,
-section 5.
+The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
+c1dec1c that of release 2.0 (Specification, section 12). The change was
+reviewed before the layouts were signed off: ten findings, the serious one
+already met by the metal-only change, all closed (`doc/design_review.rst`,
+section 6).
 
 Open items and known weaknesses:
 
-- The mean `clk` arrival misses its 3.15 ns target by 14 ps (3.164 ns at
-  ss_100C_1v60) after three trials of the tree (`runs/clock_tree.rst`). It
-  is set by the depth of the gated branches behind the big register gates
-  and the 3.9 mm from the clock pin to the far corner.
-- The scan test hold is cleared by a clocked core reset, so capture cycles
-  after a reset pulse and before the next shift are not held; a scan test
-  must end in the order that the integration notes give, or banks can be
-  written after `test_mode` falls. No reset X run with `test_mode` high was
-  added (design review, W2 and W8), and no ATPG was run, so the scan
-  coverage of the select logic rests on a trace of the netlist.
-- The metal-only spare trial passed the frozen check but missed setup
-  (-0.833 ns) over its two 240 um wires at the spares' full reach; it shows
-  reach and routing, not a closed change, and is not released.
+- The mean `clk` arrival misses its 3.15 ns target by 13 ps (3.163 ns at
+  ss_100C_1v60), as in release 2.0 (`runs/clock_tree.rst`). It is set by
+  the depth of the gated branches behind the big register gates and the
+  3.9 mm from the clock pin to the far corner.
+- Capture cycles after a core reset pulse in a scan test, before the next
+  shift, are not held (Specification, section 8.3): holding them would
+  keep a power-up 1 of `scan_seen` past the first reset (design review,
+  W2). A reset asserted and released with the clocks stopped leaves the
+  banks held until a core reset is clocked; the integration notes, section
+  5, give the rule. No ATPG was run, so the scan coverage of the select
+  logic rests on a trace of the netlist and the simulations above.
+- The equivalence and rtl checks hold `scan_en` and `test_mode` low, so
+  only the simulations see the set of `scan_seen`; a netlist that loses it
+  was proved equivalent in the review and is refused by the netlist scan
+  check's case. The netlist simulations use unit delay, and their benches
+  run `axi_clk` at the `clk` rate.
+- The first form of the metal-only change, a spare inverter in each
+  wrapper, broke the slew limit over 65 to 177 um of wire and was dropped;
+  no logic spare is used. The release 2.0 spare trial (a spare at the full
+  reach) missed setup and is kept as a record only, outside `make signoff`.
 - The sign-off's mutant check builds its benches on a flattened RTL, so the
-  added bench runs only in `make signoff`. Mutants that survive the locked
-  testbench alone (such as `port1_edges` stuck at 0 or 1) are refused by the
-  added bench in `tests/cases/macro_rest_mutants.sh`; one listed survivor,
-  `scan_seen & rst_n` inverted, was not given a mutant case.
+  added bench runs only in `make signoff`, where its cases refuse every
+  mutant listed, `scan_seen & rst_n` inverted among them.
 - The macro's output hold after the rising edge is taken as 1 ns from the
   kit's Verilog model. SRAM paths and energies rest on typical-only views,
   so they are estimates.
@@ -119,12 +132,58 @@ Open items and known weaknesses:
   were checked as shapes over two copies; no top was routed or run through
   DRC.
 - Static IR drop assumes the block fed over all 57 met5 pin shapes of each
-  rail. The RTL comparison rests on random cycles for 619 points of the
+  rail. The RTL comparison rests on random cycles for 618 points of the
   kernel accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
 - The locked planned size is 76,000 cells, twice the "about 38,000 cells" of
-  the requirements; the design has 36,104 synthesized cells.
+  the requirements; the design has 36,093 synthesized cells.
 
 Tools are named and their versions given in `tools/README.rst`.
+
+## Release 2.1
+
+Release 2.1 is commit b2239f5. From a clean checkout of that commit with an
+empty build folder, `make signoff` rebuilt both release 2.0 layouts and
+found them byte-identical to release 2.0's, made the metal-only change on
+each, ran every own check and case, wrote the hand-off views and read them
+back, and passed both sign-off runs (50.6 minutes); `make
+release-runs` (27.9 minutes) then gave SIGNOFF PASS on both, 31
+checks each, at the release bars (`runs/release.rst`, section 1). Later
+commits change documents and run records and the layout picture.
+
+The change ties the test mode input of the nor2 ahead of each wrapper's
+`scan_seen` register low, to the tie of the nearest spare group, so that
+the nor2 alone inverts the a21oi before it. In four wrappers synthesis had
+fed that a21oi from the `rst_n` pin, equal to the core reset only in test
+mode, and its input moves to the wrapper's core reset net. Four buffers
+left without a load are tied off. `make scan-hold` makes it on both
+databases (`eco/scan_hold.tcl`, run records, ECO, section 9).
+
+What changed against release 2.0:
+
+| Item | Release 2.0 | Release 2.1 |
+|---|---|---|
+| RTL of record | freeze c1dec1c | freeze 393333f: `scan_seen` cleared only by a clocked core reset, the wrappers' unused `test_mode` input removed |
+| Macros after a scan test | held until `test_mode` fell; exit order required | held until a core reset is clocked, in any exit order |
+| Layouts | new base and its ECO round | the same, with 12 nets changed and 4 removed; no cell added, removed, moved or resized |
+| Spare cells | 74 groups, all free | all logic spares free; 12 inputs tied to the ties of groups g04, g05, g13, g16, g21 and g25, marked in `nleq_spares.txt` |
+| Scan exit checks | bench: three scan tests | bench: twelve exits in six orders; netlists: six orders from random and unknown chains; reset X check with `test_mode` high |
+| For the chip | | pins, outline, macro places, grid and base masks unchanged; scan test exit rule and the reset before function and bypass (integration notes, sections 1, 5 and 9); views rewritten from the 2.1 databases |
+
+The mask change list (`make scan-hold-masks`) compares each revision's GDS
+with its release 2.0 GDS by an XOR of every layer. Both revisions give the
+layers below, and 43 of 51 layers, li1, licon1, poly, diffusion, wells and
+implants among them, are equal.
+
+| Layer | Class | Base: polygons | 82.5 MHz: polygons |
+|---|---|---|---|
+| mcon (67/44) | contact, allowed: li1 to met1 contacts at the pins routed again | 16 | 16 |
+| met1 (68/20) | metal | 111 | 113 |
+| via (68/44) | via | 134 | 132 |
+| met2 (69/20) | metal | 109 | 106 |
+| via2 (69/44) | via | 82 | 80 |
+| met3 (70/20) | metal | 61 | 60 |
+| via3 (70/44) | via | 48 | 48 |
+| met4 (71/20) | metal | 24 | 24 |
 
 ## Release 2.0
 
@@ -132,7 +191,8 @@ Release 2.0 is commit 57617a7. From a clean checkout of that commit with an
 empty build folder, `make signoff` built the base and its revision, ran
 every own check and case, wrote the hand-off views and read them back, and
 passed both sign-off runs (39.8 minutes); `make release-runs` (24.9
-minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release bars (`runs/release.rst`, section 1). Both routed DEFs
+minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release
+bars (`runs/release.rst`, section 2). Both routed DEFs
 were byte-identical to those of the working-tree run that recorded the
 figures. CI (`.ci/run` from a fresh clone with empty build and home folders)
 passed in 5.1 minutes. Later commits change documents and run records, and
@@ -166,7 +226,7 @@ What changed against release 1.3:
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
-| `eco/` | Timing ECO rounds of the 82.5 MHz revision, metal-only spare trial |
+| `eco/` | Timing ECO rounds of the 82.5 MHz revision, metal-only change of release 2.1, patch back to the release 2.0 RTL, spare trial |
 | `designs/` | Design description of the 82.5 MHz revision |
 | `tests/cases/` | Inputs of the project's own checks |
 | `tests/bench/` | Added bench of the SRAM rest rule and scan test hold |
@@ -188,12 +248,16 @@ which is the project's sign-off.
 | `make check-capture` | Read capture against the macro's output hold at each corner |
 | `make eco` | Timing ECO rounds of the 82.5 MHz revision on the routed base |
 | `make eco-grid` | Power grid of the last ECO round against the base |
+| `make check-layout-identity` | Both release 2.0 layouts, as rebuilt, against release 2.0's routed DEFs byte for byte |
+| `make scan-hold` | Metal-only change of release 2.1 on both release 2.0 layouts, with its GDS and timing (`scan-hold-grid`, `scan-hold-masks` for the grid and the mask change list against release 2.0) |
+| `make check-scan` | Netlist scan simulation: load and unload of all chains, then the six exit orders (`SCAN_NETLIST`, `check-scan-cases`) |
+| `make check-reset` | Four-state reset runs of the RTL and a routed netlist from power-up, `test_mode` low and high (`RESET_NETLIST`, `check-reset-cases`) |
 | `make handoff-top` | Hand-off LEF and both modes' Liberty of both revisions read back at a top with two copies of the block |
 | `make handoff-grid` | The chip's met5 straps of the integration notes drawn over the two copies and checked against their pins |
-| `make check-spares` | Spare groups of the routed base: reach, ties, open outputs, no clock or chain |
-| `make spare-trial-frozen` | Metal-only trial with a spare on a copy of the base, and the sign-off's frozen check of it (not released) |
+| `make check-spares` | Spare groups of both 2.1 layouts: spares used and left by group and kind, reach of each kind, ties, tied-off inputs, no clock or chain |
+| `make spare-trial-frozen` | Release 2.0's metal-only trial with a spare on a copy of the base, and the sign-off's frozen check of it (not released, not in `make signoff`) |
 | `make clock-tree-count` | Trunk and leaf buffers of each tree and their workload power |
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
-| `make signoff` | Full rebuild from a clean checkout, ECO included, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
+| `make signoff` | Full rebuild from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
 | `make release-runs` | Both sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
