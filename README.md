@@ -147,8 +147,11 @@ found them byte-identical to release 2.0's, made the metal-only change on
 each, ran every own check and case, wrote the hand-off views and read them
 back, and passed both sign-off runs (50.6 minutes); `make
 release-runs` (27.9 minutes) then gave SIGNOFF PASS on both, 31
-checks each, at the release bars (`runs/release.rst`, section 1). Later
-commits change documents and run records and the layout picture.
+checks each, at the release bars (`runs/release.rst`, section 1). Both
+changed DEFs are byte-identical to those of the working-tree run that
+recorded the figures. Later commits change documents, run records and the
+layout picture; CI (`.ci/run` from a fresh clone of commit dcbb30f with
+empty build and home folders) passed in 5.2 minutes.
 
 The change ties the test mode input of the nor2 ahead of each wrapper's
 `scan_seen` register low, to the tie of the nearest spare group, so that
