@@ -35,7 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -low $tie_low -high $tie_high
 
-read_rtl -top $design_top {*}$sources
+set define_options {}
+foreach define $rtl_defines {
+    lappend define_options -define $define
+}
+read_rtl -top $design_top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------------------
