@@ -24,8 +24,9 @@ include scripts/handoff_grid.mk
 include scripts/macro_rest.mk
 include scripts/spares.mk
 include scripts/mask_changes.mk
+include flow/nleq_c10.mk
 
-.PHONY: doc-image help sim ci ci-bench ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
+.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -63,10 +64,13 @@ sim:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
+
+# The locked testbench on the derivative's RTL, CUBIC_TERMS = 10
+ci-bench-c10: c10-bench
 
 ci-flow: place
 

@@ -877,3 +877,331 @@ of ``rtl/``.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
+
+13. Derivative nleq_c10
+=======================
+
+The derivative ``nleq_c10`` is the block built from the same RTL with
+``CUBIC_TERMS`` = 10. Its design description defines the macro
+``NLEQ_CUBIC_TERMS`` as 10, and the top level takes the parameter's default
+from that macro. It is signed off as one database at 82.5 MHz (``clk``
+12.1212 ns, ``axi_clk`` 24.2424 ns). Sections 2 to 8 hold for it with N = 10
+and K = 15, and this section gives what changes. The measured figures of
+sections 5.4, 8.3 and 12 (macro edges, scan chain lengths, cell counts) are
+those of ``nleq``.
+
+13.1 Differences from nleq
+--------------------------
+
+The items that depend on ``CUBIC_TERMS`` are listed below with their values in
+both parts.
+
+=====================================  ===================  ==============
+Item                                   nleq                 nleq_c10
+=====================================  ===================  ==============
+``CUBIC_TERMS`` (N)                    6                    10
+Taps K, linear and cubic               11 (5 + 6)           15 (5 + 10)
+Words per terminal (K + 1)             12                   16
+Kernel banks ((N + 6) / 2)             6                    8
+SRAM macros, kernel and burst banks    8 (6 + 2)            10 (8 + 2)
+Complex multipliers (ceil(K / 2))      6                    8
+Coefficient flops per set (32 K)       352                  480
+Adder inputs per part and cycle        13                   17
+Adder tree levels (two-input adders)   4                    5
+ID register                            0x4E4C0006           0x4E4C000A
+Flops outside the scan chains          22                   26
+Core clock                             79.5 MHz, 82.5 MHz   82.5 MHz
+=====================================  ===================  ==============
+
+The ports, clocks, modes, resets and register map are those of sections 3 and
+6 to 8. The burst buffer, the sequencer, the slicer and the output stage do not
+depend on ``CUBIC_TERMS`` and are the same logic. The flops outside the scan
+chains are the six reset synchronizer stages and ``scan_seen`` and
+``port1_edges`` in each of the ten bank wrappers.
+
+13.2 Cubic terms
+----------------
+
+At ``CUBIC_TERMS`` = 10 every cubic term of the table of section 4.1 is used.
+The terms are listed below with their regressor entry, the cycle of section
+13.6 in which the kernel array takes them, and the line entry from which the
+product and the update read them. The linear terms l0 to l4 are taken in cycle
+c2, as in ``nleq``.
+
+=====  =====  =======  ==========  =====  ===============  ===============
+Index  Entry  Term     (i, j, k)   Cycle  Product operand  Update operand
+=====  =====  =======  ==========  =====  ===============  ===============
+c0     r5     A(n)     (0, 0, 0)   c3     Formed in c2     A line, 1
+c1     r6     A(n-1)   (1, 1, 1)   c2     A line, 0        A line, 2
+c2     r7     B(n)     (0, 0, 1)   c3     Formed in c2     B line, 1
+c3     r8     C(n)     (0, 1, 1)   c3     Formed in c2     C line, 1
+c4     r9     D(n)     (0, 1, 0)   c3     Formed in c2     D line, 1
+c5     r10    A(n-2)   (2, 2, 2)   c2     A line, 1        A line, 3
+c6     r11    B(n-1)   (1, 1, 2)   c2     B line, 0        B line, 2
+c7     r12    C(n-1)   (1, 2, 2)   c3     C line, 0        C line, 2
+c8     r13    A(n-3)   (3, 3, 3)   c3     A line, 2        A line, 4
+c9     r14    D(n-1)   (1, 2, 1)   c3     D line, 0        D line, 2
+=====  =====  =======  ==========  =====  ===============  ===============
+
+The base terms A(n) to D(n) are formed in cycle c2 by the definitions of
+section 4.1, from s(n) and q(n) registered in cycle c1 and from x(n), x(n-1)
+and s(n-1). The kernel array takes them straight from that logic, so every
+term of lag 0 is a product of cycle c3. Each base term then enters a line of
+its own, which shifts once per slot together with the sample line. A term of
+lag j is in entry j - 1 when the symbol's products are registered and in entry
+j + 1 when its update is formed two slots later. The sample line has 7
+entries, the A line 5 and the B, C and D lines 3 each (7, 4 and 2 in
+``nleq``).
+
+The regressor counts the earlier symbols of the burst, up to 4, with every
+symbol. A term whose lag exceeds that count reads zero, so the base terms of
+samples before the burst are zero for the products and for the updates.
+
+13.3 Kernel bank map
+--------------------
+
+A terminal has 16 words in the order of section 5.1. Words 0 to 4 hold the
+linear coefficients w_0 to w_4, words 5 to 14 the cubic coefficients w_5 to
+w_14 (terms c0 to c9), and word 15 the control word. Bank b holds words 2b and
+2b + 1 of terminal t at addresses 2t and 2t + 1, so all 256 words of every
+bank are used. The map is listed below.
+
+======  ==============  ==============
+Bank    Address 2t      Address 2t + 1
+======  ==============  ==============
+0       w_0 (l0)        w_1 (l1)
+1       w_2 (l2)        w_3 (l3)
+2       w_4 (l4)        w_5 (c0)
+3       w_6 (c1)        w_7 (c2)
+4       w_8 (c3)        w_9 (c4)
+5       w_10 (c5)       w_11 (c6)
+6       w_12 (c7)       w_13 (c8)
+7       w_14 (c9)       Control word
+======  ==============  ==============
+
+The coefficient and control words have the formats of section 5.1. A
+write-back writes both addresses of banks 0 to 6 and address 2t of bank 7, so
+the control word is never written back.
+
+13.4 Load and write-back timing
+-------------------------------
+
+A load or a write-back accesses all eight banks in the same cycles, so it
+takes as many cycles as in ``nleq``. The kernel controller decides on a
+write-back, a load or a window access in a cycle in which its port is idle, in
+that order of priority.
+
+- Load. Every bank is read at address 2t in the first cycle after the decision
+  and at 2t + 1 in the second. Each word is captured one cycle after its read
+  and is written into the set in the third and fourth cycles. The fields of
+  the control word are taken with the odd words. The set is ready 5 cycles
+  after the decision. The slicer table then takes 10 cycles (section 4.3), so
+  the burst's first symbol can issue 15 cycles after the decision.
+- Write-back. It is decided in the cycle after the burst's last update is
+  written into its set. Every bank is written at address 2t in the second
+  cycle after the decision and at 2t + 1 in the third, bank 7 excepted. The
+  set is free 3 cycles after the decision.
+
+A burst's set is loaded while the burst before it runs. The table below gives
+the cycles from the issue of the last symbol of burst k - 1 (cycle 0) for
+bursts of different terminals, with burst k + 1 stored in its bank.
+
+=============================================  ==========
+Event                                          Cycle
+=============================================  ==========
+Last symbol of burst k - 1 issued              0
+Its update written into the set (cycle c7)     8
+Write-back of that set decided                 9
+Banks written at 2t and at 2t + 1              11 and 12
+Set free, load for burst k + 1 decided         12
+Banks read at 2t and at 2t + 1                 13 and 14
+Set of burst k + 1 ready                       17
+Slicer table of burst k + 1 ready              27
+First symbol of burst k + 1 issued             27 or 28
+=============================================  ==========
+
+The issue comes one cycle later when cycle 27 is the first cycle of a flush
+slot. Burst k issues its symbols in cycles 2 to 2L(k), so burst k + 1 follows
+it without an idle slot when 2L(k) + 2 is at least 27. The shortest burst that
+covers the write-back before it and the load after it is therefore 13 symbols.
+After a shorter burst the loop runs flush slots until burst k + 1 is ready,
+and the first symbols of bursts k and k + 1 are at most max(2L(k), 26) cycles
+apart. This meets the bound 2L(k) + 40 of section 2.3 at every length. When
+burst k + 1 is of the same terminal as burst k, its load waits for the
+write-back of burst k. Its first symbol then issues 27 cycles after the last
+symbol of burst k and 2L(k) + 25 cycles after the first, within the bound
+2L(k) + 60.
+
+The spacing below was measured on the RTL at ``CUBIC_TERMS`` = 10 with trains
+of ten bursts of one length, each of another terminal than the burst before,
+the input offered at one symbol per cycle and ``out_ready`` high. The spacing
+of a short train alternates between two values. The same runs at
+``CUBIC_TERMS`` = 6 give the same cycles.
+
+==========  ===============  =================================
+L(k)        Terminals        Spacing of first symbols (cycles)
+==========  ===============  =================================
+1           Different        6 and 21
+2           Different        8 and 21
+4           Different        8 and 25
+8           Different        16 and 25
+12          Different        24 and 26
+13          Different        26
+14          Different        28
+32          Different        64
+16          Same             57
+==========  ===============  =================================
+
+13.5 Kernel window
+------------------
+
+The window of section 5.3 places word w of terminal t at byte address
+0x2000 + 64 t + 4 w. At ``CUBIC_TERMS`` = 10 the 16 words of a terminal fill
+its 64 bytes, so every word address from 0x2000 to 0x3FFC reaches a stored
+word. Word w is in bank floor(w / 2) at address 2t + (w mod 2). The offsets
+within a terminal's 64 bytes are listed below.
+
+============  ======  ====================  ====
+Offset        Words   Content               Bank
+============  ======  ====================  ====
+0x00, 0x04    0, 1    w_0, w_1              0
+0x08, 0x0C    2, 3    w_2, w_3              1
+0x10, 0x14    4, 5    w_4, w_5              2
+0x18, 0x1C    6, 7    w_6, w_7              3
+0x20, 0x24    8, 9    w_8, w_9              4
+0x28, 0x2C    10, 11  w_10, w_11            5
+0x30, 0x34    12, 13  w_12, w_13            6
+0x38, 0x3C    14, 15  w_14, control word    7
+============  ======  ====================  ====
+
+For example, 0x337C is the control word of terminal 77, in bank 7 at address
+155. The last word of the address space, 0x3FFC, is the control word of
+terminal 127, in bank 7 at address 255.
+
+Reads, writes, byte strobes and held writes follow section 5.3. Its rule for
+words K + 1 to 15 covers no word at 10, and no window word reads zero by rule.
+There is no word beyond 15, because the address after word 15 of a terminal
+is word 0 of the next one and the 14-bit address ends at 0x3FFC. Addresses
+below 0x2000 that the register map does not list read zero and ignore writes,
+with response OKAY, as in ``nleq`` (Sheepberry-NLEQ Interface, section 2). A
+window access while the core reset is asserted ends with SLVERR (section 8.2).
+
+13.6 Adaptation loop
+--------------------
+
+The loop keeps the stages of section 4.7 and the adaptation delay D = 4 of
+section 4.6. The update of symbol n is in its coefficient register 7 enabled
+cycles after its regressor, and symbol n + 4 is the first to use it, with one
+cycle spare. The stages at ``CUBIC_TERMS`` = 10 are listed below.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+c0     Regressor register, with x(n) and the sample and base lines shifted
+       once per slot
+c1     s(n) and q(n) of the new sample. All 15 coefficients copied for the
+       symbol, and the operands of the 8 first-half products registered
+c2     Products of l0 to l4 and of the cubic terms c1, c5 and c6 (8 products)
+       summed into the accumulator with the rounding constant. Base terms A(n)
+       to D(n) formed
+c3     Products of the cubic terms c0, c2, c3, c4, c7, c8 and c9 (7 products,
+       one multiplier idle) added, which completes acc(n)
+c4     y gain, round and saturate, and the sector comparisons, as in ``nleq``
+c5     P, the ring and the quantized error, as in ``nleq``
+c6     Updates of w_0 to w_7 formed and held (8 lanes)
+c7     Updates of w_8 to w_14 formed (7 lanes, one idle), and all 15 written
+       into the set
+=====  =====================================================================
+
+The kernel array has 8 complex multipliers and one adder for each part of the
+accumulator, used in cycles c2 and c3. Against ``nleq``, cycle c2 gains the
+terms c5, which moves from cycle c3, and c6. Cycle c3 gains c7, c8 and c9, so
+each cycle has two products more. Each part adds 16 real products and the
+rounding constant (cycle c2) or the accumulator (cycle c3), 17 inputs against
+13, which takes 5 levels of two-input adders against 4. The sum stays exact
+in 30 bits, because its largest magnitude is 5 x 2 x 2048 x 2048 + 10 x 2 x
+2048 x 1536 + 1024 = 104,858,624, under 2^29. The update lanes grow from 6 to
+8 and serve both cycles c6 and c7.
+
+13.7 Floorplan
+--------------
+
+The outline is a 2:1 rectangle at 45% utilization, from the outline procedure
+of ``nleq`` (integration notes, floorplan) with the derivative's own figures:
+ten macros of 2,094,777 um2, and the cell area of its synthesis before scan,
+with 10% for the scan flops, 8% for clock and repair buffers and taps at 1.6%
+of the free core. With the 392,600 um2 of its synthesis this gives a core of
+3,412.74 x 1,705.44 um and a die of 3,432.98 x 1,727.20 um, 5.93 mm2. The
+outline is fixed at the derivative's RTL freeze (section 13.9).
+
+The macros are placed from the data flow, all in the library's mirrored
+orientation (MX), so that port 0 faces north in every bank.
+
+- The two burst banks stand at the north-west under the input pins, with a
+  strip of 100 um between their port 0 and the north edge for the input
+  register and the bank paths, as in ``nleq``.
+- The kernel banks stand around the middle of the die, where the placer puts
+  the kernel array and the LMS unit with both coefficient sets. Banks 0 to 5
+  form one row along the south edge, centred, with 45 um between banks. The
+  die is too narrow for eight (eight banks and nine channels need 4,243 um),
+  so banks 6 and 7 stand one above the other at the east edge, above the
+  row's east end, and below the output pins.
+- A bank's capture register is placed at its pins, and the coefficient flops
+  at the array. The load path from a capture register to the coefficient
+  sets has a whole cycle. The run record of the first layout gives each
+  bank's route length and slack on that path.
+
+Every macro face that carries a used pin has a channel of 45 um under a soft
+blockage, the core edge included, and each SRAM's top edge stands 0.8 um above
+a multiple of 6.9 um. Port 1's clock gate and tie cells sit at the macro, and
+the port 1 clock pins are left out of the tree's balancing, as in ``nleq``
+(section 5.4).
+
+The pins follow the rules of ``nleq`` (integration notes, pins): on the north edge the input link from the west,
+I and Q interleaved from the most significant bit, then its terminal, tags
+and handshake; the output link at the east end of the north edge in the same
+order; the AXI4-Lite port, clocks, resets and scan ports on the west edge,
+with the clocks at its middle. No pin is on the south or east edge. The met5
+straps of the chip's grid keep the pitch of 27.2 um and offset of 13.6 um of
+``nleq``, and signals stay on met1 to met4.
+
+Spare groups stand on a triangular lattice of 310 um pitch, with the mix of
+``nleq``, so that every row point is within 200 um of a group. A group stands
+at least 12 um from the core's west and east edges, because a group next to
+the east channel of banks 6 and 7 ran past the end of its row once the taps
+had pushed it east.
+
+13.8 Timing constraints
+-----------------------
+
+The derivative's constraints are those of ``nleq`` (section 10) with the
+functional period set to 12.1212 ns from the first layout. They are listed by
+mode below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+clk, func                   12.1212 ns
+axi_clk, func               clk divided by 2, 24.2424 ns, rising edges aligned
+clk and axi_clk, shift      40 ns each, the tester's scan clock
+Setup uncertainty           0.3637 ns (clk), 0.7273 ns (axi_clk), 3% rounded up
+Hold uncertainty            50 ps
+Crossings clk and axi_clk   100 ps more, for the chip's clock alignment
+Variation                   5% on cells and nets, 10% on the SRAMs, whose
+                            views are typical only
+in_*, func                  40% of the clk period, both directions
+out_*, func                 45% of the clk period, both directions
+s_axi_*, func               50% of the axi_clk period, both directions
+Other ports, shift ports    50% of their clock's period
+Drivers and loads           sky130_fd_sc_hd__buf_4 and 20 fF on every port
+Slew                        0.75 ns on every net, SRAM address and mask pins
+                            included
+==========================  ==================================================
+
+In ``func`` the scan enable and ``test_mode`` are held low by case analysis,
+and in ``shift`` high. The input delays follow the clock tree's mean arrival,
+so the port budgets hold at the registers. The only exceptions are those of
+``nleq``: each reset pin only enters its two-flop synchronizer, so its wire is
+bounded to one period of its clock and has no hold check. Chain 7 holds the
+``axi_clk`` registers and chains 0 to 6 those of ``clk``, and the scan ports
+are timed to the clock of their chain.

@@ -4,14 +4,19 @@
 # ==============================================================================
 
 FLOW_DIR      ?= $(BUILD)/nleq
+FLOW_DESIGN   ?= nleq
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/nleq_func.sdc
 SHIFT_SDC     := constraints/nleq_shift.sdc
 SHIFT_PERIOD  := 40.0000
 FAST_PERIOD   := 12.1212
 
-export BUILD_DIR := $(abspath $(FLOW_DIR))
-export SDC_FILE  := $(FUNC_SDC)
+export BUILD_DIR   := $(abspath $(FLOW_DIR))
+export SDC_FILE    := $(FUNC_SDC)
+export FLOW_DESIGN
+
+# A derivative's own settings file, read after flow/settings.tcl
+DESIGN_SETTINGS ?=
 
 STAMPS        := $(FLOW_DIR)/stamps
 VIEWS         := $(FLOW_DIR)/views/wire_rc.tcl
@@ -77,7 +82,7 @@ FORCE:
 # Run-time views
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/views.hash: scripts/sram_views.py scripts/wire_rc.py flow/settings.tcl FORCE
+$(STAMPS)/views.hash: scripts/sram_views.py scripts/wire_rc.py flow/settings.tcl $(DESIGN_SETTINGS) FORCE
 	$(call stamp,$(PDK_ROOT))
 
 $(VIEWS): $(STAMPS)/views.hash
@@ -98,6 +103,9 @@ BASE_RTL_PATCH := eco/rtl_2_0.patch
 BASE_RTL_DIR   := $(FLOW_DIR)/rtl_2_0
 BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
 
+# A derivative is built from rtl/ itself.
+SYNTH_RTL_FILES ?= $(BASE_RTL_FILES)
+
 $(STAMPS)/base_rtl.hash: $(RTL_FILES) $(BASE_RTL_PATCH) FORCE
 	$(call stamp,$(RTL_FILES))
 
@@ -113,11 +121,11 @@ $(BASE_RTL_FILES) &: $(STAMPS)/base_rtl.hash
 
 # The stamp hashes the sources' contents, not their folder, so a base RTL equal to
 # the last one redoes nothing.
-$(STAMPS)/synth.hash: $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(STAMPS)/views.hash FORCE
+$(STAMPS)/synth.hash: $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(STAMPS)/views.hash FORCE
 	$(call stamp,$(RTL_FILES))
 
 $(NETLIST): $(STAMPS)/synth.hash | $(VIEWS)
-	$(call run_stage,1_synth,$(SYNTH) flow/settings.tcl $(FUNC_SDC) $(@D) $(BASE_RTL_FILES))
+	$(call run_stage,1_synth,$(SYNTH) flow/settings.tcl $(FUNC_SDC) $(@D) $(SYNTH_RTL_FILES))
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -3,8 +3,13 @@
 # Outline estimate of nleq, frozen with the RTL
 # ==============================================================================
 
-# Cell area of the synthesized netlist in um2, before scan (CUBIC_TERMS = 6)
-set cell_area_estimate   340000.0
+# Cell area of the synthesized netlist in um2, before scan, for each part. That
+# of nleq_c10 is its own synthesis at the derivative's RTL freeze (392,625 um2).
+set cell_area_estimates {
+    nleq       340000.0
+    nleq_c10   392600.0
+}
+set cell_area_estimate   [dict get $cell_area_estimates $flow_design]
 
 # Scan flops over plain ones, as a factor on the cell area
 set scan_factor          1.10

@@ -55,6 +55,12 @@ set_max_fanout $repair_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+# A part with a setup margin here is sized before its clock tree is built; nleq
+# leaves the sizing to the clock tree stage.
+if {$place_setup_margin ne ""} {
+    repair_timing -setup -setup_margin $place_setup_margin
+}
+
 # ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------

@@ -8,6 +8,11 @@
 # ------------------------------------------------------------------------------
 
 set design_top       nleq
+
+# The part that the flow builds: nleq, or a derivative of the same RTL whose own
+# settings file, read last, replaces some of those below.
+set flow_design      [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "nleq"}]
+set rtl_defines      {}
 set platform_dir     $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef         $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef         $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -16,6 +21,7 @@ set cell_lib_dir     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set burst_master     sky130_sram_2kbyte_1rw1r_32x512_8
 set kernel_master    sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_masters     [list $burst_master $kernel_master]
+set sram_count       8
 
 # Run-time views of the SRAMs, written by scripts/sram_views.py into the build folder.
 set sram_view_dir    $::env(BUILD_DIR)/views
@@ -116,6 +122,7 @@ set place_padding    1
 set repair_fanout    16
 set slew_margin      20
 set cap_margin       20
+set place_setup_margin {}
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -127,6 +134,9 @@ set cap_margin       20
 set spare_prefix     spare
 set spare_pitch      310.0
 set spare_sample     10.0
+# Room kept between a group and the core's west and east edges, where the taps
+# can push a group's flops past the row's end
+set spare_edge_margin 0.0
 
 # kind     master                       count
 set spare_mix {
@@ -210,4 +220,12 @@ set decap_target       1000.0
 
 set fill_masters {
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# ------------------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------------------
+
+if {$flow_design ne "nleq"} {
+    source flow/$flow_design.tcl
 }

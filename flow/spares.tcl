@@ -63,12 +63,13 @@ set group_half_width  12.0
 set group_half_height 6.0
 
 proc group_fits {x y {channels 0}} {
-    global core_x0 core_y0 core_x1 core_y1 group_half_width group_half_height macro_boxes channel_boxes
+    global core_x0 core_y0 core_x1 core_y1 group_half_width group_half_height macro_boxes channel_boxes spare_edge_margin
     set x0 [expr {$x - $group_half_width}]
     set y0 [expr {$y - $group_half_height}]
     set x1 [expr {$x + $group_half_width}]
     set y1 [expr {$y + $group_half_height}]
-    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} { return 0 }
+    if {$x0 - $spare_edge_margin < $core_x0 || $x1 + $spare_edge_margin > $core_x1} { return 0 }
+    if {$y0 < $core_y0 || $y1 > $core_y1} { return 0 }
     if {[overlaps $x0 $y0 $x1 $y1 $macro_boxes]} { return 0 }
     if {!$channels && [overlaps $x0 $y0 $x1 $y1 $channel_boxes]} { return 0 }
     return 1

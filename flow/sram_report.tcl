@@ -18,7 +18,9 @@ set macro_cells [lmap inst [get_cells -hierarchical *] {
     if {[get_property $inst ref_name] ni $sram_masters} continue
     set inst
 }]
-if {[llength $macro_cells] != 8} { error "sram_report: [llength $macro_cells] SRAM macros, expected 8" }
+if {[llength $macro_cells] != $sram_count} {
+    error "sram_report: [llength $macro_cells] SRAM macros, expected $sram_count"
+}
 
 # ------------------------------------------------------------------------------
 # Half-cycle read and macro inputs

@@ -3,8 +3,15 @@
 // Sheepberry-NLEQ top level
 // ============================================================================
 
+// CUBIC_TERMS is 6 for nleq. A derivative sets it by the macro NLEQ_CUBIC_TERMS
+// (the design description's defines), so that one RTL serves every part.
 module nleq #(
-  parameter int CUBIC_TERMS = 6
+  parameter int CUBIC_TERMS =
+`ifdef NLEQ_CUBIC_TERMS
+    `NLEQ_CUBIC_TERMS
+`else
+    6
+`endif
 ) (
 `ifdef USE_POWER_PINS
   inout  wire         vccd1,

@@ -55,7 +55,7 @@ foreach macro [get_cells -hierarchical *.u_macro] {
     incr wrappers
 }
 
-if {$wrappers != 8} { error "capture_skew: $wrappers wrappers, expected 8" }
+if {$wrappers != $sram_count} { error "capture_skew: $wrappers wrappers, expected $sram_count" }
 puts $channel "capture_skew: $corner, $failed of $wrappers wrappers short of the output hold"
 close $channel
 if {$failed} { error "capture_skew: $failed wrappers short of the output hold at $corner" }

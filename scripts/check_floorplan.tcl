@@ -79,7 +79,7 @@ proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um 
 
 set burst  [lmap inst $macros { if {[[$inst getMaster] getName] eq $burst_master} { set inst } else continue }]
 set kernel [lmap inst $macros { if {[[$inst getMaster] getName] eq $kernel_master} { set inst } else continue }]
-result [expr {[llength $burst] == 2 && [llength $kernel] == 6}] "macro count" \
+result [expr {[llength $burst] == 2 && [llength $kernel] == $sram_count - 2}] "macro count" \
     "[llength $burst] burst banks, [llength $kernel] kernel banks"
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
