@@ -25,6 +25,7 @@ include scripts/macro_rest.mk
 include scripts/spares.mk
 include scripts/mask_changes.mk
 include flow/nleq_c10.mk
+include scripts/survivors.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -101,6 +102,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	$(MAKE) check-floorplan
 	$(MAKE) macro-rest macro-rest-cases
+	$(MAKE) survivor-tests survivor-cases
 	$(MAKE) eco
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) check-layout-identity check-layout-identity-cases

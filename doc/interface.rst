@@ -90,7 +90,10 @@ arrive in either order or together; the response follows once both have been
 taken. When the slave is idle and a read address and a complete write are
 both offered in one cycle, the write is served first. A read offered while
 only the address or only the data of a write has arrived is served first. A new access is taken
-only after the previous response has been accepted.
+only after the previous response has been accepted. ``s_axi_rdata``,
+``s_axi_rresp`` and ``s_axi_bresp`` change only while an access is taken and
+not yet answered, and hold their values from the acceptance of a response
+until the next access is taken.
 
 2. Registers
 ============

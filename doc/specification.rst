@@ -68,6 +68,11 @@ the whole loop, from the regressor to both coefficient sets, holds when no
 slot is issued. The relation between a symbol and the updates that it sees
 therefore never depends on gaps on either link.
 
+A loop register whose clock gate also takes the slot phase is clocked only in
+the first, or only in the second, cycle of a slot. With ``scan_en`` low no
+loop register is clocked on an edge without the slot enable, in scan capture
+too, from any state that the chains leave.
+
 A slot is issued when one of the following holds:
 
 - a symbol can issue: it is stored in a burst bank, its end tag is known
@@ -270,6 +275,11 @@ T2SQ    \-         \-        ((R2 + R3) >> 1)^2
 ======  =========  ========  ========================
 
 For 16APSK, R3 is not used and the third ring is never chosen.
+
+The table is computed in the ten cycles after its set-up, one entry a cycle in
+the order of the table (t0 to t7, T1SQ, T2SQ), and each entry's register is
+clocked only in its own cycle. A new set-up of the same tag, or a core reset,
+ends the computation.
 
 Decision for y = (yi, yq), with a = abs(yi) and b = abs(yq) (0 to 2048) and
 P = yi^2 + yq^2:
@@ -682,6 +692,9 @@ ends may come in the first cycle in which its port's ready is high.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clock ports carry the 25 MHz scan clock, and both
 reset synchronizers are bypassed (``test_mode`` selects the reset pin).
+Each synchronizer's early reset is then its reset pin as well, so no register
+depends on the unscanned synchronizer flops, and a capture edge with the reset
+pin high takes the access that the chains left, however recently the pin rose.
 ``scan_en`` also drives the test enable of every register clock gate. Eight
 scan chains run from ``scan_in[i]`` to ``scan_out[i]``; no chain mixes ``clk``
 and ``axi_clk`` registers, and reset synchronizer flops are not scanned.
