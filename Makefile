@@ -26,6 +26,7 @@ include scripts/spares.mk
 include scripts/mask_changes.mk
 include flow/nleq_c10.mk
 include scripts/survivors.mk
+include scripts/derivative_checks.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
 

@@ -49,11 +49,15 @@ check-scan-exit-cases: $(SCAN_RELEASE20)
 
 # The RTL runs on the behavioral clock gate and SRAM models, the routed
 # netlist on the kit's cell models and the same SRAM models. Each is run from
-# power-up once with test_mode low and once with it high.
+# power-up once with test_mode low and once with it high. RESET_DEFINES holds
+# a design description's defines (NAME=VALUE), which the bench needs as well
+# as the RTL, since it takes its bank count from them.
 RESET_NETLIST ?= $(HOLD_DIR)/base/final/nleq.v
 RESET_LABEL   ?= gates
 RESET_RTL     ?= $(RTL_FILES)
-RESET_CHECK    = python3 scripts/reset_xcheck.py --bench tests/cases/nleq_reset_xcheck_tb.sv
+RESET_DEFINES ?=
+RESET_CHECK    = $(strip python3 scripts/reset_xcheck.py --bench tests/cases/nleq_reset_xcheck_tb.sv \
+                 $(addprefix --define ,$(RESET_DEFINES)))
 
 check-reset: check-reset-rtl check-reset-gates
 

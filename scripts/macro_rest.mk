@@ -3,14 +3,16 @@
 # SRAM macro rest bench and its cases
 # ==============================================================================
 
-MACRO_REST_DIR    ?= $(BUILD)/macro_rest
-MACRO_REST_TOP    := nleq_macro_rest_tb
-MACRO_SCAN_TOP    := nleq_macro_scan_tb
-MACRO_SCAN_SEEDS  := 1 2
-MACRO_REST_DESIGN := design.json
-MACRO_REST_FILES  := $(sort $(wildcard tb/macros/*.v)) \
-                     $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-                     tests/bench/nleq_macro_rest_tb.sv
+MACRO_REST_DIR     ?= $(BUILD)/macro_rest
+MACRO_REST_TOP     := nleq_macro_rest_tb
+MACRO_SCAN_TOP     := nleq_macro_scan_tb
+MACRO_SCAN_SEEDS   := 1 2
+MACRO_REST_DESIGN  ?= design.json
+MACRO_REST_PERIOD  := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(MACRO_REST_DESIGN)"))["clocks"] if c["port"] == "clk"))')
+MACRO_REST_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MACRO_REST_DESIGN)")).get("defines", [])))')
+MACRO_REST_FILES   := $(if $(MACRO_REST_DEFINES),$(MACRO_REST_DIR)/defines.sv) $(sort $(wildcard tb/macros/*.v)) \
+                      $(shell python3 -c 'import json; d = json.load(open("$(MACRO_REST_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+                      tests/bench/nleq_macro_rest_tb.sv
 
 .PHONY: macro-rest macro-rest-cases macro-edges
 
@@ -18,11 +20,14 @@ MACRO_REST_FILES  := $(sort $(wildcard tb/macros/*.v)) \
 # Bench runs
 # ------------------------------------------------------------------------------
 
-# One run a line: the bench's runs as design.json lists them, then the scan
-# test runs. A run passes on a last line of BENCH PASS with no failure or
-# error line before it.
+# One run a line: the bench's runs as the design description lists them, then
+# the scan test runs, at the description's clk period. A run passes on a last
+# line of BENCH PASS with no failure or error line before it. The
+# description's defines are written ahead of every source, where they hold for
+# the RTL and the bench alike.
 macro-rest:
 	@mkdir -p $(MACRO_REST_DIR)
+	@for define in $(MACRO_REST_DEFINES); do printf '`define %s\n' "$${define/=/ }"; done > $(MACRO_REST_DIR)/defines.sv
 	@printf '%s\n' $(MACRO_REST_FILES) > $(MACRO_REST_DIR)/files.f
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(MACRO_REST_DESIGN)"))["bench"]["plusargs"]))' \
 	    | sed 's/^/$(MACRO_REST_TOP) /'; \
@@ -31,7 +36,7 @@ macro-rest:
 	  name=$$(echo $$run | tr -d '+' | tr ' =' '_-'); \
 	  if [ $$top = $(MACRO_SCAN_TOP) ]; then name=scan_$$name; label="scan $$run"; else label=$$run; fi; \
 	  log=$(MACRO_REST_DIR)/$$name.log; \
-	  $(SIM) -f $(MACRO_REST_DIR)/files.f --top $$top --seed 1 --timescale 1ns/1ps $$run +period_ns=12.5786 > $$log 2>&1; \
+	  $(SIM) -f $(MACRO_REST_DIR)/files.f --top $$top --seed 1 --timescale 1ns/1ps $$run +period_ns=$(MACRO_REST_PERIOD) > $$log 2>&1; \
 	  if tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log && ! grep -Eiq '^%?(error|fatal)' $$log; \
 	  then echo "pass  $$label"; else echo "FAIL  $$label ($$log)"; grep -Ei -m 3 '^%?error' $$log; failed=1; fi; \
 	done < $(MACRO_REST_DIR)/runs.txt; exit $$failed

@@ -12,9 +12,9 @@ import subprocess
 import sys
 import time
 
-BANKS = [f"g_burst_bank[{index}]" for index in range(2)] + [f"g_kernel_bank[{index}]" for index in range(6)]
 WRAPPER = re.compile(r"^\s*module\s+nleq_sram_\d+x32\b", re.M)
 FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__\w*df\w*)\s+\\((g_\w+_bank\[\d+\])\.u_bank\.scan_seen\S*)\s*\(", re.M)
+MACRO = re.compile(r"^\s*sky130_sram_\w+\s+\\(g_(burst|kernel)_bank\[(\d+)\])\.u_bank\.u_macro\s*\(", re.M)
 
 
 class ProbeError(Exception):
@@ -25,36 +25,67 @@ class ProbeError(Exception):
 # scan_seen probes
 # ------------------------------------------------------------------------------
 
-# The RTL holds each wrapper's register by name. A netlist holds a flop per
-# wrapper whose instance name starts with the register's, and its Q pin is
-# taken, so that a renamed output net does not matter.
-def probe_paths(files, bench_top):
+# The RTL holds each wrapper's register by name, and its probes cover the
+# bench's count of banks. A netlist gives its banks by its macro instances and
+# holds a flop per wrapper whose instance name starts with the register's. Its
+# Q pin is taken, so that a renamed output net does not matter. The netlist's
+# probes take BANKS but size by the netlist, and a bench count that differs
+# fails on the macros that the bench binds to.
+RTL_PROBES = """module nleq_reset_probes #(
+  parameter int BANKS = 8
+);
+
+  wire   [BANKS-1:0] scan_seen;
+  string             names [BANKS];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_burst
+    assign scan_seen[bank] = BENCH_TOP.dut.g_burst_bank[bank].u_bank.scan_seen;
+    initial names[bank] = $sformatf("g_burst_bank[%0d]", bank);
+  end
+
+  for (genvar bank = 2; bank < BANKS; bank++) begin : g_kernel
+    assign scan_seen[bank] = BENCH_TOP.dut.g_kernel_bank[bank - 2].u_bank.scan_seen;
+    initial names[bank] = $sformatf("g_kernel_bank[%0d]", bank - 2);
+  end
+
+endmodule
+"""
+
+
+def write_probes(files, bench_top, output):
     texts = [pathlib.Path(file).read_text(errors="replace") for file in files]
     if any(WRAPPER.search(text) for text in texts):
-        return {bank: f"{bench_top}.dut.{bank}.u_bank.scan_seen" for bank in BANKS}
+        output.write_text(RTL_PROBES.replace("BENCH_TOP", bench_top))
+        return
+    banks = {}
     flops = {}
     for text in texts:
+        for match in MACRO.finditer(text):
+            banks[match.group(1)] = (match.group(2) == "kernel", int(match.group(3)))
         for match in FLOP.finditer(text):
             flops.setdefault(match.group(3), []).append(match.group(2))
+    banks = sorted(banks, key=banks.get)
+    if not banks:
+        raise ProbeError("no SRAM macro of a bank wrapper found")
     paths = {}
-    for bank in BANKS:
+    for bank in banks:
         found = flops.get(bank, [])
         if len(found) != 1:
             raise ProbeError(f"{len(found)} scan_seen flops found for {bank}")
         paths[bank] = f"{bench_top}.dut.\\{found[0]} .Q"
-    extra = sorted(set(flops) - set(BANKS))
+    extra = sorted(set(flops) - set(banks))
     if extra:
         raise ProbeError(f"scan_seen flop in an unknown wrapper {extra[0]}")
-    return paths
-
-
-def write_probes(paths, output):
-    lines = ["module nleq_reset_probes;", "",
-             f"  wire   [{len(BANKS) - 1}:0] scan_seen;",
-             f"  string       names [{len(BANKS)}] = '{{" + ", ".join(f'"{bank}"' for bank in BANKS) + "};", ""]
-    lines += [f"  assign scan_seen[{index}] = {paths[bank]};" for index, bank in enumerate(BANKS)]
+    lines = ["module nleq_reset_probes #(", f"  parameter int BANKS = {len(banks)}", ");", "",
+             f"  wire   [{len(banks) - 1}:0] scan_seen;",
+             f"  string       names [{len(banks)}] = '{{" + ", ".join(f'"{bank}"' for bank in banks) + "};", ""]
+    lines += [f"  assign scan_seen[{index}] = {paths[bank]};" for index, bank in enumerate(banks)]
     lines += ["", "endmodule", ""]
     output.write_text("\n".join(lines))
+
+
+def write_defines(defines, output):
+    output.write_text("".join(f"`define {define.replace('=', ' ', 1)}\n" for define in defines))
 
 
 # ------------------------------------------------------------------------------
@@ -65,13 +96,18 @@ def run(arguments, files, test_mode, work):
     label = f"{arguments.label}, test_mode {test_mode}"
     work.mkdir(parents=True, exist_ok=True)
     probes = work / "probes.sv"
+    defines = work / "defines.sv"
+    sources = [*files, probes]
     try:
-        write_probes(probe_paths(arguments.files, arguments.bench_top), probes)
+        write_probes(arguments.files, arguments.bench_top, probes)
+        if arguments.define:
+            write_defines(arguments.define, defines)
+            sources.insert(0, defines)
     except (ProbeError, OSError) as error:
         print(f"reset xcheck ({label}): FAIL, {error}")
         return False
     file_list = work / "files.f"
-    file_list.write_text("".join(f"{pathlib.Path(file).resolve()}\n" for file in [*files, probes]))
+    file_list.write_text("".join(f"{pathlib.Path(file).resolve()}\n" for file in sources))
     command = shlex.split(arguments.simulator) + ["-f", str(file_list), "--top", arguments.bench_top,
                                                   "--seed", str(arguments.seed), f"+test_mode={test_mode}"]
     log = work / "sim.log"
@@ -119,6 +155,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for each simulation")
     parser.add_argument("--work", required=True)
     parser.add_argument("--label", default="rtl")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME[=VALUE]",
+                        help="macro of the design, defined ahead of every source")
     parser.add_argument("--test-modes", nargs="+", type=int, choices=(0, 1), default=[0, 1],
                         help="one run from power-up for each value of test_mode")
     parser.add_argument("files", nargs="+", help="design sources and models")

@@ -11,12 +11,20 @@
 
 package nleq_macro_rest_pkg;
 
+  // Kernel banks, from the design's define as in the top level
+`ifdef NLEQ_CUBIC_TERMS
+  localparam int KERNEL_BANKS = (`NLEQ_CUBIC_TERMS + 6) / 2;
+`else
+  localparam int KERNEL_BANKS = 6;
+`endif
+  localparam int MACROS = 2 + KERNEL_BANKS;
+
   int monitors   = 0;
   int violations = 0;
   bit finished   = 1'b0;
 
   // Selects that reached each macro's pins in function, burst banks first
-  int pin_selects [8];
+  int pin_selects [MACROS];
 
 endpackage
 
@@ -447,6 +455,17 @@ endmodule
 // dut, which the references below find upwards.
 module nleq_macro_monitors;
 
+  import nleq_macro_rest_pkg::KERNEL_BANKS;
+
+  // Bank count of the block
+  initial begin
+    if (u_bench.dut.BANKS != KERNEL_BANKS) begin
+      nleq_macro_rest_pkg::violations++;
+      $error("nleq_macro_rest: the block holds %0d kernel banks, the monitors cover %0d", u_bench.dut.BANKS,
+             KERNEL_BANKS);
+    end
+  end
+
   // Shift, capture and reset bypass
   logic test_active;
   assign test_active = u_bench.dut.test_mode !== 1'b0 || u_bench.dut.scan_en !== 1'b0;
@@ -498,7 +517,7 @@ module nleq_macro_monitors;
     );
   end
 
-  for (genvar b = 0; b < 6; b++) begin : g_kernel_monitor
+  for (genvar b = 0; b < KERNEL_BANKS; b++) begin : g_kernel_monitor
     logic        deselected0;
     logic [31:0] junk;
 
@@ -564,12 +583,15 @@ module nleq_macro_scan_bench;
 
   import nleq_model_pkg::ADDR_CTRL;
   import nleq_model_pkg::ADDR_KERNEL;
+  import nleq_macro_rest_pkg::KERNEL_BANKS;
+  import nleq_macro_rest_pkg::MACROS;
 
   localparam int  SCAN_TESTS    = 3;
   localparam int  EXIT_ORDERS   = 6;
   localparam int  PATTERNS      = 4;
   localparam int  RESUME_CYCLES = 600;
   localparam real SCAN_PERIOD   = 40.0;
+  localparam int  WINDOW_WORDS  = 2 * KERNEL_BANKS;
 
   // --------------------------------------------------------------------------
   // Clocks and device
@@ -714,11 +736,11 @@ module nleq_macro_scan_bench;
   always @(posedge clk) shift_edge = scan_en === 1'b1;
 
   always @(negedge clk) begin
-    logic [1:0] burst_select;
-    logic [5:0] kernel_select;
+    logic [1:0]              burst_select;
+    logic [KERNEL_BANKS-1:0] kernel_select;
     if (shift_edge) begin
       burst_select  = 2'($urandom);
-      kernel_select = 6'($urandom);
+      kernel_select = KERNEL_BANKS'($urandom);
       force dut.u_burst_buffer.port_csb = burst_select;
       release dut.u_burst_buffer.port_csb;
       force dut.u_kernel_controller.port_csb = kernel_select;
@@ -739,7 +761,7 @@ module nleq_macro_scan_bench;
     end
   end
 
-  for (genvar b = 0; b < 6; b++) begin : g_kernel_chain
+  for (genvar b = 0; b < KERNEL_BANKS; b++) begin : g_kernel_chain
     always @(negedge clk) begin
       logic [1:0] value;
       if (shift_edge) begin
@@ -875,9 +897,9 @@ module nleq_macro_scan_bench;
       forever begin
         wait_cycles($urandom_range(40));
         if ($urandom_range(1))
-          axi_write(window_address($urandom_range(7), $urandom_range(11)), $urandom);
+          axi_write(window_address($urandom_range(7), $urandom_range(WINDOW_WORDS - 1)), $urandom);
         else
-          axi_read(window_address($urandom_range(7), $urandom_range(11)));
+          axi_read(window_address($urandom_range(7), $urandom_range(WINDOW_WORDS - 1)));
       end
       forever begin
         @(negedge clk);
@@ -1060,12 +1082,12 @@ module nleq_macro_scan_bench;
   // Every macro must take selects at its pins again, and symbols must leave
   // the block
   task automatic resume_function(string name);
-    int     selects_before [8];
+    int     selects_before [MACROS];
     longint symbols_before;
     selects_before = nleq_macro_rest_pkg::pin_selects;
     symbols_before = symbols_out;
     run_traffic(RESUME_CYCLES);
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < MACROS; slot++) begin
       if (nleq_macro_rest_pkg::pin_selects[slot] == selects_before[slot]) begin
         nleq_macro_rest_pkg::violations++;
         $error("nleq_macro_rest: %s got no select at its pins in %0d cycles of function after exit %s",
@@ -1196,8 +1218,8 @@ module nleq_macro_scan_bench;
     $display("nleq_macro_scan: %0d cycles, %0d scan tests, %0d exits exercised, %0d macro monitors, %0d violations",
              cycle, SCAN_TESTS + 2 * EXIT_ORDERS, 2 * EXIT_ORDERS - missing, nleq_macro_rest_pkg::monitors,
              nleq_macro_rest_pkg::violations);
-    if (nleq_macro_rest_pkg::monitors != 8)
-      $display("BENCH FAIL: %0d macro monitors, expected 8", nleq_macro_rest_pkg::monitors);
+    if (nleq_macro_rest_pkg::monitors != MACROS)
+      $display("BENCH FAIL: %0d macro monitors, expected %0d", nleq_macro_rest_pkg::monitors, MACROS);
     else if (nleq_macro_rest_pkg::violations != 0)
       $display("BENCH FAIL: %0d rule violations", nleq_macro_rest_pkg::violations);
     else if (missing != 0)

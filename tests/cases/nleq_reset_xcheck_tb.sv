@@ -70,13 +70,21 @@ bind sky130_sram_1kbyte_1rw1r_32x256_8 nleq_reset_macro_monitor u_reset_monitor 
 
 module nleq_reset_xcheck_tb;
 
+  // Kernel banks, from the design's define as in the top level
+`ifdef NLEQ_CUBIC_TERMS
+  localparam int KERNEL_BANKS  = (`NLEQ_CUBIC_TERMS + 6) / 2;
+`else
+  localparam int KERNEL_BANKS  = 6;
+`endif
+
   localparam int RESET_CYCLES  = 8;
   localparam int IDLE_CYCLES   = 300;
   localparam int AFTER_CYCLES  = 150;
   localparam int ACCESS_CYCLES = 1500;
   localparam int OUTPUTS       = 8;
-  localparam int BANKS         = 8;
-  localparam int MACROS        = 8;
+  localparam int BANKS         = 2 + KERNEL_BANKS;
+  localparam int MACROS        = BANKS;
+  localparam int WORDS         = 2 * KERNEL_BANKS;
   localparam int WAIT_LIMIT    = 200;
 
   // --------------------------------------------------------------------------
@@ -247,7 +255,7 @@ module nleq_reset_xcheck_tb;
 
   // nleq_reset_probes is written by the check script. It takes each wrapper's
   // scan_seen from the RTL register or from the netlist's flop.
-  nleq_reset_probes u_probes ();
+  nleq_reset_probes #(.BANKS(BANKS)) u_probes ();
 
   int seen_unknown [BANKS];
   int seen_first   [BANKS];
@@ -381,9 +389,9 @@ module nleq_reset_xcheck_tb;
   task automatic access_banks();
     logic [31:0] data;
     accessing = 1'b1;
-    for (int word = 0; word < 12; word++)
+    for (int word = 0; word < WORDS; word++)
       axi_write(window_address(0, word), window_word(word));
-    for (int word = 0; word < 12; word++) begin
+    for (int word = 0; word < WORDS; word++) begin
       axi_read(window_address(0, word), data);
       if (data !== window_word(word)) read_errors++;
     end
@@ -490,10 +498,10 @@ module nleq_reset_xcheck_tb;
     end
     if (timeouts != 0 || bad_responses != 0 || read_errors != 0) begin
       failed++;
-      $display("window  FAIL %0d waits ran out, %0d responses not OKAY, %0d of 12 reads differ",
-               timeouts, bad_responses, read_errors);
+      $display("window  FAIL %0d waits ran out, %0d responses not OKAY, %0d of %0d reads differ",
+               timeouts, bad_responses, read_errors, WORDS);
     end else begin
-      $display("window  pass, 12 writes and 12 reads of terminal 0, two bursts");
+      $display("window  pass, %0d writes and %0d reads of terminal 0, two bursts", WORDS, WORDS);
     end
 
     if (failed != 0)

@@ -1,0 +1,68 @@
+# ==============================================================================
+# derivative_checks.mk
+# Rest bench, reset and scan checks of nleq_c10
+# ==============================================================================
+
+C10_CHECKS_DESIGN  := designs/nleq_c10.json
+C10_CHECKS_DIR     ?= $(BUILD)/checks_c10
+C10_CHECKS_NETLIST ?= $(BUILD)/nleq_c10/final/nleq.v
+C10_CHECKS_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C10_CHECKS_DESIGN)"))["files"]))')
+C10_CHECKS_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(C10_CHECKS_DESIGN)")).get("defines", [])))')
+
+# The checks of nleq, run again in a make of their own with the derivative's
+# description, defines and netlist
+C10_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(C10_CHECKS_DIR) \
+                  RESET_RTL="$(C10_CHECKS_RTL)" RESET_DEFINES="$(C10_CHECKS_DEFINES)" \
+                  RESET_NETLIST=$(C10_CHECKS_NETLIST) RESET_LABEL=c10 SCAN_NETLIST=$(C10_CHECKS_NETLIST)
+
+.PHONY: c10-checks c10-checks-cases c10-macro-rest c10-macro-rest-cases c10-check-reset c10-check-reset-cases \
+        c10-check-scan c10-check-scan-cases c10-scan-exit-set-lost
+
+c10-checks: c10-macro-rest c10-check-reset c10-check-scan
+
+c10-checks-cases: c10-macro-rest-cases c10-check-reset-cases c10-check-scan-cases
+
+# ------------------------------------------------------------------------------
+# Rest bench
+# ------------------------------------------------------------------------------
+
+# The RTL at the description's defines and clk period
+c10-macro-rest:
+	@echo "macro rest: $(C10_CHECKS_DESIGN), $(C10_CHECKS_DEFINES)"
+	$(MAKE) --no-print-directory macro-rest MACRO_REST_DESIGN=$(C10_CHECKS_DESIGN) MACRO_REST_DIR=$(C10_CHECKS_DIR)/macro_rest
+
+# The cases of macro-rest-cases are made from earlier releases of nleq, so
+# only a bench without the define is run here, through the reset check too.
+c10-macro-rest-cases:
+	SIM="$(SIM)" tests/cases/define_hidden_from_bench.sh $(C10_CHECKS_DESIGN) $(C10_CHECKS_DIR)/define_hidden
+
+# ------------------------------------------------------------------------------
+# Reset X check
+# ------------------------------------------------------------------------------
+
+# The RTL and the routed netlist, each with test_mode low and high
+c10-check-reset:
+	$(C10_CHECKS_MAKE) check-reset
+
+c10-check-reset-cases:
+	$(C10_CHECKS_MAKE) check-reset-cases
+
+# ------------------------------------------------------------------------------
+# Scan shift and exit
+# ------------------------------------------------------------------------------
+
+# The routed netlist, traced from its own ports and macros
+c10-check-scan:
+	$(C10_CHECKS_MAKE) check-scan
+
+# The netlist cases of check-scan-cases. The derivative has no release 2.0
+# netlist, so the exit case of that release is not run.
+c10-check-scan-cases: $(C10_CHECKS_NETLIST)
+	tests/cases/scan_chain_break.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+	tests/cases/scan_shift_macro_select.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
+
+# A listed miss, kept out of c10-checks-cases: the case looks for the release 2.1
+# gates ahead of scan_seen (a nor2 fed by an a21oi) and stops on the derivative's
+# netlist, whose synthesis made an a21o there.
+c10-scan-exit-set-lost: $(C10_CHECKS_NETLIST)
+	tests/cases/scan_exit_set_lost.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
