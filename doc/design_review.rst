@@ -477,3 +477,239 @@ power-up cases were run at the RTL only. The changed layouts were read for the
 ``scan_seen`` logic and timed on that path alone. Their sign-off, their
 hand-off views and the spare ties that the change uses were not reviewed, and
 the sign-off's own checks were not run.
+
+7. Derivative nleq_c10 before its First Layout
+==============================================
+
+The derivative ``nleq_c10`` (Specification, section 13) was reviewed before
+its first full layout, at commit 063da7d, for three things: its specification
+against the RTL at ``CUBIC_TERMS`` = 10 and the locked model and testbench,
+its floorplan plan against the placed database, and its constraints against
+its locked limits. Section 13 was also read against the sections that still
+describe ``nleq`` alone. The placed database, its picture and reports were
+read in ``build/nleq_c10``, where a layout run was in progress. The reports of
+that run's later stages are quoted as the run's own figures and not as
+sign-off figures. Changes not committed at that point were not reviewed.
+
+The following runs were made, with scripts and a bench of the review's own
+that are kept with its build outputs and not in the repository:
+
+- The sign-off's lock, design and bench checks on the derivative (51 s). All
+  three passed, each of the ten testbench runs reported ``CUBIC_TERMS`` 10,
+  and the figure ``bench_cycles_per_symbol_x100`` was 200.
+- A bench of burst trains in the simulator, on copies of the RTL at
+  ``CUBIC_TERMS`` 10 and 6 (under a second each). Each train holds ten bursts
+  of one length offered at one symbol per cycle with ``out_ready`` high, and
+  the first output symbol of every burst is timed.
+- Timing sessions of the layout tool on copies of the placed databases of the
+  derivative and of ``nleq``'s base, at ss_100C_1v60 with placement parasitics
+  and ideal clocks (a few seconds each). They listed the path classes within 2
+  ns of failing, traced the worst accumulator path, and measured each kernel
+  bank's read and load paths with the places of their registers, the setup
+  into every macro, and the port 1 gates and ties.
+- The flow's floorplan check on both placed DEFs (3 s each), and a trace of
+  the scan chains of the review's own that follows buffers and inverters.
+- The met5 strap centre lines and the cell density in bins of 50 um, read from
+  both placed DEFs.
+
+The findings are listed below. Y1 to Y8 are open. Y1, Y2 and Y6 need a change
+before the first full layout, because they touch the outline or the floorplan
+gate, and the others need a document or a check before the derivative's
+sign-off. Y9 to Y11 are closed. No serious fault was found.
+
+===  ==========================================  ========  ====================================  ====================================  ==============
+No.  Failing case                                Severity  Evidence                              Fix or disposition                    Status
+===  ==========================================  ========  ====================================  ====================================  ==============
+Y1   The floorplan check refuses the             moderate  Run. The check on the derivative's    The check follows inverter pairs and  Open. Before
+     derivative's placement. ``make                        placed DEF prints FLOORPLAN CHECK     every non-inverting buffer, and a     the first
+     c10-check-floorplan`` ends with 11 misses,            FAILED: 11 misses. Chain 0 stops at   case under ``tests/cases/`` with a    layout
+     all in its scan items (0 of 8 chains                  an inv_4, chain 1 at a bufbuf_8. On   chain cut behind an inverter pair is
+     complete, 232 of 5,203 scan flops in                  ``nleq``'s placed DEF it passes the   refused. The design and the flow are
+     chains), although every chain is whole.               same items. A trace through buffers   not changed
+     Its trace follows only buf and clkbuf                 and inverters finds 693 flops in
+     cells, and the setup repair at placement              chains 0 to 4, 692 in chains 5 and 6
+     (``place_setup_margin``) puts inverter                and 354 in chain 7, 5,203 in all and
+     pairs and bufbuf cells on scan nets. Any              none inverted, as the placement
+     part that is sized at placement fails the             log's stitch report gives
+     same way
+Y2   The outline loses the mirror symmetry of    moderate  Run. Strap centre lines read from     The floorplan rounds the core height  Open. Before
+     the met5 straps. The core height of                   both placed DEFs. ``nleq`` has 57     to whole strap pitches (27.2 um, ten  the first
+     1,705.44 um is 62.7 strap pitches, where              VSS lines from 24.48 to 1,547.68 um   rows). At 63 pitches the core is      layout
+     ``nleq``'s 1,550.40 um is 57. A chip that             in a die of 1,572.16 um and mirrors   1,713.60 um high and the die
+     places the derivative in MX or R180 by the            onto its own grid. The derivative     1,735.36 um, 0.4% over the planned
+     rule of the Integration Notes, section 7,             has 63 VSS lines from 24.48 to        area at a ratio of 1.992, inside the
+     finds every block strap 8.16 um off the               1,710.88 um in a die of 1,727.20 um,  floorplan check's 1%. ``nleq``'s
+     centre line of its net and 5.44 um from               and its mirror image lies 8.16 um     outline is unchanged by the rule.
+     that of the other net. Chip straps of any             off the grid                          Otherwise the derivative's
+     allowed width then join none of them,                                                       integration notes allow R0 and MY
+     straps over 6.08 um wide also break the                                                     only
+     met5 spacing to the other net, and straps
+     over 9.28 um wide short VDD to VSS
+Y3   Section 13.7 places each capture register   minor     Run. Timing session on a copy of the  Section 13.7 says where placement     Open
+     at its bank's pins and gives the load into            placed database (table below). Pin    puts the capture registers, and the
+     the sets the long route. Placement draws              to capture register 272 to 1,477 um,  run record gives both segments and
+     the capture registers to the sets instead,            pin to the farthest set flop 2,147    both slacks for each bank. The
+     so the half-cycle read carries up to 1,477            um (bank 6). Read slack 3.086 ns or   layout is not changed, since every
+     um (kernel bank 7), and a record of                   more, load slack 8.179 ns or more.    read keeps more than 3 ns
+     capture-to-coefficient routes leaves that             ``nleq``'s base placement is alike
+     part out                                              (1,527 um on a read, 2,189 um in
+                                                           all)
+Y4   The output hold of the read capture         minor     Reasoned from the makefiles at the    A target of the derivative runs the   Open
+     (Specification, section 5.4, finding D3)              reviewed commit. The final clock      check and its case on the routed
+     has no check on the derivative. ``make                report of the layout run puts every   database with
+     check-capture`` runs on release 2.1's                 capture clock at most 0.180 ns after  ``FLOW_DESIGN=nleq_c10``, before the
+     databases only, no target of the                      its macro's ``clk0`` (kernel bank 0,  sign-off
+     derivative calls it, and its script counts            ss_100C_1v60), so the rule is likely
+     the wrappers against ``nleq``'s setting               met
+     unless ``FLOW_DESIGN`` names the part. A
+     late capture clock on a derivative layout
+     would pass unseen
+Y5   Cycle c2 adds 17 inputs per part in five    minor     Runs and reports. Placement 0.629 ns  The RTL stays. Eight multipliers      Open until the
+     levels, where the plan expected four                  on ``acc_im``, with the next class    share one tree with the addend, so    sign-off's
+     (section 13.6). The accumulator is the                (quantized error into the sets) at    five levels follow from ceil(K/2) =   timing
+     derivative's worst path at every stage,               0.740 ns. Clock tree 0.431 ns and     8 and no order of the terms removes
+     and without sizing at placement it missed             final 0.313 ns in the layout run's    them. Section 13.6 names the
+     12.1212 ns by up to 1.75 ns (layout                   reports. The worst accumulator path   accumulator as the critical stage
+     settings). If the sign-off's extraction               has 34 logic cells against 30 on      with its margin, and the spare cycle
+     costs more than its margin, the derivative            ``nleq``'s base placement             of the loop (section 4.7) is the
+     misses 82.5 MHz at ss_100C_1v60 on                                                          reserve if the sign-off takes that
+     ``acc_re`` and ``acc_im``                                                                   margin
+Y6   Section 13.7 fixes the outline at the       minor     Reasoned from the specification and   Section 13.9 gives the freeze         Open. Before
+     derivative's RTL freeze in section 13.9,              the limits. The outline takes         commit, the cell count and area and   the first
+     which does not exist. No freeze commit or             392,600 um2 from the layout           the outline, and states the           layout
+     size record is given, and the derivative's            settings. The synthesis of the        derivative's power goal or that it
+     locked limits hold no die area or power               layout run gives 44,810 cells and     has none. A die area goal can stand
+     goal, where ``nleq``'s hold both. Nothing             392,634 um2, against about 46,000     in the derivative's sign-off
+     then holds the derivative's outline, and              cells planned and 92,000 allowed      configuration, since the limits stay
+     no power figure is held at all                                                              locked
+Y7   The spacing table of section 13.4 gives 6   minor     Run. Trains of ten bursts at          The row reads 8 and 19, or the table  Open
+     and 21 cycles for bursts of one symbol.               ``CUBIC_TERMS`` 10 and 6 give the     says that it gives the first pair of
+     That pair only starts the train, which                same cycles (table below). Every      a train
+     then alternates between 8 and 19                      other row matches, and so do the
+                                                           bounds max(2L(k), 26) and 2L(k) + 25
+Y8   Section 13 cites or words some items        minor     Reasoned, with the chain trace and    Section 13 is corrected. The SDC      Open
+     wrongly. The tree balancing of port 1 is              the layout run's final clock report.  comments are corrected when the
+     in section 8.1, not 5.4. The outline                  Chains of 693 flops (0 to 4), 692 (5  files next change
+     procedure is in the Integration Notes,                and 6) and 354 (7). ``clk1`` arrives
+     section 2. Section 13.8 and the comments              from 0.73 ns before to 1.33 ns after
+     of both SDC files speak of a two-flop                 ``clk0`` at ss_100C_1v60, against
+     synchronizer, which has three stages                  0.3 and 1.4 ns in section 8.1
+     (section 8.2). The shift mode's setup
+     uncertainty of 1.2 ns stands in the limits
+     but not in the table of section 13.8. The
+     derivative's chain lengths and ``clk1``
+     arrivals are left to ``nleq``'s figures
+Y9   Are the derivative's constraints right at   note      Reasoned from the files and the       None                                  Closed
+     10? Nothing is looser than the locked                 placement report. The reset pin
+     limits (table below), and the exceptions              paths keep 5.639 ns in ``func``
+     of ``nleq`` still hold. In ``func`` each              (placement) and 10.154 ns in
+     reset pin reaches the first stage of its              ``shift`` (final report) inside
+     synchronizer and two bypass cells that the            their bounds
+     case analysis of ``test_mode`` closes.
+     Chain 7 holds the 354 ``axi_clk`` flops
+     and is timed on ``axi_clk``, chains 0 to 6
+     on ``clk``. Both files are copies of
+     ``nleq``'s with another default period, so
+     a change must be made in both pairs
+Y10  Is the floorplan right at ten macros? Bank  note      Runs. The floorplan check passes      None                                  Closed
+     places, channels, pins, strap pitch and               every outline, macro, channel and
+     offset, spares, port 1 gates and room for             pin item. Port 1 gates and enable
+     repair follow ``nleq``'s rules. The                   registers lie within 20 um of
+     stacked banks put the whole port 0 face of            ``clk1`` and their ties within 12 um
+     kernel banks 5 and 6 under another bank               of the pins. 90 spare groups reach
+     across a channel of 51 um, where ``nleq``             179 um. The densest 50 um bin holds
+     had half of one face there                            58.8% (``nleq`` 57.6%). Placement
+                                                           added 89,111 um2 of repair cells
+                                                           (``nleq`` 53,415) against the
+                                                           outline's allowance of 34,549 um2,
+                                                           at a placed utilization of 46.2%.
+                                                           The layout run's global routing
+                                                           ended without overflow, tightest at
+                                                           92% in the logic at (1,725, 1,311)
+                                                           um
+Y11  The testbench takes ``CUBIC_TERMS`` from    note      Run and reasoning. Lock, design and   None for the locked bench. The        Closed
+     the ID register, so the sign-off's bench              bench passed, with every run at       layout settings could take the
+     check passes at any value. The define is              ``CUBIC_TERMS`` 10 and a figure of    define from the design description,
+     stated twice, in the design description               200, the goal's limit                 so that one place states it
+     and in the layout settings, and only a
+     comparison of the netlist with the RTL
+     read at the description's defines would
+     tell the two apart. The case
+     ``define_hidden_from_bench`` covers the
+     rest bench alone
+===  ==========================================  ========  ====================================  ====================================  ==============
+
+The kernel bank paths of the derivative's placed database are listed below.
+Lengths are Manhattan distances between pin and register centres, each the
+largest over the bank's 32 bits. The first runs from a ``dout0`` pin to its
+capture register, the second from a capture register to the set flops that it
+loads, and the third is the longest sum of the two for one bit. Slacks are
+those of the half-cycle read and of the load into the sets at ss_100C_1v60.
+
+====  ==============  ==============  ==============  ==========  ==========
+Bank  Pin to capture  Capture to set  Pin to set      Read slack  Load slack
+      (um)            (um)            (um)            (ns)        (ns)
+====  ==============  ==============  ==============  ==========  ==========
+0     857             1,299           2,002           3.910       9.008
+1     272             1,419           1,629           4.245       8.482
+2     558             1,294           1,655           3.862       8.976
+3     421             724             1,145           3.581       8.627
+4     284             1,411           1,579           4.274       8.502
+5     753             1,284           1,896           4.160       8.179
+6     921             1,438           2,147           4.191       8.813
+7     1,477           922             1,983           3.086       8.869
+====  ==============  ==============  ==============  ==========  ==========
+
+The spacing of first symbols measured on the RTL is given below beside the
+table of section 13.4. Both values of ``CUBIC_TERMS`` gave the same cycles.
+
+======  ==========  ==============  ==============================
+L(k)    Terminals   Section 13.4    Measured (cycles)
+======  ==========  ==============  ==============================
+1       Different   6 and 21        6 and 21, then 8 and 19
+2       Different   8 and 21        6 and 23, then 8 and 21
+4       Different   8 and 25        8 and 25
+8       Different   16 and 25       16 and 25
+12      Different   24 and 26       24 and 26
+13      Different   26              26
+14      Different   28              28
+32      Different   64              64
+16      Same        57              57
+======  ==========  ==============  ==============================
+
+The derivative's constraints are compared with its locked limits below.
+
+==========================  ========================  ============================================
+Item                        Locked limit              Constraints
+==========================  ========================  ============================================
+clk, func                   12.1212 ns at most        12.1212 ns
+axi_clk, func               24.2424 ns at most        clk divided by 2, 24.2424 ns
+Both clocks, shift          40 ns at most             40 ns
+Setup uncertainty           0.3636, 0.7273 and 1.2    0.3637, 0.7273 and 1.2 ns, and 0.1 ns more
+                            ns at least               across the clocks
+Hold uncertainty            0.05 ns at least          0.05 ns, and 0.15 ns across the clocks
+in_*, func                  40%                       40% of the clk period
+out_*, func                 45%                       45% of the clk period
+s_axi_*, func               50%                       50% of the axi_clk period
+Other ports, and shift      50%                       50% of the period of their clock, scan ports
+                                                      on the clock of their chain
+Drivers and loads           buf_4 and 20 fF           buf_4 and 20 fF
+Derates                     5%, and 10% on            5% on cells and nets, 10% on the SRAMs
+                            typical-only views
+==========================  ========================  ============================================
+
+The review found the following sound. Sections 13.1 to 13.6 agree with the RTL
+at 10: the term table and line entries, the kernel bank map with the control
+word in bank 7 at address 2t + 1 and kept out of the write-back, the window
+decoding (0x337C reaches bank 7 at address 155), the loop stages with eight
+products in cycle c2 and seven in c3, and the sum bound of 104,858,624, under
+2^29. The spacing rows other than L(k) = 1 and the bounds of section 2.3 hold
+at 10 and at 6. The macro places, channels, pins and spares are those of
+section 13.7, every macro input keeps over 6.6 ns of setup at placement, and
+routing congestion is no worse than in ``nleq``.
+
+No stage after placement was timed in a session of the review, so the clock
+tree, routing and final figures above are the layout run's own. The hold
+timing, the macro output hold (Y4), IR drop, power, the hand-off views and the
+derivative's reset, scan and rest checks were not checked, and no equivalence
+run was made.
