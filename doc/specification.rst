@@ -1054,7 +1054,7 @@ of a short train alternates between two values. The same runs at
 ==========  ===============  =================================
 L(k)        Terminals        Spacing of first symbols (cycles)
 ==========  ===============  =================================
-1           Different        6 and 21
+1           Different        8 and 19 [1]
 2           Different        8 and 21
 4           Different        8 and 25
 8           Different        16 and 25
@@ -1064,6 +1064,8 @@ L(k)        Terminals        Spacing of first symbols (cycles)
 32          Different        64
 16          Same             57
 ==========  ===============  =================================
+
+[1] The first pair of a train of one-symbol bursts is 6 and 21 cycles apart.
 
 13.5 Kernel window
 ------------------
@@ -1140,12 +1142,16 @@ in 30 bits, because its largest magnitude is 5 x 2 x 2048 x 2048 + 10 x 2 x
 --------------
 
 The outline is a 2:1 rectangle at 45% utilization, from the outline procedure
-of ``nleq`` (integration notes, floorplan) with the derivative's own figures:
+of ``nleq`` (Integration Notes, section 2) with the derivative's own figures:
 ten macros of 2,094,777 um2, and the cell area of its synthesis before scan,
 with 10% for the scan flops, 8% for clock and repair buffers and taps at 1.6%
 of the free core. With the 392,600 um2 of its synthesis this gives a core of
-3,412.74 x 1,705.44 um and a die of 3,432.98 x 1,727.20 um, 5.93 mm2. The
-outline is fixed at the derivative's RTL freeze (section 13.9).
+3,412.74 x 1,705.44 um. The core height is then rounded up to whole met5
+strap pitches, 63 of 27.2 um, so that the straps stay on the chip's grid when
+the block is placed mirrored or turned (``nleq``'s core is 57 pitches high).
+The core is 3,412.74 x 1,713.60 um and the die 3,432.98 x 1,735.36 um,
+5.96 mm2, 0.4% over the procedure's area. The outline is fixed at the
+derivative's RTL freeze (section 13.9).
 
 The macros are placed from the data flow, all in the library's mirrored
 orientation (MX), so that port 0 faces north in every bank.
@@ -1159,24 +1165,26 @@ orientation (MX), so that port 0 faces north in every bank.
   die is too narrow for eight (eight banks and nine channels need 4,243 um),
   so banks 6 and 7 stand one above the other at the east edge, above the
   row's east end, and below the output pins.
-- A bank's capture register is placed at its pins, and the coefficient flops
-  at the array. The load path from a capture register to the coefficient
-  sets has a whole cycle. The run record of the first layout gives each
-  bank's route length and slack on that path.
+- Each bank's read capture registers are moved to its ``dout0`` pins after
+  global placement, so the half-cycle read path stays short, and the
+  coefficient flops stay at the array. The load path from a capture register
+  to the coefficient sets has a whole cycle. The run record of the first
+  layout gives each bank's route length and slack on both paths.
 
 Every macro face that carries a used pin has a channel of 45 um under a soft
 blockage, the core edge included, and each SRAM's top edge stands 0.8 um above
 a multiple of 6.9 um. Port 1's clock gate and tie cells sit at the macro, and
 the port 1 clock pins are left out of the tree's balancing, as in ``nleq``
-(section 5.4).
+(section 8.1).
 
-The pins follow the rules of ``nleq`` (integration notes, pins): on the north edge the input link from the west,
-I and Q interleaved from the most significant bit, then its terminal, tags
-and handshake; the output link at the east end of the north edge in the same
-order; the AXI4-Lite port, clocks, resets and scan ports on the west edge,
-with the clocks at its middle. No pin is on the south or east edge. The met5
-straps of the chip's grid keep the pitch of 27.2 um and offset of 13.6 um of
-``nleq``, and signals stay on met1 to met4.
+The pins follow the rules of ``nleq`` (Integration Notes, section 4). On the
+north edge the input link comes first from the west, I and Q interleaved from
+the most significant bit, then its terminal, tags and handshake, and the
+output link stands at the east end in the same order. The AXI4-Lite port,
+clocks, resets and scan ports are on the west edge, with the clocks at its
+middle. No pin is on the south or east edge. The met5 straps of the chip's
+grid keep the pitch of 27.2 um and offset of 13.6 um of ``nleq``, and signals
+stay on met1 to met4.
 
 Spare groups stand on a triangular lattice of 310 um pitch, with the mix of
 ``nleq``, so that every row point is within 200 um of a group. A group stands
@@ -1198,6 +1206,7 @@ clk, func                   12.1212 ns
 axi_clk, func               clk divided by 2, 24.2424 ns, rising edges aligned
 clk and axi_clk, shift      40 ns each, the tester's scan clock
 Setup uncertainty           0.3637 ns (clk), 0.7273 ns (axi_clk), 3% rounded up
+Setup uncertainty, shift    1.2 ns on both clocks, 3% of 40 ns
 Hold uncertainty            50 ps
 Crossings clk and axi_clk   100 ps more, for the chip's clock alignment
 Variation                   5% on cells and nets, 10% on the SRAMs, whose
@@ -1214,7 +1223,7 @@ Slew                        0.75 ns on every net, SRAM address and mask pins
 In ``func`` the scan enable and ``test_mode`` are held low by case analysis,
 and in ``shift`` high. The input delays follow the clock tree's mean arrival,
 so the port budgets hold at the registers. The only exceptions are those of
-``nleq``: each reset pin only enters its two-flop synchronizer, so its wire is
+``nleq``: each reset pin only enters its three-stage synchronizer, so its wire is
 bounded to one period of its clock and has no hold check. Chain 7 holds the
 ``axi_clk`` registers and chains 0 to 6 those of ``clk``, and the scan ports
 are timed to the clock of their chain.

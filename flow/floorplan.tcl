@@ -48,6 +48,9 @@ set site_width  [expr {[$row_site getWidth] / double($dbu)}]
 set row_height  [expr {[$row_site getHeight] / double($dbu)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {$core_height_pitch ne ""} {
+    set core_height [expr {ceil($core_height / $core_height_pitch - 1e-6) * $core_height_pitch}]
+}
 set core_x0     $core_margin_x
 set core_y0     $core_margin_y
 set core_x1     [expr {$core_x0 + $core_width}]

@@ -142,7 +142,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash | $(VIEWS)
 # Placement
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash flow/place.tcl flow/sram_port1.tcl flow/scan_stitch.tcl flow/spares.tcl flow/timing_report.tcl flow/sram_report.tcl \
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash flow/place.tcl flow/sram_port1.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/spares.tcl flow/timing_report.tcl flow/sram_report.tcl \
                       flow/timing.tcl flow/views.tcl flow/settings.tcl scripts/layout_image.tcl FORCE
 	$(call stamp,$(FAST_PERIOD))
 

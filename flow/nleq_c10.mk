@@ -11,7 +11,9 @@ C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR)
            FUNC_SDC=constraints/nleq_c10_func.sdc SHIFT_SDC=constraints/nleq_c10_shift.sdc \
            SYNTH_RTL_FILES="$(RTL_FILES)"
 
-.PHONY: c10-synth c10-place c10-layout c10-signoff c10-bench c10-check-floorplan
+.PHONY: c10-synth c10-place c10-layout c10-signoff c10-bench c10-check-floorplan c10-check-floorplan-cases \
+        c10-check-capture c10-check-spares c10-check-spares-cases \
+        c10-capture-routes c10-path-classes
 
 c10-synth:
 	$(C10_MAKE) synth
@@ -25,9 +27,62 @@ c10-layout:
 c10-check-floorplan:
 	$(C10_MAKE) check-floorplan
 
+# The pin swap, and a chain link that inverts once the placement's sizing has
+# put inverter pairs on the chains
+c10-check-floorplan-cases: c10-place
+	BUILD_DIR=$(abspath $(C10_DIR)) FLOW_DESIGN=nleq_c10 tests/cases/floorplan_pin_swap.sh $(C10_DIR)/3_place.def
+	BUILD_DIR=$(abspath $(C10_DIR)) FLOW_DESIGN=nleq_c10 tests/cases/floorplan_chain_inverted.sh $(C10_DIR)/3_place.def
+
+# Read capture against the macro's output hold, at every corner
+c10-check-capture: c10-layout
+	$(C10_MAKE) check-capture check-capture-cases CHECKS_DIR=$(BUILD)/checks_c10 CAPTURE_LABEL=c10
+
+# Spare groups of the routed layout: reach, share and tied inputs
+c10-check-spares: c10-layout
+	BUILD_DIR=$(abspath $(C10_DIR)) FLOW_DESIGN=nleq_c10 DEF_FILE=$(C10_DIR)/final/$(DESIGN).def \
+	    SPARE_REPORT=$(C10_DIR)/reports/spares.rpt $(SPARE_ENV) openroad -exit -no_splash scripts/check_spares.tcl
+
+c10-check-spares-cases: c10-layout
+	$(C10_MAKE) check-spares-cases
+
+# The layout, every own check of the derivative with its cases, the records,
+# then the sign-off run
 c10-signoff: c10-layout
+	$(MAKE) c10-check-floorplan c10-check-floorplan-cases
+	$(MAKE) c10-check-spares c10-check-spares-cases
+	$(MAKE) c10-check-capture
+	$(MAKE) c10-checks c10-checks-cases
+	$(MAKE) c10-capture-routes c10-path-classes
 	signoff run $(C10_CONFIG) $(SIGNOFF_FLAGS)
 
 # The locked testbench on the RTL at CUBIC_TERMS = 10
 c10-bench:
 	signoff run $(C10_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-bench-c10
+
+# ------------------------------------------------------------------------------
+# Records
+# ------------------------------------------------------------------------------
+
+C10_SESSION = BUILD_DIR=$(abspath $(C10_DIR)) FLOW_DESIGN=nleq_c10 SDC_FILE=constraints/nleq_c10_func.sdc
+
+# Capture-to-coefficient routes of each kernel bank, placed and routed
+c10-capture-routes: c10-layout
+	$(C10_SESSION) STAGE_DB=3_place.odb REPORT_FILE=$(C10_DIR)/reports/capture_routes_place.txt \
+	    $(PNR) scripts/capture_routes.tcl > $(C10_DIR)/logs/capture_routes_place.log 2>&1 \
+	    || { tail -5 $(C10_DIR)/logs/capture_routes_place.log; exit 1; }
+	$(C10_SESSION) STAGE_DB=final/nleq.odb SPEF_STEM=5_route CLOCK_TREE_BUILT=1 \
+	    REPORT_FILE=$(C10_DIR)/reports/capture_routes_final.txt \
+	    $(PNR) scripts/capture_routes.tcl > $(C10_DIR)/logs/capture_routes_final.log 2>&1 \
+	    || { tail -5 $(C10_DIR)/logs/capture_routes_final.log; exit 1; }
+	@cat $(C10_DIR)/reports/capture_routes_place.txt $(C10_DIR)/reports/capture_routes_final.txt
+
+# Setup path classes within 1 ns of failing, placed and routed
+c10-path-classes: c10-layout
+	$(C10_SESSION) STAGE_DB=3_place.odb SLACK_LIMIT=1.0 REPORT_FILE=$(C10_DIR)/reports/path_classes_place.txt \
+	    $(PNR) scripts/path_classes.tcl > $(C10_DIR)/logs/path_classes_place.log 2>&1 \
+	    || { tail -5 $(C10_DIR)/logs/path_classes_place.log; exit 1; }
+	$(C10_SESSION) STAGE_DB=final/nleq.odb SPEF_STEM=5_route CLOCK_TREE_BUILT=1 SLACK_LIMIT=1.0 \
+	    REPORT_FILE=$(C10_DIR)/reports/path_classes_final.txt \
+	    $(PNR) scripts/path_classes.tcl > $(C10_DIR)/logs/path_classes_final.log 2>&1 \
+	    || { tail -5 $(C10_DIR)/logs/path_classes_final.log; exit 1; }
+	@cat $(C10_DIR)/reports/path_classes_place.txt $(C10_DIR)/reports/path_classes_final.txt

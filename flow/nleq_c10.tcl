@@ -15,13 +15,27 @@ set synth_effort     high
 set sram_count       10
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline procedure gave 62.7 strap pitches of core height. Rounded up to 63,
+# the met5 straps stay on the chip's grid whether the block is placed as drawn,
+# mirrored or turned by 180 degrees.
+set core_height_pitch $strap_pitch
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 # Placed with minimum cells and no repair, the LMS update, the multiply-accumulate
 # stage and the cubic products missed 12.1212 ns by up to 1.75 ns, all on logic
-# depth. Sizing at placement met the period with 0.73 ns to spare.
+# depth. Sizing at placement met the period with 0.63 ns to spare.
 set place_setup_margin 0.10
+
+# Each read capture register stands at its dout0 pin, so that the half-cycle
+# read path stays short; the placer had put them by the coefficient sets, up to
+# 1.5 mm from their macros.
+set capture_at_macro 1
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -33,6 +33,9 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 
 set block [ord::get_db_block]
 source flow/sram_port1.tcl
+if {$capture_at_macro} {
+    source flow/sram_capture.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains

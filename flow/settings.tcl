@@ -98,6 +98,9 @@ set rail_width       0.48
 set strap_width      1.6
 set strap_pitch      27.2
 set strap_offset     13.6
+# A core height of whole strap pitches keeps the met5 straps on the chip's grid
+# when the block is placed mirrored; nleq's outline came to 57 pitches as it was.
+set core_height_pitch {}
 
 set min_route_layer  met1
 set max_route_layer  met4
@@ -123,6 +126,7 @@ set repair_fanout    16
 set slew_margin      20
 set cap_margin       20
 set place_setup_margin {}
+set capture_at_macro 0
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -223,29 +223,34 @@ proc clock_port {iterm} {
     return ""
 }
 
-# The scan inputs a net reaches through buffers, as instances or the scan_out port.
+# The scan inputs a net reaches through buffers and inverters, as instances or
+# the scan_out port, each with the parity of the inverters on its way. Timing
+# repair puts inverter pairs and other buffers on the chains' functional nets.
 proc scan_loads {net} {
     set loads {}
-    set nets [list $net]
-    set seen {}
+    set nets [list [list $net 0]]
+    set seen [dict create]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL" || $net in $seen} continue
-        lappend seen $net
+        set nets [lassign $nets entry]
+        lassign $entry net parity
+        if {$net eq "NULL" || [dict exists $seen $net,$parity]} continue
+        dict set seen $net,$parity 1
         foreach bterm [$net getBTerms] {
-            if {[string match "scan_out*" [$bterm getName]]} { lappend loads [$bterm getName] }
+            if {[string match "scan_out*" [$bterm getName]]} { lappend loads [list [$bterm getName] $parity] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(buf|clkbuf)_\d+$} $master]} {
-                lappend nets [[$inst findITerm X] getNet]
+            if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+                lappend nets [list [[$inst findITerm X] getNet] $parity]
+            } elseif {[regexp {__(inv|clkinv|clkinvlp)_\d+$} $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
             } elseif {[string match "scan_out_gate_*" [$inst getName]] && [regexp {__and2_\d+$} $master]} {
-                lappend nets [[$inst findITerm X] getNet]
+                lappend nets [list [[$inst findITerm X] getNet] $parity]
             } elseif {$pin eq "SCD"} {
-                lappend loads $inst
+                lappend loads [list $inst $parity]
             }
         }
     }
@@ -260,19 +265,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set loads [scan_loads [$bterm getNet]]
     set flops {}
     set domains {}
+    set inverted 0
     set end ""
-    while {[llength $loads] == 1 && ![string match "scan_out*" [lindex $loads 0]] && [llength $flops] < 100000} {
-        set inst [lindex $loads 0]
+    while {[llength $loads] == 1 && ![string match "scan_out*" [lindex $loads 0 0]] && [llength $flops] < 100000} {
+        lassign [lindex $loads 0] inst parity
+        incr inverted $parity
         lappend flops $inst
         set domain [clock_port [$inst findITerm CLK]]
         if {$domain ni $domains} { lappend domains $domain }
         set loads [scan_loads [[$inst findITerm Q] getNet]]
     }
-    if {[llength $loads] == 1} { set end [lindex $loads 0] }
+    if {[llength $loads] == 1} {
+        lassign [lindex $loads 0] end parity
+        incr inverted $parity
+    }
     set last [expr {[llength $flops] ? [[[lindex $flops end] getMaster] getName] : ""}]
-    set ok [expr {$end eq "scan_out\[$chain\]" && [llength $domains] == 1 && [string match "*__s*df*" $last]}]
+    set ok [expr {$end eq "scan_out\[$chain\]" && [llength $domains] == 1 && [string match "*__s*df*" $last] && !$inverted}]
     if {$ok} { incr chains_ok }
-    result $ok "scan chain $chain" "[llength $flops] flops, clock $domains, ends at [expr {$end eq {} ? {no single load} : $end}]"
+    result $ok "scan chain $chain" "[llength $flops] flops, clock $domains, $inverted inverted links,\
+        ends at [expr {$end eq {} ? {no single load} : $end}]"
     lappend scanned {*}$flops
     if {$domains eq "clk"} { lappend clk_lengths [llength $flops] }
 }
