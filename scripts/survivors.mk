@@ -8,8 +8,11 @@ SURVIVOR_TOP       := nleq_survivor_tb
 SURVIVOR_SCAN_TOP  := nleq_survivor_scan_tb
 SURVIVOR_SEEDS     := 1 2
 SURVIVOR_DESIGNS   := design.json designs/nleq_c10.json
-SURVIVOR_MUTANTS   := 93 95 16 94 99 12 91
-SURVIVOR_CHECKS    := port0_selected port0_after table_entry first_widened error_dropped
+SURVIVOR_MUTANTS   := 93 95 16 94 99 12 91 110
+SURVIVOR_C10       := designs/nleq_c10.json
+SURVIVOR_C10_CASES := 110 16
+SURVIVOR_CHECKS    := port0_selected port0_after table_entry first_widened error_dropped \
+                      capture_dropped capture_unscanned
 
 .PHONY: survivor-tests survivor-cases
 
@@ -49,9 +52,14 @@ survivor-tests:
 # Cases
 # ------------------------------------------------------------------------------
 
-# One case for each mutant that release 2.1's sign-off left alive, then one
-# for each rule of the bench that those do not reach
+# One case for each mutant that the sign-off left alive in release 2.1, and for
+# 110 of nleq_c10, then one for each rule of the bench that those do not
+# reach, and last nleq_c10's survivors 110 and 17 (16 at 6) on its own design
 survivor-cases:
 	@failed=0; for mutant in $(SURVIVOR_MUTANTS) $(SURVIVOR_CHECKS); do \
 	  SIM="$(SIM)" tests/cases/survivor_mutant.sh $(SURVIVOR_DIR)/mutant_$$mutant $$mutant || failed=1; \
+	done; \
+	for mutant in $(SURVIVOR_C10_CASES); do \
+	  SIM="$(SIM)" tests/cases/survivor_mutant.sh $(SURVIVOR_DIR)/mutant_$$mutant.$$(basename $(SURVIVOR_C10) .json) \
+	    $$mutant $(SURVIVOR_C10) || failed=1; \
 	done; exit $$failed

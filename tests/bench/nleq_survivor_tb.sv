@@ -21,6 +21,7 @@ package nleq_survivor_pkg;
   longint capture_slot_off   = 0;
   longint port1_reset_edges  = 0;
   longint port0_access_edges = 0;
+  longint read_captures      = 0;
 
   // Every gate whose enable holds the slot enable, and the cycles of a slot in
   // which it opens: 0 both, 1 the first, 2 the second
@@ -372,6 +373,81 @@ module nleq_macro_edge_monitor #(
 endmodule
 
 // ============================================================================
+// Read capture clocks
+// ============================================================================
+
+// The capture register of a bank wrapper is clocked on the edge after a read
+// (csb low and web high at the wrapper) and on every edge with scan_en high,
+// and on no other edge. The read flag follows csb before the scan test hold,
+// so capture after a shift still counts its reads. The first capture edge
+// after a shift takes the flag that the chain left, so either outcome is
+// allowed there, as after a cycle whose csb or web is unknown.
+module nleq_capture_edge_monitor #(
+  parameter string BANK  = "g_burst_bank",
+  parameter int    INDEX = 0
+) (
+  input  logic   clk,
+  input  logic   rst_core_n,
+  input  logic   scan_en,
+  input  longint cycle,
+  input  logic   csb,
+  input  logic   web,
+  input  logic   capture_clk
+);
+
+  logic   armed;
+  logic   checked;
+  logic   shift_now;
+  logic   shift_last;
+  logic   read_last;
+  logic   known_last;
+  logic   due;
+  longint rises;
+  longint seen;
+  int     shown;
+
+  initial begin
+    armed      = 1'b0;
+    checked    = 1'b0;
+    shift_last = 1'b0;
+    read_last  = 1'b0;
+    known_last = 1'b0;
+    rises      = 0;
+    seen       = 0;
+    shown      = 0;
+  end
+
+  always @(posedge capture_clk) rises++;
+
+  // Checks start on the edge after the first one that finds the core reset
+  // asserted, because the read flag has no reset.
+  always @(posedge clk) begin
+    shift_now  = scan_en === 1'b1;
+    due        = shift_now || read_last;
+    checked    = armed && (shift_now || (known_last && !shift_last));
+    shift_last = shift_now;
+    known_last = !$isunknown({csb, web});
+    read_last  = csb === 1'b0 && web === 1'b1;
+    if (rst_core_n === 1'b0) armed = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    logic rose;
+    rose = rises != seen;
+    seen = rises;
+    if (checked && rose != due)
+      nleq_survivor_pkg::report($sformatf("%s[%0d].u_bank.capture_clk %s at cycle %0d", BANK, INDEX,
+                                          rose ? "gets an edge with no read in the cycle before and scan_en low"
+                                               : shift_now ? "gets no edge with scan_en high"
+                                                           : "gets no edge after a read",
+                                          cycle), shown);
+    else if (checked && rose && !shift_now)
+      nleq_survivor_pkg::read_captures++;
+  end
+
+endmodule
+
+// ============================================================================
 // Monitors of the block
 // ============================================================================
 
@@ -511,6 +587,16 @@ module nleq_survivor_monitors;
       .csb0       (u_bench.dut.g_burst_bank[b].u_bank.u_macro.csb0),
       .clk1       (u_bench.dut.g_burst_bank[b].u_bank.u_macro.clk1)
     );
+
+    nleq_capture_edge_monitor #(.BANK("g_burst_bank"), .INDEX(b)) u_capture (
+      .clk         (u_bench.dut.clk),
+      .rst_core_n  (u_bench.dut.rst_core_n),
+      .scan_en     (u_bench.dut.g_burst_bank[b].u_bank.scan_en),
+      .cycle       (u_bench.cycle),
+      .csb         (u_bench.dut.g_burst_bank[b].u_bank.csb),
+      .web         (u_bench.dut.g_burst_bank[b].u_bank.web),
+      .capture_clk (u_bench.dut.g_burst_bank[b].u_bank.capture_clk)
+    );
   end
 
   for (genvar b = 0; b < KERNEL_BANKS; b++) begin : g_kernel_bank
@@ -523,6 +609,16 @@ module nleq_survivor_monitors;
       .csb0       (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.csb0),
       .clk1       (u_bench.dut.g_kernel_bank[b].u_bank.u_macro.clk1)
     );
+
+    nleq_capture_edge_monitor #(.BANK("g_kernel_bank"), .INDEX(b)) u_capture (
+      .clk         (u_bench.dut.clk),
+      .rst_core_n  (u_bench.dut.rst_core_n),
+      .scan_en     (u_bench.dut.g_kernel_bank[b].u_bank.scan_en),
+      .cycle       (u_bench.cycle),
+      .csb         (u_bench.dut.g_kernel_bank[b].u_bank.csb),
+      .web         (u_bench.dut.g_kernel_bank[b].u_bank.web),
+      .capture_clk (u_bench.dut.g_kernel_bank[b].u_bank.capture_clk)
+    );
   end
 
   // --------------------------------------------------------------------------
@@ -532,11 +628,11 @@ module nleq_survivor_monitors;
   // The last line is the monitors' verdict, after the bench's own
   final begin
     int missing;
-    $display("nleq_survivor: CUBIC_TERMS %0d, %0d macros; %0d cycles of held responses, %0d and %0d table set-ups, %0d slot edges, %0d capture edges (%0d with the slot enable low and the phase high), %0d port 1 reset edges, %0d port 0 access edges, %0d violations",
+    $display("nleq_survivor: CUBIC_TERMS %0d, %0d macros; %0d cycles of held responses, %0d and %0d table set-ups, %0d slot edges, %0d capture edges (%0d with the slot enable low and the phase high), %0d port 1 reset edges, %0d port 0 access edges, %0d read capture edges, %0d violations",
              CUBIC_TERMS, 2 + KERNEL_BANKS, nleq_survivor_pkg::response_holds, nleq_survivor_pkg::table_setups[0],
              nleq_survivor_pkg::table_setups[1], nleq_survivor_pkg::slot_edges, nleq_survivor_pkg::capture_edges,
              nleq_survivor_pkg::capture_slot_off, nleq_survivor_pkg::port1_reset_edges,
-             nleq_survivor_pkg::port0_access_edges, nleq_survivor_pkg::violations);
+             nleq_survivor_pkg::port0_access_edges, nleq_survivor_pkg::read_captures, nleq_survivor_pkg::violations);
     missing = 0;
     if (nleq_survivor_pkg::response_holds == 0) begin
       $error("nleq_survivor: no response was held, so the run did not reach the response rule");
@@ -552,6 +648,10 @@ module nleq_survivor_monitors;
     end
     if (nleq_survivor_pkg::port1_reset_edges == 0 || nleq_survivor_pkg::port0_access_edges == 0) begin
       $error("nleq_survivor: no macro was reset or accessed, so the run did not reach the macro rule");
+      missing++;
+    end
+    if (nleq_survivor_pkg::read_captures == 0) begin
+      $error("nleq_survivor: no bank was read, so the run did not reach the read capture rule");
       missing++;
     end
     if (nleq_survivor_pkg::violations == 0 && missing == 0)

@@ -5,19 +5,40 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: SIM='SIMULATOR ARGS' survivor_mutant.sh WORK_DIR MUTANT
-  MUTANT: a survivor of release 2.1 (93 95 16 94 99 12 91), or a mutant that
-  one more of the bench's rules refuses (port0_selected port0_after
-  table_entry first_widened error_dropped)"
+usage="usage: SIM='SIMULATOR ARGS' survivor_mutant.sh WORK_DIR MUTANT [DESIGN]
+  MUTANT: a survivor of release 2.1 (93 95 16 94 99 12 91), the survivor 110
+  of nleq_c10 (16 there is its 17), or a mutant that one more of the bench's
+  rules refuses (port0_selected port0_after table_entry first_widened
+  error_dropped capture_dropped capture_unscanned)
+  DESIGN: the design description, design.json unless given"
 [ -n "${SIM:-}" ] || { echo "$usage"; exit 1; }
 work=${1:?$usage}
 mutant=${2:?$usage}
+design=${3:-design.json}
 mkdir -p "$work"
 work=$(realpath "$work")
 cd "$(dirname "$0")/../.."
+[ -f "$design" ] || { echo "survivor_mutant: FAIL, no design description $design"; exit 1; }
 read -ra sim <<< "$SIM"
-design=design.json
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
+# Defines, clock period and last kernel bank of the design
+settings=$(python3 - "$design" <<'PYTHON'
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+defines = design.get("defines", [])
+cubic_terms = 6
+for define in defines:
+    name, _, value = define.partition("=")
+    if name == "NLEQ_CUBIC_TERMS":
+        cubic_terms = int(value)
+print(design["clocks"][0]["period_ns"], cubic_terms, " ".join("-D" + define for define in defines))
+PYTHON
+)
+read -r period cubic_terms defines <<< "$settings"
+read -ra defines <<< "${defines:-}"
+last_bank=$(( (cubic_terms + 6) / 2 - 1 ))
 
 # ------------------------------------------------------------------------------
 # Mutants
@@ -79,6 +100,14 @@ nleq.sv @@     nleq_sram_256x32 u_bank ( @@     nleq_sram_256x32 #(.PLANTED(b ==
         run="nleq_survivor_tb +test=workload"
         message="g_kernel_bank\[5\].u_macro gets a port 1 edge"
         ;;
+    110)
+        what="'~csb & web' stuck at 1 in g_kernel_bank[$last_bank].u_bank.read_pending"
+        edits="nleq_sram_256x32.sv @@ module nleq_sram_256x32 ( @@ module nleq_sram_256x32 #(\n  parameter bit PLANTED = 1'b0\n) (
+nleq_sram_256x32.sv @@ read_pending <= ~csb & web; @@ read_pending <= PLANTED ? 1'b1 : ~csb & web;
+nleq.sv @@     nleq_sram_256x32 u_bank ( @@     nleq_sram_256x32 #(.PLANTED(b == $last_bank)) u_bank ("
+        run="nleq_survivor_tb +test=workload"
+        message="g_kernel_bank\[$last_bank\].u_bank.capture_clk gets an edge with no read"
+        ;;
     port0_selected)
         what="port 0 of g_kernel_bank[2] clocked in every cycle"
         edits="nleq_sram_256x32.sv @@ module nleq_sram_256x32 ( @@ module nleq_sram_256x32 #(\n  parameter bit PLANTED = 1'b0\n) (
@@ -112,6 +141,22 @@ nleq.sv @@     nleq_sram_512x32 u_bank ( @@     nleq_sram_512x32 #(.PLANTED(b ==
         edits="nleq_lms.sv @@ .enable      (slot_en & slot_phase), @@ .enable      (1'b0),"
         run="nleq_survivor_tb +test=workload"
         message="u_lms.error_clk gets no edge in the second cycle"
+        ;;
+    capture_dropped)
+        what="read capture of g_burst_bank[0] clocked in shift alone"
+        edits="nleq_sram_512x32.sv @@ module nleq_sram_512x32 ( @@ module nleq_sram_512x32 #(\n  parameter bit PLANTED = 1'b0\n) (
+nleq_sram_512x32.sv @@ .enable      (read_pending), @@ .enable      (PLANTED ? 1'b0 : read_pending),
+nleq.sv @@     nleq_sram_512x32 u_bank ( @@     nleq_sram_512x32 #(.PLANTED(b == 0)) u_bank ("
+        run="nleq_survivor_tb +test=workload"
+        message="g_burst_bank\[0\].u_bank.capture_clk gets no edge after a read"
+        ;;
+    capture_unscanned)
+        what="read capture gate of g_kernel_bank[1] with its test enable tied low"
+        edits="nleq_sram_256x32.sv @@ module nleq_sram_256x32 ( @@ module nleq_sram_256x32 #(\n  parameter bit PLANTED = 1'b0\n) (
+nleq_sram_256x32.sv @@ .test_enable (scan_en), @@ .test_enable (PLANTED ? 1'b0 : scan_en),
+nleq.sv @@     nleq_sram_256x32 u_bank ( @@     nleq_sram_256x32 #(.PLANTED(b == 1)) u_bank ("
+        run="nleq_survivor_scan_tb +seed=1"
+        message="g_kernel_bank\[1\].u_bank.capture_clk gets no edge with scan_en high"
         ;;
     *)
         echo "$usage"
@@ -181,7 +226,7 @@ run() {
     local name=$1 log=$work/$1.log top plusargs
     read -r top plusargs <<< "$run"
     read -ra arguments <<< "$plusargs"
-    "${sim[@]}" -f "$work/$name.f" --top "$top" --seed 1 --timescale 1ns/1ps \
+    "${sim[@]}" ${defines[@]+"${defines[@]}"} -f "$work/$name.f" --top "$top" --seed 1 --timescale 1ns/1ps \
         "${arguments[@]}" +period_ns="$period" > "$log" 2>&1 || true
     if grep -Eiq '^%?error.*nleq_survivor:' "$log"; then
         echo rule
@@ -196,12 +241,13 @@ run() {
 }
 
 failures=0
+echo "$mutant on $design, CUBIC_TERMS $cubic_terms"
 verdict=$(run rtl)
-printf '%-15s %-32s %s\n' rtl "$run" "$verdict"
+printf '%-18s %-32s %s\n' rtl "$run" "$verdict"
 [ "$verdict" = pass ] || { echo "survivor_mutant: FAIL, the RTL did not pass $run"; failures=$((failures + 1)); }
 
 verdict=$(run mutant)
-printf '%-15s %-32s %s\n' "$mutant" "$run" "$verdict"
+printf '%-18s %-32s %s\n' "$mutant" "$run" "$verdict"
 if [ "$verdict" = rule ] && grep -Eih '^%?error.*nleq_survivor:' "$work/mutant.log" | grep -q "$message"; then
     grep -Eih '^%?error.*nleq_survivor:' "$work/mutant.log" | grep -m 1 "$message" || true
 else
@@ -209,5 +255,5 @@ else
     failures=$((failures + 1))
 fi
 
-[ "$failures" -eq 0 ] && echo "survivor_mutant: the RTL passed and mutant $mutant was refused"
+[ "$failures" -eq 0 ] && echo "survivor_mutant: the RTL passed and mutant $mutant was refused at CUBIC_TERMS $cubic_terms"
 exit $((failures != 0))
