@@ -713,3 +713,42 @@ tree, routing and final figures above are the layout run's own. The hold
 timing, the macro output hold (Y4), IR drop, power, the hand-off views and the
 derivative's reset, scan and rest checks were not checked, and no equivalence
 run was made.
+
+The findings were answered before the derivative's first full pass (run
+records, derivative, runs 43 and 44), as listed below.
+
+=====  ==================================================================  ========
+No.    Disposition                                                         Status
+=====  ==================================================================  ========
+Y1     The floorplan check follows buffers and inverters and counts the    Closed
+       inverting links of each chain. It finds 8 of 8 chains on the
+       derivative and the same figures as before on ``nleq``. The case
+       ``floorplan_chain_inverted`` refuses a link with one inverter
+       taken out (``make c10-check-floorplan-cases``)
+Y2     The derivative's core height is rounded up to 63 strap pitches, a   Closed
+       die of 3,432.98 x 1,735.36 um (``core_height_pitch``).
+       ``nleq``'s outline is unchanged
+Y3     Fixed in the layout instead of the text: the read capture           Closed
+       registers are moved to their ``dout0`` pins after global
+       placement (``flow/sram_capture.tcl``, derivative only), as the
+       architecture plan asks. The read runs 50 to 99 um with 4.78 ns or
+       more, the load up to 2,183 um with 7.72 ns or more. The run
+       record gives both segments. ``nleq``'s released layouts keep their
+       capture registers by the sets
+Y4     ``make c10-check-capture`` runs the check and its case on the       Closed
+       derivative's routed database: 0 of 10 wrappers short at each corner
+Y5     The RTL stays. The multiply-accumulate stage is the worst class at  Closed
+       every stage and keeps 0.227 ns in the flow's routed timing; the
+       sign-off's figure is in the run record
+Y6     Section 13.9 gives the freeze commit, the size and the outline.     Closed
+       The die area is a goal of the derivative's sign-off
+       configuration. The locked limits hold no power goal, so the
+       derivative has none; its workload power is recorded
+Y7     Section 13.4 gives 8 and 19 for one-symbol bursts, with the first   Closed
+       pair of a train in a note
+Y8     Section 13 corrected, and the derivative's SDC comments name the    Closed
+       three-stage synchronizer. ``nleq``'s released SDC files keep
+       their wording. The derivative's chain lengths and ``clk1``
+       arrivals are in the run record
+=====  ==================================================================  ========
+

@@ -1055,7 +1055,7 @@ of a short train alternates between two values. The same runs at
 L(k)        Terminals        Spacing of first symbols (cycles)
 ==========  ===============  =================================
 1           Different        8 and 19 [1]
-2           Different        8 and 21
+2           Different        8 and 21 [1]
 4           Different        8 and 25
 8           Different        16 and 25
 12          Different        24 and 26
@@ -1065,7 +1065,8 @@ L(k)        Terminals        Spacing of first symbols (cycles)
 16          Same             57
 ==========  ===============  =================================
 
-[1] The first pair of a train of one-symbol bursts is 6 and 21 cycles apart.
+[1] The first pair of a train starts at 6 cycles: 6 and 21 for bursts of one
+symbol, 6 and 23 for bursts of two.
 
 13.5 Kernel window
 ------------------
@@ -1227,3 +1228,20 @@ so the port budgets hold at the registers. The only exceptions are those of
 bounded to one period of its clock and has no hold check. Chain 7 holds the
 ``axi_clk`` registers and chains 0 to 6 those of ``clk``, and the scan ports
 are timed to the clock of their chain.
+
+13.9 Size and RTL freeze
+------------------------
+
+The derivative is synthesized from ``rtl/`` with ``NLEQ_CUBIC_TERMS`` = 10 at
+high effort (run records, sizing, run 2). Its first whole-block synthesis at
+the flow's usual effort gave 46,683 cells, 1.5% over the planned figure of
+about 46,000, so the planned figure stands. The netlist of the layout has
+44,810 cells and 392,625 um2 of cells before scan, against the locked ceiling
+of 92,000 cells.
+
+The derivative's RTL freeze is commit e7b4d69, the ``rtl/`` from which its
+first full layout was built and signed off (run records, derivative). The
+outline fixed at that freeze is a die of 3,432.98 x 1,735.36 um
+(5,957,456 um2) around a core of 3,412.74 x 1,713.60 um. Later RTL changes
+need a reason from a report, a review or a failing test, and must leave
+``CUBIC_TERMS`` = 6 equal to release 2.1.

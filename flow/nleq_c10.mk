@@ -13,7 +13,7 @@ C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR)
 
 .PHONY: c10-synth c10-place c10-layout c10-signoff c10-bench c10-check-floorplan c10-check-floorplan-cases \
         c10-check-capture c10-check-spares c10-check-spares-cases \
-        c10-capture-routes c10-path-classes
+        c10-capture-routes c10-path-classes c10-image
 
 c10-synth:
 	$(C10_MAKE) synth
@@ -86,3 +86,13 @@ c10-path-classes: c10-layout
 	    $(PNR) scripts/path_classes.tcl > $(C10_DIR)/logs/path_classes_final.log 2>&1 \
 	    || { tail -5 $(C10_DIR)/logs/path_classes_final.log; exit 1; }
 	@cat $(C10_DIR)/reports/path_classes_place.txt $(C10_DIR)/reports/path_classes_final.txt
+
+# The README's picture of the derivative's routed layout, at 3.5 um a pixel,
+# with its spare groups and SRAM port 1 clock cells
+c10-image: c10-layout
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(C10_DIR)/final/$(DESIGN).def IMAGE_FILE=doc/images/nleq_c10_layout.png \
+	    IMAGE_RESOLUTION=3.5 openroad -exit -no_splash scripts/layout_image.tcl > $(C10_DIR)/logs/c10_image.log 2>&1
+	python3 scripts/image_marks.py --def $(C10_DIR)/final/$(DESIGN).def --png doc/images/nleq_c10_layout.png \
+	    --resolution 3.5 --spare-prefix $(SPARE_PREFIX)
+

@@ -57,9 +57,16 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 36   signoff-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  eco.rst
 37   release-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
 38   release-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+39   c10-place-first     placement    -1.752 [2]  -535.68   +0.069    n/a       n/a         46.0%  derivative.rst
+40   c10-place-high      placement    -1.710 [2]  -469.65   n/a       n/a       n/a         46.0%  derivative.rst
+41   c10-place-sized     placement    +0.629 [2]  0         +0.067    n/a       n/a         46.0%  derivative.rst
+42   c10-trial           sign-off     +0.485 [2]  0         +0.061    0         0           n/a    derivative.rst
+43   c10-first-pass      final        +0.227 [2]  0         +0.077    0         0           52%    derivative.rst
+44   c10-signoff-first   sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
-[1] At 12.1212 ns, the 82.5 MHz revision. Runs 6 to 12 and 16 to 21 are
+[1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
+at 12.1212 ns. Runs 6 to 12 and 16 to 21 are
 the sign-off command's figures, with its own extraction. Runs 9 to 12 were
 made at commit ddbb239 from a clean checkout, 11 and 12 at the release bars.
 Runs 13 to 21 are of release 1.1 (RTL freeze e7ac0fd). Run 13 is the flow's
@@ -111,4 +118,15 @@ registers are no longer held constant in function. The figures were then
 recorded. Runs 37 and 38 are the release runs at b2239f5 from a clean
 checkout, with figures equal to runs 35 and 36. The hold figure (+0.0597 ns,
 2 ps below release 2.0's) is on the same path as release 2.0's worst.
+
+Runs 39 to 44 are of the derivative ``nleq_c10`` (``CUBIC_TERMS`` = 10, ten
+macros, 82.5 MHz), made in the working tree. Runs 39 and 40 placed the
+netlists of the usual and of high synthesis effort with no sizing, and run
+41 sized the second at placement. Run 42 took run 41 to GDS and through a
+whole sign-off: every check passed but the record, which had no row for the
+part (workload power 110.6 mW). Its hold column is the sign-off's; the
+flow's final report read +0.064 ns. Run 43 is the first full pass after the
+review's fixes (outline of 63 strap pitches, capture registers at the
+macros), and run 44 its sign-off with ``--record``, which gave SIGNOFF PASS
+(workload power 110.6 mW, IR drop 0.034%).
 

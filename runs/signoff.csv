@@ -13,6 +13,20 @@ nleq,setup_slack_ns,0.738158
 nleq,synth_cells,36093
 nleq,timed_endpoints,19474
 nleq,wire_length_um,3.23143e+06
+nleq_c10,bench_cycles_per_symbol_x100,200
+nleq_c10,cell_area_um2,604121
+nleq_c10,core_area_um2,5.84807e+06
+nleq_c10,die_area_um2,5.95746e+06
+nleq_c10,excepted_endpoints,1082
+nleq_c10,exceptions,12
+nleq_c10,hold_slack_ns,0.048137
+nleq_c10,max_delays_ns,76.3636
+nleq_c10,period_ns,12.1212
+nleq_c10,power_mw,110.634
+nleq_c10,setup_slack_ns,0.523792
+nleq_c10,synth_cells,44800
+nleq_c10,timed_endpoints,22830
+nleq_c10,wire_length_um,4.53292e+06
 nleq_eco,bench_cycles_per_symbol_x100,200
 nleq_eco,cell_area_um2,472827
 nleq_eco,core_area_um2,4.81114e+06

@@ -139,6 +139,89 @@ Open items and known weaknesses:
 
 Tools are named and their versions given in `tools/README.rst`.
 
+## Derivative nleq_c10
+
+`nleq_c10` is the same RTL at `CUBIC_TERMS` = 10: five linear and ten cubic
+taps, 16 words a terminal in eight kernel banks, ten SRAM macros, signed off
+at 82.5 MHz (12.1212 ns) as one database (Specification, section 13). Its
+design description `designs/nleq_c10.json` defines `NLEQ_CUBIC_TERMS` as 10,
+from which `rtl/nleq.sv` takes the parameter's default; no RTL file is
+copied and no bench overrides a parameter. Its sign-off configuration is
+`signoff/nleq_c10.toml` with the locked limits `signoff/nleq_c10.limits.toml`,
+and `make c10-signoff` builds and checks it from a clean checkout. The
+layout flow is `nleq`'s with `flow/nleq_c10.tcl` read over
+`flow/settings.tcl`: high synthesis effort, ten macros, a core of whole
+met5 strap pitches, sizing at placement, read capture registers at their
+macros, and spare groups kept off the core's side edges.
+
+This is the derivative's first full pass, not a release: no hand-off views
+are written yet. Its RTL freeze is commit e7b4d69 with a die of 3,432.98 x
+1,735.36 um (Specification, section 13.9), now a goal of its sign-off.
+
+![Routed layout of nleq_c10, run 43, drawn by `make c10-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_c10_layout.png)
+
+Figures are those of run 44 (`runs/runs.rst`, `runs/derivative.rst`):
+`signoff run signoff/nleq_c10.toml --record` on the layout of run 43,
+made in the working tree at the code of commit a46eb4d, and the project's
+own reports of that layout.
+
+| Target | Specification | nleq_c10, run 44 | Source |
+|---|---|---|---|
+| Main clock | 82.5 MHz (12.1212 ns) at ss_100C_1v60, 5% OCV | setup +0.524 ns, hold +0.048 ns (ff_n40C_1v95) | sign-off |
+| Placed timing | within 5% of 12.1212 ns | +0.629 ns after sizing at placement; -1.710 ns unsized | run records, runs 40 and 41 |
+| Throughput | figure at most 200 | 200 | testbench workload run at 10 |
+| Size | about 46,000 cells, at most 92,000 | 46,683 at the first synthesis, 44,543 in the layout's netlist | sizing record, sign-off size |
+| Outline | 2:1 at 45% utilization, fixed at freeze | 3,432.98 x 1,735.36 um, 47.2% at sign-off | sign-off placement |
+| Workload power | no goal | 110.6 mW (61.8 mW of it the SRAMs at 6 mW each) | sign-off power |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% | sign-off ir |
+| Kernel bank paths | set by the longest capture-to-coefficient route | read 50 to 99 um, 4.78 ns or more; load up to 2,183 um, 6.91 ns or more routed | `make c10-capture-routes` |
+| Scan chains | eight, `clk` chains within one flop, no spare flop | 693 and 692 on `clk`, 354 on `axi_clk` | floorplan check |
+| Spare cells | 1 to 2% of logic cells, every cell within 200 um | 810 in 90 groups, 1.19%, worst 179.0 um | `make c10-check-spares` |
+| `clk` insertion | none stated | mean 3.640 ns at ss_100C_1v60 | sign-off clocks |
+| DRC, LVS, antennas | clean | clean | sign-off |
+
+The sign-off run gave SIGNOFF PASS with 29 checks passed (record not
+compared, since the run wrote the derivative's first figures). The locked
+testbench passes all ten runs at 10, and gate simulation, coverage and
+mutants pass on the derivative. The project's own checks pass on its
+layout: floorplan, spares, read capture, the rest bench at 10 with its
+scan exits, the four-state reset check with `test_mode` low and high, and
+the netlist scan check. The derivative's plan was reviewed before its first
+full layout (design review, section 7): eleven findings, none serious, all
+closed.
+
+Open on the derivative:
+
+- No hand-off views, abstract or timing models yet, so the chip's met5 grid
+  check (`make handoff-grid`), which runs over them, has not run on it.
+- The scan case `scan_exit_set_lost` cannot run on its netlist: it looks
+  for release 2.1's gates ahead of `scan_seen`, and the derivative's
+  synthesis made an a21o (`make c10-scan-exit-set-lost`, a listed miss).
+  The netlist scan check itself runs and passes.
+- The adder of the multiply-accumulate stage has five levels at 10 where
+  the plan expected four. It is the worst path at every stage; sizing at
+  placement was needed for the placed timing to come within 5%.
+- Hold at ff_n40C_1v95 is +0.048 ns, on a scan input path into the kernel
+  controller.
+- The macro rest bench's release cases and mutant cases, and the macro edge
+  count, run on `nleq` only. SRAM views are typical only, as for `nleq`.
+
+The sign-off's mutant check leaves seven mutants alive on release 2.1 and
+eight on the derivative, because its benches see only the ports. The
+survivor bench (`make survivor-tests survivor-cases`, in `make signoff`)
+kills each: 93 (responses reloaded while idle) by the response hold of the
+interface notes, section 1.4; 95 (the AXI4-Lite early reset taken from the
+synchronizer in test mode) by a capture one shift edge after `axi_rst_n`
+rises (Specification, section 8.3); 16, 17 on the derivative (a slicer
+table entry clocked through the whole computation), by the table edge check
+(section 4.3); 94 and 99 (second-cycle loop gates open without the slot
+enable) by the loop gate check in scan capture (section 2.2); 12 and 91
+(port 1 of a macro never clocked, or clocked in every cycle) by the macro
+edge check (sections 5.4 and 8.1); and the derivative's 110
+(`read_pending` stuck at 1) by the read capture clock check (section 8.1).
+Mutants 94, 95 and 99 change nothing from a clocked core reset on, and only
+a scan capture reaches them.
+
 ## Release 2.1
 
 Release 2.1 is commit b2239f5. From a clean checkout of that commit with an
@@ -230,9 +313,9 @@ What changed against release 1.3:
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
 | `eco/` | Timing ECO rounds of the 82.5 MHz revision, metal-only change of release 2.1, patch back to the release 2.0 RTL, spare trial |
-| `designs/` | Design description of the 82.5 MHz revision |
+| `designs/` | Design descriptions of the 82.5 MHz revision and of the derivative `nleq_c10` |
 | `tests/cases/` | Inputs of the project's own checks |
-| `tests/bench/` | Added bench of the SRAM rest rule and scan test hold |
+| `tests/bench/` | Added benches: SRAM rest rule and scan test hold, and the survivor bench of clock edges and response hold |
 
 ## Building and checking
 
@@ -264,3 +347,7 @@ which is the project's sign-off.
 | `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
 | `make signoff` | Full rebuild from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
 | `make release-runs` | Both sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
+| `make survivor-tests` | Survivor bench at `CUBIC_TERMS` 6 and 10 (`survivor-cases` plants each mutant that the sign-off's benches let live) |
+| `make c10-layout` | The derivative `nleq_c10` from synthesis to GDS in `build/nleq_c10` (`c10-synth`, `c10-place`) |
+| `make c10-signoff` | The derivative's layout, its own checks with their cases (floorplan, spares, read capture, rest bench, reset, scan), its records (`c10-capture-routes`, `c10-path-classes`) and its sign-off run |
+| `make c10-bench` | The locked testbench on the derivative's RTL (also in `make ci`) |
