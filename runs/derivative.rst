@@ -178,3 +178,10 @@ with the survivor bench, 110 and 17 at ``CUBIC_TERMS`` 10 as well.
 After run 44 the derivative's RTL was frozen at commit e7b4d69, the
 ``rtl/`` of runs 43 and 44 (Specification, section 13.9), and its die area
 became a goal of ``signoff/nleq_c10.toml``.
+
+Run 45 repeated the pass from a clean checkout of commit 45bd5c7 with an
+empty build folder (``make c10-signoff``, 39 minutes). The routed DEF was
+equal to run 43's byte for byte (SHA-256 beginning e514d461), every own
+check and case passed, and the sign-off gave SIGNOFF PASS with 30 checks:
+the die area goal held (5,957,456 um2) and the record matched run 44.
+

@@ -63,6 +63,9 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 42   c10-trial           sign-off     +0.485 [2]  0         +0.061    0         0           n/a    derivative.rst
 43   c10-first-pass      final        +0.227 [2]  0         +0.077    0         0           52%    derivative.rst
 44   c10-signoff-first   sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
+45   c10-clean           sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
+46   rebuild-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+47   rebuild-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -129,4 +132,13 @@ flow's final report read +0.064 ns. Run 43 is the first full pass after the
 review's fixes (outline of 63 strap pitches, capture registers at the
 macros), and run 44 its sign-off with ``--record``, which gave SIGNOFF PASS
 (workload power 110.6 mW, IR drop 0.034%).
+
+Run 45 is ``make c10-signoff`` from a clean checkout of 45bd5c7 with an empty
+build folder: the routed DEF equal to run 43's byte for byte, every own
+check of the derivative, and SIGNOFF PASS with 30 checks, the die area goal
+and the record among them. Runs 46 and 47 are ``make signoff`` from a clean
+checkout of a46eb4d, whose ``rtl/`` takes ``CUBIC_TERMS`` from the
+derivative's macro: both release 2.0 layouts rebuilt byte for byte, and both
+release 2.1 layouts signed off (not at the release bars) with the figures
+of runs 37 and 38.
 

@@ -92,6 +92,16 @@ two-copy top, the chip's met5 grid over two copies, and the power
 breakdown. Each is seen to fail on a bad input in `tests/cases/` or, for
 the floorplan check's items and the tree count, in the run records.
 
+`rtl/` now also takes `CUBIC_TERMS` from the macro `NLEQ_CUBIC_TERMS`
+(6 without it) for the derivative. From a clean checkout of commit a46eb4d,
+which holds that change, `make signoff` (47 minutes) rebuilt both release
+2.0 layouts byte for byte, ran every own check and case, and gave SIGNOFF
+PASS on both release 2.1 layouts with 31 checks each, at release 2.1's
+figures: their equivalence and rtl checks prove them equal to the new
+`rtl/` at 6 (runs 46 and 47). CI (`.ci/run` from a fresh clone of commit
+6dd5983 with empty build and home folders) passed its 6 steps, the locked
+testbench at `CUBIC_TERMS` 10 among them, in 6.3 minutes.
+
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
 c1dec1c that of release 2.0 (Specification, section 12). The change was
 reviewed before the layouts were signed off: ten findings, the serious one
@@ -163,7 +173,11 @@ are written yet. Its RTL freeze is commit e7b4d69 with a die of 3,432.98 x
 Figures are those of run 44 (`runs/runs.rst`, `runs/derivative.rst`):
 `signoff run signoff/nleq_c10.toml --record` on the layout of run 43,
 made in the working tree at the code of commit a46eb4d, and the project's
-own reports of that layout.
+own reports of that layout. From a clean checkout of commit 45bd5c7 with
+an empty build folder, `make c10-signoff` (run 45, 39 minutes) built the
+same routed DEF byte for byte (SHA-256 beginning e514d461), passed every
+own check and case of the derivative, and gave SIGNOFF PASS with 30 checks,
+the die area goal and the record among them, at the same figures.
 
 | Target | Specification | nleq_c10, run 44 | Source |
 |---|---|---|---|
