@@ -94,3 +94,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_symbol_x100"
 max = 200
+
+# The outline fixed at the derivative's RTL freeze: a 2:1 rectangle at 45%
+# utilization, its core rounded to whole met5 strap pitches, die 3,432.98 x
+# 1,735.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5957457

@@ -82,14 +82,4 @@ from   = ["axi_rst_n"]
 modes  = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchronizer of nleq_reset_sync"
 
-# ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-
-# The outline fixed at the derivative's RTL freeze (commit e7b4d69): a 2:1
-# rectangle at 45% utilization with the core rounded up to 63 met5 strap
-# pitches, die 3,432.98 x 1,735.36 um.
-[[goal]]
-figure = "die_area_um2"
-max = 5957457
-
+# The frozen outline's die area goal is in the locked limits.
