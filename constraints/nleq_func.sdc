@@ -120,12 +120,12 @@ set_input_delay {*}$outside     -min 0.0                         [get_ports rst_
 set_input_delay {*}$axi_outside -max [expr {0.50 * $AXI_PERIOD}] [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0.0                         [get_ports axi_rst_n]
 
-# rst_n is asynchronous and only enters the two-flop synchronizer of nleq_reset_sync,
+# rst_n is asynchronous and only enters the three-stage synchronizer of nleq_reset_sync,
 # so its wire is bounded to one clk period and has no hold check.
 set_max_delay -ignore_clock_latency $PERIOD -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n is asynchronous and only enters the two-flop synchronizer of nleq_reset_sync,
+# axi_rst_n is asynchronous and only enters the three-stage synchronizer of nleq_reset_sync,
 # so its wire is bounded to one axi_clk period and has no hold check.
 set_max_delay -ignore_clock_latency $AXI_PERIOD -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
