@@ -161,21 +161,23 @@ BASE_PERIOD     := 12.5786
 COMMIT           = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 TREE_STATE       = $(shell test -z "$$(git status --porcelain 2>/dev/null)" && echo clean || echo "with uncommitted changes")
 
-# $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE): every
-# view of one revision, its stand-alone constraints checked against the flow's timing
+# $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE[,DESIGN]):
+# every view of one revision, its stand-alone constraints checked against the flow's
+# timing. DESIGN names the flow settings and constraints (nleq when left out); the
+# views keep the cell name nleq.
 define handoff
 	@rm -rf $(1) $(1)_check $(1)_work
 	@mkdir -p $(1) $(1)_work
 	cp $(2)/$(3)/nleq.def $(2)/$(3)/nleq.odb $(2)/$(3)/nleq.gds $(2)/$(3)/nleq.v $(1)/
 	for mode in func shift; do \
-	  BUILD_DIR=$(abspath $(2)) HANDOFF_DB=$(3)/nleq.odb PERIOD=$(5) SHIFT_PERIOD=$(SHIFT_PERIOD) \
-	    SDC_FILE=constraints/nleq_$$mode.sdc HANDOFF_SDC=$(1)/nleq_$$mode.sdc \
+	  FLOW_DESIGN=$(or $(9),nleq) BUILD_DIR=$(abspath $(2)) HANDOFF_DB=$(3)/nleq.odb PERIOD=$(5) SHIFT_PERIOD=$(SHIFT_PERIOD) \
+	    SDC_FILE=constraints/$(or $(9),nleq)_$$mode.sdc HANDOFF_SDC=$(1)/nleq_$$mode.sdc \
 	    $(PNR) flow/handoff_sdc.tcl > $(1)_work/sdc_$$mode.log 2>&1 || { tail -20 $(1)_work/sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; done
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_WORK=$(abspath $(1))_work \
+	    FLOW_DESIGN=$(or $(9),nleq) BUILD_DIR=$(abspath $(2)) HANDOFF_DIR=$(abspath $(1)) HANDOFF_WORK=$(abspath $(1))_work \
 	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DB=$(3)/nleq.odb \
 	      $(PNR) flow/handoff.tcl > $(1)_work/$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(1)_work/$${mode}_$$corner.log; exit 1; }; \
@@ -193,10 +195,17 @@ define handoff
 	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD)
 endef
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-cases c10-handoff
 handoff: scan-hold
 	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/final_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/final_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 2.1)
 	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 2.1)
+
+# The derivative's views, from its routed database and the routing stage's
+# parasitics, which the final stage leaves unchanged
+C10_PERIOD := 12.1212
+
+c10-handoff: c10-layout
+	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,5_route,$(C10_PERIOD),$(C10_DIR)/reports/final_$(C10_PERIOD).rpt,$(C10_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 3.0,nleq_c10)
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff

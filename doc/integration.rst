@@ -37,6 +37,10 @@ changes the scan test exit rule of section 5, the parasitics and models of
 the rerouted nets (mean clock arrivals move by 1 ps at most), and the spare list
 of section 9.
 
+Release 3.0 keeps both release 2.1 databases as they are and adds a third,
+the derivative ``nleq_c10`` with ten SRAM macros, which has its own outline,
+pin places, clock arrivals and grid (section 10).
+
 2. Outline
 ==========
 
@@ -381,3 +385,174 @@ gate that drives it serve about 60 um of wire each way at the slow corner,
 so a change farther from a group needs a stronger driver or a second spare
 on the way.
 
+
+10. Derivative nleq_c10
+=======================
+
+Release 3.0 adds the derivative ``nleq_c10``, the same RTL built with
+``CUBIC_TERMS`` = 10 (Sheepberry-NLEQ Specification, section 13). It is one
+database signed off at 82.5 MHz, and its views name the cell ``nleq`` as the
+two revisions of ``nleq`` do, so a chip takes one of the three. Sections 5,
+6 and 8 hold for it as written for the 82.5 MHz revision: the clock and
+reset rules, the port budgets as fractions of the period, the derates of the
+models and what the views leave to the chip. This section gives what
+differs. Its figures are those of sign-off run 45 and the flow's reports of
+layout run 43, which built the same routed database (run records,
+derivative).
+
+10.1 Outline and Macros
+-----------------------
+
+The die is 3,432.98 x 1,735.36 um, 5.96 mm2, with a core of 3,412.74 x
+1,713.60 um. It comes from the procedure of section 2 with the derivative's
+ten macros and cell area, and its core height is rounded up to 63 strap
+pitches. The ten macros are fixed at the places below, lower-left corners
+from the block's origin, all in the mirrored orientation (FS in the DEF), so
+that port 0 faces north.
+
+===================================  =================  =========  ==========
+Instance                             Macro              x (um)     y (um)
+===================================  =================  =========  ==========
+``g_burst_bank[0].u_bank.u_macro``   32x512 (2 kbyte)   55.20      1,205.76
+``g_burst_bank[1].u_bank.u_macro``   32x512 (2 kbyte)   783.38     1,205.76
+``g_kernel_bank[0].u_bank.u_macro``  32x256 (1 kbyte)   164.68     58.70
+``g_kernel_bank[1].u_bank.u_macro``  32x256 (1 kbyte)   689.54     58.70
+``g_kernel_bank[2].u_bank.u_macro``  32x256 (1 kbyte)   1,214.40   58.70
+``g_kernel_bank[3].u_bank.u_macro``  32x256 (1 kbyte)   1,739.26   58.70
+``g_kernel_bank[4].u_bank.u_macro``  32x256 (1 kbyte)   2,264.12   58.70
+``g_kernel_bank[5].u_bank.u_macro``  32x256 (1 kbyte)   2,788.98   58.70
+``g_kernel_bank[6].u_bank.u_macro``  32x256 (1 kbyte)   2,898.00   507.20
+``g_kernel_bank[7].u_bank.u_macro``  32x256 (1 kbyte)   2,898.00   955.70
+===================================  =================  =========  ==========
+
+10.2 Pins
+---------
+
+The 198 signal pin bits have the names, directions, layers, edges and order
+of section 4. Only their places differ, because the outline is larger.
+
+- North edge, met2. Every pin is 163.20 um higher, on the new top edge. The
+  input link keeps its x places from ``in_i[9]`` at 54.97 um, at the 20 um
+  pitch. The output link keeps its pitch and moves 309.58 um east, so that
+  it still ends at the east end (``out_i[11]`` at 2,697.67 um).
+- West edge, met3. The same 132 pins in the same order are spread over the
+  taller edge, from 657.90 to 1,714.62 um (576.30 to 1,551.42 um in
+  ``nleq``), at 7.48 um in place of 6.80 um between most neighbours. The
+  clocks stay at the middle: ``clk`` at 868.02 um.
+- South and east carry no pins.
+
+The abstract LEF gives every place. A chip that was built around ``nleq``
+must route its links to the new places, since no pin keeps both its x and y.
+
+10.3 Clock Arrivals
+-------------------
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, as in section 8. The table below gives that mean and the spread
+of the registers on port paths about it, from the flow's final clock report
+of run 43, whose parasitics the hand-off SPEF and models carry. The chip
+balances its interface registers against these figures. The spread is the
+largest distance of a port register from the mean.
+
+========  ==============  ============  ============  ============
+Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ==============  ============  ============  ============
+clk       Mean arrival    3.516 ns      1.904 ns      1.267 ns
+clk       Port spread     0.288 ns      0.136 ns      0.087 ns
+axi_clk   Mean arrival    1.923 ns      1.047 ns      0.697 ns
+axi_clk   Port spread     0.042 ns      0.029 ns      0.021 ns
+========  ==============  ============  ============  ============
+
+The sign-off reports a mean ``clk`` arrival of 3.640 ns at ss_100C_1v60 for
+the same registers, 0.124 ns later, because its own extraction gives the
+clock wires more delay than the flow's. Read with both sets of parasitics on
+the same database, the flow's 4,862 register clock pins average 3.516 and
+3.639 ns. The chip should allow the difference as uncertainty on the
+arrival if it times against the sign-off's parasitics.
+
+The arrivals are later than those of ``nleq`` (3.16 ns at ss_100C_1v60),
+because the tree spans a larger die and 4,892 sinks. The ``clk`` tree has
+165 trunk and 455 leaf buffers (``make c10-clock-tree-count``). The port 1
+clock pins of the SRAMs are outside the balancing, as in ``nleq``: at
+ss_100C_1v60 ``clk1`` arrives from 0.734 ns before ``clk0`` (burst bank 1)
+to 1.071 ns after it (kernel bank 2). This is inside the block and needs
+nothing from the chip.
+
+10.4 Power
+----------
+
+The grid has the layers, widths and pitch of section 7. The core is 63 strap
+pitches high, so 63 straps of each net cross the block, and the chip's grid
+lands on them by the rules of section 7. The straps are given in the table
+below, from the block's origin, and ``make c10-handoff-grid`` draws the
+chip's grid from this table over two copies of the block.
+
+==================================  ============  ============
+Item                                VSS           VDD
+==================================  ============  ============
+Direction                           horizontal    horizontal
+Width (um)                          1.60          1.60
+Pitch (um)                          27.20         27.20
+Lowest center line (um)             24.48         38.08
+Highest center line (um)            1710.88       1724.48
+Straps                              63            63
+Start in x (um)                     10.12         10.12
+End in x (um)                       3422.86       3422.86
+Chip strap width, least (um)        1.60          1.60
+Chip strap width, most (um)         12.00         12.00
+==================================  ============  ============
+
+The ``VSS`` straps are symmetric about the middle of the outline, so the
+block may be placed in R0, MX, MY or R180 as ``nleq`` may. The workload
+power is 110.6 mW at 82.5 MHz, 61.8 mW of it the ten SRAMs at 6 mW each, and
+the static IR drop inside the block is 0.034% (0.61 mV) on each rail with
+all met5 pins fed (sign-off run 45).
+
+10.5 Registers and Window
+-------------------------
+
+The register map is that of ``nleq``. The ID register reads 0x4E4C000A, and
+its low byte gives ``CUBIC_TERMS`` = 10. Each terminal has 16 words in the
+kernel window, so the 64 bytes of every terminal hold a stored word and
+0x2000 to 0x3FFC reaches all 2,048 words of the eight kernel banks. Word w
+of terminal t is at byte address 0x2000 + 64 t + 4 w, with the linear
+coefficients in words 0 to 4, the cubic ones in words 5 to 14 and the
+control word in word 15 (Sheepberry-NLEQ Specification, sections 13.3 and
+13.5). Software that walks the window of ``nleq`` by 12 words a terminal
+reads the wrong words on the derivative.
+
+10.6 Scan Test
+--------------
+
+The block has eight scan chains, as ``nleq`` has. Chains 0 to 4 hold 693
+flops each, chains 5 and 6 hold 692, all on ``clk``, and chain 7 holds the
+354 ``axi_clk`` flops. No spare flop is in a chain and no chain inverts. The
+26 flops outside the chains are the six reset synchronizer stages and the
+``scan_seen`` and ``port1_edges`` registers of the ten bank wrappers.
+
+The scan test exit rule and the reset before function are those of section
+5, for all ten banks. Every SRAM is held deselected from the first shift
+cycle until a core reset is clocked, whatever the order in which
+``scan_en``, ``test_mode`` and the resets change, and function must start
+with a core reset of at least 8 ``clk`` cycles with ``clk`` running.
+
+10.7 Spare Cells
+----------------
+
+The block carries 90 spare groups with the mix of section 9, 810 spare cells
+(1.19% of the logic cells) and a tie in each group, on the same triangular
+lattice of 310 um pitch. Every
+logic cell lies within 200 um of a group (179.0 um at most). No group lies
+within 12 um of the core's west or east edge. No spare is used, and
+``nleq_spares.txt`` lists all 900 cells, ties included, as free.
+
+10.8 Views
+----------
+
+``make c10-handoff`` writes the files of section 8 for the derivative into
+``build/handoff/c10`` from its routed database, with the same names, the
+parasitics of the routing stage (which the final stage leaves unchanged) and
+the stand-alone constraints at 12.1212 and 24.2424 ns. ``make
+c10-handoff-top`` reads its LEF and six models into a top with two copies of
+the block, and ``make c10-handoff-grid`` draws the chip's grid of section
+10.4 over them. Their results are in the run records, derivative.

@@ -13,7 +13,7 @@ C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR)
 
 .PHONY: c10-synth c10-place c10-layout c10-signoff c10-bench c10-check-floorplan c10-check-floorplan-cases \
         c10-check-capture c10-check-spares c10-check-spares-cases \
-        c10-capture-routes c10-path-classes c10-image
+        c10-capture-routes c10-path-classes c10-image c10-clock-tree-count
 
 c10-synth:
 	$(C10_MAKE) synth
@@ -86,6 +86,16 @@ c10-path-classes: c10-layout
 	    $(PNR) scripts/path_classes.tcl > $(C10_DIR)/logs/path_classes_final.log 2>&1 \
 	    || { tail -5 $(C10_DIR)/logs/path_classes_final.log; exit 1; }
 	@cat $(C10_DIR)/reports/path_classes_place.txt $(C10_DIR)/reports/path_classes_final.txt
+
+# Trunk and leaf buffers of each clock tree, and their power in the sign-off's
+# workload run, which must have been made
+c10-clock-tree-count: c10-layout
+	@mkdir -p $(BUILD)/checks_c10
+	DB_FILE=$(C10_DIR)/final/$(DESIGN).odb REPORT_FILE=$(BUILD)/checks_c10/clock_tree_count.rpt \
+	    LIST_FILE=$(BUILD)/checks_c10/clock_tree_buffers.txt $(PNR) scripts/clock_tree_count.tcl \
+	    > $(BUILD)/checks_c10/clock_tree_count.log 2>&1 || { tail -5 $(BUILD)/checks_c10/clock_tree_count.log; exit 1; }
+	@cat $(BUILD)/checks_c10/clock_tree_count.rpt
+	python3 scripts/clock_tree_power.py $(BUILD)/checks_c10/clock_tree_buffers.txt $(BUILD)/signoff/nleq_c10/power/instances.tsv
 
 # The README's picture of the derivative's routed layout, at 3.5 um a pixel,
 # with its spare groups and SRAM port 1 clock cells

@@ -22,3 +22,21 @@ handoff-grid: handoff-top
 # A grid shifted by half a pitch must be refused on both revisions.
 handoff-grid-cases: handoff-top
 	STA="$(STA)" tests/cases/handoff_grid_shifted.sh $(HANDOFF_TOP_DIR) $(BUILD)/handoff/base $(BUILD)/handoff/eco
+
+# ------------------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------------------
+
+# The derivative's straps are the table of its own section of the notes.
+C10_HANDOFF_GRID_DIR := $(BUILD)/handoff_grid_c10
+C10_GRID_SECTION     := 10.4 Power
+
+.PHONY: c10-handoff-grid c10-handoff-grid-cases
+
+c10-handoff-grid: c10-handoff-top
+	GRID_SECTION="$(C10_GRID_SECTION)" STA="$(STA)" \
+	    scripts/handoff_grid.sh $(C10_HANDOFF_GRID_DIR) $(C10_HANDOFF_TOP_DIR) $(BUILD)/handoff/c10
+
+c10-handoff-grid-cases: c10-handoff-top
+	GRID_SECTION="$(C10_GRID_SECTION)" STA="$(STA)" \
+	    tests/cases/handoff_grid_shifted.sh $(C10_HANDOFF_TOP_DIR) $(BUILD)/handoff/c10

@@ -5,7 +5,7 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: STA='TOOL ARGS' [GRID_SHIFT_UM=UM] handoff_grid.sh OUT_DIR TOP_DIR HANDOFF_DIR.."
+usage="usage: STA='TOOL ARGS' [GRID_SHIFT_UM=UM] [GRID_SECTION=TITLE] handoff_grid.sh OUT_DIR TOP_DIR HANDOFF_DIR.."
 out_dir=${1:?$usage}
 top_dir=${2:?$usage}
 shift 2
@@ -19,6 +19,7 @@ scripts=$(realpath "$(dirname "$0")")
 notes=${HANDOFF_GRID_NOTES:-$scripts/../doc/integration.rst}
 notes=$(realpath "$notes")
 grid_shift=${GRID_SHIFT_UM:-0}
+grid_section=${GRID_SECTION:-7. Power}
 tech_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -58,6 +59,7 @@ set cell_lef   $cell_lef
 set block_lef  $handoff_dir/nleq.lef
 set top_def    $top_def
 set notes      $notes
+set grid_section {$grid_section}
 set grid_shift {$grid_shift}
 set work_dir   $work
 source $scripts/handoff_grid.tcl

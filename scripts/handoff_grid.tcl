@@ -3,8 +3,8 @@
 # Chip met5 grid drawn over the two-copy top
 # ==============================================================================
 
-# The caller sets tech_lef, cell_lef, block_lef, top_def, notes, grid_shift and
-# work_dir.
+# The caller sets tech_lef, cell_lef, block_lef, top_def, notes, grid_section,
+# grid_shift and work_dir.
 
 set failures 0
 proc finding {passed text} {
@@ -33,8 +33,10 @@ if {![string is double -strict $grid_shift]} { stop "grid shift '$grid_shift' is
 # Strap table of the integration notes
 # ------------------------------------------------------------------------------
 
-# The figures come from the table in section 7 (Power), one column a net, so
-# that the notes and this check read the same numbers.
+# The figures come from the first table of the section named by grid_section
+# (section 7, Power, for nleq), one column a net, so that the notes and this
+# check read the same numbers. A section ends at the next numbered title of
+# any level.
 set source [open $notes]
 set lines [split [read $source] "\n"]
 close $source
@@ -43,21 +45,21 @@ set first -1
 set last [llength $lines]
 for {set i 0} {$i < [llength $lines] - 1} {incr i} {
     set line [lindex $lines $i]
-    set underline [regexp {^=+$} [lindex $lines [expr {$i + 1}]]]
-    if {$first < 0 && $line eq "7. Power" && $underline} {
+    set underline [regexp {^(=+|-+)$} [lindex $lines [expr {$i + 1}]]]
+    if {$first < 0 && $line eq $grid_section && $underline} {
         set first [expr {$i + 2}]
-    } elseif {$first >= 0 && [regexp {^[0-9]+\. } $line] && $underline} {
+    } elseif {$first >= 0 && [regexp {^[0-9]+(\.[0-9]+)*\.? } $line] && $underline} {
         set last $i
         break
     }
 }
-if {$first < 0} { stop "no section '7. Power' in $notes" }
+if {$first < 0} { stop "no section '$grid_section' in $notes" }
 
 set rulers {}
 for {set i $first} {$i < $last} {incr i} {
     if {[regexp {^=+( +=+)+ *$} [lindex $lines $i]]} { lappend rulers $i }
 }
-if {[llength $rulers] < 3} { stop "no table in section 7 of $notes" }
+if {[llength $rulers] < 3} { stop "no table in section '$grid_section' of $notes" }
 lassign $rulers top_ruler header_ruler bottom_ruler
 
 set columns {}

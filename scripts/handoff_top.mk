@@ -25,3 +25,20 @@ handoff-top-cases: handoff
 	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/eco
 	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/base
 	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/eco
+
+# ------------------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------------------
+
+C10_HANDOFF_TOP_DIR := $(BUILD)/handoff_top_c10
+
+.PHONY: c10-handoff-top c10-handoff-top-cases
+
+c10-handoff-top: c10-handoff
+	STA="$(STA)" scripts/handoff_top.sh $(C10_HANDOFF_TOP_DIR) $(BUILD)/handoff/c10
+
+c10-handoff-top-cases: c10-handoff
+	STA="$(STA)" tests/cases/handoff_top_pin_missing.sh $(BUILD)/handoff/c10
+	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/c10
+	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/c10
+	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/c10
