@@ -28,7 +28,7 @@ include flow/nleq_c10.mk
 include scripts/survivors.mk
 include scripts/derivative_checks.mk
 
-.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-runs signoff-base signoff-eco release-runs own-checks
+.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -36,11 +36,11 @@ help:
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
 	@echo "make scan-hold  metal-only change of release 2.1 on both release 2.0 layouts"
-	@echo "make signoff    full rebuild, sign-off and the project's own checks"
+	@echo "make signoff    full rebuild of release 3.0, its own checks, views and sign-off runs"
 	@echo "make handoff    hand-off views of both revisions"
 	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
 	@echo "make handoff-grid the chip's met5 grid drawn over the two-copy top"
-	@echo "make release-runs  both sign-off runs at the release bars, after make signoff"
+	@echo "make release-runs  the three sign-off runs at the release bars, after make signoff"
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -95,12 +95,25 @@ ECO_CONFIG := signoff/nleq_eco.toml
 
 SIGNOFF_FLAGS ?=
 
-# Both revisions: the base, then the ECO rounds on it, each with its own checks,
-# the hand-off views, and both sign-off runs side by side
-# Both revisions of release 2.0, rebuilt and shown equal to the released ones,
-# then the metal-only change of release 2.1 on each, its own checks, the
-# hand-off views, and both sign-off runs side by side
-signoff: layout
+# Release 3.0: both revisions of release 2.0, rebuilt and shown equal to the
+# released ones, and the metal-only change of release 2.1 on each, with their
+# own checks and hand-off views; beside them the derivative's layout, checks and
+# views; then the three sign-off runs side by side
+signoff: layout c10-layout
+	$(MAKE) -j 2 --output-sync=recurse signoff-checks-alone c10-own-checks-alone
+	$(MAKE) signoff-runs
+	$(MAKE) power-breakdown power-breakdown-cases
+	$(MAKE) clock-tree-count c10-clock-tree-count
+
+# The two chains run side by side, each one step at a time.
+signoff-checks-alone:
+	$(MAKE) -j 1 signoff-checks
+
+c10-own-checks-alone:
+	$(MAKE) -j 1 c10-own-checks
+
+# Every own check of release 2.1 with its cases, and its hand-off views
+signoff-checks: layout
 	$(MAKE) check-floorplan
 	$(MAKE) macro-rest macro-rest-cases
 	$(MAKE) survivor-tests survivor-cases
@@ -122,12 +135,9 @@ signoff: layout
 	    CAPTURE_SPEF=$(HOLD_DIR)/eco/final/nleq CAPTURE_LABEL=eco
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
-	$(MAKE) signoff-runs
-	$(MAKE) power-breakdown power-breakdown-cases
-	$(MAKE) clock-tree-count
 
 signoff-runs:
-	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco
+	$(MAKE) -j 3 --output-sync=target signoff-base signoff-eco signoff-c10
 
 signoff-base:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -135,7 +145,7 @@ signoff-base:
 signoff-eco:
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
-# The release bars, on the build that make signoff left
+# The release bars, on the builds that make signoff left
 release-runs:
 	$(MAKE) signoff-runs SIGNOFF_FLAGS=--release
 

@@ -11,7 +11,7 @@ C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR)
            FUNC_SDC=constraints/nleq_c10_func.sdc SHIFT_SDC=constraints/nleq_c10_shift.sdc \
            SYNTH_RTL_FILES="$(RTL_FILES)"
 
-.PHONY: c10-synth c10-place c10-layout c10-signoff c10-bench c10-check-floorplan c10-check-floorplan-cases \
+.PHONY: c10-synth c10-place c10-layout c10-own-checks c10-signoff signoff-c10 c10-bench c10-check-floorplan c10-check-floorplan-cases \
         c10-check-capture c10-check-spares c10-check-spares-cases \
         c10-capture-routes c10-path-classes c10-image c10-clock-tree-count
 
@@ -46,13 +46,20 @@ c10-check-spares-cases: c10-layout
 	$(C10_MAKE) check-spares-cases
 
 # The layout, every own check of the derivative with its cases, the records,
-# then the sign-off run
-c10-signoff: c10-layout
+# the hand-off views with their read-back, then the sign-off run
+c10-own-checks: c10-layout
 	$(MAKE) c10-check-floorplan c10-check-floorplan-cases
 	$(MAKE) c10-check-spares c10-check-spares-cases
 	$(MAKE) c10-check-capture
 	$(MAKE) c10-checks c10-checks-cases
 	$(MAKE) c10-capture-routes c10-path-classes
+	$(MAKE) c10-handoff c10-handoff-top c10-handoff-top-cases
+	$(MAKE) c10-handoff-grid c10-handoff-grid-cases
+
+c10-signoff: c10-own-checks
+	$(MAKE) signoff-c10
+
+signoff-c10:
 	signoff run $(C10_CONFIG) $(SIGNOFF_FLAGS)
 
 # The locked testbench on the RTL at CUBIC_TERMS = 10
