@@ -185,3 +185,83 @@ equal to run 43's byte for byte (SHA-256 beginning e514d461), every own
 check and case passed, and the sign-off gave SIGNOFF PASS with 30 checks:
 the die area goal held (5,957,456 um2) and the record matched run 44.
 
+
+6. Hand-off views
+=================
+
+``make c10-handoff`` writes the views of ``nleq``'s hand-off for the
+derivative into ``build/handoff/c10``, from the routed database of run 43 and
+the parasitics of its routing stage. The final stage changes no wire, so
+those are the parasitics of the routed DEF. The cell keeps the name
+``nleq``. Each model is written in a session of its own mode and corner, and
+scaled by the 5% derate of the constraints on every arc, as for ``nleq``
+(Integration Notes, section 8). The results of the checks are listed below.
+
+====================================  ==============================================
+Check                                 Result
+====================================  ==============================================
+Stand-alone SDC read alone, func      12.1212 and 24.2424 ns, setup +0.227 ns,
+                                      hold +0.077 ns (ff), equal to the flow's
+                                      final report
+Stand-alone SDC read alone, shift     40 ns, setup +8.071 ns, hold +0.077 ns (ff)
+Two-copy top, LEF read-back           198 signal pin bits, 63 met5 straps a net,
+                                      met1 to met4 obstructed, 0 unconnected pins
+Two-copy top, models against block    every port of both copies within 7.2 ps, in
+                                      both modes at every corner (largest:
+                                      ``s_axi_*`` outputs, setup, func, ss)
+Chip grid of section 10.4 of the      252 of 252 met5 pins covered at 1.6 and
+notes over both copies                12 um strap width, no other net within
+                                      1.6 um
+Cases                                 pin cut from the LEF, underated output arcs,
+                                      no reset checks, no fast shift model, grid
+                                      half a pitch off: each refused
+====================================  ==============================================
+
+The top's own boundary slack of the ``out_*`` outputs at func ss_100C_1v60 is
+-1.01 ns on both sides (model and netlist), against -0.33 ns for ``nleq``'s
+82.5 MHz revision. That figure is the two-copy top's, with its ideal clock at
+the block's pins and the block's own budgets outside it. It follows from the
+later ``clk`` arrival of the derivative (section 7) and is not a fault of the
+views, which agree with the block within 6 ps there.
+
+7. Clocks and hold
+==================
+
+The tree of the routed database is counted below (``make
+c10-clock-tree-count``), with the power of its buffers in the workload run of
+run 45.
+
+========  =====  ====  =====  =====  ==============================
+Clock     Trunk  Leaf  Gates  Sinks  Buffer power
+========  =====  ====  =====  =====  ==============================
+clk       165    455   83     4,892  2.65 mW trunk, 3.70 mW leaf
+axi_clk   12     23    1      357    0.14 mW trunk, 0.18 mW leaf
+========  =====  ====  =====  =====  ==============================
+
+Against release 2.1's base (141 trunk and 313 leaf buffers, 4,098 sinks)
+the ``clk`` tree gained 24 trunk and 142 leaf buffers for 794 more sinks and
+a die 10% wider and taller.
+
+Two mean ``clk`` arrivals at ss_100C_1v60 were recorded in section 4: 3.516 ns
+from the flow's final clock report and 3.640 ns from the sign-off. A timing
+session on the routed database with each set of parasitics in turn read the
+flow's 4,862 register clock pins at 3.516 ns with the routing stage's SPEF
+and at 3.639 ns with the sign-off's, and all 4,872 register clock pins that
+the sign-off averages (the flow leaves out the ten port 1 edge registers) at
+3.639 ns. So both figures measure the same registers, midway between early
+and late, and differ by the extraction alone: the sign-off's gives the clock
+wires 0.12 ns more. The integration notes, section 10.3, give the chip the
+flow's figures, 3.516 ns with the port registers within 0.288 ns of it,
+because the hand-off SPEF and models carry the same parasitics, and name the
+sign-off's figure as the allowance to make when timing against the
+sign-off's extraction.
+
+The worst hold path of the sign-off, +0.048 ns at ff_n40C_1v95 in both
+modes, is a scan chain link inside the block. It runs from ``Q`` of
+``g_kernel_bank[2].u_bank.read_pending`` to the scan input ``SCD`` of
+``u_kernel_controller.port_din[12]``, with no cell between. The capturing
+flop is behind the clock gate ``u_kernel_controller.u_gate_din`` and gets its
+clock 0.217 ns after the launching flop, which eats most of the flop's own
+0.214 ns clock-to-output. No port is on the path, so the margin is internal
+to the block and not a port's hold budget. The hand-off models hold only
+port arcs, so they do not carry it, and a chip cannot change it.
