@@ -18,7 +18,7 @@ C10_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(C10_CHECKS_DIR) \
 .PHONY: c10-checks c10-checks-cases c10-macro-rest c10-macro-rest-cases c10-check-reset c10-check-reset-cases \
         c10-check-scan c10-check-scan-cases c10-scan-exit-set-lost
 
-c10-checks: c10-macro-rest c10-check-reset c10-check-scan
+c10-checks: c10-macro-rest c10-macro-edges c10-check-reset c10-check-scan
 
 c10-checks-cases: c10-macro-rest-cases c10-check-reset-cases c10-check-scan-cases
 
@@ -31,10 +31,21 @@ c10-macro-rest:
 	@echo "macro rest: $(C10_CHECKS_DESIGN), $(C10_CHECKS_DEFINES)"
 	$(MAKE) --no-print-directory macro-rest MACRO_REST_DESIGN=$(C10_CHECKS_DESIGN) MACRO_REST_DIR=$(C10_CHECKS_DIR)/macro_rest
 
-# The cases of macro-rest-cases are made from earlier releases of nleq, so
-# only a bench without the define is run here, through the reset check too.
+# The faults of earlier releases and the wrapper mutants, built with the
+# description's defines, file list and clk period, then a bench and an edge
+# count without the define, the first through the reset check too
 c10-macro-rest-cases:
+	@echo "macro rest cases: $(C10_CHECKS_DESIGN), $(C10_CHECKS_DEFINES)"
+	$(MAKE) --no-print-directory macro-rest-cases MACRO_REST_DESIGN=$(C10_CHECKS_DESIGN) MACRO_REST_DIR=$(C10_CHECKS_DIR)/macro_rest
 	SIM="$(SIM)" tests/cases/define_hidden_from_bench.sh $(C10_CHECKS_DESIGN) $(C10_CHECKS_DIR)/define_hidden
+	SIM="$(SIM)" MACRO_REST_DESIGN=$(C10_CHECKS_DESIGN) \
+	    tests/cases/macro_rest_edges_define_hidden.sh $(C10_CHECKS_DIR)/edges_define_hidden
+
+.PHONY: c10-macro-edges
+
+# Edges of the ten macros on the workload
+c10-macro-edges:
+	$(MAKE) --no-print-directory macro-edges MACRO_REST_DESIGN=$(C10_CHECKS_DESIGN) MACRO_REST_DIR=$(C10_CHECKS_DIR)/macro_rest
 
 # ------------------------------------------------------------------------------
 # Reset X check

@@ -1,18 +1,18 @@
 // ============================================================================
 // macro_edges.sv
-// Counts, per SRAM macro, the clock edges that each select rest rule gives on
-// the bench's workload. A second top beside the bench; it reads the wrapper
-// ports of the design and prints one MACRO_EDGES line per macro at the end.
-//
-//   current : an edge in each selected cycle (the wrapper of release 1.1)
-//   none    : an edge in each selected cycle and in the cycle after it
-//   one     : as current, plus an edge in the second idle cycle after an access
-//   reset   : cycles with the core reset asserted, which get an edge by either rule
+// SRAM macro clock edges under each rest rule
 // ============================================================================
 
+// A second top beside the bench, reading the wrapper selects of its block
 module macro_edges;
 
-  localparam int MACROS = 8;
+  // Kernel banks, from the design's define as in the top level
+`ifdef NLEQ_CUBIC_TERMS
+  localparam int KERNEL_BANKS = (`NLEQ_CUBIC_TERMS + 6) / 2;
+`else
+  localparam int KERNEL_BANKS = 6;
+`endif
+  localparam int MACROS = 2 + KERNEL_BANKS;
 
   logic [MACROS-1:0] csb;
   logic [MACROS-1:0] sel_1;
@@ -27,15 +27,23 @@ module macro_edges;
   realtime           first_edge;
   realtime           last_edge;
 
-  assign csb[0] = nleq_tb.dut.g_burst_bank[0].u_bank.csb;
-  assign csb[1] = nleq_tb.dut.g_burst_bank[1].u_bank.csb;
-  assign csb[2] = nleq_tb.dut.g_kernel_bank[0].u_bank.csb;
-  assign csb[3] = nleq_tb.dut.g_kernel_bank[1].u_bank.csb;
-  assign csb[4] = nleq_tb.dut.g_kernel_bank[2].u_bank.csb;
-  assign csb[5] = nleq_tb.dut.g_kernel_bank[3].u_bank.csb;
-  assign csb[6] = nleq_tb.dut.g_kernel_bank[4].u_bank.csb;
-  assign csb[7] = nleq_tb.dut.g_kernel_bank[5].u_bank.csb;
+  // Wrapper selects, burst banks first
+  for (genvar b = 0; b < 2; b++) begin : g_burst
+    assign csb[b] = nleq_tb.dut.g_burst_bank[b].u_bank.csb;
+  end
+
+  for (genvar b = 0; b < KERNEL_BANKS; b++) begin : g_kernel
+    assign csb[2 + b] = nleq_tb.dut.g_kernel_bank[b].u_bank.csb;
+  end
+
   assign rst_core_n = nleq_tb.dut.rst_core_n;
+
+  // Bank count of the block
+  initial begin
+    if (nleq_tb.dut.BANKS != KERNEL_BANKS)
+      $error("macro_edges: the block holds %0d kernel banks, the count covers %0d", nleq_tb.dut.BANKS,
+             KERNEL_BANKS);
+  end
 
   initial begin
     cycles = 0;
@@ -47,6 +55,13 @@ module macro_edges;
     end
   end
 
+  // Edges by rule
+  //   current  an edge in each selected cycle (the wrapper of release 1.1)
+  //   none     an edge in each selected cycle and in the cycle after it
+  //   one      as current, plus an edge in the second idle cycle after an access
+  //   runs     access runs, the first selected cycle after an idle one
+  // The cycles with the core reset asserted are counted once for all macros,
+  // since they get an edge by either rule.
   always @(posedge nleq_tb.dut.clk) begin
     if (cycles == 0) first_edge = $realtime;
     last_edge = $realtime;

@@ -5,14 +5,16 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: SIM='SIMULATOR ARGS' [MACRO_SCAN_SEEDS='1 2'] macro_rest_mutants.sh WORK_DIR"
+usage="usage: SIM='SIMULATOR ARGS' [MACRO_REST_DESIGN=design.json] [MACRO_SCAN_SEEDS='1 2'] macro_rest_mutants.sh WORK_DIR"
 [ -n "${SIM:-}" ] || { echo "$usage"; exit 1; }
 work=${1:?$usage}
 mkdir -p "$work"
 work=$(realpath "$work")
+design=$(realpath "${MACRO_REST_DESIGN:-$(dirname "$0")/../../design.json}")
 cd "$(dirname "$0")/../.."
+[ -f "$design" ] || { echo "macro_rest_mutants: FAIL, $design is missing"; exit 1; }
 read -ra sim <<< "$SIM"
-design=design.json
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 read -ra seeds <<< "${MACRO_SCAN_SEEDS:-1 2}"
 scan_runs=("${seeds[@]/#/+seed=}")
@@ -63,7 +65,8 @@ with_test_mode() {
 }
 
 # file_list NAME TOP writes WORK_DIR/NAME_TOP.f, with the files of WORK_DIR/NAME
-# in place of the RTL files of the same name
+# in place of the RTL files of the same name and the description's defines
+# ahead of every source
 file_list() {
     python3 - "$work/$1" "$2" "$design" > "$work/$1_$2.f" <<'PYTHON'
 import json
@@ -72,7 +75,12 @@ import sys
 
 swap = pathlib.Path(sys.argv[1])
 design = json.load(open(sys.argv[3]))
-names = sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
+names = []
+if design.get("defines"):
+    defines = swap.parent / "defines.sv"
+    defines.write_text("".join("`define %s\n" % define.replace("=", " ", 1) for define in design["defines"]))
+    names.append(str(defines))
+names += sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
 for name in design["files"]:
     copy = swap / pathlib.Path(name).name
     names.append(str(copy) if copy.exists() else name)
@@ -136,7 +144,7 @@ run() {
     log=$(log_file "$name" "$top" "$plusargs")
     read -ra arguments <<< "$plusargs"
     "${sim[@]}" -f "$work/${name}_$top.f" --top "$top" --seed 1 --timescale 1ns/1ps \
-        "${arguments[@]}" +period_ns=12.5786 > "$log" 2>&1 || true
+        "${arguments[@]}" +period_ns="$period" > "$log" 2>&1 || true
     if grep -Eiq '^%?error.*nleq_macro_rest:' "$log"; then
         echo rule
     elif [ "$(tail -1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \

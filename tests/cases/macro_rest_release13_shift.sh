@@ -5,13 +5,16 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: SIM='SIMULATOR ARGS' macro_rest_release13_shift.sh WORK_DIR"
+usage="usage: SIM='SIMULATOR ARGS' [MACRO_REST_DESIGN=design.json] macro_rest_release13_shift.sh WORK_DIR"
 [ -n "${SIM:-}" ] || { echo "$usage"; exit 1; }
 work=${1:?$usage}
 mkdir -p "$work"
 work=$(realpath "$work")
+design=$(realpath "${MACRO_REST_DESIGN:-$(dirname "$0")/../../design.json}")
 cd "$(dirname "$0")/../.."
+[ -f "$design" ] || { echo "macro_rest_release13_shift: FAIL, $design is missing"; exit 1; }
 read -ra sim <<< "$SIM"
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
 
 # ------------------------------------------------------------------------------
 # Release 1.3 sources
@@ -32,14 +35,21 @@ if grep -Eq "scan_seen|port1_edges" "$work"/rtl/nleq_sram_256x32.sv "$work"/rtl/
     echo "macro_rest_release13_shift: FAIL, the copy still holds wrappers with the scan test rest"
     exit 1
 fi
-python3 - "$work" > "$work/files.f" <<'PYTHON'
+
+# The description's defines go ahead of every source
+python3 - "$work" "$design" > "$work/files.f" <<'PYTHON'
 import json
 import pathlib
 import sys
 
 work = pathlib.Path(sys.argv[1])
-design = json.load(open("design.json"))
-names = sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
+design = json.load(open(sys.argv[2]))
+names = []
+if design.get("defines"):
+    defines = work / "defines.sv"
+    defines.write_text("".join("`define %s\n" % define.replace("=", " ", 1) for define in design["defines"]))
+    names.append(str(defines))
+names += sorted(str(path) for path in pathlib.Path("tb/macros").glob("*.v"))
 names += [str(work / "rtl" / pathlib.Path(name).name) for name in design["files"]]
 names += design["bench"]["files"] + ["tests/bench/nleq_macro_rest_tb.sv"]
 print("\n".join(names))
@@ -51,7 +61,7 @@ PYTHON
 
 log=$work/scan.log
 "${sim[@]}" -f "$work/files.f" --top nleq_macro_scan_tb --seed 1 --timescale 1ns/1ps \
-    +seed=1 +period_ns=12.5786 > "$log" 2>&1 || true
+    +seed=1 +period_ns="$period" > "$log" 2>&1 || true
 
 shift_violations=$(grep -Eic '^%?error.*nleq_macro_rest:.*in a scan test' "$log" || true)
 port1_violations=$(grep -Eic '^%?error.*nleq_macro_rest:.*port 1 edge' "$log" || true)
