@@ -127,6 +127,7 @@ signoff-checks: layout
 	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
 	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/eco/final/nleq.v
 	$(MAKE) check-scan-cases SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
+	tests/cases/scan_exit_set_lost.sh $(HOLD_DIR)/eco/final/nleq.v $(CHECKS_DIR)/scan_cases_eco $(SCAN_CHECK)
 	$(MAKE) check-reset check-reset-cases
 	$(MAKE) check-reset-gates RESET_NETLIST=$(HOLD_DIR)/eco/final/nleq.v RESET_LABEL=eco
 	$(MAKE) check-capture check-capture-cases CAPTURE_BUILD=$(HOLD_DIR)/base CAPTURE_DB=$(HOLD_DIR)/base/final/nleq.odb \

@@ -16,7 +16,7 @@ C10_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(C10_CHECKS_DIR) \
                   RESET_NETLIST=$(C10_CHECKS_NETLIST) RESET_LABEL=c10 SCAN_NETLIST=$(C10_CHECKS_NETLIST)
 
 .PHONY: c10-checks c10-checks-cases c10-macro-rest c10-macro-rest-cases c10-check-reset c10-check-reset-cases \
-        c10-check-scan c10-check-scan-cases c10-scan-exit-set-lost
+        c10-check-scan c10-check-scan-cases
 
 c10-checks: c10-macro-rest c10-macro-edges c10-check-reset c10-check-scan
 
@@ -71,9 +71,4 @@ c10-check-scan:
 c10-check-scan-cases: $(C10_CHECKS_NETLIST)
 	tests/cases/scan_chain_break.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 	tests/cases/scan_shift_macro_select.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
-
-# A listed miss, kept out of c10-checks-cases: the case looks for the release 2.1
-# gates ahead of scan_seen (a nor2 fed by an a21oi) and stops on the derivative's
-# netlist, whose synthesis made an a21o there.
-c10-scan-exit-set-lost: $(C10_CHECKS_NETLIST)
 	tests/cases/scan_exit_set_lost.sh $(C10_CHECKS_NETLIST) $(C10_CHECKS_DIR)/scan_cases $(SCAN_CHECK)
