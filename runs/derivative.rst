@@ -136,11 +136,10 @@ its cases refusing a bad input: the floorplan check, the spare check, the
 read capture check, the rest bench (12 runs at 10, ten macro monitors), the
 four-state reset check on the RTL and the routed netlist with ``test_mode``
 low and high, and the netlist scan check (load, unload and six exit orders).
-The scan case ``scan_exit_set_lost`` does not run on the derivative, whose
-synthesis made an a21o where the case looks for release 2.1's nor2 and
-a21oi (``make c10-scan-exit-set-lost``, a listed miss). The met5 grid check
-of ``nleq`` runs over hand-off views, which the derivative does not have
-yet.
+At that pass the scan case ``scan_exit_set_lost`` did not run on the
+derivative, whose synthesis made an a21o where the case looked for release
+2.1's nor2 and a21oi, and the derivative had no hand-off views for the met5
+grid check. Section 8 gives both as they now run.
 
 5. Sign-off
 ===========
@@ -265,3 +264,33 @@ clock 0.217 ns after the launching flop, which eats most of the flop's own
 0.214 ns clock-to-output. No port is on the path, so the margin is internal
 to the block and not a port's hold budget. The hand-off models hold only
 port arcs, so they do not carry it, and a chip cannot change it.
+
+8. Checks added for the release
+===============================
+
+The scan case ``scan_exit_set_lost`` now builds the next-state logic of
+burst bank 0's ``scan_seen`` from the kit's cell functions and ties the gate
+pin where ``scan_en`` joins it to its low value. It cut an a21oi on both
+layouts of release 2.1 (the edit the case made before) and an a21o on the
+derivative. The scan check refused each planted netlist, with selects or
+unknowns at burst bank 0 in all six exit orders (37, 19, 21, 7, 3 and 1 on
+the derivative), while every chain passed and no other macro was selected.
+
+The rest bench's cases now run with the derivative's description as well.
+The release 1.1, 1.3 and 2.0 wrapper faults and every wrapper mutant were
+refused at ``CUBIC_TERMS`` = 10 by the bench's ten macro monitors, and the
+RTL passed all 12 runs. The macro edge count of Specification, section 5.4,
+covers all ten macros at 10, as listed below for the workload at 12.1212 ns
+(16,902 cycles, 9 of them in the core reset). Every bank keeps ``nleq``'s
+figures, since a load or write-back accesses all kernel banks in the same
+cycles and the last bank holds the control word.
+
+=======================  =========  ===========  ================  ===========
+Macro                    Selected   Access runs  Extra edges:      Extra edges:
+                         cycles                  no rest (chosen)  one idle
+=======================  =========  ===========  ================  ===========
+Burst bank 0             5,524      846          846               15
+Burst bank 1             4,142      737          737               18
+Kernel banks 0 to 6      144 each   88 each      88 each           88 each
+Kernel bank 7            120        96           96                88
+=======================  =========  ===========  ================  ===========
