@@ -736,7 +736,8 @@ Y3     Fixed in the layout instead of the text: the read capture           Close
        record gives both segments. ``nleq``'s released layouts keep their
        capture registers by the sets
 Y4     ``make c10-check-capture`` runs the check and its case on the       Closed
-       derivative's routed database: 0 of 10 wrappers short at each corner
+       derivative's routed database: 0 of 10 wrappers short at each
+       corner
 Y5     The RTL stays. The multiply-accumulate stage is the worst class at  Closed
        every stage and keeps 0.227 ns in the flow's routed timing; the
        sign-off's figure is in the run record
@@ -747,8 +748,260 @@ Y6     Section 13.9 gives the freeze commit, the size and the outline.     Close
 Y7     Section 13.4 gives 8 and 19 for one-symbol bursts, with the first   Closed
        pair of a train in a note
 Y8     Section 13 corrected, and the derivative's SDC comments name the    Closed
-       three-stage synchronizer. ``nleq``'s released SDC files keep
-       their wording. The derivative's chain lengths and ``clk1``
-       arrivals are in the run record
+       three-stage synchronizer. ``nleq``'s SDC comments were
+       corrected for release 3.0. The derivative's chain lengths and
+       ``clk1`` arrivals are in the run record
 =====  ==================================================================  ========
 
+8. Derivative nleq_c10 Hand-off
+===============================
+
+The hand-off of the derivative ``nleq_c10`` was reviewed before the release runs of release
+3.0, at commit 2e6bcca, against the specification's section 13 with the sections it cites
+and against the hand-off of ``nleq``'s 82.5 MHz revision. The integration notes and the
+derivative's hand-off targets date from commit 8279bb9, and no later commit changes them,
+the hand-off scripts or the ``handoff`` macro. The views in ``build/handoff/c10``, their
+read-back in ``build/handoff_top_c10`` and ``build/handoff_grid_c10``, the routed database
+in ``build/nleq_c10`` and the build folder of the derivative's sign-off were read, and
+nothing under ``build/`` was written. Changes not committed at that point were not reviewed.
+
+The following runs were made, with scripts of the review's own that are kept with its build
+outputs and not in the repository:
+
+- The two-copy read-back on the derivative's views (6 s), its four cases, the grid check and
+  its shifted grid case (under 10 s each). The read-back and the grid check gave the results
+  of ``build/handoff_top_c10`` and ``build/handoff_grid_c10`` line for line, and each case
+  refused its bad input.
+- The views made again at the reviewed commit by the commands of the ``handoff`` macro, with
+  every output in the review's folder and four threads a session (37 s).
+- Timing sessions of the layout tool on the views of the derivative and of ``nleq``'s 82.5
+  MHz revision, of one corner or of all three (10 s or less each). They gave the port paths
+  of both parts and the arrival of each budget's reference register against the mean.
+- The read-back made again on both parts with the sign-off's SPEF files in place of the
+  hand-off's (7 s each).
+- The hand-off check and the read-back on copies of the views with the port delays taken
+  out or with the committed constraints in place of the stand-alone file, and the case
+  ``handoff_sdc_verbatim`` on the derivative's views (7 s or less each).
+- Comparisons of the LEF with the DEF, of pins and macros with section 10 of the
+  integration notes, of each finished model with the model as written, and of the spare list
+  with the cell sizes of the kit.
+
+The findings are listed below. Z1 to Z5 and Z8 are open. Z1, Z2 and Z5 need a change to the
+integration notes, or to the views for Z1, before the release runs. Z3, Z4 and Z8 can follow
+with the next views, because the review checked the present views by hand. Z6 and Z7 are
+closed. No serious fault was found.
+
+===  ==========================================  ========  =====================================  =====================================  ==============
+No.  Failing case                                Severity  Evidence                               Fix or disposition                     Status
+===  ==========================================  ========  =====================================  =====================================  ==============
+Z1   The stand-alone SDC counts the port         moderate  Run. Timing session on the views,      Either the derivative's stand-alone    Open. Before
+     budgets of ``clk`` from the register                  with arrivals taken midway between     constraints take a reference chosen    the release
+     ``u_regressor.product_terms[120]``, which             early and late as the flow's clock     after the routed parasitics are read,
+     the handed-off parasitics put 0.122 ns                report takes them, first without and   or section 10.3 names the register
+     after the mean arrival at ss_100C_1v60                then with the hand-off SPEF (table     and gives its arrival (3.638, 1.963
+     (0.059 ns at tt_025C_1v80, 0.038 ns at                below). The ``axi_clk`` reference      and 1.305 ns) as the figure that the
+     ff_n40C_1v95). Integration Notes, section             stays within 19 ps, and those of       chip balances against. The hand-off
+     10.3 tells the chip that the budgets count            ``nleq``'s 82.5 MHz views within 30    check then compares each reference
+     from the mean of 3.516 ns. A chip that                ps. With the sign-off's extraction     with the mean at every corner, within
+     balances its ``out_*`` capture registers              the register is 0.107 ns after that    20 ps, and a case with a late
+     to that figure gets 45% of the period less            mean. The hand-off check cannot see    register is refused
+     0.122 ns, and the block's ``in_*`` hold               it (Z3)
+     was checked against a launch later than
+     the stated rule. The register is chosen as
+     the constraints are read, before any
+     parasitics, in ``flow/handoff_sdc.tcl`` as
+     in the flow's final report, and there it
+     stands 4 ps from the mean
+Z2   The hand-off SPEF and models carry the      moderate  Run. The two-copy read-back made       Sections 8 and 10.3 give the chip a    Open. Before
+     flow's extraction, while the sign-off                 again with the sign-off's three SPEF   margin to add on the block's port      the release
+     timed the block on its own, which gives               files in place of the hand-off's       paths, by corner and check, from the
+     the clock wires 0.12 ns more at                       (table below). Every timed port group  table below, in place of the sentence
+     ss_100C_1v60. Against the block on the                but the functional reset checks then   on the arrivals. Views written from
+     sign-off's parasitics the models are                  differs by more than the read-back's   the sign-off's extraction would
+     optimistic at the ports by up to 0.205 ns             10 ps (93 of 96 lines). ``nleq``'s     remove the gap but change release
+     in setup (``out_term[0]``, ss_100C_1v60)              82.5 MHz views give up to 0.159 ns in  2.1's views, which stay as they are
+     and 0.097 ns in hold (``in_q[6]``,                    setup and 0.102 ns in hold the same
+     ff_n40C_1v95). Section 10.3 offers the                way, so all three databases share the
+     difference of the mean arrivals only to a             gap
+     chip that times against the sign-off's
+     parasitics, which are not handed off. A
+     chip that closes ``in_*`` hold at
+     ff_n40C_1v95 with less than 0.1 ns on the
+     models can miss it on the block as signed
+     off
+Z3   No hand-off check reads the port budgets    moderate  Run. On a copy of the views with       The hand-off check compares every      Open
+     of the stand-alone SDC.                               every port delay taken out, the        port's delays with the budgets of
+     ``scripts/handoff_check.sh`` compares the             hand-off check printed the flow's      Integration Notes, section 6. The
+     periods and four worst slacks, which on               periods and slack and passed, and the  read-back fails a group untimed on
+     the derivative are internal paths, and                read-back passed with 51 of its 54     both sides unless it is listed (reset
+     ``scripts/handoff_top.sh`` passes a port              functional lines untimed. The          hold, ``scan_out`` in ``func``). A
+     group that is untimed on both sides. A                verbatim case passed on the            case drops the port delays, and the
+     functional SDC without any of its 392 port            derivative's views. The derivative's   verbatim case takes the part's own
+     delays passes both. The case                          committed file, put in by hand, was    committed file. The review compared
+     ``handoff_sdc_verbatim`` copies ``nleq``'s            refused on slack alone (0.427 against  the present views with the budgets
+     committed constraints whatever views it is            0.227 ns), since read alone it         and found them right
+     given, so on the derivative it is refused             propagates no clock
+     by ``nleq``'s period and says nothing of
+     ``constraints/nleq_c10_func.sdc``
+Z4   Each of the 114 driving cells of the        minor     Run. Timing sessions of one corner on  ``flow/handoff_sdc.tcl`` takes the     Open
+     stand-alone SDC names the slow corner's               the hand-off folder. At ss_100C_1v60   library name out of the driving
+     library. A chip session that loads only               the file is read, at ff_n40C_1v95 the  cells, or section 8 says that the
+     the tt_025C_1v80 or the ff_n40C_1v95 cell             session stops at line 520. The model   slow library must be loaded with the
+     library, one session a corner, stops                  sessions drop the driving cells and    SDC
+     reading the file at its first driving                 the read-back drops the library name,
+     cell. ``nleq``'s views are written the                so neither meets it
+     same way
+Z5   Three statements of section 10 differ from  minor     Run. The instance power and IR logs    Text corrected. The spares stay,       Open. Before
+     their sources. Of the 61.8 mW of section              of the derivative's last sign-off run  since every group is placed and legal  the release
+     10.4, 60 mW is the allowance of 6 mW a                (SIGNOFF PASS, 110.63 mW), and the     and the rows run to the core edge
+     macro and 1.83 mW the macros' own Liberty             spare list with the cell widths of
+     power. The IR drop is 0.61 mV on ``VDD``              the kit's LEF. The group nearest the
+     and 0.54 mV on ``VSS``, not 0.61 mV on                west edge stands 18.40 um from it
+     each rail. Section 10.7 says that no group
+     lies within 12 um of the core's west or
+     east edge, yet the flops of groups g86 and
+     g89 end 10.12 um from the east edge,
+     because the margin holds the group's box
+     before legalization
+Z6   The manifest names commit 5d7d049 with      note      Run. The two SDC files, the six        None. The release's build from a       Closed
+     uncommitted changes, older than the commit            models and the LEF made again at the   clean checkout writes the manifest
+     that holds ``make c10-handoff``. Are the              reviewed commit by the commands of     again
+     views those of the committed scripts?                 the ``handoff`` macro are equal byte
+                                                           for byte to the views
+Z7   Do the derivative's models differ from      note      Run. Timing sessions of both folders   None. The differences are explained    Closed
+     those of ``nleq``'s 82.5 MHz revision only            (table below). The ``clk`` port        and every port keeps its budget
+     as the larger die and the moved pins                  registers are clocked 0.39 to 0.50 ns
+     explain?                                              later and the ``axi_clk`` ones 0.11
+                                                           to 0.13 ns later at ss_100C_1v60, as
+                                                           the mean arrivals are (3.516 against
+                                                           3.164 ns). Register to pin paths
+                                                           change by -0.46 to +0.54 ns with the
+                                                           pins, ``out_i[11]`` the most after
+                                                           its move of 309.58 um east. The shift
+                                                           models' ``rst_n`` recovery grows from
+                                                           4.99 to 8.07 ns, since the bypassed
+                                                           reset now ends at the port 1
+                                                           registers of kernel bank 6 at the
+                                                           east edge
+Z8   The grid read-back places both copies in    note      Computed from the LEF. Mirrored about  The read-back top places its second    Open
+     R0, so the orientations MX, MY and R180               the x axis, the 63 ``VSS`` centre      copy in MX or R180, so that the grid
+     that section 10.4 allows, which finding Y2            lines map onto themselves and every    check draws the rule that the notes
+     was about, are never drawn                            ``VDD`` line onto a ``VDD`` line of    state
+                                                           the chip's grid. Every strap runs
+                                                           from 10.12 um to 10.12 um short of
+                                                           the far edge, so MY and R180 hold too
+===  ==========================================  ========  =====================================  =====================================  ==============
+
+The arrival of the budgets' reference register at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 is compared below with the mean over the register clock pins (4,862 of ``clk``,
+357 of ``axi_clk``). Each is midway between early and late. Without parasitics the ``clk``
+register stood 4, 3 and 2 ps after the mean.
+
+========  ==================  ==============  ==============  ==============  ==============
+Clock     Views               ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    Reference
+                              (ns)            (ns)            (ns)
+========  ==================  ==============  ==============  ==============  ==============
+clk       Derivative, mean    3.516           1.904           1.267
+clk       Derivative, offset  +0.122          +0.059          +0.038          ``u_regressor.product_terms[120]``
+clk       nleq, offset        -0.014          -0.006          -0.006          ``u_lms.g_set[1].g_parity[1].g_word[1].word[25]``
+axi_clk   Derivative, mean    1.923           1.047           0.697
+axi_clk   Derivative, offset  -0.019          0.000           +0.001          ``u_csr.s_axi_rdata[0]``
+axi_clk   nleq, offset        -0.030          -0.006          -0.003          ``u_csr.write_data[0]``
+========  ==================  ==============  ==============  ==============  ==============
+
+The models were read back against the block timed on the sign-off's own parasitics. The
+table gives, by corner, the largest amount by which a port's slack in the model exceeds the
+block's, over the port groups of both modes.
+
+==============  =========================  =========================  ==================  ==================
+Corner          Derivative, setup (ns)     Derivative, hold (ns)      nleq, setup (ns)    nleq, hold (ns)
+==============  =========================  =========================  ==================  ==================
+ss_100C_1v60    0.205 (``out_term[0]``)    0.227 (``scan_in[2]``)     0.137               0.168
+tt_025C_1v80    0.192 (``out_i[9]``)       0.140 (``in_q[6]``)        0.159               0.140
+ff_n40C_1v95    0.136 (``out_i[9]``)       0.097 (``in_q[6]``)        0.120               0.102
+==============  =========================  =========================  ==================  ==================
+
+Port paths of the derivative and of ``nleq``'s 82.5 MHz revision are compared below, from
+timing sessions on each part's netlist, SPEF and stand-alone SDC at ss_100C_1v60. The clock
+is the late arrival at the launching register, and the slack is that against the port budget.
+
+==================  ==================  ==================  ==================
+Port                Clock (ns)          Register to pin     Slack (ns)
+                    derivative, nleq    (ns)                derivative, nleq
+==================  ==================  ==================  ==================
+``out_valid``       3.716, 3.265        3.593, 3.367        2.547, 2.797
+``out_i[11]``       3.808, 3.309        2.151, 1.616        3.976, 4.467
+``out_q[0]``        3.807, 3.307        2.320, 2.311        3.808, 3.774
+``in_ready``        3.607, 3.219        1.392, 1.833        5.463, 4.983
+``s_axi_rdata[0]``  1.999, 1.889        1.986, 1.569        9.407, 9.713
+``s_axi_bvalid``    1.992, 1.864        1.546, 2.006        9.758, 9.335
+==================  ==================  ==================  ==================
+
+The review found the following sound. The folder holds the 18 files of Integration Notes,
+section 8, under their names, and every SHA-256 sum of the manifest matches. The LEF is a
+block of 3,432.98 x 1,735.36 um whose 200 pins equal those of the DEF shape for shape: 66 on
+met2 at the north edge, 132 on met3 at the west edge and 63 met5 straps for each of ``VDD``
+and ``VSS``. It obstructs li1 and met1 to met4 over the whole block and nothing on met5. The
+pins are in ``nleq``'s order, the north pins 163.20 um higher, the output link 309.58 um
+east, the west pins from 657.90 to 1,714.62 um with ``clk`` at 868.02 um, and the ten macros
+stand at the places of section 10.1, as the notes say.
+
+Each model was written in a session that loaded only its own corner's cell library, as the
+session logs and the views made again show, so the fast models carry fast arcs (``out_valid``
+2.34 ns late at ff_n40C_1v95 against 6.81 ns at ss_100C_1v60). Every clock-to-output and
+clock tree table of the six models is the written one scaled by 0.95 early and 1.05 late,
+the check tables are as written, and the reset checks of ``rst_n`` and ``axi_rst_n`` are
+replaced by those of the ideal clock sessions, with the arc set of ``nleq``'s models. The
+read-back matches every port within 7.2 ps.
+
+Both stand-alone SDC files source no file and read no environment variable. Apart from their
+reference registers they equal those of ``nleq``'s 82.5 MHz views line for line, and so the
+committed derivative constraints at 12.1212 ns, which differ from ``nleq``'s only in the
+default period. The SPEF files are those of the routing stage of the database whose final
+DEF equals the routing stage's byte for byte and is the DEF that was signed off (SHA-256
+beginning e514d461).
+
+The figures of section 10 that were checked match their sources: the die, core and macro
+places, the pin map, the clock arrivals, spreads and ``clk1`` offsets of the flow's final
+clock report, the strap table against the LEF, the ID register and window map of the RTL and
+specification, the 5,203 scan flops and 26 other flops of the netlist, and the 900 spare
+cells in 90 groups, all free.
+
+No chip-level timing with a chip's own clock tree was made, and the models' clock tree arcs
+were not judged. The GDS, the layout database and the LEF's antenna figures were not read.
+The power and IR runs were not repeated, and the sign-off's checks were not run.
+
+The findings were answered before the release runs of release 3.0, as listed
+below. The views of ``nleq``'s two revisions stay those of release 2.1.
+
+=====  ==================================================================  ========
+No.    Disposition                                                         Status
+=====  ==================================================================  ========
+Z1     Integration Notes, section 10.3, names both reference registers     Closed
+       and gives the ``clk`` register's arrival with the hand-off SPEF
+       (3.638, 1.963 and 1.305 ns) as the figure that the SDC's budgets
+       count from. The models carry every port's own register, so a chip
+       timed with them needs no figure. The reference is still chosen
+       before the parasitics are read, as in the flow's reports that the
+       hand-off check compares with
+Z2     Integration Notes, section 8, gives the table above as a margin     Closed
+       that the chip adds on the block's port paths, for the 82.5 MHz
+       revision and the derivative, and says that the base was not
+       measured
+Z3     ``scripts/handoff_budgets.py`` reads every port delay of each       Closed
+       stand-alone SDC and compares it with the budgets of Integration
+       Notes, section 6, in ``func`` and half a period in ``shift``; the
+       hand-off check runs it. The case ``handoff_sdc_budgets`` refuses
+       constraints without port delays and with ``out_valid`` narrowed
+       to 40%, on both 82.5 MHz parts. ``handoff_sdc_verbatim`` still
+       takes ``nleq``'s committed file only
+Z4     Integration Notes, section 8, says that a session reading the SDC   Closed
+       must load the ss_100C_1v60 library. The files are unchanged, as
+       are release 2.1's
+Z5     Section 10.4 splits the SRAM power into the 6 mW allowance and the  Closed
+       views' 1.8 mW and gives the drop of each rail. Section 10.7 and
+       the Specification, section 13.7, say that the 12 um holds for the
+       group's box and that legalization left two groups 10.12 um from
+       the east edge
+Z8     The read-back top still places both copies in R0                    Open
+=====  ==================================================================  ========
