@@ -301,6 +301,28 @@ it sets the model cell back to 1.0:
    set_timing_derate -cell_check -early 1.0 [get_lib_cells */nleq]
    set_timing_derate -cell_check -late  1.0 [get_lib_cells */nleq]
 
+The views carry the parasitics of the flow's routing stage. The sign-off
+extracts the layout again, and its parasitics give the clock wires and port
+paths somewhat more delay. Timed on the sign-off's parasitics, a port's
+slack in the block is smaller than the models give by up to the figures
+below (two-copy read-back with the sign-off's SPEF in place of the
+hand-off's, over every port group of both modes). The chip adds them as
+margin on the block's port paths. The base shares the 82.5 MHz revision's
+method and was not measured.
+
+==============  ==================  ==================  ==================  ==================
+Corner          82.5 MHz revision   82.5 MHz revision   ``nleq_c10``        ``nleq_c10``
+                setup (ns)          hold (ns)           setup (ns)          hold (ns)
+==============  ==================  ==================  ==================  ==================
+ss_100C_1v60    0.137               0.168               0.205               0.227
+tt_025C_1v80    0.159               0.140               0.192               0.140
+ff_n40C_1v95    0.120               0.102               0.136               0.097
+==============  ==================  ==================  ==================  ==================
+
+The driving cells of both SDC files name the ss_100C_1v60 library
+(``-library``), so a session that reads them must load that library,
+whatever corner it times.
+
 The reset checks of section 6 are written with ideal clocks, so they hold no
 clock latency of the block. Each ideal clock takes the slew of the register
 clock pin that ends the reset's worst path, because setup and recovery times
@@ -463,12 +485,23 @@ axi_clk   Mean arrival    1.923 ns      1.047 ns      0.697 ns
 axi_clk   Port spread     0.042 ns      0.029 ns      0.021 ns
 ========  ==============  ============  ============  ============
 
+The stand-alone SDC measures the budgets from one register of each clock
+(``-reference_pin``), ``u_regressor.product_terms[120]`` for ``clk`` and
+``u_csr.s_axi_rdata[0]`` for ``axi_clk``. Each was chosen nearest the mean as
+the constraints were read, before the routed parasitics. With the hand-off
+SPEF the ``clk`` register arrives at 3.638, 1.963 and 1.305 ns, 0.122, 0.059
+and 0.038 ns after the mean, and the ``axi_clk`` register within 19 ps of
+its mean. A chip that balances its interface registers for the SDC's
+budgets balances them against the reference registers' arrivals. The
+Liberty models carry the arrival of every port's own register, so a chip
+timed with them needs neither figure.
+
 The sign-off reports a mean ``clk`` arrival of 3.640 ns at ss_100C_1v60 for
 the same registers, 0.124 ns later, because its own extraction gives the
 clock wires more delay than the flow's. Read with both sets of parasitics on
 the same database, the flow's 4,862 register clock pins average 3.516 and
-3.639 ns. The chip should allow the difference as uncertainty on the
-arrival if it times against the sign-off's parasitics.
+3.639 ns. The margins of section 8 for the views against the sign-off's
+extraction cover this difference.
 
 The arrivals are later than those of ``nleq`` (3.16 ns at ss_100C_1v60),
 because the tree spans a larger die and 4,892 sinks. The ``clk`` tree has
@@ -504,9 +537,11 @@ Chip strap width, most (um)         12.00         12.00
 
 The ``VSS`` straps are symmetric about the middle of the outline, so the
 block may be placed in R0, MX, MY or R180 as ``nleq`` may. The workload
-power is 110.6 mW at 82.5 MHz, 61.8 mW of it the ten SRAMs at 6 mW each, and
-the static IR drop inside the block is 0.034% (0.61 mV) on each rail with
-all met5 pins fed (sign-off run 45).
+power is 110.6 mW at 82.5 MHz. Of it, 61.8 mW is the ten SRAMs: 6 mW each
+added by the sign-off, since their views carry no switching power, and 1.8
+mW of their views' own power. The static IR drop inside the block is 0.034%
+of the supply, 0.61 mV on ``VDD`` and 0.54 mV on ``VSS``, with all met5
+pins fed (sign-off run 45).
 
 10.5 Registers and Window
 -------------------------
@@ -542,8 +577,10 @@ with a core reset of at least 8 ``clk`` cycles with ``clk`` running.
 The block carries 90 spare groups with the mix of section 9, 810 spare cells
 (1.19% of the logic cells) and a tie in each group, on the same triangular
 lattice of 310 um pitch. Every
-logic cell lies within 200 um of a group (179.0 um at most). No group lies
-within 12 um of the core's west or east edge. No spare is used, and
+logic cell lies within 200 um of a group (179.0 um at most). Each group was
+placed with its box at least 12 um inside the core's west and east edges.
+Legalization then moved the cells of groups g86 and g89, whose flops end
+10.12 um from the core's east edge. No spare is used, and
 ``nleq_spares.txt`` lists all 900 cells, ties included, as free.
 
 10.8 Views

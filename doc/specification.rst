@@ -1188,10 +1188,11 @@ grid keep the pitch of 27.2 um and offset of 13.6 um of ``nleq``, and signals
 stay on met1 to met4.
 
 Spare groups stand on a triangular lattice of 310 um pitch, with the mix of
-``nleq``, so that every row point is within 200 um of a group. A group stands
-at least 12 um from the core's west and east edges, because a group next to
-the east channel of banks 6 and 7 ran past the end of its row once the taps
-had pushed it east.
+``nleq``, so that every row point is within 200 um of a group. A group's box
+is placed at least 12 um inside the core's west and east edges, because a
+group next to the east channel of banks 6 and 7 ran past the end of its row
+once the taps had pushed it east. Legalization can still move its cells
+closer: the flops of two groups end 10.12 um from the east edge.
 
 13.8 Timing constraints
 -----------------------
