@@ -206,7 +206,7 @@ define handoff
 	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD)
 endef
 
-.PHONY: handoff handoff-cases c10-handoff
+.PHONY: handoff handoff-cases c10-handoff c10-handoff-cases
 handoff: scan-hold
 	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/final_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/final_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 2.1)
 	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 2.1)
@@ -221,6 +221,11 @@ c10-handoff: c10-layout
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff
 	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+
+# Port budgets lost or narrowed in the derivative's functional constraints
+c10-handoff-cases: c10-handoff
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/c10 $(C10_DIR)/reports/final_$(C10_PERIOD).rpt $(C10_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Metal-only change

@@ -53,7 +53,7 @@ c10-own-checks: c10-layout
 	$(MAKE) c10-check-capture
 	$(MAKE) c10-checks c10-checks-cases
 	$(MAKE) c10-capture-routes c10-path-classes
-	$(MAKE) c10-handoff c10-handoff-top c10-handoff-top-cases
+	$(MAKE) c10-handoff c10-handoff-cases c10-handoff-top c10-handoff-top-cases
 	$(MAKE) c10-handoff-grid c10-handoff-grid-cases
 
 c10-signoff: c10-own-checks

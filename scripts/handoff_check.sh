@@ -65,9 +65,14 @@ if ! diff <(grep -E '^(Setup|Hold) at ' "$flow_report") <(grep -E '^(Setup|Hold)
     failed=1
 fi
 
+# Port budgets against the notes
+if ! python3 "$(dirname "$0")/handoff_budgets.py" --mode "$mode" "$handoff_dir/nleq.v" "$handoff_dir/nleq_$mode.sdc"; then
+    failed=1
+fi
+
 cat "$result"
 if [ "$failed" -ne 0 ]; then
     echo "handoff_check: FAIL, $handoff_dir/nleq_$mode.sdc"
     exit 1
 fi
-echo "handoff_check: $handoff_dir/nleq_$mode.sdc gives the flow's periods and slack"
+echo "handoff_check: $handoff_dir/nleq_$mode.sdc gives the flow's periods, slack and port budgets"
