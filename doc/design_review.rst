@@ -972,7 +972,8 @@ were not judged. The GDS, the layout database and the LEF's antenna figures were
 The power and IR runs were not repeated, and the sign-off's checks were not run.
 
 The findings were answered before the release runs of release 3.0, as listed
-below. The views of ``nleq``'s two revisions stay those of release 2.1.
+below, and all are closed. The views of ``nleq``'s two revisions stay those
+of release 2.1.
 
 =====  ==================================================================  ========
 No.    Disposition                                                         Status
@@ -1003,5 +1004,8 @@ Z5     Section 10.4 splits the SRAM power into the 6 mW allowance and the  Close
        the Specification, section 13.7, say that the 12 um holds for the
        group's box and that legalization left two groups 10.12 um from
        the east edge
-Z8     The read-back top still places both copies in R0                    Open
+Z8     The read-back top places its second copy mirrored (MX), lower by    Closed
+       the amount that the notes' rule gives (0 um on both parts, whose
+       ``VSS`` straps are symmetric). The grid check covered every met5
+       pin of both copies on the derivative and on ``nleq``
 =====  ==================================================================  ========

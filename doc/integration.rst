@@ -213,7 +213,7 @@ the chip. A rotation by 90 degrees would turn the straps vertical and is
 not allowed. ``make handoff-grid`` draws the chip's straps from this table
 across the two-copy top of section 8, with Y0 at the lowest ``VSS`` center
 line above the top's origin, so that the copies at y = 54.40 um stand two
-pitches up. It checks that every met5 pin of both copies is covered by a
+pitches up. The first copy is placed in R0 and the second mirrored (MX). It checks that every met5 pin of both copies is covered by a
 strap of its own net and that no strap comes within the met5 spacing of the
 other net or of a met5 obstruction.
 
@@ -591,5 +591,5 @@ Legalization then moved the cells of groups g86 and g89, whose flops end
 parasitics of the routing stage (which the final stage leaves unchanged) and
 the stand-alone constraints at 12.1212 and 24.2424 ns. ``make
 c10-handoff-top`` reads its LEF and six models into a top with two copies of
-the block, and ``make c10-handoff-grid`` draws the chip's grid of section
-10.4 over them. Their results are in the run records, derivative.
+the block, one in R0 and one mirrored (MX), and ``make c10-handoff-grid``
+draws the chip's grid of section 10.4 over them. Their results are in the run records, derivative.

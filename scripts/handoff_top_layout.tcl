@@ -215,9 +215,30 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $x_margin $y_margin [expr {$die_width - $x_margin}] [expr {$die_height - $y_margin}]]
 puts [format "INFO  top die %.2f x %.2f um" $die_width $die_height]
 
+# The second copy is mirrored about the x axis, as the integration notes allow.
+# It stands lower by the amount that its lowest VSS strap falls above the first
+# copy's, which is the notes' rule for a mirrored block, so that the chip's grid
+# check sees both copies on one set of lines.
+set vss_centers {}
+foreach mpin [[$master findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "met5"} {
+            lappend vss_centers [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        }
+    }
+}
+if {![llength $vss_centers]} {
+    puts "FAIL  no met5 VSS pin in $handoff_dir/nleq.lef"
+    exit 1
+}
+set mirror_drop [expr {($height - [tcl::mathfunc::max {*}$vss_centers]) - [tcl::mathfunc::min {*}$vss_centers]}]
+if {abs($mirror_drop) < 0.0005} { set mirror_drop 0.0 }
+puts [format "INFO  mirrored copy placed %.3f um lower" $mirror_drop]
+
 set x $x_margin
-foreach prefix $prefixes {
-    place_inst -name u_nleq_[string trimright $prefix _] -location [list $x $y_margin] -status FIRM
+foreach prefix $prefixes orient {R0 MX} {
+    set y [expr {$orient eq "MX" ? $y_margin - $mirror_drop : $y_margin}]
+    place_inst -name u_nleq_[string trimright $prefix _] -location [list $x $y] -orientation $orient -status FIRM
     set x [expr {$x + $pitch}]
 }
 
