@@ -45,11 +45,13 @@ for variant in none narrowed; do
         echo "handoff_sdc_budgets: FAIL, the check passed the constraints with $variant budgets"
         exit 1
     fi
+    # Without port delays a worst path that starts or ends at a port may move,
+    # so only the narrowed copy must keep the flow's slack.
     case $variant in
-        none)     expected='^handoff_budgets: FAIL, 392 of 392 port delays' ;;
-        narrowed) expected='^handoff_budgets: FAIL, 1 of 392 port delays' ;;
+        none)     expected='^handoff_budgets: FAIL, 392 of 392 port delays'; other='has period' ;;
+        narrowed) expected='^handoff_budgets: FAIL, 1 of 392 port delays'; other='has period|slack differs' ;;
     esac
-    if ! grep -qE "$expected" "$log" || grep -q 'slack differs\|has period' "$log"; then
+    if ! grep -qE "$expected" "$log" || grep -qE "$other" "$log"; then
         cat "$log"
         echo "handoff_sdc_budgets: FAIL, the check refused the $variant budgets for another reason"
         exit 1
