@@ -98,7 +98,7 @@ SIGNOFF_FLAGS ?=
 # Release 3.0: both revisions of release 2.0, rebuilt and shown equal to the
 # released ones, and the metal-only change of release 2.1 on each, with their
 # own checks and hand-off views; beside them the derivative's layout, checks and
-# views; then the three sign-off runs side by side
+# views; then the three sign-off runs, two at a time
 signoff: layout c10-layout
 	$(MAKE) -j 2 --output-sync=recurse signoff-checks-alone c10-own-checks-alone
 	$(MAKE) signoff-runs
@@ -137,8 +137,10 @@ signoff-checks: layout
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 
+# Two runs at a time: three side by side took all 47 GB of the machine and one
+# was killed. The derivative's, the longest, starts first.
 signoff-runs:
-	$(MAKE) -j 3 --output-sync=target signoff-base signoff-eco signoff-c10
+	$(MAKE) -j 2 --output-sync=target signoff-c10 signoff-base signoff-eco
 
 signoff-base:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
