@@ -148,8 +148,9 @@ Run 44 is ``signoff run signoff/nleq_c10.toml --record`` on the build of
 run 43, in both modes at every corner (31.5 minutes). Its verdict was
 SIGNOFF PASS with 29 checks passed and ``frozen``, ``rebuilt``, ``levels``,
 ``faults`` and ``record`` not applicable (the last because the run wrote
-the derivative's first row of ``runs/signoff.csv``). Its check lines are in
-``runs/signoff/nleq_c10.txt``. The main figures are listed below.
+the derivative's first row of ``runs/signoff.csv``). The check lines in
+``runs/signoff/nleq_c10.txt`` are now those of release run 54, with the same
+figures. The main figures are listed below.
 
 ==============================  ==============================================
 Figure                          Run 44
@@ -294,3 +295,14 @@ Burst bank 1             4,142      737          737               18
 Kernel banks 0 to 6      144 each   88 each      88 each           88 each
 Kernel bank 7            120        96           96                88
 =======================  =========  ===========  ================  ===========
+
+9. Release 3.0
+==============
+
+Release 3.0 builds the derivative with release 2.1's layouts in ``make
+signoff``, from a clean checkout of commit 7f74197 with an empty build
+folder (run records, release runs, section 1). The routed DEF was equal to
+run 43's byte for byte (SHA-256 beginning e514d461), every own check and
+case of the derivative passed, its views were written and read back, and
+its sign-off run (run 51) and release run (run 54) gave SIGNOFF PASS with
+the figures of run 45.

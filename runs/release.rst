@@ -7,7 +7,81 @@
 Release Runs
 =============
 
-1. Release 2.1 (Runs 37 and 38)
+1. Release 3.0 (Runs 48 to 54)
+===============================
+
+Commit 7f74197 was cloned into an empty folder with an empty build folder.
+``make signoff`` built both release 2.0 layouts from ``rtl/`` with release
+2.1's change taken back and found both routed DEFs byte-identical to
+release 2.0's (``fb0aa5cb`` and ``7689c370``), made the metal-only change on
+each (routed DEFs ``28eb3fbf`` and ``2d17dbc7``, those of release 2.1), and
+built the derivative ``nleq_c10`` (routed DEF ``e514d461``, that of run 43).
+It then ran the own checks of release 2.1 and those of the derivative as
+two chains side by side, wrote the hand-off views of all three databases,
+read them back at two-copy tops and drew the chip's met5 grid over them, and
+ran the three sign-off runs two at a time (87.4 minutes on 15 cores). All
+three ended in SIGNOFF PASS (runs 49 to 51). ``make release-runs`` then ran
+the three at the release bars (48.4 minutes), all SIGNOFF PASS with
+``signoff/pending`` empty and every figure within its bounds of
+``runs/signoff.csv`` (runs 52 to 54). The check lines are in
+``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_c10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The first attempt, at commit 9c2cf59, ran the three sign-off runs side by
+side. They took all 47 GB of the machine, and the 82.5 MHz revision's run
+was killed by the kernel (run 48). The target now runs two at a time, the
+derivative's first, and the build was made again from an empty folder. With
+two runs the least free memory was about 7 GB.
+
+In the first folder the sign-off found no lock to compare, so its ``lock``
+check was not applicable in runs 49 to 51. The release runs were made from a
+second clone of the same commit, in the project's usual place, on the same
+build folder, where the ``lock`` check passed.
+
+The hand-off views of ``nleq``'s two revisions equal those of release 2.1,
+made the same day from a clean checkout of b2239f5, file for file and byte
+for byte but for the GDS, whose only differing records are the date stamps
+(one BGNLIB and 546 BGNSTR records). The stand-alone SDC files are written by
+``write_sdc``, which carries no comment, so the corrected comment of
+``constraints/nleq_func.sdc`` does not reach them. That clean build of
+release 2.1 (``make signoff`` at b2239f5, 50.5 minutes) passed both sign-off
+runs again, so release 2.1 stays buildable from its commit.
+
+The figures of the three databases are given below.
+
+===========================  ===============  ===============  ===============
+Figure                       3.0 base         3.0 82.5 MHz     3.0 nleq_c10
+===========================  ===============  ===============  ===============
+Setup slack, ss (ns)         +0.738           +0.319           +0.524
+Hold slack, ff (ns)          +0.060           +0.060           +0.048
+Workload power (mW)          86.7             88.1             110.6
+Synthesized cells            36,093           36,093           44,800
+Cell area (um2)              472,823          472,827          604,120
+Die area (um2)               4,910,485        4,910,485        5,957,456
+===========================  ===============  ===============  ===============
+
+The base and 82.5 MHz columns equal release 2.1's. Own checks on the same
+build, beside those of release 2.1 (section 2):
+
+- The scan case that plants a lost ``scan_seen`` set now runs on all three
+  netlists. It cut an a21oi on both ``nleq`` layouts and an a21o on the
+  derivative, and the scan check refused each.
+- The rest bench's release and mutant cases ran on the derivative's
+  description as well, and the macro edge count covered its ten macros.
+- The hand-off check compared every port delay of the six stand-alone SDC
+  files with the notes' budgets (392 each), and its case refused
+  constraints without port delays and with one budget narrowed, on the
+  82.5 MHz revision and on the derivative.
+- The two-copy tops, each with its second copy mirrored, matched every port
+  within 7.6, 7.7 and 7.2 ps (base, 82.5 MHz, derivative), and the chip's
+  met5 grid covered 228 of 228 and 252 of 252 pins.
+
+2. Release 2.1 (Runs 37 and 38)
 ===============================
 
 Commit b2239f5 was cloned into an empty folder with an empty build folder.
@@ -71,7 +145,7 @@ the same build:
   layouts, the hand-off read-back agreed within 7.7 ps, and the chip's met5
   grid covered 228 of 228 pins of two copies.
 
-2. Release 2.0 (Runs 33 and 34)
+3. Release 2.0 (Runs 33 and 34)
 ===============================
 
 Commit 57617a7 was cloned into an empty folder with an empty build folder.
@@ -121,7 +195,7 @@ spare trial passed the sign-off's frozen check (0 cells added, removed,
 resized or moved, 12 nets routed again), the hand-off read-back agreed
 within 7.7 ps, and the chip's met5 grid covered 228 of 228 pins.
 
-3. Release 1.3 (Runs 26 and 27)
+4. Release 1.3 (Runs 26 and 27)
 ===============================
 
 Commit 6f2a4ab was cloned into an empty folder with an empty build
@@ -145,7 +219,7 @@ the record check found every figure within its bounds of
 The sign-off figures equal those of release 1.2, since the layouts are the
 same. Only the GDS files differ, in the write times of their headers.
 
-4. Release 1.2 (Runs 24 and 25)
+5. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -164,7 +238,7 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-5. Release 1.1 (Runs 18 to 21)
+6. Release 1.1 (Runs 18 to 21)
 ==============================
 
 1.1 Runs
@@ -229,7 +303,7 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-6. Release 1.0 (Runs 9 to 12)
+7. Release 1.0 (Runs 9 to 12)
 =============================
 
 2.1 Runs

@@ -66,6 +66,13 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 45   c10-clean           sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
 46   rebuild-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
 47   rebuild-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+48   signoff-3.0-memory  sign-off     n/a         n/a       n/a       n/a       n/a         n/a    release.rst
+49   signoff-base-3.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+50   signoff-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+51   signoff-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+52   release-base-3.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+53   release-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+54   release-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -142,3 +149,10 @@ derivative's macro: both release 2.0 layouts rebuilt byte for byte, and both
 release 2.1 layouts signed off (not at the release bars) with the figures
 of runs 37 and 38.
 
+Runs 48 to 54 are of release 3.0, from clean checkouts with an empty build
+folder. Run 48, at commit 9c2cf59, ran the three sign-off runs of ``make
+signoff`` side by side; they took all of the machine's memory and the 82.5
+MHz revision's run was killed, so it has no figures. Runs 49 to 51 are the
+sign-off runs of ``make signoff`` at commit 7f74197, two at a time, and runs
+52 to 54 the release runs on the same build. Every figure equals that of
+runs 37 and 38 (``nleq``) and run 45 (``nleq_c10``).

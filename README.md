@@ -6,7 +6,8 @@ Sheepberry-NLEQ (`nleq`) is a multi-channel third-order Volterra equalizer for
 10-bit I/Q on a valid/ready link, equalizes them with five linear and six
 cubic complex taps adapted by a sign-power LMS on pilots and decisions, keeps
 one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
-tags at one symbol every two core cycles.
+tags at one symbol every two core cycles. Release 3.0 adds the derivative
+`nleq_c10`, the same RTL with ten cubic taps and ten SRAM macros, at 82.5 MHz.
 
 ![Routed layout of the release 2.1 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots, and the 12 nets of the metal-only change in white](doc/images/nleq_layout.png)
 
@@ -21,6 +22,7 @@ tags at one symbol every two core cycles.
 | 1.3 | 6f2a4ab | Hand-off views completed (models of func and shift at every corner, abstract LEF with met5 open to the chip's grid); layouts of release 1.2 |
 | 2.0 | 57617a7 | New base layout on every layer, on release 1.3's outline, pins, macro places and met5 straps: RTL of record in `rtl/` (freeze c1dec1c), SRAM port 1 on its own gate outside the tree's balancing, macros held deselected through scan test, 74 spare groups; 82.5 MHz revision made again by one ECO round; 86.7 mW and 88.1 mW |
 | 2.1 | b2239f5 | Macros held deselected after a scan test until a core reset is clocked, in any exit order (RTL freeze 393333f), made as a metal-only change of both release 2.0 databases; base masks, pins, outline, macros and grid unchanged; 86.7 mW and 88.1 mW |
+| 3.0 | 7f74197 | Both release 2.1 layouts unchanged, plus the derivative `nleq_c10` (`CUBIC_TERMS` = 10, ten SRAM macros, 82.5 MHz, RTL freeze e7b4d69) with its hand-off views and integration notes (section 10); 86.7 mW, 88.1 mW and 110.6 mW |
 
 Each release is built from its own commit: `git checkout COMMIT`, an empty
 `build` folder, then `make signoff` and `make release-runs`, as that
@@ -31,7 +33,9 @@ from commit 57617a7 in the same way. Release 2.1's `make signoff` also
 rebuilds both release 2.0 layouts, from a copy of `rtl/` with the change
 taken back (`eco/rtl_2_0.patch`), and checks them byte for byte against
 release 2.0's routed DEFs (SHA-256 beginning fb0aa5cb and 7689c370, listed
-in `runs/layout_release_2_0.sha256`) before it makes the change.
+in `runs/layout_release_2_0.sha256`) before it makes the change. Release
+3.0's `make signoff` does the same for release 2.1 and builds the derivative
+beside it.
 
 ## Targets and results
 
@@ -40,8 +44,9 @@ clean checkout with an empty build folder (runs 37 and 38 in
 `runs/runs.rst`): `signoff run signoff/nleq.toml --release` on the 79.5 MHz
 base and `signoff run signoff/nleq_eco.toml --release` on the 82.5 MHz
 revision, each the release 2.0 layout with the metal-only change, on the
-build that `make signoff` made. Release 2.0 figures are those of its
-release runs (runs 33 and 34). Clock tree figures are the flow's final
+build that `make signoff` made. Release 3.0's release runs of the same two
+layouts (runs 52 and 53) gave the same figures. Release 2.0 figures are
+those of its release runs (runs 33 and 34). Clock tree figures are the flow's final
 report of the base and `make clock-tree-count`.
 
 | Target | Specification | Release 2.0 | Release 2.1 | Source |
@@ -73,34 +78,38 @@ tree figures at every corner are in `runs/power.rst`, section 7.
 
 ## Status
 
-Release 2.1 is signed off on both revisions. At the release bars, `signoff
-run signoff/nleq.toml --release` gave SIGNOFF PASS on the 79.5 MHz base and
-`signoff run signoff/nleq_eco.toml --release` on its 82.5 MHz revision, with
-nothing in `signoff/pending`. Each layout is release 2.0's with the
-metal-only change, and its frozen check holds base layers, pins, pin order,
-outline, met5 and via4 to that revision's release 2.0 DEF; its equivalence
-check proves it equal to the synthesis of `rtl/`. The project's own checks
-pass on the same build: the byte-for-byte check of both release 2.0
+Release 3.0 is signed off on all three databases. From a clean checkout of
+commit 7f74197 with an empty build folder, `make signoff` (87.4 minutes)
+rebuilt both release 2.0 layouts byte for byte, made release 2.1's
+metal-only change on each (both routed DEFs byte-identical to release
+2.1's), built the derivative (its routed DEF byte-identical to run 43's), ran
+every own check and case of the three, wrote their hand-off views and read
+them back, and passed the three sign-off runs. `make release-runs`
+(48.4 minutes) then gave SIGNOFF PASS on `nleq`, `nleq_eco` and
+`nleq_c10` at the release bars, with nothing in `signoff/pending` (runs 52
+to 54, `runs/release.rst`, section 1). The hand-off views of `nleq`'s two
+revisions equal release 2.1's byte for byte, but for the GDS date stamps;
+the corrected reset synchronizer comment of `constraints/nleq_func.sdc`
+does not reach the stand-alone SDC, which `write_sdc` writes without
+comments. Release 2.1 still builds from its own commit: `make signoff` at
+b2239f5 passed both sign-off runs the same day (50.5 minutes).
+
+`nleq`'s two layouts are release 2.0's with the metal-only change, and
+their frozen check holds base layers, pins, pin order, outline, met5 and
+via4 to that revision's release 2.0 DEF; their equivalence check proves them
+equal to the synthesis of `rtl/` at `CUBIC_TERMS` = 6. The project's own
+checks pass on the same build: the byte-for-byte check of both release 2.0
 rebuilds, the floorplan check, the grid and mask change list of each
 revision against release 2.0, the spare check of both layouts, the netlist
 scan simulation of both (load, unload and six exit orders), the four-state
 reset check from power-up with `test_mode` low and high on the RTL and both
 netlists, the rest bench in function, scan test (twelve exits) and reset
 bypass, the read capture against the macro's output hold, the timing ECO's
-change count and grid, the hand-off constraints, the models read back at a
-two-copy top, the chip's met5 grid over two copies, and the power
-breakdown. Each is seen to fail on a bad input in `tests/cases/` or, for
-the floorplan check's items and the tree count, in the run records.
-
-`rtl/` now also takes `CUBIC_TERMS` from the macro `NLEQ_CUBIC_TERMS`
-(6 without it) for the derivative. From a clean checkout of commit a46eb4d,
-which holds that change, `make signoff` (47 minutes) rebuilt both release
-2.0 layouts byte for byte, ran every own check and case, and gave SIGNOFF
-PASS on both release 2.1 layouts with 31 checks each, at release 2.1's
-figures: their equivalence and rtl checks prove them equal to the new
-`rtl/` at 6 (runs 46 and 47). CI (`.ci/run` from a fresh clone of commit
-6dd5983 with empty build and home folders) passed its 6 steps, the locked
-testbench at `CUBIC_TERMS` 10 among them, in 6.3 minutes.
+change count and grid, the hand-off constraints and their port budgets, the
+models read back at a two-copy top, the chip's met5 grid over two copies,
+and the power breakdown; and the derivative's own checks listed below. Each
+is seen to fail on a bad input in `tests/cases/` or, for the floorplan
+check's items and the tree count, in the run records.
 
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
 c1dec1c that of release 2.0 (Specification, section 12). The change was
@@ -138,7 +147,11 @@ Open items and known weaknesses:
   so they are estimates.
 - The hand-off models leave `scan_en` and `test_mode` untimed, no mode checks
   hold or removal on the resets, and the shift models' reset checks are
-  exact for the worst register of each reset only. The chip's met5 straps
+  exact for the worst register of each reset only. The views carry the
+  flow's parasitics, which are optimistic against the sign-off's by up to
+  0.159 ns (setup) and 0.168 ns (hold) at the 82.5 MHz revision's ports; the
+  integration notes, section 8, give these as margins, and the base was not
+  measured. The stand-alone SDC's driving cells need the slow library. The chip's met5 straps
   were checked as shapes over two copies; no top was routed or run through
   DRC.
 - Static IR drop assumes the block fed over all 57 met5 pin shapes of each
@@ -158,67 +171,71 @@ design description `designs/nleq_c10.json` defines `NLEQ_CUBIC_TERMS` as 10,
 from which `rtl/nleq.sv` takes the parameter's default; no RTL file is
 copied and no bench overrides a parameter. Its sign-off configuration is
 `signoff/nleq_c10.toml` with the locked limits `signoff/nleq_c10.limits.toml`,
-and `make c10-signoff` builds and checks it from a clean checkout. The
-layout flow is `nleq`'s with `flow/nleq_c10.tcl` read over
-`flow/settings.tcl`: high synthesis effort, ten macros, a core of whole
-met5 strap pitches, sizing at placement, read capture registers at their
-macros, and spare groups kept off the core's side edges.
+which hold the frozen outline as a die area goal. The layout flow is
+`nleq`'s with `flow/nleq_c10.tcl` read over `flow/settings.tcl`: high
+synthesis effort, ten macros, a core of whole met5 strap pitches, sizing at
+placement, read capture registers at their macros, and spare groups kept
+off the core's side edges. Its RTL freeze is commit e7b4d69 with a die of
+3,432.98 x 1,735.36 um (Specification, section 13.9).
 
-This is the derivative's first full pass, not a release: no hand-off views
-are written yet. Its RTL freeze is commit e7b4d69 with a die of 3,432.98 x
-1,735.36 um (Specification, section 13.9), now a goal of its sign-off.
+It is part of release 3.0. `make signoff` builds it with release 2.1's
+layouts, runs its own checks and cases, writes its hand-off views into
+`build/handoff/c10`, reads them back at a two-copy top, draws the chip's
+met5 grid over them, and signs it off; `make c10-signoff` does the same for
+the derivative alone. The integration notes, section 10, say what differs
+for the chip.
 
 ![Routed layout of nleq_c10, run 43, drawn by `make c10-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_c10_layout.png)
 
-Figures are those of run 44 (`runs/runs.rst`, `runs/derivative.rst`):
-`signoff run signoff/nleq_c10.toml --record` on the layout of run 43,
-made in the working tree at the code of commit a46eb4d, and the project's
-own reports of that layout. From a clean checkout of commit 45bd5c7 with
-an empty build folder, `make c10-signoff` (run 45, 39 minutes) built the
-same routed DEF byte for byte (SHA-256 beginning e514d461), passed every
-own check and case of the derivative, and gave SIGNOFF PASS with 30 checks,
-the die area goal and the record among them, at the same figures.
+Figures are those of run 54, the release run `signoff run
+signoff/nleq_c10.toml --release` on the build that `make signoff` made from
+a clean checkout of commit 7f74197 (`runs/release.rst`, section 1), and the
+project's own reports of that build, whose routed DEF equals run 43's byte
+for byte (SHA-256 beginning e514d461).
 
-| Target | Specification | nleq_c10, run 44 | Source |
+| Target | Specification | nleq_c10, run 54 | Source |
 |---|---|---|---|
 | Main clock | 82.5 MHz (12.1212 ns) at ss_100C_1v60, 5% OCV | setup +0.524 ns, hold +0.048 ns (ff_n40C_1v95) | sign-off |
 | Placed timing | within 5% of 12.1212 ns | +0.629 ns after sizing at placement; -1.710 ns unsized | run records, runs 40 and 41 |
 | Throughput | figure at most 200 | 200 | testbench workload run at 10 |
 | Size | about 46,000 cells, at most 92,000 | 46,683 at the first synthesis, 44,543 in the layout's netlist | sizing record, sign-off size |
-| Outline | 2:1 at 45% utilization, fixed at freeze | 3,432.98 x 1,735.36 um, 47.2% at sign-off | sign-off placement |
-| Workload power | no goal | 110.6 mW (61.8 mW of it the SRAMs at 6 mW each) | sign-off power |
+| Outline | 2:1 at 45% utilization, fixed at freeze; die at most 5,957,457 um2 | 3,432.98 x 1,735.36 um (5,957,456 um2), 47.2% at sign-off | sign-off placement, goals |
+| Workload power | no goal | 110.6 mW (61.8 mW of it the SRAMs) | sign-off power |
 | Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% | sign-off ir |
 | Kernel bank paths | set by the longest capture-to-coefficient route | read 50 to 99 um, 4.78 ns or more; load up to 2,183 um, 6.91 ns or more routed | `make c10-capture-routes` |
 | Scan chains | eight, `clk` chains within one flop, no spare flop | 693 and 692 on `clk`, 354 on `axi_clk` | floorplan check |
+| Scan test exit | no select until a core reset is clocked, in every exit order | none in the netlist's 6 orders; a lost `scan_seen` set refused | `make c10-check-scan`, its cases |
 | Spare cells | 1 to 2% of logic cells, every cell within 200 um | 810 in 90 groups, 1.19%, worst 179.0 um | `make c10-check-spares` |
-| `clk` insertion | none stated | mean 3.640 ns at ss_100C_1v60 | sign-off clocks |
+| `clk` tree | none stated | 165 trunk and 455 leaf buffers (6.35 mW); mean arrival 3.516 ns (flow) or 3.640 ns (sign-off) at ss_100C_1v60 | `make c10-clock-tree-count`, final clock report, sign-off clocks |
+| Hand-off models | every port within 10 ps at a two-copy top | 7.2 ps (`s_axi_*` outputs, setup, func, ss_100C_1v60) | `make c10-handoff-top` |
+| Chip met5 grid | straps of the notes on every met5 pin, R0 and mirrored | 252 of 252 pins of two copies at 1.6 and 12 um | `make c10-handoff-grid` |
 | DRC, LVS, antennas | clean | clean | sign-off |
 
-The sign-off run gave SIGNOFF PASS with 29 checks passed (record not
-compared, since the run wrote the derivative's first figures). The locked
-testbench passes all ten runs at 10, and gate simulation, coverage and
-mutants pass on the derivative. The project's own checks pass on its
-layout: floorplan, spares, read capture, the rest bench at 10 with its
-scan exits, the four-state reset check with `test_mode` low and high, and
-the netlist scan check. The derivative's plan was reviewed before its first
-full layout (design review, section 7): eleven findings, none serious, all
-closed.
+The two mean `clk` arrivals measure the same registers with the flow's and
+the sign-off's parasitics. The integration notes give the chip the flow's
+figure, which the hand-off SPEF and models carry, and the margin to add
+against the sign-off's extraction (run records, derivative, section 7).
+The worst hold, +0.048 ns, is a scan chain link inside the block behind a
+clock gate, not a port path, so no model carries it.
+
+The hand-off of the derivative was reviewed before the release runs
+(design review, section 8): eight findings, none serious, all closed. The
+hand-off check now also compares every port delay of the stand-alone SDC
+with the budgets of the integration notes, and the read-back top places
+its second copy mirrored.
 
 Open on the derivative:
 
-- No hand-off views, abstract or timing models yet, so the chip's met5 grid
-  check (`make handoff-grid`), which runs over them, has not run on it.
-- The scan case `scan_exit_set_lost` cannot run on its netlist: it looks
-  for release 2.1's gates ahead of `scan_seen`, and the derivative's
-  synthesis made an a21o (`make c10-scan-exit-set-lost`, a listed miss).
-  The netlist scan check itself runs and passes.
 - The adder of the multiply-accumulate stage has five levels at 10 where
   the plan expected four. It is the worst path at every stage; sizing at
   placement was needed for the placed timing to come within 5%.
-- Hold at ff_n40C_1v95 is +0.048 ns, on a scan input path into the kernel
-  controller.
-- The macro rest bench's release cases and mutant cases, and the macro edge
-  count, run on `nleq` only. SRAM views are typical only, as for `nleq`.
+- Hold at ff_n40C_1v95 is +0.048 ns on the scan link above.
+- The hand-off views carry the flow's parasitics, which are optimistic
+  against the sign-off's by up to 0.205 ns (setup) and 0.227 ns (hold) at
+  the ports; the notes give the chip these margins. The stand-alone SDC's
+  `clk` budgets count from a register 0.122 ns after the mean with the
+  routed parasitics; the notes name it.
+- SRAM views are typical only, as for `nleq`.
 
 The sign-off's mutant check leaves seven mutants alive on release 2.1 and
 eight on the derivative, because its benches see only the ports. The
@@ -236,6 +253,24 @@ edge check (sections 5.4 and 8.1); and the derivative's 110
 Mutants 94, 95 and 99 change nothing from a clocked core reset on, and only
 a scan capture reaches them.
 
+## Release 3.0
+
+Release 3.0 is commit 7f74197. It holds release 2.1's two layouts as they
+were, rebuilt byte for byte, and adds the derivative `nleq_c10` as a third
+signed-off database with its own hand-off views. What changed against
+release 2.1 is listed below.
+
+| Item | Release 2.1 | Release 3.0 |
+|---|---|---|
+| Databases | 79.5 MHz base, 82.5 MHz revision | the same, plus `nleq_c10` at 82.5 MHz |
+| RTL of record | `rtl/`, freeze 393333f | the same `rtl/`, which takes `CUBIC_TERMS` from `NLEQ_CUBIC_TERMS`; the derivative's freeze is e7b4d69 |
+| Hand-off views | `build/handoff/base`, `build/handoff/eco` | the same files, byte for byte but the GDS date stamps, and `build/handoff/c10` |
+| Hand-off checks | periods and worst slack of the stand-alone SDC, two-copy read-back, grid | also every port delay against the notes' budgets; the read-back's second copy mirrored |
+| Integration notes | sections 1 to 9 | section 10 for the derivative; section 8 gives the views' margin against the sign-off's extraction and the SDC's library |
+| Scan exit case | release 2.1's gates only | the `scan_seen` set found from the cell functions, on all three netlists |
+| Rest bench cases, edge count | `CUBIC_TERMS` 6 | also at 10, ten macros |
+| Constraints | | comment of the reset synchronizer corrected in `constraints/nleq_func.sdc`; the hand-off SDC is unchanged |
+
 ## Release 2.1
 
 Release 2.1 is commit b2239f5. From a clean checkout of that commit with an
@@ -244,7 +279,7 @@ found them byte-identical to release 2.0's, made the metal-only change on
 each, ran every own check and case, wrote the hand-off views and read them
 back, and passed both sign-off runs (50.6 minutes); `make
 release-runs` (27.9 minutes) then gave SIGNOFF PASS on both, 31
-checks each, at the release bars (`runs/release.rst`, section 1). Both
+checks each, at the release bars (`runs/release.rst`, section 2). Both
 changed DEFs are byte-identical to those of the working-tree run that
 recorded the figures. Later commits change documents, run records and the
 layout picture; CI (`.ci/run` from a fresh clone of commit dcbb30f with
@@ -292,7 +327,7 @@ empty build folder, `make signoff` built the base and its revision, ran
 every own check and case, wrote the hand-off views and read them back, and
 passed both sign-off runs (39.8 minutes); `make release-runs` (24.9
 minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release
-bars (`runs/release.rst`, section 2). Both routed DEFs
+bars (`runs/release.rst`, section 3). Both routed DEFs
 were byte-identical to those of the working-tree run that recorded the
 figures. CI (`.ci/run` from a fresh clone with empty build and home folders)
 passed in 5.1 minutes. Later commits change documents and run records, and
@@ -352,16 +387,18 @@ which is the project's sign-off.
 | `make scan-hold` | Metal-only change of release 2.1 on both release 2.0 layouts, with its GDS and timing (`scan-hold-grid`, `scan-hold-masks` for the grid and the mask change list against release 2.0) |
 | `make check-scan` | Netlist scan simulation: load and unload of all chains, then the six exit orders (`SCAN_NETLIST`, `check-scan-cases`) |
 | `make check-reset` | Four-state reset runs of the RTL and a routed netlist from power-up, `test_mode` low and high (`RESET_NETLIST`, `check-reset-cases`) |
-| `make handoff-top` | Hand-off LEF and both modes' Liberty of both revisions read back at a top with two copies of the block |
+| `make handoff-top` | Hand-off LEF and both modes' Liberty of both revisions read back at a top with two copies of the block, the second mirrored |
 | `make handoff-grid` | The chip's met5 straps of the integration notes drawn over the two copies and checked against their pins |
 | `make check-spares` | Spare groups of both 2.1 layouts: spares used and left by group and kind, reach of each kind, ties, tied-off inputs, no clock or chain |
 | `make spare-trial-frozen` | Release 2.0's metal-only trial with a spare on a copy of the base, and the sign-off's frozen check of it (not released, not in `make signoff`) |
 | `make clock-tree-count` | Trunk and leaf buffers of each tree and their workload power |
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
-| `make signoff` | Full rebuild from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, own checks, hand-off views and their read-back, sign-off of both revisions and their power breakdown |
-| `make release-runs` | Both sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
+| `make signoff` | Full rebuild of release 3.0 from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, the derivative's layout, every own check and case, the hand-off views of all three with their read-back and grid, the three sign-off runs, power breakdown and tree counts |
+| `make release-runs` | The three sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
 | `make survivor-tests` | Survivor bench at `CUBIC_TERMS` 6 and 10 (`survivor-cases` plants each mutant that the sign-off's benches let live) |
 | `make c10-layout` | The derivative `nleq_c10` from synthesis to GDS in `build/nleq_c10` (`c10-synth`, `c10-place`) |
-| `make c10-signoff` | The derivative's layout, its own checks with their cases (floorplan, spares, read capture, rest bench, reset, scan), its records (`c10-capture-routes`, `c10-path-classes`) and its sign-off run |
+| `make c10-signoff` | The derivative's layout, its own checks with their cases (floorplan, spares, read capture, rest bench and edge count, reset, scan), its records (`c10-capture-routes`, `c10-path-classes`), its hand-off views with their read-back and grid, and its sign-off run (`c10-own-checks` without the run) |
+| `make c10-handoff` | The derivative's hand-off views in `build/handoff/c10` (`c10-handoff-top`, `c10-handoff-grid` and their cases) |
+| `make c10-clock-tree-count` | Trunk and leaf buffers of the derivative's trees and their workload power, after its sign-off run |
 | `make c10-bench` | The locked testbench on the derivative's RTL (also in `make ci`) |
