@@ -109,7 +109,10 @@ change count and grid, the hand-off constraints and their port budgets, the
 models read back at a two-copy top, the chip's met5 grid over two copies,
 and the power breakdown; and the derivative's own checks listed below. Each
 is seen to fail on a bad input in `tests/cases/` or, for the floorplan
-check's items and the tree count, in the run records.
+check's items and the tree count, in the run records. CI (`.ci/run` from a
+fresh clone of commit 97ecfe5 with empty build and home folders) passed its
+6 steps, the locked testbench at `CUBIC_TERMS` 10 among them, in 4.6
+minutes.
 
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
 c1dec1c that of release 2.0 (Specification, section 12). The change was
