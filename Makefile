@@ -21,6 +21,7 @@ include scripts/equiv.mk
 include eco/spare_trial.mk
 include scripts/handoff_top.mk
 include scripts/handoff_grid.mk
+include scripts/handoff_signoff.mk
 include scripts/macro_rest.mk
 include scripts/spares.mk
 include scripts/mask_changes.mk
@@ -36,8 +37,9 @@ help:
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
 	@echo "make scan-hold  metal-only change of release 2.1 on both release 2.0 layouts"
-	@echo "make signoff    full rebuild of release 3.0, its own checks, views and sign-off runs"
-	@echo "make handoff    hand-off views of both revisions"
+	@echo "make signoff    full rebuild of release 3.1, its own checks, views and sign-off runs"
+	@echo "make handoff    hand-off extraction and views of both revisions"
+	@echo "make handoff-signoff  hand-off parasitics, clocks and views against the sign-off runs' extraction"
 	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
 	@echo "make handoff-grid the chip's met5 grid drawn over the two-copy top"
 	@echo "make release-runs  the three sign-off runs at the release bars, after make signoff"
@@ -95,13 +97,15 @@ ECO_CONFIG := signoff/nleq_eco.toml
 
 SIGNOFF_FLAGS ?=
 
-# Release 3.0: both revisions of release 2.0, rebuilt and shown equal to the
+# Release 3.1: both revisions of release 2.0, rebuilt and shown equal to the
 # released ones, and the metal-only change of release 2.1 on each, with their
 # own checks and hand-off views; beside them the derivative's layout, checks and
-# views; then the three sign-off runs, two at a time
+# views; then the three sign-off runs, two at a time, and the hand-off views of
+# all three against the sign-off's extraction
 signoff: layout c10-layout
 	$(MAKE) -j 2 --output-sync=recurse signoff-checks-alone c10-own-checks-alone
 	$(MAKE) signoff-runs
+	$(MAKE) handoff-signoff handoff-signoff-cases
 	$(MAKE) power-breakdown power-breakdown-cases
 	$(MAKE) clock-tree-count c10-clock-tree-count
 
@@ -170,14 +174,48 @@ doc-image: scan-hold
 # ------------------------------------------------------------------------------
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# The hand-off files of release 3.0, which each manifest names changed or not
+HANDOFF_RELEASE_LIST := runs/handoff_release_3_0.sha256
+
+# The hand-off extraction runs in OpenROAD, one thread a session. The layout
+# tool's own extraction, given the same rules and cut resistances, gave port
+# nets up to 19% more capacitance than the sign-off's (run records, hand-off,
+# section 9), so it stays with the layout stages.
+EXTRACT := openroad -no_splash -no_init -threads 1 -exit
 BASE_PERIOD     := 12.5786
 COMMIT           = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 TREE_STATE       = $(shell test -z "$$(git status --porcelain 2>/dev/null)" && echo clean || echo "with uncommitted changes")
 
-# $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE[,DESIGN]):
-# every view of one revision, its stand-alone constraints checked against the flow's
-# timing. DESIGN names the flow settings and constraints (nleq when left out); the
-# views keep the cell name nleq.
+# $(call extract,BUILD_DIR,STAGE_DIR,PERIOD[,DESIGN]): the hand-off parasitics of
+# one final database, one corner a session, in STAGE_DIR/extract, and the timing
+# and clock reports of both modes on them (reports/extract_*). The SPEF's date
+# line is emptied, so that the same layout gives the same file.
+define extract
+	@rm -rf $(1)/$(2)/extract
+	@mkdir -p $(1)/$(2)/extract $(1)/logs
+	printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
+	  'FLOW_DESIGN=$(or $(4),nleq) BUILD_DIR=$(abspath $(1)) EXTRACT_DEF=$(1)/$(2)/nleq.def EXTRACT_CORNER={} \
+	     EXTRACT_SPEF=$(1)/$(2)/extract/nleq_{}.spef $(EXTRACT) flow/extract.tcl > $(1)/logs/extract_{}.log 2>&1 \
+	   && sed -i "3s/^\*DATE .*/*DATE \"\"/" $(1)/$(2)/extract/nleq_{}.spef \
+	   || { tail -20 $(1)/logs/extract_{}.log; exit 1; }'
+	FLOW_DESIGN=$(or $(4),nleq) BUILD_DIR=$(abspath $(1)) SDC_FILE=constraints/$(or $(4),nleq)_func.sdc PERIOD=$(3) \
+	    SHIFT_PERIOD=$(SHIFT_PERIOD) STAGE=extract STAGE_DB=$(2)/nleq.odb SPEF_STEM=$(abspath $(1))/$(2)/extract/nleq \
+	    $(PNR) flow/extract_timing.tcl > $(1)/logs/extract_timing.log 2>&1 \
+	    || { tail -20 $(1)/logs/extract_timing.log; exit 1; }
+	FLOW_DESIGN=$(or $(4),nleq) BUILD_DIR=$(abspath $(1)) SDC_FILE=constraints/$(or $(4),nleq)_shift.sdc PERIOD=$(SHIFT_PERIOD) \
+	    SHIFT_PERIOD=$(SHIFT_PERIOD) STAGE=extract_shift STAGE_DB=$(2)/nleq.odb SPEF_STEM=$(abspath $(1))/$(2)/extract/nleq \
+	    $(PNR) flow/extract_timing.tcl > $(1)/logs/extract_shift_timing.log 2>&1 \
+	    || { tail -20 $(1)/logs/extract_shift_timing.log; exit 1; }
+	@head -8 $(1)/reports/extract_clocks.rpt
+endef
+
+# $(call handoff,OUT,BUILD_DIR,STAGE_DIR,SPEF_STEM,PERIOD,FUNC_REPORT,SHIFT_REPORT,TITLE[,DESIGN[,UNWIRED]]):
+# every view of one revision, its stand-alone constraints checked against the
+# reports made on the same parasitics. SPEF_STEM is the parasitics' path within
+# BUILD_DIR without its _CORNER.spef ending. DESIGN names the flow settings and
+# constraints (nleq when left out); the views keep the cell name nleq. With
+# UNWIRED given, the constraints take their reference registers without
+# parasitics, as the flow's own reports and the views of release 3.0 did.
 define handoff
 	@rm -rf $(1) $(1)_check $(1)_work
 	@mkdir -p $(1) $(1)_work
@@ -185,6 +223,7 @@ define handoff
 	for mode in func shift; do \
 	  FLOW_DESIGN=$(or $(9),nleq) BUILD_DIR=$(abspath $(2)) HANDOFF_DB=$(3)/nleq.odb PERIOD=$(5) SHIFT_PERIOD=$(SHIFT_PERIOD) \
 	    SDC_FILE=constraints/$(or $(9),nleq)_$$mode.sdc HANDOFF_SDC=$(1)/nleq_$$mode.sdc \
+	    HANDOFF_SPEF_STEM=$(if $(10),,$(abspath $(2))/$(4)) HANDOFF_REFERENCES=$(1)_work/references_$$mode.txt \
 	    $(PNR) flow/handoff_sdc.tcl > $(1)_work/sdc_$$mode.log 2>&1 || { tail -20 $(1)_work/sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(4)_$$corner.spef $(1)/nleq_$$corner.spef; done
@@ -200,34 +239,38 @@ define handoff
 	      $(1)_work/nleq_$${mode}_$$corner.written.lib $(1)/nleq_$${mode}_$$corner.lib; \
 	  done; \
 	done
+	cat $(1)_work/references_func.txt
 	python3 scripts/abstract_met5.py $(1)_work/nleq.written.lef $(1)/nleq.def $(1)/nleq.lef
 	$(SPARE_LIST) --out $(1)/nleq_spares.txt $(1)/nleq.def
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
 	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
 	scripts/handoff_manifest.sh $(1) "$(8)" "$(COMMIT) ($(TREE_STATE))" $(5) \
-	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD)
+	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD) $(HANDOFF_RELEASE_LIST) $(notdir $(1)) 3.0
 endef
 
 .PHONY: handoff handoff-cases c10-handoff c10-handoff-cases
 handoff: scan-hold
-	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/final_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/final_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 2.1)
-	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 2.1)
+	$(call extract,$(HOLD_DIR)/base,final,$(BASE_PERIOD))
+	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/extract/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/extract_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/extract_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 3.1)
+	$(call extract,$(HOLD_DIR)/eco,final,$(ECO_PERIOD))
+	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/extract/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 3.1)
 
-# The derivative's views, from its routed database and the routing stage's
-# parasitics, which the final stage leaves unchanged
+# The derivative's views, from its final database and the hand-off extraction
 C10_PERIOD := 12.1212
 
 c10-handoff: c10-layout
-	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,5_route,$(C10_PERIOD),$(C10_DIR)/reports/final_$(C10_PERIOD).rpt,$(C10_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 3.0,nleq_c10)
+	$(call extract,$(C10_DIR),final,$(C10_PERIOD),nleq_c10)
+	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,final/extract/nleq,$(C10_PERIOD),$(C10_DIR)/reports/extract_$(C10_PERIOD).rpt,$(C10_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 3.1,nleq_c10)
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff
-	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt $(ECO_PERIOD)
-	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/final_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	tests/cases/handoff_changes_moved.sh $(HANDOFF_RELEASE_LIST) base $(BUILD)/handoff/base
 
 # Port budgets lost or narrowed in the derivative's functional constraints
 c10-handoff-cases: c10-handoff
-	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/c10 $(C10_DIR)/reports/final_$(C10_PERIOD).rpt $(C10_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/c10 $(C10_DIR)/reports/extract_$(C10_PERIOD).rpt $(C10_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Metal-only change

@@ -164,7 +164,7 @@ $(PLACED_IMAGE): $(STAMPS)/place.hash | $(PLACED_DB)
 SHIFT_TIMING = SDC_FILE=$(SHIFT_SDC) SHIFT_PERIOD=$(SHIFT_PERIOD) PERIOD=$(SHIFT_PERIOD) CLOCK_TREE_BUILT=1 \
                $(PNR) flow/timing.tcl
 
-$(STAMPS)/cts.hash: $(STAMPS)/place.hash flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl flow/sram_report.tcl \
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash flow/cts.tcl flow/clock_report.tcl flow/clock_procs.tcl flow/timing_report.tcl flow/sram_report.tcl \
                     flow/timing.tcl flow/views.tcl flow/settings.tcl $(SHIFT_SDC) tools/pnr_settings.tcl FORCE
 	$(call stamp)
 

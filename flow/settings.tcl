@@ -227,6 +227,28 @@ set fill_masters {
 }
 
 # ------------------------------------------------------------------------------
+# Hand-off extraction
+# ------------------------------------------------------------------------------
+
+# Parasitics of the hand-off views, extracted from each final DEF by
+# flow/extract.tcl, one corner a session, with the rules of the routing stage.
+# The kit's technology LEF gives the cut layers no resistance, so the routing
+# stage's extraction leaves each via's resistance to be guessed from its size.
+# The hand-off extraction takes the contact resistances of the kit's Magic
+# technology file (extract section, 9300, 4500, 3410, 3410 and 380 milliohms),
+# in ohms a cut. The routing stage and the timing rounds keep their own
+# extraction, which chose their repairs.
+set extract_cut_resistance {
+    mcon   9.3
+    via    4.5
+    via2   3.41
+    via3   3.41
+    via4   0.38
+}
+# Extraction model of each corner's rc column in the rules file
+set extract_model_index 0
+
+# ------------------------------------------------------------------------------
 # Derivative
 # ------------------------------------------------------------------------------
 

@@ -5,13 +5,17 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: handoff_manifest.sh HANDOFF_DIR TITLE COMMIT CLK_NS AXI_CLK_NS SHIFT_NS"
+usage="usage: handoff_manifest.sh HANDOFF_DIR TITLE COMMIT CLK_NS AXI_CLK_NS SHIFT_NS [RELEASE_LIST REVISION RELEASE]"
 handoff_dir=$(realpath "${1:?$usage}")
 title=${2:?$usage}
 commit=${3:?$usage}
 clk_period=${4:?$usage}
 axi_period=${5:?$usage}
 shift_period=${6:?$usage}
+# The files of a release to name each view changed or unchanged against
+release_list=${7:-}
+revision=${8:-}
+release=${9:-}
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
 modes="func shift"
 
@@ -63,6 +67,14 @@ fi
     done
     echo
     (cd "$handoff_dir" && sha256sum $(views | awk '{ print $4 }'))
+    if [ -n "$release_list" ]; then
+        echo
+        echo "Against release $release ($revision):"
+        python3 "$(dirname "$0")/handoff_changes.py" "$release_list" "$revision" "$handoff_dir" > "$handoff_dir.changes" \
+            || { cat "$handoff_dir.changes" >&2; rm -f "$handoff_dir.changes"; exit 1; }
+        cat "$handoff_dir.changes"
+        rm -f "$handoff_dir.changes"
+    fi
 } > "$handoff_dir.manifest"
 mv "$handoff_dir.manifest" "$handoff_dir/manifest.txt"
 grep -E '^[0-9a-f]{64}  ' "$handoff_dir/manifest.txt" | (cd "$handoff_dir" && sha256sum --quiet --check)

@@ -5,7 +5,7 @@
 # ==============================================================================
 set -euo pipefail
 
-usage="usage: STA='TOOL ARGS' handoff_top.sh OUT_DIR HANDOFF_DIR.."
+usage="usage: STA='TOOL ARGS' handoff_top.sh OUT_DIR HANDOFF_DIR[=SPEF_DIR].."
 out_dir=${1:?$usage}
 shift
 [ $# -gt 0 ] || { echo "$usage"; exit 1; }
@@ -49,9 +49,18 @@ trap 'rm -rf "$empty"' EXIT
 revisions=()
 declare -A view_dirs
 sessions=()
-for handoff_dir in "$@"; do
-    handoff_dir=$(realpath "$handoff_dir")
+for argument in "$@"; do
+    # The block is timed on the hand-off SPEF, or on CORNER.spef of SPEF_DIR where
+    # one is given, such as the parasitics folder of the sign-off run.
+    handoff_dir=$(realpath "${argument%%=*}")
     revision=$(basename "$handoff_dir")
+    spef_dir=""
+    if [ "$argument" != "${argument#*=}" ]; then
+        spef_dir=$(realpath "${argument#*=}")
+        for corner in $corners; do
+            [ -s "$spef_dir/$corner.spef" ] || fail "$revision has no $spef_dir/$corner.spef"
+        done
+    fi
     work=$out_dir/$revision
     revisions+=("$revision")
     view_dirs[$revision]=$handoff_dir
@@ -114,6 +123,7 @@ set mode        $mode
 set handoff_dir $handoff_dir
 set corner      $corner
 set cell_lib    $cells/sky130_fd_sc_hd__$corner.lib
+set block_spef  $(if [ -n "$spef_dir" ]; then echo "$spef_dir/$corner.spef"; else echo "$handoff_dir/nleq_$corner.spef"; fi)
 set sram_libs   {$sram_libs}
 set work_dir    $work
 set top_verilog $work/$top_name.v
@@ -248,6 +258,13 @@ done
 
 {
     echo "Boundary slack of nleq, block netlist with SPEF against the Liberty model at a two-copy top (ns)"
+    for argument in "$@"; do
+        if [ "$argument" != "${argument#*=}" ]; then
+            echo "$(basename "${argument%%=*}"): block timed on $(realpath "${argument#*=}")/CORNER.spef"
+        else
+            echo "$(basename "$argument"): block timed on the hand-off SPEF"
+        fi
+    done
     echo "Tolerance $tolerance ns on every port of both copies"
     echo "block and top hold the worst slack of the group, diff is top minus block, port_max the"
     echo "largest difference of a single port, lost counts ports timed on one side only"

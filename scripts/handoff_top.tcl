@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # The caller sets side (block or model), mode, handoff_dir, corner, cell_lib, sram_libs,
-# work_dir and, for the model, top_verilog, top_name and prefixes.
+# work_dir, block_spef (the block's parasitics) and, for the model, top_verilog,
+# top_name and prefixes.
 
 # ------------------------------------------------------------------------------
 # Comparison constraints
@@ -75,7 +76,7 @@ if {$side eq "block"} {
 close $sdc
 read_sdc $sdc_file
 if {$side eq "block"} {
-    read_spef $handoff_dir/nleq_$corner.spef
+    read_spef $block_spef
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,70 @@
+# ==============================================================================
+# handoff_signoff.mk
+# Hand-off parasitics and views against the sign-off's extraction
+# ==============================================================================
+
+# Run after the sign-off runs, whose folders under $(BUILD)/signoff hold the
+# parasitics that the sign-off extracted from each layout and its figures.
+HANDOFF_SIGNOFF_DIR := $(BUILD)/handoff_signoff
+SIGNOFF_DIR         := $(BUILD)/signoff
+
+# revision:hand-off folder name:database folder:sign-off run:period
+HANDOFF_SIGNOFF_SET  = base:$(HOLD_DIR)/base:nleq:$(BASE_PERIOD) \
+                       eco:$(HOLD_DIR)/eco:nleq_eco:$(ECO_PERIOD) \
+                       c10:$(C10_DIR):nleq_c10:$(C10_PERIOD)
+
+# Largest relative difference of a clock or port net's total C or R
+SPEF_TOLERANCE  := 0.01
+# Largest difference of a mean clock arrival (ns)
+CLOCK_TOLERANCE := 0.005
+
+.PHONY: handoff-signoff handoff-signoff-cases
+
+# ------------------------------------------------------------------------------
+# Parasitics, clocks and read-back of all three databases
+# ------------------------------------------------------------------------------
+
+# Net for net on the clock and port nets at every corner; the mean clock
+# arrivals on the hand-off parasitics against the sign-off's clocks figure; and
+# the two-copy read-back with each block timed on the sign-off's own SPEF.
+handoff-signoff:
+	@rm -rf $(HANDOFF_SIGNOFF_DIR)
+	@mkdir -p $(HANDOFF_SIGNOFF_DIR)
+	@failed=0; \
+	for entry in $(HANDOFF_SIGNOFF_SET); do \
+	  IFS=: read -r revision database run period <<< "$$entry"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/spef_compare.py $(SIGNOFF_DIR)/$$run/parasitics/$$corner.spef \
+	      $$database/final/extract/nleq_$$corner.spef --clock-nets $$database/reports/extract_clock_nets.txt --ports \
+	      --tolerance $(SPEF_TOLERANCE) --labels sign-off,hand-off --summary \
+	      > $(HANDOFF_SIGNOFF_DIR)/spef_$${revision}_$$corner.txt || failed=1; \
+	    echo "$$revision $$corner: $$(tail -1 $(HANDOFF_SIGNOFF_DIR)/spef_$${revision}_$$corner.txt)"; \
+	  done; \
+	  python3 scripts/signoff_agreement.py --label $$revision \
+	    --flow $$database/reports/final_$$period.rpt $$database/reports/final_clocks.rpt \
+	    --handoff $$database/reports/extract_$$period.rpt $$database/reports/extract_clocks.rpt \
+	    --signoff $(SIGNOFF_DIR)/$$run/report.json --tolerance $(CLOCK_TOLERANCE) \
+	    > $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt || failed=1; \
+	  cat $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "handoff-signoff: FAIL, see $(HANDOFF_SIGNOFF_DIR)"; exit 1; }
+	STA="$(STA)" scripts/handoff_top.sh $(HANDOFF_SIGNOFF_DIR)/top \
+	    $(foreach entry,$(HANDOFF_SIGNOFF_SET),$(BUILD)/handoff/$(word 1,$(subst :, ,$(entry)))=$(SIGNOFF_DIR)/$(word 3,$(subst :, ,$(entry)))/parasitics)
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+
+# The derivative's views written as release 3.0 wrote them, from the routing
+# stage's parasitics, must be refused by the read-back on the sign-off's SPEF;
+# a clock net's resistance raised by 2% and a mean arrival moved by 6 ps must
+# each be refused by the comparisons. The six stand-alone SDC files must read
+# with one corner's cell library, and one with the slow library named must not.
+HANDOFF_RELEASE30_DIR := $(BUILD)/handoff_release30
+
+handoff-signoff-cases:
+	$(call handoff,$(HANDOFF_RELEASE30_DIR)/c10,$(C10_DIR),final,5_route,$(C10_PERIOD),$(C10_DIR)/reports/final_$(C10_PERIOD).rpt,$(C10_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 written as release 3.0,nleq_c10,unwired)
+	STA="$(STA)" tests/cases/handoff_signoff_release30.sh $(HANDOFF_RELEASE30_DIR)/c10 $(HANDOFF_RELEASE_LIST) \
+	    $(SIGNOFF_DIR)/nleq_c10/parasitics
+	tests/cases/signoff_agreement_moved.sh $(C10_DIR) $(SIGNOFF_DIR)/nleq_c10 $(C10_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_one_library.sh $(BUILD)/handoff/base $(BUILD)/handoff/eco $(BUILD)/handoff/c10

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# signoff_agreement.py
+# Clock arrivals and worst slack of the flow's reports against the sign-off's
+# ==============================================================================
+"""Compare the mean clock arrivals and the worst slack of one database.
+
+Three sources are read: the flow's own final reports (the routing stage's
+extraction), the reports on the hand-off extraction, and the sign-off's
+report.json of the same layout. Each is given as a pair of reports, the
+functional timing report (Setup at / Hold at lines) and its clock report
+(mean arrival by clock and corner).
+
+The mean clk and axi_clk arrivals of the hand-off extraction must lie within
+--tolerance (ns) of the sign-off's figure at every corner, or the check exits
+1. The flow's figures and the worst slacks are printed beside them for the
+record and are not judged. A missing figure or an unparsed report exits 2.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+CLOCKS = ["clk", "axi_clk"]
+
+
+def read_timing(path):
+    slack = {}
+    with open(path) as report:
+        for line in report:
+            match = re.match(r"(Setup|Hold) at\s+(\S+)\s+worst\s+(-?[0-9.]+) ns", line)
+            if match:
+                slack[(match.group(1).lower(), match.group(2))] = float(match.group(3))
+    if ("setup", CORNERS[0]) not in slack or any(("hold", corner) not in slack for corner in CORNERS):
+        raise ValueError(f"{path}: no setup or hold line of every corner")
+    return slack
+
+
+def read_clocks(path):
+    means = {}
+    with open(path) as report:
+        header = report.readline()
+        if not header.startswith("Rising-edge latency"):
+            raise ValueError(f"{path}: not a clock report")
+        report.readline()
+        for line in report:
+            fields = line.split()
+            if not fields:
+                break
+            if len(fields) != 9:
+                raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
+            means[(fields[0], fields[1])] = float(fields[3])
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            if (clock, corner) not in means:
+                raise ValueError(f"{path}: no mean arrival of {clock} at {corner}")
+    return means
+
+
+def read_signoff(path):
+    with open(path) as stream:
+        figures = json.load(stream)["figures"]
+    means, slack = {}, {}
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            means[(clock, corner)] = float(figures[f"clock_arrival_{clock}_func_{corner}_ns"])
+    slack[("setup", CORNERS[0])] = float(figures[f"setup_slack_func_{CORNERS[0]}_ns"])
+    for corner in CORNERS:
+        slack[("hold", corner)] = float(figures[f"hold_slack_func_{corner}_ns"])
+    return means, slack
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--flow", nargs=2, metavar=("TIMING", "CLOCKS"), required=True)
+    parser.add_argument("--handoff", nargs=2, metavar=("TIMING", "CLOCKS"), required=True)
+    parser.add_argument("--signoff", metavar="REPORT_JSON", required=True)
+    parser.add_argument("--label", default="")
+    parser.add_argument("--tolerance", type=float, default=0.005)
+    args = parser.parse_args()
+    try:
+        flow_slack, flow_means = read_timing(args.flow[0]), read_clocks(args.flow[1])
+        hand_slack, hand_means = read_timing(args.handoff[0]), read_clocks(args.handoff[1])
+        sign_means, sign_slack = read_signoff(args.signoff)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"signoff_agreement: FAIL, {error}")
+        return 2
+
+    label = f"{args.label} " if args.label else ""
+    print(f"{label}mean rising-edge clock arrival (ns): flow's extraction, hand-off extraction, sign-off")
+    print(f"{'clock':8s} {'corner':14s} {'flow':>8s} {'hand-off':>8s} {'sign-off':>8s} {'flow-so':>8s} {'hand-so':>8s}")
+    failed = 0
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            flow, hand, sign = flow_means[(clock, corner)], hand_means[(clock, corner)], sign_means[(clock, corner)]
+            bad = abs(hand - sign) > args.tolerance + 1e-9
+            failed += bad
+            print(f"{clock:8s} {corner:14s} {flow:8.3f} {hand:8.3f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}"
+                  f"{'  FAIL' if bad else ''}")
+    print()
+    print(f"{label}worst slack of the functional mode (ns), not judged")
+    print(f"{'check':8s} {'corner':14s} {'flow':>8s} {'hand-off':>8s} {'sign-off':>8s} {'flow-so':>8s} {'hand-so':>8s}")
+    for key in sorted(sign_slack, key=lambda k: (k[0] != "setup", CORNERS.index(k[1]))):
+        flow, hand, sign = flow_slack[key], hand_slack[key], sign_slack[key]
+        print(f"{key[0]:8s} {key[1]:14s} {flow:8.3f} {hand:8.3f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}")
+    print()
+    if failed:
+        print(f"signoff_agreement: FAIL, {failed} mean arrivals of the hand-off extraction differ from the sign-off's "
+              f"by more than {args.tolerance * 1000:g} ps")
+        return 1
+    print(f"signoff_agreement: PASS, every mean arrival of the hand-off extraction within {args.tolerance * 1000:g} ps "
+          "of the sign-off's")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
