@@ -41,6 +41,17 @@ Release 3.0 keeps both release 2.1 databases as they are and adds a third,
 the derivative ``nleq_c10`` with ten SRAM macros, which has its own outline,
 pin places, clock arrivals and grid (section 10).
 
+Release 3.1 keeps all three layouts byte for byte and writes their SPEF
+files, timing models and stand-alone SDC files again, from an extraction
+that gives the sign-off's parasitics of each layout (section 8). For the
+chip, the mean clock arrivals of sections 8 and 10.3 are later than those
+that release 3.0 gave (by 71 ps for ``clk`` of ``nleq`` and 123 ps for that
+of ``nleq_c10`` at ss_100C_1v60), each budget's reference register is
+another register within 7 ps of its mean, the SDC files read with any one
+corner's library, and the views need no margin against the block as signed
+off. The abstract LEF, GDS, DEF, netlist and spare list are those of release
+3.0; each folder's manifest says which files changed.
+
 2. Outline
 ==========
 
@@ -228,23 +239,48 @@ assumption, so the chip must not skew one pin against the other to make up
 for the different internal arrivals.
 
 The port budgets of section 6 count from the mean arrival of each clock at
-the block's registers, given below per corner for release 2.0 beside
-release 1.3 (the flow's final clock report of the base, which the 82.5 MHz
-revision keeps). The chip
-balances its own registers on each interface against the arrival of that
-interface's clock: those on ``in_*`` and ``out_*`` against ``clk``, those on
-``s_axi_*`` against ``axi_clk``. The Liberty models carry these latencies in
-their port arcs, so a chip timed with the models needs nothing more. A chip
-timed with the block's netlist and SPEF sees them directly.
+the block's registers, given below per corner with the spread of the
+registers on port paths about it (the largest distance of a port register
+from the mean). The figures are those of the release 3.1 views, timed on
+the hand-off parasitics, and hold for the base and the 82.5 MHz revision
+alike, which share the clock trees (within 1 ps). They match the sign-off's
+clocks figure of the same layouts within 1.3 ps (run records, hand-off,
+section 9). The chip balances its own registers on each interface against
+the arrival of that interface's clock: those on ``in_*`` and ``out_*``
+against ``clk``, those on ``s_axi_*`` against ``axi_clk``. The Liberty
+models carry these latencies in their port arcs, so a chip timed with the
+models needs nothing more. A chip timed with the block's netlist and SPEF
+sees them directly.
 
-==================  ============  ============  ============
-Clock               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-==================  ============  ============  ============
-clk, release 2.0    3.16 ns       1.73 ns       1.15 ns
-clk, release 1.3    3.55 ns       1.93 ns       1.28 ns
-axi_clk, 2.0        1.81 ns       1.00 ns       0.67 ns
-axi_clk, 1.3        1.64 ns       0.90 ns       0.60 ns
-==================  ============  ============  ============
+========  ==============  ============  ============  ============
+Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ==============  ============  ============  ============
+clk       Mean arrival    3.234 ns      1.801 ns      1.208 ns
+clk       Port spread     0.119 ns      0.035 ns      0.038 ns
+axi_clk   Mean arrival    1.835 ns      1.020 ns      0.686 ns
+axi_clk   Port spread     0.025 ns      0.014 ns      0.010 ns
+========  ==============  ============  ============  ============
+
+Views before release 3.1 carried the parasitics of the flow's routing stage,
+on which the same registers average 3.163, 1.725 and 1.151 ns for ``clk``
+and 1.810, 0.996 and 0.667 ns for ``axi_clk`` (the flow's figures, 71 and 25
+ps early at ss_100C_1v60).
+
+The stand-alone SDC measures the budgets of both modes from one register of
+each clock (``-reference_pin``), chosen nearest the mean on the hand-off
+parasitics at all three corners at once:
+``u_kernel_array.held_coefs[3]`` for ``clk`` and ``u_csr.radius32_r3[5]`` for
+``axi_clk``, in both revisions. Against the means above they arrive at:
+
+========  ==================================  ============  ============  ============
+Clock     Reference register                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ==================================  ============  ============  ============
+clk       ``u_kernel_array.held_coefs[3]``    +2.0 ps       -0.3 ps       +0.2 ps
+axi_clk   ``u_csr.radius32_r3[5]``            +5.0 ps       -5.1 ps       -3.6 ps
+========  ==================================  ============  ============  ============
+
+A chip that balances its interface registers for the SDC's budgets balances
+them against these registers, which is the mean within 5.1 ps.
 
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
@@ -269,7 +305,9 @@ File                           Content
 ``nleq_spares.txt``            Spare cells: name, cell, place, orientation,
                                group, used or free, and the net driven
                                (section 9)
-``manifest.txt``               Views by mode and corner, SHA-256 and commit
+``manifest.txt``               Views by mode and corner, SHA-256 and commit,
+                               and each file changed or unchanged against
+                               release 3.0
 =============================  ================================================
 
 The two SDC files are plain SDC. They are written by ``write_sdc`` from a
@@ -278,8 +316,11 @@ periods, margins and port budgets are numbers, and each port budget names the
 register clock pin that it is measured against (``-reference_pin``). They
 source no file and read no environment variable. Read alone with the netlist
 and SPEF of their revision, they give 12.5786 and 25.1572 ns (base) or
-12.1212 and 24.2424 ns (82.5 MHz revision) and the flow's worst slack, which
-``make handoff`` checks each time it runs. The committed files in
+12.1212 and 24.2424 ns (82.5 MHz revision) and the worst slack of the
+flow's reports on the hand-off parasitics (``reports/extract_*``), which
+``make handoff`` checks each time it runs. Their driving cells name the cell
+alone, not its library, so a session that has loaded any one corner's cell
+library reads them. The committed files in
 ``constraints/`` are for the flow only, because they take the period from the
 flow's environment.
 
@@ -301,27 +342,15 @@ it sets the model cell back to 1.0:
    set_timing_derate -cell_check -early 1.0 [get_lib_cells */nleq]
    set_timing_derate -cell_check -late  1.0 [get_lib_cells */nleq]
 
-The views carry the parasitics of the flow's routing stage. The sign-off
-extracts the layout again, and its parasitics give the clock wires and port
-paths somewhat more delay. Timed on the sign-off's parasitics, a port's
-slack in the block is smaller than the models give by up to the figures
-below (two-copy read-back with the sign-off's SPEF in place of the
-hand-off's, over every port group of both modes). The chip adds them as
-margin on the block's port paths. The base shares the 82.5 MHz revision's
-method and was not measured.
-
-==============  ==================  ==================  ==================  ==================
-Corner          82.5 MHz revision   82.5 MHz revision   ``nleq_c10``        ``nleq_c10``
-                setup (ns)          hold (ns)           setup (ns)          hold (ns)
-==============  ==================  ==================  ==================  ==================
-ss_100C_1v60    0.137               0.168               0.205               0.227
-tt_025C_1v80    0.159               0.140               0.192               0.140
-ff_n40C_1v95    0.120               0.102               0.136               0.097
-==============  ==================  ==================  ==================  ==================
-
-The driving cells of both SDC files name the ss_100C_1v60 library
-(``-library``), so a session that reads them must load that library,
-whatever corner it times.
+The SPEF files and models carry the parasitics of the hand-off extraction
+(``flow/extract.tcl``): each final DEF extracted once a corner with the
+kit's rules of that corner and its contact resistances. They are the
+sign-off's parasitics of the same layout: ``make handoff-signoff`` compares
+them with the SPEF that the sign-off extracted, net for net on every clock
+and port net within 1% in total capacitance and resistance, and the mean
+clock arrivals within 5 ps of the sign-off's clocks figure, on all three
+databases at every corner. The models need no margin against the block as
+signed off.
 
 The reset checks of section 6 are written with ideal clocks, so they hold no
 clock latency of the block. Each ideal clock takes the slew of the register
@@ -341,7 +370,13 @@ and times every port of both copies against the block's own netlist and SPEF
 in both modes at every corner. Every port must agree within 10 ps. In
 release 1.3 the largest difference was 7.7 ps, on ``scan_out[5]`` in shift
 at ss_100C_1v60, where the model was the more pessimistic (run records,
-hand-off, section 6).
+hand-off, section 6). ``make handoff-signoff`` makes the same read-back of
+all three databases with each block timed on the SPEF files of its own
+sign-off run in place of the hand-off's, within the same 10 ps. On the
+release 3.1 views the largest difference of one port is 8.7 ps on the base
+and on the 82.5 MHz revision (``out_*`` setup at ss_100C_1v60, the model
+the more pessimistic) and 7.6 ps on ``nleq_c10`` (run records, hand-off,
+section 9).
 
 The views leave the following to the chip:
 
@@ -420,7 +455,8 @@ reset rules, the port budgets as fractions of the period, the derates of the
 models and what the views leave to the chip. This section gives what
 differs. Its figures are those of sign-off run 45 and the flow's reports of
 layout run 43, which built the same routed database (run records,
-derivative).
+derivative), but for the clock arrivals and views of sections 10.3 and
+10.8, which are those of release 3.1's hand-off extraction.
 
 10.1 Outline and Macros
 -----------------------
@@ -471,44 +507,51 @@ must route its links to the new places, since no pin keeps both its x and y.
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, as in section 8. The table below gives that mean and the spread
-of the registers on port paths about it, from the flow's final clock report
-of run 43, whose parasitics the hand-off SPEF and models carry. The chip
-balances its interface registers against these figures. The spread is the
-largest distance of a port register from the mean.
+of the registers on port paths about it, from the flow's clock report on the
+hand-off parasitics of release 3.1, which the SPEF and models carry. The
+sign-off's clocks figure of the same layout is within 1.2 ps of each mean
+(3.6402, 2.0141 and 1.3470 ns for ``clk``; run records, hand-off, section
+9). The chip balances its interface registers against these figures. The
+spread is the largest distance of a port register from the mean.
 
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.516 ns      1.904 ns      1.267 ns
-clk       Port spread     0.288 ns      0.136 ns      0.087 ns
-axi_clk   Mean arrival    1.923 ns      1.047 ns      0.697 ns
-axi_clk   Port spread     0.042 ns      0.029 ns      0.021 ns
+clk       Mean arrival    3.639 ns      2.013 ns      1.347 ns
+clk       Port spread     0.271 ns      0.137 ns      0.090 ns
+axi_clk   Mean arrival    1.948 ns      1.075 ns      0.718 ns
+axi_clk   Port spread     0.041 ns      0.025 ns      0.018 ns
 ========  ==============  ============  ============  ============
 
-The stand-alone SDC measures the budgets from one register of each clock
-(``-reference_pin``), ``u_regressor.product_terms[120]`` for ``clk`` and
-``u_csr.s_axi_rdata[0]`` for ``axi_clk``. Each was chosen nearest the mean as
-the constraints were read, before the routed parasitics. With the hand-off
-SPEF the ``clk`` register arrives at 3.638, 1.963 and 1.305 ns, 0.122, 0.059
-and 0.038 ns after the mean, and the ``axi_clk`` register within 19 ps of
-its mean. A chip that balances its interface registers for the SDC's
-budgets balances them against the reference registers' arrivals. The
-Liberty models carry the arrival of every port's own register, so a chip
-timed with them needs neither figure.
+The stand-alone SDC of both modes measures the budgets from one register of
+each clock (``-reference_pin``), chosen nearest the mean on the hand-off
+parasitics at all three corners at once. Against the means above they
+arrive at:
 
-The sign-off reports a mean ``clk`` arrival of 3.640 ns at ss_100C_1v60 for
-the same registers, 0.124 ns later, because its own extraction gives the
-clock wires more delay than the flow's. Read with both sets of parasitics on
-the same database, the flow's 4,862 register clock pins average 3.516 and
-3.639 ns. The margins of section 8 for the views against the sign-off's
-extraction cover this difference.
+========  ============================================  ============  ============  ============
+Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ============================================  ============  ============  ============
+clk       ``u_kernel_controller.port_din[134]``         +4.7 ps       -4.8 ps       -6.7 ps
+axi_clk   ``u_csr.radius16_r1[0]``                      +7.0 ps       -6.9 ps       -6.8 ps
+========  ============================================  ============  ============  ============
 
-The arrivals are later than those of ``nleq`` (3.16 ns at ss_100C_1v60),
+A chip that balances its interface registers for the SDC's budgets balances
+them against these registers, which is the mean within 7 ps. The Liberty
+models carry the arrival of every port's own register, so a chip timed with
+them needs neither figure.
+
+Release 3.0's views carried the routing stage's parasitics, on which the
+same 4,862 registers average 3.516, 1.904 and 1.267 ns for ``clk`` (the
+flow's figures, 0.123 ns early at ss_100C_1v60), and its SDC took
+``u_regressor.product_terms[120]``, 0.122 ns after that mean on the
+routing stage's parasitics, as the ``clk`` reference.
+
+The arrivals are later than those of ``nleq`` (3.234 ns at ss_100C_1v60),
 because the tree spans a larger die and 4,892 sinks. The ``clk`` tree has
 165 trunk and 455 leaf buffers (``make c10-clock-tree-count``). The port 1
 clock pins of the SRAMs are outside the balancing, as in ``nleq``: at
-ss_100C_1v60 ``clk1`` arrives from 0.734 ns before ``clk0`` (burst bank 1)
-to 1.071 ns after it (kernel bank 2). This is inside the block and needs
+ss_100C_1v60 ``clk1`` arrives from 0.772 ns before ``clk0`` (burst bank 1)
+to 1.150 ns after it (kernel bank 2). This is inside the block and needs
 nothing from the chip.
 
 10.4 Power
@@ -588,8 +631,8 @@ Legalization then moved the cells of groups g86 and g89, whose flops end
 
 ``make c10-handoff`` writes the files of section 8 for the derivative into
 ``build/handoff/c10`` from its routed database, with the same names, the
-parasitics of the routing stage (which the final stage leaves unchanged) and
-the stand-alone constraints at 12.1212 and 24.2424 ns. ``make
+parasitics of the hand-off extraction and the stand-alone constraints at
+12.1212 and 24.2424 ns. ``make
 c10-handoff-top`` reads its LEF and six models into a top with two copies of
 the block, one in R0 and one mirrored (MX), and ``make c10-handoff-grid``
 draws the chip's grid of section 10.4 over them. Their results are in the run records, derivative.

@@ -279,3 +279,206 @@ integration notes, section 7, covers all 228 met5 pin shapes of both copies
 of both revisions at strap widths of 1.60 and 12.00 um. The manifest lists
 the spare list ``nleq_spares.txt``. The cases of release 1.3 refuse their
 bad inputs as before.
+
+9. Release 3.1: Hand-off Extraction
+===================================
+
+Release 3.0's views carried the parasitics of the flow's routing stage,
+while the sign-off times each layout on its own extraction. This section
+finds the cause of the difference and records the hand-off extraction that
+removes it. The comparisons were run at commit 1e92f50 on the working
+tree's databases, whose routed DEFs are release 3.0's byte for byte,
+against the SPEF files and figures of release 3.0's sign-off runs 52 to 54
+(same layouts). The net tables were made with the SPEF reader of
+``scripts/spef_compare.py``; ``extract_parasitics`` was run by hand in both
+layout tools on the derivative's final database for the single-net ladder.
+
+9.1 What Differs
+----------------
+
+The sign-off's build folder keeps, for each corner, the session that it
+extracted with. Against the flow's routing stage it differs in three ways,
+and in nothing else that was looked at:
+
+- Cut resistance. The kit's technology LEF gives mcon and via to via4 no
+  resistance. The sign-off sets them on the technology before extracting,
+  at 9.3, 4.5, 3.41, 3.41 and 0.38 ohm a cut, the contact resistances of the
+  kit's Magic technology file (extract section). The flow's routing stage
+  extracted with none set. The flow's wire estimates already used the same
+  five figures through ``set_layer_rc``, which extraction does not read.
+- Extractor. The sign-off runs OpenROAD's extractor (OpenRCX) on the final
+  DEF read into a new session. The flow runs the layout tool's own, in the
+  routing session. With the same rules and cut resistances the two
+  segment and couple the wires differently: 392,795 resistor segments
+  against 1.65 million pieces of metal, 1.64 against 2.54 million coupling
+  entries, and up to 18% more capacitance on short port nets in the layout
+  tool's file.
+- Database. Extracted from the final database in a new session, the layout
+  tool gave the ``clk`` port net 54.3 ohm without cut resistances, against
+  32.5 ohm in the routing session.
+
+The same in both: the rules file of each corner (``max``, ``nom`` and
+``min`` calibre rules for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95),
+extraction model 0, the coupling threshold, and no temperature scaling of
+resistance in either.
+
+One net, the derivative's ``clk`` port net, at ss_100C_1v60, with a leaf
+and a port net beside it (total capacitance in fF, total resistance in ohm):
+
+===============================================  ============  =========  ==================  =================  =================
+Extraction                                       ``clk`` C     ``clk`` R  ``clknet_leaf_5``   ``s_axi_rdata[0]``  Against the
+                                                                          R                   C / R              sign-off
+===============================================  ============  =========  ==================  =================  =================
+Routing stage, as handed off in release 3.0      17.42         32.5       222.1               1.222 / 16.2       C -1.9%, R -49%
+Layout tool, final database, no cut resistance   17.42         54.3       298.8               1.222 / 25.1       R -15%
+Layout tool, final database, kit's cut R         17.42         63.3       342.9               1.222 / 33.3       C +18% (port)
+OpenROAD, final DEF, no cut resistance           17.75         49.4       307.3               1.034 / 32.7       R -23%
+OpenROAD, final DEF, kit's cut R                 17.75         64.08      347.86              1.034 / 33.94      equal
+Sign-off (run 54)                                17.75         64.08      347.86              1.034 / 33.94
+===============================================  ============  =========  ==================  =================  =================
+
+The last extraction wrote the sign-off's SPEF byte for byte but for its date
+line, at each of the three corners. The cut resistance is the setting that
+the flow left out; the extractor is the other half of the difference, since
+the layout tool's, given the same setting, still differs by up to 18% in
+capacitance on port nets and 2% in resistance.
+
+9.2 Before: the Routing Stage against the Sign-off
+--------------------------------------------------
+
+At ss_100C_1v60 (capacitance in fF, resistance in ohm; the hand-off
+extraction equals the sign-off on every row, 0.00%):
+
+==========================  ==========  ==========  ========  ==========  ==========  ========
+Net                         Flow C      Sign-off C  dC        Flow R      Sign-off R  dR
+==========================  ==========  ==========  ========  ==========  ==========  ========
+**82.5 MHz revision**
+``clk`` port net            2.70        2.72        -0.6%     37.6        55.8        -32.7%
+``clk`` trunk, 40 nets      1,894.7     2,034.4     -6.9%     2,824       5,521       -48.8%
+Leaves 0 to 9 of ``clk``    139.4       142.8       -2.4%     372.6       694.3       -46.3%
+(single leaves)             -12.2 to +41.3%                   -82.9 to -25.9%
+Ten port nets               +10.5 to +18.1%                   -52.1 to -38.2%
+**nleq_c10**
+``clk`` port net            17.42       17.75       -1.9%     32.5        64.1        -49.2%
+``clk`` trunk, 36 nets      2,324.3     2,571.1     -9.6%     3,594       6,633       -45.8%
+Leaves 0 to 9 of ``clk``    567.5       600.8       -5.5%     1,307.7     2,179.5     -40.0%
+(single leaves)             -10.6 to +29.3%                   -73.7 to -17.7%
+Ten port nets               +9.1 to +18.1%                    -52.3 to -38.2%
+==========================  ==========  ==========  ========  ==========  ==========  ========
+
+The ten port nets are ``in_i[0]``, ``in_q[9]``, ``in_sob``, ``out_i[0]``,
+``out_term[0]``, ``rst_n``, ``s_axi_awaddr[2]``, ``s_axi_wdata[0]``,
+``s_axi_rdata[0]`` and ``scan_out[3]``; the trunk is every ``clk`` net
+above the leaves traced from the port. The files hold 56,821 nets (flow)
+against 56,817 (sign-off) on the 82.5 MHz revision and 69,864 against
+69,860 on the derivative, and 2.00 against 1.30 million and 2.54 against
+1.64 million coupling entries. At tt_025C_1v80 and ff_n40C_1v95 the trunk
+and leaves are 6 to 14% short in capacitance and 47 to 63% short in
+resistance, the same way.
+
+The flow's file has about half the sign-off's resistance on the clock
+wires. That is why every clock arrives earlier in the flow's reports and in
+release 3.0's models: on the derivative the mean ``clk`` arrival at
+ss_100C_1v60 is 3.516 ns on the routing stage's parasitics and 3.639 ns on
+the sign-off's.
+
+9.3 After: the Hand-off Extraction
+----------------------------------
+
+``flow/extract.tcl`` reads each final DEF into a new OpenROAD session, sets
+the five cut resistances of ``flow/settings.tcl`` and extracts with the
+corner's rules, one corner a session. On all three databases and at all
+three corners its SPEF equals the sign-off's but for the date line, which
+make empties. ``make handoff-signoff`` compares them net for net on every
+clock net (the ``clk`` and ``axi_clk`` trees traced from their ports, 569
+nets on ``nleq`` and 741 on the derivative) and every port net: the largest
+difference is 0.000%. Four ports have no net in either file, the two low
+address bits of ``s_axi_araddr`` and ``s_axi_awaddr``, which the word-wide
+window leaves unread, and are listed as such.
+
+Mean clock arrivals, flow's routing stage and hand-off extraction against
+the sign-off's clocks figure (ns; ``flow/extract_timing.tcl`` reads the
+parasitics before the constraints, as the sign-off does):
+
+========  =========  ==============  ========  =========  ========  =========  =========
+Part      Clock      Corner          Flow      Hand-off   Sign-off  Flow - so  Hand - so
+========  =========  ==============  ========  =========  ========  =========  =========
+base      clk        ss_100C_1v60    3.163     3.234      3.2353    -0.0723    -0.0013
+base      clk        tt_025C_1v80    1.725     1.801      1.8018    -0.0768    -0.0008
+base      clk        ff_n40C_1v95    1.151     1.208      1.2082    -0.0572    -0.0002
+base      axi_clk    ss_100C_1v60    1.810     1.835      1.8345    -0.0245    +0.0005
+base      axi_clk    tt_025C_1v80    0.996     1.020      1.0201    -0.0241    -0.0001
+base      axi_clk    ff_n40C_1v95    0.667     0.686      0.6855    -0.0185    +0.0005
+82.5 MHz  clk        ss_100C_1v60    3.163     3.234      3.2352    -0.0722    -0.0012
+82.5 MHz  clk        tt_025C_1v80    1.725     1.801      1.8018    -0.0768    -0.0008
+82.5 MHz  clk        ff_n40C_1v95    1.151     1.208      1.2082    -0.0572    -0.0002
+82.5 MHz  axi_clk    ss_100C_1v60    1.810     1.835      1.8346    -0.0246    +0.0004
+82.5 MHz  axi_clk    tt_025C_1v80    0.996     1.020      1.0201    -0.0241    -0.0001
+82.5 MHz  axi_clk    ff_n40C_1v95    0.667     0.686      0.6856    -0.0186    +0.0004
+c10       clk        ss_100C_1v60    3.516     3.639      3.6402    -0.1242    -0.0012
+c10       clk        tt_025C_1v80    1.904     2.013      2.0141    -0.1101    -0.0011
+c10       clk        ff_n40C_1v95    1.267     1.347      1.3470    -0.0800    -0.0000
+c10       axi_clk    ss_100C_1v60    1.923     1.948      1.9475    -0.0245    +0.0005
+c10       axi_clk    tt_025C_1v80    1.047     1.075      1.0745    -0.0275    +0.0005
+c10       axi_clk    ff_n40C_1v95    0.697     0.718      0.7177    -0.0207    +0.0003
+========  =========  ==============  ========  =========  ========  =========  =========
+
+The hand-off means are printed to 1 ps and lie within 1.3 ps of the
+sign-off's. The residue is the set of registers averaged: the flow's clock
+report leaves out the SRAMs, clock gates and port 1 enable registers.
+
+9.4 What the Flow's Own Figures Are Worth
+-----------------------------------------
+
+Worst functional slack, the flow's own final report (routing stage's
+parasitics) and the reports on the hand-off extraction, against the
+sign-off (ns):
+
+========  ==========  ==============  ========  =========  ========  =========  =========
+Part      Check       Corner          Flow      Hand-off   Sign-off  Flow - so  Hand - so
+========  ==========  ==============  ========  =========  ========  =========  =========
+base      setup       ss_100C_1v60    0.436     0.736      0.7382    -0.3022    -0.0022
+base      hold        ss_100C_1v60    0.349     0.330      0.3284    +0.0206    +0.0016
+base      hold        tt_025C_1v80    0.178     0.169      0.1690    +0.0090    +0.0000
+base      hold        ff_n40C_1v95    0.095     0.060      0.0597    +0.0353    +0.0003
+82.5 MHz  setup       ss_100C_1v60    0.056     0.317      0.3188    -0.2628    -0.0018
+82.5 MHz  hold        ss_100C_1v60    0.349     0.330      0.3289    +0.0201    +0.0011
+82.5 MHz  hold        tt_025C_1v80    0.178     0.169      0.1693    +0.0087    -0.0003
+82.5 MHz  hold        ff_n40C_1v95    0.095     0.060      0.0597    +0.0353    +0.0003
+c10       setup       ss_100C_1v60    0.227     0.524      0.5238    -0.2968    +0.0002
+c10       hold        ss_100C_1v60    0.348     0.328      0.3271    +0.0209    +0.0009
+c10       hold        tt_025C_1v80    0.150     0.129      0.1290    +0.0210    -0.0000
+c10       hold        ff_n40C_1v95    0.077     0.048      0.0481    +0.0289    -0.0001
+========  ==========  ==============  ========  =========  ========  =========  =========
+
+The layout stages and the ECO rounds keep their own extraction, since a
+change there would change their repairs. On these three databases the
+flow's routed setup slack reads 0.26 to 0.30 ns below the sign-off's, its
+hold slack 9 to 35 ps above it (the ff_n40C_1v95 hold 29 to 35 ps above),
+and its mean ``clk`` arrival 57 to 124 ps early. A new layout takes these
+into its stages: its hold repair needs at least 35 ps more margin at
+ff_n40C_1v95 than the flow's own report shows, and its setup margin may be
+0.26 ns smaller.
+
+9.5 Views and Read-back
+-----------------------
+
+The views of all three databases were written from the hand-off extraction.
+Against release 3.0's files (``runs/handoff_release_3_0.sha256``, written
+by ``scripts/handoff_changes.py --write`` from release 3.0's folders) the
+DEF, database, abstract LEF, netlist and spare list are unchanged, the GDS
+unchanged but for its date stamps, and the two SDC files, three SPEF files
+and six models changed. Each stand-alone SDC now takes reference registers
+chosen on the hand-off parasitics, within 7 ps of the mean at every corner
+(integration notes, sections 8 and 10.3), and its 114 driving cells name no
+library.
+
+The two-copy read-back with each block timed on the SPEF files of its own
+sign-off run (runs 52 to 54) passed on all three databases: the largest
+difference of one port was 8.7 ps on the base and on the 82.5 MHz revision
+(``out_*`` setup in func at ss_100C_1v60) and 7.6 ps on the derivative
+(``s_axi_*`` outputs, setup, same mode and corner), within 10 ps. On the
+derivative's views written as release 3.0 wrote them (SPEF and six models
+equal to release 3.0's byte for byte) the same read-back refused 93 port
+group lines, the largest 0.234 ns on the test inputs' setup at
+ss_100C_1v60.
