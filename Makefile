@@ -215,7 +215,8 @@ endef
 # BUILD_DIR without its _CORNER.spef ending. DESIGN names the flow settings and
 # constraints (nleq when left out); the views keep the cell name nleq. With
 # UNWIRED given, the constraints take their reference registers without
-# parasitics, as the flow's own reports and the views of release 3.0 did.
+# parasitics, as the flow's own reports and the views of release 3.0 did, and
+# their distance from the mean is not checked.
 define handoff
 	@rm -rf $(1) $(1)_check $(1)_work
 	@mkdir -p $(1) $(1)_work
@@ -240,6 +241,7 @@ define handoff
 	  done; \
 	done
 	cat $(1)_work/references_func.txt
+	$(if $(10),,python3 scripts/handoff_references.py $(1)_work/references_func.txt $(1)_work/references_shift.txt)
 	python3 scripts/abstract_met5.py $(1)_work/nleq.written.lef $(1)/nleq.def $(1)/nleq.lef
 	$(SPARE_LIST) --out $(1)/nleq_spares.txt $(1)/nleq.def
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
@@ -267,6 +269,7 @@ handoff-cases: handoff
 	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
 	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
 	tests/cases/handoff_changes_moved.sh $(HANDOFF_RELEASE_LIST) base $(BUILD)/handoff/base
+	tests/cases/handoff_references_late.sh $(BUILD)/handoff/base_work/references_func.txt
 
 # Port budgets lost or narrowed in the derivative's functional constraints
 c10-handoff-cases: c10-handoff

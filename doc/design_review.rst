@@ -1009,3 +1009,228 @@ Z8     The read-back top places its second copy mirrored (MX), lower by    Close
        ``VSS`` straps are symmetric). The grid check covered every met5
        pin of both copies on the derivative and on ``nleq``
 =====  ==================================================================  ========
+
+9. Release 3.1 Hand-off Extraction
+==================================
+
+The hand-off extraction of release 3.1 and the views written from it were reviewed before
+the release runs, at commit f3bc099, whose flow and scripts are those of commit 1e92f50. The
+review covered ``flow/extract.tcl``, ``flow/extract_timing.tcl``, ``flow/handoff_sdc.tcl``,
+the ``extract`` and ``handoff`` macros, ``make handoff-signoff`` with its scripts and cases,
+``scripts/handoff_changes.py`` with the list of release 3.0's files, Integration Notes,
+sections 1, 8, 10.3 and 10.8, and run records, hand-off, section 9. The views of all three
+databases, made by the ``extract`` and ``handoff`` macros from layouts whose routed DEFs are
+release 3.0's byte for byte, were read with their extraction reports and the results of
+``make handoff-signoff`` on them. They were compared with release 3.0's views and with
+release 3.0's sign-off runs 52 to 54 on the same layouts. Nothing under ``build/`` was
+written.
+
+The following runs were made, with scripts of the review's own that are kept with its build
+outputs and not in the repository, on at most three cores each:
+
+- Byte comparisons of the nine hand-off SPEF files with the sign-off's and with the copies
+  in the hand-off folders, the date line left out. The base's extraction at ff_n40C_1v95 was
+  made again by ``flow/extract.tcl`` in OpenROAD with one thread (44 s, 0.57 GB at most).
+- ``scripts/spef_compare.py`` on the base's files at ss_100C_1v60 with changed clock
+  listings and with a changed copy of the hand-off SPEF, and on the layout tool's own
+  extraction of the derivative against the sign-off's (8 s each).
+- ``scripts/signoff_agreement.py`` on the derivative with the sign-off's ``clk`` figure
+  moved both ways (under 2 s each).
+- Timing sessions of the layout tool with one corner's cell library and SPEF on each
+  hand-off folder, in both modes at every corner, for the mean arrivals and the arrivals of
+  the reference registers (36 sessions, 4 s each).
+- The two-copy read-back of the derivative with the block timed on its sign-off run's SPEF
+  (8 s).
+- The derivative's two SDC files and six models made again by the commands of the
+  ``handoff`` macro (68 s).
+- ``scripts/handoff_budgets.py`` on the six SDC files, ``scripts/handoff_changes.py`` on the
+  three folders (6 to 11 s) and the list of release 3.0's files against release 3.0's
+  folders. The cases ``handoff_sdc_one_library`` (14 s), ``handoff_changes_moved`` (22 s) and
+  ``signoff_agreement_moved`` (10 s) each refused their bad input.
+
+The findings are listed below. V1 to V6 are open. V1 and V6 need a change before the release
+runs, to ``scripts/spef_compare.py`` with its case and to the text. V2 to V5 can follow,
+because the review checked the present files by the runs that the table names. V7 to V9 are
+closed. No serious fault was found.
+
+===  ==========================================  ========  =====================================  =====================================  ==============
+No.  Failing case                                Severity  Evidence                               Fix or disposition                     Status
+===  ==========================================  ========  =====================================  =====================================  ==============
+V1   ``scripts/spef_compare.py`` can pass        moderate  Run. On the base's ss_100C_1v60        A listed clock net that is missing     Open. Before
+     without comparing a clock net. A listed               files, a listing with one unknown      from either file fails, and only the   the release
+     clock net that neither SPEF holds, such as            leaf name added printed that name      four unwired address ports may be
+     a name that the listing writes otherwise              without wires and passed. The title    passed over, by name. The check fails
+     than the SPEF or one from another                     line alone gave "compared 194 nets"    when fewer clock nets are compared
+     database, is printed as having no wires               (761 with the listing) and passed      than the listing holds. A case in
+     and passed over. A listing that holds only                                                   ``make handoff-signoff-cases`` feeds
+     its title line leaves both trees out, and                                                    a title-only listing and an unknown
+     the check passes on the 194 wired port                                                       name, and both must be refused
+     nets alone
+V2   The same script judges only the total       minor     Run. A copy of the base's hand-off     Since the hand-off extraction writes   Open
+     capacitance and resistance of each net. A             SPEF at ss_100C_1v60 with              the sign-off's file, ``make
+     file in which a ``clk`` leaf has its                  ``clknet_leaf_0_clk`` changed that     handoff-signoff`` compares the two
+     ground capacitance moved from the far node            way passed (couplings 10 against 9).   files byte for byte after the date
+     to the near one, two of its resistors                 Reasoned: on this 34 ohm leaf the      line, and prints the net table only
+     swapped and a coupling capacitor turned               change moves the clock pin's delay by  when they differ. A case changes one
+     into a ground capacitor passes at 0.00%.              about 0.1 ps, and the read-back on     resistor of a copy and must be
+     The coupling counts are printed and not               the sign-off's SPEF covers the port    refused
+     judged, and no data net is compared                   paths
+V3   The 5 ps clock check is off centre. The     minor     Run. ``scripts/signoff_agreement.py``  The means are read to 0.1 ps, from     Open
+     hand-off means are read to 1 ps from the              on the derivative with the ``clk``     the reference listing or a clock
+     clock report and average the flow's                   figure at tt_025C_1v80 moved by -6,    report with four decimals, and the
+     register set (no SRAMs, clock gates or                -4.5 and +6 ps: pass (+4.9 ps), pass   tolerance is 2 ps. The case moves the
+     port 1 enable registers), so with equal               (+3.4 ps) and refused (-7.1 ps). A     figure 3 ps each way, and both must
+     parasitics they lie from 1.3 ps below to              one-corner session gave a mean of      be refused
+     0.5 ps above the sign-off's figure. A                 2.0134 ns against the figure's 2.0141
+     figure moved 6 ps earlier passes.                     ns, so 0.7 ps comes from the register
+     ``signoff_agreement_moved`` moves it only             sets and 0.4 ps from rounding
+     later
+V4   No check holds the reference registers      minor     Run. Timing sessions with one          The hand-off check fails when a        Open
+     near their means. ``flow/handoff_sdc.tcl``            corner's library and SPEF on each      reference register stands more than
+     lists each register's gap at every corner             hand-off folder, both modes and every  10 ps from its mean at any corner. A
+     and the ``handoff`` macro prints the list,            corner (36 lines), gave the listed     case puts a late register into a copy
+     but a register far from the mean at one               means and arrivals to 0.1 ps. The      of the SDC and must be refused
+     corner would pass. One register serves all            largest gap is 7.0 ps
+     three corners, and the derivative's
+     ``axi_clk`` register stands 7.0 ps from
+     its mean at ss_100C_1v60. The statement of
+     Integration Notes, sections 8 and 10.3,
+     rests on this list alone
+V5   The two-copy read-back passes a port group  minor     Run. The read-back of the derivative   ``scripts/handoff_top.sh`` takes the   Open
+     that is untimed on both sides, as finding             on its sign-off run's SPEF gave 96     groups that may be untimed (the reset
+     Z3 proposed to change. On the sign-off's              lines within 10 ps, 12 untimed and     hold of Integration Notes, section 6,
+     SPEF each database has 12 such lines                  none failed, the same lines as the     and ``scan_out`` in ``func``) and
+     (reset hold in both modes, ``scan_out``               results of ``make handoff-signoff``    fails on any other. A case removes
+     setup and hold in ``func``), and a group                                                     the delays of one group and must be
+     that a lost constraint left untimed on                                                       refused
+     both sides would pass among them
+V6   Figures in the text differ from their       minor     Run. ``scripts/spef_compare.py`` on    Text corrected. Section 1 says that    Open. Before
+     sources. Run records, hand-off, section               every port net of the layout tool's    the GDS differs from release 3.0's     the release
+     9.1, gives the layout tool's extraction up            ss_100C_1v60 extraction of the         only in its date stamps
+     to 18% more capacitance on port nets,                 derivative, made with the kit's cut
+     where ``s_axi_rdata[28]`` of the                      resistances, against the sign-off's.
+     derivative has 19.4% (the Makefile and the            The reference listing of the 82.5 MHz
+     tool notes say 19%). Section 9.3 puts the             revision.
+     1.3 ps residue down to the register sets              ``scripts/handoff_changes.py`` on all
+     alone (V3). Integration Notes, section 1,             three folders
+     calls the GDS that of release 3.0, but
+     only its date stamps are equal in the
+     manifest, so its SHA-256 differs. Section
+     8 gives 5.1 ps for both revisions, while
+     the 82.5 MHz revision's ``axi_clk``
+     register stands 5.2 ps from its mean at
+     tt_025C_1v80. The comment of
+     ``HANDOFF_SIGNOFF_SET`` names five fields
+     where each entry has four
+V7   Does ``flow/extract.tcl`` copy the          note      Run. The session holds the five steps  None                                   Closed
+     sign-off's own extraction session?                    that any such OpenROAD extraction
+                                                           takes and none of the sign-off
+                                                           session's own text. It reads the DEF
+                                                           with the LEFs where the sign-off
+                                                           reads its database. The cut
+                                                           resistances match the kit's Magic
+                                                           technology file, extract section.
+                                                           Made again on the base at
+                                                           ff_n40C_1v95, it wrote the sign-off's
+                                                           SPEF byte for byte but for the date
+                                                           line (44 s, 0.57 GB)
+V8   Are the reference registers right when      note      Run. The one-corner sessions of V4     None                                   Closed
+     they are chosen with all three corners'               gave the same means and arrivals as
+     parasitics loaded?                                    the three-corner session. ``axi_clk``
+                                                           is created on its own port, so no
+                                                           divided clock takes a slow latency at
+                                                           the fast corner
+V9   The manifests of the views under review     note      Run. The derivative's two SDC files,   None. The release's build writes the   Closed
+     name commit 115b877 with uncommitted                  six models and reference listings,     manifests again
+     changes and hold no comparison with                   made again at the reviewed commit by
+     release 3.0, though the run records say               the commands of the ``handoff``
+     that the views were made at commit                    macro, are equal byte for byte.
+     1e92f50. Are they the committed scripts'              ``scripts/handoff_changes.py`` gives
+     views?                                                each folder the comparison that the
+                                                           manifest is to carry
+===  ==========================================  ========  =====================================  =====================================  ==============
+
+The review found the following sound. All nine hand-off SPEF files equal the sign-off's byte
+for byte but for the date line, so the views carry the sign-off's rules of each corner
+(``max``, ``nom`` and ``min``) and its cut resistances. The clock listings hold 569 nets on
+``nleq`` and 741 on the derivative, with the trunks, the gated branches and the nets to every
+SRAM clock pin of both trees. The comparison reads the SPEF units, and it fails on a net
+that is missing from one file, on an unparsed line and on a leaf with 2% more resistance.
+
+Each model was written in a session that loaded only its own corner's cell library and SPEF,
+and the derivative's models made again are equal byte for byte. The read-back on the
+sign-off's SPEF matches every timed port group of all three databases within 8.7 ps, in both
+modes at every corner. The six SDC files carry the 392 port budgets of Integration Notes,
+section 6, and read with the ff_n40C_1v95 or the tt_025C_1v80 library alone. Apart from
+their reference registers and the library names of their driving cells, they equal release
+3.0's line for line, derates included.
+
+The DEF, database, abstract LEF, netlist and spare list of all three folders equal release
+3.0's, and the GDS does so with the dates of its BGNLIB and BGNSTR records set to zero. The
+masking clears only those 24 bytes of each such record, so a changed shape, name or layer
+still shows, as ``handoff_changes_moved`` shows for one boundary. The list of release 3.0's
+files matches release 3.0's folders.
+
+The new make steps expand their variables when they run, use bash, and stop at the first
+failed comparison. In a working tree built before commit 1e92f50 the clock tree stage's
+stamp changes, because ``flow/clock_report.tcl`` changed and ``flow/clock_procs.tcl`` was
+added, so the layouts are built again from the clock tree on. A clean checkout builds them
+anyway, and the manifest's comparison refuses a layout file that differs from release 3.0's.
+
+The figures of Integration Notes, sections 1, 8, 10.3 and 10.8, that were checked match the
+extraction reports, the reference listings and the sign-off's figures, apart from V6. No
+margin table is left, and no figure of those sections rests on the routing stage's
+extraction without being named as the flow's.
+
+No chip-level timing with a chip's own clock tree was made. The net tables of run records,
+hand-off, sections 9.1 and 9.2, were not derived again, except the port nets of the layout
+tool's extraction (V6). The SDC files and models of the base and the 82.5 MHz revision were
+not made again, and their read-back on the sign-off's SPEF was read from the results of
+``make handoff-signoff`` and not repeated. The GDS was compared by its hash alone, and the
+way in which the sign-off takes its clocks figure was not read.
+
+The findings were answered before the release runs of release 3.1, as
+listed below, and all are closed. Each answer has a case in ``make signoff``
+that refuses its bad input.
+
+=====  ==================================================================  ========
+No.    Disposition                                                         Status
+=====  ==================================================================  ========
+V1     ``scripts/spef_compare.py`` fails on any clock net of the listing   Closed
+       or given by name that either file lacks, and stops (exit 2) on a
+       listing that names no net. Only a port that neither file holds is
+       passed over, and it is printed. The case
+       ``signoff_agreement_moved`` refuses a listing with an unknown leaf
+       and a title-only listing
+V2     ``make handoff-signoff`` also compares each pair of SPEF files      Closed
+       line for line but for the date line (``--same-body``). The case
+       swaps two resistor values of a ``clk`` leaf, which leaves its
+       totals within 0.00%, and the files are refused as different.
+       Coupling counts and data nets are covered by that comparison
+V3     ``flow/extract_timing.tcl`` lists its means to 0.01 ps              Closed
+       (``reports/extract_means.txt``), the check reads them and holds
+       2 ps, and the case moves the figure 3 ps later and 3 ps earlier;
+       both are refused. On equal parasitics the means lie within 1.1 ps
+V4     ``scripts/handoff_references.py`` fails the ``handoff`` macro       Closed
+       when a reference register of either mode stands more than 10 ps
+       from its clock's mean at any corner, on the listing that
+       ``flow/handoff_sdc.tcl`` writes with the hand-off parasitics. The
+       case ``handoff_references_late`` moves one register 11 ps later in
+       a copy of the listing and is refused. The listing of views written
+       without parasitics (release 3.0's way) is not checked, since there
+       the gap is taken on no wires
+V5     ``scripts/handoff_top.sh`` accepts untimed groups only for reset    Closed
+       hold and ``scan_out`` in ``func`` and fails on any other. The case
+       ``handoff_top_untimed`` takes every port delay out of a copy of
+       the functional SDC and is refused (42 group lines on the
+       derivative), in ``make handoff-top-cases`` and
+       ``make c10-handoff-top-cases``
+V6     Text corrected: run records, hand-off, section 9 (19.4%, the        Closed
+       residue from the register sets with rounding removed), Integration
+       Notes, section 1 (GDS equal but for its date stamps) and section 8
+       (reference table by revision, 5.2 ps), and the comment of
+       ``HANDOFF_SIGNOFF_SET``
+V7     None                                                                Closed
+V8     None                                                                Closed
+V9     None. The release build writes the manifests again                  Closed
+=====  ==================================================================  ========

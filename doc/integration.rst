@@ -49,8 +49,9 @@ that release 3.0 gave (by 71 ps for ``clk`` of ``nleq`` and 123 ps for that
 of ``nleq_c10`` at ss_100C_1v60), each budget's reference register is
 another register within 7 ps of its mean, the SDC files read with any one
 corner's library, and the views need no margin against the block as signed
-off. The abstract LEF, GDS, DEF, netlist and spare list are those of release
-3.0; each folder's manifest says which files changed.
+off. The abstract LEF, DEF, netlist and spare list are those of release 3.0
+byte for byte, and the GDS is too but for its date stamps; each folder's
+manifest says which files changed.
 
 2. Outline
 ==========
@@ -244,7 +245,7 @@ registers on port paths about it (the largest distance of a port register
 from the mean). The figures are those of the release 3.1 views, timed on
 the hand-off parasitics, and hold for the base and the 82.5 MHz revision
 alike, which share the clock trees (within 1 ps). They match the sign-off's
-clocks figure of the same layouts within 1.3 ps (run records, hand-off,
+clocks figure of the same layouts within 1.1 ps (run records, hand-off,
 section 9). The chip balances its own registers on each interface against
 the arrival of that interface's clock: those on ``in_*`` and ``out_*``
 against ``clk``, those on ``s_axi_*`` against ``axi_clk``. The Liberty
@@ -272,15 +273,18 @@ parasitics at all three corners at once:
 ``u_kernel_array.held_coefs[3]`` for ``clk`` and ``u_csr.radius32_r3[5]`` for
 ``axi_clk``, in both revisions. Against the means above they arrive at:
 
-========  ==================================  ============  ============  ============
-Clock     Reference register                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-========  ==================================  ============  ============  ============
-clk       ``u_kernel_array.held_coefs[3]``    +2.0 ps       -0.3 ps       +0.2 ps
-axi_clk   ``u_csr.radius32_r3[5]``            +5.0 ps       -5.1 ps       -3.6 ps
-========  ==================================  ============  ============  ============
+====================  ==================================  ============  ============  ============
+Clock                 Reference register                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+====================  ==================================  ============  ============  ============
+clk, both revisions   ``u_kernel_array.held_coefs[3]``    +2.0 ps       -0.3 ps       +0.2 ps
+axi_clk, base         ``u_csr.radius32_r3[5]``            +5.0 ps       -5.1 ps       -3.6 ps
+axi_clk, 82.5 MHz     ``u_csr.radius32_r3[5]``            +4.9 ps       -5.2 ps       -3.6 ps
+====================  ==================================  ============  ============  ============
 
 A chip that balances its interface registers for the SDC's budgets balances
-them against these registers, which is the mean within 5.1 ps.
+them against these registers, which is the mean within 5.2 ps. ``make
+handoff`` fails if a reference register stands more than 10 ps from its
+mean at any corner.
 
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
@@ -347,9 +351,9 @@ The SPEF files and models carry the parasitics of the hand-off extraction
 kit's rules of that corner and its contact resistances. They are the
 sign-off's parasitics of the same layout: ``make handoff-signoff`` compares
 them with the SPEF that the sign-off extracted, net for net on every clock
-and port net within 1% in total capacitance and resistance, and the mean
-clock arrivals within 5 ps of the sign-off's clocks figure, on all three
-databases at every corner. The models need no margin against the block as
+and port net within 1% in total capacitance and resistance and line for
+line but for the date, and the mean clock arrivals within 2 ps of the
+sign-off's clocks figure, on all three databases at every corner. The models need no margin against the block as
 signed off.
 
 The reset checks of section 6 are written with ideal clocks, so they hold no
@@ -509,7 +513,7 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, as in section 8. The table below gives that mean and the spread
 of the registers on port paths about it, from the flow's clock report on the
 hand-off parasitics of release 3.1, which the SPEF and models carry. The
-sign-off's clocks figure of the same layout is within 1.2 ps of each mean
+sign-off's clocks figure of the same layout is within 0.8 ps of each mean
 (3.6402, 2.0141 and 1.3470 ns for ``clk``; run records, hand-off, section
 9). The chip balances its interface registers against these figures. The
 spread is the largest distance of a port register from the mean.

@@ -29,6 +29,16 @@ set report_parasitics spef
 source flow/timing_report.tcl
 source flow/clock_report.tcl
 
+# The clock report's means to 0.01 ps, for the comparison with the sign-off
+set listing [open $build_dir/reports/${report_name}_means.txt w]
+puts $listing "# Mean rising-edge arrival at the register clock pins of the clock report (ns)"
+foreach clock $clock_names {
+    foreach scene $scenes {
+        puts $listing [format "%-8s %-14s %.5f" $clock $scene $arrival($clock,$scene)]
+    }
+}
+close $listing
+
 # ------------------------------------------------------------------------------
 # Clock nets
 # ------------------------------------------------------------------------------

@@ -311,8 +311,8 @@ and in nothing else that was looked at:
   routing session. With the same rules and cut resistances the two
   segment and couple the wires differently: 392,795 resistor segments
   against 1.65 million pieces of metal, 1.64 against 2.54 million coupling
-  entries, and up to 18% more capacitance on short port nets in the layout
-  tool's file.
+  entries, and up to 19.4% more capacitance on short port nets in the layout
+  tool's file (``s_axi_rdata[28]`` of the derivative).
 - Database. Extracted from the final database in a new session, the layout
   tool gave the ``clk`` port net 54.3 ohm without cut resistances, against
   32.5 ohm in the routing session.
@@ -322,25 +322,26 @@ The same in both: the rules file of each corner (``max``, ``nom`` and
 extraction model 0, the coupling threshold, and no temperature scaling of
 resistance in either.
 
-One net, the derivative's ``clk`` port net, at ss_100C_1v60, with a leaf
-and a port net beside it (total capacitance in fF, total resistance in ohm):
+One net, the derivative's ``clk`` port net, at ss_100C_1v60, with the leaf
+``clknet_leaf_5_clk`` and a port net beside it (total capacitance in fF,
+total resistance in ohm):
 
-===============================================  ============  =========  ==================  =================  =================
-Extraction                                       ``clk`` C     ``clk`` R  ``clknet_leaf_5``   ``s_axi_rdata[0]``  Against the
-                                                                          R                   C / R              sign-off
-===============================================  ============  =========  ==================  =================  =================
-Routing stage, as handed off in release 3.0      17.42         32.5       222.1               1.222 / 16.2       C -1.9%, R -49%
-Layout tool, final database, no cut resistance   17.42         54.3       298.8               1.222 / 25.1       R -15%
-Layout tool, final database, kit's cut R         17.42         63.3       342.9               1.222 / 33.3       C +18% (port)
-OpenROAD, final DEF, no cut resistance           17.75         49.4       307.3               1.034 / 32.7       R -23%
-OpenROAD, final DEF, kit's cut R                 17.75         64.08      347.86              1.034 / 33.94      equal
-Sign-off (run 54)                                17.75         64.08      347.86              1.034 / 33.94
-===============================================  ============  =========  ==================  =================  =================
+==============================================  =======  =======  =========  ===============  ===============
+Extraction                                      clk C    clk R    leaf 5 R   s_axi_rdata[0]   Against the
+                                                                             C / R            sign-off
+==============================================  =======  =======  =========  ===============  ===============
+Routing stage, as handed off in release 3.0     17.42    32.5     222.1      1.222 / 16.2     C -1.9%, R -49%
+Layout tool, final database, no cut resistance  17.42    54.3     298.8      1.222 / 25.1     R -15%
+Layout tool, final database, kit's cut R        17.42    63.3     342.9      1.222 / 33.3     C +18% (port)
+OpenROAD, final DEF, no cut resistance          17.75    49.4     307.3      1.034 / 32.7     R -23%
+OpenROAD, final DEF, kit's cut R                17.75    64.08    347.86     1.034 / 33.94    equal
+Sign-off (run 54)                               17.75    64.08    347.86     1.034 / 33.94
+==============================================  =======  =======  =========  ===============  ===============
 
 The last extraction wrote the sign-off's SPEF byte for byte but for its date
 line, at each of the three corners. The cut resistance is the setting that
 the flow left out; the extractor is the other half of the difference, since
-the layout tool's, given the same setting, still differs by up to 18% in
+the layout tool's, given the same setting, still differs by up to 19.4% in
 capacitance on port nets and 2% in resistance.
 
 9.2 Before: the Routing Stage against the Sign-off
@@ -349,22 +350,22 @@ capacitance on port nets and 2% in resistance.
 At ss_100C_1v60 (capacitance in fF, resistance in ohm; the hand-off
 extraction equals the sign-off on every row, 0.00%):
 
-==========================  ==========  ==========  ========  ==========  ==========  ========
-Net                         Flow C      Sign-off C  dC        Flow R      Sign-off R  dR
-==========================  ==========  ==========  ========  ==========  ==========  ========
-**82.5 MHz revision**
-``clk`` port net            2.70        2.72        -0.6%     37.6        55.8        -32.7%
-``clk`` trunk, 40 nets      1,894.7     2,034.4     -6.9%     2,824       5,521       -48.8%
-Leaves 0 to 9 of ``clk``    139.4       142.8       -2.4%     372.6       694.3       -46.3%
-(single leaves)             -12.2 to +41.3%                   -82.9 to -25.9%
-Ten port nets               +10.5 to +18.1%                   -52.1 to -38.2%
-**nleq_c10**
-``clk`` port net            17.42       17.75       -1.9%     32.5        64.1        -49.2%
-``clk`` trunk, 36 nets      2,324.3     2,571.1     -9.6%     3,594       6,633       -45.8%
-Leaves 0 to 9 of ``clk``    567.5       600.8       -5.5%     1,307.7     2,179.5     -40.0%
-(single leaves)             -10.6 to +29.3%                   -73.7 to -17.7%
-Ten port nets               +9.1 to +18.1%                    -52.3 to -38.2%
-==========================  ==========  ==========  ========  ==========  ==========  ========
+==========================  ==========  ==========  ===============  ==========  ==========  ===============
+Net                         Flow C      Sign-off C  dC               Flow R      Sign-off R  dR
+==========================  ==========  ==========  ===============  ==========  ==========  ===============
+82.5 MHz revision
+``clk`` port net            2.70        2.72        -0.6%            37.6        55.8        -32.7%
+``clk`` trunk, 40 nets      1,894.7     2,034.4     -6.9%            2,824       5,521       -48.8%
+Leaves 0 to 9 of ``clk``    139.4       142.8       -2.4%            372.6       694.3       -46.3%
+Single leaves                                       -12.2 to +41.3%                          -82.9 to -25.9%
+Ten port nets                                       +10.5 to +18.1%                          -52.1 to -38.2%
+nleq_c10
+``clk`` port net            17.42       17.75       -1.9%            32.5        64.1        -49.2%
+``clk`` trunk, 36 nets      2,324.3     2,571.1     -9.6%            3,594       6,633       -45.8%
+Leaves 0 to 9 of ``clk``    567.5       600.8       -5.5%            1,307.7     2,179.5     -40.0%
+Single leaves                                       -10.6 to +29.3%                          -73.7 to -17.7%
+Ten port nets                                       +9.1 to +18.1%                           -52.3 to -38.2%
+==========================  ==========  ==========  ===============  ==========  ==========  ===============
 
 The ten port nets are ``in_i[0]``, ``in_q[9]``, ``in_sob``, ``out_i[0]``,
 ``out_term[0]``, ``rst_n``, ``s_axi_awaddr[2]``, ``s_axi_wdata[0]``,
@@ -391,41 +392,47 @@ corner's rules, one corner a session. On all three databases and at all
 three corners its SPEF equals the sign-off's but for the date line, which
 make empties. ``make handoff-signoff`` compares them net for net on every
 clock net (the ``clk`` and ``axi_clk`` trees traced from their ports, 569
-nets on ``nleq`` and 741 on the derivative) and every port net: the largest
-difference is 0.000%. Four ports have no net in either file, the two low
+nets on ``nleq`` and 741 on the derivative) and every port net, and line for
+line but for the date line: the largest difference is 0.000%, and the files
+are equal. Four ports have no net in either file, the two low
 address bits of ``s_axi_araddr`` and ``s_axi_awaddr``, which the word-wide
 window leaves unread, and are listed as such.
 
 Mean clock arrivals, flow's routing stage and hand-off extraction against
 the sign-off's clocks figure (ns; ``flow/extract_timing.tcl`` reads the
-parasitics before the constraints, as the sign-off does):
+parasitics before the constraints, as the sign-off does, and lists its means
+to 0.01 ps in ``reports/extract_means.txt``):
 
 ========  =========  ==============  ========  =========  ========  =========  =========
 Part      Clock      Corner          Flow      Hand-off   Sign-off  Flow - so  Hand - so
 ========  =========  ==============  ========  =========  ========  =========  =========
-base      clk        ss_100C_1v60    3.163     3.234      3.2353    -0.0723    -0.0013
-base      clk        tt_025C_1v80    1.725     1.801      1.8018    -0.0768    -0.0008
-base      clk        ff_n40C_1v95    1.151     1.208      1.2082    -0.0572    -0.0002
-base      axi_clk    ss_100C_1v60    1.810     1.835      1.8345    -0.0245    +0.0005
-base      axi_clk    tt_025C_1v80    0.996     1.020      1.0201    -0.0241    -0.0001
-base      axi_clk    ff_n40C_1v95    0.667     0.686      0.6855    -0.0185    +0.0005
-82.5 MHz  clk        ss_100C_1v60    3.163     3.234      3.2352    -0.0722    -0.0012
-82.5 MHz  clk        tt_025C_1v80    1.725     1.801      1.8018    -0.0768    -0.0008
-82.5 MHz  clk        ff_n40C_1v95    1.151     1.208      1.2082    -0.0572    -0.0002
-82.5 MHz  axi_clk    ss_100C_1v60    1.810     1.835      1.8346    -0.0246    +0.0004
-82.5 MHz  axi_clk    tt_025C_1v80    0.996     1.020      1.0201    -0.0241    -0.0001
-82.5 MHz  axi_clk    ff_n40C_1v95    0.667     0.686      0.6856    -0.0186    +0.0004
-c10       clk        ss_100C_1v60    3.516     3.639      3.6402    -0.1242    -0.0012
-c10       clk        tt_025C_1v80    1.904     2.013      2.0141    -0.1101    -0.0011
-c10       clk        ff_n40C_1v95    1.267     1.347      1.3470    -0.0800    -0.0000
-c10       axi_clk    ss_100C_1v60    1.923     1.948      1.9475    -0.0245    +0.0005
-c10       axi_clk    tt_025C_1v80    1.047     1.075      1.0745    -0.0275    +0.0005
-c10       axi_clk    ff_n40C_1v95    0.697     0.718      0.7177    -0.0207    +0.0003
+base      clk        ss_100C_1v60    3.163     3.2342     3.2353    -0.0723    -0.0010
+base      clk        tt_025C_1v80    1.725     1.8007     1.8018    -0.0768    -0.0011
+base      clk        ff_n40C_1v95    1.151     1.2075     1.2082    -0.0572    -0.0006
+base      axi_clk    ss_100C_1v60    1.810     1.8348     1.8345    -0.0245    +0.0003
+base      axi_clk    tt_025C_1v80    0.996     1.0203     1.0201    -0.0241    +0.0002
+base      axi_clk    ff_n40C_1v95    0.667     0.6856     0.6855    -0.0185    +0.0001
+82.5 MHz  clk        ss_100C_1v60    3.163     3.2342     3.2352    -0.0722    -0.0010
+82.5 MHz  clk        tt_025C_1v80    1.725     1.8007     1.8018    -0.0768    -0.0011
+82.5 MHz  clk        ff_n40C_1v95    1.151     1.2075     1.2082    -0.0572    -0.0007
+82.5 MHz  axi_clk    ss_100C_1v60    1.810     1.8349     1.8346    -0.0246    +0.0003
+82.5 MHz  axi_clk    tt_025C_1v80    0.996     1.0203     1.0201    -0.0241    +0.0002
+82.5 MHz  axi_clk    ff_n40C_1v95    0.667     0.6856     0.6856    -0.0186    +0.0001
+c10       clk        ss_100C_1v60    3.516     3.6394     3.6402    -0.1242    -0.0008
+c10       clk        tt_025C_1v80    1.904     2.0134     2.0141    -0.1101    -0.0007
+c10       clk        ff_n40C_1v95    1.267     1.3467     1.3470    -0.0800    -0.0003
+c10       axi_clk    ss_100C_1v60    1.923     1.9476     1.9475    -0.0245    +0.0002
+c10       axi_clk    tt_025C_1v80    1.047     1.0747     1.0745    -0.0275    +0.0001
+c10       axi_clk    ff_n40C_1v95    0.697     0.7177     0.7177    -0.0207    +0.0001
 ========  =========  ==============  ========  =========  ========  =========  =========
 
-The hand-off means are printed to 1 ps and lie within 1.3 ps of the
-sign-off's. The residue is the set of registers averaged: the flow's clock
-report leaves out the SRAMs, clock gates and port 1 enable registers.
+On equal parasitics the hand-off means lie within 1.1 ps of the sign-off's
+figure, because the two average slightly different register sets: the
+flow's clock report leaves out the SRAMs, the clock gates and the port 1
+enable registers. ``make handoff-signoff`` holds them within 2 ps, tighter
+than the 5 ps of the release's acceptance, and its case refuses a figure
+moved 3 ps either way. The flow's own figures are read from its clock
+report to 1 ps.
 
 9.4 What the Flow's Own Figures Are Worth
 -----------------------------------------
@@ -482,3 +489,10 @@ derivative's views written as release 3.0 wrote them (SPEF and six models
 equal to release 3.0's byte for byte) the same read-back refused 93 port
 group lines, the largest 0.234 ns on the test inputs' setup at
 ss_100C_1v60.
+
+The design review of these steps (section 9) led to six more refusals,
+each with its case: a listed clock net that neither SPEF holds, a clock net
+listing without nets, two resistors of a leaf swapped (equal totals, files
+differ), a mean clock figure moved 3 ps either way, a reference register 11
+ps from its mean, and a port group left untimed on both sides of the
+read-back, other than reset hold and ``scan_out`` in ``func``.

@@ -8,15 +8,16 @@
 HANDOFF_SIGNOFF_DIR := $(BUILD)/handoff_signoff
 SIGNOFF_DIR         := $(BUILD)/signoff
 
-# revision:hand-off folder name:database folder:sign-off run:period
+# revision (its hand-off folder's name):database folder:sign-off run:period
 HANDOFF_SIGNOFF_SET  = base:$(HOLD_DIR)/base:nleq:$(BASE_PERIOD) \
                        eco:$(HOLD_DIR)/eco:nleq_eco:$(ECO_PERIOD) \
                        c10:$(C10_DIR):nleq_c10:$(C10_PERIOD)
 
 # Largest relative difference of a clock or port net's total C or R
 SPEF_TOLERANCE  := 0.01
-# Largest difference of a mean clock arrival (ns)
-CLOCK_TOLERANCE := 0.005
+# Largest difference of a mean clock arrival (ns). The two means average
+# slightly different register sets, up to 1 ps apart on equal parasitics.
+CLOCK_TOLERANCE := 0.002
 
 .PHONY: handoff-signoff handoff-signoff-cases
 
@@ -24,9 +25,10 @@ CLOCK_TOLERANCE := 0.005
 # Parasitics, clocks and read-back of all three databases
 # ------------------------------------------------------------------------------
 
-# Net for net on the clock and port nets at every corner; the mean clock
-# arrivals on the hand-off parasitics against the sign-off's clocks figure; and
-# the two-copy read-back with each block timed on the sign-off's own SPEF.
+# Net for net on the clock and port nets at every corner, and the files line
+# for line; the mean clock arrivals on the hand-off parasitics against the
+# sign-off's clocks figure; and the two-copy read-back with each block timed on
+# the sign-off's own SPEF.
 handoff-signoff:
 	@rm -rf $(HANDOFF_SIGNOFF_DIR)
 	@mkdir -p $(HANDOFF_SIGNOFF_DIR)
@@ -36,13 +38,13 @@ handoff-signoff:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/spef_compare.py $(SIGNOFF_DIR)/$$run/parasitics/$$corner.spef \
 	      $$database/final/extract/nleq_$$corner.spef --clock-nets $$database/reports/extract_clock_nets.txt --ports \
-	      --tolerance $(SPEF_TOLERANCE) --labels sign-off,hand-off --summary \
+	      --tolerance $(SPEF_TOLERANCE) --same-body --labels sign-off,hand-off --summary \
 	      > $(HANDOFF_SIGNOFF_DIR)/spef_$${revision}_$$corner.txt || failed=1; \
 	    echo "$$revision $$corner: $$(tail -1 $(HANDOFF_SIGNOFF_DIR)/spef_$${revision}_$$corner.txt)"; \
 	  done; \
 	  python3 scripts/signoff_agreement.py --label $$revision \
 	    --flow $$database/reports/final_$$period.rpt $$database/reports/final_clocks.rpt \
-	    --handoff $$database/reports/extract_$$period.rpt $$database/reports/extract_clocks.rpt \
+	    --handoff $$database/reports/extract_$$period.rpt $$database/reports/extract_means.txt \
 	    --signoff $(SIGNOFF_DIR)/$$run/report.json --tolerance $(CLOCK_TOLERANCE) \
 	    > $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt || failed=1; \
 	  cat $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt; \
@@ -57,8 +59,9 @@ handoff-signoff:
 
 # The derivative's views written as release 3.0 wrote them, from the routing
 # stage's parasitics, must be refused by the read-back on the sign-off's SPEF;
-# a clock net's resistance raised by 2% and a mean arrival moved by 6 ps must
-# each be refused by the comparisons. The six stand-alone SDC files must read
+# a clock net's resistance raised by 2%, two of its resistors swapped, a clock
+# net lost from the listing or the listing emptied, and a mean arrival moved by
+# 3 ps either way must each be refused by the comparisons. The six stand-alone SDC files must read
 # with one corner's cell library, and one with the slow library named must not.
 HANDOFF_RELEASE30_DIR := $(BUILD)/handoff_release30
 

@@ -19,12 +19,14 @@ handoff-top: handoff
 # ------------------------------------------------------------------------------
 
 # A LEF with one signal pin removed, a model with underated output arcs, a model
-# without reset checks and a missing shift model must each be refused.
+# without reset checks, a missing shift model and constraints without port
+# delays must each be refused.
 handoff-top-cases: handoff
 	STA="$(STA)" tests/cases/handoff_top_pin_missing.sh $(BUILD)/handoff/base
 	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/eco
 	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/base
 	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/eco
+	STA="$(STA)" tests/cases/handoff_top_untimed.sh $(BUILD)/handoff/base
 
 # ------------------------------------------------------------------------------
 # Derivative
@@ -42,3 +44,4 @@ c10-handoff-top-cases: c10-handoff
 	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/c10
 	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/c10
 	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/c10
+	STA="$(STA)" tests/cases/handoff_top_untimed.sh $(BUILD)/handoff/c10

@@ -235,7 +235,12 @@ for revision in "${revisions[@]}"; do
                         }
                         status = "ok"
                         if (unmatched > 0 || largest > tolerance + 1e-9) { status = "FAIL"; verdict = 1 }
-                        if (block_worst == "" && top_worst == "" && unmatched == 0) status = "untimed"
+                        # Only reset hold (checked in no mode) and the scan outputs in
+                        # func (held by case analysis) may stay untimed on both sides.
+                        if (block_worst == "" && top_worst == "" && unmatched == 0) {
+                            if ((g == "resets(in)" && check == "hold") || (mode == "func" && g == "test(out)")) status = "untimed"
+                            else { status = "untimed FAIL"; verdict = 1 }
+                        }
                         worst_difference = (block_worst != "" && top_worst != "") ? sprintf("%+8.4f", top_worst - block_worst) : "       -"
                         printf "%-5s %-5s %-12s %-11s %4d %-5s %9s %9s %s %8.4f %4d %s\n", revision, mode, corner, g, n, check,
                             block_worst == "" ? "-" : sprintf("%.4f", block_worst),

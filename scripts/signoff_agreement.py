@@ -9,11 +9,14 @@ Three sources are read: the flow's own final reports (the routing stage's
 extraction), the reports on the hand-off extraction, and the sign-off's
 report.json of the same layout. Each is given as a pair of reports, the
 functional timing report (Setup at / Hold at lines) and its clock report
-(mean arrival by clock and corner).
+(mean arrival by clock and corner, to 1 ps) or, for the hand-off extraction,
+the listing of the same means to 0.01 ps.
 
 The mean clk and axi_clk arrivals of the hand-off extraction must lie within
---tolerance (ns) of the sign-off's figure at every corner, or the check exits
-1. The flow's figures and the worst slacks are printed beside them for the
+--tolerance (ns, 2 ps unless given) of the sign-off's figure at every corner,
+or the check exits 1. The two means average slightly different register sets
+(the flow's clock report leaves out the SRAMs, clock gates and port 1 enable
+registers), which on equal parasitics puts them up to 1 ps apart. The flow's figures and the worst slacks are printed beside them for the
 record and are not judged. A missing figure or an unparsed report exits 2.
 """
 
@@ -39,19 +42,24 @@ def read_timing(path):
 
 
 def read_clocks(path):
+    """Means of a clock report (1 ps) or of its listing of means (0.01 ps)."""
     means = {}
     with open(path) as report:
         header = report.readline()
-        if not header.startswith("Rising-edge latency"):
-            raise ValueError(f"{path}: not a clock report")
-        report.readline()
+        if header.startswith("# Mean rising-edge arrival"):
+            width, column = 3, 2
+        elif header.startswith("Rising-edge latency"):
+            width, column = 9, 3
+            report.readline()
+        else:
+            raise ValueError(f"{path}: neither a clock report nor a listing of means")
         for line in report:
             fields = line.split()
             if not fields:
                 break
-            if len(fields) != 9:
+            if len(fields) != width:
                 raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
-            means[(fields[0], fields[1])] = float(fields[3])
+            means[(fields[0], fields[1])] = float(fields[column])
     for clock in CLOCKS:
         for corner in CORNERS:
             if (clock, corner) not in means:
@@ -75,10 +83,10 @@ def read_signoff(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flow", nargs=2, metavar=("TIMING", "CLOCKS"), required=True)
-    parser.add_argument("--handoff", nargs=2, metavar=("TIMING", "CLOCKS"), required=True)
+    parser.add_argument("--handoff", nargs=2, metavar=("TIMING", "MEANS"), required=True)
     parser.add_argument("--signoff", metavar="REPORT_JSON", required=True)
     parser.add_argument("--label", default="")
-    parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--tolerance", type=float, default=0.002)
     args = parser.parse_args()
     try:
         flow_slack, flow_means = read_timing(args.flow[0]), read_clocks(args.flow[1])
@@ -97,7 +105,7 @@ def main():
             flow, hand, sign = flow_means[(clock, corner)], hand_means[(clock, corner)], sign_means[(clock, corner)]
             bad = abs(hand - sign) > args.tolerance + 1e-9
             failed += bad
-            print(f"{clock:8s} {corner:14s} {flow:8.3f} {hand:8.3f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}"
+            print(f"{clock:8s} {corner:14s} {flow:8.3f} {hand:8.4f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}"
                   f"{'  FAIL' if bad else ''}")
     print()
     print(f"{label}worst slack of the functional mode (ns), not judged")

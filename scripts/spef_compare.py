@@ -7,14 +7,18 @@
 
 For each net the total capacitance (the *D_NET figure, coupling included), the
 sum of its resistors and its number of coupling capacitors are read from both
-files. A selected net that neither file holds (a port without wires) is
-listed and passed over. The nets compared are the clock nets (every net that --clock-nets names,
+files. A port that neither file holds (a port without wires) is listed and
+passed over; any other selected net missing from either file fails. The nets
+compared are the clock nets (every net that --clock-nets names,
 one name a line) and the port nets, or those that --net names. The counts of
 nets and of coupling capacitors of both files are printed as well.
 
 With --tolerance the comparison is a check: it fails (exit 1) when a compared
-net differs by more than that fraction in C or in R, or is missing from one
-file. A file that cannot be parsed, or a selection that finds no net, exits 2.
+net differs by more than that fraction in C or in R, or is missing. With
+--same-body it also fails unless the two files are equal line for line but
+for their *DATE line, which catches what totals hide (a moved capacitor, two
+resistors swapped). A file that cannot be parsed, or a clock net listing that
+names no net, exits 2.
 """
 
 import argparse
@@ -93,6 +97,21 @@ def read_spef(path):
     return nets, ports, couplings
 
 
+def same_body(first_path, second_path):
+    """Return None if the files are equal but for *DATE lines, else the first differing line number."""
+    with open(first_path) as first, open(second_path) as second:
+        number = 0
+        while True:
+            number += 1
+            a, b = first.readline(), second.readline()
+            if not a and not b:
+                return None
+            if a.startswith("*DATE") and b.startswith("*DATE"):
+                continue
+            if a != b:
+                return number
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("reference", help="SPEF that the other is compared against")
@@ -103,6 +122,7 @@ def main():
     parser.add_argument("--tolerance", type=float, help="largest relative difference accepted")
     parser.add_argument("--labels", default="reference,other", help="column names of the two files")
     parser.add_argument("--summary", action="store_true", help="print only the totals and the worst nets")
+    parser.add_argument("--same-body", action="store_true", help="fail unless equal but for the *DATE line")
     args = parser.parse_args()
 
     try:
@@ -115,7 +135,12 @@ def main():
     selected = list(args.net)
     if args.clock_nets:
         with open(args.clock_nets) as listing:
-            selected += [line.strip() for line in listing if line.strip() and not line.startswith("#")]
+            clock_nets = [line.strip() for line in listing if line.strip() and not line.startswith("#")]
+        if not clock_nets:
+            print(f"spef_compare: FAIL, {args.clock_nets} names no clock net")
+            return 2
+        selected += clock_nets
+    named = set(selected)
     if args.ports:
         selected += sorted(ref_ports)
     selected = list(dict.fromkeys(selected))
@@ -129,7 +154,7 @@ def main():
     print(f"{'net':40s} {a + ' C fF':>12s} {b + ' C fF':>12s} {'dC':>7s} {a + ' R':>10s} {b + ' R':>10s} {'dR':>7s} {'cc':>5s} {'cc':>5s}")
     failures = 0
     rows = []
-    unwired = [name for name in selected if name not in ref and name not in oth]
+    unwired = [name for name in selected if name not in ref and name not in oth and name not in named]
     for name in unwired:
         print(f"{name:40s} has no net in either file (no wires)")
     for name in selected:
@@ -151,11 +176,19 @@ def main():
               f"{rn:5d} {on:5d}{'  FAIL' if bad else ''}")
     worst = max(rows)[0] if rows else 0.0
     print(f"compared {len(rows)} nets ({len(unwired)} without wires in both), largest relative difference {worst * 100:.3f}%")
-    if args.tolerance is not None:
+    if args.same_body:
+        first = same_body(args.reference, args.other)
+        if first is None:
+            print("files equal line for line but for the *DATE line")
+        else:
+            print(f"files differ at line {first}")
+            failures += 1
+    if args.tolerance is not None or args.same_body:
         if failures:
-            print(f"spef_compare: FAIL, {failures} nets differ by more than {args.tolerance * 100:g}% or are missing")
+            print(f"spef_compare: FAIL, {failures} nets or files differ or nets are missing")
             return 1
-        print(f"spef_compare: PASS, every compared net within {args.tolerance * 100:g}%")
+        print(f"spef_compare: PASS, every compared net within {(args.tolerance or 0) * 100:g}%"
+              + (", files equal but for the date" if args.same_body else ""))
     return 0
 
 
