@@ -490,6 +490,12 @@ equal to release 3.0's byte for byte) the same read-back refused 93 port
 group lines, the largest 0.234 ns on the test inputs' setup at
 ss_100C_1v60.
 
+``make signoff`` from a clean checkout of the release commit 4951db2 made
+the same steps against its own sign-off runs 55 to 57 and gave the same
+figures: every SPEF file equal to the sign-off's but for the date line, the
+same means to 0.1 ps, and the same largest read-back differences (run
+records, release, section 1).
+
 The design review of these steps (section 9) led to six more refusals,
 each with its case: a listed clock net that neither SPEF holds, a clock net
 listing without nets, two resistors of a leaf swapped (equal totals, files

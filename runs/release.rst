@@ -7,7 +7,73 @@
 Release Runs
 =============
 
-1. Release 3.0 (Runs 48 to 54)
+1. Release 3.1 (Runs 55 to 60)
+===============================
+
+Commit 4951db2 was cloned into an empty folder under the project's usual
+place, with an empty build folder. ``make signoff`` built both release 2.0
+layouts and found them byte-identical to release 2.0's, made release 2.1's
+metal-only change on each and built the derivative, all three routed DEFs
+byte-identical to release 3.0's (``28eb3fbf``, ``2d17dbc7`` and
+``e514d461``). It ran the own checks of all three as two chains side by
+side, extracted each final DEF for the hand-off, wrote the views of all
+three from that extraction, read them back at two-copy tops, drew the
+chip's met5 grid over them, and ran the three sign-off runs two at a time,
+all SIGNOFF PASS (runs 55 to 57). It then compared the views with the
+sign-off's own extraction (``make handoff-signoff``) and ran its cases
+(103 minutes on 15 cores). ``make release-runs`` ran the three at the
+release bars (50 minutes), all SIGNOFF PASS with ``signoff/pending``
+empty (runs 58 to 60). The ``lock`` check passed in all six runs. The check
+lines of the release runs are in ``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_c10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures equal release 3.0's (section 2): setup +0.738, +0.319 and
++0.524 ns, hold +0.060, +0.060 and +0.048 ns, workload power 86.7, 88.1 and
+110.6 mW for the base, the 82.5 MHz revision and ``nleq_c10``.
+
+The hand-off steps gave, on the same build:
+
+.. code-block:: text
+
+   base ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   eco ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   c10 ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   signoff_agreement: PASS, every mean arrival of the hand-off extraction within 2 ps of the sign-off's
+   base  INFO  largest difference of one port 0.0087 ns (func ss_100C_1v60 out_*(out) setup)
+   eco  INFO  largest difference of one port 0.0087 ns (func ss_100C_1v60 out_*(out) setup)
+   c10  INFO  largest difference of one port 0.0076 ns (func ss_100C_1v60 s_axi_*(out) setup)
+   handoff_top: the LEF and Liberty of base eco c10 read back and match the block within 0.010 ns
+
+The SPEF lines stand for all three corners of each database, and the clock
+line for each of the three. The last three lines are the two-copy
+read-back with each block timed on its sign-off run's SPEF (runs 55 to 57);
+the usual read-back on the hand-off SPEF gave the same largest differences,
+and the chip's met5 grid covered 228 of 228 and 252 of 252 pins.
+
+Each manifest names the DEF, database, abstract LEF, netlist and spare list
+unchanged against release 3.0, the GDS unchanged but for its date stamps,
+and the two SDC files, three SPEF files and six models changed. The cases
+refused their bad inputs: release 3.0's views on the sign-off's SPEF (93
+port group lines, the largest 0.234 ns), a mean figure moved 3 ps either
+way, a leaf with 2% more resistance or two resistors swapped, a clock net
+listing with an unknown net or no net, a reference register 11 ps late, a
+port group untimed on both sides, a moved LEF pin and GDS boundary, and an
+SDC with the slow library named, read with the ff_n40C_1v95 library alone.
+
+A first clean build, at commit 6df5fdd, was stopped during its own checks
+when the review's answers landed, before any sign-off run. Release 3.0 was
+built again from its own commit 7f74197 on the same day, from a clean
+checkout with an empty build folder: ``make layout c10-layout`` and both
+chains of its own checks (32 minutes) passed, with the three routed DEFs
+equal to release 3.0's. Its sign-off runs were not repeated, since runs 55
+to 60 signed off the same three DEFs.
+
+2. Release 3.0 (Runs 48 to 54)
 ===============================
 
 Commit 7f74197 was cloned into an empty folder with an empty build folder.
@@ -66,7 +132,7 @@ Die area (um2)               4,910,485        4,910,485        5,957,456
 ===========================  ===============  ===============  ===============
 
 The base and 82.5 MHz columns equal release 2.1's. Own checks on the same
-build, beside those of release 2.1 (section 2):
+build, beside those of release 2.1 (section 3):
 
 - The scan case that plants a lost ``scan_seen`` set now runs on all three
   netlists. It cut an a21oi on both ``nleq`` layouts and an a21o on the
@@ -81,7 +147,7 @@ build, beside those of release 2.1 (section 2):
   within 7.6, 7.7 and 7.2 ps (base, 82.5 MHz, derivative), and the chip's
   met5 grid covered 228 of 228 and 252 of 252 pins.
 
-2. Release 2.1 (Runs 37 and 38)
+3. Release 2.1 (Runs 37 and 38)
 ===============================
 
 Commit b2239f5 was cloned into an empty folder with an empty build folder.
@@ -145,7 +211,7 @@ the same build:
   layouts, the hand-off read-back agreed within 7.7 ps, and the chip's met5
   grid covered 228 of 228 pins of two copies.
 
-3. Release 2.0 (Runs 33 and 34)
+4. Release 2.0 (Runs 33 and 34)
 ===============================
 
 Commit 57617a7 was cloned into an empty folder with an empty build folder.
@@ -195,7 +261,7 @@ spare trial passed the sign-off's frozen check (0 cells added, removed,
 resized or moved, 12 nets routed again), the hand-off read-back agreed
 within 7.7 ps, and the chip's met5 grid covered 228 of 228 pins.
 
-4. Release 1.3 (Runs 26 and 27)
+5. Release 1.3 (Runs 26 and 27)
 ===============================
 
 Commit 6f2a4ab was cloned into an empty folder with an empty build
@@ -219,7 +285,7 @@ the record check found every figure within its bounds of
 The sign-off figures equal those of release 1.2, since the layouts are the
 same. Only the GDS files differ, in the write times of their headers.
 
-5. Release 1.2 (Runs 24 and 25)
+6. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -238,7 +304,7 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-6. Release 1.1 (Runs 18 to 21)
+7. Release 1.1 (Runs 18 to 21)
 ==============================
 
 1.1 Runs
@@ -303,7 +369,7 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-7. Release 1.0 (Runs 9 to 12)
+8. Release 1.0 (Runs 9 to 12)
 =============================
 
 2.1 Runs

@@ -73,6 +73,12 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 52   release-base-3.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
 53   release-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
 54   release-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+55   signoff-base-3.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+56   signoff-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+57   signoff-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+58   release-base-3.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+59   release-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+60   release-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -156,3 +162,10 @@ MHz revision's run was killed, so it has no figures. Runs 49 to 51 are the
 sign-off runs of ``make signoff`` at commit 7f74197, two at a time, and runs
 52 to 54 the release runs on the same build. Every figure equals that of
 runs 37 and 38 (``nleq``) and run 45 (``nleq_c10``).
+
+Runs 55 to 60 are of release 3.1, from a clean checkout of 4951db2 with an
+empty build folder: runs 55 to 57 are the sign-off runs of ``make signoff``,
+runs 58 to 60 the release runs on the same build. The layouts are release
+3.0's byte for byte and every figure equals runs 52 to 54. The hand-off
+views of this release were written from a new extraction and compared
+with these runs' own parasitics (run records, hand-off, section 9).

@@ -8,6 +8,8 @@ cubic complex taps adapted by a sign-power LMS on pilots and decisions, keeps
 one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
 tags at one symbol every two core cycles. Release 3.0 adds the derivative
 `nleq_c10`, the same RTL with ten cubic taps and ten SRAM macros, at 82.5 MHz.
+Release 3.1 keeps all three layouts and writes their hand-off views again
+from an extraction that gives the sign-off's own parasitics.
 
 ![Routed layout of the release 2.1 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots, and the 12 nets of the metal-only change in white](doc/images/nleq_layout.png)
 
@@ -23,6 +25,7 @@ tags at one symbol every two core cycles. Release 3.0 adds the derivative
 | 2.0 | 57617a7 | New base layout on every layer, on release 1.3's outline, pins, macro places and met5 straps: RTL of record in `rtl/` (freeze c1dec1c), SRAM port 1 on its own gate outside the tree's balancing, macros held deselected through scan test, 74 spare groups; 82.5 MHz revision made again by one ECO round; 86.7 mW and 88.1 mW |
 | 2.1 | b2239f5 | Macros held deselected after a scan test until a core reset is clocked, in any exit order (RTL freeze 393333f), made as a metal-only change of both release 2.0 databases; base masks, pins, outline, macros and grid unchanged; 86.7 mW and 88.1 mW |
 | 3.0 | 7f74197 | Both release 2.1 layouts unchanged, plus the derivative `nleq_c10` (`CUBIC_TERMS` = 10, ten SRAM macros, 82.5 MHz, RTL freeze e7b4d69) with its hand-off views and integration notes (section 10); 86.7 mW, 88.1 mW and 110.6 mW |
+| 3.1 | 4951db2 | All three release 3.0 layouts byte for byte; SPEF, timing models and stand-alone SDC of all three written again from a hand-off extraction equal to the sign-off's, SDC readable with any one corner's library; 86.7 mW, 88.1 mW and 110.6 mW |
 
 Each release is built from its own commit: `git checkout COMMIT`, an empty
 `build` folder, then `make signoff` and `make release-runs`, as that
@@ -35,7 +38,9 @@ taken back (`eco/rtl_2_0.patch`), and checks them byte for byte against
 release 2.0's routed DEFs (SHA-256 beginning fb0aa5cb and 7689c370, listed
 in `runs/layout_release_2_0.sha256`) before it makes the change. Release
 3.0's `make signoff` does the same for release 2.1 and builds the derivative
-beside it.
+beside it. Release 3.1's does the same as release 3.0's, and its hand-off
+manifests check every layout file against release 3.0's
+(`runs/handoff_release_3_0.sha256`).
 
 ## Targets and results
 
@@ -44,8 +49,9 @@ clean checkout with an empty build folder (runs 37 and 38 in
 `runs/runs.rst`): `signoff run signoff/nleq.toml --release` on the 79.5 MHz
 base and `signoff run signoff/nleq_eco.toml --release` on the 82.5 MHz
 revision, each the release 2.0 layout with the metal-only change, on the
-build that `make signoff` made. Release 3.0's release runs of the same two
-layouts (runs 52 and 53) gave the same figures. Release 2.0 figures are
+build that `make signoff` made. The release runs of the same two layouts
+in releases 3.0 (runs 52 and 53) and 3.1 (runs 58 and 59) gave the same
+figures. Release 2.0 figures are
 those of its release runs (runs 33 and 34). Clock tree figures are the flow's final
 report of the base and `make clock-tree-count`.
 
@@ -60,14 +66,14 @@ report of the base and `make clock-tree-count`.
 | Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 86.7 mW | 86.7 mW | sign-off power |
 | Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 88.1 mW | 88.1 mW | sign-off power, `nleq_eco` |
 | `clk` trunk buffers | at most 180 | 141 (1.85 mW) | 141 | `make clock-tree-count` |
-| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.164 ns, missed by 14 ps | 3.163 ns, missed by 13 ps | flow's final clock report |
+| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.164 ns, missed by 14 ps (flow's extraction) | 3.163 ns on the flow's extraction; 3.235 ns on the sign-off's, missed by 85 ps | flow's final clock report; sign-off clocks (release 3.1) |
 | Scan chains | `clk` chains within one flop, spare flops in none | 581 to 580 (354 on `axi_clk`) | unchanged | floorplan check |
 | Spare cells | 1 to 2% of logic cells, every cell within 200 um | 666 cells in 74 groups, worst 178.2 um | no logic spare used; 12 inputs tied to six groups' ties; every kind left within 178.2 um | `make check-spares` |
 | Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | testbench workload run |
 | Size | about 38,000 cells | 36,104 synthesized | 36,093 synthesized (`rtl/`); layouts keep release 2.0's cells | sign-off size |
 | Outline, pins, macro places and met5 grid | release 1.3's | unchanged | unchanged (frozen check against release 2.0; chip grid covers all 228 pins of two copies) | sign-off frozen, `make handoff-grid` |
 | Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
-| Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60) | `make handoff-top` |
+| Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60); release 3.1 views 8.7 ps, on the hand-off SPEF and on the sign-off's | `make handoff-top`, `make handoff-signoff` |
 | Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% base, 0.035% at 82.5 MHz | 0.034% base, 0.034% at 82.5 MHz | sign-off ir |
 | DRC, LVS, antennas | clean | clean | clean | sign-off decks and routing |
 
@@ -78,21 +84,25 @@ tree figures at every corner are in `runs/power.rst`, section 7.
 
 ## Status
 
-Release 3.0 is signed off on all three databases. From a clean checkout of
-commit 7f74197 with an empty build folder, `make signoff` (87.4 minutes)
+Release 3.1 is signed off on all three databases. From a clean checkout of
+commit 4951db2 with an empty build folder, `make signoff` (103 minutes)
 rebuilt both release 2.0 layouts byte for byte, made release 2.1's
-metal-only change on each (both routed DEFs byte-identical to release
-2.1's), built the derivative (its routed DEF byte-identical to run 43's), ran
-every own check and case of the three, wrote their hand-off views and read
-them back, and passed the three sign-off runs. `make release-runs`
-(48.4 minutes) then gave SIGNOFF PASS on `nleq`, `nleq_eco` and
-`nleq_c10` at the release bars, with nothing in `signoff/pending` (runs 52
-to 54, `runs/release.rst`, section 1). The hand-off views of `nleq`'s two
-revisions equal release 2.1's byte for byte, but for the GDS date stamps;
-the corrected reset synchronizer comment of `constraints/nleq_func.sdc`
-does not reach the stand-alone SDC, which `write_sdc` writes without
-comments. Release 2.1 still builds from its own commit: `make signoff` at
-b2239f5 passed both sign-off runs the same day (50.5 minutes).
+metal-only change on each and built the derivative, all three routed DEFs
+byte-identical to release 3.0's (SHA-256 beginning 28eb3fbf, 2d17dbc7 and
+e514d461). It ran every own check and case of the three, extracted each
+final DEF for the hand-off, wrote the views of all three from that
+extraction and read them back, passed the three sign-off runs (runs 55 to
+57), and then compared the views with the sign-off's own extraction: every
+clock and port net equal (the SPEF files equal line for line but for their
+date), mean clock arrivals within 1.1 ps of the sign-off's, and the
+two-copy read-back with each block on the sign-off's SPEF within 8.7 ps at
+every port group, mode and corner. `make release-runs` (50 minutes) then
+gave SIGNOFF PASS on `nleq`, `nleq_eco` and `nleq_c10` at the release
+bars, with nothing in `signoff/pending` (runs 58 to 60, `runs/release.rst`,
+section 1). Release 3.0 still builds from its own commit: at 7f74197 from a
+clean checkout, its layouts came out byte-identical and every own check and
+case of its `make signoff` passed (32 minutes); its sign-off runs were not
+repeated, since runs 55 to 60 signed off the same three DEFs.
 
 `nleq`'s two layouts are release 2.0's with the metal-only change, and
 their frozen check holds base layers, pins, pin order, outline, met5 and
@@ -105,9 +115,12 @@ scan simulation of both (load, unload and six exit orders), the four-state
 reset check from power-up with `test_mode` low and high on the RTL and both
 netlists, the rest bench in function, scan test (twelve exits) and reset
 bypass, the read capture against the macro's output hold, the timing ECO's
-change count and grid, the hand-off constraints and their port budgets, the
-models read back at a two-copy top, the chip's met5 grid over two copies,
-and the power breakdown; and the derivative's own checks listed below. Each
+change count and grid, the hand-off constraints with their port budgets and
+reference registers, the hand-off files against release 3.0's, the models
+read back at a two-copy top, the chip's met5 grid over two copies, the
+hand-off parasitics, clock arrivals and read-back against the sign-off's
+extraction, and the power breakdown; and the derivative's own checks listed
+below. Each
 is seen to fail on a bad input in `tests/cases/` or, for the floorplan
 check's items and the tree count, in the run records. CI (`.ci/run` from a
 fresh clone of commit 97ecfe5 with empty build and home folders) passed its
@@ -122,10 +135,15 @@ section 6).
 
 Open items and known weaknesses:
 
-- The mean `clk` arrival misses its 3.15 ns target by 13 ps (3.163 ns at
-  ss_100C_1v60), as in release 2.0 (`runs/clock_tree.rst`). It is set by
-  the depth of the gated branches behind the big register gates and the
-  3.9 mm from the clock pin to the far corner.
+- The mean `clk` arrival misses its 3.15 ns target by 85 ps on the
+  sign-off's extraction (3.235 ns at ss_100C_1v60, both revisions). The
+  target was set and judged on the flow's own extraction, on which the same
+  tree reads 3.163 ns, 13 ps over, as in release 2.0 (`runs/clock_tree.rst`).
+  The miss grew because that extraction had no via resistance and gave the
+  clock wires about half the sign-off's resistance (run records, hand-off,
+  section 9). The tree is release 2.0's, and no layout was changed for it.
+  Its depth is set by the gated branches behind the big register gates and
+  the 3.9 mm from the clock pin to the far corner.
 - Capture cycles after a core reset pulse in a scan test, before the next
   shift, are not held (Specification, section 8.3): holding them would
   keep a power-up 1 of `scan_seen` past the first reset (design review,
@@ -150,13 +168,17 @@ Open items and known weaknesses:
   so they are estimates.
 - The hand-off models leave `scan_en` and `test_mode` untimed, no mode checks
   hold or removal on the resets, and the shift models' reset checks are
-  exact for the worst register of each reset only. The views carry the
-  flow's parasitics, which are optimistic against the sign-off's by up to
-  0.159 ns (setup) and 0.168 ns (hold) at the 82.5 MHz revision's ports; the
-  integration notes, section 8, give these as margins, and the base was not
-  measured. The stand-alone SDC's driving cells need the slow library. The chip's met5 straps
+  exact for the worst register of each reset only. The chip's met5 straps
   were checked as shapes over two copies; no top was routed or run through
   DRC.
+- The layout stages and the timing ECO rounds still time on the routing
+  stage's own extraction. On the three released databases it reads setup
+  0.26 to 0.30 ns below the sign-off, hold 9 to 35 ps above it (29 to 35 ps
+  at ff_n40C_1v95) and the mean `clk` arrival 57 to 124 ps early (run
+  records, hand-off, section 9.4). A new layout must carry that hold margin
+  into its repair. The hand-off extraction runs in OpenROAD, because the
+  layout tool's own extractor differs from the sign-off's by up to 19% in
+  port net capacitance even with the same settings (`tools/README.rst`).
 - Static IR drop assumes the block fed over all 57 met5 pin shapes of each
   rail. The RTL comparison rests on random cycles for 618 points of the
   kernel accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
@@ -181,22 +203,23 @@ placement, read capture registers at their macros, and spare groups kept
 off the core's side edges. Its RTL freeze is commit e7b4d69 with a die of
 3,432.98 x 1,735.36 um (Specification, section 13.9).
 
-It is part of release 3.0. `make signoff` builds it with release 2.1's
-layouts, runs its own checks and cases, writes its hand-off views into
-`build/handoff/c10`, reads them back at a two-copy top, draws the chip's
-met5 grid over them, and signs it off; `make c10-signoff` does the same for
-the derivative alone. The integration notes, section 10, say what differs
+It is part of releases 3.0 and 3.1. `make signoff` builds it with release
+2.1's layouts, runs its own checks and cases, extracts it for the hand-off,
+writes its hand-off views into `build/handoff/c10`, reads them back at a
+two-copy top, draws the chip's met5 grid over them, signs it off and
+compares the views with the sign-off's extraction; `make c10-signoff` does
+the same for the derivative alone but for that last comparison. The integration notes, section 10, say what differs
 for the chip.
 
 ![Routed layout of nleq_c10, run 43, drawn by `make c10-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_c10_layout.png)
 
-Figures are those of run 54, the release run `signoff run
+Figures are those of run 60, the release run `signoff run
 signoff/nleq_c10.toml --release` on the build that `make signoff` made from
-a clean checkout of commit 7f74197 (`runs/release.rst`, section 1), and the
+a clean checkout of commit 4951db2 (`runs/release.rst`, section 1), and the
 project's own reports of that build, whose routed DEF equals run 43's byte
-for byte (SHA-256 beginning e514d461).
+for byte (SHA-256 beginning e514d461). Run 54 of release 3.0 gave the same.
 
-| Target | Specification | nleq_c10, run 54 | Source |
+| Target | Specification | nleq_c10, run 60 | Source |
 |---|---|---|---|
 | Main clock | 82.5 MHz (12.1212 ns) at ss_100C_1v60, 5% OCV | setup +0.524 ns, hold +0.048 ns (ff_n40C_1v95) | sign-off |
 | Placed timing | within 5% of 12.1212 ns | +0.629 ns after sizing at placement; -1.710 ns unsized | run records, runs 40 and 41 |
@@ -209,16 +232,15 @@ for byte (SHA-256 beginning e514d461).
 | Scan chains | eight, `clk` chains within one flop, no spare flop | 693 and 692 on `clk`, 354 on `axi_clk` | floorplan check |
 | Scan test exit | no select until a core reset is clocked, in every exit order | none in the netlist's 6 orders; a lost `scan_seen` set refused | `make c10-check-scan`, its cases |
 | Spare cells | 1 to 2% of logic cells, every cell within 200 um | 810 in 90 groups, 1.19%, worst 179.0 um | `make c10-check-spares` |
-| `clk` tree | none stated | 165 trunk and 455 leaf buffers (6.35 mW); mean arrival 3.516 ns (flow) or 3.640 ns (sign-off) at ss_100C_1v60 | `make c10-clock-tree-count`, final clock report, sign-off clocks |
-| Hand-off models | every port within 10 ps at a two-copy top | 7.2 ps (`s_axi_*` outputs, setup, func, ss_100C_1v60) | `make c10-handoff-top` |
+| `clk` tree | none stated | 165 trunk and 455 leaf buffers (6.35 mW); mean arrival 3.640 ns (sign-off) and 3.639 ns (hand-off views) at ss_100C_1v60, 3.516 ns on the flow's own extraction | `make c10-clock-tree-count`, sign-off clocks, extraction clock report |
+| Hand-off models | every port within 10 ps at a two-copy top | 7.6 ps (`s_axi_*` outputs, setup, func, ss_100C_1v60), on the hand-off SPEF and on the sign-off's | `make c10-handoff-top`, `make handoff-signoff` |
 | Chip met5 grid | straps of the notes on every met5 pin, R0 and mirrored | 252 of 252 pins of two copies at 1.6 and 12 um | `make c10-handoff-grid` |
 | DRC, LVS, antennas | clean | clean | sign-off |
 
-The two mean `clk` arrivals measure the same registers with the flow's and
-the sign-off's parasitics. The integration notes give the chip the flow's
-figure, which the hand-off SPEF and models carry, and the margin to add
-against the sign-off's extraction (run records, derivative, section 7).
-The worst hold, +0.048 ns, is a scan chain link inside the block behind a
+The hand-off views carry the sign-off's parasitics, so the integration
+notes, section 10.3, give the chip the mean arrivals that the sign-off
+measures, and no margin. The flow's own extraction put the same registers
+0.124 ns earlier (run records, hand-off, section 9). The worst hold, +0.048 ns, is a scan chain link inside the block behind a
 clock gate, not a port path, so no model carries it.
 
 The hand-off of the derivative was reviewed before the release runs
@@ -233,11 +255,6 @@ Open on the derivative:
   the plan expected four. It is the worst path at every stage; sizing at
   placement was needed for the placed timing to come within 5%.
 - Hold at ff_n40C_1v95 is +0.048 ns on the scan link above.
-- The hand-off views carry the flow's parasitics, which are optimistic
-  against the sign-off's by up to 0.205 ns (setup) and 0.227 ns (hold) at
-  the ports; the notes give the chip these margins. The stand-alone SDC's
-  `clk` budgets count from a register 0.122 ns after the mean with the
-  routed parasitics; the notes name it.
 - SRAM views are typical only, as for `nleq`.
 
 The sign-off's mutant check leaves seven mutants alive on release 2.1 and
@@ -255,6 +272,46 @@ edge check (sections 5.4 and 8.1); and the derivative's 110
 (`read_pending` stuck at 1) by the read capture clock check (section 8.1).
 Mutants 94, 95 and 99 change nothing from a clocked core reset on, and only
 a scan capture reaches them.
+
+## Release 3.1
+
+Release 3.1 is commit 4951db2. It keeps the three layouts of release 3.0
+byte for byte and writes their SPEF files, timing models and stand-alone
+SDC files again from a hand-off extraction that gives the sign-off's own
+parasitics. Release 3.0's views carried the routing stage's extraction,
+which had no via resistance, since the kit's technology LEF gives none, and
+came from the layout tool's own extractor; against the sign-off they had
+about half the resistance on the clock wires, clock arrivals up to 124 ps
+early, and port slacks up to 0.234 ns away from the block as signed off
+(optimistic by up to 0.205 ns in setup and 0.227 ns in hold, design review,
+Z2). `flow/extract.tcl` now
+extracts each final DEF in OpenROAD with the kit's contact resistances, one
+corner a session, and writes the sign-off's SPEF line for line but for the
+date (run records, hand-off, section 9). The hand-off was reviewed before
+the release runs (design review, section 9): nine findings, none serious,
+all closed, six of them with a new case.
+
+| Item | Release 3.0 | Release 3.1 |
+|---|---|---|
+| Layouts | three databases | the same, byte for byte |
+| Hand-off parasitics | routing stage's extraction | `flow/extract.tcl`: each final DEF with the kit's contact resistances (`flow/settings.tcl`), equal to the sign-off's |
+| Timing models | written on the routing stage's parasitics | written on the hand-off extraction, one corner a session, 5% derate on every arc |
+| Stand-alone SDC | reference registers chosen without parasitics (0.122 ns from the mean on `nleq_c10`); driving cells name the slow library | reference registers chosen on the hand-off parasitics, within 7 ps of the mean and checked within 10 ps; driving cells name no library |
+| Checks after the sign-off runs | | clock and port nets against the sign-off's SPEF, mean arrivals within 2 ps, read-back on the sign-off's SPEF within 10 ps, on all three databases |
+| Integration notes | section 8 gives a margin table for the views and the slow library for the SDC | sections 8 and 10.3 give the mean arrivals of the new views and the reference registers; no margin |
+| Clock target | mean `clk` 3.163 ns on the flow's extraction | 3.235 ns on the sign-off's, 85 ps over 3.15 ns; tree unchanged |
+
+Each hand-off file against release 3.0, from the manifests of the release
+build (`scripts/handoff_changes.py`), is the same for the base, the 82.5 MHz
+revision and `nleq_c10`:
+
+| File | Base | 82.5 MHz | nleq_c10 |
+|---|---|---|---|
+| `nleq.def`, `nleq.odb`, `nleq.lef`, `nleq.v`, `nleq_spares.txt` | unchanged | unchanged | unchanged |
+| `nleq.gds` | unchanged but for the date stamps | unchanged but for the date stamps | unchanged but for the date stamps |
+| `nleq_func.sdc`, `nleq_shift.sdc` | changed | changed | changed |
+| `nleq_CORNER.spef` (3) | changed | changed | changed |
+| `nleq_func_CORNER.lib`, `nleq_shift_CORNER.lib` (6) | changed | changed | changed |
 
 ## Release 3.0
 
@@ -282,7 +339,7 @@ found them byte-identical to release 2.0's, made the metal-only change on
 each, ran every own check and case, wrote the hand-off views and read them
 back, and passed both sign-off runs (50.6 minutes); `make
 release-runs` (27.9 minutes) then gave SIGNOFF PASS on both, 31
-checks each, at the release bars (`runs/release.rst`, section 2). Both
+checks each, at the release bars (`runs/release.rst`, section 3). Both
 changed DEFs are byte-identical to those of the working-tree run that
 recorded the figures. Later commits change documents, run records and the
 layout picture; CI (`.ci/run` from a fresh clone of commit dcbb30f with
@@ -330,7 +387,7 @@ empty build folder, `make signoff` built the base and its revision, ran
 every own check and case, wrote the hand-off views and read them back, and
 passed both sign-off runs (39.8 minutes); `make release-runs` (24.9
 minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release
-bars (`runs/release.rst`, section 3). Both routed DEFs
+bars (`runs/release.rst`, section 4). Both routed DEFs
 were byte-identical to those of the working-tree run that recorded the
 figures. CI (`.ci/run` from a fresh clone with empty build and home folders)
 passed in 5.1 minutes. Later commits change documents and run records, and
@@ -396,8 +453,9 @@ which is the project's sign-off.
 | `make spare-trial-frozen` | Release 2.0's metal-only trial with a spare on a copy of the base, and the sign-off's frozen check of it (not released, not in `make signoff`) |
 | `make clock-tree-count` | Trunk and leaf buffers of each tree and their workload power |
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
-| `make handoff` | Hand-off views of both revisions in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest) |
-| `make signoff` | Full rebuild of release 3.0 from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, the derivative's layout, every own check and case, the hand-off views of all three with their read-back and grid, the three sign-off runs, power breakdown and tree counts |
+| `make handoff` | Hand-off extraction of both revisions (`flow/extract.tcl`, each corner's SPEF and the timing and clock reports on it) and their views in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest with each file changed or unchanged against release 3.0) |
+| `make handoff-signoff` | After the sign-off runs: the hand-off SPEF of all three databases against the sign-off's (clock and port nets within 1%, files line for line), mean clock arrivals within 2 ps of the sign-off's, and the two-copy read-back with each block on the sign-off's SPEF (`handoff-signoff-cases`) |
+| `make signoff` | Full rebuild of release 3.1 from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, the derivative's layout, every own check and case, the hand-off extraction and views of all three with their read-back and grid, the three sign-off runs, the views against the sign-off's extraction, power breakdown and tree counts |
 | `make release-runs` | The three sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
 | `make survivor-tests` | Survivor bench at `CUBIC_TERMS` 6 and 10 (`survivor-cases` plants each mutant that the sign-off's benches let live) |
 | `make c10-layout` | The derivative `nleq_c10` from synthesis to GDS in `build/nleq_c10` (`c10-synth`, `c10-place`) |
