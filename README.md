@@ -123,8 +123,8 @@ extraction, and the power breakdown; and the derivative's own checks listed
 below. Each
 is seen to fail on a bad input in `tests/cases/` or, for the floorplan
 check's items and the tree count, in the run records. CI (`.ci/run` from a
-fresh clone of commit 97ecfe5 with empty build and home folders) passed its
-6 steps, the locked testbench at `CUBIC_TERMS` 10 among them, in 4.6
+fresh clone of commit 17a0f08 with empty build and home folders) passed its
+6 steps, the locked testbench at `CUBIC_TERMS` 10 among them, in 4.9
 minutes.
 
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
