@@ -102,9 +102,64 @@ foreach macro [$block getInsts] {
     foreach load $loads { $load disconnect }
 }
 
+if {$clock_gate_centering} {
+    set centred_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {!$count} continue
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr centred_gates
+    }
+    detailed_placement
+    puts "Clock gates moved to the centre of their registers: $centred_gates"
+}
+
+if {$clock_trunk_cell ne ""} {
+    set port [$block findBTerm clk]
+    set net [$port getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    set box [$port getBBox]
+    set pin_x [expr {max(([$box xMin] + [$box xMax]) / 2, [$core xMin]) / double($units)}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2 / double($units)}]
+    set west [insert_buffer -buffer_cell $clock_trunk_cell -net [$net getName] -location [list $pin_x $pin_y] \
+        -buffer_name clk_trunk_west -net_name clk_trunk_tree]
+    set west [$block findInst [get_full_name $west]]
+    set trunk [[$west findITerm X] getNet]
+    set centre [insert_buffer -buffer_cell $clock_trunk_cell -net [$trunk getName] \
+        -location [list [expr {$sum_x / $count / double($units)}] [expr {$sum_y / $count / double($units)}]] \
+        -buffer_name clk_trunk_centre -net_name clk_trunk_tree]
+    set centre [$block findInst [get_full_name $centre]]
+    create_ndr -name clk_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
+    assign_ndr -ndr clk_trunk -net [$trunk getName]
+    set_dont_touch [get_cells [list [$west getName] [$centre getName]]]
+    detailed_placement
+    puts "Clock trunk: [$trunk getName] from the pin to ([expr {$sum_x / $count / $units}], [expr {$sum_y / $count / $units}]) over $count loads"
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr -buf_list $clock_buffers
+    -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr -buf_list $clock_buffers {*}$clock_tree_options
 
 # Each port 1 group is fed from the nearest net of the clk tree that clocks
 # registers or clock gates without a gate before them, through a buffer beside

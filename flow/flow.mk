@@ -178,11 +178,25 @@ $(CTS_SHIFT): $(STAMPS)/cts.hash | $(CTS_DB)
 # Routing
 # ------------------------------------------------------------------------------
 
-$(STAMPS)/route.hash: $(STAMPS)/cts.hash flow/route.tcl FORCE
-	$(call stamp)
+# With ROUTE_EXTRACTION = handoff, the routed layout is timed on the hand-off
+# extraction of flow/extract.tcl, one corner a session, which equals the
+# sign-off's, in place of the layout tool's own.
+ROUTE_EXTRACTION ?= internal
+FUNC_PERIOD      ?=
+ROUTE_STAMP_FILES := $(if $(filter handoff,$(ROUTE_EXTRACTION)),flow/extract.tcl flow/timing.tcl)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash flow/route.tcl $(ROUTE_STAMP_FILES) FORCE
+	$(call stamp,$(filter-out internal,$(ROUTE_EXTRACTION)))
 
 $(ROUTED_DB): $(STAMPS)/route.hash | $(CTS_DB)
-	$(call run_stage,5_route,$(PNR) flow/route.tcl)
+	$(call run_stage,5_route,ROUTE_EXTRACTION=$(ROUTE_EXTRACTION) $(PNR) flow/route.tcl)
+ifeq ($(ROUTE_EXTRACTION),handoff)
+	$(call run_stage,5_route_extract,printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
+	  'EXTRACT_DEF=$(FLOW_DIR)/5_route.def EXTRACT_CORNER={} EXTRACT_SPEF=$(FLOW_DIR)/5_route_{}.spef \
+	   $(EXTRACT) flow/extract.tcl > $(FLOW_DIR)/logs/5_route_extract_{}.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/5_route_extract_{}.log; exit 1; }')
+	$(call run_stage,5_route_timing,STAGE=route STAGE_DB=5_route.odb SPEF_STEM=5_route PERIOD=$(FUNC_PERIOD) \
+	  CLOCK_TREE_BUILT=1 $(PNR) flow/timing.tcl)
+endif
 
 $(ROUTED_SHIFT): $(STAMPS)/route.hash | $(ROUTED_DB)
 	$(call run_stage,5_route_shift,STAGE=route_shift STAGE_DB=5_route.odb SPEF_STEM=5_route $(SHIFT_TIMING))

@@ -5,9 +5,12 @@
 
 # Cell area of the synthesized netlist in um2, before scan, for each part. That
 # of nleq_c10 is its own synthesis at the derivative's RTL freeze (392,625 um2).
+# The speed grade nleq_f90 takes the stepping's outline, so that it takes the
+# same place on the chip, and so it keeps nleq's estimate whatever its cells.
 set cell_area_estimates {
     nleq       340000.0
     nleq_c10   392600.0
+    nleq_f90   340000.0
 }
 set cell_area_estimate   [dict get $cell_area_estimates $flow_design]
 

@@ -143,16 +143,22 @@ write_def $build_dir/5_route.def
 # Parasitics and reports
 # ------------------------------------------------------------------------------
 
-# Extraction comes after the outputs, since it drops the router's patches.
-foreach {corner role rc} $corners {
-    extract_parasitics -ext_model_file $rcx_rules.$rc.calibre
-    write_spef $build_dir/5_route_$corner.spef
-}
-foreach {corner role rc} $corners {
-    read_spef -corner $corner $build_dir/5_route_$corner.spef
-}
+# Extraction comes after the outputs, since it drops the router's patches. A
+# part that times its routed layout on the hand-off extraction gets it from
+# the make step after this one, and its reports with it.
+if {[info exists ::env(ROUTE_EXTRACTION)] && $::env(ROUTE_EXTRACTION) eq "handoff"} {
+    puts "Route parasitics: left to the hand-off extraction"
+} else {
+    foreach {corner role rc} $corners {
+        extract_parasitics -ext_model_file $rcx_rules.$rc.calibre
+        write_spef $build_dir/5_route_$corner.spef
+    }
+    foreach {corner role rc} $corners {
+        read_spef -corner $corner $build_dir/5_route_$corner.spef
+    }
 
-set report_name       route
-set report_parasitics spef
-source flow/timing_report.tcl
-source flow/clock_report.tcl
+    set report_name       route
+    set report_parasitics spef
+    source flow/timing_report.tcl
+    source flow/clock_report.tcl
+}

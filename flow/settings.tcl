@@ -171,6 +171,14 @@ set clock_buffers      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky1
                         sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_1
                         sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
                         sky130_fd_sc_hd__clkinv_16}
+# Clock gates moved to the centre of the registers that they clock before the
+# tree is built, and further options of the tree builder
+set clock_gate_centering 0
+set clock_tree_options {}
+# A trunk from the clk pin to the centre of its loads: two cells of this
+# master joined by one wide wire, built before the tree (none when empty)
+set clock_trunk_cell {}
+set clock_trunk_width 3
 # SRAM port 1 gates hang on the tree through their own buffers, one every
 # port1_reach um, so that their clock pins keep the tree's slew.
 set port1_buffer       sky130_fd_sc_hd__clkbuf_8

@@ -1,0 +1,23 @@
+# ==============================================================================
+# nleq_f90.tcl
+# Settings of the speed grade nleq_f90 over those of nleq
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Placed with minimum cells and no repair, the LMS update, the cubic products,
+# the multiply-accumulate stage and the sector decision missed 11.1111 ns by up
+# to 1.0 ns. Sizing at placement met the period with 0.66 ns to spare.
+set place_setup_margin 0.10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock cells of drive 8 and 16 alone build the tree. The smaller ones gave
+# levels of 0.3 to 0.4 ns each at the slow corner, and the routed tree came
+# 0.24 ns later on the same placement.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
+                   sky130_fd_sc_hd__clkinv_16}
