@@ -126,6 +126,74 @@ if {$clock_gate_centering} {
     puts "Clock gates moved to the centre of their registers: $centred_gates"
 }
 
+if {$clock_gate_group ne ""} {
+    # Halves along the longer side until each group is small enough
+    proc split_groups {iterms limit} {
+        if {[llength $iterms] <= $limit} { return [list $iterms] }
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set keyed {}
+        foreach iterm $iterms {
+            lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+        }
+        set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+        set half [expr {[llength $sorted] / 2}]
+        return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                       [split_groups [lrange $sorted $half end] $limit]]
+    }
+
+    set gate_copies 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match *dlclkp* [$master getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] <= $clock_gate_group} continue
+        set index 0
+        foreach group [split_groups $loads $clock_gate_group] {
+            if {$index == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block $master [$inst getName]_copy$index]
+                foreach pin {CLK GATE SCE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set group_net [odb::dbNet_create $block [$net getName]_copy$index]
+                $group_net setSigType CLOCK
+                [$gate findITerm GCLK] connect $group_net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                incr gate_copies
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $gate setPlacementStatus PLACED
+            incr index
+        }
+    }
+    detailed_placement
+    puts "Clock gate copies for groups of at most $clock_gate_group registers: $gate_copies"
+}
+
 if {$clock_trunk_cell ne ""} {
     set port [$block findBTerm clk]
     set net [$port getNet]

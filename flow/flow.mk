@@ -9,7 +9,7 @@ RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 FUNC_SDC      := constraints/nleq_func.sdc
 SHIFT_SDC     := constraints/nleq_shift.sdc
 SHIFT_PERIOD  := 40.0000
-FAST_PERIOD   := 12.1212
+FAST_PERIOD   ?= 12.1212
 
 export BUILD_DIR   := $(abspath $(FLOW_DIR))
 export SDC_FILE    := $(FUNC_SDC)
@@ -191,11 +191,15 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash flow/route.tcl $(ROUTE_STAMP_FILES) FOR
 $(ROUTED_DB): $(STAMPS)/route.hash | $(CTS_DB)
 	$(call run_stage,5_route,ROUTE_EXTRACTION=$(ROUTE_EXTRACTION) $(PNR) flow/route.tcl)
 ifeq ($(ROUTE_EXTRACTION),handoff)
-	$(call run_stage,5_route_extract,printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
+	@echo "5_route_extract: running, logs in $(FLOW_DIR)/logs/5_route_extract_*.log"
+	@printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
 	  'EXTRACT_DEF=$(FLOW_DIR)/5_route.def EXTRACT_CORNER={} EXTRACT_SPEF=$(FLOW_DIR)/5_route_{}.spef \
-	   $(EXTRACT) flow/extract.tcl > $(FLOW_DIR)/logs/5_route_extract_{}.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/5_route_extract_{}.log; exit 1; }')
-	$(call run_stage,5_route_timing,STAGE=route STAGE_DB=5_route.odb SPEF_STEM=5_route PERIOD=$(FUNC_PERIOD) \
-	  CLOCK_TREE_BUILT=1 $(PNR) flow/timing.tcl)
+	   $(EXTRACT) flow/extract.tcl > $(FLOW_DIR)/logs/5_route_extract_{}.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/5_route_extract_{}.log; exit 1; }' \
+	  || { rm -f $@; exit 1; }
+	@echo "5_route_timing: running, log in $(FLOW_DIR)/logs/5_route_timing.log"
+	@STAGE=route STAGE_DB=5_route.odb SPEF_STEM=5_route PERIOD=$(FUNC_PERIOD) CLOCK_TREE_BUILT=1 \
+	  $(PNR) flow/timing.tcl > $(FLOW_DIR)/logs/5_route_timing.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_route_timing.log; rm -f $@; exit 1; }
 endif
 
 $(ROUTED_SHIFT): $(STAMPS)/route.hash | $(ROUTED_DB)

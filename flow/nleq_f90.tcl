@@ -21,3 +21,18 @@ set place_setup_margin 0.10
 # 0.24 ns later on the same placement.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
                    sky130_fd_sc_hd__clkinv_16}
+
+# The registers of one clock gate were spread over up to 1.1 x 0.6 mm, so the
+# gate took three levels of cells to reach them, and the tree balanced every
+# register to the widest such branch. Each gate is copied for every group of
+# at most one leaf cluster's registers, and the copy stands at the group's
+# centre: the routed mean clk arrival fell from 3.350 to 2.729 ns.
+set clock_gate_group $clock_cluster_size
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The flow's setup and hold at the slow and fast corners are judged against the
+# sign-off's, so setup is reported at every corner.
+set report_setup_corners 1

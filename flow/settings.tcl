@@ -179,6 +179,10 @@ set clock_tree_options {}
 # master joined by one wide wire, built before the tree (none when empty)
 set clock_trunk_cell {}
 set clock_trunk_width 3
+# Clock gates with more registers than this are copied, one copy for each
+# compact group of at most this many registers, placed at its centre (none
+# when empty)
+set clock_gate_group {}
 # SRAM port 1 gates hang on the tree through their own buffers, one every
 # port1_reach um, so that their clock pins keep the tree's slew.
 set port1_buffer       sky130_fd_sc_hd__clkbuf_8
@@ -210,6 +214,10 @@ set route_adjustments {
     met3   0.05
     met4   0.10
 }
+# Setup at every corner, in a report of its own beside each stage's timing
+# report, for comparison with the sign-off's figures
+set report_setup_corners 0
+
 set route_setup_margin 0.05
 set route_overflow_edges 8
 

@@ -23,6 +23,14 @@ foreach {corner role rc} $corners {
     report puts [format "Hold at  %-14s worst %8.3f ns  total %10.3f ns" $corner \
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
+if {$report_setup_corners} {
+    set channel [open $build_dir/reports/${report_name}_setup_[format %.4f $PERIOD].rpt w]
+    foreach {corner role rc} $corners {
+        puts $channel [format "Setup at %-14s worst %8.3f ns  total %10.3f ns" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner]]
+    }
+    close $channel
+}
 report report_design_area
 report report_cell_usage
 report report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -format end -digits 3
