@@ -26,10 +26,12 @@ include scripts/macro_rest.mk
 include scripts/spares.mk
 include scripts/mask_changes.mk
 include flow/nleq_c10.mk
+include flow/nleq_f90.mk
 include scripts/survivors.mk
 include scripts/derivative_checks.mk
+include scripts/loop_length.mk
 
-.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
+.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone f90-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -37,12 +39,14 @@ help:
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
 	@echo "make scan-hold  metal-only change of release 2.1 on both release 2.0 layouts"
-	@echo "make signoff    full rebuild of release 3.1, its own checks, views and sign-off runs"
+	@echo "make signoff    full rebuild of release 4.0, its own checks, views and sign-off runs"
+	@echo "make f90-layout layout of the 90 MHz speed grade nleq_f90"
+	@echo "make loop-length  adaptation loop length on every bench run of nleq, nleq_f90 and nleq_c10"
 	@echo "make handoff    hand-off extraction and views of both revisions"
 	@echo "make handoff-signoff  hand-off parasitics, clocks and views against the sign-off runs' extraction"
 	@echo "make handoff-top  hand-off LEF and Liberty read back at a two-copy top"
 	@echo "make handoff-grid the chip's met5 grid drawn over the two-copy top"
-	@echo "make release-runs  the three sign-off runs at the release bars, after make signoff"
+	@echo "make release-runs  the four sign-off runs at the release bars, after make signoff"
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -68,13 +72,18 @@ sim:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-bench ci-bench-c10 ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-flow ci-equiv ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 # The locked testbench on the derivative's RTL, CUBIC_TERMS = 10
 ci-bench-c10: c10-bench
+
+# The locked testbench at the speed grade's clock, and the loop length monitor
+ci-bench-f90: f90-bench
+
+ci-loop: loop-length
 
 ci-flow: place
 
@@ -97,24 +106,31 @@ ECO_CONFIG := signoff/nleq_eco.toml
 
 SIGNOFF_FLAGS ?=
 
-# Release 3.1: both revisions of release 2.0, rebuilt and shown equal to the
+# Release 4.0: both revisions of release 2.0, rebuilt and shown equal to the
 # released ones, and the metal-only change of release 2.1 on each, with their
-# own checks and hand-off views; beside them the derivative's layout, checks and
-# views; then the three sign-off runs, two at a time, and the hand-off views of
-# all three against the sign-off's extraction
-signoff: layout c10-layout
-	$(MAKE) -j 2 --output-sync=recurse signoff-checks-alone c10-own-checks-alone
+# own checks and hand-off views; beside them the derivative's and the speed
+# grade's layouts, checks and views; then the loop length runs, the four
+# sign-off runs, two at a time, and the hand-off views of all four against the
+# sign-off's extraction. The speed grade's abstract is compared with the
+# base's, so that comparison waits for the base's views.
+signoff: layout c10-layout f90-layout
+	$(MAKE) -j 3 --output-sync=recurse signoff-checks-alone c10-own-checks-alone f90-own-checks-alone
+	$(MAKE) f90-abstract-match f90-abstract-match-cases
+	$(MAKE) loop-length loop-length-cases
 	$(MAKE) signoff-runs
 	$(MAKE) handoff-signoff handoff-signoff-cases
 	$(MAKE) power-breakdown power-breakdown-cases
-	$(MAKE) clock-tree-count c10-clock-tree-count
+	$(MAKE) clock-tree-count c10-clock-tree-count f90-clock-tree-count f90-clock-tree-power
 
-# The two chains run side by side, each one step at a time.
+# The three chains run side by side, each one step at a time.
 signoff-checks-alone:
 	$(MAKE) -j 1 signoff-checks
 
 c10-own-checks-alone:
 	$(MAKE) -j 1 c10-own-checks
+
+f90-own-checks-alone:
+	$(MAKE) -j 1 f90-own-checks
 
 # Every own check of release 2.1 with its cases, and its hand-off views
 signoff-checks: layout
@@ -144,7 +160,7 @@ signoff-checks: layout
 # Two runs at a time: three side by side took all 47 GB of the machine and one
 # was killed. The derivative's, the longest, starts first.
 signoff-runs:
-	$(MAKE) -j 2 --output-sync=target signoff-c10 signoff-base signoff-eco
+	$(MAKE) -j 2 --output-sync=target signoff-c10 signoff-f90 signoff-base signoff-eco
 
 signoff-base:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -274,6 +290,17 @@ handoff-cases: handoff
 # Port budgets lost or narrowed in the derivative's functional constraints
 c10-handoff-cases: c10-handoff
 	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/c10 $(C10_DIR)/reports/extract_$(C10_PERIOD).rpt $(C10_PERIOD)
+
+# The speed grade's views, from its final database and the hand-off extraction.
+# Release 3.0 has no files of it, so its manifest names every file new.
+.PHONY: f90-handoff f90-handoff-cases
+
+f90-handoff: f90-layout
+	$(call extract,$(F90_DIR),final,$(F90_PERIOD),nleq_f90)
+	$(call handoff,$(BUILD)/handoff/f90,$(F90_DIR),final,final/extract/nleq,$(F90_PERIOD),$(F90_DIR)/reports/extract_$(F90_PERIOD).rpt,$(F90_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,90 MHz speed grade nleq_f90 of release 4.0,nleq_f90)
+
+f90-handoff-cases: f90-handoff
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/f90 $(F90_DIR)/reports/extract_$(F90_PERIOD).rpt $(F90_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Metal-only change

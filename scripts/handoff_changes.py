@@ -13,13 +13,17 @@ REFERENCE REVISION DIR compares the files of DIR with those listed for
 REVISION. It prints one line a file: unchanged, unchanged but for the GDS date
 stamps, or changed. The layout files (DEF, database, GDS, abstract LEF, netlist
 and spare list) must be unchanged, the GDS but for its dates; any other result
-exits 1. A missing file or reference line exits 2.
+exits 1. A missing file or reference line exits 2. A level added since that
+release (NEW_LEVELS), of which the release lists no file, has every file new.
 """
 
 import hashlib
 import struct
 import sys
 from pathlib import Path
+
+# Levels that the release list cannot hold, by their hand-off folder's name
+NEW_LEVELS = {"f90"}
 
 FILES = ["nleq.def", "nleq.odb", "nleq.gds", "nleq.lef", "nleq.v", "nleq_spares.txt",
          "nleq_func.sdc", "nleq_shift.sdc"]
@@ -82,9 +86,13 @@ def compare(reference, revision, folder):
         known[name] = digest
     failed = False
     rows = []
+    new_level = revision in NEW_LEVELS and not any(key.startswith(f"{revision}/") for key in known)
     for name in FILES:
         path = Path(folder) / name
         key = f"{revision}/{name}"
+        if new_level and path.is_file():
+            rows.append(f"{name:32s} new")
+            continue
         if not path.is_file() or key not in known:
             print(f"handoff_changes: FAIL, {path if not path.is_file() else key + ' in ' + reference} missing")
             return 2

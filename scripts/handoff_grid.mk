@@ -40,3 +40,19 @@ c10-handoff-grid: c10-handoff-top
 c10-handoff-grid-cases: c10-handoff-top
 	GRID_SECTION="$(C10_GRID_SECTION)" STA="$(STA)" \
 	    tests/cases/handoff_grid_shifted.sh $(C10_HANDOFF_TOP_DIR) $(BUILD)/handoff/c10
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The speed grade keeps the stepping's outline and straps, so it is held to
+# the grid of the notes' base section.
+F90_HANDOFF_GRID_DIR := $(BUILD)/handoff_grid_f90
+
+.PHONY: f90-handoff-grid f90-handoff-grid-cases
+
+f90-handoff-grid: f90-handoff-top
+	STA="$(STA)" scripts/handoff_grid.sh $(F90_HANDOFF_GRID_DIR) $(F90_HANDOFF_TOP_DIR) $(BUILD)/handoff/f90
+
+f90-handoff-grid-cases: f90-handoff-top
+	STA="$(STA)" tests/cases/handoff_grid_shifted.sh $(F90_HANDOFF_TOP_DIR) $(BUILD)/handoff/f90

@@ -8,16 +8,22 @@
 HANDOFF_SIGNOFF_DIR := $(BUILD)/handoff_signoff
 SIGNOFF_DIR         := $(BUILD)/signoff
 
-# revision (its hand-off folder's name):database folder:sign-off run:period
-HANDOFF_SIGNOFF_SET  = base:$(HOLD_DIR)/base:nleq:$(BASE_PERIOD) \
-                       eco:$(HOLD_DIR)/eco:nleq_eco:$(ECO_PERIOD) \
-                       c10:$(C10_DIR):nleq_c10:$(C10_PERIOD)
+# revision (its hand-off folder's name):database folder:sign-off run:period:
+# flow, where the flow times the routed layout on the sign-off's parasitics
+# and its own figures are judged too
+HANDOFF_SIGNOFF_SET  = base:$(HOLD_DIR)/base:nleq:$(BASE_PERIOD):- \
+                       eco:$(HOLD_DIR)/eco:nleq_eco:$(ECO_PERIOD):- \
+                       c10:$(C10_DIR):nleq_c10:$(C10_PERIOD):- \
+                       f90:$(F90_DIR):nleq_f90:$(F90_PERIOD):flow
 
 # Largest relative difference of a clock or port net's total C or R
 SPEF_TOLERANCE  := 0.01
 # Largest difference of a mean clock arrival (ns). The two means average
 # slightly different register sets, up to 1 ps apart on equal parasitics.
 CLOCK_TOLERANCE := 0.002
+# Largest differences of the flow's own worst slack and mean clk arrival (ns)
+FLOW_SLACK_TOLERANCE := 0.020
+FLOW_CLOCK_TOLERANCE := 0.010
 
 .PHONY: handoff-signoff handoff-signoff-cases
 
@@ -34,7 +40,9 @@ handoff-signoff:
 	@mkdir -p $(HANDOFF_SIGNOFF_DIR)
 	@failed=0; \
 	for entry in $(HANDOFF_SIGNOFF_SET); do \
-	  IFS=: read -r revision database run period <<< "$$entry"; \
+	  IFS=: read -r revision database run period judge <<< "$$entry"; \
+	  flow_judged=; [ "$$judge" = flow ] && flow_judged="--flow-setup $$database/reports/final_setup_$$period.rpt \
+	    --flow-slack-tolerance $(FLOW_SLACK_TOLERANCE) --flow-clock-tolerance $(FLOW_CLOCK_TOLERANCE)"; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/spef_compare.py $(SIGNOFF_DIR)/$$run/parasitics/$$corner.spef \
 	      $$database/final/extract/nleq_$$corner.spef --clock-nets $$database/reports/extract_clock_nets.txt --ports \
@@ -45,7 +53,7 @@ handoff-signoff:
 	  python3 scripts/signoff_agreement.py --label $$revision \
 	    --flow $$database/reports/final_$$period.rpt $$database/reports/final_clocks.rpt \
 	    --handoff $$database/reports/extract_$$period.rpt $$database/reports/extract_means.txt \
-	    --signoff $(SIGNOFF_DIR)/$$run/report.json --tolerance $(CLOCK_TOLERANCE) \
+	    --signoff $(SIGNOFF_DIR)/$$run/report.json --tolerance $(CLOCK_TOLERANCE) $$flow_judged \
 	    > $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt || failed=1; \
 	  cat $(HANDOFF_SIGNOFF_DIR)/clocks_$$revision.txt; \
 	done; \
@@ -70,4 +78,6 @@ handoff-signoff-cases:
 	STA="$(STA)" tests/cases/handoff_signoff_release30.sh $(HANDOFF_RELEASE30_DIR)/c10 $(HANDOFF_RELEASE_LIST) \
 	    $(SIGNOFF_DIR)/nleq_c10/parasitics
 	tests/cases/signoff_agreement_moved.sh $(C10_DIR) $(SIGNOFF_DIR)/nleq_c10 $(C10_PERIOD)
-	STA="$(STA)" tests/cases/handoff_sdc_one_library.sh $(BUILD)/handoff/base $(BUILD)/handoff/eco $(BUILD)/handoff/c10
+	tests/cases/signoff_agreement_flow_moved.sh $(F90_DIR) $(SIGNOFF_DIR)/nleq_f90 $(F90_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_one_library.sh $(BUILD)/handoff/base $(BUILD)/handoff/eco $(BUILD)/handoff/c10 \
+	    $(BUILD)/handoff/f90

@@ -45,3 +45,21 @@ c10-handoff-top-cases: c10-handoff
 	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/c10
 	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/c10
 	STA="$(STA)" tests/cases/handoff_top_untimed.sh $(BUILD)/handoff/c10
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+F90_HANDOFF_TOP_DIR := $(BUILD)/handoff_top_f90
+
+.PHONY: f90-handoff-top f90-handoff-top-cases
+
+f90-handoff-top: f90-handoff
+	STA="$(STA)" scripts/handoff_top.sh $(F90_HANDOFF_TOP_DIR) $(BUILD)/handoff/f90
+
+f90-handoff-top-cases: f90-handoff
+	STA="$(STA)" tests/cases/handoff_top_pin_missing.sh $(BUILD)/handoff/f90
+	STA="$(STA)" tests/cases/handoff_model_underated.sh $(BUILD)/handoff/f90
+	STA="$(STA)" tests/cases/handoff_model_no_resets.sh $(BUILD)/handoff/f90
+	STA="$(STA)" tests/cases/handoff_model_shift_missing.sh $(BUILD)/handoff/f90
+	STA="$(STA)" tests/cases/handoff_top_untimed.sh $(BUILD)/handoff/f90

@@ -16,8 +16,14 @@ The mean clk and axi_clk arrivals of the hand-off extraction must lie within
 --tolerance (ns, 2 ps unless given) of the sign-off's figure at every corner,
 or the check exits 1. The two means average slightly different register sets
 (the flow's clock report leaves out the SRAMs, clock gates and port 1 enable
-registers), which on equal parasitics puts them up to 1 ps apart. The flow's figures and the worst slacks are printed beside them for the
-record and are not judged. A missing figure or an unparsed report exits 2.
+registers), which on equal parasitics puts them up to 1 ps apart. The flow's
+figures and the worst slacks are printed beside them for the record.
+
+For a part whose flow times its routed layout on the sign-off's parasitics,
+--flow-slack-tolerance and --flow-clock-tolerance (ns) judge the flow too: its
+setup and hold at the slow and fast corners, with --flow-setup naming its
+report of setup at every corner, and its mean clk arrival at every corner,
+against the sign-off's. A missing figure or an unparsed report exits 2.
 """
 
 import argparse
@@ -29,13 +35,18 @@ CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 CLOCKS = ["clk", "axi_clk"]
 
 
-def read_timing(path):
+def read_timing_lines(path):
     slack = {}
     with open(path) as report:
         for line in report:
             match = re.match(r"(Setup|Hold) at\s+(\S+)\s+worst\s+(-?[0-9.]+) ns", line)
             if match:
                 slack[(match.group(1).lower(), match.group(2))] = float(match.group(3))
+    return slack
+
+
+def read_timing(path):
+    slack = read_timing_lines(path)
     if ("setup", CORNERS[0]) not in slack or any(("hold", corner) not in slack for corner in CORNERS):
         raise ValueError(f"{path}: no setup or hold line of every corner")
     return slack
@@ -67,17 +78,26 @@ def read_clocks(path):
     return means
 
 
-def read_signoff(path):
+def read_signoff(path, every_setup=False):
     with open(path) as stream:
         figures = json.load(stream)["figures"]
     means, slack = {}, {}
     for clock in CLOCKS:
         for corner in CORNERS:
             means[(clock, corner)] = float(figures[f"clock_arrival_{clock}_func_{corner}_ns"])
-    slack[("setup", CORNERS[0])] = float(figures[f"setup_slack_func_{CORNERS[0]}_ns"])
+    for corner in CORNERS if every_setup else CORNERS[:1]:
+        slack[("setup", corner)] = float(figures[f"setup_slack_func_{corner}_ns"])
     for corner in CORNERS:
         slack[("hold", corner)] = float(figures[f"hold_slack_func_{corner}_ns"])
     return means, slack
+
+
+def read_setup(path):
+    slack = read_timing_lines(path)
+    for corner in CORNERS:
+        if ("setup", corner) not in slack:
+            raise ValueError(f"{path}: no setup line of {corner}")
+    return slack
 
 
 def main():
@@ -87,11 +107,21 @@ def main():
     parser.add_argument("--signoff", metavar="REPORT_JSON", required=True)
     parser.add_argument("--label", default="")
     parser.add_argument("--tolerance", type=float, default=0.002)
+    parser.add_argument("--flow-setup", metavar="SETUP_REPORT")
+    parser.add_argument("--flow-slack-tolerance", type=float)
+    parser.add_argument("--flow-clock-tolerance", type=float)
     args = parser.parse_args()
+    judge_flow = args.flow_slack_tolerance is not None or args.flow_clock_tolerance is not None
+    if judge_flow and (args.flow_setup is None or args.flow_slack_tolerance is None
+                       or args.flow_clock_tolerance is None):
+        print("signoff_agreement: FAIL, judging the flow needs --flow-setup and both flow tolerances")
+        return 2
     try:
         flow_slack, flow_means = read_timing(args.flow[0]), read_clocks(args.flow[1])
         hand_slack, hand_means = read_timing(args.handoff[0]), read_clocks(args.handoff[1])
-        sign_means, sign_slack = read_signoff(args.signoff)
+        sign_means, sign_slack = read_signoff(args.signoff, every_setup=judge_flow)
+        if judge_flow:
+            flow_slack.update(read_setup(args.flow_setup))
     except (OSError, ValueError, KeyError) as error:
         print(f"signoff_agreement: FAIL, {error}")
         return 2
@@ -107,19 +137,39 @@ def main():
             failed += bad
             print(f"{clock:8s} {corner:14s} {flow:8.3f} {hand:8.4f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}"
                   f"{'  FAIL' if bad else ''}")
+    flow_failed = 0
+    if judge_flow:
+        for corner in CORNERS:
+            bad = abs(flow_means[("clk", corner)] - sign_means[("clk", corner)]) > args.flow_clock_tolerance + 1e-9
+            flow_failed += bad
+            if bad:
+                print(f"clk      {corner:14s} flow mean {flow_means[('clk', corner)]:.3f} ns against "
+                      f"{sign_means[('clk', corner)]:.4f} ns  FAIL")
     print()
-    print(f"{label}worst slack of the functional mode (ns), not judged")
+    print(f"{label}worst slack of the functional mode (ns), "
+          f"{'flow judged at ' + CORNERS[0] + ' and ' + CORNERS[2] if judge_flow else 'not judged'}")
     print(f"{'check':8s} {'corner':14s} {'flow':>8s} {'hand-off':>8s} {'sign-off':>8s} {'flow-so':>8s} {'hand-so':>8s}")
     for key in sorted(sign_slack, key=lambda k: (k[0] != "setup", CORNERS.index(k[1]))):
-        flow, hand, sign = flow_slack[key], hand_slack[key], sign_slack[key]
-        print(f"{key[0]:8s} {key[1]:14s} {flow:8.3f} {hand:8.3f} {sign:8.4f} {flow - sign:+8.4f} {hand - sign:+8.4f}")
+        flow, hand, sign = flow_slack[key], hand_slack.get(key), sign_slack[key]
+        bad = judge_flow and key[1] != CORNERS[1] and abs(flow - sign) > args.flow_slack_tolerance + 1e-9
+        flow_failed += bad
+        hand_text = f"{hand:8.3f}" if hand is not None else f"{'-':>8s}"
+        hand_diff = f"{hand - sign:+8.4f}" if hand is not None else f"{'-':>8s}"
+        print(f"{key[0]:8s} {key[1]:14s} {flow:8.3f} {hand_text} {sign:8.4f} {flow - sign:+8.4f} {hand_diff}"
+              f"{'  FAIL' if bad else ''}")
     print()
-    if failed:
-        print(f"signoff_agreement: FAIL, {failed} mean arrivals of the hand-off extraction differ from the sign-off's "
-              f"by more than {args.tolerance * 1000:g} ps")
+    if failed or flow_failed:
+        if failed:
+            print(f"signoff_agreement: FAIL, {failed} mean arrivals of the hand-off extraction differ from the "
+                  f"sign-off's by more than {args.tolerance * 1000:g} ps")
+        if flow_failed:
+            print(f"signoff_agreement: FAIL, {flow_failed} of the flow's figures differ from the sign-off's by more "
+                  f"than {args.flow_slack_tolerance * 1000:g} ps (slack) or {args.flow_clock_tolerance * 1000:g} ps "
+                  "(mean clk)")
         return 1
     print(f"signoff_agreement: PASS, every mean arrival of the hand-off extraction within {args.tolerance * 1000:g} ps "
-          "of the sign-off's")
+          "of the sign-off's" + (f", and the flow's slack within {args.flow_slack_tolerance * 1000:g} ps and mean "
+                                 f"clk within {args.flow_clock_tolerance * 1000:g} ps" if judge_flow else ""))
     return 0
 
 
