@@ -1234,3 +1234,264 @@ V7     None                                                                Close
 V8     None                                                                Closed
 V9     None. The release build writes the manifests again                  Closed
 =====  ==================================================================  ========
+
+10. Speed Grade nleq_f90
+========================
+
+The speed grade ``nleq_f90`` was reviewed against the Specification, section 14,
+with sections 4.6, 4.7, 10 and 11, at commit 180d90e. Commit c653bc9 added its
+limits, sign-off configuration, description and constraints, commit f70dc86 its
+flow settings and the routing stage's hand-off extraction, and commit 273e5c7 the
+loop monitor. Section 14 of the Specification, ``flow/nleq_f90.mk``, the make
+changes that select the speed grade and run records, speed grade, were uncommitted
+and were read as they stood in the working tree. Later changes that came into the
+working tree during the review were read only where a finding names them, and
+were not run. They touch the Makefile, ``scripts/handoff_signoff.mk``,
+``scripts/signoff_agreement.py``, ``flow/timing_report.tcl`` and the CI script, and
+``flow/cts.tcl``, ``flow/settings.tcl`` and ``flow/nleq_f90.tcl``, which now copy
+the clock gates of the speed grade's tree.
+
+The review read both SDC files against section 14.2 and the locked limits,
+``signoff/nleq_f90.toml`` with its ``[frozen]`` table, ``designs/nleq_f90.json``,
+``flow/nleq_f90.tcl``, ``flow/nleq_f90.mk``, the changes to ``flow/cts.tcl``,
+``flow/route.tcl``, ``flow/flow.mk``, ``flow/settings.tcl`` and ``flow/outline.tcl``,
+and the loop monitor ``tests/bench/nleq_loop_tb.sv`` with ``scripts/loop_length.mk``
+and its cases. The layout under review is the one in ``build/nleq_f90``, built by
+the flow of commit f70dc86, whose routed DEF is the one that the sign-off runs
+f90-timing2 (timing only) and nleq_f90 (every check) read. Nothing under
+``build/`` was written.
+
+The following runs were made, with scripts of the review's own that are kept with
+its build outputs and not in the repository, on at most three cores each. The
+flow's scripts ran from a copy whose thread count was set to three.
+
+- The loop monitor's runs and cases, with ``scripts/loop_length.mk`` given to make
+  by hand and the simulator on three threads (15 s and 6 s).
+- ``scripts/path_classes.tcl`` on the placed database, and on the final database
+  with the flow's SPEF files (1 s and 3 s).
+- The routed layout of run 62 (run records, speed grade, section 3), extracted by
+  ``flow/extract.tcl``, one corner a session, and timed by ``flow/timing.tcl``
+  (24 s and 7 s).
+- ``scripts/clock_tree_count.tcl`` on the final database (under 1 s).
+- The flow's final figures against the ``report.json`` of both sign-off runs, and
+  against a copy with the figures moved (under 1 s each).
+- ``make -n`` of the release targets (``layout``, ``c10-layout``, ``eco``,
+  ``scan-hold``, ``signoff-checks`` and ``c10-own-checks``) on empty build folders,
+  on an export of commit 35c0f87 and on two copies of the working tree (about a
+  minute each).
+- A copy of the RTL with the late write of ``loop_length_late_write`` and the
+  pending word passed on to the update lanes, in the workload run and the first
+  backpressure run (under 1 s each).
+- ``scripts/handoff_changes.py`` of the working tree and of commit 180d90e, with a
+  misspelt revision (under 1 s).
+- A make file with the shape of the routing target and a failing second command.
+- Byte comparisons of the base's final DEF with release 3.1's, of the speed grade's
+  final DEF with the copies that both sign-off runs read, and of the flow's SPEF
+  files with the sign-off's.
+
+The findings are listed below. S1 (F1) is closed for the base, which was rebuilt,
+and S2 (F2) stays open, because the speed grade's tree misses its limit by 0.20 ns.
+F3, F4 and F8 are moderate. F3 bears on the statement that the eighth loop cycle is
+free, and F8 lets the comparison of released hand-off files pass without comparing.
+F5 to F7 and F10 to F13 are minor. F9 was taken back in the working tree before the
+review ended, and F14 and F15 are closed. No fault was found that changes the
+layout of a released database.
+
+===  ========================================  ========  ============================================  ====================================  ============
+No.  Failing case                              Severity  Evidence                                      Fix or disposition                    Status
+===  ========================================  ========  ============================================  ====================================  ============
+F1   S1 of the plan's review. Any change to    serious   Run. Nothing under ``rtl/``, ``model/`` or    Adopted. The speed grade adds no      Closed. The
+     ``rtl/`` breaks the byte-for-byte                   the locked files differs from commit          RTL, and its flow changes are         other four
+     rebuild of the released layouts:                    35c0f87. The base, rebuilt with the new flow  selected by ``FLOW_DESIGN``           DEFs were
+     ``nleq_c10`` against DEF e514d461,                  files, gives a final DEF equal to release     (``flow/nleq_f90.tcl``) and by the    not rebuilt
+     release 2.0's bases against fb0aa5cb and            3.1's (``cmp``), SHA-256 fb0aa5cb. ``make     variables that ``flow/nleq_f90.mk``   here
+     7689c370, and the metal-only change                 -n`` of the release targets on empty build    passes. ``make signoff`` checks all
+     against 28eb3fbf and 2d17dbc7                       folders gives the same lines at 35c0f87 and   five DEFs of the release chain byte
+                                                         on the working tree (1,582 on the last        for byte
+                                                         copy), but for ``ROUTE_EXTRACTION=internal``
+                                                         before each routing stage and, on the first
+                                                         copy, the list of F9. Reading. The new
+                                                         options of ``flow/cts.tcl`` and
+                                                         ``flow/settings.tcl`` are off by default,
+                                                         the default branch of ``flow/route.tcl``
+                                                         holds the old commands in their order, and
+                                                         the routing stamp hashes the same words as
+                                                         before
+F2   S2 of the plan's review. The limit on     moderate  Run. Both sign-off runs give 3.3508 ns, 0.20  The record of the attempts stands     Open. The
+     the ``clk`` tree, a mean arrival at the             ns over the limit and 0.12 ns later than      (run records, speed grade, section    working tree
+     registers of at most 3.15 ns at                     release 3.1. The trunk has 124 buffers,       3), and it keeps the miss open.       now copies
+     ss_100C_1v60 on the sign-off's                      within its limit of 180. The routed layout    Specification, section 14.3, gives    the clock
+     extraction, was already missed by the               of run 62, with the tree settings of          the limit as if it were met. It must  gates (2.729
+     released tree (3.235 ns), which the plan            ``nleq``, extracted by ``flow/extract.tcl``   state the miss of 0.20 ns, the 0.12   ns by its
+     kept                                                and timed, reads 3.613 ns and setup +0.331    ns against release 3.1, and the       comment),
+                                                         ns, as f90-timing1 did on it (3.6137 and      cause that the record names, the      not reviewed
+                                                         +0.332). The tree of drive 8 and 16 is thus   width of the gated branches
+                                                         0.26 ns earlier on the sign-off's
+                                                         extraction, against 0.24 ns on the layout
+                                                         tool's, and no trial of the record is
+                                                         earlier
+F3   The loop monitor accepts a loop of 8      moderate  Run. ``make loop-length-cases`` (6 s)         The monitor also checks that each     Open
+     cycles that breaks the adaptation. Its              printed "pass late_write 1 stage accepted at  update starts from the word that the
+     case ``late_write`` with one stage,                 8 cycles (design +test=workload): 4833        last write or load of its set left,
+     which the monitor must pass, is refused             updates, cycles min 8 max 8, the bench fails  and refuses a lost update. The
+     by the locked testbench. Each update                too". The bench gave 12 failures of one LSB   accepting case becomes a copy with
+     reads its coefficient from the set as it            each, the first at burst 0, symbol 12 (out    the extra stage ahead of the update
+     is formed, so a write one enabled cycle             -225, 218 against the model's -225, 217).     lanes (error and terms one cycle
+     late lands after the next symbol's                  The same copy with the pending word passed    later, write at c8), which the bench
+     first-half update has read the set, and             on to the update lanes passed the workload    must pass as well. Section 14.1 and
+     that update is lost. The monitor ties               run at 8 cycles, which shows the lost         run records, speed grade, section 2,
+     only the regressor term of lane 0 to a              update, and still failed the first            say that the spare cycle can be
+     write, never the word that the update               backpressure run (10 failures)                spent only ahead of the update's
+     started from                                                                                      read of the set
+F4   ``make loop-length`` did not exist. No    moderate  Run. ``make loop-length`` stopped with "No    The Makefile includes the file, and   Open. The
+     make file included                                  rule to make target 'loop-length'" at commit  ``make signoff`` and CI run both      working tree
+     ``scripts/loop_length.mk``, so the                  180d90e and in the working tree as first      targets. Section 11 names the bench,  now includes
+     monitor and its cases ran in no target,             read. With the file given by hand (``make -f  its limit of 8 enabled cycles and     it, not run
+     ``f90-own-checks``, ``make signoff`` and            Makefile -f scripts/loop_length.mk``) all 30  its cases                             here
+     CI included. Specification, section                 runs passed at 7 cycles, with 21,929 updates
+     14.1, cites section 11 for the monitor,             for ``nleq`` and for ``nleq_f90`` and 22,289
+     and section 11 does not mention it                  for ``nleq_c10`` (15 s), and the four cases
+                                                         refused their copies
+F5   Two figures of the table of               minor     Run. ``scripts/path_classes.tcl`` on the      Each row gives the stage's worst      Open
+     Specification, section 14.1, belong to              placed database, which is that of run 62,     class and names its start, and a
+     other classes. The sector decision                  lists ``acc_re`` to ``sector`` above 1.0 ns,  column gives the routed slack on the
+     (``acc_re`` to ``sector``) is given                 ``ctl_tag`` to ``sector`` at +0.891,          sign-off's extraction
+     +0.891 ns with sizing, which is the                 ``error_im`` to the words at +0.747 and
+     class from ``ctl_tag``. The LMS update              ``error_re`` at +0.839. On the final
+     is named from ``error_re`` and given                database with the flow's SPEF files the
+     +0.747 ns, which is the class from                  worst classes are ``bank_coefs`` to
+     ``error_im``. The table gives placed                ``acc_re`` (+0.578) and ``acc_re`` to
+     figures only                                        ``sector`` (+0.623)
+F6   No check held the speed grade's flow      minor     Run. A comparison script of the review's own  The speed grade joins                 Open. A
+     figures to the sign-off's.                          read ``final_11.1111.rpt`` and                ``HANDOFF_SIGNOFF_SET`` with its      change in
+     ``HANDOFF_SIGNOFF_SET`` listed the base,            ``final_clocks.rpt`` against both sign-off    flow judged at 20 ps on slack and 10  the working
+     the 82.5 MHz revision and ``c10``, and              runs. Setup at ss_100C_1v60 and hold at       ps on the mean, and a case moves the  tree does
+     ``scripts/signoff_agreement.py`` judged             ss_100C_1v60 and ff_n40C_1v95 agree within    flow's figures                        this, not
+     the mean arrivals and only printed the              0.5 ps, and the mean ``clk`` arrival within                                         run here
+     slack. The limits of 20 ps and 10 ps                1.0 ps at every corner. A copy with setup
+     stood in the run record alone, so a                 moved by 22 ps and the slow mean by 11.2 ps
+     later flow change that moved the flow's             was refused. The flow's three SPEF files
+     figures would pass                                  equal the sign-off's of run nleq_f90 but for
+                                                         the date line
+F7   The speed grade's ``final_clocks.rpt``    minor     Run. ``diff`` of ``route_clocks.rpt`` and     ``FAST_PERIOD`` becomes a variable    Open
+     is written by a session at 12.1212 ns,              ``final_clocks.rpt`` of the same routed       that ``flow/nleq_f90.mk`` sets to
+     the 82.5 MHz period that ``FAST_PERIOD``            database shows only the six uncertainty       the speed grade's own period, or the
+     fixes for every level. It runs after the            lines (0.333 against 0.364 and 0.667 against  clock report is named by its period
+     session at 11.1111 ns and overwrites the            0.727) and the six setup skews. The means,
+     report, so its skew part carries 0.364              which the checks read, are equal
+     and 0.727 ns of uncertainty.
+     ``place_12.1212.rpt`` and
+     ``final_12.1212.rpt`` time the speed
+     grade at a period that it does not have
+F8   ``scripts/handoff_changes.py`` now takes  moderate  Run. Release 3.1's base folder against the    The new level is named on the         Open
+     any revision of which the release lists             release 3.0 list as revision ``bsae``         command line, and any other revision
+     no file as a new level. A misspelt                  printed all 17 files as new and exited 0.     that the list lacks exits 2. A case
+     revision passes every file as new, where            The script of commit 180d90e printed "FAIL,   gives a misspelt revision and must
+     it exited 2 before, so the comparison of            bsae/nleq.def in                              be refused
+     released hand-off files can pass without            runs/handoff_release_3_0.sha256 missing" and
+     comparing                                           exited 2
+F9   The working tree as first read added      minor     Run. The first ``make -n`` comparison of F1   ``SURVIVOR_DESIGNS`` stays as         Closed
+     ``designs/nleq_f90.json`` to                        showed the loop over ``design.json``,         released, and the speed grade's
+     ``SURVIVOR_DESIGNS``, so                            ``designs/nleq_c10.json`` and                 survivor runs stay in
+     ``survivor-tests`` in ``signoff-checks``            ``designs/nleq_f90.json`` under ``make        ``f90-survivor-tests``
+     of release 3.1 ran ten more bench runs,             signoff``. The second, on a later copy,
+     which ``f90-survivor-tests`` runs again.            showed the released list again, and
+     The released targets would have checked             ``scripts/survivors.mk`` equals commit
+     more than they did                                  180d90e
+F10  Trial code in the flow. The committed     minor     Reading. ``git diff`` of                      Options that no description sets      Open. The
+     options for gate centring and a trunk               ``flow/nleq_f90.tcl``, ``flow/cts.tcl`` and   leave ``flow/cts.tcl`` once the run   hook has
+     are set by no description, so no check              ``flow/settings.tcl`` at two times, and the   record holds their figures, or move   left the
+     runs them, and every change of                      stamps of ``flow/flow.mk``, which hash the    to a trial script outside the stamps  working tree
+     ``flow/cts.tcl`` or                                 prerequisites' contents and the words given   of the released levels. No setting
+     ``flow/settings.tcl`` rebuilds the                  and not the environment.                      is read from the environment
+     released layouts. While the review ran,             ``flow/settings.tcl`` is a prerequisite of
+     the working tree also sourced a file                the views' stamp, so a change to it rebuilds
+     named by ``F90_EXPERIMENT`` from                    the released layouts from synthesis on
+     ``flow/nleq_f90.tcl``. No stamp hashes
+     that variable or its file, so a layout
+     built with it could not be made again
+     from the repository
+F11  With ``ROUTE_EXTRACTION = handoff`` the   minor     Run. A make file of the review's own with     The SPEF files and the routing        Open
+     routed database, its extraction and its             the same rule shape and a failing second      stage's reports become targets of
+     timing are three commands of one target.            command built its final file from the old     their own on the routing stamp, or
+     A failed extraction leaves                          SPEF on the second call, with no error.       the recipe removes ``5_route.odb``
+     ``5_route.odb`` newer than its stamp, so            Reading. No make file of the project sets     when a later command fails
+     the next ``make`` goes on to the final              ``.DELETE_ON_ERROR``
+     stage with the SPEF files of the layout
+     before
+F12  Text of Specification, section 14.        minor     Reading. ``BASE_RTL_FILES`` and               Text corrected, with the freeze       Open
+     Section 14.4 says that ``rtl/`` at its              ``SYNTH_RTL_FILES`` of ``flow/flow.mk``, the  commit named
+     default parameters synthesizes to the               Specification, sections 12 and 13.8, and
+     released netlists of ``nleq`` and                   both SDC files of the speed grade, which
+     ``nleq_c10``, but the base is built from            equal those of ``nleq`` but for the banner
+     the copy that ``eco/rtl_2_0.patch``                 and the default period
+     takes back, and the derivative with its
+     define. It names no commit for the speed
+     grade's RTL freeze. Section 14.2 leaves
+     out the shift setup uncertainty (1.2 ns)
+     and the slew limit (0.75 ns) that
+     section 13.8 lists
+F13  The ``[frozen]`` start of                 minor     Run. When run nleq_f90 read it, the start     ``make signoff-f90`` first compares   Open
+     ``signoff/nleq_f90.toml`` is                        had SHA-256 fb0aa5cb, release 2.0's, so that  the start with
+     ``build/nleq/final/nleq.def``, a build              run's ``frozen`` pass (4 of 4 items) holds.   ``runs/layout_release_2_0.sha256``.
+     output that ``make signoff-f90`` does               The eight macros of the speed grade's DEF     A check of the speed grade compares
+     not compare with the release. The macro             have the base's places and orientations       its macro places with the base's,
+     places that section 14.3 keeps are held                                                           and the comment follows section 14.3
+     by no check, and the configuration's
+     comment says that the macros are the
+     speed grade's own and may move
+F14  Is the decision to keep the RTL, with no  note      Run. Placed worst +0.656 ns                   None. An eighth stage would have to   Closed
+     eighth loop stage and no restructured               (``product_terms`` to ``acc_im``), routed     stand ahead of the update lanes (F3)
+     arithmetic, supported by the placed and             +0.578 ns on the sign-off's extraction
+     routed slack?                                       (``bank_coefs`` to ``acc_re``), 5.2% of the
+                                                         period, with 25 classes under 1.0 ns. Hold
+                                                         +0.059 ns at ff_n40C_1v95, the SRAM
+                                                         half-cycle read +3.531 ns of its 5.556 ns,
+                                                         and the shortest ``clk`` period 10.53 ns
+F15  Do the constraints carry the budgets of   note      Run and Reading. The functional SDC gives     None                                  Closed
+     section 14.2 and meet the locked limits?            0.3334 and 0.6667 ns of setup uncertainty,
+                                                         at or above the locked 0.3333 and 0.6667 ns,
+                                                         and port delays of 4.4444, 5.0000 and
+                                                         11.1111 ns (40, 45 and 50%). The SRAM read
+                                                         has half of 11.1111 ns. The sign-off's
+                                                         ``sdc`` check passed 21 of 21 items
+===  ========================================  ========  ============================================  ====================================  ============
+
+The review found the following sound. The derivation of section 14.1 holds. The
+period is 1.0101 ns shorter than at 82.5 MHz and the setup uncertainty 0.0303 ns
+smaller, which at the 5% derate leaves 0.99 ns less for logic, so 8.9 ns against
+9.9 ns. The worst routed path has 0.863 ns of clock-to-output, 0.431 ns of scan
+flop setup and 8.85 ns of derated logic. The unsized figures of the table are
+those of run 61, and the sized figures of the cubic products and the
+multiply-accumulate stage are those of run 62.
+
+Both SDC files equal those of ``nleq`` but for the banner and the default period,
+so the exceptions, case analysis, derates, drivers and loads are those of
+``nleq``. The description equals ``design.json`` but for the two periods and the
+functional SDC, and the sign-off configuration equals the derivative's but for its
+own files and the ``[frozen]`` table. The die is 3,123.40 x 1,572.16 um as in the
+base, placement put the cells at 46.2% utilization, and the eight macros stand
+where they stand in the base.
+
+The routing stage's hand-off extraction equals the sign-off's extraction of run
+nleq_f90 byte for byte, the date line aside, at all three corners. On the layout
+tool's own extraction the same layout had read setup 0.23 ns lower and the clock
+72 ps earlier, as run records, speed grade, section 4, says. Run nleq_f90 passed
+30 checks and failed only ``record``, because ``runs/signoff.csv`` has no row for
+the speed grade yet. Its workload power is 92.8 mW against the goal of 100 mW,
+and its figure ``clock_arrival_clk_func_ss_100C_1v60_ns`` is 3.3508 ns, as in
+f90-timing2.
+
+The loop monitor counts slot-enabled edges from the regressor load, as section 4.7
+defines the cycles. Holds and flush slots were exercised (1,754 updates written
+across a hold in one backpressure run, 277 across a flush slot in ``limits``), and
+each case refused its copy with the message that it expects. Besides F3, the
+monitor ties only the data of lane 0 to a write, and it runs on the RTL alone,
+through hierarchical references. The runs of ``nleq`` and ``nleq_f90`` are the same
+RTL and bench at another period, so the second set adds no cover of the loop.
+
+No layout was built. The derivative, the 82.5 MHz revision and the metal-only
+change were not rebuilt, so their DEFs rest on the reading of F1 and on ``make
+signoff``. The speed grade's own checks, hand-off views, abstract comparison and
+survivor runs were not run, and ``scripts/abstract_match.py`` with its case was not
+read. The working-tree changes named in the first paragraph were not run.
