@@ -822,6 +822,16 @@ to be selected and read back afterwards. The equivalence checks hold
 ``scan_en`` and ``test_mode`` low, so only these simulations see the set of
 ``scan_seen``.
 
+A loop monitor (``tests/bench/nleq_loop_tb.sv``, ``make loop-length``) runs
+beside every run of the testbench. It matches each adapting symbol's
+regressor load to the edge that writes its update into both word parities of
+its set, counts only edges with the slot enable, and fails a run in which a
+symbol takes more than 8 cycles, an update is never written or a set is
+written with no adapting symbol in the loop. It ties the written data to the
+symbol only through coefficient 0's term. An update that is written on time
+but lost, as a read-modify-write one cycle late would lose it, is left to the
+testbench, which compares every written-back set with the model.
+
 12. Size and RTL Freeze
 =======================
 
@@ -1246,3 +1256,123 @@ outline fixed at that freeze is a die of 3,432.98 x 1,735.36 um
 (5,957,456 um2) around a core of 3,412.74 x 1,713.60 um. Later RTL changes
 need a reason from a report, a review or a failing test, and must leave
 ``CUBIC_TERMS`` = 6 equal to release 2.1.
+
+14. Speed Grade nleq_f90
+========================
+
+The speed grade ``nleq_f90`` is the 6-term block at 90.0 MHz (``clk``
+11.1111 ns, ``axi_clk`` 22.2222 ns), for carrier plans that need 45 Msymbol/s
+per carrier group. Its function is that of ``nleq`` cycle for cycle, with the
+same ports, clocks, modes, resets and register map, and it takes the outline,
+pins and met5 grid of the 79.5 MHz stepping, so that it fits the same place on
+the chip. It is synthesized from ``rtl/`` at its default parameters, with no
+define, and sections 2 to 12 hold for it unchanged. This section gives the
+stage budgets at 90 MHz, the constraints, the floorplan and the clock tree.
+
+14.1 Pipeline and stage budgets
+-------------------------------
+
+At the slow corner a stage has about 8.9 ns of logic at 90 MHz, against 9.9 ns
+at 82.5 MHz: the period is 1.010 ns shorter and the setup uncertainty 0.030 ns
+smaller, after clock-to-output, setup, the scan mux and the 5% derate. This
+is about seven full-adder levels of 1.2 ns. The stages that were within
+0.7 ns of failing at 82.5 MHz are listed below with their worst slack at
+11.1111 ns, placed at the slow corner with scan flops, clock gates, OCV and
+uncertainty in (run records, speed grade, section 1).
+
+=====  ==================================  =============  =============
+Cycle  Stage (start to end registers)      Placed, no     Placed with
+                                           sizing (ns)    sizing (ns)
+=====  ==================================  =============  =============
+c2     Cubic products (``prev_q`` to       -0.864         +0.703
+       ``product_terms``)
+c2-c3  Multiply-accumulate                 -0.802         +0.656
+       (``product_terms`` to ``acc_im``)
+c4     Sector decision (``acc_re`` to      -0.729         over +1.0
+       ``sector``)
+c6-c7  LMS update (``error_re`` to the     -0.999         +0.839
+       coefficient words)
+c6-c7  LMS update (``error_im`` to the     -0.872         +0.747
+       coefficient words)
+=====  ==================================  =============  =============
+
+With the sizing that placement applies at a setup margin of 0.10 ns, as for
+``nleq_c10``, every class meets the period with at least 0.65 ns to spare, so
+the stage boundaries and the arithmetic of section 4.7 stand as they are. The
+loop keeps its 7 cycles, the update of symbol n is first used by symbol n + 4,
+and the eighth cycle that the requirement allows stays free. A loop monitor
+run beside the testbench measures every adapting symbol from its regressor
+load to the write of its update and fails above 8 enabled cycles (section 11
+and run records, speed grade, section 2). The output point, the FIFO credit
+and the throughput of one symbol every two cycles (45 Msymbol/s) are those of
+``nleq``.
+
+14.2 Timing constraints
+-----------------------
+
+The constraints are those of ``nleq`` (section 10) with the functional period
+set to 11.1111 ns. Every port budget is a share of its clock's period, so the
+derived values below follow from it.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+clk, func                   11.1111 ns
+axi_clk, func               clk divided by 2, 22.2222 ns, rising edges aligned
+clk and axi_clk, shift      40 ns each, the tester's scan clock
+Setup uncertainty           0.3334 ns (clk), 0.6667 ns (axi_clk), 3% rounded up
+Setup uncertainty, shift    1.2 ns on both clocks, 3% of 40 ns
+Hold uncertainty            50 ps
+Crossings clk and axi_clk   100 ps more, for the chip's clock alignment
+in_*, func                  4.444 ns (40% of the clk period), both directions
+out_*, func                 5.000 ns (45%), both directions
+s_axi_*, func               11.111 ns (50% of the axi_clk period), both
+                            directions
+SRAM read                   5.556 ns from the falling edge to the capture
+                            register
+Other ports, shift ports    50% of their clock's period
+Drivers and loads           sky130_fd_sc_hd__buf_4 and 20 fF on every port
+Slew                        0.75 ns on every net, SRAM address and mask pins
+                            included
+Variation                   5% on cells and nets, 10% on the SRAMs
+==========================  ==================================================
+
+The exceptions are those of ``nleq``. In ``func`` the scan enable and
+``test_mode`` are held low by case analysis, and in ``shift`` high.
+
+14.3 Floorplan and clock tree
+-----------------------------
+
+The die is that of the stepping, 3,123.40 x 1,572.16 um (4,910,484.5 um2),
+with its pins, pin order and met5 straps, which the sign-off holds against
+the routed base of release 2.0. The macros keep their places in ``nleq``,
+because the worst paths of section 14.1 lie in the core logic and not on
+the macros' pins. Placement sizing raises the utilization from 45.4% to
+46%, over the requirement's 45%, and the figure is given in the run record
+of each layout.
+
+The project's limits on the ``clk`` tree are at most 180 trunk buffers and
+a mean arrival at the registers of at most 3.15 ns at the slow corner on the
+sign-off's extraction. The tree of ``nleq`` missed the arrival, because the
+registers of a large clock gate are spread over up to 1.1 x 0.6 mm and the
+tree balances every register to the widest such branch. In the speed grade
+each clock gate is copied for every group of at most 24 registers (one leaf
+cluster), on the same enable, clock and test enable, and the copy stands at
+the centre of its group. The tree is then built from clock cells of drive 8
+and 16 only. It has 224 ``clk`` gates, 114 trunk and 332 leaf buffers, and
+a mean ``clk`` arrival of 2.729 ns at ss_100C_1v60 (run records, speed
+grade, section 3). The flow times the routed layout on the hand-off
+extraction (Integration Notes, section 10.3), which equals the sign-off's,
+so its own setup, hold and clock figures agree with the sign-off's.
+
+14.4 RTL freeze
+---------------
+
+The speed grade adds no RTL. ``rtl/`` is that of release 3.1, so the
+released layouts build as before: the base from its copy with the change of
+release 2.1 taken back, and ``nleq_c10`` with its define. ``make signoff``
+checks all five routed DEFs of the release chain byte for byte. The speed
+grade's RTL freeze is ``rtl/`` of release 3.1, declared in its own commit
+after the design review of the speed grade (design review, section 10), and
+the run records give its hash. Later RTL changes for the speed grade must be
+selected by a parameter that only its design description sets.
