@@ -12,6 +12,18 @@ set_thread_count $threads
 source flow/views.tcl
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
+
+# The routed design is unchanged since the routing stage, whose parasitics
+# hold. A part whose reports must agree with the sign-off's reads them ahead
+# of the constraints, whose port budgets take their reference register from
+# the mean clock arrival.
+proc read_route_parasitics {} {
+    global corners build_dir
+    foreach {corner role rc} $corners {
+        read_spef -corner $corner $build_dir/5_route_$corner.spef
+    }
+}
+if {$timing_spef_first} { read_route_parasitics }
 read_sdc $sdc_file
 source $sram_view_dir/wire_rc.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
@@ -45,10 +57,7 @@ write_sdc     $final_dir/$design_top.sdc
 # Reports
 # ------------------------------------------------------------------------------
 
-# The routed design is unchanged since the routing stage, whose parasitics hold.
-foreach {corner role rc} $corners {
-    read_spef -corner $corner $build_dir/5_route_$corner.spef
-}
+if {!$timing_spef_first} { read_route_parasitics }
 
 set report_name       final
 set report_parasitics spef

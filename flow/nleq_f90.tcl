@@ -36,3 +36,9 @@ set clock_gate_group $clock_cluster_size
 # The flow's setup and hold at the slow and fast corners are judged against the
 # sign-off's, so setup is reported at every corner.
 set report_setup_corners 1
+
+# The port budgets' reference registers are chosen on the extracted parasitics,
+# as the sign-off chooses them. With the constraints read first, the flow took
+# a register 42 ps before the sign-off's and read hold on the input link 43 ps
+# short of the sign-off's.
+set timing_spef_first 1

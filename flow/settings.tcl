@@ -217,6 +217,8 @@ set route_adjustments {
 # Setup at every corner, in a report of its own beside each stage's timing
 # report, for comparison with the sign-off's figures
 set report_setup_corners 0
+# Timing sessions on extracted parasitics read them before the constraints
+set timing_spef_first 0
 
 set route_setup_margin 0.05
 set route_overflow_edges 8

@@ -45,7 +45,7 @@ grep FAIL "$work/agreement.log" | head -1
 
 awk '$1 == "clk" && $2 == "ss_100C_1v60" { $4 = sprintf("%.3f", $4 + 0.012) } { print }' "$clocks" > "$work/clocks.rpt"
 agreement "$timing" "$work/clocks.rpt" "$setup" && fail "the mean clk arrival moved by 12 ps passed" "$work/agreement.log"
-grep -qE '^clk +ss_100C_1v60 flow mean .* FAIL$' "$work/agreement.log" \
+grep -qE '^clk +ss_100C_1v60 +flow mean .* FAIL$' "$work/agreement.log" \
     || fail "the clock move was refused for another reason" "$work/agreement.log"
 grep FAIL "$work/agreement.log" | head -1
 
