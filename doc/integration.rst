@@ -53,6 +53,10 @@ off. The abstract LEF, DEF, netlist and spare list are those of release 3.0
 byte for byte, and the GDS is too but for its date stamps; each folder's
 manifest says which files changed.
 
+Release 4.0 keeps the three databases of release 3.1 and their views, and
+adds a fourth, the speed grade ``nleq_f90`` at 90 MHz, on the outline, pins,
+macro places and met5 grid of the 79.5 MHz stepping (section 11).
+
 2. Outline
 ==========
 
@@ -640,3 +644,96 @@ parasitics of the hand-off extraction and the stand-alone constraints at
 c10-handoff-top`` reads its LEF and six models into a top with two copies of
 the block, one in R0 and one mirrored (MX), and ``make c10-handoff-grid``
 draws the chip's grid of section 10.4 over them. Their results are in the run records, derivative.
+
+11. Speed Grade nleq_f90
+========================
+
+Release 4.0 adds the speed grade ``nleq_f90``, the 6-term block at 90.0 MHz
+(``clk`` 11.1111 ns, ``axi_clk`` 22.2222 ns) for carrier plans of
+45 Msymbol/s per carrier group (Sheepberry-NLEQ Specification, section 14).
+It has the function, ports, registers, clocks, modes, resets and scan
+chains of ``nleq``, and its views name the cell ``nleq``, so a chip takes
+one of the four databases. Its die, pins, pin order, macro places and met5
+straps are those of the 79.5 MHz stepping, and sections 2 to 7 hold for it
+as written. The sign-off's frozen check holds its die, core, pins, pin order
+and met5 wires to the routed base of release 2.0, and ``make
+f90-abstract-match`` finds its abstract LEF's 200 pins and 114 met5 pin
+shapes equal to the stepping's. Its figures are those of sign-off run
+78 and of the flow's reports on the same routed database, whose
+parasitics equal the sign-off's.
+
+11.1 What Differs for the Chip
+------------------------------
+
+The items below differ from the 79.5 MHz stepping.
+
+=============================  ==========================  ==========================
+Item                           ``nleq``                    ``nleq_f90``
+=============================  ==========================  ==========================
+``clk``, ``axi_clk``           12.5786 ns, 25.1572 ns      11.1111 ns, 22.2222 ns
+Budgets outside the block      40%, 45% and 50% of the     the same shares: 4.444,
+(``in_*``, ``out_*``,          period: 5.031, 5.660 and    5.000 and 11.111 ns
+``s_axi_*``)                   12.579 ns
+Mean ``clk`` arrival, ss       3.234 ns                    2.729 ns
+Mean ``axi_clk`` arrival, ss   1.835 ns                    1.432 ns
+``clk`` gates, tree buffers    77 gates, 141 trunk         224 gates, 114 trunk
+Workload power                 86.7 mW                     94.0 mW
+=============================  ==========================  ==========================
+
+The chip must move its interface registers' clocks by the new arrivals,
+which are about 0.5 ns earlier at ss_100C_1v60 than the stepping's, and must
+meet the budgets at 90 MHz. The macro places, pin places, grid and scan
+rules need no change.
+
+11.2 Clock Arrivals
+-------------------
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, as in section 8. The table gives that mean and the spread of the
+registers on port paths about it, from the flow's clock report on the
+hand-off parasitics, which equal the sign-off's.
+
+========  ==============  ============  ============  ============
+Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ==============  ============  ============  ============
+clk       Mean arrival    2.729 ns      1.521 ns      1.015 ns
+clk       Port spread     0.093 ns      0.066 ns      0.043 ns
+axi_clk   Mean arrival    1.432 ns      0.807 ns      0.544 ns
+axi_clk   Port spread     0.033 ns      0.019 ns      0.016 ns
+========  ==============  ============  ============  ============
+
+Each clock gate of the speed grade drives at most 24 registers and stands at
+their centre, so the tree reaches every register through at most one leaf
+cell behind its gate. The stand-alone SDC measures the budgets from the
+registers below, chosen nearest the mean at all three corners at once.
+
+========  ============================================  ============  ============  ============
+Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ============================================  ============  ============  ============
+clk       ``u_kernel_controller.port_din[27]``          -0.4 ps       +1.9 ps       +2.0 ps
+axi_clk   ``u_csr.window_word[2]``                      -9.0 ps       +8.2 ps       +7.5 ps
+========  ============================================  ============  ============  ============
+
+11.3 Power, Scan and Spares
+---------------------------
+
+The workload power is 94.0 mW at 90 MHz, 50.0 mW of it the eight SRAMs with
+6 mW for each, and the static IR drop inside the block is 0.035% of the
+supply (0.63 mV) with all met5 pins fed
+(sign-off run 78). The eight scan chains hold 580 or 581 ``clk`` flops
+in chains 0 to 6 and 354 ``axi_clk`` flops in chain 7, with no spare flop
+and no inverted link. The 74 spare groups hold 666 cells, 1.16% of the logic
+cells, with every logic cell within 178.5 um of a group, and no spare is
+used. The scan test exit rule and the reset before function are those of
+section 5.
+
+11.4 Views
+----------
+
+``make f90-handoff`` writes the files of section 8 for the speed grade into
+``build/handoff/f90``, with the parasitics of the hand-off extraction and the
+stand-alone constraints at 11.1111 and 22.2222 ns. Every file is new against
+release 3.0's list. ``make f90-handoff-top`` reads its LEF and six models
+into a top with two copies, one in R0 and one mirrored, and matches the
+block within 10 ps at every port group, mode and corner (largest 7.1 ps).
+``make f90-handoff-grid`` draws the chip's grid of section 7 over them.

@@ -41,3 +41,17 @@ nleq_eco,setup_slack_ns,0.318799
 nleq_eco,synth_cells,36093
 nleq_eco,timed_endpoints,19474
 nleq_eco,wire_length_um,3.23143e+06
+nleq_f90,bench_cycles_per_symbol_x100,200
+nleq_f90,cell_area_um2,504113
+nleq_f90,core_area_um2,4.81114e+06
+nleq_f90,die_area_um2,4.91048e+06
+nleq_f90,excepted_endpoints,1078
+nleq_f90,exceptions,12
+nleq_f90,hold_slack_ns,0.08081
+nleq_f90,max_delays_ns,73.3333
+nleq_f90,period_ns,11.1111
+nleq_f90,power_mw,93.9948
+nleq_f90,setup_slack_ns,0.482392
+nleq_f90,synth_cells,40501
+nleq_f90,timed_endpoints,19792
+nleq_f90,wire_length_um,3.0968e+06
