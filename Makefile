@@ -121,6 +121,7 @@ signoff: layout c10-layout f90-layout
 	$(MAKE) handoff-signoff handoff-signoff-cases
 	$(MAKE) power-breakdown power-breakdown-cases
 	$(MAKE) clock-tree-count c10-clock-tree-count f90-clock-tree-count f90-clock-tree-power
+	$(MAKE) f90-clock-tree-limits f90-clock-tree-limits-cases
 
 # The three chains run side by side, each one step at a time.
 signoff-checks-alone:

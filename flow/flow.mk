@@ -9,7 +9,7 @@ RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 FUNC_SDC      := constraints/nleq_func.sdc
 SHIFT_SDC     := constraints/nleq_shift.sdc
 SHIFT_PERIOD  := 40.0000
-FAST_PERIOD   ?= 12.1212
+FAST_PERIOD   := 12.1212
 
 export BUILD_DIR   := $(abspath $(FLOW_DIR))
 export SDC_FILE    := $(FUNC_SDC)

@@ -92,6 +92,7 @@ f90-own-checks: f90-layout
 	$(MAKE) f90-checks f90-checks-cases
 	$(MAKE) f90-survivor-tests f90-survivor-cases
 	$(MAKE) f90-capture-routes f90-path-classes f90-clock-tree-count
+	$(MAKE) f90-check-gate-enables f90-check-gate-enables-cases
 	$(MAKE) f90-handoff f90-handoff-cases \
 	    f90-handoff-top f90-handoff-top-cases f90-handoff-grid f90-handoff-grid-cases
 
@@ -153,3 +154,28 @@ f90-image: f90-layout
 	    IMAGE_FILE=$(F90_IMAGE) IMAGE_RESOLUTION=3.5 openroad -exit -no_splash scripts/layout_image.tcl > $(F90_DIR)/logs/f90_image.log 2>&1
 	python3 scripts/image_marks.py --def $(F90_DIR)/final/$(DESIGN).def --png $(F90_IMAGE) \
 	    --resolution 3.5 --spare-prefix $(SPARE_PREFIX)
+
+# ------------------------------------------------------------------------------
+# Clock gate copies and tree limits
+# ------------------------------------------------------------------------------
+
+.PHONY: f90-check-gate-enables f90-check-gate-enables-cases f90-clock-tree-limits f90-clock-tree-limits-cases
+
+# The sign-off's equivalence checks hold scan_en low, so the test enable of
+# every gate and gate copy is traced here against the synthesis.
+f90-check-gate-enables: f90-layout
+	python3 scripts/clock_gate_enables.py $(F90_DIR)/synth/nleq.v $(F90_DIR)/final/nleq.v
+
+f90-check-gate-enables-cases: f90-layout
+	tests/cases/clock_gate_sce_moved.sh $(F90_DIR)/synth/nleq.v $(F90_DIR)/final/nleq.v
+
+# At most 180 clk trunk buffers, and a mean clk arrival at the registers of at
+# most 3.15 ns at ss_100C_1v60 on the sign-off's extraction, after signoff-f90
+F90_CLOCK_REPORT := $(BUILD)/signoff/nleq_f90/report.json
+
+f90-clock-tree-limits: f90-clock-tree-count
+	python3 scripts/clock_tree_limits.py $(BUILD)/checks_f90/clock_tree_count.rpt $(F90_CLOCK_REPORT) \
+	    --clock clk --trunk 180 --arrival 3.15 --corner ss_100C_1v60
+
+f90-clock-tree-limits-cases: f90-clock-tree-count
+	tests/cases/clock_tree_limits_over.sh $(BUILD)/checks_f90/clock_tree_count.rpt $(F90_CLOCK_REPORT)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # signoff_agreement_flow_moved.sh
-# Flow figures moved past their limits against the sign-off's
+# Flow figures set just past and just inside their limits
 # ==============================================================================
 set -euo pipefail
 
@@ -20,33 +20,58 @@ fail() {
 
 agreement() {
     python3 scripts/signoff_agreement.py \
-        --flow "$1" "$2" \
+        --flow "$work/timing.rpt" "$work/clocks.rpt" \
         --handoff "$database/reports/extract_$period.rpt" "$database/reports/extract_means.txt" \
-        --signoff "$run/report.json" --flow-setup "$3" \
+        --signoff "$run/report.json" --flow-setup "$work/setup.rpt" \
         --flow-slack-tolerance 0.020 --flow-clock-tolerance 0.010 > "$work/agreement.log" 2>&1
 }
 
-timing=$database/reports/final_$period.rpt
-clocks=$database/reports/final_clocks.rpt
-setup=$database/reports/final_setup_$period.rpt
-agreement "$timing" "$clocks" "$setup" || fail "the figures as made do not agree" "$work/agreement.log"
+# Copies of the flow's reports with one figure set to the sign-off's value
+# plus OFFSET ns, printed as the flow prints it
+copy_reports() {
+    python3 - "$database/reports" "$period" "$run/report.json" "$work" "$1" "$2" "$3" <<'PY'
+import json, re, sys
+reports, period, signoff, work, kind, corner, offset = sys.argv[1:]
+figures = json.load(open(signoff))["figures"]
+files = {"timing": f"{reports}/final_{period}.rpt", "setup": f"{reports}/final_setup_{period}.rpt",
+         "clocks": f"{reports}/final_clocks.rpt"}
+texts = {name: open(path).read() for name, path in files.items()}
+if kind == "clk":
+    value = figures[f"clock_arrival_clk_func_{corner}_ns"] + float(offset)
+    pattern = rf"^(clk\s+{corner}\s+\d+\s+)(\S+)"
+    name = "clocks"
+else:
+    value = figures[f"{kind}_slack_func_{corner}_ns"] + float(offset)
+    label = "Setup at " if kind == "setup" else "Hold at  "
+    pattern = rf"^({label}{corner}\s+worst\s+)(\S+)"
+    name = "setup" if kind == "setup" else "timing"
+text, count = re.subn(pattern, lambda m: m.group(1) + f"{value:.3f}".rjust(len(m.group(2))), texts[name],
+                      count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"no {kind} figure at {corner} in {files[name]}")
+texts[name] = text
+for name, text in texts.items():
+    open(f"{work}/{name}.rpt", "w").write(text)
+PY
+}
 
-# Setup at the fast corner, hold at the slow corner and the mean clk arrival
-# at the slow corner, each moved just past its limit
-awk '$3 == "ff_n40C_1v95" { $5 = sprintf("%.3f", $5 + 0.025) } { print }' "$setup" > "$work/setup.rpt"
-agreement "$timing" "$clocks" "$work/setup.rpt" && fail "setup at ff_n40C_1v95 moved by 25 ps passed" "$work/agreement.log"
-grep -qE '^setup +ff_n40C_1v95 .* FAIL$' "$work/agreement.log" || fail "the setup move was refused for another reason" "$work/agreement.log"
-grep FAIL "$work/agreement.log" | head -1
+copy_reports clk ss_100C_1v60 0
+agreement || fail "the figures at the sign-off's own values were refused" "$work/agreement.log"
 
-awk '/^Hold at  ss_100C_1v60/ { $5 = sprintf("%.3f", $5 - 0.025) } { print }' "$timing" > "$work/timing.rpt"
-agreement "$work/timing.rpt" "$clocks" "$setup" && fail "hold at ss_100C_1v60 moved by 25 ps passed" "$work/agreement.log"
-grep -qE '^hold +ss_100C_1v60 .* FAIL$' "$work/agreement.log" || fail "the hold move was refused for another reason" "$work/agreement.log"
-grep FAIL "$work/agreement.log" | head -1
-
-awk '$1 == "clk" && $2 == "ss_100C_1v60" { $4 = sprintf("%.3f", $4 + 0.012) } { print }' "$clocks" > "$work/clocks.rpt"
-agreement "$timing" "$work/clocks.rpt" "$setup" && fail "the mean clk arrival moved by 12 ps passed" "$work/agreement.log"
-grep -qE '^clk +ss_100C_1v60 +flow mean .* FAIL$' "$work/agreement.log" \
-    || fail "the clock move was refused for another reason" "$work/agreement.log"
-grep FAIL "$work/agreement.log" | head -1
-
-echo "signoff_agreement_flow_moved: every flow figure moved past its limit was refused"
+# Each judged figure 1 ps past its limit either way must be refused, and 1 ps
+# inside it must pass
+refused=0
+for figure in "setup ss_100C_1v60 0.020" "setup ff_n40C_1v95 0.020" "hold ss_100C_1v60 0.020" \
+              "hold ff_n40C_1v95 0.020" "clk ss_100C_1v60 0.010" "clk tt_025C_1v80 0.010" "clk ff_n40C_1v95 0.010"; do
+    read -r kind corner limit <<< "$figure"
+    for sign in 1 -1; do
+        copy_reports "$kind" "$corner" "$(awk -v l="$limit" -v s="$sign" 'BEGIN { printf "%.4f", s * (l + 0.0015) }')"
+        agreement && fail "$kind at $corner, $sign x (limit + 1.5 ps) from the sign-off's, passed" "$work/agreement.log"
+        grep -qE "^$kind +$corner .*FAIL\$" "$work/agreement.log" \
+            || fail "$kind at $corner was refused for another reason" "$work/agreement.log"
+        refused=$((refused + 1))
+        copy_reports "$kind" "$corner" "$(awk -v l="$limit" -v s="$sign" 'BEGIN { printf "%.4f", s * (l - 0.0015) }')"
+        agreement || fail "$kind at $corner, $sign x (limit - 1.5 ps) from the sign-off's, was refused" "$work/agreement.log"
+    done
+done
+echo "signoff_agreement_flow_moved: $refused figures past their limits were refused, and each just inside passed"
