@@ -1495,3 +1495,285 @@ change were not rebuilt, so their DEFs rest on the reading of F1 and on ``make
 signoff``. The speed grade's own checks, hand-off views, abstract comparison and
 survivor runs were not run, and ``scripts/abstract_match.py`` with its case was not
 read. The working-tree changes named in the first paragraph were not run.
+
+10.1 Clock Gate Copies
+----------------------
+
+The clock gate copies of commit f7e0644 and the speed grade's checks and
+sign-off integration of commit 3dbb568 were reviewed at commit 3dbb568. The
+layout under review is the one in ``build/nleq_f90``, whose clock tree stage
+made 159 copies for groups of at most 24 registers, with its sign-off run
+nleq_f90, which passed 30 checks on the same DEF (SHA-256 a91b10ea). Commit
+65228cd came in while the review ran. It was read and its agreement was run
+again, and the flow's reports that it wrote again were read where F17 and F18
+name them. Nothing under ``build/`` was written.
+
+The review read the copy block of ``flow/cts.tcl``, ``flow/nleq_f90.tcl``, the
+changes to ``flow/flow.mk``, ``flow/settings.tcl`` and ``flow/timing_report.tcl``,
+the Makefile, ``flow/nleq_f90.mk``, ``scripts/handoff_signoff.mk``,
+``scripts/signoff_agreement.py`` with ``tests/cases/signoff_agreement_flow_moved.sh``,
+``scripts/abstract_match.py`` and ``scripts/handoff_changes.py``, and the log of
+the speed grade's own checks. The sign-off's help was read for what ``equiv``
+and ``rtl`` compare. The following runs were made with scripts of the review's
+own, kept outside the repository, on at most three cores each.
+
+- A trace of the final netlist against the synthesized one, which follows
+  every clock gate pin and every register clock pin through buffers and
+  inverters to its driver (3 s).
+- Copies of the final DEF and netlist with one pin moved, run through that
+  trace, the sign-off's ``equiv`` and ``rtl`` checks alone and
+  ``scripts/scan_shift.py``. A copy's SCE was moved to ``test_mode`` or to a
+  tie-low cell, a copy's GATE to another gate's enable, and one register to
+  another gate's copy (``equiv`` 30 to 50 s, ``rtl`` 116 and 283 s, the scan
+  check 27 and 59 s).
+- The scan link of every scan flop in the placed database against the final
+  netlist (3 s).
+- Timing sessions on the final database with the sign-off's SPEF files, one
+  corner a session for the gates and the clock pins, and all three corners
+  with the parasitics read before and after the constraints (2 s each).
+- The base's clock tree stage from its placed database on exports of commits
+  3dbb568 and 180d90e, and its final stage on an export of commit 65228cd
+  (27, 23 and 11 s).
+- ``scripts/signoff_agreement.py`` with the flow judged, ``scripts/spef_compare.py``
+  at the three corners and ``tests/cases/signoff_agreement_flow_moved.sh``, at
+  commit 3dbb568 and again at commit 65228cd. The case was also run against ten
+  edited copies of the judging and against a copy of the flow's setup report
+  (under 1 s each, 6 s a corner for the SPEF comparison).
+- ``scripts/abstract_match.py`` with its case, ``scripts/handoff_changes.py``
+  with the revisions ``f90`` and ``bsae``, ``scripts/clock_tree_power.py`` on the
+  sign-off's power listing, and ``make -n layout`` of the base into an empty
+  folder with and without ``FAST_PERIOD`` in the environment (under 3 s each).
+
+The findings are listed below, numbered on from section 10. The copies are
+logically the gates that they copy, and the released layouts do not change.
+F17 was serious, because the judged agreement refused the speed grade's own
+layout, so ``make signoff`` would have stopped at ``make handoff-signoff``.
+Commit 65228cd closed it. F16 and F18 are moderate, F19 and F20 minor, and F21
+to F25 are notes. The abstract comparison passed (200 pins and 114 met5 pin
+shapes equal to the base's), and its case refused the moved pin, the turned
+direction and the closed met5. ``scripts/handoff_changes.py`` now refuses the
+misspelt revision of F8 (exit 2) and lists the 17 files of ``f90`` as new.
+
+===  ========================================  ========  ============================================  ====================================  ============
+No.  Failing case                              Severity  Evidence                                      Fix or disposition                    Status
+===  ========================================  ========  ============================================  ====================================  ============
+F16  No check holds the test enable of a       moderate  Run. The final netlist is right. 221 gates,   ``scripts/scan_shift.py`` also        Open
+     clock gate. The sign-off's ``equiv`` and            every copy among them, reach ``scan_en``      requires every clock gate's SCE to
+     ``rtl`` prove a gate as an enable with              through buffers and an even number of         come from ``scan_en`` with even
+     ``scan_en`` and ``test_mode`` held low,             inverters, and the 16 SRAM gates are tied     inversion, the gates that the RTL
+     and ``scripts/scan_shift.py`` asks SCE              low as in the RTL. A copy of the DEF and      ties low aside, and a case moves a
+     to be ``scan_en`` of the scan flops                 netlist with the SCE of copy 3 of             copy's SCE to ``test_mode``. The run
+     alone. A copy whose SCE is on                       ``u_kernel_array.u_gate_second`` on           record says which check holds the
+     ``test_mode`` passes all three, and                 ``test_mode`` passed ``equiv`` (6 of 6, 33    enable and which the test enable
+     would hold its registers' clock open in             s), ``rtl`` (7 of 7, 283 s) and the scan
+     capture. Run records, speed grade,                  shift check (8 chains, 27 s). With that SCE
+     section 3, says that the checks prove               tied low it passed ``equiv`` (30 s), and the
+     the copies and that every gate's test               scan check refused it (3 chains with 24
+     enable is ``scan_en``, but the 16 SRAM              misses each, 59 s)
+     gates have theirs tied low
+F17  The judged flow agreement refused the     serious   Run. At commit 3dbb568                        Adopted in commit 65228cd, which      Closed
+     speed grade's own layout, so ``make                 ``scripts/signoff_agreement.py`` with the     reads the routing stage's parasitics
+     handoff-signoff`` failed and ``make                 options of ``make handoff-signoff`` exited 1  first where ``timing_spef_first`` is
+     signoff`` would have stopped there.                 on hold at ss_100C_1v60, +0.446 ns in the     set, by ``flow/nleq_f90.tcl`` alone.
+     ``flow/final.tcl`` and                              flow against +0.4894 ns in the sign-off       The base's final stage at that
+     ``flow/timing.tcl`` read the constraints            (43.4 ps). The other judged figures were      commit wrote the released DEF
+     before the parasitics, so                           within 10.2 ps. A timing session with the     (SHA-256 fb0aa5cb) and the same
+     ``at_mean_arrival`` chose the port                  SPEF files read first gave +0.4861 ns, and    timing report at its period
+     budgets' reference register on                      read after +0.4456 ns, at the same end
+     unextracted wires. Specification,                   (``u_burst_buffer.skid_i[3]``, whose input
+     section 14.3, states that the flow's                path arrives 40.5 ps later with the SPEF
+     figures agree with the sign-off's                   files first). The case stopped at "the
+                                                         figures as made do not agree". After commit
+                                                         65228cd the flow reads +0.486 ns, the
+                                                         agreement passed with every judged figure
+                                                         within 3.4 ps, and so did the case
+F18  The case                                  moderate  Run. At commit 3dbb568, on a copy with the    Pattern corrected in commit 65228cd.  Open
+     ``signoff_agreement_flow_moved.sh``                 flow's hold at ss_100C_1v60 set to +0.486     Each judged figure is set to the
+     leaves part of the judging unchecked,               ns, the case refused the setup and hold       sign-off's value plus and minus its
+     and fails on figures that agree. It                 moves and then failed with "the clock move    limit and 5 ps, at both judged
+     moves each figure by a fixed step from              was refused for another reason". At commit    corners for slack and all three for
+     the flow's value, not from the                      65228cd, on the speed grade's files, it       the mean, and the case is seen to
+     sign-off's, and moves only setup at                 refused six of ten edited copies of the       refuse each
+     ff_n40C_1v95, hold at ss_100C_1v60 and              judging. Three survivors leave setup at
+     the mean clk arrival at ss_100C_1v60. At            ss_100C_1v60, hold at ff_n40C_1v95 or the
+     commit 3dbb568 its pattern for the clock            mean clk arrival at tt_025C_1v80 and
+     line also wanted one space where the                ff_n40C_1v95 unjudged, and the fourth, which
+     script pads the corner, so it could not             ignores the slow line of the setup report,
+     pass                                                equals the script on these files. With the
+                                                         flow's setup at ff_n40C_1v95 5.8 ps under
+                                                         the sign-off's, which passes, the case
+                                                         failed with "setup at ff_n40C_1v95 moved by
+                                                         25 ps passed"
+F19  ``FAST_PERIOD ?= 12.1212`` in             minor     Run. ``make -n layout`` of the base into an   ``FAST_PERIOD := 12.1212`` as         Open
+     ``flow/flow.mk`` takes the period from              empty folder with ``FAST_PERIOD=11.1111`` in  released
+     the environment, so the released targets            the environment differed from the plain run
+     stamp and time another period when it is            in 3 of 73 lines. The placement stamp hashed
+     set. The speed grade gives it on the                11.1111, and the placed database was timed
+     command line of its own make, which                 at 11.1111 ns into ``place_11.1111.rpt``.
+     overrides ``:=`` as well                            Reading. ``F90_MAKE`` passes
+                                                         ``FAST_PERIOD=$(F90_PERIOD)``
+F20  No target judges the limits of            minor     Run. The own checks' run of ``make            ``f90-clock-tree-count`` fails above  Open
+     Specification, section 14.3, on the                 f90-clock-tree-count`` listed 114 trunk, 332  180 trunk buffers, and a check holds
+     ``clk`` tree (180 trunk buffers, a mean             leaf and 224 gate cells on ``clk`` and        the sign-off's mean ``clk`` arrival
+     arrival of 3.15 ns at ss_100C_1v60).                compared none of them. Reading.               at ss_100C_1v60 to 3.15 ns, each
+     ``make f90-clock-tree-count`` prints the            ``scripts/signoff_agreement.py`` compares     with a case
+     counts, and the sign-off has no bar on              the means with each other, not with the
+     the arrival                                         limit
+F21  Are the copies the same gate, with every  note      Run. The final netlist has 237 gates, the 78  None. The test enable rests on F16    Closed
+     register kept and clocked by one gate?              of synthesis by name and 159 copies. Each
+                                                         copy's GATE, SCE and CLK reach the same
+                                                         driver as its original's, GATE through up to
+                                                         8 buffers and inverters. The 4,439 registers
+                                                         of synthesis are all there (the 148 more are
+                                                         spares). 2,734 of them are clocked by a copy
+                                                         of their own gate and none by another gate,
+                                                         12 to 24 on each copy. The sign-off's
+                                                         ``equiv`` (6 of 6) and ``rtl`` (7 of 7)
+                                                         passed. A copy on another gate's enable was
+                                                         refused by ``equiv`` (15 of 4,455 registers,
+                                                         42 s) and ``rtl`` (116 s), and a register
+                                                         moved to another gate's copy by ``equiv`` (1
+                                                         register, 50 s). The 4,417 scan links are
+                                                         those of the placed database, and the own
+                                                         scan check passed its 8 chains
+F22  Do the copies meet timing, and what did   note      Run. At ss_100C_1v60 the copies' GATE pins    None                                  Closed
+     they cost?                                          have +2.086 ns of setup (copy 5 of
+                                                         ``u_kernel_controller.u_gate_din``) against
+                                                         +3.042 ns for the originals, and +1.413 ns
+                                                         of hold, +0.438 ns at ff_n40C_1v95. Flop
+                                                         clock pins see at most 0.203 ns of slew at
+                                                         ss and 0.094 ns at ff. The sign-off reads
+                                                         setup +0.4824 ns (+0.578 before the copies),
+                                                         hold +0.0808 ns at ff (+0.059) and a mean
+                                                         ``clk`` arrival of 2.7302 ns against 3.15,
+                                                         with 114 trunk buffers against 180, and the
+                                                         flow's clock report a spread of 0.281 ns at
+                                                         ss and 0.113 ns at ff. Power is 93.995 mW
+                                                         against 92.847 before, of which the 237
+                                                         gates take 0.95 mW and the tree's buffers
+                                                         5.86 mW, and the cell area rose by about
+                                                         10,300 um2 (2.1%)
+F23  The gates' clock pins see about twice     note      Run. The CLK pins of the gates reach 0.396    None, since the gates' own checks     Closed
+     the slew that the tree aims at for                  ns at ss_100C_1v60 (the gate                  pass (F22)
+     registers, and the sign-off's clock slew            ``u_gate_config`` of
+     figure leaves them out                              ``u_kernel_array.g_config[0]``), and those
+                                                         of the copies 0.368 ns
+                                                         (``u_csr.u_gate_config.u_cell_copy7``, on a
+                                                         first-level ``axi_clk`` net with 17 loads).
+                                                         The tree aims at 180 ps at the registers,
+                                                         and the SDC limit is 0.75 ns. The sign-off's
+                                                         ``clock_slew_ps`` is 129 ps, the largest
+                                                         register pin at tt_025C_1v80
+F24  The gates are split by count alone. A     note      Run. ``u_kernel_array.u_gate_first`` and the  None while the mean ``clk`` arrival   Closed
+     gate of at most 24 registers keeps one              ``u_slicer`` gates of entries 8 and 9 clock   meets its limit with 0.42 ns to
+     cell however wide its registers lie, and            24 registers each over 335 to 359 um, and     spare
+     halving can leave a wide group                      copy 1 of
+                                                         ``g_kernel_bank[4].u_bank.u_gate_capture``
+                                                         clocks 16 over 449 um. Copies stand a median
+                                                         5.4 um from their group's centre, and at
+                                                         most 59.9 um after legalizing
+F25  Do the copies leave the released parts    note      Run. The base's clock tree stage, run from    None                                  Closed
+     as they were?                                       its placed database with the flow files of
+                                                         commit 3dbb568 and of commit 180d90e, wrote
+                                                         the same ``4_cts.def`` (SHA-256 26739bc4),
+                                                         database and reports, with no copy line in
+                                                         its log. The DEF equals
+                                                         ``build/nleq/4_cts.def``. Reading.
+                                                         ``clock_gate_group``,
+                                                         ``report_setup_corners`` and
+                                                         ``timing_spef_first`` are set by
+                                                         ``flow/nleq_f90.tcl`` alone. The stamps hash
+                                                         the changed files, so ``make`` runs the
+                                                         released stages again (F10)
+===  ========================================  ========  ============================================  ====================================  ============
+
+No layout was built, and the copies were not placed or routed again. The
+released layouts were run again only through the base's clock tree and final
+stages, and ``make handoff-signoff``, ``make signoff`` and CI were not run. The
+equivalence runs read DEF copies whose routes were left as they were. The
+first sign-off run of the speed grade kept no clock power, so the share of the
+1.15 mW that the copies and the new tree took is not known. No ATPG was run,
+so the effect of F16's copy in capture follows from the cell and was not
+simulated.
+
+10.2 Dispositions
+-----------------
+
+F1 to F15 were answered before the release build of release 4.0, at
+commits f7e0644 to 8d23b1d, and that build ran every change named for them
+(run records, release, section 1). F16 to F20 came in after the release
+build had started. Their changes are in the commits after 8d23b1d: they add
+checks and cases and change no layout, and they were run on the release
+build's outputs.
+
+=====  ==================================================================  ========
+No.    Change and test                                                     Status
+=====  ==================================================================  ========
+F1     ``make signoff`` of the release build checked all five routed DEFs  Closed
+       of the release chain byte for byte and signed the three released
+       databases off again (runs 79 to 81 and 83 to 85).
+F2     The tree is designed for the limit: each clock gate is copied for   Closed
+       every group of at most 24 registers at the group's centre
+       (``clock_gate_group``, commit f7e0644). The sign-off reads a mean
+       ``clk`` arrival of 2.730 ns at ss_100C_1v60 (run 78, and the
+       release runs), 114 trunk buffers; specification, section 14.3,
+       gives the tree as built.
+F3     Specification, section 11, says what the loop monitor ties to a     Closed,
+       symbol and that a lost update is left to the testbench; the         listed
+       README lists it. No case shows a correct eight-cycle loop, since
+       none was built.
+F4     ``scripts/loop_length.mk`` is included by the Makefile, ``make      Closed
+       loop-length`` and its cases run in ``make signoff`` and in CI, and
+       section 11 of the specification describes the monitor.
+F5     The table of section 14.1 gives each class its own figures:         Closed
+       ``acc_re`` to ``sector`` over +1.0 ns, ``error_re`` +0.839 ns and
+       ``error_im`` +0.747 ns.
+F6     ``make handoff-signoff`` judges the speed grade's flow: setup and   Closed
+       hold at ss and ff within 20 ps and the mean ``clk`` within 10 ps;
+       ``signoff_agreement_flow_moved`` refuses each figure moved past
+       its limit. The flow's reports read the parasitics before the
+       constraints (``timing_spef_first``), which took a hold difference
+       of 43 ps at ss to 3.4 ps.
+F7     ``FAST_PERIOD`` is set by the speed grade to its own period, so     Closed
+       its final clock report is made at 11.1111 ns.
+F8     ``scripts/handoff_changes.py`` lists a level as new only if it is   Closed
+       named in ``NEW_LEVELS`` (``f90``); a misspelt revision exits 2.
+F9     Taken back before the review ended.                                 Closed
+F10    The trial options of ``flow/cts.tcl`` (gate centring, trunk) stay   Closed,
+       off in every part and are the record's trials (run records, speed   kept
+       grade, section 3); the gate groups are used by the speed grade.
+F11    A failed extraction or timing after routing removes                 Closed
+       ``5_route.odb``, so the next make routes again.
+F12    Section 14.4 says how the released layouts build and that the run   Closed
+       records give the freeze commit (29ce988); section 14.2 gives the
+       shift uncertainty and the slew limit.
+F13    ``make signoff`` checks the base's routed DEF against release       Closed,
+       2.0's before the sign-off runs, so the frozen start is the          note
+       released base. The macro places are the base's, set by the same
+       floorplan script and held by the floorplan check's macro items;
+       no frozen key holds them alone, and the configuration's comment
+       still says that they may move.
+F16    ``scripts/clock_gate_enables.py`` traces every gate's SCE through   Closed
+       buffers and inverters and requires the class of the synthesized     after
+       gate (``scan_en``, or low where the RTL ties it); ``make            4.0
+       f90-check-gate-enables``, in ``f90-own-checks``. On the release
+       build it passes (237 gates, 221 from ``scan_en``, 16 low), and
+       ``clock_gate_sce_moved`` refuses a copy on ``test_mode``, a copy
+       tied low and a lost gate. The run record's claim is now this
+       check's.
+F17    Closed by commit 65228cd, before the release build.                 Closed
+F18    The case sets each judged figure (setup and hold at ss and ff,      Closed
+       mean ``clk`` at every corner) 1.5 ps past its limit either way      after
+       from the sign-off's value and requires a refusal, and 1.5 ps        4.0
+       inside it and requires a pass: 14 refusals, 14 passes.
+F19    ``FAST_PERIOD`` is ``:=`` again; the speed grade sets it on the     Closed
+       command line.                                                       after 4.0
+F20    ``make f90-clock-tree-limits`` judges at most 180 ``clk`` trunk     Closed
+       buffers and a mean ``clk`` arrival of at most 3.15 ns at            after
+       ss_100C_1v60 on the sign-off's figure, after the sign-off run       4.0
+       (114 and 2.730 ns on the release build);
+       ``clock_tree_limits_over`` refuses 181 and 3.1501 ns.
+F21    Notes. F23: the gates' clock pins see up to 0.396 ns of slew at     Noted
+to     ss_100C_1v60, inside the 0.75 ns limit. F24: a group of 24
+F25    registers can still span about 0.35 mm; the split is by count.
+=====  ==================================================================  ========
