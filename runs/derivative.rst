@@ -301,7 +301,7 @@ Kernel bank 7            120        96           96                88
 
 Release 3.0 builds the derivative with release 2.1's layouts in ``make
 signoff``, from a clean checkout of commit 7f74197 with an empty build
-folder (run records, release runs, section 1). The routed DEF was equal to
+folder (run records, release runs, section 3). The routed DEF was equal to
 run 43's byte for byte (SHA-256 beginning e514d461), every own check and
 case of the derivative passed, its views were written and read back, and
 its sign-off run (run 51) and release run (run 54) gave SIGNOFF PASS with

@@ -494,7 +494,7 @@ ss_100C_1v60.
 the same steps against its own sign-off runs 55 to 57 and gave the same
 figures: every SPEF file equal to the sign-off's but for the date line, the
 same means to 0.1 ps, and the same largest read-back differences (run
-records, release, section 1).
+records, release, section 2).
 
 The design review of these steps (section 9) led to six more refusals,
 each with its case: a listed clock net that neither SPEF holds, a clock net

@@ -7,7 +7,75 @@
 Release Runs
 =============
 
-1. Release 3.1 (Runs 55 to 60)
+1. Release 4.0 (Runs 79 to 86)
+===============================
+
+Commit 8d23b1d was cloned into an empty folder under the project's usual
+place, with an empty build folder. ``make signoff`` built both release 2.0
+layouts and found them byte-identical to release 2.0's, made release 2.1's
+metal-only change on each and built the derivative, all three routed DEFs
+byte-identical to release 3.1's (``28eb3fbf``, ``2d17dbc7`` and
+``e514d461``), and built the speed grade, whose routed DEF equals run 77's
+(``a91b10ea``). It ran the own checks of all four as three chains side by
+side (34 minutes with the layouts), compared the speed grade's abstract with the
+stepping's, and ran the loop monitor on every bench run of the three
+descriptions with its cases. The four sign-off runs followed, two at a
+time. ``nleq_c10``, ``nleq_f90`` and ``nleq`` passed (runs 81, 82 and 79).
+While they ran, the machine's disk filled with the scratch folders of the
+speed grade's trials, and the 82.5 MHz revision's run stopped in its DRC
+and LVS steps (errno 28 writing ``checked.gds`` and ``extracted.gds``), so
+``make signoff`` ended after 84 minutes. The scratch folders were removed,
+``make signoff-eco`` ran that sign-off again on the same build and passed
+(run 80, 24 minutes), and the steps that ``make signoff`` runs after the
+sign-off runs were made by their own targets: ``make handoff-signoff
+handoff-signoff-cases``, ``power-breakdown power-breakdown-cases`` and the
+four tree counts (4.3 minutes). ``make release-runs`` ran the four at the
+release bars (52 minutes), all SIGNOFF PASS with ``signoff/pending``
+empty (runs 83 to 86). The ``lock`` check passed in every run. The
+check lines of the release runs are in ``runs/signoff/``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_c10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nleq_f90: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures of the three released databases equal release 3.1's (section
+2). The speed grade's equal run 78's: setup +0.482 ns, hold +0.081 ns at
+ff_n40C_1v95, workload power 94.0 mW, mean ``clk`` arrival 2.730 ns at
+ss_100C_1v60, utilization 47.2%.
+
+The hand-off steps gave, on the same build:
+
+.. code-block:: text
+
+   base ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   eco ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   c10 ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   f90 ss_100C_1v60: spef_compare: PASS, every compared net within 1%, files equal but for the date
+   signoff_agreement: PASS, every mean arrival of the hand-off extraction within 2 ps of the sign-off's, and the flow's slack within 20 ps and mean clk within 10 ps
+   base  INFO  largest difference of one port 0.0087 ns (func ss_100C_1v60 out_*(out) setup)
+   eco  INFO  largest difference of one port 0.0087 ns (func ss_100C_1v60 out_*(out) setup)
+   c10  INFO  largest difference of one port 0.0076 ns (func ss_100C_1v60 s_axi_*(out) setup)
+   f90  INFO  largest difference of one port 0.0071 ns (shift ss_100C_1v60 test(out) setup)
+
+The checks that the review of the gate copies asked for (design review,
+section 10.2, F16 and F20) came after this build had started. They were
+run on its outputs from commit 37b33e9: ``make f90-check-gate-enables``
+and its case, and ``make f90-clock-tree-limits`` and its case, all
+passing.
+
+.. code-block:: text
+
+   clock_gate_enables: 237 gates (78 of the synthesis's 78, 159 copies); test enables: 16 from level 0, 221 from scan_en
+   clock_gate_enables: PASS, every gate's test enable has its synthesized gate's source
+   ok    clk trunk buffers                    114, at most 180
+   ok    clk mean arrival at ss_100C_1v60     2.73024 ns, at most 3.15 ns
+   clock_tree_limits: PASS, the clk tree is within its limits
+   clock_tree_limits_over: 181 trunk buffers and a mean arrival of 3.1501 ns were refused
+
+2. Release 3.1 (Runs 55 to 60)
 ===============================
 
 Commit 4951db2 was cloned into an empty folder under the project's usual
@@ -32,7 +100,7 @@ lines of the release runs are in ``runs/signoff/``.
    SIGNOFF PASS nleq_c10: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The figures equal release 3.0's (section 2): setup +0.738, +0.319 and
+The figures equal release 3.0's (section 3): setup +0.738, +0.319 and
 +0.524 ns, hold +0.060, +0.060 and +0.048 ns, workload power 86.7, 88.1 and
 110.6 mW for the base, the 82.5 MHz revision and ``nleq_c10``.
 
@@ -73,7 +141,7 @@ chains of its own checks (32 minutes) passed, with the three routed DEFs
 equal to release 3.0's. Its sign-off runs were not repeated, since runs 55
 to 60 signed off the same three DEFs.
 
-2. Release 3.0 (Runs 48 to 54)
+3. Release 3.0 (Runs 48 to 54)
 ===============================
 
 Commit 7f74197 was cloned into an empty folder with an empty build folder.
@@ -132,7 +200,7 @@ Die area (um2)               4,910,485        4,910,485        5,957,456
 ===========================  ===============  ===============  ===============
 
 The base and 82.5 MHz columns equal release 2.1's. Own checks on the same
-build, beside those of release 2.1 (section 3):
+build, beside those of release 2.1 (section 4):
 
 - The scan case that plants a lost ``scan_seen`` set now runs on all three
   netlists. It cut an a21oi on both ``nleq`` layouts and an a21o on the
@@ -147,7 +215,7 @@ build, beside those of release 2.1 (section 3):
   within 7.6, 7.7 and 7.2 ps (base, 82.5 MHz, derivative), and the chip's
   met5 grid covered 228 of 228 and 252 of 252 pins.
 
-3. Release 2.1 (Runs 37 and 38)
+4. Release 2.1 (Runs 37 and 38)
 ===============================
 
 Commit b2239f5 was cloned into an empty folder with an empty build folder.
@@ -211,7 +279,7 @@ the same build:
   layouts, the hand-off read-back agreed within 7.7 ps, and the chip's met5
   grid covered 228 of 228 pins of two copies.
 
-4. Release 2.0 (Runs 33 and 34)
+5. Release 2.0 (Runs 33 and 34)
 ===============================
 
 Commit 57617a7 was cloned into an empty folder with an empty build folder.
@@ -261,7 +329,7 @@ spare trial passed the sign-off's frozen check (0 cells added, removed,
 resized or moved, 12 nets routed again), the hand-off read-back agreed
 within 7.7 ps, and the chip's met5 grid covered 228 of 228 pins.
 
-5. Release 1.3 (Runs 26 and 27)
+6. Release 1.3 (Runs 26 and 27)
 ===============================
 
 Commit 6f2a4ab was cloned into an empty folder with an empty build
@@ -285,7 +353,7 @@ the record check found every figure within its bounds of
 The sign-off figures equal those of release 1.2, since the layouts are the
 same. Only the GDS files differ, in the write times of their headers.
 
-6. Release 1.2 (Runs 24 and 25)
+7. Release 1.2 (Runs 24 and 25)
 ===============================
 
 Commit 3c6eb11 was cloned into an empty folder with an empty build folder.
@@ -304,10 +372,10 @@ the record check found every figure within its bounds of
    SIGNOFF PASS nleq: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nleq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-7. Release 1.1 (Runs 18 to 21)
+8. Release 1.1 (Runs 18 to 21)
 ==============================
 
-1.1 Runs
+8.1 Runs
 --------
 
 Commit 38c2f51 was cloned into an empty folder with an empty build folder.
@@ -331,7 +399,7 @@ The record check compared every figure of both revisions with
 them within their bounds (16 of 16 each). The base's final DEF is
 byte-identical to that of run 17 (SHA-256 beginning ``0693a361``).
 
-1.2 Figures
+8.2 Figures
 -----------
 
 The main figures of the release runs are listed below.
@@ -351,7 +419,7 @@ Die area (um2)               4,910,484.5      4,910,484.5
 Cells added, resized, moved  n/a              0, 3, 0
 ===========================  ===============  =================
 
-1.3 Own Checks
+8.3 Own Checks
 --------------
 
 In the same build, ``make signoff`` passed the floorplan check, the scan
@@ -369,10 +437,10 @@ equiv-cases check-floorplan-cases``) and were refused as expected too. CI
 passed on the same commit in a fresh clone with an empty HOME (``ci: 5
 passed, 0 failed``, 4.8 minutes).
 
-8. Release 1.0 (Runs 9 to 12)
+9. Release 1.0 (Runs 9 to 12)
 =============================
 
-2.1 Runs
+9.1 Runs
 --------
 
 Commit ddbb239 was cloned into an empty folder with an empty build folder.
@@ -397,7 +465,7 @@ Against the runs before this release, the outline goal (die area at most
 4,910,485 um2) is now judged in both revisions, and the 82.5 MHz revision's
 ``[frozen]`` table also compares met5 and via4 (0 changes each).
 
-2.2 Figures
+9.2 Figures
 -----------
 
 The main figures of the release runs are listed below.
@@ -417,7 +485,7 @@ Die area (um2)               4,910,484.5      4,910,484.5
 Cells added, resized, moved  n/a              0, 8, 0
 ===========================  ===============  ===============
 
-2.3 Own Checks
+9.3 Own Checks
 --------------
 
 In the same build, ``make signoff`` passed the floorplan check, the scan

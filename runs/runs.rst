@@ -79,10 +79,37 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 58   release-base-3.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
 59   release-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
 60   release-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+61   f90-place-unsized   placement    -0.999 [3]  -272.88   +0.068    n/a       n/a         45%    speed_grade.rst
+62   f90-place-sized     final        +0.200 [3]  0         +0.066    0         0           53%    speed_grade.rst
+63   f90-tree-centred    final        +0.242 [3]  0         n/a       0         0           53%    speed_grade.rst
+64   f90-tree-copies     final        +0.288 [3]  0         n/a       0         0           53%    speed_grade.rst
+65   f90-tree-both       final        +0.264 [3]  0         n/a       0         0           53%    speed_grade.rst
+66   f90-tree-cells      final        +0.344 [3]  0         n/a       0         0           53%    speed_grade.rst
+67   f90-tree-66-copies  final        +0.183 [3]  0         n/a       0         0           53%    speed_grade.rst
+68   f90-tree-67-root    final        +0.254 [3]  0         n/a       0         0           53%    speed_grade.rst
+69   f90-tree-67-rules   final        +0.161 [3]  0         n/a       0         0           53%    speed_grade.rst
+70   f90-tree-67-skew    final        +0.251 [3]  0         n/a       0         0           53%    speed_grade.rst
+71   f90-tree-trunk      route        +0.584 [4]  0         n/a       0         0           53%    speed_grade.rst
+72   f90-tree-trunk-cp   route        +0.403 [4]  0         n/a       0         0           53%    speed_grade.rst
+73   f90-layout-cells    final        +0.578 [4]  0         +0.060    0         0           53%    speed_grade.rst
+74   signoff-f90-cells   sign-off     +0.578 [3]  0         +0.059    0         0           46.9%  speed_grade.rst
+75   f90-tree-groups48   final        +0.577 [4]  0         +0.030    0         0           53%    speed_grade.rst
+76   f90-tree-groups24   final        +0.481 [4]  0         +0.072    0         0           53%    speed_grade.rst
+77   f90-layout          final        +0.481 [4]  0         +0.082    0         0           53%    speed_grade.rst
+78   signoff-f90         sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  speed_grade.rst
+79   signoff-base-4.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+80   signoff-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+81   signoff-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+82   signoff-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  release.rst
+83   release-base-4.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
+84   release-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
+85   release-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
+86   release-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
-at 12.1212 ns. Runs 6 to 12 and 16 to 21 are
+at 12.1212 ns. [3] The speed grade ``nleq_f90`` at 11.1111 ns. [4] The same,
+on the hand-off extraction, which equals the sign-off's. Runs 6 to 12 and 16 to 21 are
 the sign-off command's figures, with its own extraction. Runs 9 to 12 were
 made at commit ddbb239 from a clean checkout, 11 and 12 at the release bars.
 Runs 13 to 21 are of release 1.1 (RTL freeze e7ac0fd). Run 13 is the flow's
@@ -162,6 +189,21 @@ MHz revision's run was killed, so it has no figures. Runs 49 to 51 are the
 sign-off runs of ``make signoff`` at commit 7f74197, two at a time, and runs
 52 to 54 the release runs on the same build. Every figure equals that of
 runs 37 and 38 (``nleq``) and run 45 (``nleq_c10``).
+
+Runs 79 to 86 are of release 4.0, from a clean checkout of 8d23b1d with an
+empty build folder: runs 79 to 82 are the sign-off runs of ``make
+signoff``, run 80 made again by ``make signoff-eco`` after the first broke
+on a full disk, and runs 83 to 86 the release runs on the same build
+(run records, release, section 1). The three released layouts are release
+3.1's byte for byte and their figures equal runs 58 to 60; the speed
+grade's equal run 78.
+
+Runs 61 to 78 are the speed grade's (run records, speed grade). Runs 61 to
+72, 75 and 76 were made in scratch folders of the working tree, 73, 74, 77
+and 78 in its build folder. Runs 62 to 70 time the routed layout on
+the layout tool's own extraction, and their hold column is left out where
+only the flow's timing was read. Run 74 passed every check but ``record``,
+which had no row yet; run 78, with ``--record``, wrote the rows.
 
 Runs 55 to 60 are of release 3.1, from a clean checkout of 4951db2 with an
 empty build folder: runs 55 to 57 are the sign-off runs of ``make signoff``,

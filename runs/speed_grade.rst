@@ -103,25 +103,25 @@ estimates. The routed figure is on the layout tool's extraction, without cut
 resistance, except where marked, and the hand-off extraction reads about
 70 ps later.
 
-=====  ==========================================  ========  ========  ======  ======
-Run    Tree                                        CTS (ns)  Routed    Spread  Setup
-                                                             (ns)      (ns)    (ns)
-=====  ==========================================  ========  ========  ======  ======
-62     nleq's tree, clock cells of drive 1 to 16   3.349     3.514     0.406   +0.200
-63     Gates moved to their registers' centre      3.415     3.656     0.332   +0.242
-64     Clock gates copied by the tree builder      3.202     3.422     0.428   +0.288
-65     Both                                        3.203     3.537     0.327   +0.264
-66     Clock cells of drive 8 and 16 only          3.103     3.278     0.407   +0.344
-67     66 with gates copied                        3.452     3.733     0.532   +0.183
-68     67 with a clkbuf_16 root, 32 a cluster      3.525     3.759     0.443   +0.254
-69     67 with wide rules on every level           3.452     3.716     0.596   +0.161
-70     67 with 0.30 ns of skew allowed             3.076     3.308     0.406   +0.251
-71     66 with a wide met4 trunk from the pin      3.252     3.625 [1] 0.288   +0.584
-72     71 with gates copied                        3.590     3.999 [1] 0.445   +0.403
-75     66 with each gate copied for every group    2.857     3.148 [1] 0.390   +0.577
+=====  ==========================================  ========  ==========  ======  ======
+Run    Tree                                        CTS (ns)  Routed      Spread  Setup
+                                                             (ns)        (ns)    (ns)
+=====  ==========================================  ========  ==========  ======  ======
+62     nleq's tree, clock cells of drive 1 to 16   3.349     3.514       0.406   +0.200
+63     Gates moved to their registers' centre      3.415     3.656       0.332   +0.242
+64     Clock gates copied by the tree builder      3.202     3.422       0.428   +0.288
+65     Both                                        3.203     3.537       0.327   +0.264
+66     Clock cells of drive 8 and 16 only          3.103     3.278       0.407   +0.344
+67     66 with gates copied                        3.452     3.733       0.532   +0.183
+68     67 with a clkbuf_16 root, 32 a cluster      3.525     3.759       0.443   +0.254
+69     67 with wide rules on every level           3.452     3.716       0.596   +0.161
+70     67 with 0.30 ns of skew allowed             3.076     3.308       0.406   +0.251
+71     66 with a wide met4 trunk from the pin      3.252     3.625 [1]   0.288   +0.584
+72     71 with gates copied                        3.590     3.999 [1]   0.445   +0.403
+75     66 with each gate copied for every group    2.857     3.148 [1]   0.390   +0.577
        of at most 48 registers, at its centre
-76     75 with groups of at most 24 registers      2.445     2.729 [1] 0.281   +0.481
-=====  ==========================================  ========  ========  ======  ======
+76     75 with groups of at most 24 registers      2.445     2.729 [1]   0.281   +0.481
+=====  ==========================================  ========  ==========  ======  ======
 
 [1] On the hand-off extraction.
 
@@ -166,9 +166,12 @@ than for the whole spread of a gate, which run 63 had shown to be useless.
   with 114 trunk and 332 leaf buffers (``make f90-clock-tree-count``). This
   is the speed grade's tree.
 
-The copies are proved as enables by the sign-off's equivalence and RTL
-checks, their test enable is ``scan_en`` as for every gate, and the scan
-chains do not change. The speed grade's layout (run 77) is run 76 built
+The copies' enables are proved by the sign-off's equivalence and RTL
+checks, which hold ``scan_en`` low and so cannot see a test enable. ``make
+f90-check-gate-enables`` traces every gate's test enable against the
+synthesis: 221 gates take ``scan_en`` and 16 are tied low, as the RTL ties
+the SRAM wrappers' gates, and a copy on ``test_mode`` or tied low is
+refused (design review, section 10.1, F16). The scan chains do not change. The speed grade's layout (run 77) is run 76 built
 again in the project's build folder, byte for byte, and its sign-off run
 78 reads a mean ``clk`` arrival of 2.729 ns at ss_100C_1v60, 0.42 ns
 inside the limit.

@@ -9,7 +9,9 @@ one coefficient set per terminal in SRAM, and sends 12-bit I/Q with the same
 tags at one symbol every two core cycles. Release 3.0 adds the derivative
 `nleq_c10`, the same RTL with ten cubic taps and ten SRAM macros, at 82.5 MHz.
 Release 3.1 keeps all three layouts and writes their hand-off views again
-from an extraction that gives the sign-off's own parasitics.
+from an extraction that gives the sign-off's own parasitics. Release 4.0
+adds the speed grade `nleq_f90`, the 6-term block at 90 MHz on the
+stepping's outline, pins and met5 grid.
 
 ![Routed layout of the release 2.1 base, drawn by `make doc-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots, and the 12 nets of the metal-only change in white](doc/images/nleq_layout.png)
 
@@ -26,6 +28,7 @@ from an extraction that gives the sign-off's own parasitics.
 | 2.1 | b2239f5 | Macros held deselected after a scan test until a core reset is clocked, in any exit order (RTL freeze 393333f), made as a metal-only change of both release 2.0 databases; base masks, pins, outline, macros and grid unchanged; 86.7 mW and 88.1 mW |
 | 3.0 | 7f74197 | Both release 2.1 layouts unchanged, plus the derivative `nleq_c10` (`CUBIC_TERMS` = 10, ten SRAM macros, 82.5 MHz, RTL freeze e7b4d69) with its hand-off views and integration notes (section 10); 86.7 mW, 88.1 mW and 110.6 mW |
 | 3.1 | 4951db2 | All three release 3.0 layouts byte for byte; SPEF, timing models and stand-alone SDC of all three written again from a hand-off extraction equal to the sign-off's, SDC readable with any one corner's library; 86.7 mW, 88.1 mW and 110.6 mW |
+| 4.0 | 8d23b1d | All three release 3.1 layouts byte for byte, plus the speed grade `nleq_f90` at 90 MHz on the stepping's outline (RTL unchanged, clock gates copied for every 24 registers, routed layout timed on the sign-off's parasitics) with its hand-off views and integration notes (section 11); 86.7 mW, 88.1 mW, 110.6 mW and 94.0 mW |
 
 Each release is built from its own commit: `git checkout COMMIT`, an empty
 `build` folder, then `make signoff` and `make release-runs`, as that
@@ -40,7 +43,9 @@ in `runs/layout_release_2_0.sha256`) before it makes the change. Release
 3.0's `make signoff` does the same for release 2.1 and builds the derivative
 beside it. Release 3.1's does the same as release 3.0's, and its hand-off
 manifests check every layout file against release 3.0's
-(`runs/handoff_release_3_0.sha256`).
+(`runs/handoff_release_3_0.sha256`). Release 4.0's does the same as
+release 3.1's and builds, checks and signs off the speed grade beside the
+three released databases.
 
 ## Targets and results
 
@@ -53,29 +58,34 @@ build that `make signoff` made. The release runs of the same two layouts
 in releases 3.0 (runs 52 and 53) and 3.1 (runs 58 and 59) gave the same
 figures. Release 2.0 figures are
 those of its release runs (runs 33 and 34). Clock tree figures are the flow's final
-report of the base and `make clock-tree-count`.
+report of the base and `make clock-tree-count`. The speed grade's column
+gives release 4.0's figures for `nleq_f90` at 90 MHz: the sign-off's from
+its release run (run 86) on the build that `make signoff` made from a clean
+checkout of 8d23b1d, and the project's own from the checks of that build.
 
-| Target | Specification | Release 2.0 | Release 2.1 | Source |
-|---|---|---|---|---|
-| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.738 ns, hold +0.062 ns (ff_n40C_1v95) | setup +0.738 ns, hold +0.060 ns (ff_n40C_1v95) | sign-off, base |
-| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.319 ns | setup +0.319 ns | sign-off, `nleq_eco` |
-| Scan test hold | no select from the first shift cycle until a core reset is clocked, in every exit order | held until `test_mode` fell; an exit order was required | no select in the bench's 12 exits, in the netlists' 6 orders from random and unknown chains, and none in load and unload | `make macro-rest`, `make check-scan` |
-| Metal-only change | base layers, pins and outline of release 2.0 kept | n/a | 0 cells added, removed, resized or moved; 12 nets changed, 16 rerouted | sign-off frozen, `make scan-hold` |
-| Mask change list | only metal and via layers differ from release 2.0 | n/a | met1 to met4, via to via3, and mcon at the rerouted pins; 43 of 51 layers equal, li1 and every base layer among them | `make scan-hold-masks` |
-| ECO budget | at most 1,500 instances, moves up to 20 um | 2 resized, 0 added, 0 moved | unchanged (release 2.0's round) | `make eco`, round 1 |
-| Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 86.7 mW | 86.7 mW | sign-off power |
-| Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 88.1 mW | 88.1 mW | sign-off power, `nleq_eco` |
-| `clk` trunk buffers | at most 180 | 141 (1.85 mW) | 141 | `make clock-tree-count` |
-| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.164 ns, missed by 14 ps (flow's extraction) | 3.163 ns on the flow's extraction; 3.235 ns on the sign-off's, missed by 85 ps | flow's final clock report; sign-off clocks (release 3.1) |
-| Scan chains | `clk` chains within one flop, spare flops in none | 581 to 580 (354 on `axi_clk`) | unchanged | floorplan check |
-| Spare cells | 1 to 2% of logic cells, every cell within 200 um | 666 cells in 74 groups, worst 178.2 um | no logic spare used; 12 inputs tied to six groups' ties; every kind left within 178.2 um | `make check-spares` |
-| Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | testbench workload run |
-| Size | about 38,000 cells | 36,104 synthesized | 36,093 synthesized (`rtl/`); layouts keep release 2.0's cells | sign-off size |
-| Outline, pins, macro places and met5 grid | release 1.3's | unchanged | unchanged (frozen check against release 2.0; chip grid covers all 228 pins of two copies) | sign-off frozen, `make handoff-grid` |
-| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
-| Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60); release 3.1 views 8.7 ps, on the hand-off SPEF and on the sign-off's | `make handoff-top`, `make handoff-signoff` |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% base, 0.035% at 82.5 MHz | 0.034% base, 0.034% at 82.5 MHz | sign-off ir |
-| DRC, LVS, antennas | clean | clean | clean | sign-off decks and routing |
+| Target | Specification | Release 2.0 | Release 2.1 | Speed grade `nleq_f90` (4.0) | Source |
+|---|---|---|---|---|---|
+| Main clock, base | 79.5 MHz (12.5786 ns) at ss_100C_1v60, 5% OCV | setup +0.738 ns, hold +0.062 ns (ff_n40C_1v95) | setup +0.738 ns, hold +0.060 ns (ff_n40C_1v95) | 90.0 MHz (11.1111 ns): setup +0.482 ns, hold +0.081 ns (ff_n40C_1v95), run 86 | sign-off, base |
+| Main clock, late change | 82.5 MHz (12.1212 ns) | setup +0.319 ns | setup +0.319 ns | n/a | sign-off, `nleq_eco` |
+| Scan test hold | no select from the first shift cycle until a core reset is clocked, in every exit order | held until `test_mode` fell; an exit order was required | no select in the bench's 12 exits, in the netlists' 6 orders from random and unknown chains, and none in load and unload | no select in the bench's 12 exits and the netlist's 6 orders (`make f90-checks`) | `make macro-rest`, `make check-scan` |
+| Metal-only change | base layers, pins and outline of release 2.0 kept | n/a | 0 cells added, removed, resized or moved; 12 nets changed, 16 rerouted | n/a | sign-off frozen, `make scan-hold` |
+| Mask change list | only metal and via layers differ from release 2.0 | n/a | met1 to met4, via to via3, and mcon at the rerouted pins; 43 of 51 layers equal, li1 and every base layer among them | n/a | `make scan-hold-masks` |
+| ECO budget | at most 1,500 instances, moves up to 20 um | 2 resized, 0 added, 0 moved | unchanged (release 2.0's round) | no ECO: no check failed | `make eco`, round 1 |
+| Workload power, base | at most 87.0 mW at 79.5 MHz (release 2.0 target; 95.0 mW in the specification) | 86.7 mW | 86.7 mW | 94.0 mW at 90 MHz against the locked 100.0 mW, run 86 | sign-off power |
+| Workload power, 82.5 MHz | under 89.5 mW (96.8 mW in the specification) | 88.1 mW | 88.1 mW | n/a | sign-off power, `nleq_eco` |
+| `clk` trunk buffers | at most 180 | 141 (1.85 mW) | 141 | 114, with 224 `clk` gates (`make f90-clock-tree-count`) | `make clock-tree-count` |
+| Mean `clk` arrival at the registers | at most 3.15 ns at ss_100C_1v60 | 3.164 ns, missed by 14 ps (flow's extraction) | 3.163 ns on the flow's extraction; 3.235 ns on the sign-off's, missed by 85 ps | 2.730 ns on the sign-off's extraction, run 86; the flow 2.729 ns | flow's final clock report; sign-off clocks (release 3.1) |
+| Scan chains | `clk` chains within one flop, spare flops in none | 581 to 580 (354 on `axi_clk`) | unchanged | 581 to 580 (354 on `axi_clk`) | floorplan check |
+| Spare cells | 1 to 2% of logic cells, every cell within 200 um | 666 cells in 74 groups, worst 178.2 um | no logic spare used; 12 inputs tied to six groups' ties; every kind left within 178.2 um | 666 cells in 74 groups, 1.16%, worst 178.5 um, none used | `make check-spares` |
+| Throughput | one symbol per two cycles (figure at most 200) | 200 | 200 | 200 | testbench workload run |
+| Size | about 38,000 cells | 36,104 synthesized | 36,093 synthesized (`rtl/`); layouts keep release 2.0's cells | 40,501 synthesized at 90 MHz (sizing at placement) | sign-off size |
+| Outline, pins, macro places and met5 grid | release 1.3's | unchanged | unchanged (frozen check against release 2.0; chip grid covers all 228 pins of two copies) | the stepping's (frozen check against release 2.0's base; abstract pins and met5 equal); 47.2% utilization against 45% | sign-off frozen, `make handoff-grid` |
+| Routing layers | signals on met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | sign-off routing |
+| Hand-off models | every port within 10 ps at a two-copy top | 7.7 ps | 7.7 ps (`out_*` setup, func, ss_100C_1v60); release 3.1 views 8.7 ps, on the hand-off SPEF and on the sign-off's | 7.1 ps, on the hand-off SPEF and on the sign-off's | `make handoff-top`, `make handoff-signoff` |
+| Static IR drop | 3% per rail, 6 mW per SRAM | 0.034% base, 0.035% at 82.5 MHz | 0.034% base, 0.034% at 82.5 MHz | 0.035% | sign-off ir |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off decks and routing |
+| Adaptation loop | at most 8 cycles, symbol n first used by n+4 | 7 | 7 | 7 on every run of the bench | `make loop-length` |
+| Flow against sign-off | speed grade: slack within 20 ps, mean `clk` within 10 ps | n/a | n/a | 3.4 ps (hold, ss_100C_1v60), 1.2 ps (mean `clk`) | `make handoff-signoff` |
 
 The workload power is that of the testbench's workload run (4,833 symbols
 in 24 bursts) on the routed netlist with extracted parasitics at
@@ -84,25 +94,41 @@ tree figures at every corner are in `runs/power.rst`, section 7.
 
 ## Status
 
-Release 3.1 is signed off on all three databases. From a clean checkout of
-commit 4951db2 with an empty build folder, `make signoff` (103 minutes)
-rebuilt both release 2.0 layouts byte for byte, made release 2.1's
-metal-only change on each and built the derivative, all three routed DEFs
-byte-identical to release 3.0's (SHA-256 beginning 28eb3fbf, 2d17dbc7 and
-e514d461). It ran every own check and case of the three, extracted each
-final DEF for the hand-off, wrote the views of all three from that
-extraction and read them back, passed the three sign-off runs (runs 55 to
-57), and then compared the views with the sign-off's own extraction: every
-clock and port net equal (the SPEF files equal line for line but for their
-date), mean clock arrivals within 1.1 ps of the sign-off's, and the
-two-copy read-back with each block on the sign-off's SPEF within 8.7 ps at
-every port group, mode and corner. `make release-runs` (50 minutes) then
-gave SIGNOFF PASS on `nleq`, `nleq_eco` and `nleq_c10` at the release
-bars, with nothing in `signoff/pending` (runs 58 to 60, `runs/release.rst`,
-section 1). Release 3.0 still builds from its own commit: at 7f74197 from a
-clean checkout, its layouts came out byte-identical and every own check and
-case of its `make signoff` passed (32 minutes); its sign-off runs were not
-repeated, since runs 55 to 60 signed off the same three DEFs.
+Release 4.0 is signed off on all four databases. From a clean checkout of
+commit 8d23b1d with an empty build folder, `make signoff` rebuilt both
+release 2.0 layouts byte for byte, made release 2.1's metal-only change on
+each and built the derivative, all three routed DEFs byte-identical to
+release 3.1's (SHA-256 beginning 28eb3fbf, 2d17dbc7 and e514d461), and
+built the speed grade, whose routed DEF is that of run 77 byte for byte
+(a91b10ea). It ran every own check and case of the four, wrote and read
+back their hand-off views, compared the speed grade's abstract with the
+stepping's and ran the loop monitor on every bench run. Of the four
+sign-off runs, `nleq_c10`, `nleq_f90` and `nleq` passed (runs 81, 82 and
+79); the 82.5 MHz revision's run stopped in its DRC and LVS steps when the
+machine's disk filled (errno 28), and `make signoff` ended there after 84
+minutes. That run was made again by `make signoff-eco` on the same build
+and passed (run 80, 24 minutes), and the steps after the sign-off runs were
+run by their own targets (`make handoff-signoff handoff-signoff-cases
+power-breakdown power-breakdown-cases clock-tree-count c10-clock-tree-count
+f90-clock-tree-count f90-clock-tree-power`, 4.3 minutes): the views of all
+four against the sign-off's own extraction, and the speed grade's flow
+figures within 3.4 ps of the sign-off's. `make release-runs` (52
+minutes) then gave SIGNOFF PASS on `nleq`, `nleq_eco`, `nleq_c10` and
+`nleq_f90` at the release bars, with nothing in `signoff/pending` (runs 83
+to 86, `runs/release.rst`, section 1). The checks added after the review of
+the gate copies (`scripts/clock_gate_enables.py` and
+`scripts/clock_tree_limits.py` with their cases, commit 37b33e9, which
+`make f90-check-gate-enables` and `make f90-clock-tree-limits` run) passed
+on the same build's outputs.
+
+Release 3.1 still builds from its own commit: at 4951db2 from a clean
+checkout, `make layout`, then `make eco scan-hold c10-layout
+check-layout-identity` gave all five routed DEFs of its release chain
+byte-identical to the released ones (fb0aa5cb, 7689c370, 28eb3fbf, 2d17dbc7
+and e514d461) in 7.3 minutes; its own checks and sign-off runs were not
+repeated, since runs 79 to 86 signed off the same DEFs.
+
+The history of release 3.1's sign-off is in its section below.
 
 `nleq`'s two layouts are release 2.0's with the metal-only change, and
 their frozen check holds base layers, pins, pin order, outline, met5 and
@@ -123,9 +149,9 @@ extraction, and the power breakdown; and the derivative's own checks listed
 below. Each
 is seen to fail on a bad input in `tests/cases/` or, for the floorplan
 check's items and the tree count, in the run records. CI (`.ci/run` from a
-fresh clone of commit 17a0f08 with empty build and home folders) passed its
-6 steps, the locked testbench at `CUBIC_TERMS` 10 among them, in 4.9
-minutes.
+fresh clone of commit 8d23b1d with empty build and home folders) passed its
+8 steps, the locked testbench at `CUBIC_TERMS` 10 and at the speed grade's
+clock and the loop monitor among them, in 7.1 minutes.
 
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
 c1dec1c that of release 2.0 (Specification, section 12). The change was
@@ -135,15 +161,17 @@ section 6).
 
 Open items and known weaknesses:
 
-- The mean `clk` arrival misses its 3.15 ns target by 85 ps on the
-  sign-off's extraction (3.235 ns at ss_100C_1v60, both revisions). The
-  target was set and judged on the flow's own extraction, on which the same
-  tree reads 3.163 ns, 13 ps over, as in release 2.0 (`runs/clock_tree.rst`).
-  The miss grew because that extraction had no via resistance and gave the
-  clock wires about half the sign-off's resistance (run records, hand-off,
-  section 9). The tree is release 2.0's, and no layout was changed for it.
-  Its depth is set by the gated branches behind the big register gates and
-  the 3.9 mm from the clock pin to the far corner.
+- The mean `clk` arrival of the released `nleq` tree misses its 3.15 ns
+  target by 85 ps on the sign-off's extraction (3.235 ns at ss_100C_1v60,
+  both revisions). The target was set and judged on the flow's own
+  extraction, on which the same tree reads 3.163 ns, 13 ps over, as in
+  release 2.0 (`runs/clock_tree.rst`). The miss grew because that
+  extraction had no via resistance and gave the clock wires about half the
+  sign-off's resistance (run records, hand-off, section 9). The tree is
+  release 2.0's, and no released layout was changed for it. Its depth is
+  set by the gated branches behind the big register gates; the speed grade
+  copies those gates for every 24 registers and reads 2.730 ns (run records,
+  speed grade, section 3).
 - Capture cycles after a core reset pulse in a scan test, before the next
   shift, are not held (Specification, section 8.3): holding them would
   keep a power-up 1 of `scan_seen` past the first reset (design review,
@@ -171,19 +199,43 @@ Open items and known weaknesses:
   exact for the worst register of each reset only. The chip's met5 straps
   were checked as shapes over two copies; no top was routed or run through
   DRC.
-- The layout stages and the timing ECO rounds still time on the routing
-  stage's own extraction. On the three released databases it reads setup
-  0.26 to 0.30 ns below the sign-off, hold 9 to 35 ps above it (29 to 35 ps
-  at ff_n40C_1v95) and the mean `clk` arrival 57 to 124 ps early (run
-  records, hand-off, section 9.4). A new layout must carry that hold margin
-  into its repair. The hand-off extraction runs in OpenROAD, because the
+- The released layouts' stages and timing ECO rounds still time on the
+  routing stage's own extraction. On the three released databases it reads
+  setup 0.26 to 0.30 ns below the sign-off, hold 9 to 35 ps above it (29 to
+  35 ps at ff_n40C_1v95) and the mean `clk` arrival 57 to 124 ps early (run
+  records, hand-off, section 9.4). The speed grade times its routed layout
+  on the hand-off extraction and agrees with the sign-off within 3.4 ps; its
+  stages before routing still time on estimates. The hand-off extraction runs in OpenROAD, because the
   layout tool's own extractor differs from the sign-off's by up to 19% in
   port net capacitance even with the same settings (`tools/README.rst`).
 - Static IR drop assumes the block fed over all 57 met5 pin shapes of each
   rail. The RTL comparison rests on random cycles for 618 points of the
   kernel accumulator. The reference model was run at `CUBIC_TERMS` = 6 only.
 - The locked planned size is 76,000 cells, twice the "about 38,000 cells" of
-  the requirements; the design has 36,093 synthesized cells.
+  the requirements; the design has 36,093 synthesized cells, and the speed
+  grade 40,501 at 90 MHz.
+- The speed grade's utilization is 47.2% against the specification's 45%,
+  on the stepping's outline, which it must keep; sizing at placement added
+  the cells. No RTL was changed for it, so its eighth loop cycle is unused,
+  and no case shows a correct eight-cycle loop passing both the loop
+  monitor and the testbench. The loop monitor ties the written data to the
+  symbol only through coefficient 0's term, and a lost update is left to
+  the testbench (design review, section 10, F3).
+- The speed grade's stages before routing, its repairs at the tree and at
+  global routing among them, time on estimated parasitics; only the routed
+  layout is timed on the sign-off's extraction. Its clock gate copies were
+  reviewed after the rest of the speed grade (design review, section
+  10.1), and the checks that review asked for came after the release
+  build had started; they were run on its outputs, not in its `make
+  signoff`.
+- The constraints set no slew limit on clock paths, so the project has no
+  clock slew check of its own on any part; every clock pin is held to the
+  0.75 ns limit of every net by the sign-off's electrical check. The speed
+  grade's gate clock pins reach 0.396 ns at ss_100C_1v60, against 0.203 ns
+  at its registers (design review, F23).
+- The release build's `make signoff` stopped at the 82.5 MHz revision's
+  sign-off run, which a full disk had broken; that run and the steps after
+  it were made by their own targets on the same build (Status).
 
 Tools are named and their versions given in `tools/README.rst`.
 
@@ -215,7 +267,7 @@ for the chip.
 
 Figures are those of run 60, the release run `signoff run
 signoff/nleq_c10.toml --release` on the build that `make signoff` made from
-a clean checkout of commit 4951db2 (`runs/release.rst`, section 1), and the
+a clean checkout of commit 4951db2 (`runs/release.rst`, section 2), and the
 project's own reports of that build, whose routed DEF equals run 43's byte
 for byte (SHA-256 beginning e514d461). Run 54 of release 3.0 gave the same.
 
@@ -273,6 +325,69 @@ edge check (sections 5.4 and 8.1); and the derivative's 110
 Mutants 94, 95 and 99 change nothing from a clocked core reset on, and only
 a scan capture reaches them.
 
+## Speed grade nleq_f90
+
+`nleq_f90` is the 6-term block at 90.0 MHz (11.1111 ns), for carrier plans
+of 45 Msymbol/s per carrier group (Specification, section 14). It keeps the
+function cycle for cycle, the ports, clocks, modes and resets, and the
+outline, pins, pin order and met5 grid of the 79.5 MHz stepping, so it takes
+the same place on the chip. Its description `designs/nleq_f90.json` has no
+define: `rtl/` is that of release 3.1, and its RTL freeze is declared in
+commit 29ce988. Its sign-off configuration is `signoff/nleq_f90.toml` with
+the locked limits `signoff/nleq_f90.limits.toml`; a `[frozen]` table holds
+its die, core, pins, pin order and met5 wires to release 2.0's routed base.
+The layout flow is `nleq`'s with `flow/nleq_f90.tcl` read over
+`flow/settings.tcl` and the variables of `flow/nleq_f90.mk`:
+
+- sizing at placement, which took the placed worst slack at 90 MHz from
+  -0.999 ns to +0.656 ns, so no stage boundary or arithmetic was changed
+  and the eighth loop cycle stays free (run records, speed grade, sections
+  1 and 2);
+- a clock tree of clock cells of drive 8 and 16 only, with each clock gate
+  copied for every group of at most 24 registers and placed at the group's
+  centre, which took the mean `clk` arrival from 3.350 to 2.729 ns (section
+  3);
+- the routed layout extracted by `flow/extract.tcl` and timed on it, with
+  the parasitics read before the constraints, so that the flow's setup,
+  hold and mean clock agree with the sign-off's within 3.4 ps (section 4).
+
+`make signoff` builds it beside the three released databases, runs every
+own check of the base on it with their cases, writes and reads back its
+hand-off views, compares its abstract with the stepping's, signs it off and
+compares its views and flow figures with the sign-off's; `make
+f90-own-checks` runs its checks alone. The integration notes, section 11,
+say what differs for the chip, and the design review, section 10, reviews
+it.
+
+![Routed layout of nleq_f90, run 77, drawn by `make f90-image`: spare groups marked by yellow squares, the SRAM port 1 clock cells by cyan dots](doc/images/nleq_f90_layout.png)
+
+Open on the speed grade: the utilization of 47.2% over the specification's
+45% on the outline it must keep, the loop monitor's limits, and the
+estimates before routing, all listed under Status.
+
+## Release 4.0
+
+Release 4.0 is commit 8d23b1d. It keeps the three layouts of release 3.1
+byte for byte and their hand-off views, and adds the speed grade
+`nleq_f90` with its layout, own checks, hand-off views, sign-off and
+integration notes. The speed grade was reviewed before its RTL freeze
+(design review, section 10, fifteen findings, S1 and S2 of the plan's
+review among them) and its clock gate copies after it (F16 to F25). The
+commits after 8d23b1d add the checks that the second review asked for, a
+trace of every clock gate's test enable against the synthesis and a check
+of the tree's limits, with their cases and a stricter case of the flow
+agreement (37b33e9), the review itself (e1b3856), and records; they change
+no layout, and the checks passed on the release build's outputs.
+
+| Item | Release 3.1 | Release 4.0 |
+|---|---|---|
+| Databases | `nleq`, `nleq_eco`, `nleq_c10` | the same, byte for byte, plus `nleq_f90` at 90 MHz |
+| RTL | `rtl/`, freeze 393333f (`nleq`) and e7b4d69 (`nleq_c10`) | unchanged; the speed grade's freeze is `rtl/` of release 3.1 (commit 29ce988) |
+| Flow | layout tool's extraction after routing | unchanged for the released parts; the speed grade's routed layout timed on the hand-off extraction, its tree with clock gates copied per 24 registers, each selected from its own settings |
+| Checks | | every own check on `nleq_f90`, the abstract against the stepping's, the loop length on every bench run of all three descriptions, the speed grade's flow figures judged against the sign-off's |
+| CI | 6 steps | 8 steps: also the locked testbench at 90 MHz and the loop monitor |
+| Integration notes | sections 1 to 10 | section 11 for the speed grade |
+
 ## Release 3.1
 
 Release 3.1 is commit 4951db2. It keeps the three layouts of release 3.0
@@ -290,6 +405,26 @@ corner a session, and writes the sign-off's SPEF line for line but for the
 date (run records, hand-off, section 9). The hand-off was reviewed before
 the release runs (design review, section 9): nine findings, none serious,
 all closed, six of them with a new case.
+
+Release 3.1 is signed off on all three databases. From a clean checkout of
+commit 4951db2 with an empty build folder, `make signoff` (103 minutes)
+rebuilt both release 2.0 layouts byte for byte, made release 2.1's
+metal-only change on each and built the derivative, all three routed DEFs
+byte-identical to release 3.0's (SHA-256 beginning 28eb3fbf, 2d17dbc7 and
+e514d461). It ran every own check and case of the three, extracted each
+final DEF for the hand-off, wrote the views of all three from that
+extraction and read them back, passed the three sign-off runs (runs 55 to
+57), and then compared the views with the sign-off's own extraction: every
+clock and port net equal (the SPEF files equal line for line but for their
+date), mean clock arrivals within 1.1 ps of the sign-off's, and the
+two-copy read-back with each block on the sign-off's SPEF within 8.7 ps at
+every port group, mode and corner. `make release-runs` (50 minutes) then
+gave SIGNOFF PASS on `nleq`, `nleq_eco` and `nleq_c10` at the release
+bars, with nothing in `signoff/pending` (runs 58 to 60, `runs/release.rst`,
+section 2). Release 3.0 still builds from its own commit: at 7f74197 from a
+clean checkout, its layouts came out byte-identical and every own check and
+case of its `make signoff` passed (32 minutes); its sign-off runs were not
+repeated, since runs 55 to 60 signed off the same three DEFs.
 
 | Item | Release 3.0 | Release 3.1 |
 |---|---|---|
@@ -339,7 +474,7 @@ found them byte-identical to release 2.0's, made the metal-only change on
 each, ran every own check and case, wrote the hand-off views and read them
 back, and passed both sign-off runs (50.6 minutes); `make
 release-runs` (27.9 minutes) then gave SIGNOFF PASS on both, 31
-checks each, at the release bars (`runs/release.rst`, section 3). Both
+checks each, at the release bars (`runs/release.rst`, section 4). Both
 changed DEFs are byte-identical to those of the working-tree run that
 recorded the figures. Later commits change documents, run records and the
 layout picture; CI (`.ci/run` from a fresh clone of commit dcbb30f with
@@ -387,7 +522,7 @@ empty build folder, `make signoff` built the base and its revision, ran
 every own check and case, wrote the hand-off views and read them back, and
 passed both sign-off runs (39.8 minutes); `make release-runs` (24.9
 minutes) then gave SIGNOFF PASS on both, 31 checks each, at the release
-bars (`runs/release.rst`, section 4). Both routed DEFs
+bars (`runs/release.rst`, section 5). Both routed DEFs
 were byte-identical to those of the working-tree run that recorded the
 figures. CI (`.ci/run` from a fresh clone with empty build and home folders)
 passed in 5.1 minutes. Later commits change documents and run records, and
@@ -422,9 +557,9 @@ What changed against release 1.3:
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs, run records and sign-off check lines |
 | `eco/` | Timing ECO rounds of the 82.5 MHz revision, metal-only change of release 2.1, patch back to the release 2.0 RTL, spare trial |
-| `designs/` | Design descriptions of the 82.5 MHz revision and of the derivative `nleq_c10` |
+| `designs/` | Design descriptions of the 82.5 MHz revision, the derivative `nleq_c10` and the speed grade `nleq_f90` |
 | `tests/cases/` | Inputs of the project's own checks |
-| `tests/bench/` | Added benches: SRAM rest rule and scan test hold, and the survivor bench of clock edges and response hold |
+| `tests/bench/` | Added benches: SRAM rest rule and scan test hold, the survivor bench of clock edges and response hold, and the loop monitor |
 
 ## Building and checking
 
@@ -455,11 +590,16 @@ which is the project's sign-off.
 | `make power-breakdown` | Workload power of both sign-off runs by group and module, after `make signoff` |
 | `make handoff` | Hand-off extraction of both revisions (`flow/extract.tcl`, each corner's SPEF and the timing and clock reports on it) and their views in `build/handoff/` (routed DEF and database, GDS, abstract LEF, SPEF for each corner, Liberty for each mode and corner, netlist, stand-alone SDC of both modes, manifest with each file changed or unchanged against release 3.0) |
 | `make handoff-signoff` | After the sign-off runs: the hand-off SPEF of all three databases against the sign-off's (clock and port nets within 1%, files line for line), mean clock arrivals within 2 ps of the sign-off's, and the two-copy read-back with each block on the sign-off's SPEF (`handoff-signoff-cases`) |
-| `make signoff` | Full rebuild of release 3.1 from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, the derivative's layout, every own check and case, the hand-off extraction and views of all three with their read-back and grid, the three sign-off runs, the views against the sign-off's extraction, power breakdown and tree counts |
-| `make release-runs` | The three sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
+| `make signoff` | Full rebuild of release 4.0 from a clean checkout: both release 2.0 layouts and their identity check, the metal-only change, the derivative's and the speed grade's layouts, every own check and case, the hand-off extraction and views of all four with their read-back and grid, the abstract comparison, the loop length runs, the four sign-off runs, the views against the sign-off's extraction, power breakdown and tree counts |
+| `make release-runs` | The four sign-off runs at the release bars (`--release`) on the build that `make signoff` left |
 | `make survivor-tests` | Survivor bench at `CUBIC_TERMS` 6 and 10 (`survivor-cases` plants each mutant that the sign-off's benches let live) |
 | `make c10-layout` | The derivative `nleq_c10` from synthesis to GDS in `build/nleq_c10` (`c10-synth`, `c10-place`) |
 | `make c10-signoff` | The derivative's layout, its own checks with their cases (floorplan, spares, read capture, rest bench and edge count, reset, scan), its records (`c10-capture-routes`, `c10-path-classes`), its hand-off views with their read-back and grid, and its sign-off run (`c10-own-checks` without the run) |
 | `make c10-handoff` | The derivative's hand-off views in `build/handoff/c10` (`c10-handoff-top`, `c10-handoff-grid` and their cases) |
 | `make c10-clock-tree-count` | Trunk and leaf buffers of the derivative's trees and their workload power, after its sign-off run |
 | `make c10-bench` | The locked testbench on the derivative's RTL (also in `make ci`) |
+| `make f90-layout` | The speed grade `nleq_f90` from synthesis to GDS in `build/nleq_f90` (`f90-synth`, `f90-place`) |
+| `make f90-own-checks` | The speed grade's own checks with their cases, records, hand-off views, read-back and grid (`make signoff-f90` for its sign-off run) |
+| `make f90-abstract-match` | The speed grade's abstract LEF against the stepping's: pins and met5 openings |
+| `make f90-bench` | The locked testbench on the speed grade's description (also in `make ci`) |
+| `make loop-length` | The loop monitor beside every bench run of `nleq`, `nleq_f90` and `nleq_c10` (`loop-length-cases`; also in `make ci`) |
