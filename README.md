@@ -151,7 +151,9 @@ is seen to fail on a bad input in `tests/cases/` or, for the floorplan
 check's items and the tree count, in the run records. CI (`.ci/run` from a
 fresh clone of commit 8d23b1d with empty build and home folders) passed its
 8 steps, the locked testbench at `CUBIC_TERMS` 10 and at the speed grade's
-clock and the loop monitor among them, in 7.1 minutes.
+clock and the loop monitor among them, in 7.1 minutes, and from a fresh
+clone of commit 58e447c, with the checks added after the release, in 5.6
+minutes.
 
 The RTL of record is `rtl/`; 393333f is the RTL freeze of release 2.1 and
 c1dec1c that of release 2.0 (Specification, section 12). The change was
