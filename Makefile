@@ -142,6 +142,8 @@ signoff-checks: layout
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) check-layout-identity check-layout-identity-cases
 	$(MAKE) scan-hold scan-hold-grid
+	$(MAKE) check-floorplan-routed check-floorplan-routed-cases ROUTED_DEF=$(HOLD_DIR)/base/final/$(DESIGN).def
+	$(MAKE) check-floorplan-routed ROUTED_DEF=$(HOLD_DIR)/eco/final/$(DESIGN).def
 	$(MAKE) scan-hold-masks
 	$(MAKE) mask-changes-cases MASK_BEFORE=$(FINAL_GDS)
 	$(MAKE) check-spares check-spares-cases

@@ -37,9 +37,14 @@ FINAL_IMAGE   := $(FINAL_DIR)/nleq.png
 FINAL_SHIFT   := $(FLOW_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt
 FINAL_FAST    := $(FLOW_DIR)/reports/final_$(FAST_PERIOD).rpt
 
-FLOORPLAN_CHECK := DEF_FILE=$(PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+FLOORPLAN_CHECK  = DEF_FILE=$(PLACED_DEF) $(if $(MACRO_PLACES_DEF),MACRO_PLACES_DEF=$(MACRO_PLACES_DEF)) \
+                   openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts route final layout check-floorplan check-floorplan-cases FORCE
+# The signed-off DEF where it is not the flow's own, as for the release chain
+ROUTED_DEF    ?= $(FINAL_DEF)
+
+.PHONY: synth floorplan place cts route final layout check-floorplan check-floorplan-cases \
+        check-floorplan-routed check-floorplan-routed-cases FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -54,6 +59,13 @@ check-floorplan: place
 
 check-floorplan-cases: place
 	tests/cases/floorplan_pin_swap.sh $(PLACED_DEF)
+
+# Utilization of a routed DEF in the measure of the placed check
+check-floorplan-routed: final
+	DEF_FILE=$(ROUTED_DEF) CHECK_SCOPE=routed openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-routed-cases: final
+	tests/cases/floorplan_routed_unrouted.sh $(ROUTED_DEF)
 
 # ------------------------------------------------------------------------------
 # Stamps and stage runs

@@ -11,7 +11,7 @@ C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR)
            FUNC_SDC=constraints/nleq_c10_func.sdc SHIFT_SDC=constraints/nleq_c10_shift.sdc \
            SYNTH_RTL_FILES="$(RTL_FILES)"
 
-.PHONY: c10-synth c10-place c10-layout c10-own-checks c10-signoff signoff-c10 c10-bench c10-check-floorplan c10-check-floorplan-cases \
+.PHONY: c10-synth c10-place c10-layout c10-own-checks c10-signoff signoff-c10 c10-bench c10-check-floorplan c10-check-floorplan-cases c10-check-floorplan-routed \
         c10-check-capture c10-check-spares c10-check-spares-cases \
         c10-capture-routes c10-path-classes c10-image c10-clock-tree-count
 
@@ -26,6 +26,9 @@ c10-layout:
 
 c10-check-floorplan:
 	$(C10_MAKE) check-floorplan
+
+c10-check-floorplan-routed:
+	$(C10_MAKE) check-floorplan-routed
 
 # The pin swap, and a chain link that inverts once the placement's sizing has
 # put inverter pairs on the chains
@@ -48,7 +51,7 @@ c10-check-spares-cases: c10-layout
 # The layout, every own check of the derivative with its cases, the records,
 # the hand-off views with their read-back, then the sign-off run
 c10-own-checks: c10-layout
-	$(MAKE) c10-check-floorplan c10-check-floorplan-cases
+	$(MAKE) c10-check-floorplan c10-check-floorplan-cases c10-check-floorplan-routed
 	$(MAKE) c10-check-spares c10-check-spares-cases
 	$(MAKE) c10-check-capture
 	$(MAKE) c10-checks c10-checks-cases
@@ -104,7 +107,7 @@ c10-clock-tree-count: c10-layout
 	@cat $(BUILD)/checks_c10/clock_tree_count.rpt
 	python3 scripts/clock_tree_power.py $(BUILD)/checks_c10/clock_tree_buffers.txt $(BUILD)/signoff/nleq_c10/power/instances.tsv
 
-# The README's picture of the derivative's routed layout, at 3.5 um a pixel,
+# The release record's picture of the derivative's routed layout, at 3.5 um a pixel,
 # with its spare groups and SRAM port 1 clock cells
 c10-image: c10-layout
 	@mkdir -p doc/images

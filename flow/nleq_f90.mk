@@ -13,7 +13,7 @@ F90_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_f90 FLOW_DIR=$(F90_DIR)
            SYNTH_RTL_FILES="$(RTL_FILES)" ROUTE_EXTRACTION=handoff FUNC_PERIOD=$(F90_PERIOD) FAST_PERIOD=$(F90_PERIOD)
 
 .PHONY: f90-synth f90-place f90-layout f90-bench f90-path-classes f90-path-classes-place signoff-f90 \
-        f90-own-checks f90-check-floorplan f90-check-floorplan-cases f90-check-capture \
+        f90-own-checks f90-check-floorplan f90-check-floorplan-cases f90-check-floorplan-routed f90-check-capture \
         f90-check-spares f90-check-spares-cases f90-capture-routes f90-clock-tree-count \
         f90-clock-tree-power f90-image f90-abstract-match f90-abstract-match-cases f90-survivor-tests \
         f90-survivor-cases
@@ -38,14 +38,22 @@ f90-bench:
 # Own checks
 # ------------------------------------------------------------------------------
 
+# The macros keep the places of the stepping's routed base.
+F90_MACRO_PLACES := $(BUILD)/nleq/final/$(DESIGN).def
+
 f90-check-floorplan:
-	$(F90_MAKE) check-floorplan
+	$(F90_MAKE) check-floorplan MACRO_PLACES_DEF=$(F90_MACRO_PLACES)
+
+f90-check-floorplan-routed:
+	$(F90_MAKE) check-floorplan-routed check-floorplan-routed-cases
 
 # The pin swap, and a chain link that inverts once the placement's sizing has
 # put inverter pairs on the chains
 f90-check-floorplan-cases: f90-place
 	BUILD_DIR=$(abspath $(F90_DIR)) FLOW_DESIGN=nleq_f90 tests/cases/floorplan_pin_swap.sh $(F90_DIR)/3_place.def
 	BUILD_DIR=$(abspath $(F90_DIR)) FLOW_DESIGN=nleq_f90 tests/cases/floorplan_chain_inverted.sh $(F90_DIR)/3_place.def
+	BUILD_DIR=$(abspath $(F90_DIR)) FLOW_DESIGN=nleq_f90 tests/cases/floorplan_macro_moved.sh $(F90_DIR)/3_place.def \
+	    $(F90_MACRO_PLACES)
 
 # Read capture against the macro's output hold, at every corner
 f90-check-capture: f90-layout
@@ -86,7 +94,7 @@ f90-abstract-match-cases:
 # and the hand-off views with their read-back, each step after the last. The
 # views are made once for all the steps that read them.
 f90-own-checks: f90-layout
-	$(MAKE) f90-check-floorplan f90-check-floorplan-cases
+	$(MAKE) f90-check-floorplan f90-check-floorplan-cases f90-check-floorplan-routed
 	$(MAKE) f90-check-spares f90-check-spares-cases
 	$(MAKE) f90-check-capture
 	$(MAKE) f90-checks f90-checks-cases
@@ -144,7 +152,7 @@ f90-clock-tree-power: f90-clock-tree-count
 	@test -s $(F90_POWER_TABLE) || { echo "f90-clock-tree-power: FAIL, no $(F90_POWER_TABLE), which make signoff-f90 writes"; exit 1; }
 	python3 scripts/clock_tree_power.py $(BUILD)/checks_f90/clock_tree_buffers.txt $(F90_POWER_TABLE)
 
-# The README's picture of the speed grade's routed layout, at 3.5 um a pixel,
+# The release record's picture of the speed grade's routed layout, at 3.5 um a pixel,
 # with its spare groups and SRAM port 1 clock cells
 F90_IMAGE ?= doc/images/nleq_f90_layout.png
 

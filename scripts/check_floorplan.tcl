@@ -3,9 +3,16 @@
 # Floorplan, pin and scan check of a placed nleq DEF
 # ==============================================================================
 
+# CHECK_SCOPE=routed reads a routed DEF and reports only its utilization.
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "placed"}]
+
 proc fail_run {message} {
     puts "FLOORPLAN CHECK ERROR: $message"
     exit 1
+}
+
+if {$scope ni {placed routed}} {
+    fail_run "CHECK_SCOPE is $scope, not placed or routed"
 }
 
 if {[catch {
@@ -44,18 +51,63 @@ set core_width  [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set core_area   [expr {$core_width * $core_height}]
 
+# One measure of utilization: macros, standard cells and taps over the core.
+# Filler and decap cells are left out, so a routed DEF gives the same figure
+# as the sign-off's utilization.
 set macros      {}
 set macro_area  0.0
 set cell_area   0.0
+set tap_area    0.0
+set decap_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_SPACER"} {
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
+    } elseif {[regexp {__decap_\d+$} [$master getName]]} {
+        set decap_area [expr {$decap_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
         set cell_area [expr {$cell_area + $area}]
     }
+}
+set utilization [expr {($macro_area + $cell_area + $tap_area) / $core_area}]
+set measure [format "macros %.0f, cells %.0f, taps %.0f over the core of %.0f um2" \
+                 $macro_area $cell_area $tap_area $core_area]
+
+# ------------------------------------------------------------------------------
+# Routed scope
+# ------------------------------------------------------------------------------
+
+# The requirement's 45% is reported against, not judged: every database is over
+# it on its fixed outline, which the records list as a miss. The check fails only
+# where the DEF is not a routed one or holds no macros.
+if {$scope eq "routed"} {
+    set unrouted 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        incr nets
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    result [expr {$nets > 0 && $unrouted == 0}] "routed nets" "$unrouted of $nets signal nets without wires"
+    result [expr {[llength $macros] > 0 && $cell_area > 0 && $tap_area > 0}] "routed areas" \
+        [format "%d macros, decap cells %.0f um2 left out" [llength $macros] $decap_area]
+    set over [expr {100 * ($utilization - $target_util)}]
+    puts [format "%-4s  %-28s %s" [expr {$over > 0 ? "over" : "ok"}] "routed utilization" \
+        [format "%.2f%%, %s, requirement %.0f%%%s" [expr {100 * $utilization}] $measure [expr {100 * $target_util}] \
+             [expr {$over > 0 ? [format ", over by %.2f points (listed miss)" $over] : ""}]]]
+    if {$misses} {
+        puts "FLOORPLAN CHECK FAILED: $misses misses"
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASSED"
+    exit 0
 }
 
 set ratio [expr {$core_width / $core_height}]
@@ -67,9 +119,8 @@ set plan_area [expr {$plan_width * $plan_height}]
 result [expr {abs($core_area - $plan_area) < 0.01 * $plan_area}] "planned utilization" \
     [format "core %.0f um2 against %.0f um2 from the outline estimate at %.0f%%" $core_area $plan_area [expr {100 * $target_util}]]
 
-set utilization [expr {($macro_area + $cell_area) / $core_area}]
 result [expr {$utilization <= $target_util + 0.02}] "placed utilization" \
-    [format "%.1f%% of the core (cells, taps and macros), target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_util}]]
+    [format "%.2f%%, %s, target %.0f%%" [expr {100 * $utilization}] $measure [expr {100 * $target_util}]]
 
 # ------------------------------------------------------------------------------
 # Macros, channels and keep-outs
@@ -88,6 +139,30 @@ foreach inst $macros {
     lassign [$inst getLocation] x y
     result [expr {$x % $grid == 0 && $y % $grid == 0 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
         "macro fixed on grid" "$name at ([um $x], [um $y]) [$inst getPlacementStatus]"
+}
+
+# Another database's macro places, as the speed grade keeps the base's
+if {[info exists ::env(MACRO_PLACES_DEF)]} {
+    set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set places [dict create]
+    set file [open $::env(MACRO_PLACES_DEF)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+                $line -> name master x y orient] && $master in $sram_masters} {
+            dict set places [string map {\\ {}} $name] [list $x $y [dict get $orients $orient]]
+        }
+        if {[string match "END COMPONENTS*" $line]} break
+    }
+    close $file
+    set moved {}
+    foreach inst $macros {
+        set name [string map {\\ {}} [$inst getName]]
+        set here [list {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $places $name] || [dict get $places $name] ne $here} { lappend moved $name }
+    }
+    result [expr {[dict size $places] == [llength $macros] && ![llength $moved]}] "macro places kept" \
+        "[expr {[llength $macros] - [llength $moved]}] of [llength $macros] macros as in $::env(MACRO_PLACES_DEF)\
+         ([dict size $places] there), moved: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
 }
 
 foreach inst $burst {

@@ -95,6 +95,7 @@ endef
 power-breakdown:
 	$(call power_breakdown,nleq)
 	$(call power_breakdown,nleq_eco)
+	$(call power_breakdown,nleq_f90)
 
 power-breakdown-cases:
 	tests/cases/power_table_row_lost.sh $(BUILD)/signoff/nleq

@@ -88,9 +88,9 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 
 # The speed grade takes the stepping's place on the chip: its die, core, pins,
 # pin order and met5 straps are those of release 2.0's routed base, rebuilt by
-# the flow and checked byte for byte against the released one. Its cells,
-# macros and signal wires are its own, so via4 onto the SRAM rings may move
-# with the macros.
+# the flow and checked byte for byte against the released one. The macros stay
+# at the base's places, which the floorplan check holds, since the frozen table
+# keeps no macro places. Cells and signal wires are the speed grade's own.
 [frozen]
 start  = "build/nleq/final/nleq.def"
 keep   = ["pins", "pin_order", "outline"]
