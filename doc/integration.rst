@@ -717,10 +717,12 @@ axi_clk   ``u_csr.window_word[2]``                      -9.0 ps       +8.2 ps   
 11.3 Power, Scan and Spares
 ---------------------------
 
-The workload power is 94.0 mW at 90 MHz, 50.0 mW of it the eight SRAMs with
-6 mW for each, and the static IR drop inside the block is 0.035% of the
-supply (0.63 mV) with all met5 pins fed
-(sign-off run 78). The eight scan chains hold 580 or 581 ``clk`` flops
+The workload power is 94.0 mW at 90 MHz. Of it, 50.0 mW is the eight SRAMs:
+6 mW each added by the sign-off, since their views carry no switching power,
+and 2.0 mW of their views' own power at 90 MHz (1.0 and 0.8 mW in the two
+burst banks, 0.04 mW in each kernel bank, from the sign-off's power table
+that ``make power-breakdown`` reads). The static IR drop inside the block is
+0.035% of the supply (0.63 mV) with all met5 pins fed (sign-off run 78). The eight scan chains hold 580 or 581 ``clk`` flops
 in chains 0 to 6 and 354 ``axi_clk`` flops in chain 7, with no spare flop
 and no inverted link. The 74 spare groups hold 666 cells, 1.16% of the logic
 cells, with every logic cell within 178.5 um of a group, and no spare is

@@ -104,7 +104,7 @@ Setup, flow                       +0.643 ns placed, +0.482 ns after the tree, +0
                                   routed (ss_100C_1v60)
 Hold, flow                        +0.077 ns (ff_n40C_1v95), +0.348 ns (ss_100C_1v60)
 Global route                      no overflow; 0 router markers, 0 antenna faults
-Utilization                       45.9% placed (floorplan check), 52% routed
+Utilization, placed               45.9% (floorplan check)
 Repair cells                      7,461 buffers and 11,971 inverters
 ``clk`` insertion, ss_100C_1v60   mean 3.516 ns, 3.229 to 3.671 ns over 4,862 sinks
 ``axi_clk`` insertion             mean 1.923 ns, spread 0.069 ns over 357 sinks
@@ -163,11 +163,15 @@ Workload power                  110.6 mW (61.8 mW of SRAMs at 6 mW each,
                                 7.0 mW of clock)
 Static IR drop                  0.034% (0.61 mV)
 Cells                           44,543 logic cells synthesized, 69,424 placed
-Die, utilization                3,432.98 x 1,735.36 um, 47.2%
+Die, utilization [#]_           3,432.98 x 1,735.36 um, 47.2%
 Mean ``clk`` arrival            3.640 ns at ss_100C_1v60
 Coverage, mutants               99.4% lines, 97.7% branches; 93% and 70%
 DRC, LVS, antennas, routing     clean
 ==============================  ==============================================
+
+.. [#] The project's one measure, macros, standard cells and taps over the
+   core with the routed cell area, as the sign-off's own figure gives it.
+   The placed figure above is the same sum on the placed DEF.
 
 The mutant check left the survivors of release 2.1 (renumbered, 17 for 16)
 and one more, 110: ``read_pending`` of kernel bank 7 stuck at 1, which

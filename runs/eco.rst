@@ -491,7 +491,7 @@ slew.
 -----------
 
 The figures below come from the working-tree build of commits 38735b4 to
-d8eaf93; the release runs are in ``runs/release.rst``, section 5.
+d8eaf93; the release runs are in the run records, release, section 4.
 
 =====================================  =================  =================
 Figure                                 79.5 MHz base      82.5 MHz revision

@@ -264,7 +264,7 @@ from clock cells alone. The record of the tree's trials is
 ``runs/clock_tree.rst``. The figures below are of the routed bases: release
 1.3 from its release runs (run 26), release 2.0 from the ``make signoff``
 run at the code of 57617a7 in the working tree, whose figures the release
-runs repeat (section 5 of ``runs/release.rst``). Buffers are counted by
+runs repeat (run records, release, section 5). Buffers are counted by
 ``make clock-tree-count``: a leaf drives a clock pin of a register, gate or
 macro, a trunk buffer drives tree cells only. Their power is the sign-off's
 workload power of those instances.

@@ -13,99 +13,107 @@ Sheepberry-NLEQ Runs
 Every run that decided something is listed below, failed ones included.
 Setup and hold are at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) at
 12.5786 ns unless stated. Placement figures use estimated wires and ideal
-clocks; later stages use the flow's own extraction. Area is the placed
-standard-cell and tap area with the macros, over the core.
+clocks; later stages use the flow's own extraction.
 
-===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
-No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  Router DRC  Util.  Record
-===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
-1    sizing              synthesis    n/a         n/a       n/a       n/a       n/a         n/a    sizing.rst
-2    place-first         placement    -0.431      -18.37    +0.067    n/a       n/a         45.0%  place.rst
-3    place-lanes         placement    -0.504      -8.22     n/a       n/a       n/a         45.0%  place.rst
-4    route-overflow      global rt.   n/a         n/a       n/a       986       n/a         n/a    route.rst
-5    route-first         final        +0.439      0         +0.086    0         0           52%    route.rst
-6    signoff-first       sign-off     +0.545      0         +0.067    0         2 (DRC)     n/a    signoff.rst
-7    signoff-base        sign-off     +0.551      0         +0.094    0         0           46.5%  signoff.rst
-8    eco-round1          sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  eco.rst
-9    clean-base          sign-off     +0.551      0         +0.094    0         0           46.5%  release.rst
-10   clean-eco           sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
-11   release-base        sign-off     +0.551      0         +0.094    0         0           46.5%  release.rst
-12   release-eco         sign-off     +0.125 [1]  0         +0.094    0         0           46.5%  release.rst
-13   power-trial         final        +0.379      0         +0.078    0         0           n/a    power.rst
-14   route-repair        global rt.   n/a         n/a       n/a       2         n/a         n/a    route.rst
-15   readback-refused    final        +0.359      0         +0.092    0         0           n/a    handoff.rst
-16   signoff-gated       sign-off     +0.776      0         +0.067    5         0           n/a    route.rst
-17   signoff-record      sign-off     +0.672      0         +0.064    4         0           n/a    power.rst
-18   clean-base-1.1      sign-off     +0.672      0         +0.064    4         0           46.2%  release.rst
-19   clean-eco-1.1       sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
-20   release-base-1.1    sign-off     +0.672      0         +0.064    4         0           46.2%  release.rst
-21   release-eco-1.1     sign-off     +0.243 [1]  0         +0.064    4         0           46.2%  release.rst
-22   patch-first         sign-off     +0.672      0         +0.063    4         0           46.2%  eco.rst
-23   signoff-record-1.2  sign-off     +0.672      0         +0.072    4         0           46.2%  eco.rst
-24   release-base-1.2    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
-25   release-eco-1.2     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
-26   release-base-1.3    sign-off     +0.672      0         +0.072    4         0           46.2%  release.rst
-27   release-eco-1.3     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%  release.rst
-28   ctree-port1-sinks   final        +0.404      0         +0.056    0         0           n/a    clock_tree.rst
-29   ctree-clock-cells   final        +0.479      0         +0.080    0         0           n/a    clock_tree.rst
-30   signoff-try-2.0     sign-off     +0.679      0         +0.076    0         0           n/a    clock_tree.rst
-31   signoff-record-2.0  sign-off     +0.738      0         +0.062    0         0           45.1%  power.rst
-32   spare-trial         sign-off     -0.833      -16.85    n/a       0         0           45.1%  eco.rst
-33   release-base-2.0    sign-off     +0.738      0         +0.062    0         0           45.1%  release.rst
-34   release-eco-2.0     sign-off     +0.319 [1]  0         +0.062    0         0           45.1%  release.rst
-35   signoff-try-2.1     sign-off     +0.738      0         +0.060    0         0           45.1%  eco.rst
-36   signoff-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  eco.rst
-37   release-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-38   release-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-39   c10-place-first     placement    -1.752 [2]  -535.68   +0.069    n/a       n/a         46.0%  derivative.rst
-40   c10-place-high      placement    -1.710 [2]  -469.65   n/a       n/a       n/a         46.0%  derivative.rst
-41   c10-place-sized     placement    +0.629 [2]  0         +0.067    n/a       n/a         46.0%  derivative.rst
-42   c10-trial           sign-off     +0.485 [2]  0         +0.061    0         0           n/a    derivative.rst
-43   c10-first-pass      final        +0.227 [2]  0         +0.077    0         0           52%    derivative.rst
-44   c10-signoff-first   sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
-45   c10-clean           sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  derivative.rst
-46   rebuild-base-2.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-47   rebuild-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-48   signoff-3.0-memory  sign-off     n/a         n/a       n/a       n/a       n/a         n/a    release.rst
-49   signoff-base-3.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-50   signoff-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-51   signoff-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-52   release-base-3.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-53   release-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-54   release-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-55   signoff-base-3.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-56   signoff-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-57   signoff-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-58   release-base-3.1    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-59   release-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-60   release-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-61   f90-place-unsized   placement    -0.999 [3]  -272.88   +0.068    n/a       n/a         45%    speed_grade.rst
-62   f90-place-sized     final        +0.200 [3]  0         +0.066    0         0           53%    speed_grade.rst
-63   f90-tree-centred    final        +0.242 [3]  0         n/a       0         0           53%    speed_grade.rst
-64   f90-tree-copies     final        +0.288 [3]  0         n/a       0         0           53%    speed_grade.rst
-65   f90-tree-both       final        +0.264 [3]  0         n/a       0         0           53%    speed_grade.rst
-66   f90-tree-cells      final        +0.344 [3]  0         n/a       0         0           53%    speed_grade.rst
-67   f90-tree-66-copies  final        +0.183 [3]  0         n/a       0         0           53%    speed_grade.rst
-68   f90-tree-67-root    final        +0.254 [3]  0         n/a       0         0           53%    speed_grade.rst
-69   f90-tree-67-rules   final        +0.161 [3]  0         n/a       0         0           53%    speed_grade.rst
-70   f90-tree-67-skew    final        +0.251 [3]  0         n/a       0         0           53%    speed_grade.rst
-71   f90-tree-trunk      route        +0.584 [4]  0         n/a       0         0           53%    speed_grade.rst
-72   f90-tree-trunk-cp   route        +0.403 [4]  0         n/a       0         0           53%    speed_grade.rst
-73   f90-layout-cells    final        +0.578 [4]  0         +0.060    0         0           53%    speed_grade.rst
-74   signoff-f90-cells   sign-off     +0.578 [3]  0         +0.059    0         0           46.9%  speed_grade.rst
-75   f90-tree-groups48   final        +0.577 [4]  0         +0.030    0         0           53%    speed_grade.rst
-76   f90-tree-groups24   final        +0.481 [4]  0         +0.072    0         0           53%    speed_grade.rst
-77   f90-layout          final        +0.481 [4]  0         +0.082    0         0           53%    speed_grade.rst
-78   signoff-f90         sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  speed_grade.rst
-79   signoff-base-4.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-80   signoff-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-81   signoff-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-82   signoff-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  release.rst
-83   release-base-4.0    sign-off     +0.738      0         +0.060    0         0           45.1%  release.rst
-84   release-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           45.1%  release.rst
-85   release-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%  release.rst
-86   release-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.2%  release.rst
-===  ==================  ===========  ==========  ========  ========  ========  ==========  =====  ==========
+The utilization column uses one measure: macros, standard cells and taps over
+the core, with the routed cell area (filler and decap cells left out). The
+floorplan check reports it on each routed DEF (``check-floorplan-routed``),
+and it equals the sign-off's own utilization figure, which gives the values
+with one decimal. Values marked p are the same sum on the placed DEF of a run
+that stopped at placement. n/a marks a run that left no figure in this
+measure; the layout tool's own figure, which counts decap cells and read 52%
+to 53% on the final stages, is left out.
+
+===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
+No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  Router DRC  Util.    Record
+===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
+1    sizing              synthesis    n/a         n/a       n/a       n/a       n/a         n/a      sizing.rst
+2    place-first         placement    -0.431      -18.37    +0.067    n/a       n/a         45.0% p  place.rst
+3    place-lanes         placement    -0.504      -8.22     n/a       n/a       n/a         45.0% p  place.rst
+4    route-overflow      global rt.   n/a         n/a       n/a       986       n/a         n/a      route.rst
+5    route-first         final        +0.439      0         +0.086    0         0           n/a      route.rst
+6    signoff-first       sign-off     +0.545      0         +0.067    0         2 (DRC)     n/a      signoff.rst
+7    signoff-base        sign-off     +0.551      0         +0.094    0         0           46.5%    signoff.rst
+8    eco-round1          sign-off     +0.125 [1]  0         +0.094    0         0           46.5%    eco.rst
+9    clean-base          sign-off     +0.551      0         +0.094    0         0           46.5%    release.rst
+10   clean-eco           sign-off     +0.125 [1]  0         +0.094    0         0           46.5%    release.rst
+11   release-base        sign-off     +0.551      0         +0.094    0         0           46.5%    release.rst
+12   release-eco         sign-off     +0.125 [1]  0         +0.094    0         0           46.5%    release.rst
+13   power-trial         final        +0.379      0         +0.078    0         0           n/a      power.rst
+14   route-repair        global rt.   n/a         n/a       n/a       2         n/a         n/a      route.rst
+15   readback-refused    final        +0.359      0         +0.092    0         0           n/a      handoff.rst
+16   signoff-gated       sign-off     +0.776      0         +0.067    5         0           n/a      route.rst
+17   signoff-record      sign-off     +0.672      0         +0.064    4         0           n/a      power.rst
+18   clean-base-1.1      sign-off     +0.672      0         +0.064    4         0           46.2%    release.rst
+19   clean-eco-1.1       sign-off     +0.243 [1]  0         +0.064    4         0           46.2%    release.rst
+20   release-base-1.1    sign-off     +0.672      0         +0.064    4         0           46.2%    release.rst
+21   release-eco-1.1     sign-off     +0.243 [1]  0         +0.064    4         0           46.2%    release.rst
+22   patch-first         sign-off     +0.672      0         +0.063    4         0           46.2%    eco.rst
+23   signoff-record-1.2  sign-off     +0.672      0         +0.072    4         0           46.2%    eco.rst
+24   release-base-1.2    sign-off     +0.672      0         +0.072    4         0           46.2%    release.rst
+25   release-eco-1.2     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%    release.rst
+26   release-base-1.3    sign-off     +0.672      0         +0.072    4         0           46.2%    release.rst
+27   release-eco-1.3     sign-off     +0.259 [1]  0         +0.072    4         0           46.2%    release.rst
+28   ctree-port1-sinks   final        +0.404      0         +0.056    0         0           n/a      clock_tree.rst
+29   ctree-clock-cells   final        +0.479      0         +0.080    0         0           n/a      clock_tree.rst
+30   signoff-try-2.0     sign-off     +0.679      0         +0.076    0         0           n/a      clock_tree.rst
+31   signoff-record-2.0  sign-off     +0.738      0         +0.062    0         0           46.50%   power.rst
+32   spare-trial         sign-off     -0.833      -16.85    n/a       0         0           n/a      eco.rst
+33   release-base-2.0    sign-off     +0.738      0         +0.062    0         0           46.50%   release.rst
+34   release-eco-2.0     sign-off     +0.319 [1]  0         +0.062    0         0           46.50%   release.rst
+35   signoff-try-2.1     sign-off     +0.738      0         +0.060    0         0           46.50%   eco.rst
+36   signoff-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   eco.rst
+37   release-base-2.1    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+38   release-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+39   c10-place-first     placement    -1.752 [2]  -535.68   +0.069    n/a       n/a         46.0% p  derivative.rst
+40   c10-place-high      placement    -1.710 [2]  -469.65   n/a       n/a       n/a         46.0% p  derivative.rst
+41   c10-place-sized     placement    +0.629 [2]  0         +0.067    n/a       n/a         46.0% p  derivative.rst
+42   c10-trial           sign-off     +0.485 [2]  0         +0.061    0         0           n/a      derivative.rst
+43   c10-first-pass      final        +0.227 [2]  0         +0.077    0         0           n/a      derivative.rst
+44   c10-signoff-first   sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    derivative.rst
+45   c10-clean           sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    derivative.rst
+46   rebuild-base-2.1    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+47   rebuild-eco-2.1     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+48   signoff-3.0-memory  sign-off     n/a         n/a       n/a       n/a       n/a         n/a      release.rst
+49   signoff-base-3.0    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+50   signoff-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+51   signoff-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+52   release-base-3.0    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+53   release-eco-3.0     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+54   release-c10-3.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+55   signoff-base-3.1    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+56   signoff-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+57   signoff-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+58   release-base-3.1    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+59   release-eco-3.1     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+60   release-c10-3.1     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+61   f90-place-unsized   placement    -0.999 [3]  -272.88   +0.068    n/a       n/a         45% p    speed_grade.rst
+62   f90-place-sized     final        +0.200 [3]  0         +0.066    0         0           n/a      speed_grade.rst
+63   f90-tree-centred    final        +0.242 [3]  0         n/a       0         0           n/a      speed_grade.rst
+64   f90-tree-copies     final        +0.288 [3]  0         n/a       0         0           n/a      speed_grade.rst
+65   f90-tree-both       final        +0.264 [3]  0         n/a       0         0           n/a      speed_grade.rst
+66   f90-tree-cells      final        +0.344 [3]  0         n/a       0         0           n/a      speed_grade.rst
+67   f90-tree-66-copies  final        +0.183 [3]  0         n/a       0         0           n/a      speed_grade.rst
+68   f90-tree-67-root    final        +0.254 [3]  0         n/a       0         0           n/a      speed_grade.rst
+69   f90-tree-67-rules   final        +0.161 [3]  0         n/a       0         0           n/a      speed_grade.rst
+70   f90-tree-67-skew    final        +0.251 [3]  0         n/a       0         0           n/a      speed_grade.rst
+71   f90-tree-trunk      route        +0.584 [4]  0         n/a       0         0           n/a      speed_grade.rst
+72   f90-tree-trunk-cp   route        +0.403 [4]  0         n/a       0         0           n/a      speed_grade.rst
+73   f90-layout-cells    final        +0.578 [4]  0         +0.060    0         0           n/a      speed_grade.rst
+74   signoff-f90-cells   sign-off     +0.578 [3]  0         +0.059    0         0           46.9%    speed_grade.rst
+75   f90-tree-groups48   final        +0.577 [4]  0         +0.030    0         0           n/a      speed_grade.rst
+76   f90-tree-groups24   final        +0.481 [4]  0         +0.072    0         0           n/a      speed_grade.rst
+77   f90-layout          final        +0.481 [4]  0         +0.082    0         0           47.15%   speed_grade.rst
+78   signoff-f90         sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   speed_grade.rst
+79   signoff-base-4.0    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+80   signoff-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+81   signoff-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+82   signoff-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+83   release-base-4.0    sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+84   release-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+85   release-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
+86   release-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
 at 12.1212 ns. [3] The speed grade ``nleq_f90`` at 11.1111 ns. [4] The same,

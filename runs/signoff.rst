@@ -50,8 +50,11 @@ Hold slack (ns)            +0.067      +0.094
 DRC markers                2           0
 Clock skew (ns)            n/a         0.317
 Power on workload (mW)     n/a         118.18
-Utilization                n/a         46.5%
+Utilization [#]_           n/a         46.5%
 =========================  ==========  ==========
+
+.. [#] The sign-off's own figure: macros, standard cells and taps over the
+   core, with the routed cell area, the project's one measure.
 
 The metal density rules were not checked (the sign-off does not read fill,
 and density is off by default), and the SRAMs are black boxes in DRC and

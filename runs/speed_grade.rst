@@ -235,7 +235,7 @@ Die area                            at most 4,910,485    4,910,484.5 um2
 IR drop                             3%                   0.035%
 Cells                               at most 76,000       40,501 synthesized
 Throughput figure                   at most 200          200
-Utilization                         45% (specification)  47.2%
+Utilization [#]_                     45% (requirement)    47.15%
 Mean clk arrival, ss                at most 3.15 ns      2.730 ns
 clk trunk buffers                   at most 180          114
 ==================================  ===================  ================
@@ -244,10 +244,16 @@ Every check passed: the frozen check held die, core, pins, pin order and
 met5 to release 2.0's base, the equivalence and RTL checks proved the
 routed netlist, clock gate copies included, equal to the synthesis and to
 ``rtl/``, and DRC, LVS and antennas were clean. No ECO was needed, since no
-check failed. The utilization is 47.2% against the specification's 45%,
+check failed. The utilization is 47.15% against the requirement's 45%,
 because the outline is the stepping's and sizing at placement added cells:
-synthesis gave 40,501 cells against the stepping's 36,093, and the placed
+synthesis gave 40,501 cells against the stepping's 36,093, and the routed
 cell area is 504,113 um2 against 472,823 um2.
+
+.. [#] Macros, standard cells and taps over the core, with the routed cell
+   area: 1,713,352 um2 of macros, 504,113 um2 of cells and 51,197 um2 of taps
+   over 4,811,139 um2. The floorplan check gives this figure on the routed
+   DEF (``make f90-check-floorplan-routed``), and the sign-off's own
+   utilization figure of run 78 is the same, 47.2% to one decimal.
 
 The speed grade's own checks passed on the same layout (``make
 f90-own-checks``): floorplan (chains of 580 and 581 ``clk`` flops and 354
@@ -258,3 +264,34 @@ six exit orders, the survivor bench, the hand-off views with their budget
 check, the two-copy read-back (largest 7.1 ps) and the chip's met5 grid,
 each with its cases. ``make f90-abstract-match`` found the abstract's 200
 pins and 114 met5 pin shapes equal to the stepping's.
+
+6. Utilization Floor
+====================
+
+The utilization stays a listed miss against the requirement's 45%. The
+floor of the same RTL on this outline is set by the stepping, which is the
+same RTL at 79.5 MHz and reads 46.50% in the same measure (routed cells
+472,823 um2 and taps 51,197 um2, run 83). The speed grade adds 159 clock gate
+cells over the stepping's, 3,170 um2 in all, so the floor of the speed grade
+is near 46.6%. Area recovery on the speed grade could therefore free at most
+about 0.6 points (28,000 um2, 5.6% of its cell area), and no recovery reaches
+45% without removing spares, scan or function: the stepping itself is 72,000
+um2 over it. The floor is recorded as the reason for the miss and not as a
+target. Earlier notes quoted this floor as 45.5% and the two layouts as
+45.44% and 46.09%; those figures left out the taps (1.06 points).
+
+The table compares the measures that were quoted for the speed grade.
+
+=============================================  ===========  ============
+Figure                                         Speed grade  Stepping
+=============================================  ===========  ============
+Macros, cells and taps over the core, routed   47.15%       46.50%
+The same without taps                          46.09%       45.44%
+The same, placed DEF (floorplan check)         45.89%       45.08%
+Layout tool's figure, with decap cells         53%          n/a
+=============================================  ===========  ============
+
+Only the first row is the project's measure. The second is the sign-off's
+cell area with the macros alone, the third the placed DEF before the clock
+tree and repair, and the fourth counts decap cells.
+
