@@ -113,6 +113,14 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 84   release-eco-4.0     sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
 85   release-c10-4.0     sign-off     +0.524 [2]  0         +0.048    0         0           47.2%    release.rst
 86   release-f90-4.0     sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+87   build-signoff-base  sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+88   build-signoff-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+89   build-signoff-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
+90   build-signoff-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+91   build-release-base  sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+92   build-release-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+93   build-release-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
+94   build-release-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -205,6 +213,15 @@ on a full disk, and runs 83 to 86 the release runs on the same build
 (run records, release, section 1). The three released layouts are release
 3.1's byte for byte and their figures equal runs 58 to 60; the speed
 grade's equal run 78.
+
+Runs 87 to 94 are one uninterrupted build of release 4.0's layouts from a
+clean checkout of fad9e78 with an empty build folder, the commit that adds
+the routed utilization and macro place checks and the short README and
+review: runs 87 to 90 are the sign-off runs of ``make signoff``, runs 91 to
+94 the release runs on the same build (run records, release, section 1.1).
+All six routed DEFs are those of runs 79 to 86 byte for byte, and every
+figure equals theirs. The utilization of runs 87 to 94 is the floorplan
+check's routed figure, which for ``nleq_c10`` reads 47.22%.
 
 Runs 61 to 78 are the speed grade's (run records, speed grade). Runs 61 to
 72, 75 and 76 were made in scratch folders of the working tree, 73, 74, 77

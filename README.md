@@ -14,23 +14,23 @@ and met5 grid.
 
 <img src="doc/images/nleq_layout.png" width="480" alt="Routed nleq base">
 
-*Routed `nleq` base (release 2.1 DEF 28eb3fbf, run 83), drawn by `make doc-image` at dcbb30f: spare groups yellow, SRAM port 1 clock cells cyan, the 12 nets of the metal-only change white.*
+*Routed `nleq` base (release 2.1 DEF 28eb3fbf, run 91), drawn by `make doc-image` at dcbb30f: spare groups yellow, SRAM port 1 clock cells cyan, the 12 nets of the metal-only change white.*
 
 ## 1. Targets and results
 
-Each target is given against the four release runs at commit 8d23b1d.
-Sign-off figures are those of the run named in the column head. The
-project's own figures come from the checks of the same build (runs 79 to
-86) unless a cell names another run.
+Sign-off figures are those of the release runs named in the column heads,
+from the uninterrupted build of fad9e78 (release 4.0's layouts byte for
+byte). The project's own figures come from the same build unless a cell
+names another run.
 
-| Figure | Target | `nleq` (run 83) | `nleq_eco` (run 84) | `nleq_c10` (run 85) | `nleq_f90` (run 86) | Source |
+| Figure | Target | `nleq` (run 91) | `nleq_eco` (run 92) | `nleq_c10` (run 93) | `nleq_f90` (run 94) | Source |
 |---|---|---|---|---|---|---|
 | `clk` period | per database | 12.5786 ns | 12.1212 ns | 12.1212 ns | 11.1111 ns | sign-off |
 | Setup WNS, ss_100C_1v60, 5% OCV | 0 or more | +0.738 ns | +0.319 ns | +0.524 ns | +0.482 ns | sign-off |
 | Hold WNS, ff_n40C_1v95 | 0 or more | +0.060 ns | +0.060 ns | +0.048 ns | +0.081 ns | sign-off |
 | Workload power, tt_025C_1v80 | 95.0, 96.8, none, 100.0 mW | 86.7 mW | 88.1 mW | 110.6 mW | 94.0 mW | sign-off |
 | Die (um) | frozen outline | 3,123.40 x 1,572.16 | the same | 3,432.98 x 1,735.36 | the same as `nleq` | sign-off frozen, goals |
-| Utilization (macros, standard cells and taps over the core, with the routed cell area) | 45% | 46.50%, over | 46.50%, over | 47.2%, over (sign-off) | 47.15%, over | floorplan check |
+| Utilization (macros, standard cells and taps over the core, with the routed cell area) | 45% | 46.50%, over | 46.50%, over | 47.22%, over | 47.15%, over | floorplan check, equal to the sign-off's figure |
 | Static IR drop | 3% per rail | 0.034% | 0.034% | 0.034% | 0.035% | sign-off |
 | Mean `clk` arrival, ss_100C_1v60 | 3.15 ns (none for `nleq_c10`) | 3.235 ns, over (run 55) | 3.235 ns, over (run 56) | 3.640 ns (run 57) | 2.730 ns | sign-off extraction |
 | `clk` trunk buffers | 180 at most | 141 | not counted | 165 | 114 | clock tree count |
@@ -47,14 +47,14 @@ limit for `nleq_f90`. The cell target in parentheses is the derivative's.
 
 ## 2. Status
 
-Release 4.0 (commit 8d23b1d) is signed off on all four databases. Runs 83
-to 86 ended in SIGNOFF PASS at the release bars with nothing in
-`signoff/pending`, and every own check and case of the four passed on the
-same build. The findings of the design review, sections 6 and 8 to 10, are
-closed or noted. CI passed its 8 steps at 8d23b1d. The release record gives
-the build and runs of each release.
-
-**Release build.** The figures come from the uninterrupted release build of commit XXXXXXX (runs NN to NN).
+Release 4.0 (commit 8d23b1d) is signed off on all four databases. One
+uninterrupted `make signoff` of commit fad9e78 from a clean checkout and an
+empty build folder (78.6 minutes) rebuilt all six routed DEFs byte for byte,
+ran every own check and case of the four and passed runs 87 to 90. `make
+release-runs` then gave SIGNOFF PASS at the release bars with nothing in
+`signoff/pending` (runs 91 to 94, release record, section 1.1). The design
+review's findings of sections 6 and 8 to 10 are closed or noted. CI passed
+its 8 steps at fad9e78 in 5.7 minutes from a fresh clone and empty home.
 
 Open items and known weaknesses:
 
@@ -104,17 +104,13 @@ Open items and known weaknesses:
   case passes a correct eight-cycle loop. The loop monitor ties the written
   data to the symbol only through coefficient 0 and leaves a lost update to
   the testbench.
-- The speed grade's clock gate copies were reviewed after the rest of it,
-  and the checks that review asked for ran on the release build's outputs,
-  not in its `make signoff`.
 - The speed grade splits its clock gates by register count alone, so one
   copy's 24 registers can span about 0.35 mm. The mean arrival meets its
   limit with 0.42 ns to spare.
 - The constraints set no slew limit on clock paths, and only the sign-off's
   0.75 ns limit holds them. The speed grade's gate clock pins reach 0.396 ns.
-- The release build's `make signoff` stopped when the disk filled during the
-  `nleq_eco` sign-off run. That run (run 80) and the later steps were made by
-  their own targets.
+- The first build of 8d23b1d stopped on a full disk, so the release's
+  record rests on the later build of fad9e78, which changes no layout.
 - In `nleq_c10` the multiply-accumulate adder has five levels where the plan
   expected four, and it needed sizing at placement. Its worst hold, +0.048
   ns, is a scan link behind a clock gate that no model carries.
