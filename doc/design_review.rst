@@ -650,7 +650,7 @@ pass (runs 43 and 44), as listed below.
    * - Y10
      - Is the floorplan right at ten macros? Placement added 89,111 um2 of
        repair cells against the outline's allowance of 34,549 um2, at 46.2%
-       utilization
+       placed utilization (macros, cells and taps over the core)
      - note
      - None. The densest 50 um bin holds 58.8%, and global routing ended
        without overflow

@@ -1347,9 +1347,12 @@ The die is that of the stepping, 3,123.40 x 1,572.16 um (4,910,484.5 um2),
 with its pins, pin order and met5 straps, which the sign-off holds against
 the routed base of release 2.0. The macros keep their places in ``nleq``,
 because the worst paths of section 14.1 lie in the core logic and not on
-the macros' pins. Placement sizing raises the utilization from 45.4% to
-46%, over the requirement's 45%, and the figure is given in the run record
-of each layout.
+the macros' pins. Utilization is macros, standard cells and taps over the
+core, with the routed cell area, which the floorplan check reports on the
+routed DEF. Placement sizing raises it from the stepping's 46.50% to 47.15%,
+over the requirement's 45%. The figure is a listed miss, and the run record
+of the speed grade gives the floor of the same RTL on this outline
+(section 6).
 
 The project's limits on the ``clk`` tree are at most 180 trunk buffers and
 a mean arrival at the registers of at most 3.15 ns at the slow corner on the

@@ -277,8 +277,7 @@ is near 46.6%. Area recovery on the speed grade could therefore free at most
 about 0.6 points (28,000 um2, 5.6% of its cell area), and no recovery reaches
 45% without removing spares, scan or function: the stepping itself is 72,000
 um2 over it. The floor is recorded as the reason for the miss and not as a
-target. Earlier notes quoted this floor as 45.5% and the two layouts as
-45.44% and 46.09%; those figures left out the taps (1.06 points).
+target.
 
 The table compares the measures that were quoted for the speed grade.
 
