@@ -121,6 +121,14 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 92   build-release-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
 93   build-release-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
 94   build-release-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+95   final-signoff-base  sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+96   final-signoff-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+97   final-signoff-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
+98   final-signoff-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+99   final-release-base  sign-off     +0.738      0         +0.060    0         0           46.50%   release.rst
+100  final-release-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
+101  final-release-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
+102  final-release-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -222,6 +230,12 @@ review: runs 87 to 90 are the sign-off runs of ``make signoff``, runs 91 to
 All six routed DEFs are those of runs 79 to 86 byte for byte, and every
 figure equals theirs. The utilization of runs 87 to 94 is the floorplan
 check's routed figure, which for ``nleq_c10`` reads 47.22%.
+
+Runs 95 to 102 repeat them from a clean checkout of e550b90 with an empty
+build folder, since fad9e78 still quoted the old utilization figures in the
+Specification, section 14.3. Runs 95 to 98 are the sign-off runs of its
+``make signoff`` (79.9 minutes), runs 99 to 102 the release runs
+(50.2 minutes). The DEFs and every figure equal those of runs 87 to 94.
 
 Runs 61 to 78 are the speed grade's (run records, speed grade). Runs 61 to
 72, 75 and 76 were made in scratch folders of the working tree, 73, 74, 77

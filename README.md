@@ -14,16 +14,16 @@ and met5 grid.
 
 <img src="doc/images/nleq_layout.png" width="480" alt="Routed nleq base">
 
-*Routed `nleq` base (release 2.1 DEF 28eb3fbf, run 91), drawn by `make doc-image` at dcbb30f: spare groups yellow, SRAM port 1 clock cells cyan, the 12 nets of the metal-only change white.*
+*Routed `nleq` base (release 2.1 DEF 28eb3fbf, run 99), drawn by `make doc-image` at dcbb30f: spare groups yellow, SRAM port 1 clock cells cyan, the 12 nets of the metal-only change white.*
 
 ## 1. Targets and results
 
 Sign-off figures are those of the release runs named in the column heads,
-from the uninterrupted build of fad9e78 (release 4.0's layouts byte for
+from the uninterrupted build of e550b90 (release 4.0's layouts byte for
 byte). The project's own figures come from the same build unless a cell
 names another run.
 
-| Figure | Target | `nleq` (run 91) | `nleq_eco` (run 92) | `nleq_c10` (run 93) | `nleq_f90` (run 94) | Source |
+| Figure | Target | `nleq` (run 99) | `nleq_eco` (run 100) | `nleq_c10` (run 101) | `nleq_f90` (run 102) | Source |
 |---|---|---|---|---|---|---|
 | `clk` period | per database | 12.5786 ns | 12.1212 ns | 12.1212 ns | 11.1111 ns | sign-off |
 | Setup WNS, ss_100C_1v60, 5% OCV | 0 or more | +0.738 ns | +0.319 ns | +0.524 ns | +0.482 ns | sign-off |
@@ -48,13 +48,13 @@ limit for `nleq_f90`. The cell target in parentheses is the derivative's.
 ## 2. Status
 
 Release 4.0 (commit 8d23b1d) is signed off on all four databases. One
-uninterrupted `make signoff` of commit fad9e78 from a clean checkout and an
-empty build folder (78.6 minutes) rebuilt all six routed DEFs byte for byte,
-ran every own check and case of the four and passed runs 87 to 90. `make
+uninterrupted `make signoff` of commit e550b90 from a clean checkout and an
+empty build folder (79.9 minutes) rebuilt all six routed DEFs byte for byte,
+ran every own check and case of the four and passed runs 95 to 98. `make
 release-runs` then gave SIGNOFF PASS at the release bars with nothing in
-`signoff/pending` (runs 91 to 94, release record, section 1.1). The design
+`signoff/pending` (runs 99 to 102, release record, section 1.1). The design
 review's findings of sections 6 and 8 to 10 are closed or noted. CI passed
-its 8 steps at fad9e78 in 5.7 minutes from a fresh clone and empty home.
+its 8 steps at e550b90 in 5.5 minutes from a fresh clone and empty home.
 
 Open items and known weaknesses:
 
@@ -109,8 +109,6 @@ Open items and known weaknesses:
   limit with 0.42 ns to spare.
 - The constraints set no slew limit on clock paths, and only the sign-off's
   0.75 ns limit holds them. The speed grade's gate clock pins reach 0.396 ns.
-- The first build of 8d23b1d stopped on a full disk, so the release's
-  record rests on the later build of fad9e78, which changes no layout.
 - In `nleq_c10` the multiply-accumulate adder has five levels where the plan
   expected four, and it needed sizing at placement. Its worst hold, +0.048
   ns, is a scan link behind a clock gate that no model carries.
