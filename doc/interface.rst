@@ -85,12 +85,12 @@ s_axi_rdata              out     32     Read data
 s_axi_rresp              out     2      OKAY (0) or SLVERR (2)
 =======================  ======  =====  ========================
 
-The slave handles one access at a time. Write address and write data may
-arrive in either order or together; the response follows once both have been
-taken. When the slave is idle and a read address and a complete write are
-both offered in one cycle, the write is served first. A read offered while
-only the address or only the data of a write has arrived is served first. A new access is taken
-only after the previous response has been accepted. ``s_axi_rdata``,
+Write address and write data may arrive in either order or together. The
+slave can take the next access before the previous response has been
+accepted. It serves accesses one at a time, in the order in which they are
+taken, and answers each when it has been served. A write counts as taken when
+both its address and its data have been, and a write and a read taken on one
+edge are served write first. ``s_axi_rdata``,
 ``s_axi_rresp`` and ``s_axi_bresp`` change only while an access is taken and
 not yet answered, and hold their values from the acceptance of a response
 until the next access is taken.
@@ -146,9 +146,11 @@ Window access and a set load or         The load or write-back has the bank
 write-back on one bank                  port; the window access waits for a
                                         free cycle. Both complete
 Window write to a terminal whose set    Held until that set's write-back is
-is held                                 complete, then applied. The next
-                                        burst of the terminal is set up only
-                                        after the write is applied
+is held                                 complete, then applied and answered.
+                                        The slave serves no other access
+                                        meanwhile, STATUS reads included. The
+                                        next burst of the terminal is set up
+                                        only after the write is applied
 Window read of a terminal whose set     Returns the SRAM word, without the
 is held                                 updates since the load
 Register write to ADAPT, PILOT_*,       Applies to bursts set up after the
@@ -166,9 +168,14 @@ Register access while the core reset    Completes normally; STATUS, BURSTS
 is asserted                             and ERRORS read their reset values
 Access in the first cycle after a       Taken normally. The core reset ends
 reset ends                              inside the block on the third clk
-                                        edge after rst_n rises, and a window
-                                        access before then ends with SLVERR
-                                        (STATUS bit 0 is still set)
+                                        edge after rst_n rises. A window read
+                                        offered alone to an idle slave ends
+                                        with SLVERR when its address is taken
+                                        on or before the fourth rising clk
+                                        edge after rst_n rises, and with OKAY
+                                        from the fifth edge on. An access
+                                        taken behind another is judged when
+                                        it is served
 Read and write offered together         Write first
 while idle
 Two window writes to one word           Applied in the order of their

@@ -113,7 +113,8 @@ it waits for burst k's write-back and its own load, and the bound is
 --------------
 
 A symbol is transferred on a rising ``clk`` edge with ``in_valid`` and
-``in_ready`` both high. ``in_i`` and ``in_q`` are two's complement integers
+``in_ready`` both high. ``in_valid`` may fall before a transfer, and nothing
+is then transferred. ``in_i`` and ``in_q`` are two's complement integers
 from -512 to 511. ``in_term`` is read with the start tag ``in_sob``;
 ``in_eob`` marks the last symbol. A symbol with both tags is a burst of one.
 Every input port is registered at the block edge. ``in_ready`` comes from a
@@ -654,7 +655,10 @@ Event                                   Effect
                                         ``in_ready`` and ``out_valid`` low.
                                         Symbols in flight are lost, and so
                                         is a symbol transferred on the edge
-                                        at which the reset acts
+                                        at which the reset acts. A
+                                        write-back under way may be cut, and
+                                        each word of that set then holds its
+                                        old or its written-back value
 ``axi_rst_n`` low (AXI4-Lite reset)     Configuration registers to reset
                                         values, AXI4-Lite handshakes idle.
                                         Bursts already set up are not
@@ -685,6 +689,9 @@ The minimum reset length is 8 ``clk`` cycles (4 ``axi_clk`` cycles) for
 either reset, which covers the synchronizer, the SRAM deselect cycle and the
 four-phase handshakes in both directions. The first transfer after a reset
 ends may come in the first cycle in which its port's ready is high.
+``in_ready`` is high from the second ``clk`` edge after the internal core
+reset deasserts, so a symbol offered at once is taken on the fifth rising
+``clk`` edge after ``rst_n`` rises, if a bank is free.
 
 8.3 Modes
 ---------
