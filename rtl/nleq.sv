@@ -122,6 +122,7 @@ module nleq #(
   logic [6:0]             head_term;
   logic                   head_known;
   logic                   head_last;
+  logic                   head_carry;
   logic                   head_take;
   logic [1:0]             bank_used;
   logic [1:0][6:0]        bank_term;
@@ -224,6 +225,7 @@ module nleq #(
     .head_term    (head_term),
     .head_known   (head_known),
     .head_last    (head_last),
+    .head_carry   (head_carry),
     .head_take    (head_take),
     .bank_used    (bank_used),
     .bank_term    (bank_term),
@@ -268,6 +270,7 @@ module nleq #(
     .head_term     (head_term),
     .head_known    (head_known),
     .head_last     (head_last),
+    .head_carry    (head_carry),
     .head_take     (head_take),
     .set_ready     (set_ready),
     .cfg_ready     (cfg_ready),

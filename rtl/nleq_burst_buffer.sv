@@ -26,6 +26,7 @@ module nleq_burst_buffer (
   output logic [6:0]       head_term,
   output logic             head_known,
   output logic             head_last,
+  output logic             head_carry,
   input  logic             head_take,
 
   // Bank headers
@@ -46,7 +47,8 @@ module nleq_burst_buffer (
   output logic [7:0]       orphans
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH   = 4;
+  localparam int CARRY_SYMBOLS = 5;
 
   // ==========================================================================
   // Input register and skid entry
@@ -422,6 +424,11 @@ module nleq_burst_buffer (
   assign head_next  = {1'b0, head_index} + 10'd1;
   assign head_known = closed[head_bank] | (head_next < count[head_bank]);
   assign head_last  = closed[head_bank] & (head_next == count[head_bank]);
+
+  // The head's burst has ended or holds at least CARRY_SYMBOLS symbols, so
+  // that its first symbols can issue back to back and carry the burst before
+  // it out of the loop.
+  assign head_carry = closed[head_bank] | (count[head_bank] >= 10'(CARRY_SYMBOLS));
 
   assign empty = ~main_valid & ~skid_valid & ~|used;
 

@@ -17,6 +17,7 @@ module nleq_sequencer (
   input  logic [6:0]   head_term,
   input  logic         head_known,
   input  logic         head_last,
+  input  logic         head_carry,
   output logic         head_take,
 
   // Set state
@@ -95,13 +96,23 @@ module nleq_sequencer (
   logic       issue;
   logic       flush;
   logic       decide;
+  logic       hold_first;
   logic       pilot;
   logic [1:0] pattern;
   logic [1:0] adapt_mode;
 
   assign decide = ~(slot_en & slot_first);
   assign credit = ({1'b0, fifo_count} + {1'b0, in_flight}) < 4'(FIFO_DEPTH);
-  assign issue  = decide & head_valid & head_known & set_ready[head_bank] & cfg_ready[head_bank] & credit;
+
+  // The first symbol of a burst waits while the burst before it is in the
+  // loop, unless its own burst has ended or holds its first five symbols, so
+  // that its next three symbols are known and can follow it to carry the
+  // earlier burst out. Otherwise flush slots carry that burst out, and a
+  // burst that has issued its last symbol never waits in the loop for a
+  // later burst's input.
+  assign hold_first = (head_index == 9'd0) & loop_busy[~head_bank] & ~head_carry;
+
+  assign issue  = decide & head_valid & head_known & ~hold_first & set_ready[head_bank] & cfg_ready[head_bank] & credit;
 
   // Flush only when every symbol in the loop belongs to a burst that has
   // issued its last symbol. A stalled burst in the loop is never advanced.
