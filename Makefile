@@ -30,8 +30,9 @@ include flow/nleq_f90.mk
 include scripts/survivors.mk
 include scripts/derivative_checks.mk
 include scripts/loop_length.mk
+include scripts/tail.mk
 
-.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone f90-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
+.PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-tail ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone f90-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
 
 help:
 	@echo "make sim        testbench runs on the RTL in the simulator"
@@ -72,7 +73,7 @@ sim:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-tail ci-flow ci-equiv ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
@@ -84,6 +85,8 @@ ci-bench-c10: c10-bench
 ci-bench-f90: f90-bench
 
 ci-loop: loop-length
+
+ci-tail: tail-tests tail-cases
 
 ci-flow: place
 
@@ -138,6 +141,7 @@ signoff-checks: layout
 	$(MAKE) check-floorplan
 	$(MAKE) macro-rest macro-rest-cases
 	$(MAKE) survivor-tests survivor-cases
+	$(MAKE) tail-tests tail-cases
 	$(MAKE) eco
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) check-layout-identity check-layout-identity-cases
