@@ -195,13 +195,27 @@ $(CTS_SHIFT): $(STAMPS)/cts.hash | $(CTS_DB)
 # sign-off's, in place of the layout tool's own.
 ROUTE_EXTRACTION ?= internal
 FUNC_PERIOD      ?=
-ROUTE_STAMP_FILES := $(if $(filter handoff,$(ROUTE_EXTRACTION)),flow/extract.tcl flow/timing.tcl)
+
+# With ROUTE_ECO = slew, a part timed on the router's own extraction gets the
+# driver sizing ECO of flow/route_eco.tcl on its routed layout, which then
+# stands in place of the routing stage's outputs.
+ROUTE_ECO        ?=
+ROUTE_STAMP_FILES := $(if $(filter handoff,$(ROUTE_EXTRACTION)),flow/extract.tcl flow/timing.tcl) \
+                     $(if $(ROUTE_ECO),flow/route_eco.tcl)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash flow/route.tcl $(ROUTE_STAMP_FILES) FORCE
-	$(call stamp,$(filter-out internal,$(ROUTE_EXTRACTION)))
+	$(call stamp,$(strip $(filter-out internal,$(ROUTE_EXTRACTION)) $(ROUTE_ECO)))
 
 $(ROUTED_DB): $(STAMPS)/route.hash | $(CTS_DB)
 	$(call run_stage,5_route,ROUTE_EXTRACTION=$(ROUTE_EXTRACTION) $(PNR) flow/route.tcl)
+ifneq ($(ROUTE_ECO),)
+	@echo "5_route_eco: running, log in $(FLOW_DIR)/logs/5_route_eco.log"
+	@start=$$(date +%s); \
+	if ! $(PNR) flow/route_eco.tcl > $(FLOW_DIR)/logs/5_route_eco.log 2>&1; then \
+	  tail -20 $(FLOW_DIR)/logs/5_route_eco.log; rm -f $@; exit 1; fi; \
+	echo "5_route_eco $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/5_route_eco.time
+	@grep '^Route ECO' $(FLOW_DIR)/logs/5_route_eco.log
+endif
 ifeq ($(ROUTE_EXTRACTION),handoff)
 	@echo "5_route_extract: running, logs in $(FLOW_DIR)/logs/5_route_extract_*.log"
 	@printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \

@@ -9,7 +9,7 @@ C10_CONFIG := signoff/nleq_c10.toml
 # The stages of flow.mk, run in the derivative's own folder from rtl/ itself
 C10_MAKE = $(MAKE) --no-print-directory FLOW_DESIGN=nleq_c10 FLOW_DIR=$(C10_DIR) DESIGN_SETTINGS=flow/nleq_c10.tcl \
            FUNC_SDC=constraints/nleq_c10_func.sdc SHIFT_SDC=constraints/nleq_c10_shift.sdc \
-           SYNTH_RTL_FILES="$(RTL_FILES)"
+           SYNTH_RTL_FILES="$(RTL_FILES)" ROUTE_ECO=slew
 
 .PHONY: c10-synth c10-place c10-layout c10-own-checks c10-signoff signoff-c10 c10-bench c10-check-floorplan c10-check-floorplan-cases c10-check-floorplan-routed \
         c10-check-capture c10-check-spares c10-check-spares-cases \

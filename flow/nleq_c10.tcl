@@ -44,3 +44,14 @@ set capture_at_macro 1
 # A group in the east channel beside the stacked kernel banks overran the row's
 # end by the width of one flop, once the taps had pushed it east.
 set spare_edge_margin 12.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# A 380 um net from a buf_2 to the din0 pin of a kernel bank read 0.748 ns in
+# the flow after detailed routing and 0.786 to 0.798 ns in the sign-off, over
+# the 0.75 ns limit, though repair on global routes had aimed 30% and then 40%
+# under it. The routed layout's ECO gives every driver of a macro input that
+# reads over 0.65 ns the next drive strength (make variable ROUTE_ECO).
+set route_eco_slew 0.65
