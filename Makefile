@@ -31,6 +31,7 @@ include scripts/survivors.mk
 include scripts/derivative_checks.mk
 include scripts/loop_length.mk
 include scripts/tail.mk
+include scripts/spacing.mk
 
 .PHONY: doc-image help sim ci ci-bench ci-bench-c10 ci-bench-f90 ci-loop ci-tail ci-flow ci-equiv ci-early ci-floorplan signoff signoff-checks signoff-checks-alone c10-own-checks-alone f90-own-checks-alone signoff-runs signoff-base signoff-eco release-runs own-checks
 
@@ -86,7 +87,7 @@ ci-bench-f90: f90-bench
 
 ci-loop: loop-length
 
-ci-tail: tail-tests tail-cases
+ci-tail: tail-tests tail-cases spacing
 
 ci-flow: place
 
@@ -141,7 +142,7 @@ signoff-checks: layout
 	$(MAKE) check-floorplan
 	$(MAKE) macro-rest macro-rest-cases
 	$(MAKE) survivor-tests survivor-cases
-	$(MAKE) tail-tests tail-cases
+	$(MAKE) tail-tests tail-cases spacing
 	$(MAKE) eco
 	$(MAKE) eco-grid eco-cases
 	$(MAKE) check-layout-identity check-layout-identity-cases
