@@ -10,8 +10,8 @@ DESIGN  := nleq
 BUILD   := build
 CONFIG  := signoff/nleq.toml
 
-# Release 2.1: both release 2.0 layouts with the metal-only change
-HOLD_DIR := $(BUILD)/nleq21
+# The stepping's two revisions as signed off
+RELEASE_DIR := $(BUILD)/release
 
 include tools/tools.mk
 include flow/flow.mk
@@ -40,8 +40,8 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make layout     clock tree, routing, GDS and the sign-off DEF"
 	@echo "make ci         checks run on every landing"
-	@echo "make scan-hold  metal-only change of release 2.1 on both release 2.0 layouts"
-	@echo "make signoff    full rebuild of release 4.0, its own checks, views and sign-off runs"
+	@echo "make eco        timing ECO round of the 82.5 MHz revision on the routed base"
+	@echo "make signoff    full rebuild of all four databases, their own checks, views and sign-off runs"
 	@echo "make f90-layout layout of the 90 MHz speed grade nleq_f90"
 	@echo "make loop-length  adaptation loop length on every bench run of nleq, nleq_f90 and nleq_c10"
 	@echo "make handoff    hand-off extraction and views of both revisions"
@@ -110,13 +110,12 @@ ECO_CONFIG := signoff/nleq_eco.toml
 
 SIGNOFF_FLAGS ?=
 
-# Release 4.0: both revisions of release 2.0, rebuilt and shown equal to the
-# released ones, and the metal-only change of release 2.1 on each, with their
-# own checks and hand-off views; beside them the derivative's and the speed
-# grade's layouts, checks and views; then the loop length runs, the four
-# sign-off runs, two at a time, and the hand-off views of all four against the
-# sign-off's extraction. The speed grade's abstract is compared with the
-# base's, so that comparison waits for the base's views.
+# The base and its 82.5 MHz ECO revision with their own checks and hand-off
+# views; beside them the derivative's and the speed grade's layouts, checks
+# and views; then the loop length runs, the four sign-off runs, two at a time,
+# and the hand-off views of all four against the sign-off's extraction. The
+# speed grade's abstract is compared with the base's, so that comparison waits
+# for the base's views.
 signoff: layout c10-layout f90-layout
 	$(MAKE) -j 3 --output-sync=recurse signoff-checks-alone c10-own-checks-alone f90-own-checks-alone
 	$(MAKE) f90-abstract-match f90-abstract-match-cases
@@ -137,7 +136,8 @@ c10-own-checks-alone:
 f90-own-checks-alone:
 	$(MAKE) -j 1 f90-own-checks
 
-# Every own check of release 2.1 with its cases, and its hand-off views
+# Every own check of the base and its revision with their cases, and their
+# hand-off views
 signoff-checks: layout
 	$(MAKE) check-floorplan
 	$(MAKE) macro-rest macro-rest-cases
@@ -145,23 +145,20 @@ signoff-checks: layout
 	$(MAKE) tail-tests tail-cases spacing
 	$(MAKE) eco
 	$(MAKE) eco-grid eco-cases
-	$(MAKE) check-layout-identity check-layout-identity-cases
-	$(MAKE) scan-hold scan-hold-grid
-	$(MAKE) check-floorplan-routed check-floorplan-routed-cases ROUTED_DEF=$(HOLD_DIR)/base/final/$(DESIGN).def
-	$(MAKE) check-floorplan-routed ROUTED_DEF=$(HOLD_DIR)/eco/final/$(DESIGN).def
-	$(MAKE) scan-hold-masks
-	$(MAKE) mask-changes-cases MASK_BEFORE=$(FINAL_GDS)
+	$(MAKE) release-databases
+	$(MAKE) check-floorplan-routed check-floorplan-routed-cases ROUTED_DEF=$(RELEASE_DIR)/base/final/$(DESIGN).def
+	$(MAKE) check-floorplan-routed ROUTED_DEF=$(RELEASE_DIR)/eco/final/$(DESIGN).def
 	$(MAKE) check-spares check-spares-cases
-	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
-	$(MAKE) check-scan SCAN_NETLIST=$(HOLD_DIR)/eco/final/nleq.v
-	$(MAKE) check-scan-cases SCAN_NETLIST=$(HOLD_DIR)/base/final/nleq.v
-	tests/cases/scan_exit_set_lost.sh $(HOLD_DIR)/eco/final/nleq.v $(CHECKS_DIR)/scan_cases_eco $(SCAN_CHECK)
+	$(MAKE) check-scan SCAN_NETLIST=$(RELEASE_DIR)/base/final/nleq.v
+	$(MAKE) check-scan SCAN_NETLIST=$(RELEASE_DIR)/eco/final/nleq.v
+	$(MAKE) check-scan-cases SCAN_NETLIST=$(RELEASE_DIR)/base/final/nleq.v
+	tests/cases/scan_exit_set_lost.sh $(RELEASE_DIR)/eco/final/nleq.v $(CHECKS_DIR)/scan_cases_eco $(SCAN_CHECK)
 	$(MAKE) check-reset check-reset-cases
-	$(MAKE) check-reset-gates RESET_NETLIST=$(HOLD_DIR)/eco/final/nleq.v RESET_LABEL=eco
-	$(MAKE) check-capture check-capture-cases CAPTURE_BUILD=$(HOLD_DIR)/base CAPTURE_DB=$(HOLD_DIR)/base/final/nleq.odb \
-	    CAPTURE_SPEF=$(HOLD_DIR)/base/final/nleq
-	$(MAKE) check-capture CAPTURE_BUILD=$(HOLD_DIR)/eco CAPTURE_DB=$(HOLD_DIR)/eco/final/nleq.odb \
-	    CAPTURE_SPEF=$(HOLD_DIR)/eco/final/nleq CAPTURE_LABEL=eco
+	$(MAKE) check-reset-gates RESET_NETLIST=$(RELEASE_DIR)/eco/final/nleq.v RESET_LABEL=eco
+	$(MAKE) check-capture check-capture-cases CAPTURE_BUILD=$(RELEASE_DIR)/base CAPTURE_DB=$(RELEASE_DIR)/base/final/nleq.odb \
+	    CAPTURE_SPEF=$(RELEASE_DIR)/base/final/nleq
+	$(MAKE) check-capture CAPTURE_BUILD=$(RELEASE_DIR)/eco CAPTURE_DB=$(RELEASE_DIR)/eco/final/nleq.odb \
+	    CAPTURE_SPEF=$(RELEASE_DIR)/eco/final/nleq CAPTURE_LABEL=eco
 	$(MAKE) handoff-cases handoff-top handoff-top-cases
 	$(MAKE) handoff-grid handoff-grid-cases
 
@@ -184,22 +181,19 @@ release-runs:
 # Documentation
 # ------------------------------------------------------------------------------
 
-# The README's picture of the routed base of release 2.1, at 3.5 um a pixel,
-# with the nets that the metal-only change touched
-doc-image: scan-hold
+# The README's picture of the routed base, at 3.5 um a pixel
+doc-image: release-databases
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOLD_DIR)/base/final/$(DESIGN).def IMAGE_FILE=doc/images/nleq_layout.png \
-	    IMAGE_RESOLUTION=3.5 openroad -exit -no_splash scripts/layout_image.tcl > $(HOLD_DIR)/base/logs/doc_image.log 2>&1
-	python3 scripts/image_marks.py --def $(HOLD_DIR)/base/final/$(DESIGN).def --png doc/images/nleq_layout.png \
-	    --resolution 3.5 --spare-prefix $(SPARE_PREFIX) --nets $(HOLD_DIR)/base/final/nets_changed.txt
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RELEASE_DIR)/base/final/$(DESIGN).def IMAGE_FILE=doc/images/nleq_layout.png \
+	    IMAGE_RESOLUTION=3.5 openroad -exit -no_splash scripts/layout_image.tcl > $(RELEASE_DIR)/base/logs/doc_image.log 2>&1
+	python3 scripts/image_marks.py --def $(RELEASE_DIR)/base/final/$(DESIGN).def --png doc/images/nleq_layout.png \
+	    --resolution 3.5 --spare-prefix $(SPARE_PREFIX)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-# The hand-off files of release 3.0, which each manifest names changed or not
-HANDOFF_RELEASE_LIST := runs/handoff_release_3_0.sha256
 
 # The hand-off extraction runs in OpenROAD, one thread a session. The layout
 # tool's own extraction, given the same rules and cut resistances, gave port
@@ -271,28 +265,27 @@ define handoff
 	STA="$(STA)" scripts/handoff_check.sh $(1) func $(6) $(5) $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }')
 	STA="$(STA)" scripts/handoff_check.sh $(1) shift $(7) $(SHIFT_PERIOD) $(SHIFT_PERIOD)
 	scripts/handoff_manifest.sh $(1) "$(8)" "$(COMMIT) ($(TREE_STATE))" $(5) \
-	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD) $(HANDOFF_RELEASE_LIST) $(notdir $(1)) 3.0
+	    $$(awk 'BEGIN { printf "%.4f", 2 * $(5) }') $(SHIFT_PERIOD)
 endef
 
 .PHONY: handoff handoff-cases c10-handoff c10-handoff-cases
-handoff: scan-hold
-	$(call extract,$(HOLD_DIR)/base,final,$(BASE_PERIOD))
-	$(call handoff,$(BUILD)/handoff/base,$(HOLD_DIR)/base,final,final/extract/nleq,$(BASE_PERIOD),$(HOLD_DIR)/base/reports/extract_$(BASE_PERIOD).rpt,$(HOLD_DIR)/base/reports/extract_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 3.1)
-	$(call extract,$(HOLD_DIR)/eco,final,$(ECO_PERIOD))
-	$(call handoff,$(BUILD)/handoff/eco,$(HOLD_DIR)/eco,final,final/extract/nleq,$(ECO_PERIOD),$(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt,$(HOLD_DIR)/eco/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 3.1)
+handoff: release-databases
+	$(call extract,$(RELEASE_DIR)/base,final,$(BASE_PERIOD))
+	$(call handoff,$(BUILD)/handoff/base,$(RELEASE_DIR)/base,final,final/extract/nleq,$(BASE_PERIOD),$(RELEASE_DIR)/base/reports/extract_$(BASE_PERIOD).rpt,$(RELEASE_DIR)/base/reports/extract_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 4.1)
+	$(call extract,$(RELEASE_DIR)/eco,final,$(ECO_PERIOD))
+	$(call handoff,$(BUILD)/handoff/eco,$(RELEASE_DIR)/eco,final,final/extract/nleq,$(ECO_PERIOD),$(RELEASE_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt,$(RELEASE_DIR)/eco/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 4.1)
 
 # The derivative's views, from its final database and the hand-off extraction
 C10_PERIOD := 12.1212
 
 c10-handoff: c10-layout
 	$(call extract,$(C10_DIR),final,$(C10_PERIOD),nleq_c10)
-	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,final/extract/nleq,$(C10_PERIOD),$(C10_DIR)/reports/extract_$(C10_PERIOD).rpt,$(C10_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 3.1,nleq_c10)
+	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,final/extract/nleq,$(C10_PERIOD),$(C10_DIR)/reports/extract_$(C10_PERIOD).rpt,$(C10_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 4.1,nleq_c10)
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff
-	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
-	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(HOLD_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
-	tests/cases/handoff_changes_moved.sh $(HANDOFF_RELEASE_LIST) base $(BUILD)/handoff/base
+	STA="$(STA)" tests/cases/handoff_sdc_verbatim.sh $(BUILD)/handoff/eco $(RELEASE_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
+	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/eco $(RELEASE_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt $(ECO_PERIOD)
 	tests/cases/handoff_references_late.sh $(BUILD)/handoff/base_work/references_func.txt
 
 # Port budgets lost or narrowed in the derivative's functional constraints
@@ -305,14 +298,14 @@ c10-handoff-cases: c10-handoff
 
 f90-handoff: f90-layout
 	$(call extract,$(F90_DIR),final,$(F90_PERIOD),nleq_f90)
-	$(call handoff,$(BUILD)/handoff/f90,$(F90_DIR),final,final/extract/nleq,$(F90_PERIOD),$(F90_DIR)/reports/extract_$(F90_PERIOD).rpt,$(F90_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,90 MHz speed grade nleq_f90 of release 4.0,nleq_f90)
+	$(call handoff,$(BUILD)/handoff/f90,$(F90_DIR),final,final/extract/nleq,$(F90_PERIOD),$(F90_DIR)/reports/extract_$(F90_PERIOD).rpt,$(F90_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,90 MHz speed grade nleq_f90 of release 4.1,nleq_f90)
 
 f90-handoff-cases: f90-handoff
 	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/f90 $(F90_DIR)/reports/extract_$(F90_PERIOD).rpt $(F90_PERIOD)
 
 # ------------------------------------------------------------------------------
-# Metal-only change
+# Signed-off revisions
 # ------------------------------------------------------------------------------
 
-# Read after the periods above, which the change's rules are made with
-include eco/scan_hold.mk
+# Read after the periods and corners above, which the copies are made with
+include flow/release.mk

@@ -105,27 +105,11 @@ $(VIEWS): $(STAMPS)/views.hash
 	    ss_100C_1v60=max tt_025C_1v80=nom ff_n40C_1v95=min
 
 # ------------------------------------------------------------------------------
-# Base RTL
+# RTL
 # ------------------------------------------------------------------------------
 
-# The base is release 2.0's layout, so it is built from release 2.0's RTL: a copy
-# of rtl/ with the change of release 2.1 taken back. The change itself reaches the
-# layout only through the metal-only ECO.
-BASE_RTL_PATCH := eco/rtl_2_0.patch
-BASE_RTL_DIR   := $(FLOW_DIR)/rtl_2_0
-BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
-
-# A derivative is built from rtl/ itself.
-SYNTH_RTL_FILES ?= $(BASE_RTL_FILES)
-
-$(STAMPS)/base_rtl.hash: $(RTL_FILES) $(BASE_RTL_PATCH) FORCE
-	$(call stamp,$(RTL_FILES))
-
-$(BASE_RTL_FILES) &: $(STAMPS)/base_rtl.hash
-	@rm -rf $(BASE_RTL_DIR)
-	@mkdir -p $(BASE_RTL_DIR)
-	cp --parents $(RTL_FILES) $(BASE_RTL_DIR)/
-	patch -p1 -s -d $(BASE_RTL_DIR) < $(BASE_RTL_PATCH)
+# Every database is built from rtl/ as committed, a derivative with its own defines.
+SYNTH_RTL_FILES ?= $(RTL_FILES)
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -19,11 +19,12 @@ GATE_MODELS   := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(
 # By default the netlist is written from the placed database. A netlist that the
 # flow wrote, such as the final one, can be given as SCAN_NETLIST instead. The
 # same run leaves the scan test in every order of scan_en, test_mode and the
-# resets. SCAN_RELEASE20 is a netlist of release 2.0, whose wrappers clear
-# scan_seen when test_mode falls, for the exit case.
+# resets. The exit case check-scan-exit-cases needs SCAN_RELEASE20, a netlist
+# of release 2.0, whose wrappers clear scan_seen when test_mode falls. That
+# netlist is the final one of the base up to release 4.0 (commit 93aec87).
 SCAN_DB        ?= $(PLACED_DB)
 SCAN_NETLIST   ?= $(CHECKS_DIR)/scan/nleq.v
-SCAN_RELEASE20 ?= $(FINAL_DIR)/nleq.v
+SCAN_RELEASE20 ?=
 SCAN_CHECK     = python3 scripts/scan_shift.py --simulator '$(GATE_SIM)' --cells $(CELL_MODELS) \
                  --models $(SRAM_MODELS) --bench tests/cases/nleq_scan_shift_tb.sv
 
@@ -35,12 +36,13 @@ $(CHECKS_DIR)/scan/nleq.v: $(SCAN_DB)
 check-scan: $(SCAN_NETLIST)
 	$(SCAN_CHECK) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan/run
 
-check-scan-cases: check-scan-exit-cases $(SCAN_NETLIST)
+check-scan-cases: $(SCAN_NETLIST)
 	tests/cases/scan_chain_break.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 	tests/cases/scan_shift_macro_select.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 	tests/cases/scan_exit_set_lost.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_cases $(SCAN_CHECK)
 
-check-scan-exit-cases: $(SCAN_RELEASE20)
+check-scan-exit-cases:
+	$(if $(SCAN_RELEASE20),,$(error check-scan-exit-cases: set SCAN_RELEASE20 to a release 2.0 netlist))
 	tests/cases/scan_exit_release20.sh $(SCAN_RELEASE20) $(CHECKS_DIR)/scan_exit_cases $(SCAN_CHECK)
 
 # ------------------------------------------------------------------------------
@@ -52,7 +54,7 @@ check-scan-exit-cases: $(SCAN_RELEASE20)
 # power-up once with test_mode low and once with it high. RESET_DEFINES holds
 # a design description's defines (NAME=VALUE), which the bench needs as well
 # as the RTL, since it takes its bank count from them.
-RESET_NETLIST ?= $(HOLD_DIR)/base/final/nleq.v
+RESET_NETLIST ?= $(RELEASE_DIR)/base/final/nleq.v
 RESET_LABEL   ?= gates
 RESET_RTL     ?= $(RTL_FILES)
 RESET_DEFINES ?=
@@ -134,9 +136,9 @@ check-capture-cases:
 # ------------------------------------------------------------------------------
 
 .PHONY: clock-tree-count
-clock-tree-count: scan-hold
+clock-tree-count: release-databases
 	@mkdir -p $(CHECKS_DIR)
-	DB_FILE=$(HOLD_DIR)/base/final/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt LIST_FILE=$(CHECKS_DIR)/clock_tree_buffers.txt \
+	DB_FILE=$(RELEASE_DIR)/base/final/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count.rpt LIST_FILE=$(CHECKS_DIR)/clock_tree_buffers.txt \
 	    $(PNR) scripts/clock_tree_count.tcl \
 	    > $(CHECKS_DIR)/clock_tree_count.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_tree_count.log; exit 1; }
 	@cat $(CHECKS_DIR)/clock_tree_count.rpt

@@ -15,8 +15,7 @@ EQUIV_NETLIST  ?= $(EQUIV_DIR)/$(DESIGN)_placed.v
 EQUIV_STAGES   ?= $(dir $(NETLIST))stages
 EQUIV_BUDGET   ?= 1800
 
-# The flow's netlists come from the base RTL, which is release 2.0's.
-EQUIV_RTL      ?= $(BASE_RTL_FILES)
+EQUIV_RTL      ?= $(RTL_FILES)
 
 .PHONY: equiv equiv-cases
 

@@ -11,8 +11,8 @@ SIGNOFF_DIR         := $(BUILD)/signoff
 # revision (its hand-off folder's name):database folder:sign-off run:period:
 # flow, where the flow times the routed layout on the sign-off's parasitics
 # and its own figures are judged too
-HANDOFF_SIGNOFF_SET  = base:$(HOLD_DIR)/base:nleq:$(BASE_PERIOD):- \
-                       eco:$(HOLD_DIR)/eco:nleq_eco:$(ECO_PERIOD):- \
+HANDOFF_SIGNOFF_SET  = base:$(RELEASE_DIR)/base:nleq:$(BASE_PERIOD):- \
+                       eco:$(RELEASE_DIR)/eco:nleq_eco:$(ECO_PERIOD):- \
                        c10:$(C10_DIR):nleq_c10:$(C10_PERIOD):- \
                        f90:$(F90_DIR):nleq_f90:$(F90_PERIOD):flow
 
@@ -75,8 +75,7 @@ HANDOFF_RELEASE30_DIR := $(BUILD)/handoff_release30
 
 handoff-signoff-cases:
 	$(call handoff,$(HANDOFF_RELEASE30_DIR)/c10,$(C10_DIR),final,5_route,$(C10_PERIOD),$(C10_DIR)/reports/final_$(C10_PERIOD).rpt,$(C10_DIR)/reports/final_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 written as release 3.0,nleq_c10,unwired)
-	STA="$(STA)" tests/cases/handoff_signoff_release30.sh $(HANDOFF_RELEASE30_DIR)/c10 $(HANDOFF_RELEASE_LIST) \
-	    $(SIGNOFF_DIR)/nleq_c10/parasitics
+	STA="$(STA)" tests/cases/handoff_signoff_release30.sh $(HANDOFF_RELEASE30_DIR)/c10 $(SIGNOFF_DIR)/nleq_c10/parasitics
 	tests/cases/signoff_agreement_moved.sh $(C10_DIR) $(SIGNOFF_DIR)/nleq_c10 $(C10_PERIOD)
 	tests/cases/signoff_agreement_flow_moved.sh $(F90_DIR) $(SIGNOFF_DIR)/nleq_f90 $(F90_PERIOD)
 	STA="$(STA)" tests/cases/handoff_sdc_one_library.sh $(BUILD)/handoff/base $(BUILD)/handoff/eco $(BUILD)/handoff/c10 \

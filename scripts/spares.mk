@@ -21,12 +21,12 @@ SPARE_LIST    = python3 scripts/spare_list.py --prefix "$(SPARE_PREFIX)" --lef $
 # Check
 # ------------------------------------------------------------------------------
 
-# Both revisions after the metal-only change. The table of used and free
+# Both signed-off revisions. The table of used and free
 # spares goes to each revision's reports as well.
-check-spares: scan-hold
-	@for revision in $(HOLD_REVISIONS); do \
+check-spares: release-databases
+	@for revision in $(RELEASE_REVISIONS); do \
 	  echo "check-spares: $$revision"; \
-	  DEF_FILE=$(HOLD_DIR)/$$revision/final/$(DESIGN).def SPARE_REPORT=$(HOLD_DIR)/$$revision/reports/spares.rpt \
+	  DEF_FILE=$(RELEASE_DIR)/$$revision/final/$(DESIGN).def SPARE_REPORT=$(RELEASE_DIR)/$$revision/reports/spares.rpt \
 	    $(SPARE_ENV) openroad -exit -no_splash scripts/check_spares.tcl || exit 1; \
 	done
 

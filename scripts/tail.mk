@@ -1,6 +1,6 @@
 # ==============================================================================
 # tail.mk
-# Burst tail bench runs and the release 4.0 case
+# Burst tail bench runs and their cases
 # ==============================================================================
 
 TAIL_DIR       ?= $(BUILD)/tail
@@ -19,8 +19,8 @@ TAIL_RUNS      := 6:design.json 6:designs/nleq_c10.json 6:designs/nleq_f90.json 
 # Bench runs
 # ------------------------------------------------------------------------------
 
-# A run passes only on a last line of nleq_tail: PASS with no error or fatal
-# line. The result lines of every run are printed below its verdict.
+# A run passes only on a line nleq_tail: PASS and a last line BENCH PASS, with
+# no error or fatal line. The result lines of every run are printed below its verdict.
 tail-tests:
 	@mkdir -p $(TAIL_DIR)
 	@{ printf '%s\n' $(sort $(wildcard tb/macros/*.v)); \
@@ -35,7 +35,7 @@ tail-tests:
 	  timeout $(TAIL_SECONDS) $(SIM) -DNLEQ_CUBIC_TERMS=$$terms -f $(TAIL_DIR)/files.f --top $(TAIL_TOP) --seed 1 \
 	    --timescale 1ns/1ps +period_ns=$$period < /dev/null > $$log 2>&1; \
 	  seconds=$$(python3 -c 'import sys, time; print("%.1f" % (time.time() - float(sys.argv[1])))' $$start); \
-	  if [ "$$(tail -1 $$log)" = 'nleq_tail: PASS' ] && ! grep -Eiq '^%?(error|fatal)' $$log; \
+	  if [ "$$(tail -1 $$log)" = 'BENCH PASS' ] && grep -qx 'nleq_tail: PASS' $$log && ! grep -Eiq '^%?(error|fatal)' $$log; \
 	  then echo "pass  $$terms terms, $$period ns, $${seconds} s"; \
 	  else echo "FAIL  $$terms terms, $$period ns, $${seconds} s ($$log)"; grep -Ei -m 5 '^%?(error|fatal)' $$log; failed=1; fi; \
 	  sed -n 's/^nleq_tail: result /      /p' $$log; \
@@ -45,6 +45,8 @@ tail-tests:
 # Cases
 # ------------------------------------------------------------------------------
 
-# The bench must refuse the RTL of release 4.0
+# The bench must refuse the RTL of release 4.0, and the sign-off's survivor in
+# the first symbol's wait
 tail-cases:
 	@SIM="$(SIM)" tests/cases/tail_release40.sh $(TAIL_CASE_DIR)/release40
+	@SIM="$(SIM)" tests/cases/tail_first_wait.sh $(TAIL_CASE_DIR)/first_wait

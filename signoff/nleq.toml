@@ -6,12 +6,11 @@
 include = "signoff/nleq.limits.toml"
 design  = "design.json"
 
-# The layout is release 2.0's base with the metal-only change of release 2.1,
-# and the netlist that it is proved against is the synthesis of rtl/.
+# The signed-off copy of the routed base, proved against the synthesis of rtl/
 [files]
-synth = "build/nleq21/synth/nleq.v"
-def   = "build/nleq21/base/final/nleq.def"
-gds   = "build/nleq21/base/final/nleq.gds"
+synth = "build/nleq/synth/nleq.v"
+def   = "build/release/base/final/nleq.def"
+gds   = "build/release/base/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -24,6 +23,16 @@ sdc  = ["constraints/nleq_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/nleq_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The burst tail bench: an ended burst leaves and is written back while the next
+# burst's source pauses
+[[extra_bench]]
+top   = "nleq_tail_tb"
+files = ["model/nleq_model_pkg.sv", "tests/bench/nleq_tail_tb.sv"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -80,19 +89,3 @@ scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchronizer of nleq_reset_sync"
-
-# ------------------------------------------------------------------------------
-# Outline and pins
-# ------------------------------------------------------------------------------
-
-# Release 2.1 changes only wires and vias of release 2.0's base: spare cells and
-# the cells of the replaced logic are connected anew where they stand, and every
-# cell, fill and taps included, keeps its master and place. The start is the
-# routed DEF of release 2.0, rebuilt by the flow and checked byte for byte
-# against the released one before the change.
-[frozen]
-start  = "build/nleq/final/nleq.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-# Signals stop at met4, so met5 and its vias carry only the power grid.
-layers = ["met5", "via4"]
-reason = "a metal-only change of the release 2.0 base, made with its spare cells"

@@ -27,6 +27,16 @@ name = "shift"
 sdc  = ["constraints/nleq_c10_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The burst tail bench: an ended burst leaves and is written back while the next
+# burst's source pauses
+[[extra_bench]]
+top   = "nleq_tail_tb"
+files = ["model/nleq_model_pkg.sv", "tests/bench/nleq_tail_tb.sv"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -7,12 +7,12 @@ include = "signoff/nleq_eco.limits.toml"
 name    = "nleq_eco"
 design  = "designs/nleq_eco.json"
 
-# The layout is release 2.0's 82.5 MHz revision with the metal-only change of
-# release 2.1, and the netlist that it is proved against is the synthesis of rtl/.
+# The signed-off copy of the base after its timing ECO round, proved against
+# the synthesis of rtl/
 [files]
-synth = "build/nleq21/synth/nleq.v"
-def   = "build/nleq21/eco/final/nleq.def"
-gds   = "build/nleq21/eco/final/nleq.gds"
+synth = "build/nleq/synth/nleq.v"
+def   = "build/release/eco/final/nleq.def"
+gds   = "build/release/eco/final/nleq.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -26,6 +26,16 @@ vars = { PERIOD = "12.1212" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/nleq_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The burst tail bench: an ended burst leaves and is written back while the next
+# burst's source pauses
+[[extra_bench]]
+top   = "nleq_tail_tb"
+files = ["model/nleq_model_pkg.sv", "tests/bench/nleq_tail_tb.sv"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -87,11 +97,11 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 # Frozen design
 # ------------------------------------------------------------------------------
 
-# The same change as the base's, on the revision's routed DEF of release 2.0,
-# rebuilt by the flow and checked byte for byte against the released one.
+# The ECO round sizes and buffers cells and reroutes their nets. The outline,
+# pins and met5 grid stay those of the routed base.
 [frozen]
-start  = "build/nleq_eco/final/nleq.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
+start  = "build/nleq/final/nleq.def"
+keep   = ["pins", "pin_order", "outline"]
 # Signals stop at met4, so met5 and its vias carry only the power grid.
 layers = ["met5", "via4"]
-reason = "a metal-only change of the release 2.0 82.5 MHz revision, made with its spare cells"
+reason = "the 82.5 MHz revision is the base after a timing ECO round, on the base's outline, pins and grid"

@@ -27,6 +27,16 @@ name = "shift"
 sdc  = ["constraints/nleq_f90_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The burst tail bench: an ended burst leaves and is written back while the next
+# burst's source pauses
+[[extra_bench]]
+top   = "nleq_tail_tb"
+files = ["model/nleq_model_pkg.sv", "tests/bench/nleq_tail_tb.sv"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -87,10 +97,9 @@ reason = "the AXI4-Lite reset pin is asynchronous and enters only the synchroniz
 # ------------------------------------------------------------------------------
 
 # The speed grade takes the stepping's place on the chip: its die, core, pins,
-# pin order and met5 straps are those of release 2.0's routed base, rebuilt by
-# the flow and checked byte for byte against the released one. The macros stay
-# at the base's places, which the floorplan check holds, since the frozen table
-# keeps no macro places. Cells and signal wires are the speed grade's own.
+# pin order and met5 straps are those of the stepping's routed base. The macros
+# stay at the base's places, which the floorplan check holds, since the frozen
+# table keeps no macro places. Cells and signal wires are the speed grade's own.
 [frozen]
 start  = "build/nleq/final/nleq.def"
 keep   = ["pins", "pin_order", "outline"]

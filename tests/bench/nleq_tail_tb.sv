@@ -233,6 +233,7 @@ module nleq_tail_tb;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
       $display("nleq_tail: FAIL");
+      $display("BENCH FAIL");
       $finish;
     end
   end
@@ -863,8 +864,13 @@ module nleq_tail_tb;
                results[i].write_cycles, results[i].status_cycles,
                results[i].written_back ? "yes" : "no", results[i].kept ? "kept" : "lost");
     $display("nleq_tail: %0d cycles", cycle);
-    if (failures == 0) $display("nleq_tail: PASS");
-    else $display("nleq_tail: FAIL");
+    if (failures == 0) begin
+      $display("nleq_tail: PASS");
+      $display("BENCH PASS");
+    end else begin
+      $display("nleq_tail: FAIL");
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 

@@ -10,8 +10,8 @@ listing=$(realpath "${1:?$usage}")
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# The first clk line's arrival, and its gap, moved 11 ps later
-awk '$1 == "clk" && !moved { $4 = sprintf("%.4f", $4 + 0.011); $5 = sprintf("%+.4f", $5 + 0.011); moved = 1 }
+# The first clk line's reference put 11 ps after its mean
+awk '$1 == "clk" && !moved { $4 = sprintf("%.4f", $3 + 0.011); $5 = sprintf("%+.4f", 0.011); moved = 1 }
      { print } END { if (!moved) exit 3 }' "$listing" > "$work/late.txt" \
     || { echo "handoff_references_late: FAIL, no clk line in $listing"; exit 1; }
 status=0

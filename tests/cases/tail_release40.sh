@@ -41,9 +41,9 @@ log=$work/c6.log
 timeout 300 "${sim[@]}" -f "$work/files.f" --top nleq_tail_tb --seed 1 --timescale 1ns/1ps \
     +period_ns="$period" < /dev/null > "$log" 2>&1 || true
 
-if [ "$(tail -1 "$log")" != 'nleq_tail: FAIL' ]; then
+if [ "$(tail -1 "$log")" != 'BENCH FAIL' ] || ! grep -qx 'nleq_tail: FAIL' "$log"; then
     tail -3 "$log"
-    echo "tail_release40: FAIL, the bench did not end with nleq_tail: FAIL on $release"
+    echo "tail_release40: FAIL, the bench did not end with nleq_tail: FAIL and BENCH FAIL on $release"
     exit 1
 fi
 if grep -Eiq '^%?(error|fatal).*(reached|watchdog)' "$log"; then
