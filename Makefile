@@ -116,15 +116,25 @@ SIGNOFF_FLAGS ?=
 # and the hand-off views of all four against the sign-off's extraction. The
 # speed grade's abstract is compared with the base's, so that comparison waits
 # for the base's views.
+# Each step after the layouts runs even where one before it failed, so that a
+# listed miss hides none of the rest. make signoff then fails and names every
+# step that did.
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
 signoff: layout c10-layout f90-layout
-	$(MAKE) -j 3 --output-sync=recurse signoff-checks-alone c10-own-checks-alone f90-own-checks-alone
-	$(MAKE) f90-abstract-match f90-abstract-match-cases
-	$(MAKE) loop-length loop-length-cases
-	$(MAKE) signoff-runs
-	$(MAKE) handoff-signoff handoff-signoff-cases
-	$(MAKE) power-breakdown power-breakdown-cases
-	$(MAKE) clock-tree-count c10-clock-tree-count f90-clock-tree-count f90-clock-tree-power
-	$(MAKE) f90-clock-tree-limits f90-clock-tree-limits-cases
+	@rm -f $(SIGNOFF_MISSES)
+	$(MAKE) -k -j 3 --output-sync=recurse signoff-checks-alone c10-own-checks-alone f90-own-checks-alone \
+	    || echo "own checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k f90-abstract-match f90-abstract-match-cases || echo "abstract match" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k loop-length loop-length-cases || echo "loop length" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k signoff-runs || echo "sign-off runs" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k handoff-signoff handoff-signoff-cases || echo "hand-off against the sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k power-breakdown power-breakdown-cases || echo "power breakdown" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k clock-tree-count c10-clock-tree-count f90-clock-tree-count f90-clock-tree-power \
+	    || echo "clock tree counts" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k f90-clock-tree-limits f90-clock-tree-limits-cases || echo "clock tree limits" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: FAIL in $$(paste -sd ';' $(SIGNOFF_MISSES))"; exit 1; fi
+	@echo "signoff: every step passed"
 
 # The three chains run side by side, each one step at a time.
 signoff-checks-alone:
@@ -173,9 +183,10 @@ signoff-base:
 signoff-eco:
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
-# The release bars, on the builds that make signoff left
+# The release bars, on the builds that make signoff left. Every run is made
+# even where one fails.
 release-runs:
-	$(MAKE) signoff-runs SIGNOFF_FLAGS=--release
+	$(MAKE) -k signoff-runs SIGNOFF_FLAGS=--release
 
 # ------------------------------------------------------------------------------
 # Documentation
