@@ -1219,3 +1219,72 @@ The dispositions of F1 to F25 are in the tables of sections 10 and 10.1, where
 F1 to F15 were answered before the release 4.0 build (commits f7e0644 to
 8d23b1d, run records, release, section 1) and F16 to F20 by checks added after
 8d23b1d that change no layout and were run on that build's outputs.
+
+11. Release 4.1 Burst Tail
+==========================
+
+A failing test on release 4.0 showed a burst that had ended waiting in the
+loop for the next burst's input. Specification sections 2.2, 3.3 and 5.2 and
+the sequencer, burst buffer and kernel controller were read for the fault
+and its fix, the burst tail and spacing benches were run on both RTL
+versions, and the layouts of the mended RTL were signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 15 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - Burst A ends, and burst B of another terminal stores two or three
+       symbols without an end and then pauses. B's first symbol has issued
+       behind A's tail, and no flush slot may pass it, so A's last output,
+       last update and write-back wait for the pause. A window write to A's
+       terminal and every access behind it get no response, and a core reset
+       in the pause loses A's adaptation. S4's fix left this case open
+     - serious
+     - The first symbol of a burst issues while the burst before it is in the
+       loop only if its own burst has ended or has five symbols stored, so
+       that its next three symbols carry that tail out. Otherwise flush slots
+       complete the earlier burst (Specification, section 2.2, commit
+       03fea1f)
+     - ``make tail-tests`` and ``tail-cases``
+     - Closed in 4.1
+   * - T2
+     - Does a burst still wait in the loop for anything after the fix?
+     - note
+     - Only for output credit: with ``out_ready`` low the loop holds, and the
+       earlier burst's last update and write-back wait with its outputs
+       (Specification, section 2.2)
+     - None
+     - Noted
+   * - T3
+     - The locked testbench passes the RTL of release 4.0, so no mutant of the
+       wait is caught by it. On ``nleq_c10`` the wait's loop term stuck at 1
+       is drawn, and the control mutants fall to 13 of 20 by that bench alone
+     - moderate
+     - None in the design. The burst tail bench refuses the mutant and runs as
+       an extra bench, which the release bar does not count
+     - ``tests/cases/tail_first_wait.sh``, release run of ``nleq_c10``
+     - Open
+   * - T4
+     - Laid out again, the speed grade's hand-off models read 10.3 ps from the
+       block at the two-copy top, over the read-back's 10 ps
+     - minor
+     - None found. The model is the pessimistic side, on the clock-to-output
+       arcs of ``clk`` at ss_100C_1v60
+     - ``make f90-handoff-top``, ``make handoff-signoff``
+     - Open
+   * - T5
+     - The new layouts' ``clk`` trees are later and larger than release 4.0's:
+       the base's mean arrival 3.848 ns against 3.15 ns, the speed grade's 194
+       trunk buffers against 180
+     - moderate
+     - None in this release. The speed grade's clock gate copies meet the
+       arrival limit on the same RTL
+     - ``make clock-tree-count``, ``make f90-clock-tree-limits``
+     - Open

@@ -57,6 +57,13 @@ Release 4.0 keeps the three databases of release 3.1 and their views, and
 adds a fourth, the speed grade ``nleq_f90`` at 90 MHz, on the outline, pins,
 macro places and met5 grid of the 79.5 MHz stepping (section 11).
 
+Release 4.1 lays all four databases out again from RTL in which a burst that
+has ended no longer waits in the loop for the next burst's input
+(Specification, section 2.2). Each keeps its outline, pins, pin order, macro
+places and met5 grid. For the chip, it changes the cells and wires inside
+every block, and with them the clock arrivals, timing models, parasitics and
+spare lists of sections 8 to 11. Ports and their function are unchanged.
+
 2. Outline
 ==========
 
@@ -246,11 +253,11 @@ for the different internal arrivals.
 The port budgets of section 6 count from the mean arrival of each clock at
 the block's registers, given below per corner with the spread of the
 registers on port paths about it (the largest distance of a port register
-from the mean). The figures are those of the release 3.1 views, timed on
+from the mean). The figures are those of the release 4.1 views, timed on
 the hand-off parasitics, and hold for the base and the 82.5 MHz revision
 alike, which share the clock trees (within 1 ps). They match the sign-off's
-clocks figure of the same layouts within 1.1 ps (run records, hand-off,
-section 9). The chip balances its own registers on each interface against
+clocks figure of the same layouts within 1.0 ps (sign-off runs 113 and
+114). The chip balances its own registers on each interface against
 the arrival of that interface's clock: those on ``in_*`` and ``out_*``
 against ``clk``, those on ``s_axi_*`` against ``axi_clk``. The Liberty
 models carry these latencies in their port arcs, so a chip timed with the
@@ -260,39 +267,39 @@ sees them directly.
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.234 ns      1.801 ns      1.208 ns
-clk       Port spread     0.119 ns      0.035 ns      0.038 ns
-axi_clk   Mean arrival    1.835 ns      1.020 ns      0.686 ns
-axi_clk   Port spread     0.025 ns      0.014 ns      0.010 ns
+clk       Mean arrival    3.847 ns      2.114 ns      1.400 ns
+clk       Port spread     0.206 ns      0.088 ns      0.051 ns
+axi_clk   Mean arrival    1.882 ns      1.027 ns      0.680 ns
+axi_clk   Port spread     0.026 ns      0.017 ns      0.014 ns
 ========  ==============  ============  ============  ============
 
-Views before release 3.1 carried the parasitics of the flow's routing stage,
-on which the same registers average 3.163, 1.725 and 1.151 ns for ``clk``
-and 1.810, 0.996 and 0.667 ns for ``axi_clk`` (the flow's figures, 71 and 25
-ps early at ss_100C_1v60).
+The flow's final stage times the layout on the routing stage's parasitics,
+which no view carries. On them the same registers average 3.735, 2.013 and
+1.328 ns for ``clk`` and 1.878, 1.017 and 0.671 ns for ``axi_clk``, 112 and
+4 ps early at ss_100C_1v60.
 
 The stand-alone SDC measures the budgets of both modes from one register of
 each clock (``-reference_pin``), chosen nearest the mean on the hand-off
 parasitics at all three corners at once:
-``u_kernel_array.held_coefs[3]`` for ``clk`` and ``u_csr.radius32_r3[5]`` for
+``u_kernel_array.held_coefs[51]`` for ``clk`` and ``u_csr.radius16_r2[7]`` for
 ``axi_clk``, in both revisions. Against the means above they arrive at:
 
 ====================  ==================================  ============  ============  ============
 Clock                 Reference register                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ====================  ==================================  ============  ============  ============
-clk, both revisions   ``u_kernel_array.held_coefs[3]``    +2.0 ps       -0.3 ps       +0.2 ps
-axi_clk, base         ``u_csr.radius32_r3[5]``            +5.0 ps       -5.1 ps       -3.6 ps
-axi_clk, 82.5 MHz     ``u_csr.radius32_r3[5]``            +4.9 ps       -5.2 ps       -3.6 ps
+clk, both revisions   ``u_kernel_array.held_coefs[51]``   -1.5 ps       +1.4 ps       -2.7 ps
+axi_clk, base         ``u_csr.radius16_r2[7]``            +8.4 ps       -8.4 ps       -6.6 ps
+axi_clk, 82.5 MHz     ``u_csr.radius16_r2[7]``            +8.4 ps       -8.4 ps       -6.6 ps
 ====================  ==================================  ============  ============  ============
 
 A chip that balances its interface registers for the SDC's budgets balances
-them against these registers, which is the mean within 5.2 ps. ``make
+them against these registers, which is the mean within 8.4 ps. ``make
 handoff`` fails if a reference register stands more than 10 ps from its
 mean at any corner.
 
 ``make handoff`` writes each revision's views into its own folder,
 ``build/handoff/base`` for the 79.5 MHz base and ``build/handoff/eco`` for
-the 82.5 MHz revision, which is taken from the last ECO round. The files are
+the 82.5 MHz revision, which is taken from its timing ECO round. The files are
 listed in the table below. Each folder's ``manifest.txt`` lists them by view,
 mode and corner with their SHA-256 sums and the commit they were built from.
 
@@ -313,9 +320,7 @@ File                           Content
 ``nleq_spares.txt``            Spare cells: name, cell, place, orientation,
                                group, used or free, and the net driven
                                (section 9)
-``manifest.txt``               Views by mode and corner, SHA-256 and commit,
-                               and each file changed or unchanged against
-                               release 3.0
+``manifest.txt``               Views by mode and corner, SHA-256 and commit
 =============================  ================================================
 
 The two SDC files are plain SDC. They are written by ``write_sdc`` from a
@@ -357,7 +362,7 @@ sign-off's parasitics of the same layout: ``make handoff-signoff`` compares
 them with the SPEF that the sign-off extracted, net for net on every clock
 and port net within 1% in total capacitance and resistance and line for
 line but for the date, and the mean clock arrivals within 2 ps of the
-sign-off's clocks figure, on all three databases at every corner. The models need no margin against the block as
+sign-off's clocks figure, on all four databases at every corner. The models need no margin against the block as
 signed off.
 
 The reset checks of section 6 are written with ideal clocks, so they hold no
@@ -375,16 +380,15 @@ functional port at shift timing.
 a top with two copies of the block. It applies each mode's hand-off
 constraints to each copy with the derates above, the reset budgets included,
 and times every port of both copies against the block's own netlist and SPEF
-in both modes at every corner. Every port must agree within 10 ps. In
-release 1.3 the largest difference was 7.7 ps, on ``scan_out[5]`` in shift
-at ss_100C_1v60, where the model was the more pessimistic (run records,
-hand-off, section 6). ``make handoff-signoff`` makes the same read-back of
-all three databases with each block timed on the SPEF files of its own
-sign-off run in place of the hand-off's, within the same 10 ps. On the
-release 3.1 views the largest difference of one port is 8.7 ps on the base
-and on the 82.5 MHz revision (``out_*`` setup at ss_100C_1v60, the model
-the more pessimistic) and 7.6 ps on ``nleq_c10`` (run records, hand-off,
-section 9).
+in both modes at every corner. Every port must agree within 10 ps. On both
+revisions the largest difference is 9.8 ps, on ``scan_out[5]`` in shift at
+ss_100C_1v60, where the model is the more pessimistic. ``make
+handoff-signoff`` makes the same read-back of all four databases with each
+block timed on the SPEF files of its own sign-off run in place of the
+hand-off's, within the same 10 ps. Since the two extractions agree, it
+gives the same figures: 9.8 ps on the base and on the 82.5 MHz revision,
+8.5 ps on ``nleq_c10`` and 10.3 ps on ``nleq_f90``, which misses the
+tolerance (section 11.4).
 
 The views leave the following to the chip:
 
@@ -408,18 +412,16 @@ layout tool named in the tool notes, so other tools take the DEF.
 
 The base carries 74 spare groups for metal-only changes, placed after global
 placement on a triangular lattice of 310 um pitch, so that every logic cell
-lies within 200 um of a group (178.2 um at most). Each group holds the cells
+lies within 200 um of a group (178.5 um at most). Each group holds the cells
 below and one ``conb_1`` tie. Spare inputs are tied (``RESET_B`` high, every
 other input low), outputs are open, and no spare is in a clock tree or scan
 chain. Both revisions carry the same spares, and ``nleq_spares.txt`` of each
 hand-off folder lists them, each marked used or free.
 
-Release 2.1 spends no logic spare. Its change ties 12 inputs low to the tie
-nets of six groups, so those ties are marked used in the list: the test mode
-input of the eight nor2 gates ahead of the wrappers' ``scan_seen``
-registers, and the inputs of four buffers that the change left without a
-load. Every kind below is left in every group, and the reach of the groups
-is unchanged (178.2 um).
+No spare is used in either revision, and every kind below is left in every
+group. Every spare input is on its group's tie, no other cell takes an input
+from a spare tie, and ``nleq_spares.txt`` lists all 740 cells, ties
+included, as free.
 
 ================================  =====  ==================================
 Cell                              Count  Use
@@ -441,14 +443,10 @@ cell, fill or tap moves, so the base layers and the met5 grid stay as they
 are. A spare flop is clocked by connecting its ``CLK`` to a leaf net of the
 ``clk`` tree near it, and its ``RESET_B`` to the reset net of the registers
 it joins. The sign-off's frozen check with ``base_layers`` kept proves such
-a change. ``make spare-trial`` makes one on a copy of the base (run
-records, ECO, section 8): it passed that check, but the two 240 um wires
-of a spare at the full reach missed setup. Release 2.1 first put a spare
-inverter 65 to 177 um from each wrapper, and seven of the eight broke the
-slew limit (run records, ECO, section 9). A spare's size 1 output and the
-gate that drives it serve about 60 um of wire each way at the slow corner,
-so a change farther from a group needs a stronger driver or a second spare
-on the way.
+a change. Trials on the release 2.0 base (run records, ECO, sections 8 and
+9) showed that a spare's size 1 output and the gate that drives it serve
+about 60 um of wire each way at the slow corner, so a change farther from a
+group needs a stronger driver or a second spare on the way.
 
 
 10. Derivative nleq_c10
@@ -457,14 +455,16 @@ on the way.
 Release 3.0 adds the derivative ``nleq_c10``, the same RTL built with
 ``CUBIC_TERMS`` = 10 (Sheepberry-NLEQ Specification, section 13). It is one
 database signed off at 82.5 MHz, and its views name the cell ``nleq`` as the
-two revisions of ``nleq`` do, so a chip takes one of the three. Sections 5,
-6 and 8 hold for it as written for the 82.5 MHz revision: the clock and
-reset rules, the port budgets as fractions of the period, the derates of the
-models and what the views leave to the chip. This section gives what
-differs. Its figures are those of sign-off run 45 and the flow's reports of
-layout run 43, which built the same routed database (run records,
-derivative), but for the clock arrivals and views of sections 10.3 and
-10.8, which are those of release 3.1's hand-off extraction.
+two revisions of ``nleq`` do, so a chip takes one of the four databases.
+Sections 5, 6 and 8 hold for it as written for the 82.5 MHz revision: the
+clock and reset rules, the port budgets as fractions of the period, the
+derates of the models and what the views leave to the chip. This section
+gives what differs. Its figures are those of sign-off run 115 and of the
+flow's reports on the same routed database. After routing, that database
+takes a driver sizing ECO (``flow/route_eco.tcl``), which sized one buffer
+on a kernel bank's ``din0`` net from ``buf_2`` to ``buf_4`` for the slew at
+the macro pin. The clock arrivals and views of sections 10.3 and 10.8 come
+from the hand-off extraction, which gives the sign-off's parasitics.
 
 10.1 Outline and Macros
 -----------------------
@@ -516,19 +516,19 @@ must route its links to the new places, since no pin keeps both its x and y.
 The port budgets count from the mean arrival of each clock at the block's
 registers, as in section 8. The table below gives that mean and the spread
 of the registers on port paths about it, from the flow's clock report on the
-hand-off parasitics of release 3.1, which the SPEF and models carry. The
-sign-off's clocks figure of the same layout is within 0.8 ps of each mean
-(3.6402, 2.0141 and 1.3470 ns for ``clk``; run records, hand-off, section
-9). The chip balances its interface registers against these figures. The
-spread is the largest distance of a port register from the mean.
+hand-off parasitics, which the SPEF and models carry. The sign-off's clocks
+figure of the same layout is within 0.4 ps of each mean (3.9587, 2.2016 and
+1.4711 ns for ``clk`` in sign-off run 115). The chip balances its interface
+registers against these figures. The spread is the largest distance of a
+port register from the mean.
 
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.639 ns      2.013 ns      1.347 ns
-clk       Port spread     0.271 ns      0.137 ns      0.090 ns
-axi_clk   Mean arrival    1.948 ns      1.075 ns      0.718 ns
-axi_clk   Port spread     0.041 ns      0.025 ns      0.018 ns
+clk       Mean arrival    3.959 ns      2.201 ns      1.471 ns
+clk       Port spread     0.144 ns      0.063 ns      0.050 ns
+axi_clk   Mean arrival    1.995 ns      1.103 ns      0.742 ns
+axi_clk   Port spread     0.035 ns      0.021 ns      0.013 ns
 ========  ==============  ============  ============  ============
 
 The stand-alone SDC of both modes measures the budgets from one register of
@@ -539,27 +539,25 @@ arrive at:
 ========  ============================================  ============  ============  ============
 Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============================================  ============  ============  ============
-clk       ``u_kernel_controller.port_din[134]``         +4.7 ps       -4.8 ps       -6.7 ps
-axi_clk   ``u_csr.radius16_r1[0]``                      +7.0 ps       -6.9 ps       -6.8 ps
+clk       ``u_lms.g_lane[5].held[4]``                   +1.3 ps       +0.6 ps       -0.6 ps
+axi_clk   ``u_csr.radius32_r3[9]``                      +0.2 ps       -1.5 ps       +1.5 ps
 ========  ============================================  ============  ============  ============
 
 A chip that balances its interface registers for the SDC's budgets balances
-them against these registers, which is the mean within 7 ps. The Liberty
+them against these registers, which is the mean within 1.5 ps. The Liberty
 models carry the arrival of every port's own register, so a chip timed with
 them needs neither figure.
 
-Release 3.0's views carried the routing stage's parasitics, on which the
-same 4,862 registers average 3.516, 1.904 and 1.267 ns for ``clk`` (the
-flow's figures, 0.123 ns early at ss_100C_1v60), and its SDC took
-``u_regressor.product_terms[120]``, 0.122 ns after that mean on the
-routing stage's parasitics, as the ``clk`` reference.
+The flow's final stage times the layout on the routing stage's parasitics,
+which no view carries. On them the same 4,862 registers average 3.831, 2.083
+and 1.384 ns for ``clk``, 0.128 ns early at ss_100C_1v60.
 
-The arrivals are later than those of ``nleq`` (3.234 ns at ss_100C_1v60),
+The arrivals are later than those of ``nleq`` (3.847 ns at ss_100C_1v60),
 because the tree spans a larger die and 4,892 sinks. The ``clk`` tree has
-165 trunk and 455 leaf buffers (``make c10-clock-tree-count``). The port 1
+327 trunk and 496 leaf buffers (``make c10-clock-tree-count``). The port 1
 clock pins of the SRAMs are outside the balancing, as in ``nleq``: at
-ss_100C_1v60 ``clk1`` arrives from 0.772 ns before ``clk0`` (burst bank 1)
-to 1.150 ns after it (kernel bank 2). This is inside the block and needs
+ss_100C_1v60 ``clk1`` arrives from 0.769 ns before ``clk0`` (burst bank 1)
+to 0.954 ns after it (kernel bank 5). This is inside the block and needs
 nothing from the chip.
 
 10.4 Power
@@ -588,11 +586,11 @@ Chip strap width, most (um)         12.00         12.00
 
 The ``VSS`` straps are symmetric about the middle of the outline, so the
 block may be placed in R0, MX, MY or R180 as ``nleq`` may. The workload
-power is 110.6 mW at 82.5 MHz. Of it, 61.8 mW is the ten SRAMs: 6 mW each
+power is 111.9 mW at 82.5 MHz. Of it, 61.8 mW is the ten SRAMs: 6 mW each
 added by the sign-off, since their views carry no switching power, and 1.8
 mW of their views' own power. The static IR drop inside the block is 0.034%
 of the supply, 0.61 mV on ``VDD`` and 0.54 mV on ``VSS``, with all met5
-pins fed (sign-off run 45).
+pins fed (sign-off run 115).
 
 10.5 Registers and Window
 -------------------------
@@ -626,9 +624,9 @@ with a core reset of at least 8 ``clk`` cycles with ``clk`` running.
 ----------------
 
 The block carries 90 spare groups with the mix of section 9, 810 spare cells
-(1.19% of the logic cells) and a tie in each group, on the same triangular
+(1.18% of the logic cells) and a tie in each group, on the same triangular
 lattice of 310 um pitch. Every
-logic cell lies within 200 um of a group (179.0 um at most). Each group was
+logic cell lies within 200 um of a group (178.8 um at most). Each group was
 placed with its box at least 12 um inside the core's west and east edges.
 Legalization then moved the cells of groups g86 and g89, whose flops end
 10.12 um from the core's east edge. No spare is used, and
@@ -643,7 +641,10 @@ parasitics of the hand-off extraction and the stand-alone constraints at
 12.1212 and 24.2424 ns. ``make
 c10-handoff-top`` reads its LEF and six models into a top with two copies of
 the block, one in R0 and one mirrored (MX), and ``make c10-handoff-grid``
-draws the chip's grid of section 10.4 over them. Their results are in the run records, derivative.
+draws the chip's grid of section 10.4 over them. The models match the
+block within 10 ps at every port group, mode and corner (largest 8.5 ps, on
+``out_*`` setup in ``func`` at ss_100C_1v60), and every one of the 252 met5
+pins of the two copies is covered by a strap of its own net.
 
 11. Speed Grade nleq_f90
 ========================
@@ -656,10 +657,10 @@ chains of ``nleq``, and its views name the cell ``nleq``, so a chip takes
 one of the four databases. Its die, pins, pin order, macro places and met5
 straps are those of the 79.5 MHz stepping, and sections 2 to 7 hold for it
 as written. The sign-off's frozen check holds its die, core, pins, pin order
-and met5 wires to the routed base of release 2.0, and ``make
+and met5 wires to the stepping's routed base, and ``make
 f90-abstract-match`` finds its abstract LEF's 200 pins and 114 met5 pin
 shapes equal to the stepping's. Its figures are those of sign-off run
-78 and of the flow's reports on the same routed database, whose
+116 and of the flow's reports on the same routed database, whose
 parasitics equal the sign-off's.
 
 11.1 What Differs for the Chip
@@ -674,16 +675,16 @@ Item                           ``nleq``                    ``nleq_f90``
 Budgets outside the block      40%, 45% and 50% of the     the same shares: 4.444,
 (``in_*``, ``out_*``,          period: 5.031, 5.660 and    5.000 and 11.111 ns
 ``s_axi_*``)                   12.579 ns
-Mean ``clk`` arrival, ss       3.234 ns                    2.729 ns
-Mean ``axi_clk`` arrival, ss   1.835 ns                    1.432 ns
-``clk`` gates, tree buffers    77 gates, 141 trunk         224 gates, 114 trunk
-Workload power                 86.7 mW                     94.0 mW
+Mean ``clk`` arrival, ss       3.847 ns                    3.006 ns
+Mean ``axi_clk`` arrival, ss   1.882 ns                    2.277 ns
+``clk`` gates, tree buffers    77 gates, 171 trunk         224 gates, 194 trunk
+Workload power                 86.9 mW                     95.1 mW
 =============================  ==========================  ==========================
 
-The chip must move its interface registers' clocks by the new arrivals,
-which are about 0.5 ns earlier at ss_100C_1v60 than the stepping's, and must
-meet the budgets at 90 MHz. The macro places, pin places, grid and scan
-rules need no change.
+The chip must move its interface registers' clocks by the new arrivals and
+must meet the budgets at 90 MHz. At ss_100C_1v60 ``clk`` arrives 0.84 ns
+earlier than in the stepping and ``axi_clk`` 0.40 ns later. The macro
+places, pin places, grid and scan rules need no change.
 
 11.2 Clock Arrivals
 -------------------
@@ -696,10 +697,10 @@ hand-off parasitics, which equal the sign-off's.
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    2.729 ns      1.521 ns      1.015 ns
-clk       Port spread     0.093 ns      0.066 ns      0.043 ns
-axi_clk   Mean arrival    1.432 ns      0.807 ns      0.544 ns
-axi_clk   Port spread     0.033 ns      0.019 ns      0.016 ns
+clk       Mean arrival    3.006 ns      1.674 ns      1.117 ns
+clk       Port spread     0.148 ns      0.100 ns      0.057 ns
+axi_clk   Mean arrival    2.277 ns      1.251 ns      0.836 ns
+axi_clk   Port spread     0.047 ns      0.019 ns      0.015 ns
 ========  ==============  ============  ============  ============
 
 Each clock gate of the speed grade drives at most 24 registers and stands at
@@ -710,22 +711,22 @@ registers below, chosen nearest the mean at all three corners at once.
 ========  ============================================  ============  ============  ============
 Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============================================  ============  ============  ============
-clk       ``u_kernel_controller.port_din[27]``          -0.4 ps       +1.9 ps       +2.0 ps
-axi_clk   ``u_csr.window_word[2]``                      -9.0 ps       +8.2 ps       +7.5 ps
+clk       ``u_regressor.base_line[1][0][1]``            +1.1 ps       +1.1 ps       -0.9 ps
+axi_clk   ``u_csr.write_data[14]``                      -1.2 ps       +6.6 ps       +1.7 ps
 ========  ============================================  ============  ============  ============
 
 11.3 Power, Scan and Spares
 ---------------------------
 
-The workload power is 94.0 mW at 90 MHz. Of it, 50.0 mW is the eight SRAMs:
+The workload power is 95.1 mW at 90 MHz. Of it, 50.0 mW is the eight SRAMs:
 6 mW each added by the sign-off, since their views carry no switching power,
 and 2.0 mW of their views' own power at 90 MHz (1.0 and 0.8 mW in the two
 burst banks, 0.04 mW in each kernel bank, from the sign-off's power table
 that ``make power-breakdown`` reads). The static IR drop inside the block is
-0.035% of the supply (0.63 mV) with all met5 pins fed (sign-off run 78). The eight scan chains hold 580 or 581 ``clk`` flops
+0.035% of the supply (0.63 mV) with all met5 pins fed (sign-off run 116). The eight scan chains hold 580 or 581 ``clk`` flops
 in chains 0 to 6 and 354 ``axi_clk`` flops in chain 7, with no spare flop
-and no inverted link. The 74 spare groups hold 666 cells, 1.16% of the logic
-cells, with every logic cell within 178.5 um of a group, and no spare is
+and no inverted link. The 74 spare groups hold 666 cells, 1.10% of the logic
+cells, with every logic cell within 178.9 um of a group, and no spare is
 used. The scan test exit rule and the reset before function are those of
 section 5.
 
@@ -734,8 +735,11 @@ section 5.
 
 ``make f90-handoff`` writes the files of section 8 for the speed grade into
 ``build/handoff/f90``, with the parasitics of the hand-off extraction and the
-stand-alone constraints at 11.1111 and 22.2222 ns. Every file is new against
-release 3.0's list. ``make f90-handoff-top`` reads its LEF and six models
-into a top with two copies, one in R0 and one mirrored, and matches the
-block within 10 ps at every port group, mode and corner (largest 7.1 ps).
-``make f90-handoff-grid`` draws the chip's grid of section 7 over them.
+stand-alone constraints at 11.1111 and 22.2222 ns. ``make f90-handoff-top``
+reads its LEF and six models into a top with two copies, one in R0 and one
+mirrored, and compares them with the block at every port group, mode and
+corner. The largest difference is 10.3 ps, on ``out_*`` setup in shift at
+ss_100C_1v60, where the model is the more pessimistic. The setup of
+``in_ready`` and ``out_*`` at that corner exceeds the check's 10 ps in both
+modes, so the check fails, and the figure is a listed miss. ``make
+f90-handoff-grid`` draws the chip's grid of section 7 over them.

@@ -77,7 +77,10 @@ A slot is issued when one of the following holds:
 
 - a symbol can issue: it is stored in a burst bank, its end tag is known
   (section 3.3), its burst's coefficient set and slicer table are loaded, and
-  the output FIFO has a free entry for it and for every symbol in flight;
+  the output FIFO has a free entry for it and for every symbol in flight. The
+  first symbol of a burst issues while the loop holds symbols of the burst
+  before it only if its own burst has ended or has its first five symbols
+  stored;
 - no symbol can issue, and the loop still holds a symbol of a burst whose
   last symbol has issued (a flush slot).
 
@@ -88,6 +91,13 @@ issued only when every symbol in the loop belongs to a burst whose last
 symbol has issued. While the loop holds, the symbols already issued stay in
 it (at most two ahead of the output stage), so their outputs leave only when
 the loop moves again.
+
+A burst therefore enters the loop behind the tail of the burst before it
+only with its next three symbols known, and these carry that tail out of the
+loop. Otherwise its first symbol waits and flush slots complete the earlier
+burst. A burst whose last symbol has issued can thus wait in the loop for
+output credit, but never for a later burst's input, and its last output and
+its write-back (section 5.2) do not depend on the next burst's source.
 
 2.3 Throughput
 --------------
@@ -163,7 +173,9 @@ Open burst with no end tag         Its last stored symbol is held until its
                                    symbols issued before it stay in the
                                    loop, so with L stored symbols,
                                    max(L - 3, 0) leave until the burst
-                                   continues
+                                   continues. The burst before it leaves
+                                   and is written back in full meanwhile
+                                   (section 2.2)
 Both banks full                    ``in_ready`` stays low until a bank is
                                    free
 =================================  =========================================
@@ -614,7 +626,7 @@ enabled by the wrapper's register ``port1_edges``, because a ``clk1`` tied
 low would leave the timing checks of ``csb1`` and ``addr1`` without a clock.
 The layout places that gate and register beside the ``clk1`` pin and feeds
 them from the ``clk`` tree through buffers of their own, out of the tree's
-balancing, so ``clk1`` arrives from 0.3 ns before to 1.4 ns after ``clk0``
+balancing, so ``clk1`` arrives from 0.05 ns before to 0.94 ns after ``clk0``
 at ss_100C_1v60 (the final stage's clock report gives each pin). Nothing is timed from ``clk1`` but the macro's own checks and
 the pulse width, which the constraints keep.
 
@@ -893,17 +905,24 @@ c1dec1c     Findings of the review of the two changes (design review,
 
 Commit c1dec1c is the RTL freeze of release 2.0.
 
-Release 2.1 changes the RTL once more, as a metal-only change of both
+Release 2.1 changed the RTL once more, as a metal-only change of both
 routed release 2.0 databases. Its reason is finding W4 of the design review,
 section 5: a scan test left in another order than the one given for release
 2.0 let the banks be written after ``test_mode`` fell. Commit 393333f clears
 ``scan_seen`` only by a clocked core reset and removes the wrappers' unused
-``test_mode`` input, and is the RTL freeze of release 2.1 (design review,
-section 6). ``rtl/`` holds the RTL of record. The base layouts are release
-2.0's, built from a copy of ``rtl/`` with the change taken back
-(``eco/rtl_2_0.patch``) and checked byte for byte against the released DEFs
-before the change. Each changed layout is proved equivalent to the synthesis
-of ``rtl/``.
+``test_mode`` input, and was the RTL freeze of release 2.1 (design review,
+section 6).
+
+Release 4.1 changes the RTL of every database and lays all four out again
+from ``rtl/``, with no patch step. Its reason is finding T1 of the design
+review, section 11, a failing test: a burst that had ended could wait in the
+loop for the input of the next burst, which held back its last output, its
+write-back and every AXI4-Lite access behind a window write to its terminal
+(sections 2.2 and 5.2). Commit 03fea1f makes the first symbol of a burst wait
+while the burst before it is in the loop, unless its own burst has ended or
+has five symbols stored, and is the RTL freeze of release 4.1 for ``nleq``,
+``nleq_c10`` and ``nleq_f90``. ``rtl/`` holds the RTL of record, and each
+layout is proved equivalent to its synthesis.
 
 The block is hardened flat, so there is no timing across a hierarchy to
 check. Its own timing is the whole timing of the block.
@@ -1064,9 +1083,9 @@ symbol of burst k and 2L(k) + 25 cycles after the first, within the bound
 
 The spacing below was measured on the RTL at ``CUBIC_TERMS`` = 10 with trains
 of ten bursts of one length, each of another terminal than the burst before,
-the input offered at one symbol per cycle and ``out_ready`` high. The spacing
-of a short train alternates between two values. The same runs at
-``CUBIC_TERMS`` = 6 give the same cycles.
+the input offered at one symbol per cycle and ``out_ready`` high (``make
+spacing``). The spacing of a short train alternates between two values. The
+same runs at ``CUBIC_TERMS`` = 6 give the same cycles.
 
 ==========  ===============  =================================
 L(k)        Terminals        Spacing of first symbols (cycles)
@@ -1084,6 +1103,12 @@ L(k)        Terminals        Spacing of first symbols (cycles)
 
 [1] The first pair of a train starts at 6 cycles: 6 and 21 for bursts of one
 symbol, 6 and 23 for bursts of two.
+
+The wait of a burst's first symbol (section 2.2) does not arise at these
+rates, because set-up and load take 15 cycles, in which a source of at least
+one symbol every three cycles stores five symbols. With every second burst of
+eight symbols offered at one symbol every five cycles, the spacings are 18 and
+32 cycles.
 
 13.5 Kernel window
 ------------------
@@ -1254,15 +1279,16 @@ The derivative is synthesized from ``rtl/`` with ``NLEQ_CUBIC_TERMS`` = 10 at
 high effort (run records, sizing, run 2). Its first whole-block synthesis at
 the flow's usual effort gave 46,683 cells, 1.5% over the planned figure of
 about 46,000, so the planned figure stands. The netlist of the layout has
-44,810 cells and 392,625 um2 of cells before scan, against the locked ceiling
+45,697 cells and 399,872 um2 of cells before scan, against the locked ceiling
 of 92,000 cells.
 
-The derivative's RTL freeze is commit e7b4d69, the ``rtl/`` from which its
-first full layout was built and signed off (run records, derivative). The
-outline fixed at that freeze is a die of 3,432.98 x 1,735.36 um
-(5,957,456 um2) around a core of 3,412.74 x 1,713.60 um. Later RTL changes
-need a reason from a report, a review or a failing test, and must leave
-``CUBIC_TERMS`` = 6 equal to release 2.1.
+The derivative's outline was fixed at commit e7b4d69, the ``rtl/`` from which
+its first full layout was built and signed off (run records, derivative): a
+die of 3,432.98 x 1,735.36 um (5,957,456 um2) around a core of 3,412.74 x
+1,713.60 um. Its RTL freeze is that of release 4.1, commit 03fea1f (section
+12), whose change applies to every database. Later RTL changes need a reason
+from a report, a review or a failing test, and must leave ``CUBIC_TERMS`` = 6
+equal to release 4.1.
 
 14. Speed Grade nleq_f90
 ========================
@@ -1306,8 +1332,10 @@ c6-c7  LMS update (``error_im`` to the     -0.872         +0.747
 With the sizing that placement applies at a setup margin of 0.10 ns, as for
 ``nleq_c10``, every class meets the period with at least 0.65 ns to spare, so
 the stage boundaries and the arithmetic of section 4.7 stand as they are. The
-loop keeps its 7 cycles, the update of symbol n is first used by symbol n + 4,
-and the eighth cycle that the requirement allows stays free. A loop monitor
+routed layout of release 4.1 meets the period with +0.501 ns at ss_100C_1v60
+(sign-off run 116). The loop keeps its 7 cycles, the update of symbol n is
+first used by symbol n + 4, and the eighth cycle that the requirement allows
+stays free. A loop monitor
 run beside the testbench measures every adapting symbol from its regressor
 load to the write of its update and fails above 8 enabled cycles (section 11
 and run records, speed grade, section 2). The output point, the FIFO credit
@@ -1352,11 +1380,11 @@ The exceptions are those of ``nleq``. In ``func`` the scan enable and
 
 The die is that of the stepping, 3,123.40 x 1,572.16 um (4,910,484.5 um2),
 with its pins, pin order and met5 straps, which the sign-off holds against
-the routed base of release 2.0. The macros keep their places in ``nleq``,
+the stepping's routed base. The macros keep their places in ``nleq``,
 because the worst paths of section 14.1 lie in the core logic and not on
 the macros' pins. Utilization is macros, standard cells and taps over the
 core, with the routed cell area, which the floorplan check reports on the
-routed DEF. Placement sizing raises it from the stepping's 46.50% to 47.15%,
+routed DEF. Placement sizing raises it from the stepping's 46.48% to 47.29%,
 over the requirement's 45%. The figure is a listed miss, and the run record
 of the speed grade gives the floor of the same RTL on this outline
 (section 6).
@@ -1369,20 +1397,18 @@ tree balances every register to the widest such branch. In the speed grade
 each clock gate is copied for every group of at most 24 registers (one leaf
 cluster), on the same enable, clock and test enable, and the copy stands at
 the centre of its group. The tree is then built from clock cells of drive 8
-and 16 only. It has 224 ``clk`` gates, 114 trunk and 332 leaf buffers, and
-a mean ``clk`` arrival of 2.729 ns at ss_100C_1v60 (run records, speed
-grade, section 3). The flow times the routed layout on the hand-off
-extraction (Integration Notes, section 10.3), which equals the sign-off's,
-so its own setup, hold and clock figures agree with the sign-off's.
+and 16 only. It has 224 ``clk`` gates, 194 trunk and 366 leaf buffers, and
+a mean ``clk`` arrival of 3.008 ns at ss_100C_1v60 (sign-off run 116). The
+arrival meets its limit, and the trunk count misses its limit by 14 buffers
+(run records, burst tail, section 5). The flow times the routed layout on
+the hand-off extraction (Integration Notes, section 8), which equals the
+sign-off's, so its own setup, hold and clock figures agree with the
+sign-off's.
 
 14.4 RTL freeze
 ---------------
 
-The speed grade adds no RTL. ``rtl/`` is that of release 3.1, so the
-released layouts build as before: the base from its copy with the change of
-release 2.1 taken back, and ``nleq_c10`` with its define. ``make signoff``
-checks all five routed DEFs of the release chain byte for byte. The speed
-grade's RTL freeze is ``rtl/`` of release 3.1, declared in its own commit
-after the design review of the speed grade (design review, section 10), and
-the run records give its hash. Later RTL changes for the speed grade must be
+The speed grade adds no RTL of its own. It is built from ``rtl/`` as the
+other databases are, and its RTL freeze is that of release 4.1, commit
+03fea1f (section 12). Later RTL changes for the speed grade must be
 selected by a parameter that only its design description sets.
