@@ -129,6 +129,24 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 100  final-release-eco   sign-off     +0.319 [1]  0         +0.060    0         0           46.50%   release.rst
 101  final-release-c10   sign-off     +0.524 [2]  0         +0.048    0         0           47.22%   release.rst
 102  final-release-f90   sign-off     +0.482 [3]  0         +0.081    0         0           47.15%   release.rst
+103  tail-signoff-base   sign-off     +0.773      0         +0.057    0         0           46.48%   burst_tail.rst
+104  tail-signoff-c10    sign-off     n/a [2]     n/a       n/a       n/a       n/a         n/a      burst_tail.rst
+105  tail-mutants-c10    sign-off     n/a [2]     n/a       n/a       n/a       n/a         n/a      burst_tail.rst
+106  tail-slew40-c10     sign-off     n/a [2]     n/a       n/a       n/a       n/a         n/a      burst_tail.rst
+107  tail-record-f90     sign-off     +0.501 [3]  0         +0.079    0         0           47.29%   burst_tail.rst
+108  tail-wire300-c10    final        -0.220 [2]  -0.685    +0.084    n/a       n/a         n/a      burst_tail.rst
+109  tail-record-eco     sign-off     +0.329 [1]  0         +0.057    0         0           46.48%   burst_tail.rst
+110  tail-pending-c10    sign-off     n/a [2]     n/a       n/a       n/a       n/a         n/a      burst_tail.rst
+111  tail-record-c10     sign-off     +0.519 [2]  0         +0.028    0         0           47.43%   burst_tail.rst
+112  tail-record-base    sign-off     +0.773      0         +0.057    0         0           46.48%   burst_tail.rst
+113  tail-signoff-base   sign-off     +0.773      0         +0.057    0         0           46.48%   burst_tail.rst
+114  tail-signoff-eco    sign-off     +0.329 [1]  0         +0.057    0         0           46.48%   burst_tail.rst
+115  tail-signoff-c10    sign-off     +0.519 [2]  0         +0.028    0         0           47.43%   burst_tail.rst
+116  tail-signoff-f90    sign-off     +0.501 [3]  0         +0.079    0         0           47.29%   burst_tail.rst
+117  tail-release-base   sign-off     +0.773      0         +0.057    0         0           46.48%   burst_tail.rst
+118  tail-release-eco    sign-off     +0.329 [1]  0         +0.057    0         0           46.48%   burst_tail.rst
+119  tail-release-c10    sign-off     +0.519 [2]  0         +0.028    0         0           47.43%   burst_tail.rst
+120  tail-release-f90    sign-off     +0.501 [3]  0         +0.079    0         0           47.29%   burst_tail.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -221,6 +239,23 @@ on a full disk, and runs 83 to 86 the release runs on the same build
 (run records, release, section 1). The three released layouts are release
 3.1's byte for byte and their figures equal runs 58 to 60; the speed
 grade's equal run 78.
+
+Runs 103 to 112 are of release 4.1, in the working tree: the four layouts
+of the mended RTL (RTL freeze 03fea1f), every database laid out again from
+``rtl/`` (run records, burst tail). Run 103 passed every check but
+``record``. Runs 104 and 106 stopped after the derivative's slew miss on one
+kernel bank's data pin, and their slack was not kept; run 108 is a layout
+trial timed by the flow alone; runs 105 and 110 ran only the mutant check.
+Runs 107, 109, 111 and 112 passed with ``--record`` and wrote the rows of
+``runs/signoff.csv``. Utilization is the sign-off's figure.
+
+Runs 113 to 120 are the build of record of release 4.1, from a clean
+checkout of f66af1c with an empty build folder: runs 113 to 116 are the
+sign-off runs of its ``make signoff`` (79.3 minutes), runs 117 to 120 the
+release runs on the same build. The DEFs and every figure equal those of
+runs 107 to 112. Runs 113 to 118 and 120 passed; run 119 failed the
+control mutants alone (13 of 20 by the locked testbench, run records,
+burst tail, section 4).
 
 Runs 87 to 94 are one uninterrupted build of release 4.0's layouts from a
 clean checkout of fad9e78 with an empty build folder, the commit that adds
