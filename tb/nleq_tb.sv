@@ -1525,6 +1525,18 @@ module nleq_tb;
     wait_idle();
     check_counters();
 
+    // Four symbols with no end tag after an idle loop: the first three issue,
+    // so exactly one output leaves while the burst waits
+    burst = queue_burst(35, 4, 1'b0);
+    wait_until_stored(burst);
+    wait_cycles(400);
+    if (sb.bursts[burst].outputs != 1)
+      bench_fail($sformatf("open burst of four symbols after an idle loop: %0d left, expected 1",
+                           sb.bursts[burst].outputs));
+    void'(queue_burst(36, 10));
+    wait_idle();
+    check_counters();
+
     // Both banks full: the input stops until a bank is free
     out_ready_percent = 0;
     stored = inputs_accepted;
