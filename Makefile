@@ -132,7 +132,8 @@ signoff: layout c10-layout f90-layout
 	$(MAKE) -k power-breakdown power-breakdown-cases || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k clock-tree-count c10-clock-tree-count f90-clock-tree-count f90-clock-tree-power \
 	    || echo "clock tree counts" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k f90-clock-tree-limits f90-clock-tree-limits-cases || echo "clock tree limits" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k clock-tree-limits clock-tree-limits-cases c10-clock-tree-limits f90-clock-tree-limits \
+	    f90-clock-tree-limits-cases || echo "clock tree limits" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: FAIL in $$(paste -sd ';' $(SIGNOFF_MISSES))"; exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -159,6 +160,7 @@ signoff-checks: layout
 	$(MAKE) check-floorplan-routed check-floorplan-routed-cases ROUTED_DEF=$(RELEASE_DIR)/base/final/$(DESIGN).def
 	$(MAKE) check-floorplan-routed ROUTED_DEF=$(RELEASE_DIR)/eco/final/$(DESIGN).def
 	$(MAKE) check-spares check-spares-cases
+	$(MAKE) check-gate-enables check-gate-enables-cases
 	$(MAKE) check-scan SCAN_NETLIST=$(RELEASE_DIR)/base/final/nleq.v
 	$(MAKE) check-scan SCAN_NETLIST=$(RELEASE_DIR)/eco/final/nleq.v
 	$(MAKE) check-scan-cases SCAN_NETLIST=$(RELEASE_DIR)/base/final/nleq.v

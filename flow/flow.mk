@@ -66,6 +66,7 @@ check-floorplan-routed: final
 
 check-floorplan-routed-cases: final
 	tests/cases/floorplan_routed_unrouted.sh $(ROUTED_DEF)
+	tests/cases/floorplan_routed_over_ceiling.sh $(ROUTED_DEF)
 
 # ------------------------------------------------------------------------------
 # Stamps and stage runs

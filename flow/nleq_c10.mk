@@ -56,6 +56,7 @@ c10-own-checks: c10-layout
 	$(MAKE) c10-check-capture
 	$(MAKE) c10-checks c10-checks-cases
 	$(MAKE) c10-capture-routes c10-path-classes
+	$(MAKE) c10-check-gate-enables c10-check-gate-enables-cases
 	$(MAKE) c10-handoff c10-handoff-cases c10-handoff-top c10-handoff-top-cases
 	$(MAKE) c10-handoff-grid c10-handoff-grid-cases
 
@@ -106,6 +107,22 @@ c10-clock-tree-count: c10-layout
 	    > $(BUILD)/checks_c10/clock_tree_count.log 2>&1 || { tail -5 $(BUILD)/checks_c10/clock_tree_count.log; exit 1; }
 	@cat $(BUILD)/checks_c10/clock_tree_count.rpt
 	python3 scripts/clock_tree_power.py $(BUILD)/checks_c10/clock_tree_buffers.txt $(BUILD)/signoff/nleq_c10/power/instances.tsv
+
+# The sign-off's equivalence checks hold scan_en low, so the test enable of
+# every gate and gate copy is traced here against the synthesis.
+.PHONY: c10-check-gate-enables c10-check-gate-enables-cases
+c10-check-gate-enables: c10-layout
+	python3 scripts/clock_gate_enables.py $(C10_DIR)/synth/nleq.v $(C10_DIR)/final/nleq.v
+
+c10-check-gate-enables-cases: c10-layout
+	tests/cases/clock_gate_sce_moved.sh $(C10_DIR)/synth/nleq.v $(C10_DIR)/final/nleq.v
+
+# At most 180 clk trunk buffers; the mean arrival, which has no limit here, is
+# reported from the sign-off's extraction, after signoff-c10
+.PHONY: c10-clock-tree-limits
+c10-clock-tree-limits: c10-clock-tree-count
+	python3 scripts/clock_tree_limits.py $(BUILD)/checks_c10/clock_tree_count.rpt $(BUILD)/signoff/nleq_c10/report.json \
+	    --clock clk --trunk 180 --corner ss_100C_1v60
 
 # The release record's picture of the derivative's routed layout, at 3.5 um a pixel,
 # with its spare groups and SRAM port 1 clock cells

@@ -23,6 +23,10 @@ set sram_count       10
 # mirrored or turned by 180 degrees.
 set core_height_pitch $strap_pitch
 
+# Routed utilization ceiling, the figure of the listed miss against
+# target_util
+set routed_util_limit 0.4722
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

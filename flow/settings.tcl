@@ -76,6 +76,10 @@ set synth_effort     medium
 
 set site             unithd
 set target_util      0.45
+# Routed utilization may not pass the figure given for the listed miss against
+# target_util (the floorplan check on the routed DEF); for nleq and nleq_eco it
+# is 46.50%.
+set routed_util_limit 0.4650
 set aspect_ratio     2.0
 
 # Core margins are whole met2 and met1 pitches, so the rows stay on the track grids.

@@ -84,8 +84,10 @@ set measure [format "macros %.0f, cells %.0f, taps %.0f over the core of %.0f um
 # ------------------------------------------------------------------------------
 
 # The requirement's 45% is reported against, not judged: every database is over
-# it on its fixed outline, which the records list as a miss. The check fails only
-# where the DEF is not a routed one or holds no macros.
+# it on its fixed outline, which the records list as a miss. The figure given
+# for that miss is the database's ceiling (routed_util_limit), which a later
+# layout may not pass. The check also fails where the DEF is not a routed one or
+# holds no macros.
 if {$scope eq "routed"} {
     set unrouted 0
     set nets 0
@@ -102,6 +104,9 @@ if {$scope eq "routed"} {
     puts [format "%-4s  %-28s %s" [expr {$over > 0 ? "over" : "ok"}] "routed utilization" \
         [format "%.2f%%, %s, requirement %.0f%%%s" [expr {100 * $utilization}] $measure [expr {100 * $target_util}] \
              [expr {$over > 0 ? [format ", over by %.2f points (listed miss)" $over] : ""}]]]
+    set percent [expr {round(1e4 * $utilization) / 100.0}]
+    result [expr {$percent <= 100 * $routed_util_limit + 1e-9}] "routed utilization ceiling" \
+        [format "%.2f%%, at most %.2f%% for %s" $percent [expr {100 * $routed_util_limit}] $flow_design]
     if {$misses} {
         puts "FLOORPLAN CHECK FAILED: $misses misses"
         exit 1

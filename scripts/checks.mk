@@ -144,3 +144,35 @@ clock-tree-count: release-databases
 	@cat $(CHECKS_DIR)/clock_tree_count.rpt
 	@if [ -f $(BUILD)/signoff/nleq/power/instances.tsv ]; then \
 	  python3 scripts/clock_tree_power.py $(CHECKS_DIR)/clock_tree_buffers.txt $(BUILD)/signoff/nleq/power/instances.tsv; fi
+
+# The sign-off's equivalence checks hold scan_en low, so the test enable of
+# every gate and gate copy of the base and its ECO revision is traced here
+# against the synthesis.
+.PHONY: check-gate-enables check-gate-enables-cases
+check-gate-enables: release-databases
+	python3 scripts/clock_gate_enables.py $(NETLIST) $(RELEASE_DIR)/base/final/$(DESIGN).v
+	python3 scripts/clock_gate_enables.py $(NETLIST) $(RELEASE_DIR)/eco/final/$(DESIGN).v
+
+check-gate-enables-cases: release-databases
+	tests/cases/clock_gate_sce_moved.sh $(NETLIST) $(RELEASE_DIR)/base/final/$(DESIGN).v
+
+# The ECO revision's tree, which its frozen table holds equal to the base's
+.PHONY: eco-clock-tree-count clock-tree-limits clock-tree-limits-cases
+eco-clock-tree-count: release-databases
+	@mkdir -p $(CHECKS_DIR)
+	DB_FILE=$(RELEASE_DIR)/eco/final/$(DESIGN).odb REPORT_FILE=$(CHECKS_DIR)/clock_tree_count_eco.rpt \
+	    $(PNR) scripts/clock_tree_count.tcl \
+	    > $(CHECKS_DIR)/clock_tree_count_eco.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_tree_count_eco.log; exit 1; }
+	@cat $(CHECKS_DIR)/clock_tree_count_eco.rpt
+
+# At most 180 clk trunk buffers, and a mean clk arrival at the registers of at
+# most 3.15 ns at ss_100C_1v60 on the sign-off's extraction, for the base and
+# its ECO revision, after their sign-off runs
+clock-tree-limits: clock-tree-count eco-clock-tree-count
+	python3 scripts/clock_tree_limits.py $(CHECKS_DIR)/clock_tree_count.rpt $(BUILD)/signoff/nleq/report.json \
+	    --clock clk --trunk 180 --arrival 3.15 --corner ss_100C_1v60
+	python3 scripts/clock_tree_limits.py $(CHECKS_DIR)/clock_tree_count_eco.rpt $(BUILD)/signoff/nleq_eco/report.json \
+	    --clock clk --trunk 180 --arrival 3.15 --corner ss_100C_1v60
+
+clock-tree-limits-cases: clock-tree-count
+	tests/cases/clock_tree_limits_over.sh $(CHECKS_DIR)/clock_tree_count.rpt $(BUILD)/signoff/nleq/report.json

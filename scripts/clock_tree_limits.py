@@ -6,13 +6,14 @@
 """Judges a clock tree against the project's limits.
 
     clock_tree_limits.py COUNT_REPORT SIGNOFF_REPORT_JSON --clock clk
-                         --trunk 180 --arrival 3.15 --corner ss_100C_1v60
+                         --trunk 180 [--arrival 3.15] --corner ss_100C_1v60
 
 COUNT_REPORT is the table of scripts/clock_tree_count.tcl; the trunk buffers
 of the clock must be at most --trunk. The mean arrival of the clock at the
 registers is the sign-off's clocks figure of its functional mode at the
-corner, on the sign-off's own extraction, and must be at most --arrival (ns).
-Exits 1 on a figure over its limit and 2 on a missing figure.
+corner, on the sign-off's own extraction, and must be at most --arrival (ns);
+without --arrival it is reported and not judged. Exits 1 on a figure over its
+limit and 2 on a missing figure.
 """
 
 import argparse
@@ -26,7 +27,7 @@ def main():
     parser.add_argument("signoff_report")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--trunk", type=int, required=True)
-    parser.add_argument("--arrival", type=float, required=True)
+    parser.add_argument("--arrival", type=float)
     parser.add_argument("--corner", default="ss_100C_1v60")
     args = parser.parse_args()
     try:
@@ -50,6 +51,9 @@ def main():
     failed = 0
     for name, value, limit, unit in (("trunk buffers", trunk, args.trunk, ""),
                                      (f"mean arrival at {args.corner}", arrival, args.arrival, " ns")):
+        if limit is None:
+            print(f"      {args.clock} {name:32s} {value:g}{unit}, no limit")
+            continue
         bad = value > limit
         failed += bad
         print(f"{'MISS' if bad else 'ok  '}  {args.clock} {name:32s} {value:g}{unit}, at most {limit:g}{unit}")
