@@ -284,16 +284,16 @@ endef
 .PHONY: handoff handoff-cases c10-handoff c10-handoff-cases
 handoff: release-databases
 	$(call extract,$(RELEASE_DIR)/base,final,$(BASE_PERIOD))
-	$(call handoff,$(BUILD)/handoff/base,$(RELEASE_DIR)/base,final,final/extract/nleq,$(BASE_PERIOD),$(RELEASE_DIR)/base/reports/extract_$(BASE_PERIOD).rpt,$(RELEASE_DIR)/base/reports/extract_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 4.1)
+	$(call handoff,$(BUILD)/handoff/base,$(RELEASE_DIR)/base,final,final/extract/nleq,$(BASE_PERIOD),$(RELEASE_DIR)/base/reports/extract_$(BASE_PERIOD).rpt,$(RELEASE_DIR)/base/reports/extract_shift_$(SHIFT_PERIOD).rpt,79.5 MHz base of release 4.2)
 	$(call extract,$(RELEASE_DIR)/eco,final,$(ECO_PERIOD))
-	$(call handoff,$(BUILD)/handoff/eco,$(RELEASE_DIR)/eco,final,final/extract/nleq,$(ECO_PERIOD),$(RELEASE_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt,$(RELEASE_DIR)/eco/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 4.1)
+	$(call handoff,$(BUILD)/handoff/eco,$(RELEASE_DIR)/eco,final,final/extract/nleq,$(ECO_PERIOD),$(RELEASE_DIR)/eco/reports/extract_$(ECO_PERIOD).rpt,$(RELEASE_DIR)/eco/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz revision of release 4.2)
 
 # The derivative's views, from its final database and the hand-off extraction
 C10_PERIOD := 12.1212
 
 c10-handoff: c10-layout
 	$(call extract,$(C10_DIR),final,$(C10_PERIOD),nleq_c10)
-	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,final/extract/nleq,$(C10_PERIOD),$(C10_DIR)/reports/extract_$(C10_PERIOD).rpt,$(C10_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 4.1,nleq_c10)
+	$(call handoff,$(BUILD)/handoff/c10,$(C10_DIR),final,final/extract/nleq,$(C10_PERIOD),$(C10_DIR)/reports/extract_$(C10_PERIOD).rpt,$(C10_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,82.5 MHz derivative nleq_c10 of release 4.2,nleq_c10)
 
 # The constraints as committed, read alone, must fail the check on the 82.5 MHz views.
 handoff-cases: handoff
@@ -311,7 +311,7 @@ c10-handoff-cases: c10-handoff
 
 f90-handoff: f90-layout
 	$(call extract,$(F90_DIR),final,$(F90_PERIOD),nleq_f90)
-	$(call handoff,$(BUILD)/handoff/f90,$(F90_DIR),final,final/extract/nleq,$(F90_PERIOD),$(F90_DIR)/reports/extract_$(F90_PERIOD).rpt,$(F90_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,90 MHz speed grade nleq_f90 of release 4.1,nleq_f90)
+	$(call handoff,$(BUILD)/handoff/f90,$(F90_DIR),final,final/extract/nleq,$(F90_PERIOD),$(F90_DIR)/reports/extract_$(F90_PERIOD).rpt,$(F90_DIR)/reports/extract_shift_$(SHIFT_PERIOD).rpt,90 MHz speed grade nleq_f90 of release 4.2,nleq_f90)
 
 f90-handoff-cases: f90-handoff
 	STA="$(STA)" tests/cases/handoff_sdc_budgets.sh $(BUILD)/handoff/f90 $(F90_DIR)/reports/extract_$(F90_PERIOD).rpt $(F90_PERIOD)

@@ -149,10 +149,33 @@ if {$clock_gate_group ne ""} {
                        [split_groups [lrange $sorted $half end] $limit]]
     }
 
+    # Gates on the clocks of clock_gate_group_clocks, found from each port
+    # through the buffers before the tree
+    set grouped_gates [dict create]
+    foreach port $clock_gate_group_clocks {
+        set nets [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match *dlclkp* $master]} {
+                    dict set grouped_gates [$inst getName] 1
+                } elseif {[regexp {__(clkbuf|buf|clkinv|inv)_\d+$} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                    }
+                }
+            }
+        }
+    }
+
     set gate_copies 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match *dlclkp* [$master getName]]} continue
+        if {![dict exists $grouped_gates [$inst getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
         set loads {}
@@ -229,6 +252,114 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size -apply_ndr $clock_ndr -buf_list $clock_buffers {*}$clock_tree_options
 
+# An inverter of the tree whose only load is another inverter of the tree
+# forms a buffer of two cells. Where the tree builder left such pairs, as
+# behind the clock gates, each is merged into one clock buffer in the second
+# inverter's place: the same polarity, one cell fewer and about the same
+# delay. The buffer has twice the second inverter's drive, since a clkbuf_8
+# drives a leaf's registers with about a tenth more slew than a clkinv_8. No
+# clock buffer matches a clkinv_16, and a clkbuf_16 gives about half as much
+# slew again, so a pair ending in one is merged only where its slew at the
+# slow corner, so raised, stays within the tree's aim. Only pairs that stand
+# within clock_merge_reach um of each other are merged.
+if {$clock_merge_inverter_pairs} {
+    estimate_parasitics -placement
+    proc tree_output {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { return $iterm }
+        }
+        return NULL
+    }
+    proc tree_inverter {inst} {
+        regexp {__clkinv_\d+$} [[$inst getMaster] getName]
+    }
+    set db [ord::get_db]
+    set merged 0
+    set nets [lmap port $clock_ports { [$block findBTerm $port] getNet }]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set first [$iterm getInst]
+            set master [[$first getMaster] getName]
+            if {[regexp {__s?dlclkp_\d+$} $master]} {
+                set next [[$first findITerm GCLK] getNet]
+                if {$next ne "NULL"} { lappend nets $next }
+                continue
+            }
+            if {![regexp {__(clkbuf|clkinv)_\d+$} $master]} continue
+            set output [tree_output $first]
+            set middle [$output getNet]
+            if {$middle eq "NULL"} continue
+            set loads [lmap load [$middle getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+            set second [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+            set span -1
+            if {$second ne "NULL"} {
+                lassign [$first getLocation] x0 y0
+                lassign [$second getLocation] x1 y1
+                set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            # A pair further apart is a repeater on a long wire, which stays.
+            set buffer_master NULL
+            if {[tree_inverter $first] && $second ne "NULL" && [tree_inverter $second] &&
+                $span <= $clock_merge_reach * $units} {
+                set drive [regsub {^.*__clkinv_} [[$second getMaster] getName] ""]
+                set buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_[expr {2 * $drive}]]
+                if {$buffer_master eq "NULL"} {
+                    set output_pin [get_pins [$second getName]/[[[tree_output $second] getMTerm] getName]]
+                    set slew [expr {max([get_property $output_pin slew_max_rise], [get_property $output_pin slew_max_fall])}]
+                    if {$slew * $clock_merge_slew_ratio <= $clock_max_slew} {
+                        set buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_$drive]
+                    }
+                }
+            }
+            if {$buffer_master ne "NULL"} {
+                set after [[tree_output $second] getNet]
+                set name [$second getName]
+                lassign [$second getLocation] x y
+                set orient [$second getOrient]
+                odb::dbInst_destroy $second
+                odb::dbInst_destroy $first
+                odb::dbNet_destroy $middle
+                set buffer [odb::dbInst_create $block $buffer_master $name]
+                $buffer setLocation $x $y
+                $buffer setOrient $orient
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $after
+                incr merged
+                lappend nets $net
+                dict unset seen [$net getName]
+                break
+            }
+            lappend nets $middle
+        }
+    }
+    puts "Inverter pairs of the clock trees merged into clock buffers: $merged"
+}
+
+# A clock gate whose only load is one cell of the tree needs little drive, so
+# it takes the smaller gate of clock_gate_light_master.
+if {$clock_gate_light_master ne ""} {
+    set light_master [[ord::get_db] findMaster $clock_gate_light_master]
+    set lightened 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {__sdlclkp_\d+$} $master] || $master eq $clock_gate_light_master} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} continue
+        if {![regexp {__(clkbuf|clkinv)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        $inst swapMaster $light_master
+        incr lightened
+    }
+    puts "Clock gates driving one tree cell, given $clock_gate_light_master: $lightened"
+}
+
 # Each port 1 group is fed from the nearest net of the clk tree that clocks
 # registers or clock gates without a gate before them, through a buffer beside
 # that net's driver and one more every port1_reach um on the way, and clk1
@@ -303,6 +434,11 @@ read_sdc $sdc_file
 # Hold is repaired at every corner at once, the fast one binding.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
+if {$cts_recover_area ne ""} {
+    # Cells on paths with slack beyond the margin are sized down for area and
+    # power before hold is repaired.
+    repair_timing -recover_power $cts_recover_area -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,9 @@
 
 set rtl_defines      {NLEQ_CUBIC_TERMS=10}
 
-set synth_effort     high
+# At the highest effort the synthesized cells take 2.4% less area than at
+# high effort.
+set synth_effort     max
 
 # Two burst banks and eight kernel banks
 set sram_count       10
@@ -40,6 +42,19 @@ set place_setup_margin 0.10
 # read path stays short; the placer had put them by the coefficient sets, up to
 # 1.5 mm from their macros.
 set capture_at_macro 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The gates of both clocks are copied. On this placement the tree built with
+# the axi_clk gate left whole gave hand-off models that read 11.7 ps from the
+# block at the two-copy top, over the check's 10 ps.
+set clock_gate_group_clocks {clk axi_clk}
+
+# Gates that drive one leaf cell take sdlclkp_2 in place of sdlclkp_4, which
+# keeps the routed utilization under its ceiling of 47.22%.
+set clock_gate_light_master sky130_fd_sc_hd__sdlclkp_2
 
 # ------------------------------------------------------------------------------
 # Spare cells

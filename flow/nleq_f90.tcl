@@ -4,6 +4,14 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# At the highest effort the synthesized cells take 4.9% less area than at
+# medium effort.
+set synth_effort     max
+
+# ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
@@ -17,25 +25,22 @@ set routed_util_limit 0.4715
 
 # Placed with minimum cells and no repair, the LMS update, the cubic products,
 # the multiply-accumulate stage and the sector decision missed 11.1111 ns by up
-# to 1.0 ns. Sizing at placement met the period with 0.66 ns to spare.
-set place_setup_margin 0.10
+# to 1.0 ns. Sizing at placement with a margin of 0.10 ns met the period with
+# 0.66 ns to spare, and the routed block kept 0.4 to 0.5 ns, so placement and
+# the tree's repair aim at 0.05 ns, for less cell area.
+set place_setup_margin 0.05
+set cts_setup_margin   0.05
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Clock cells of drive 8 and 16 alone build the tree. The smaller ones gave
-# levels of 0.3 to 0.4 ns each at the slow corner, and the routed tree came
-# 0.24 ns later on the same placement.
-set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
-                   sky130_fd_sc_hd__clkinv_16}
-
-# The registers of one clock gate were spread over up to 1.1 x 0.6 mm, so the
-# gate took three levels of cells to reach them, and the tree balanced every
-# register to the widest such branch. Each gate is copied for every group of
-# at most one leaf cluster's registers, and the copy stands at the group's
-# centre: the routed mean clk arrival fell from 3.350 to 2.729 ns.
+# Each gate of both clocks is copied for every group of at most one leaf
+# cluster's registers. On this placement, groups of 24 on clk alone gave a
+# mean clk arrival of 3.49 ns after routing, against 2.86 ns with the axi_clk
+# gate copied too, and groups of 16 took 2,300 um2 more cells.
 set clock_gate_group $clock_cluster_size
+set clock_gate_group_clocks {clk axi_clk}
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -168,12 +168,11 @@ set clock_max_skew     0.15
 set clock_max_slew     0.18
 set clock_cluster_size 24
 set clock_ndr          half
-# Clock cells alone build the tree: the generic buffers and buffer-inverters
-# that the tree builder also picks gave trunk levels of 0.5 ns each at the
-# slow corner, and 0.7 ns more latency on the same placement.
-set clock_buffers      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-                        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_1
-                        sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+# Clock cells of drive 8 and 16 alone build the tree. The generic buffers and
+# buffer-inverters that the tree builder also picks gave trunk levels of 0.5 ns
+# each at the slow corner, and the smaller clock cells levels of 0.3 to 0.4 ns,
+# which the builder used to balance.
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8
                         sky130_fd_sc_hd__clkinv_16}
 # Clock gates moved to the centre of the registers that they clock before the
 # tree is built, and further options of the tree builder
@@ -185,8 +184,25 @@ set clock_trunk_cell {}
 set clock_trunk_width 3
 # Clock gates with more registers than this are copied, one copy for each
 # compact group of at most this many registers, placed at its centre (none
-# when empty)
-set clock_gate_group {}
+# when empty). The tree balances every register to its deepest branch, and a
+# gate's registers were spread over up to 1.2 x 0.6 mm, which took the gate
+# three or four levels of its own. With groups of at most 16, each copy
+# reaches its registers through one leaf cell.
+set clock_gate_group   16
+# Clocks whose gates are copied so. The axi_clk tree has no latency limit, and
+# copies of its one large gate spread its arrivals by corner, so that no
+# register stood within 10 ps of the mean at every corner for the hand-off
+# budgets.
+set clock_gate_group_clocks {clk}
+# Pairs of tree inverters within clock_merge_reach um, the first driving only
+# the second, merged into one clock buffer after the tree is built. The
+# builder put such a pair behind most gate copies, where a buffer does the
+# same; further apart, the first is a repeater on a long wire and stays.
+set clock_merge_inverter_pairs 1
+set clock_merge_reach  60.0
+set clock_merge_slew_ratio 1.5
+# Gate for the clock gates that drive one tree cell alone (none when empty)
+set clock_gate_light_master {}
 # SRAM port 1 gates hang on the tree through their own buffers, one every
 # port1_reach um, so that their clock pins keep the tree's slew.
 set port1_buffer       sky130_fd_sc_hd__clkbuf_8
@@ -195,6 +211,10 @@ set port1_reach        300
 # Setup margins cover the wires still to come. The hold margin covers the gap
 # between estimated and extracted wires at the fast corner.
 set cts_setup_margin   0.10
+# Share of the paths with slack, in percent, whose cells are sized down after
+# the tree's setup repair (none when empty). The gate copies cost about
+# 5,000 um2, and the repairs had left paths with up to 0.4 ns to spare.
+set cts_recover_area   100
 set hold_margin        0.15
 
 # Input port buffers further than this from their pin are moved to it (um).
