@@ -1270,7 +1270,7 @@ versions, and the layouts of the mended RTL were signed off.
      - None in the design. The burst tail bench refuses the mutant and runs as
        an extra bench, which the release bar does not count
      - ``tests/cases/tail_first_wait.sh``, release run of ``nleq_c10``
-     - Open
+     - Closed in 4.2 (section 12, C1)
    * - T4
      - Laid out again, the speed grade's hand-off models read 10.3 ps from the
        block at the two-copy top, over the read-back's 10 ps
@@ -1278,7 +1278,7 @@ versions, and the layouts of the mended RTL were signed off.
      - None found. The model is the pessimistic side, on the clock-to-output
        arcs of ``clk`` at ss_100C_1v60
      - ``make f90-handoff-top``, ``make handoff-signoff``
-     - Open
+     - Closed in 4.2 (section 12, C7)
    * - T5
      - The new layouts' ``clk`` trees are later and larger than release 4.0's:
        the base's mean arrival 3.848 ns against 3.15 ns, the speed grade's 194
@@ -1287,4 +1287,107 @@ versions, and the layouts of the mended RTL were signed off.
      - None in this release. The speed grade's clock gate copies meet the
        arrival limit on the same RTL
      - ``make clock-tree-count``, ``make f90-clock-tree-limits``
+     - Closed in 4.2 (section 12, C2 to C5)
+
+12. Release 4.2 Clock Trees and Area
+====================================
+
+Release 4.1's layouts missed limits that release 4.0 had met or had given as
+listed misses. The tree builder's reports, the trees' cells level by level,
+the clock paths of the latest registers and the hand-off read-back were read
+for the causes, and the trials of the run records (release 4.2, section 3)
+were judged on the flow's final reports and the hand-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 15 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - The first symbol's wait with its loop term stuck at 1 survives the
+       locked testbench, so ``nleq_c10`` keeps 13 of 20 control mutants at a
+       release
+     - moderate
+     - The locked testbench's ``limits`` test sends four symbols without an
+       end tag to an idle block and expects exactly one output. It fails on
+       the mutant and passes on ``rtl/``
+     - ``limits`` test, release runs
+     - Closed in 4.2
+   * - C2
+     - A clock gate with registers over up to 1.2 x 0.6 mm takes three or
+       four levels behind it, and the builder pads every other register to
+       that depth: 9 to 12 cells from the pin and a mean arrival of 3.848 ns
+       on the base
+     - moderate
+     - Every ``clk`` gate is copied for each compact group of at most 16
+       registers (24 on the speed grade), at the group's centre, and the tree
+       uses clock cells of drive 8 and 16 only (Specification, section 14.3)
+     - ``make clock-tree-limits``
+     - Closed in 4.2
+   * - C3
+     - Behind most gate copies the builder puts an inverter pair whose first
+       inverter drives only the second, and each pair counts one trunk buffer
+       (104 of the speed grade's 194)
+     - minor
+     - Pairs within 60 um are merged into one clock buffer after the tree.
+       Repeater pairs on long wires stay, since a merge there left the clock
+       port driving 0.25 pF at a slew of 1.06 ns (trial)
+     - ``make clock-tree-count``, the final stage's clock slew
+     - Closed in 4.2
+   * - C4
+     - A ``clkbuf_8`` in place of a ``clkinv_8`` pair drove a leaf at
+       0.159 ns at tt_025C_1v80, over the sign-off's 150 ps
+     - moderate
+     - The buffer has twice the second inverter's drive; a pair ending in a
+       ``clkinv_16`` is merged only where its slew, raised by half, stays
+       within the 0.18 ns aim at the slow corner
+     - The final stage's clock report, sign-off clocks
+     - Closed in 4.2
+   * - C5
+     - With the ``axi_clk`` gate copied, no ``axi_clk`` register stood within
+       10 ps of the clock's mean at every corner (10.6 ps), so the hand-off
+       budgets would stand off the mean
+     - minor
+     - ``nleq`` copies its ``clk`` gates alone. ``nleq_c10`` and ``nleq_f90``
+       copy both, where the trees built with the ``axi_clk`` gate whole read
+       11.7 ps at the two-copy top or arrived 0.63 ns later
+     - ``handoff_references.py`` in ``make handoff``
+     - Closed in 4.2
+   * - C6
+     - The gate copies cost 5,000 to 7,000 um2 and the derivative's and the
+       speed grade's synthesis had grown, so every new tree took the
+       utilization over its listed figure
+     - moderate
+     - Area recovery after the tree's setup repair, synthesis at the highest
+       effort for ``nleq_c10`` and ``nleq_f90``, ``sdlclkp_2`` on the
+       derivative's gates of one load, and a setup margin of 0.05 ns at the
+       speed grade's placement and tree
+     - Floorplan check on the routed DEF, with its ceiling
+     - Closed in 4.2
+   * - C7
+     - The hand-off models read 9.3 to 10.3 ps from the speed grade's block on
+       every ``clk`` output at ss_100C_1v60: the clock-to-output tables hold
+       slew points at 0, 0.63 and 0.75 ns only (3.4 ps at the top's 0.129 ns),
+       the top's driving cell sees a lumped ``clk`` pin (1.8 ps), and the
+       tables' own points stand up to 4 ps above the block
+     - minor
+     - None in the models. The figure follows the tree's root and the output
+       paths; on the new layouts it reads below 10 ps on all four databases.
+       Stronger output buffers made it worse and were dropped
+     - ``make handoff-top``, ``c10-`` and ``f90-handoff-top``
+     - Closed in 4.2; margin noted
+   * - C8
+     - The builder's result moves with every setting and placement by more
+       than the settings' own effect, and each database's settings come
+       from its own trials. A later placement may miss a limit with them
+     - moderate
+     - None in the flow. The limits are checked on every build, so such a
+       layout fails ``make signoff``
+     - ``make clock-tree-limits``, floorplan check, hand-off checks
      - Open
+

@@ -64,6 +64,14 @@ places and met5 grid. For the chip, it changes the cells and wires inside
 every block, and with them the clock arrivals, timing models, parasitics and
 spare lists of sections 8 to 11. Ports and their function are unchanged.
 
+Release 4.2 lays all four databases out again from the same RTL, with new
+clock trees (Specification, section 8.1) and, for ``nleq_c10`` and
+``nleq_f90``, synthesis at the highest effort. Each keeps its outline, pins,
+pin order, macro places and met5 grid. For the chip, it changes the cells
+and wires inside every block, and with them the clock arrivals (``clk`` of
+``nleq`` 0.83 ns earlier at ss_100C_1v60), timing models, parasitics and
+spare lists of sections 8 to 11. Ports and their function are unchanged.
+
 2. Outline
 ==========
 
@@ -253,11 +261,11 @@ for the different internal arrivals.
 The port budgets of section 6 count from the mean arrival of each clock at
 the block's registers, given below per corner with the spread of the
 registers on port paths about it (the largest distance of a port register
-from the mean). The figures are those of the release 4.1 views, timed on
+from the mean). The figures are those of the release 4.2 views, timed on
 the hand-off parasitics, and hold for the base and the 82.5 MHz revision
 alike, which share the clock trees (within 1 ps). They match the sign-off's
-clocks figure of the same layouts within 1.0 ps (sign-off runs 113 and
-114). The chip balances its own registers on each interface against
+clocks figure of the same layouts within 1.3 ps (sign-off runs 157 and
+158). The chip balances its own registers on each interface against
 the arrival of that interface's clock: those on ``in_*`` and ``out_*``
 against ``clk``, those on ``s_axi_*`` against ``axi_clk``. The Liberty
 models carry these latencies in their port arcs, so a chip timed with the
@@ -267,33 +275,33 @@ sees them directly.
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.847 ns      2.114 ns      1.400 ns
-clk       Port spread     0.206 ns      0.088 ns      0.051 ns
-axi_clk   Mean arrival    1.882 ns      1.027 ns      0.680 ns
-axi_clk   Port spread     0.026 ns      0.017 ns      0.014 ns
+clk       Mean arrival    3.020 ns      1.687 ns      1.129 ns
+clk       Port spread     0.108 ns      0.062 ns      0.039 ns
+axi_clk   Mean arrival    1.815 ns      1.006 ns      0.673 ns
+axi_clk   Port spread     0.040 ns      0.010 ns      0.008 ns
 ========  ==============  ============  ============  ============
 
 The flow's final stage times the layout on the routing stage's parasitics,
-which no view carries. On them the same registers average 3.735, 2.013 and
-1.328 ns for ``clk`` and 1.878, 1.017 and 0.671 ns for ``axi_clk``, 112 and
-4 ps early at ss_100C_1v60.
+which no view carries. On them the same registers average 2.966, 1.617 and
+1.075 ns for ``clk`` and 1.805, 0.984 and 0.657 ns for ``axi_clk``, 54 and
+10 ps early at ss_100C_1v60.
 
 The stand-alone SDC measures the budgets of both modes from one register of
 each clock (``-reference_pin``), chosen nearest the mean on the hand-off
 parasitics at all three corners at once:
-``u_kernel_array.held_coefs[51]`` for ``clk`` and ``u_csr.radius16_r2[7]`` for
+``u_lms.g_lane[2].held[15]`` for ``clk`` and ``u_csr.write_strobe[3]`` for
 ``axi_clk``, in both revisions. Against the means above they arrive at:
 
 ====================  ==================================  ============  ============  ============
 Clock                 Reference register                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ====================  ==================================  ============  ============  ============
-clk, both revisions   ``u_kernel_array.held_coefs[51]``   -1.5 ps       +1.4 ps       -2.7 ps
-axi_clk, base         ``u_csr.radius16_r2[7]``            +8.4 ps       -8.4 ps       -6.6 ps
-axi_clk, 82.5 MHz     ``u_csr.radius16_r2[7]``            +8.4 ps       -8.4 ps       -6.6 ps
+clk, both revisions   ``u_lms.g_lane[2].held[15]``        +1.2 ps       +0.1 ps       +1.5 ps
+axi_clk, base         ``u_csr.write_strobe[3]``           -7.7 ps       +7.7 ps       +5.7 ps
+axi_clk, 82.5 MHz     ``u_csr.write_strobe[3]``           -7.7 ps       +7.7 ps       +5.7 ps
 ====================  ==================================  ============  ============  ============
 
 A chip that balances its interface registers for the SDC's budgets balances
-them against these registers, which is the mean within 8.4 ps. ``make
+them against these registers, which is the mean within 7.7 ps. ``make
 handoff`` fails if a reference register stands more than 10 ps from its
 mean at any corner.
 
@@ -381,14 +389,13 @@ a top with two copies of the block. It applies each mode's hand-off
 constraints to each copy with the derates above, the reset budgets included,
 and times every port of both copies against the block's own netlist and SPEF
 in both modes at every corner. Every port must agree within 10 ps. On both
-revisions the largest difference is 9.8 ps, on ``scan_out[5]`` in shift at
+revisions the largest difference is 7.8 ps, on ``out_*`` setup in ``func`` at
 ss_100C_1v60, where the model is the more pessimistic. ``make
 handoff-signoff`` makes the same read-back of all four databases with each
 block timed on the SPEF files of its own sign-off run in place of the
 hand-off's, within the same 10 ps. Since the two extractions agree, it
-gives the same figures: 9.8 ps on the base and on the 82.5 MHz revision,
-8.5 ps on ``nleq_c10`` and 10.3 ps on ``nleq_f90``, which misses the
-tolerance (section 11.4).
+gives the same figures: 7.8 ps on the base and on the 82.5 MHz revision,
+7.5 ps on ``nleq_c10`` and 6.1 ps on ``nleq_f90``.
 
 The views leave the following to the chip:
 
@@ -412,7 +419,7 @@ layout tool named in the tool notes, so other tools take the DEF.
 
 The base carries 74 spare groups for metal-only changes, placed after global
 placement on a triangular lattice of 310 um pitch, so that every logic cell
-lies within 200 um of a group (178.5 um at most). Each group holds the cells
+lies within 200 um of a group (179.0 um at most). Each group holds the cells
 below and one ``conb_1`` tie. Spare inputs are tied (``RESET_B`` high, every
 other input low), outputs are open, and no spare is in a clock tree or scan
 chain. Both revisions carry the same spares, and ``nleq_spares.txt`` of each
@@ -459,12 +466,12 @@ two revisions of ``nleq`` do, so a chip takes one of the four databases.
 Sections 5, 6 and 8 hold for it as written for the 82.5 MHz revision: the
 clock and reset rules, the port budgets as fractions of the period, the
 derates of the models and what the views leave to the chip. This section
-gives what differs. Its figures are those of sign-off run 115 and of the
+gives what differs. Its figures are those of sign-off run 159 and of the
 flow's reports on the same routed database. After routing, that database
-takes a driver sizing ECO (``flow/route_eco.tcl``), which sized one buffer
-on a kernel bank's ``din0`` net from ``buf_2`` to ``buf_4`` for the slew at
-the macro pin. The clock arrivals and views of sections 10.3 and 10.8 come
-from the hand-off extraction, which gives the sign-off's parasitics.
+takes a driver sizing ECO for the slew at the macro pins
+(``flow/route_eco.tcl``), which finds no driver to size on this layout. The
+clock arrivals and views of sections 10.3 and 10.8 come from the hand-off
+extraction, which gives the sign-off's parasitics.
 
 10.1 Outline and Macros
 -----------------------
@@ -517,18 +524,18 @@ The port budgets count from the mean arrival of each clock at the block's
 registers, as in section 8. The table below gives that mean and the spread
 of the registers on port paths about it, from the flow's clock report on the
 hand-off parasitics, which the SPEF and models carry. The sign-off's clocks
-figure of the same layout is within 0.4 ps of each mean (3.9587, 2.2016 and
-1.4711 ns for ``clk`` in sign-off run 115). The chip balances its interface
+figure of the same layout is within 0.2 ps of each mean (3.5066, 1.9600 and
+1.3136 ns for ``clk`` in sign-off run 159). The chip balances its interface
 registers against these figures. The spread is the largest distance of a
 port register from the mean.
 
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.959 ns      2.201 ns      1.471 ns
-clk       Port spread     0.144 ns      0.063 ns      0.050 ns
-axi_clk   Mean arrival    1.995 ns      1.103 ns      0.742 ns
-axi_clk   Port spread     0.035 ns      0.021 ns      0.013 ns
+clk       Mean arrival    3.507 ns      1.960 ns      1.313 ns
+clk       Port spread     0.237 ns      0.110 ns      0.067 ns
+axi_clk   Mean arrival    1.810 ns      1.016 ns      0.689 ns
+axi_clk   Port spread     0.039 ns      0.020 ns      0.019 ns
 ========  ==============  ============  ============  ============
 
 The stand-alone SDC of both modes measures the budgets from one register of
@@ -536,29 +543,29 @@ each clock (``-reference_pin``), chosen nearest the mean on the hand-off
 parasitics at all three corners at once. Against the means above they
 arrive at:
 
-========  ============================================  ============  ============  ============
-Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-========  ============================================  ============  ============  ============
-clk       ``u_lms.g_lane[5].held[4]``                   +1.3 ps       +0.6 ps       -0.6 ps
-axi_clk   ``u_csr.radius32_r3[9]``                      +0.2 ps       -1.5 ps       +1.5 ps
-========  ============================================  ============  ============  ============
+========  ==================================================  ============  ============  ============
+Clock     Reference register                                  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ==================================================  ============  ============  ============
+clk       ``u_lms.g_set[1].g_parity[0].g_word[10].word[14]``  -0.8 ps       -0.3 ps       +1.2 ps
+axi_clk   ``u_csr.s_axi_rdata[12]``                           +0.3 ps       +2.7 ps       +2.4 ps
+========  ==================================================  ============  ============  ============
 
 A chip that balances its interface registers for the SDC's budgets balances
-them against these registers, which is the mean within 1.5 ps. The Liberty
+them against these registers, which is the mean within 2.7 ps. The Liberty
 models carry the arrival of every port's own register, so a chip timed with
 them needs neither figure.
 
 The flow's final stage times the layout on the routing stage's parasitics,
-which no view carries. On them the same 4,862 registers average 3.831, 2.083
-and 1.384 ns for ``clk``, 0.128 ns early at ss_100C_1v60.
+which no view carries. On them the same 4,862 registers average 3.436, 1.881
+and 1.254 ns for ``clk``, 0.071 ns early at ss_100C_1v60.
 
-The arrivals are later than those of ``nleq`` (3.847 ns at ss_100C_1v60),
-because the tree spans a larger die and 4,892 sinks. The ``clk`` tree has
-327 trunk and 496 leaf buffers (``make c10-clock-tree-count``). The port 1
-clock pins of the SRAMs are outside the balancing, as in ``nleq``: at
-ss_100C_1v60 ``clk1`` arrives from 0.769 ns before ``clk0`` (burst bank 1)
-to 0.954 ns after it (kernel bank 5). This is inside the block and needs
-nothing from the chip.
+The arrivals are later than those of ``nleq`` (3.020 ns at ss_100C_1v60),
+because the tree spans a larger die and 4,893 sinks. The ``clk`` tree has
+139 trunk and 431 leaf buffers behind 342 gates (``make
+c10-clock-tree-count``). The port 1 clock pins of the SRAMs are outside the
+balancing, as in ``nleq``: at ss_100C_1v60 ``clk1`` arrives from 0.193 ns
+before ``clk0`` (burst bank 1) to 0.988 ns after it (kernel bank 0). This is
+inside the block and needs nothing from the chip.
 
 10.4 Power
 ----------
@@ -586,11 +593,11 @@ Chip strap width, most (um)         12.00         12.00
 
 The ``VSS`` straps are symmetric about the middle of the outline, so the
 block may be placed in R0, MX, MY or R180 as ``nleq`` may. The workload
-power is 111.9 mW at 82.5 MHz. Of it, 61.8 mW is the ten SRAMs: 6 mW each
+power is 112.5 mW at 82.5 MHz. Of it, 61.8 mW is the ten SRAMs: 6 mW each
 added by the sign-off, since their views carry no switching power, and 1.8
 mW of their views' own power. The static IR drop inside the block is 0.034%
 of the supply, 0.61 mV on ``VDD`` and 0.54 mV on ``VSS``, with all met5
-pins fed (sign-off run 115).
+pins fed (sign-off run 159).
 
 10.5 Registers and Window
 -------------------------
@@ -624,9 +631,9 @@ with a core reset of at least 8 ``clk`` cycles with ``clk`` running.
 ----------------
 
 The block carries 90 spare groups with the mix of section 9, 810 spare cells
-(1.18% of the logic cells) and a tie in each group, on the same triangular
+(1.22% of the logic cells) and a tie in each group, on the same triangular
 lattice of 310 um pitch. Every
-logic cell lies within 200 um of a group (178.8 um at most). Each group was
+logic cell lies within 200 um of a group (179.0 um at most). Each group was
 placed with its box at least 12 um inside the core's west and east edges.
 Legalization then moved the cells of groups g86 and g89, whose flops end
 10.12 um from the core's east edge. No spare is used, and
@@ -642,8 +649,8 @@ parasitics of the hand-off extraction and the stand-alone constraints at
 c10-handoff-top`` reads its LEF and six models into a top with two copies of
 the block, one in R0 and one mirrored (MX), and ``make c10-handoff-grid``
 draws the chip's grid of section 10.4 over them. The models match the
-block within 10 ps at every port group, mode and corner (largest 8.5 ps, on
-``out_*`` setup in ``func`` at ss_100C_1v60), and every one of the 252 met5
+block within 10 ps at every port group, mode and corner (largest 7.5 ps, on
+``out_*`` setup in shift at ss_100C_1v60), and every one of the 252 met5
 pins of the two copies is covered by a strap of its own net.
 
 11. Speed Grade nleq_f90
@@ -660,7 +667,7 @@ as written. The sign-off's frozen check holds its die, core, pins, pin order
 and met5 wires to the stepping's routed base, and ``make
 f90-abstract-match`` finds its abstract LEF's 200 pins and 114 met5 pin
 shapes equal to the stepping's. Its figures are those of sign-off run
-116 and of the flow's reports on the same routed database, whose
+160 and of the flow's reports on the same routed database, whose
 parasitics equal the sign-off's.
 
 11.1 What Differs for the Chip
@@ -675,15 +682,15 @@ Item                           ``nleq``                    ``nleq_f90``
 Budgets outside the block      40%, 45% and 50% of the     the same shares: 4.444,
 (``in_*``, ``out_*``,          period: 5.031, 5.660 and    5.000 and 11.111 ns
 ``s_axi_*``)                   12.579 ns
-Mean ``clk`` arrival, ss       3.847 ns                    3.006 ns
-Mean ``axi_clk`` arrival, ss   1.882 ns                    2.277 ns
-``clk`` gates, tree buffers    77 gates, 171 trunk         224 gates, 194 trunk
-Workload power                 86.9 mW                     95.1 mW
+Mean ``clk`` arrival, ss       3.020 ns                    2.920 ns
+Mean ``axi_clk`` arrival, ss   1.815 ns                    1.574 ns
+``clk`` gates, tree buffers    326 gates, 52 trunk         224 gates, 127 trunk
+Workload power                 87.7 mW                     94.1 mW
 =============================  ==========================  ==========================
 
 The chip must move its interface registers' clocks by the new arrivals and
-must meet the budgets at 90 MHz. At ss_100C_1v60 ``clk`` arrives 0.84 ns
-earlier than in the stepping and ``axi_clk`` 0.40 ns later. The macro
+must meet the budgets at 90 MHz. At ss_100C_1v60 ``clk`` arrives 0.10 ns
+and ``axi_clk`` 0.24 ns earlier than in the stepping. The macro
 places, pin places, grid and scan rules need no change.
 
 11.2 Clock Arrivals
@@ -697,36 +704,36 @@ hand-off parasitics, which equal the sign-off's.
 ========  ==============  ============  ============  ============
 Clock     Item            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ==============  ============  ============  ============
-clk       Mean arrival    3.006 ns      1.674 ns      1.117 ns
-clk       Port spread     0.148 ns      0.100 ns      0.057 ns
-axi_clk   Mean arrival    2.277 ns      1.251 ns      0.836 ns
-axi_clk   Port spread     0.047 ns      0.019 ns      0.015 ns
+clk       Mean arrival    2.920 ns      1.643 ns      1.107 ns
+clk       Port spread     0.157 ns      0.080 ns      0.051 ns
+axi_clk   Mean arrival    1.574 ns      0.883 ns      0.599 ns
+axi_clk   Port spread     0.061 ns      0.027 ns      0.020 ns
 ========  ==============  ============  ============  ============
 
-Each clock gate of the speed grade drives at most 24 registers and stands at
-their centre, so the tree reaches every register through at most one leaf
-cell behind its gate. The stand-alone SDC measures the budgets from the
+Each clock gate of either clock is copied for every group of at most 24 of
+its registers, and each copy stands at the centre of its group. The
+stand-alone SDC measures the budgets from the
 registers below, chosen nearest the mean at all three corners at once.
 
-========  ============================================  ============  ============  ============
-Clock     Reference register                            ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-========  ============================================  ============  ============  ============
-clk       ``u_regressor.base_line[1][0][1]``            +1.1 ps       +1.1 ps       -0.9 ps
-axi_clk   ``u_csr.write_data[14]``                      -1.2 ps       +6.6 ps       +1.7 ps
-========  ============================================  ============  ============  ============
+========  =================================================  ============  ============  ============
+Clock     Reference register                                 ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  =================================================  ============  ============  ============
+clk       ``u_lms.g_set[0].g_parity[1].g_word[7].word[13]``  +1.1 ps       -1.0 ps       +0.6 ps
+axi_clk   ``u_csr.radius32_r1[6]``                           +5.9 ps       -5.7 ps       -5.8 ps
+========  =================================================  ============  ============  ============
 
 11.3 Power, Scan and Spares
 ---------------------------
 
-The workload power is 95.1 mW at 90 MHz. Of it, 50.0 mW is the eight SRAMs:
+The workload power is 94.1 mW at 90 MHz. Of it, 50.0 mW is the eight SRAMs:
 6 mW each added by the sign-off, since their views carry no switching power,
 and 2.0 mW of their views' own power at 90 MHz (1.0 and 0.8 mW in the two
 burst banks, 0.04 mW in each kernel bank, from the sign-off's power table
 that ``make power-breakdown`` reads). The static IR drop inside the block is
-0.035% of the supply (0.63 mV) with all met5 pins fed (sign-off run 116). The eight scan chains hold 580 or 581 ``clk`` flops
+0.035% of the supply (0.63 mV) with all met5 pins fed (sign-off run 160). The eight scan chains hold 580 or 581 ``clk`` flops
 in chains 0 to 6 and 354 ``axi_clk`` flops in chain 7, with no spare flop
-and no inverted link. The 74 spare groups hold 666 cells, 1.10% of the logic
-cells, with every logic cell within 178.9 um of a group, and no spare is
+and no inverted link. The 74 spare groups hold 666 cells, 1.11% of the logic
+cells, with every logic cell within 178.3 um of a group, and no spare is
 used. The scan test exit rule and the reset before function are those of
 section 5.
 
@@ -738,8 +745,7 @@ section 5.
 stand-alone constraints at 11.1111 and 22.2222 ns. ``make f90-handoff-top``
 reads its LEF and six models into a top with two copies, one in R0 and one
 mirrored, and compares them with the block at every port group, mode and
-corner. The largest difference is 10.3 ps, on ``out_*`` setup in shift at
-ss_100C_1v60, where the model is the more pessimistic. The setup of
-``in_ready`` and ``out_*`` at that corner exceeds the check's 10 ps in both
-modes, so the check fails, and the figure is a listed miss. ``make
-f90-handoff-grid`` draws the chip's grid of section 7 over them.
+corner. Every port agrees within the check's 10 ps. The largest
+difference is 6.1 ps, on ``out_*`` setup in ``func`` at ss_100C_1v60, where
+the model is the more pessimistic. ``make f90-handoff-grid`` draws the
+chip's grid of section 7 over them.

@@ -626,7 +626,7 @@ enabled by the wrapper's register ``port1_edges``, because a ``clk1`` tied
 low would leave the timing checks of ``csb1`` and ``addr1`` without a clock.
 The layout places that gate and register beside the ``clk1`` pin and feeds
 them from the ``clk`` tree through buffers of their own, out of the tree's
-balancing, so ``clk1`` arrives from 0.05 ns before to 0.94 ns after ``clk0``
+balancing, so ``clk1`` arrives from 0.01 ns before to 1.41 ns after ``clk0``
 at ss_100C_1v60 (the final stage's clock report gives each pin). Nothing is timed from ``clk1`` but the macro's own checks and
 the pulse width, which the constraints keep.
 
@@ -643,6 +643,18 @@ Macro port 1           ``port1_edges``          Tied low
 Read capture           Read one cycle earlier   ``scan_en``
 Registers elsewhere    Load condition           ``scan_en``
 =====================  =======================  ==============================
+
+The layout builds each clock's tree from clock cells of drive 8 and 16.
+Before the tree is built, every ``clk`` gate with more than 16 registers is
+copied for each compact group of at most 16 of them, with the same enable,
+clock and test enable, and the copy stands at the centre of its group, so
+that the tree reaches every register through one leaf cell behind its gate.
+After the tree, each pair of tree inverters within 60 um of each other, the
+first driving only the second, is merged into one clock buffer. The
+project's limits on the ``clk`` tree are at most 180 trunk buffers (tree
+cells that drive only tree cells) and a mean arrival at the registers of at
+most 3.15 ns at ss_100C_1v60 on the sign-off's extraction. The derivative
+and the speed grade differ in the groups (sections 13.7 and 14.3).
 
 8.2 Resets
 ----------
@@ -1220,6 +1232,11 @@ a multiple of 6.9 um. Port 1's clock gate and tie cells sit at the macro, and
 the port 1 clock pins are left out of the tree's balancing, as in ``nleq``
 (section 8.1).
 
+The clock tree follows section 8.1 with two differences: the ``axi_clk``
+gate is copied too, and each gate that drives one tree cell alone is an
+``sdlclkp_2``. Its ``clk`` tree has no limit on the mean arrival, and the
+limit of 180 trunk buffers.
+
 The pins follow the rules of ``nleq`` (Integration Notes, section 4). On the
 north edge the input link comes first from the west, I and Q interleaved from
 the most significant bit, then its terminal, tags and handshake, and the
@@ -1276,11 +1293,11 @@ are timed to the clock of their chain.
 ------------------------
 
 The derivative is synthesized from ``rtl/`` with ``NLEQ_CUBIC_TERMS`` = 10 at
-high effort (run records, sizing, run 2). Its first whole-block synthesis at
-the flow's usual effort gave 46,683 cells, 1.5% over the planned figure of
-about 46,000, so the planned figure stands. The netlist of the layout has
-45,697 cells and 399,872 um2 of cells before scan, against the locked ceiling
-of 92,000 cells.
+the highest effort. Its first whole-block synthesis at the flow's usual
+effort gave 46,683 cells, 1.5% over the planned figure of about 46,000, so
+the planned figure stands. The netlist of the layout has 43,715 cells and
+390,467 um2 of cells before scan, against the locked ceiling of 92,000
+cells.
 
 The derivative's outline was fixed at commit e7b4d69, the ``rtl/`` from which
 its first full layout was built and signed off (run records, derivative): a
@@ -1330,10 +1347,11 @@ c6-c7  LMS update (``error_im`` to the     -0.872         +0.747
 =====  ==================================  =============  =============
 
 With the sizing that placement applies at a setup margin of 0.10 ns, as for
-``nleq_c10``, every class meets the period with at least 0.65 ns to spare, so
-the stage boundaries and the arithmetic of section 4.7 stand as they are. The
-routed layout of release 4.1 meets the period with +0.501 ns at ss_100C_1v60
-(sign-off run 116). The loop keeps its 7 cycles, the update of symbol n is
+``nleq_c10``, every class met the period with at least 0.65 ns to spare, so
+the stage boundaries and the arithmetic of section 4.7 stand as they are.
+The layout now sizes at placement with a margin of 0.05 ns, and the routed
+layout of release 4.2 meets the period with +0.479 ns at ss_100C_1v60
+(sign-off run 160). The loop keeps its 7 cycles, the update of symbol n is
 first used by symbol n + 4, and the eighth cycle that the requirement allows
 stays free. A loop monitor
 run beside the testbench measures every adapting symbol from its regressor
@@ -1384,26 +1402,21 @@ the stepping's routed base. The macros keep their places in ``nleq``,
 because the worst paths of section 14.1 lie in the core logic and not on
 the macros' pins. Utilization is macros, standard cells and taps over the
 core, with the routed cell area, which the floorplan check reports on the
-routed DEF. Placement sizing raises it from the stepping's 46.48% to 47.29%,
-over the requirement's 45%. The figure is a listed miss, and the run record
-of the speed grade gives the floor of the same RTL on this outline
-(section 6).
+routed DEF. It is 47.02%, over the requirement's 45%, and a listed miss
+whose ceiling is 47.15%. The run record of the speed grade gives the floor
+of the same RTL on this outline (section 6). The speed grade is synthesized
+at the highest effort, and placement and the tree's repair aim at a setup
+margin of 0.05 ns.
 
-The project's limits on the ``clk`` tree are at most 180 trunk buffers and
-a mean arrival at the registers of at most 3.15 ns at the slow corner on the
-sign-off's extraction. The tree of ``nleq`` missed the arrival, because the
-registers of a large clock gate are spread over up to 1.1 x 0.6 mm and the
-tree balances every register to the widest such branch. In the speed grade
-each clock gate is copied for every group of at most 24 registers (one leaf
-cluster), on the same enable, clock and test enable, and the copy stands at
-the centre of its group. The tree is then built from clock cells of drive 8
-and 16 only. It has 224 ``clk`` gates, 194 trunk and 366 leaf buffers, and
-a mean ``clk`` arrival of 3.008 ns at ss_100C_1v60 (sign-off run 116). The
-arrival meets its limit, and the trunk count misses its limit by 14 buffers
-(run records, burst tail, section 5). The flow times the routed layout on
-the hand-off extraction (Integration Notes, section 8), which equals the
-sign-off's, so its own setup, hold and clock figures agree with the
-sign-off's.
+The ``clk`` tree keeps the limits of section 8.1: at most 180 trunk buffers
+and a mean arrival at the registers of at most 3.15 ns at ss_100C_1v60 on
+the sign-off's extraction. Each gate of either clock is copied for every
+group of at most 24 registers (one leaf cluster), since groups of 16 made
+this placement's tree deeper. The tree has 224 ``clk`` gates, 127 trunk and
+343 leaf buffers, and a mean ``clk`` arrival of 2.920 ns at ss_100C_1v60
+(sign-off run 160). The flow times the routed layout on the hand-off
+extraction (Integration Notes, section 8), which equals the sign-off's, so
+its own setup, hold and clock figures agree with the sign-off's.
 
 14.4 RTL freeze
 ---------------

@@ -147,6 +147,50 @@ No.  Run                 Stage        WNS (ns)    TNS (ns)  Hold      Overflow  
 118  tail-release-eco    sign-off     +0.329 [1]  0         +0.057    0         0           46.48%   burst_tail.rst
 119  tail-release-c10    sign-off     +0.519 [2]  0         +0.028    0         0           47.43%   burst_tail.rst
 120  tail-release-f90    sign-off     +0.501 [3]  0         +0.079    0         0           47.29%   burst_tail.rst
+121  tree-base-41        final        +0.475      0         +0.066    n/a       n/a         46.48%   release_4_2.rst
+122  tree-base-g24       final        +0.436      0         +0.077    n/a       n/a         46.62%   release_4_2.rst
+123  tree-base-g12       final        +0.423      0         +0.092    n/a       n/a         46.71%   release_4_2.rst
+124  tree-base-g12-all   final        +0.299      0         +0.083    n/a       n/a         46.83%   release_4_2.rst
+125  tree-base-g16       final        +0.451      0         +0.115    n/a       n/a         46.54%   release_4_2.rst
+126  tree-base-ports     final        +0.364      0         +0.072    n/a       n/a         46.49%   release_4_2.rst
+127  tree-base-notiming  final        +0.209      0         +0.092    n/a       n/a         46.71%   release_4_2.rst
+128  tree-base-synmax    final        n/a         n/a       n/a       n/a       n/a         47.13%   release_4_2.rst
+129  tree-base-merge     final        n/a         n/a       n/a       n/a       n/a         46.56%   release_4_2.rst
+130  tree-base-recover   final        +0.375      0         +0.079    n/a       n/a         46.47%   release_4_2.rst
+131  tree-base-clkonly   final        +0.372      0         +0.086    n/a       n/a         46.48%   release_4_2.rst
+132  tree-base-drive2    final        +0.345      0         +0.055    n/a       n/a         46.50%   release_4_2.rst
+133  tree-base-final     final        +0.465      0         +0.053    n/a       n/a         46.39%   release_4_2.rst
+134  tree-c10-41         final        +0.331 [2]  0         +0.048    n/a       n/a         47.43%   release_4_2.rst
+135  tree-c10-g16        final        +0.179 [2]  0         +0.054    n/a       n/a         47.58%   release_4_2.rst
+136  tree-c10-nosize     final        +0.136 [2]  0         +0.083    n/a       n/a         47.53%   release_4_2.rst
+137  tree-c10-synmax     final        +0.086 [2]  0         +0.075    n/a       n/a         47.10%   release_4_2.rst
+138  tree-c10-merge      final        +0.082 [2]  0         +0.076    n/a       n/a         47.20%   release_4_2.rst
+139  tree-c10-recover    handoff      n/a         n/a       n/a       n/a       n/a         n/a      release_4_2.rst
+140  tree-c10-drive2     final        +0.173 [2]  0         +0.079    n/a       n/a         47.18%   release_4_2.rst
+141  tree-c10-slew       final        +0.260 [2]  0         +0.077    n/a       n/a         47.15%   release_4_2.rst
+142  tree-c10-axi        final        +0.238 [2]  0         +0.078    n/a       n/a         47.24%   release_4_2.rst
+143  tree-c10-margin     final        n/a         n/a       n/a       n/a       n/a         47.25%   release_4_2.rst
+144  tree-c10-g14        final        n/a         n/a       n/a       n/a       n/a         47.23%   release_4_2.rst
+145  tree-c10-final      final        +0.228 [2]  0         +0.073    n/a       n/a         47.18%   release_4_2.rst
+146  tree-f90-41         final        +0.501 [4]  0         +0.079    n/a       n/a         47.29%   release_4_2.rst
+147  tree-f90-g16        final        +0.440 [4]  0         +0.063    n/a       n/a         47.18%   release_4_2.rst
+148  tree-f90-trunk      final        +0.484 [4]  0         +0.079    n/a       n/a         47.31%   release_4_2.rst
+149  tree-f90-synmax     final        +0.496 [4]  0         n/a       n/a       n/a         47.26%   release_4_2.rst
+150  tree-f90-merge      final        n/a         n/a       n/a       n/a       n/a         46.96%   release_4_2.rst
+151  tree-f90-buf4       handoff      n/a         n/a       n/a       n/a       n/a         n/a      release_4_2.rst
+152  tree-f90-clkonly    final        +0.501 [4]  0         +0.051    n/a       n/a         47.27%   release_4_2.rst
+153  tree-f90-axi        final        +0.394 [4]  0         n/a       n/a       n/a         47.22%   release_4_2.rst
+154  tree-f90-g20        final        +0.355 [4]  0         n/a       n/a       n/a         47.01%   release_4_2.rst
+155  tree-f90-place05    final        +0.576 [4]  0         +0.069    n/a       n/a         47.18%   release_4_2.rst
+156  tree-f90-final      final        +0.478 [4]  0         +0.072    n/a       n/a         47.01%   release_4_2.rst
+157  final-record-base   sign-off     +0.764      0         +0.056    0         0           46.39%   release_4_2.rst
+158  final-record-eco    sign-off     +0.321 [1]  0         +0.056    0         0           46.39%   release_4_2.rst
+159  final-record-c10    sign-off     +0.401 [2]  0         +0.066    0         0           47.18%   release_4_2.rst
+160  final-record-f90    sign-off     +0.479 [3]  0         +0.072    0         0           47.02%   release_4_2.rst
+161  final-release-base  sign-off     +0.764      0         +0.056    0         0           46.39%   release_4_2.rst
+162  final-release-eco   sign-off     +0.321 [1]  0         +0.056    0         0           46.39%   release_4_2.rst
+163  final-release-c10   sign-off     +0.401 [2]  0         +0.066    0         0           47.18%   release_4_2.rst
+164  final-release-f90   sign-off     +0.479 [3]  0         +0.072    0         0           47.02%   release_4_2.rst
 ===  ==================  ===========  ==========  ========  ========  ========  ==========  =======  ==========
 
 [1] At 12.1212 ns, the 82.5 MHz revision. [2] The derivative ``nleq_c10``,
@@ -271,6 +315,20 @@ build folder, since fad9e78 still quoted the old utilization figures in the
 Specification, section 14.3. Runs 95 to 98 are the sign-off runs of its
 ``make signoff`` (79.9 minutes), runs 99 to 102 the release runs
 (50.2 minutes). The DEFs and every figure equal those of runs 87 to 94.
+
+Runs 157 to 160 are the sign-off runs of ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of a55ba26 with an empty
+build folder (86.5 minutes), which wrote ``runs/signoff.csv``. Their DEFs
+equal those of runs 133, 145 and 156, and the ECO round of run 158 resized
+one cell. Runs 161 to 164 are the release runs on the same build (54.7
+minutes), with that record in place; every figure but the simulation time
+equals runs 157 to 160.
+
+Runs 121 to 156 are the clock tree and area trials of release 4.2 (run
+records, release 4.2, section 3), made in scratch folders of the working
+tree at 8 threads, the later ones from an earlier trial's placement. Their
+figures are the flow's final reports; runs 139 and 151 left only hand-off
+figures, and the overflow and router columns were not read.
 
 Runs 61 to 78 are the speed grade's (run records, speed grade). Runs 61 to
 72, 75 and 76 were made in scratch folders of the working tree, 73, 74, 77
