@@ -65,7 +65,9 @@ wrote their figures into `runs/signoff.csv`, and ended with exit 0 ("every
 step passed"). `make release-runs` on the same build (54.7 minutes), with the recorded
 `runs/signoff.csv` in place and nothing in `signoff/pending`, gave SIGNOFF
 PASS at the release bars on all four databases (runs 161 to 164), every
-figure equal to runs 157 to 160 but the simulation time. The records are in the run records,
+figure equal to runs 157 to 160 but the simulation time. CI passed its 9
+steps at f9bf7c1, whose build inputs are a55ba26's, from a fresh clone and an
+empty home in 6.1 minutes. The records are in the run records,
 release 4.2.
 
 Open items and known weaknesses:
